@@ -1,0 +1,678 @@
+Cloudy-TCH interface
+====================
+
+Cloudy-TCH emulates the memory end of a DUT's source-synchronous interface. The DUT sends
+commands on nine command/address pins and a command clock, and writes data on four lanes of
+eight data pins and a strobe. The pin electronics deserialize every pin into 16 samples per
+DUT cycle. Cloudy-TCH realigns the samples to ``clk_core``, decodes the commands, drives read
+bursts back from its response banks, and compares write bursts with expected data from the
+tester sequencer. This page gives everything that is seen at the ports and registers, and is
+the reference for the testbench and the reference model.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``clk_core``
+     - Core clock, 127.5 MHz (7.843 ns).
+   * - ``rx_clk``
+     - Forwarded DUT clock, one edge per DUT cycle. Asynchronous to ``clk_core``. Timed at
+       131 MHz (7.633 ns), so a DUT up to 3% fast is covered.
+   * - ``scan_clk``
+     - Scan shift clock, 25 MHz. Replaces both ``clk_core`` and ``rx_clk`` while
+       ``scan_mode`` is high.
+   * - ``core_rst_n``
+     - Active-low reset of the ``clk_core`` domain. Asserted asynchronously, released
+       through a two-stage synchronizer.
+   * - ``rx_rst_n``
+     - Active-low reset of the ``rx_clk`` domain. Asserted asynchronously, released through
+       a two-stage synchronizer.
+
+The minimum assertion length of each reset is 8 cycles of its own clock while that clock
+runs. This covers the synchronizer, the registers that drive the SRAMs (which take their
+reset synchronously, so that a reset never changes an SRAM input inside a clock cycle) and the
+FIFO control pipeline.
+
+A reset of one domain alone:
+
+* ``rx_rst_n`` asserted: the write pointers stop at zero, the core side sees no new entries
+  and every FIFO is marked not ready. Commands and write data stop. Drive bursts already
+  scheduled complete. After the release the FIFOs restart at the fill target (see
+  `Alignment FIFOs`_).
+* ``core_rst_n`` asserted: the write sides keep running. ``reg_ack``, ``tbl_ready``,
+  ``pe_tx*_oe`` and ``mbist_done`` are low, and every port that starts a transfer is held off.
+  All core state, counters and status return to their reset values. After the release the
+  FIFOs restart at the fill target, and the table-load port discards beats until the next
+  beat with ``tbl_first`` high.
+
+SRAM contents survive both resets. A port accepts a transfer in the first cycle after a
+reset ends if it is otherwise ready: the register port answers a request presented in that
+cycle, and ``tbl_ready`` rises within 4 cycles.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Pins
+     - Behaviour
+   * - ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, ``mbist_en`` 0
+     - Normal operation.
+   * - ``mbist``
+     - ``scan_mode`` 0, ``scan_en`` 0, ``mbist_en`` 1
+     - Memory BIST of all 15 SRAMs at ``clk_core`` speed.
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - Scan shift on ``scan_clk`` through 20 chains, ``scan_in[i]`` to ``scan_out[i]``.
+       Chains ``4k`` to ``4k+3`` lie in lane ``k``, chains 16 to 19 in the top. The reset
+       synchronizers are bypassed.
+
+Ports
+-----
+
+All ports except the sample buses, ``rx_clk`` and ``rx_rst_n`` are synchronous to
+``clk_core``. Every port is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Edge
+     - Description
+   * - ``pe_rx{k}_data[127:0]``
+     - in
+     - south
+     - Lane ``k`` data samples, ``rx_clk``. Bit ``16*p + s`` is pin ``p`` (0 to 7), sample ``s``
+       (0 earliest).
+   * - ``pe_rx{k}_strb[15:0]``
+     - in
+     - south
+     - Lane ``k`` strobe samples, ``rx_clk``.
+   * - ``pe_tx{k}_data[31:0]``
+     - out
+     - south
+     - Lane ``k`` drive bits. Bit ``8*b + p`` is pin ``p``, beat ``b`` (0 first) of this cycle.
+   * - ``pe_tx{k}_strb[3:0]``
+     - out
+     - south
+     - Lane ``k`` drive strobe, ``4'b0101`` in every driven cycle, 0 otherwise.
+   * - ``pe_tx{k}_oe``
+     - out
+     - south
+     - Lane ``k`` output enable, high in the two cycles of each driven burst.
+   * - ``pe_cmd_data[143:0]``
+     - in
+     - south
+     - Command/address samples, ``rx_clk``. Bit ``16*p + s`` is pin ``p`` (0 to 8), sample ``s``.
+   * - ``pe_cmd_ck[15:0]``
+     - in
+     - south
+     - Command clock samples, ``rx_clk``.
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - south
+     - Forwarded clock and its reset.
+   * - ``reg_req``, ``reg_we``, ``reg_addr[15:0]``, ``reg_wdata[31:0]``
+     - in
+     - north
+     - Register port request.
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - north
+     - Register port answer.
+   * - ``tbl_valid``, ``tbl_first``, ``tbl_last``, ``tbl_data[63:0]``
+     - in
+     - north
+     - Table-load stream.
+   * - ``tbl_ready``
+     - out
+     - north
+     - Table-load stream ready.
+   * - ``vec_in[191:0]``
+     - in
+     - west
+     - Vector bus from the sequencer. Lane ``k`` uses ``vec_in[48k+47:48k]``.
+   * - ``vec_out[191:0]``
+     - out
+     - east
+     - ``vec_in`` delayed by exactly three cycles.
+   * - ``vec_credit[3:0]``
+     - out
+     - west
+     - One-cycle pulse per lane for each half-burst of expected data that the lane has used.
+   * - ``clk_core``, ``core_rst_n``, ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - north
+     - Core clock, reset and test control.
+   * - ``scan_in[19:0]``, ``scan_out[19:0]``
+     - in, out
+     - north
+     - Scan chains.
+   * - ``mbist_en``
+     - in
+     - north
+     - Memory BIST request, synchronized into ``clk_core``.
+   * - ``mbist_done``, ``mbist_fail``
+     - out
+     - north
+     - BIST result, valid while ``mbist_done`` is high.
+
+Sample capture
+--------------
+
+Alignment FIFOs
+~~~~~~~~~~~~~~~
+
+Each of the 46 pins (four lanes of nine, and the ten command pins) has its own alignment FIFO
+of ``FIFO_DEPTH`` entries of 16 samples. Every ``rx_clk`` cycle writes one entry into every
+FIFO. One write pointer serves each group (each lane, and the command group), and the write
+pointers of all groups are equal because they leave reset on the same edge.
+
+Pointers count from 0 to ``2*FIFO_DEPTH-1``. They cross into ``clk_core`` as the Gray code of
+``pointer + 32 - FIFO_DEPTH`` (six bits), which changes one bit at every step, wrap included.
+``FIFO_DEPTH`` is even.
+
+The core side reads every group with one read pointer ``r`` that ``fifo_master`` sets for all
+46 FIFOs in the same cycle. The fill is the command group's synchronized write pointer minus
+``r``. In each cycle a group reads entries ``r`` and ``r+1``, so that deskew can take samples
+from both. Per cycle the read pointer either advances by one entry (normal), by two entries
+(idle skip), or stays (hold).
+
+``fifo_master`` keeps the fill near the fill target (register ``FILL_TARGET``):
+
+* Start. After both resets are released, and after every write to ``FILL_TARGET``, reading
+  starts with ``r`` set to the synchronized write pointer minus the fill target.
+* Idle skip. When the fill is above the target and entry ``r+1`` is idle, ``r`` advances by
+  two, so that entry ``r+1`` is never processed. Its samples still serve as the tail of
+  entry ``r``'s deskew window.
+* Hold. When the fill is below the target and entry ``r`` is idle, ``r`` stays for one cycle
+  and the core processes no entry in that cycle.
+* Skips and holds never happen in two consecutive cycles.
+* Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FIFO_DEPTH-6``, the core counts a
+  FIFO error, sets the sticky flags, writes a marker entry in every fail log, masks every
+  compare and restarts at the fill target.
+
+An entry is idle when its command is a no-operation (see `Commands`_) and it lies outside
+every write window (see `Write commands`_). The DUT must leave one idle entry in 32 for the
+rate correction to keep up with a 3% clock difference.
+
+The fill target is 4 after reset. Writes below ``FILL_MIN`` give ``FILL_MIN``, and writes
+above ``FIFO_DEPTH-7`` give ``FIFO_DEPTH-7``. Each entry of fill above ``FILL_MIN`` adds one
+cycle to the read latency. The lanes read two cycles after the command group, so their fill
+is two entries higher, and each lane flags its own overflow above ``FIFO_DEPTH-4``.
+
+Deskew, strobe and beats
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pin has a deskew offset ``o`` of 0 to 15 samples (lane registers ``DESKEW0`` and
+``DESKEW1``, top registers ``CMD_DESKEW0`` and ``CMD_DESKEW1``). Its window for entry ``r`` is
+the 32 samples of entries ``r`` and ``r+1``, and its deskewed sample ``s`` is window sample
+``s + o``.
+
+The strobe of a lane, and the command clock of the command group, mark the beats. An edge lies
+at sample ``s`` when deskewed sample ``s`` differs from the sample before it. For ``s`` = 0
+that is the last deskewed sample of the previous processed entry, or 0 after a start. With
+exactly four edges, at ``e0 < e1 < e2 < e3``, beat ``b`` of each data pin is its deskewed sample
+``eb``. With any other number of edges the beats are taken at samples 2, 6, 10 and 14.
+
+A lane's beats form a 32-bit word per entry, bit ``8*b + p``. A strobe with other than four
+edges in an entry of a write window counts as a strobe error. The command group's beats form
+the 36-bit command, bit ``9*b + p``. A command clock with other than four edges makes the entry
+a no-operation and counts as a command clock error.
+
+Commands
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - ``[1:0]``
+     - ``op``
+     - 0 no-operation, 1 read, 2 write, 3 no-operation.
+   * - ``[10:2]``
+     - ``addr``
+     - Row of both address maps.
+   * - ``[15:11]``
+     - ``tag``
+     - Sequencer tag. Bits ``[12:11]`` select the expected-data slot of a write.
+   * - ``[35:16]``
+     - reserved
+     - Ignored.
+
+Every read or write command reads row ``addr`` of both address maps. Map 0 serves lanes 0
+(bits 15:0) and 1 (bits 31:16), and map 1 serves lanes 2 and 3 in the same way. A 16-bit map
+field holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[15]``
+     - lane enable
+   * - ``[14:10]``
+     - reserved
+   * - ``[9]``
+     - bank
+   * - ``[8:0]``
+     - row
+
+Each accepted read or write command is counted (``CMD_COUNT``) and written to the request log.
+
+Read commands
+~~~~~~~~~~~~~
+
+A read drives one burst on every enabled lane: row ``row`` of bank ``bank``, or the PRBS
+source if the lane's ``PRBS`` bit is set. A burst is two consecutive cycles with
+``pe_tx*_oe`` high. The first carries beats 0 to 3 of the row (row bits ``8*b + p``, beat
+``b``, pin ``p``), the second beats 4 to 7.
+
+Reads enter a request queue of 8 entries, which is bypassed when empty. Bursts leave in
+command order, one every two cycles at most. The read latency is the number of ``clk_core``
+cycles from the ``rx_clk`` edge that samples the command's last sample at the port to the
+first ``clk_core`` edge at which ``pe_tx*_oe`` is high. At ``FILL_TARGET`` = ``FILL_MIN`` and
+``RL_EXTRA`` = 0, with an empty queue, it is at most 15 cycles. ``RL_EXTRA`` adds whole cycles.
+A read that can't be driven at its time, because the previous burst still holds the lane, is
+driven as soon as the lane is free and sets ``STATUS.drive_late``. A read that finds the
+queue full is dropped and sets ``STATUS.queue_overflow``.
+
+Write commands
+~~~~~~~~~~~~~~
+
+A write at entry ``e`` opens a write window on every enabled lane at entries ``e + WL`` and
+``e + WL + 1`` (``WL`` from register ``LATENCY``, 4 to 31, default 8). Entries are counted in DUT
+cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
+(half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
+that finds the queue full is dropped and sets the lane's ``window_overflow`` flag.
+
+Expected data and compare
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane ``k`` takes its 48-bit field of the vector bus, after the first pipeline stage for lanes 0
+and 1 and after the third for lanes 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:0]``
+     - expected beats of one half, bit ``8*b + p``
+   * - ``[39:32]``
+     - compare mask, bit ``p`` set: pin ``p`` is not compared
+   * - ``[40]``
+     - valid
+   * - ``[41]``
+     - half (0 beats 0 to 3, 1 beats 4 to 7)
+   * - ``[43:42]``
+     - slot
+   * - ``[47:44]``
+     - reserved
+
+Each lane holds four slots of two halves. A valid field writes its half of its slot. If that
+half is already full, it is overwritten and ``expected_overrun`` is set.
+
+In each window entry, with compare enabled (``CTRL.compare``) and no FIFO error since the last
+start, the lane:
+
+1. updates its signature: ``SIGNATURE = step(SIGNATURE) ^ captured``, where ``step`` is one
+   left shift of the 32-bit Galois register with feedback ``0x04C11DB7`` from bit 31;
+2. if the window's half of slot ``tag[1:0]`` is full, compares the captured word with it,
+   ignoring masked pins, empties the half and pulses ``vec_credit``;
+3. if that half is empty, sets ``expected_missing`` and compares nothing;
+4. if any compared bit differs, counts a mismatching cycle (``FAIL_COUNT``) and writes a
+   fail-log entry.
+
+Sequencer and DUT run on different clocks, so the sequencer sends expected data ahead and
+paces itself by ``vec_credit``: each lane starts with eight credits, one per half.
+
+.. list-table:: Fail-log entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:27]``
+     - write tag
+   * - ``[26]``
+     - half
+   * - ``[25]``
+     - marker: a FIFO error; every other field is 0 except the count
+   * - ``[24:17]``
+     - pins with a mismatch in any beat
+   * - ``[16:13]``
+     - beats with a mismatch on any pin
+   * - ``[12:0]``
+     - ``FAIL_COUNT`` after this entry, low 13 bits
+
+The fail log holds 256 entries, written from entry 0 after reset or ``CTRL.fail_clear``. With
+``CTRL.fail_wrap`` clear it stops when full, sets ``fail_full`` and counts the lost entries in
+``FAIL_PTR[31:16]``. With ``CTRL.fail_wrap`` set it is circular.
+
+Drive
+-----
+
+The PRBS source is a 32-bit Galois register with the same feedback. It gives the drive word
+of each driven cycle and steps once after it. Writing ``PRBS`` loads it, and a written 0 loads
+1. Its reset value is 1.
+
+With ``CTRL.scrub`` set, every cycle in which a bank is not used by a drive read, a table write
+or a register read reads that bank's next row, 0 to 511 in turn. After row 511 the bank's
+signature of the pass is latched in ``BANK_SIG0`` or ``BANK_SIG1``. The pass signature starts at 0
+and takes ``step(sig) ^ (row[63:32] ^ row[31:0])`` for each row in order.
+
+Table load
+----------
+
+The stream moves one 64-bit beat in each cycle in which ``tbl_valid`` and ``tbl_ready`` are both
+high. A packet starts with a header beat, marked by ``tbl_first``, and ends with the beat that
+carries ``tbl_last``. A header with ``tbl_last`` is an empty packet.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[63:60]``
+     - destination: 0 response banks, 1 address map 0, 2 address map 1, others not valid
+   * - ``[59:56]``
+     - lane mask, for the banks
+   * - ``[48]``
+     - bank
+   * - ``[40:32]``
+     - first row
+
+Each data beat writes one row, from the first row upwards, wrapping from 511 to 0. A bank row
+takes the whole beat and a map row takes bits 31:0. A beat outside a packet is discarded and
+sets ``STATUS.table_error``. So is a packet with a destination that is not valid. A header
+inside a packet ends that packet, sets ``STATUS.table_error`` and starts a new one.
+
+A drive read and a table write never share a bank in one cycle. The drive read takes the
+bank, and the write waits. Whether a read of a row that is being loaded drives the old or the
+new row depends on their order of arrival, and the order is free. ``tbl_ready`` is low during
+core reset, during BIST and while a selected lane's write buffer is full.
+
+Register port
+-------------
+
+A transfer starts in a cycle in which ``reg_req`` is high and no transfer is open. It ends with
+a cycle in which ``reg_ack`` is high, and the next one can start in the following cycle. The
+requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, and drops
+``reg_req`` in the cycle after ``reg_ack`` unless it starts another transfer. ``reg_rdata`` is
+valid with ``reg_ack`` for a read, and 0 for a write. An address that is not listed reads 0 and
+ignores writes.
+
+A read of an SRAM window waits for a cycle in which no functional access uses that SRAM. Under
+continuous traffic it can wait indefinitely. Freeze the request log, or clear ``CTRL.compare``
+and ``CTRL.scrub``, before reading a window.
+
+Top registers
+~~~~~~~~~~~~~
+
+Addresses are word addresses. RW1C bits are cleared by writing 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x0000``
+     - ``ID``
+     - RO
+     - ``0x54434801``
+     -
+   * - ``0x0001``
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] request-log freeze
+   * - ``0x0002``
+     - ``FILL_TARGET``
+     - RW
+     - 4
+     - [4:0] fill target; a write restarts the FIFOs
+   * - ``0x0003``
+     - ``LATENCY``
+     - RW
+     - ``0x0800``
+     - [3:0] ``RL_EXTRA``, [12:8] ``WL``
+   * - ``0x0004``
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] FIFO overflow, [1] FIFO underflow, [2] command clock error, [3] queue_overflow,
+       [4] table_error, [5] drive_late; [11:8] lane interrupts (RO)
+   * - ``0x0005``
+     - ``FIFO_COUNT``
+     - RO
+     - 0
+     - [15:0] idle skips, [31:16] holds
+   * - ``0x0006``
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - [15:0] FIFO errors, [31:16] command clock errors
+   * - ``0x0007``
+     - ``CMD_COUNT``
+     - RO
+     - 0
+     - accepted read and write commands
+   * - ``0x0008``
+     - ``REQLOG_PTR``
+     - RO
+     - 0
+     - [7:0] next entry, [8] wrapped
+   * - ``0x0009``
+     - ``MBIST``
+     - RO
+     - 0
+     - [0] done, [1] fail, [16:2] fail per SRAM (lane k bank 0, bank 1, fail log at 3k to
+       3k+2, then map 0, map 1, request log)
+   * - ``0x000A``
+     - ``CMD_DESKEW0``
+     - RW
+     - 0
+     - offset of command pin ``p`` in bits ``[4p+3:4p]``, pins 0 to 7
+   * - ``0x000B``
+     - ``CMD_DESKEW1``
+     - RW
+     - 0
+     - [3:0] pin 8, [7:4] command clock
+   * - ``0x0100`` to ``0x01FF``
+     - request log
+     - RO
+     -
+     - entry ``i``
+   * - ``0x0200`` to ``0x03FF``
+     - address map 0
+     - RO
+     -
+     - row ``i``
+   * - ``0x0400`` to ``0x05FF``
+     - address map 1
+     - RO
+     -
+     - row ``i``
+   * - ``0x4000 + 0x1000*k``
+     - lane ``k``
+     -
+     -
+     - lane registers below, at offsets 0x000 to 0xBFF
+
+.. list-table:: Request-log entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[31:30]``
+     - op
+   * - ``[29:25]``
+     - tag
+   * - ``[24:16]``
+     - addr
+   * - ``[15:0]``
+     - ``CMD_COUNT`` before this command, low 16 bits
+
+The request log is circular from entry 0 after core reset, and stops while ``CTRL`` bit 0 is set.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - ``0x000``
+     - ``CTRL``
+     - RW
+     - 1
+     - [0] compare, [1] fail_wrap, [2] scrub, [3] PRBS drive; writing 1 to [4] clears the
+       signature, to [5] clears the fail log, its pointer and count, to [6] clears both bank
+       signatures
+   * - ``0x001``
+     - ``DESKEW0``
+     - RW
+     - 0
+     - offset of data pin ``p`` in bits ``[4p+3:4p]``
+   * - ``0x002``
+     - ``DESKEW1``
+     - RW
+     - 0
+     - [3:0] strobe offset
+   * - ``0x003``
+     - ``STATUS``
+     - RW1C
+     - 0
+     - [0] FIFO overflow, [1] FIFO underflow, [2] strobe error, [3] expected_missing,
+       [4] expected_overrun, [5] window_overflow, [6] fail_full, [7] drive collision
+   * - ``0x004``
+     - ``SIGNATURE``
+     - RO
+     - 0
+     - capture signature
+   * - ``0x005``
+     - ``BANK_SIG0``
+     - RO
+     - 0
+     - bank 0 pass signature
+   * - ``0x006``
+     - ``FAIL_COUNT``
+     - RO
+     - 0
+     - mismatching cycles
+   * - ``0x007``
+     - ``FAIL_PTR``
+     - RO
+     - 0
+     - [7:0] next entry, [8] wrapped or full, [31:16] lost entries
+   * - ``0x008``
+     - ``ERR_COUNT``
+     - RO
+     - 0
+     - [15:0] FIFO errors, [31:16] strobe errors
+   * - ``0x009``
+     - ``PRBS``
+     - RW
+     - 1
+     - PRBS state
+   * - ``0x00A``
+     - ``BIST``
+     - RO
+     - 0
+     - [0] done, [1] fail, [4:2] fail of bank 0, bank 1, fail log
+   * - ``0x00B``
+     - ``DRIVE_COUNT``
+     - RO
+     - 0
+     - bursts driven
+   * - ``0x00C``
+     - ``BANK_SIG1``
+     - RO
+     - 0
+     - bank 1 pass signature
+   * - ``0x00D``
+     - ``SCRUB_COUNT``
+     - RO
+     - 0
+     - rows read by scrub
+   * - ``0x100`` to ``0x1FF``
+     - fail log
+     - RO
+     -
+     - entry ``i``
+   * - ``0x400`` to ``0x7FF``
+     - bank 0
+     - RO
+     -
+     - row ``i/2``, bits 31:0 for even ``i`` and 63:32 for odd
+   * - ``0x800`` to ``0xBFF``
+     - bank 1
+     - RO
+     -
+     - as bank 0
+
+A lane interrupt (``STATUS[11:8]`` of the top) is the OR of that lane's ``STATUS`` bits.
+
+Memory BIST
+-----------
+
+While ``mbist_en`` is high the design is in ``mbist`` mode. After ``mbist_en`` rises, every SRAM
+is idle and the table-load port and the drives are off for at least two cycles, then the
+SRAMs switch to their BIST ports, then all 15 run March C- at once (up w0; up r0 w1; up r1 w0;
+down r0 w1; down r1 w0; up r0; with all-zero and all-one words). ``mbist_done`` rises when all
+have finished, with ``mbist_fail`` high if any read differed. The result stays until
+``mbist_en`` falls. After it falls, the SRAMs stay idle for at least two cycles on each side of
+the switch back to their functional ports. BIST takes about 5,200 cycles. No access reaches
+an SRAM in the cycle before or after its ``A_BIST_EN`` changes.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Drive read and table write on one bank in one cycle
+     - The drive read goes first, the write waits in the lane's buffer. Old or new row for a
+       read of the row being written: order free.
+   * - Register read of an SRAM against traffic
+     - Functional accesses first. The read waits for a free cycle.
+   * - Two reads closer than two cycles
+     - Bursts in command order, the later one late, ``drive_late`` set.
+   * - Request queue full
+     - The read is dropped, ``queue_overflow`` set.
+   * - Window queue full
+     - The window is dropped, ``window_overflow`` set.
+   * - Expected half missing at its window
+     - No compare, ``expected_missing`` set, signature still updated.
+   * - Expected half arriving into a full half
+     - Overwritten, ``expected_overrun`` set.
+   * - Fail log full, stop mode
+     - Entry lost and counted, ``fail_full`` set.
+   * - Fill above target, idle entry next
+     - Skipped in all 46 FIFOs in the same cycle.
+   * - Fill below target, idle entry now
+     - Held for one cycle in all 46 FIFOs.
+   * - FIFO overflow or underflow
+     - Error flags and counts, marker in every fail log, compares masked until the
+       restart at the fill target.
+   * - Table beat during core reset or before a header
+     - Not accepted during reset. Discarded after it until a header.
