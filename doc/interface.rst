@@ -196,8 +196,8 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
 * Hold. When the fill is below the target and entry ``r`` is idle, ``r`` stays for one cycle
   and the core processes no entry in that cycle.
 * Skips and holds never happen in two consecutive cycles.
-* Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FIFO_DEPTH-6``, the core counts a
-  FIFO error, sets the sticky flags, writes a marker entry in every fail log, masks every
+* Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FIFO_DEPTH-6`` while the write
+  side runs, the core counts a FIFO error, sets the sticky flags, writes a marker entry in every fail log, masks every
   compare and restarts at the fill target.
 
 An entry is idle when its command is a no-operation (see `Commands`_) and it lies outside
@@ -205,7 +205,9 @@ every write window (see `Write commands`_). The DUT must leave one idle entry in
 rate correction to keep up with a 3% clock difference.
 
 The fill target is 4 after reset. Writes below ``FILL_MIN`` give ``FILL_MIN``, and writes
-above ``FIFO_DEPTH-7`` give ``FIFO_DEPTH-7``. Each entry of fill above ``FILL_MIN`` adds one
+above ``FIFO_DEPTH-7`` give ``FIFO_DEPTH-7``. At ``FILL_MIN`` no hold can happen before an
+underflow, so that target serves latency measurement only, with a DUT no slower than
+``clk_core``. Each entry of fill above ``FILL_MIN`` adds one
 cycle to the read latency. The lanes read two cycles after the command group, so their fill
 is two entries higher, and each lane flags its own overflow above ``FIFO_DEPTH-4``.
 
@@ -224,7 +226,8 @@ exactly four edges, at ``e0 < e1 < e2 < e3``, beat ``b`` of each data pin is its
 ``eb``. With any other number of edges the beats are taken at samples 2, 6, 10 and 14.
 
 A lane's beats form a 32-bit word per entry, bit ``8*b + p``. A strobe with other than four
-edges in an entry of a write window counts as a strobe error. The command group's beats form
+edges in an entry of a write window counts as a strobe error, whether or not the compare is
+enabled or masked. The command group's beats form
 the 36-bit command, bit ``9*b + p``. A command clock with other than four edges makes the entry
 a no-operation and counts as a command clock error.
 
@@ -285,16 +288,20 @@ first ``clk_core`` edge at which ``pe_tx*_oe`` is high. At ``FILL_TARGET`` = ``F
 ``RL_EXTRA`` = 0, with an empty queue, it is at most 15 cycles. ``RL_EXTRA`` adds whole cycles.
 A read that can't be driven at its time, because the previous burst still holds the lane, is
 driven as soon as the lane is free and sets ``STATUS.drive_late``. A read that finds the
-queue full is dropped and sets ``STATUS.queue_overflow``.
+queue full is dropped and sets ``STATUS.queue_overflow``. A read with no lane enabled still
+takes its turn in the queue.
 
 Write commands
 ~~~~~~~~~~~~~~
 
 A write at entry ``e`` opens a write window on every enabled lane at entries ``e + WL`` and
-``e + WL + 1`` (``WL`` from register ``LATENCY``, 4 to 31, default 8). Entries are counted in DUT
+``e + WL + 1`` (``WL`` from register ``LATENCY``, 4 to 31, default 8, writes below 4 give 4). Entries are counted in DUT
 cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
 (half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
-that finds the queue full is dropped and sets the lane's ``window_overflow`` flag.
+that finds the queue full is dropped and sets the lane's ``window_overflow`` flag. A window
+whose entries have already passed, as after a restart, is dropped. Writes must be at least two
+entries apart, because a burst takes two entries. If they are not, the later window's half 0
+is not compared.
 
 Expected data and compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -321,7 +328,9 @@ and 1 and after the third for lanes 2 and 3.
      - reserved
 
 Each lane holds four slots of two halves. A valid field writes its half of its slot. If that
-half is already full, it is overwritten and ``expected_overrun`` is set.
+half is already full, it is overwritten and ``expected_overrun`` is set. A field that arrives in
+the cycle in which a compare empties the same half is kept, so the half stays full with the
+new data.
 
 In each window entry, with compare enabled (``CTRL.compare``) and no FIFO error since the last
 start, the lane:
@@ -356,8 +365,12 @@ paces itself by ``vec_credit``: each lane starts with eight credits, one per hal
      - ``FAIL_COUNT`` after this entry, low 13 bits
 
 The fail log holds 256 entries, written from entry 0 after reset or ``CTRL.fail_clear``. With
-``CTRL.fail_wrap`` clear it stops when full, sets ``fail_full`` and counts the lost entries in
-``FAIL_PTR[31:16]``. With ``CTRL.fail_wrap`` set it is circular.
+``CTRL.fail_wrap`` clear it stops when full. Each entry lost then sets ``fail_full`` and is
+counted in ``FAIL_PTR[31:16]``, and its mismatch still counts in ``FAIL_COUNT``. With
+``CTRL.fail_wrap`` set it is circular.
+
+A FIFO error is counted once per start, with one marker entry, which leaves ``FAIL_COUNT``
+unchanged. The sticky ``STATUS`` bit is set by every read that finds the fill out of range.
 
 Drive
 -----
@@ -394,7 +407,8 @@ carries ``tbl_last``. A header with ``tbl_last`` is an empty packet.
 
 Each data beat writes one row, from the first row upwards, wrapping from 511 to 0. A bank row
 takes the whole beat and a map row takes bits 31:0. A beat outside a packet is discarded and
-sets ``STATUS.table_error``. So is a packet with a destination that is not valid. A header
+sets ``STATUS.table_error``, except for the beats discarded after a core reset. So is a packet
+with a destination that is not valid. A header
 inside a packet ends that packet, sets ``STATUS.table_error`` and starts a new one.
 
 A drive read and a table write never share a bank in one cycle. The drive read takes the
@@ -459,7 +473,7 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
      - ``FIFO_COUNT``
      - RO
      - 0
-     - [15:0] idle skips, [31:16] holds
+     - [15:0] idle skips, [31:16] holds, each wrapping
    * - ``0x0006``
      - ``ERR_COUNT``
      - RO
@@ -479,8 +493,8 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
      - ``MBIST``
      - RO
      - 0
-     - [0] done, [1] fail, [16:2] fail per SRAM (lane k bank 0, bank 1, fail log at 3k to
-       3k+2, then map 0, map 1, request log)
+     - [0] done, [1] fail, [5:2] fail of lane 0 to 3 (the lane's ``BIST`` register names the
+       SRAM), [8:6] fail of map 0, map 1, request log
    * - ``0x000A``
      - ``CMD_DESKEW0``
      - RW
@@ -629,6 +643,11 @@ Lane registers
      - as bank 0
 
 A lane interrupt (``STATUS[11:8]`` of the top) is the OR of that lane's ``STATUS`` bits.
+
+When two updates of one register meet in a cycle, a new ``STATUS`` event wins over a
+write-1-to-clear, a signature clear wins over a signature update, and a ``PRBS`` write wins over
+a PRBS step. ``CTRL[6]`` clears ``BANK_SIG0`` and ``BANK_SIG1`` only, and the scrub pass that is
+running continues. The 16-bit fields of ``ERR_COUNT`` wrap.
 
 Memory BIST
 -----------

@@ -38,13 +38,19 @@ module tch_sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // no access in the cycle before or after A_BIST_EN changes (macro datasheet)
+  // no access in the cycle before or after A_BIST_EN changes (macro datasheet);
+  // the check starts once the reset has made the inputs known
   property quiet_around_bist_switch;
-    @(posedge clk) $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men);
+    @(posedge clk)
+      !$isunknown({bist_en, men, bist_men, $past(bist_en), $past(men), $past(bist_men)}) && $changed(bist_en)
+      |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
   property quiet_after_bist_switch;
-    @(posedge clk) $past($changed(bist_en)) |-> !(men || bist_men);
+    @(posedge clk)
+      !$isunknown({$past(bist_en, 2), $past(bist_en), men, bist_men}) && $past($changed(bist_en))
+      |-> !(men || bist_men);
   endproperty
+
   assert property (quiet_around_bist_switch);
   assert property (quiet_after_bist_switch);
 

@@ -1,0 +1,158 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the
+plan, and a second set of cases was raised later against the plan. Each finding below gives the
+failing case, its severity, the fix now in the specification, and the test or run that covers
+it. A run named ``+test=NAME`` is a run of the top-level testbench. Rows whose test or run is
+not in place yet say so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Each FIFO with its own synchronizer and slip decision resolves a pointer step a cycle
+       apart in two FIFOs, so one pin or the command group ends a whole cycle off.
+     - high
+     - One write and one read pointer per group. ``fifo_master`` alone decides start, skip, hold
+       and restart, and sends the read pointer to the four lanes from flops, so every lane
+       processes each entry exactly two cycles after the command group. Each reset has one
+       synchronizer, in the top.
+     - Assertions that each lane's read pointer equals the last one received and that the four
+       lanes receive equal FIFO commands. ``+test=phases`` releases the resets at many clock
+       phases with skips and checks lane alignment at the ports.
+   * - R2
+     - The workload could not access every SRAM each cycle, so IR would be signed off on a
+       lighter load.
+     - high
+     - Fail-log wrap, circular request log, both maps read by every command, bank scrub in free
+       cycles with a readable pass signature and row count.
+     - ``+test=workload`` prints each SRAM's access duty. The power and IR checks use it.
+   * - R3
+     - A fast DUT slips a FIFO every few hundred cycles under re-centring alone.
+     - medium
+     - Idle skip in all FIFOs at once. Beyond the correction, overflow is a counted error with a
+       fail-log marker and masked compares.
+     - ``+test=workload`` at both timing periods with no error flag. ``+test=overflow`` with a 3%
+       fast DUT and no idle entries shows the flag, count and marker.
+   * - R4
+     - Lanes 0 and 1 get expected data two cycles before lanes 2 and 3, so identical lanes pair
+       data with the wrong burst.
+     - medium
+     - Expected data carry a slot number and each write names its slot by its tag, so pairing
+       does not depend on arrival time.
+     - ``+test=expected`` sends expected data at varied lead times and overfills a slot.
+   * - R5
+     - Re-centring to half depth made the reply loop 16 cycles.
+     - low
+     - The fill target is a register with minimum ``FILL_MIN``. Latency grows one cycle per entry
+       of fill above it.
+     - ``+test=latency`` prints ``read_latency_cycles`` at the minimum fill.
+   * - R6
+     - ``mbist_en`` switched the macros' BIST multiplexer with accesses in the forbidden cycles.
+     - medium
+     - ``mbist_en`` is synchronized, ``A_BIST_EN`` comes from a flop, and ``bist_ctrl`` keeps every
+       SRAM idle for two cycles on each side of a change.
+     - Assertions in each SRAM wrapper. ``+test=bist_traffic`` enters and leaves BIST during
+       traffic.
+   * - R7
+     - An asynchronous reset clears a macro's address mid-cycle and a write lands in a wrong row.
+     - medium
+     - Registers that drive a macro's enables, address and data take a synchronous reset.
+     - ``+test=reset_core`` asserts the core reset in each cycle of a table-load write and checks
+       that no other row changed.
+   * - R8
+     - After a core reset the read pointers restart at zero against running write pointers, and
+       the table load resumes mid-packet.
+     - medium
+     - ``fifo_master`` restarts at the fill target after either reset. The table load discards
+       beats until a header marked by ``tbl_first``.
+     - ``+test=reset_rx``, ``+test=reset_core`` and ``+test=reset_both`` in mid-traffic, with an
+       access in the first cycle after release.
+   * - R9
+     - The IR split gave 1.6% at a lane SRAM pin against 1.2% allowed at the workload power.
+     - high
+     - Top 0.9% everywhere, lane 0.7% to its cells and 0.3% to its SRAM pins.
+     - The IR check at each level and the project's SRAM-pin script. Not run yet.
+   * - R10
+     - At depth 16 the outlines came to 7.1 mm2 against 7.0 mm2.
+     - high
+     - Outlines derived from the area after the clock tree. ``FIFO_DEPTH`` lowered within 6 to 20
+       if the outline does not fit.
+     - The first synthesis cell table and the placed area table in the floorplan section of the
+       specification, and the utilization script.
+   * - R11
+     - The command column could not hold a 512x32 macro with its halos.
+     - high
+     - The three top SRAMs sit side by side in the north corridor above the command column.
+     - The first floorplan and placement of the top, with its picture.
+   * - R12
+     - The corridor carried 86% of its horizontal tracks at one cut.
+     - medium
+     - Corridor height set by the SRAMs and by a limit of 70% of the tracks at every cut. Shared
+       table-load and register write buses.
+     - Global route of the top with track use at each corridor cut. Not run yet.
+   * - R13
+     - The two size plans disagreed by about 5,000 cells for the FIFOs.
+     - medium
+     - One figure per FIFO at both levels.
+     - The first synthesis cell count per unit.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - Expected data had no flow control and were paired by order, so an asynchronous DUT
+       overran or emptied the queue and one lost burst shifted every later compare.
+     - high
+     - Slots named by the write tag, and a registered per-lane credit on ``vec_credit``.
+       A missing or overrun half is flagged and pairing recovers at the next write.
+     - ``+test=expected``.
+   * - S2
+     - Idle skip deleted a raw entry that held live samples of a pin with a large deskew offset,
+       and the decision came after the entry had been read.
+     - high
+     - Each window reads entries ``r`` and ``r+1``, and a skip advances by two. The decision comes
+       from a registered lookahead decode of the next two entries.
+     - ``+test=table`` and ``+test=workload`` with offsets 0 and 8 on different pins.
+   * - S3
+     - A DUT slightly slower than ``clk_core`` underflowed the FIFOs every few thousand cycles.
+     - medium
+     - Hold for one cycle at an idle entry when the fill is below target.
+     - ``+test=slow_dut``.
+   * - S4
+     - Write-latency counters did not see skipped entries, so windows opened a cycle late.
+     - high
+     - Windows are placed by entry index, counted in DUT cycles with skipped entries included.
+     - ``+test=workload`` (skips throughout) and ``+test=phases``.
+   * - S5
+     - The first table load after every core reset was discarded whole.
+     - medium
+     - Header beats are marked by ``tbl_first``. After a core reset only beats before the next
+       header are discarded.
+     - ``+test=reset_core`` loads a full table after a reset with no load in progress.
+   * - S6
+     - One command-free cycle in 32 left no idle entry at full traffic, because write data
+       covered it.
+     - medium
+     - An idle entry has neither a command nor write data. The workload leaves out one read and
+       the write whose data would cover that entry.
+     - ``+test=workload``.

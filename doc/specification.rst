@@ -1,0 +1,253 @@
+Cloudy-TCH specification
+========================
+
+Cloudy-TCH is the four-lane source-synchronous channel subsystem of the tester channel ASIC, in
+IHP SG13G2 at 127.5 MHz. It emulates the memory end of a DUT interface. A tester board carries
+16 of these chips. The ports, registers and the behaviour seen at them are given in the
+interface document (Cloudy-TCH interface). This document gives the structure, clocking,
+floorplan, power grid and test plan, and derives the main sizes and margins.
+
+Structure
+---------
+
+The design has two levels. The lane partition ``tch_lane`` is hardened once and placed four
+times. The top ``tch_top`` holds the command group, the handshake engine, the shared SRAMs, the
+register and table-load ports, the vector pipeline and the test control. The lanes are
+identical and get no lane number. Each lane receives its own buses from the top.
+
+Lane partition
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lane_align_fifo`` (9)
+     - One per pin, 16 samples wide, ``FIFO_DEPTH`` entries, written every ``rx_clk`` cycle.
+       Entry ``i`` is clocked through its own clock gate, so each entry flop toggles once in
+       ``FIFO_DEPTH`` cycles.
+   * - ``lane_fifo_ctrl``
+     - The lane's write pointer (``rx_clk``) and the read pointer received from the top. A Gray
+       synchronizer of the write pointer flags overflow and underflow.
+   * - ``lane_deskew``
+     - Per pin, 16 samples out of the 32 of entries ``r`` and ``r+1``, at offset 0 to 15.
+   * - ``lane_strobe``
+     - Strobe edges and the four beat positions, with missing or extra edges flagged.
+   * - ``lane_capture``
+     - Four beats per data pin, 32 bits per entry.
+   * - ``lane_compare``
+     - Four windows queued from the top, four expected-data slots of two halves from the
+       vector bus, masks, credits.
+   * - ``lane_signature``
+     - 32-bit Galois signature of the compared beats.
+   * - ``lane_fail_log``
+     - 256x32 fail log, stop or wrap.
+   * - ``lane_drive``
+     - Two 512x64 response banks, one row per burst, serializer to four bits per pin per cycle,
+       strobe and output enable, PRBS source, bank scrub and its pass signatures.
+   * - ``lane_regs``
+     - Lane registers and SRAM read windows.
+   * - ``lane_bist``
+     - March C- on the BIST ports of the three lane SRAMs.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``cmd_capture``
+     - Ten alignment FIFOs (the lane's module) with one write pointer, deskew, command-clock
+       edges, the 36-bit command of entry ``r``, and the lookahead decode of entries ``r+1``
+       and ``r+2`` for the rate correction.
+   * - ``fifo_master``
+     - Start, idle skip, hold and error restart for all 46 FIFOs, from the command group's
+       synchronized write pointer. Sends the read pointer and entry index to the lanes.
+   * - ``hs_engine``
+     - Command decode, address-map reads, request queue of eight reads, read-latency timing,
+       write windows, drive requests.
+   * - ``addr_map``
+     - Two 512x32 address maps, both read by every command.
+   * - ``req_log``
+     - 256x32 circular request log.
+   * - ``reg_port``
+     - Register port, address decode, lane register buses, SRAM read windows.
+   * - ``tbl_load``
+     - 64-bit table-load stream into the response banks and the address maps.
+   * - ``vec_pipe``
+     - Three 192-bit ``clk_core`` stages across the die.
+   * - ``bist_ctrl``
+     - BIST sequencing of all 15 SRAMs, three engines of its own.
+
+SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the wrappers
+``tch_sram_*``, ``tch_clock_gate``, ``tch_clock_mux``, ``tch_sync`` and ``tch_reset_sync``.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Level
+   * - Response banks
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 8
+     - two per lane
+   * - Fail logs
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 4
+     - one per lane
+   * - Address maps
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 2
+     - top
+   * - Request log
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - top
+
+At the slow corner the 512-word macros give read data about 6.5 ns after the clock (6.8 ns
+with the 5% derate), and the 256-word macro 5.2 ns. Read data are therefore captured in flops
+with no logic before them, placed close to the macro pins. ``A_DLY`` is tied high. The
+registers that drive a macro's enables, address and data take a synchronous reset, so that a
+reset never changes an SRAM input inside a clock cycle. ``A_BIST_EN`` comes from a flop, and
+no access reaches a macro in the cycle before or after it changes.
+
+Clocks and resets
+-----------------
+
+``clk_core`` and ``scan_clk`` enter at the north edge and ``rx_clk`` at the south edge between
+lanes 1 and 2. Each of ``clk_core`` and ``rx_clk`` passes one clock mux in the top, which
+selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed clocks.
+
+Each reset has one synchronizer, in the top, in its own domain. The synchronized resets reach
+the top logic and the four lanes on the same nets, so every write pointer leaves reset on the
+same ``rx_clk`` edge. The only crossings run from ``rx_clk`` to ``clk_core``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - Gray write pointer of each group
+     - two-stage synchronizer
+   * - FIFO entries read under the synchronized pointer
+     - qualified by the pointer, read two or more entries behind it
+   * - Synchronized ``rx_rst_n`` state
+     - two-stage synchronizer
+   * - ``mbist_en`` (asynchronous input)
+     - two-stage synchronizer
+
+The alignment FIFOs move in lockstep. ``fifo_master`` decides one step per cycle from
+registered information only: the fill, the lookahead flags of entries ``r+1`` and ``r+2`` and a
+bitmap of the write-window entries ahead of the read pointer. A skip or a hold is never
+followed by another in the next cycle, so the lookahead registered one cycle earlier always
+describes the entries that the decision concerns. The lanes get the read pointer from flops in
+the top and register it at their port, so each lane processes an entry exactly two cycles
+after the command group. This lag is the same in all lanes.
+
+Rate correction
+~~~~~~~~~~~~~~~
+
+At the timing periods, ``rx_clk`` at 7.633 ns and ``clk_core`` at 7.843 ns, the DUT writes
+7.843 / 7.633 = 1.0275 entries per core cycle. One idle entry in 32 allows 1/32 = 0.031 skips
+per cycle, more than the 0.0275 needed. A DUT slower than the core is corrected by holds at
+idle entries in the same way.
+
+Reply loop
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Sample flop and FIFO write (``rx_clk``)
+     - 2
+   * - Write pointer synchronizer
+     - 2
+   * - Read, deskew, command-clock edges and decode of entry ``r``
+     - 1
+   * - Address-map read and data flop
+     - 2
+   * - Drive request to the lane's port flop
+     - 1
+   * - Bank read and data flop
+     - 2
+   * - Serializer and output flop
+     - 1
+
+The measured latency is given in the results table of the README, from the run that measured
+it. Two SRAM reads and a clock crossing lie in the loop, so no stage can be added to relieve
+timing.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_mode`` 0, ``scan_en`` 0, synchronized ``mbist_en`` 0
+     - ``clk_core``, ``rx_clk``
+   * - ``mbist``
+     - ``scan_mode`` 0, ``scan_en`` 0, synchronized ``mbist_en`` 1
+     - ``clk_core``, ``rx_clk``
+   * - ``shift``
+     - ``scan_mode`` 1, ``scan_en`` 1
+     - ``scan_clk`` on both trees
+
+Floorplan
+---------
+
+The die is a rectangle of about 2.5:1 and at most 7.0 mm2. The lanes sit in a row along the
+south edge, unrotated, with channels of at most 30 um between lanes 0 and 1 and between lanes 2
+and 3. The top's own area has three parts: a band below the lanes for the south port buffers,
+the command column between lanes 1 and 2, and a corridor across the north edge. The corridor
+holds the three top SRAMs side by side at its centre, pins facing south, above the command
+column, with the north-port logic, ``fifo_master``, ``bist_ctrl`` and the vector pipeline.
+The vector pipeline's three stages are placed at about one quarter, one half and three
+quarters of the die width. In each lane the sample FIFOs, deskew and capture sit at the south,
+the two banks are stacked at the north with a logic band under each for their data flops, and
+the fail log sits beside the compare logic.
+
+The outlines are derived from the placed area after the clock tree and repair, at 62%
+utilization in each level. The derivation and the figures are in the floorplan results below.
+
+Floorplan results
+~~~~~~~~~~~~~~~~~
+
+Not measured yet.
+
+Power grid
+----------
+
+Lanes have Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps, and supply pins on
+TopMetal1. The SRAMs' Metal4 supply pins are crossed by Metal5 straps. The top adds its own
+straps and TopMetal2 horizontal straps over the whole die. Each rail is fed at five TopMetal2
+taps: on the north edge at one sixth, one half and five sixths of the width, and on the south
+edge at one quarter and three quarters.
+
+The requirements' limits are 2% per rail and 1.5% at every SRAM supply pin at 1.25 times the
+workload power. Static drop scales with current, so at the workload power the limits are
+1.6% and 1.2%. The levels share them. The top drops at most 0.9% to any of its cells, SRAM pins
+or lane pins. Each lane drops at most 0.7% from its pins to its cells and 0.3% to its SRAM
+pins, so a lane SRAM pin sees at most 0.9% + 0.3% = 1.2%.
+
+Test
+----
+
+Scan is full and muxed-D (``sg13g2_sdfrbpq_1``), inserted after synthesis, with 20 chains:
+four in each lane and four in the top, balanced within 10%. A chain changes clock tree only
+through a lockup latch and never ends on a synchronizer's first stage. Clock gates take
+``scan_en`` on their test enable. In ``mbist`` the BIST engines drive the macros' own BIST ports
+at ``clk_core`` speed.

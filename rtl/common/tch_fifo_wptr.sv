@@ -1,0 +1,39 @@
+module tch_fifo_wptr (
+  input  logic                            rx_clk,
+  input  logic                            rx_rst_n,
+  input  logic                            scan_en,
+  output logic [tch_pkg::FIFO_DEPTH-1:0]  entry_clk,
+  output logic [tch_pkg::PTR_W-1:0]       wr_gray
+);
+
+  import tch_pkg::*;
+
+  logic [PTR_W-1:0] wptr;
+  logic [PTR_W-1:0] wptr_next;
+  logic [4:0]       write_index;
+
+  assign wptr_next = ptr_add(wptr, 3'd1);
+  assign write_index = ptr_index(wptr);
+
+  // wr_gray always equals the Gray code of wptr, so it changes one bit per edge
+  always_ff @(posedge rx_clk or negedge rx_rst_n) begin
+    if (!rx_rst_n) begin
+      wptr <= '0;
+      wr_gray <= ptr_to_gray('0);
+    end else begin
+      wptr <= wptr_next;
+      wr_gray <= ptr_to_gray(wptr_next);
+    end
+  end
+
+  // one gate per entry, open in the cycle that writes it
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+    tch_clock_gate u_gate (
+      .clk         (rx_clk),
+      .enable      (write_index == 5'(i)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i])
+    );
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+module lane_compare (
+  input  logic                      clk_core,
+  input  logic                      core_rst_n,
+
+  // write windows
+  input  logic                      cmp_valid,
+  input  logic [tch_pkg::ENTRY_W-1:0] cmp_entry,
+  input  logic [4:0]                cmp_tag,
+
+  // expected data field, reserved bits dropped
+  input  logic [43:0]               vec_field,
+  output logic                      vec_credit,
+
+  // captured entries
+  input  logic [31:0]               captured,
+  input  logic                      capture_valid,
+  input  logic [tch_pkg::ENTRY_W-1:0] capture_index,
+  input  logic                      capture_restart,
+  input  logic                      capture_fifo_error,
+  input  logic                      capture_strobe_error,
+
+  input  logic                      compare_enable,
+  output logic                      signature_update,
+
+  // fail-log entry
+  output logic                      log_valid,
+  output logic                      log_marker,
+  output logic [4:0]                log_tag,
+  output logic                      log_half,
+  output logic [7:0]                log_pins,
+  output logic [3:0]                log_beats,
+
+  output logic                      strobe_error_event,
+  output logic                      missing_event,
+  output logic                      overrun_event,
+  output logic                      window_overflow_event
+);
+
+  import tch_pkg::*;
+
+  localparam int WINDOWS = 4;
+
+  logic                        window_valid;
+  logic [ENTRY_W-1:0]          window_entry;
+  logic [4:0]                  window_tag;
+  logic [43:0]                 vec_q;
+
+  logic [WINDOWS-1:0][ENTRY_W-1:0] queue_entry;
+  logic [WINDOWS-1:0][4:0]     queue_tag;
+  logic [1:0]                  head;
+  logic [1:0]                  tail;
+  logic [2:0]                  count;
+
+  logic [3:0][1:0][31:0]       expected_data;
+  logic [3:0][1:0][7:0]        expected_mask;
+  logic [3:0][1:0]             expected_full;
+
+  logic                        vec_valid;
+  logic                        vec_half;
+  logic [1:0]                  vec_slot;
+
+  logic [ENTRY_W-1:0]          head_entry;
+  logic [4:0]                  head_tag;
+  logic [ENTRY_W-1:0]          distance;
+  logic                        have_window;
+  logic                        hit_first;
+  logic                        hit_second;
+  logic                        stale;
+  logic                        window_hit;
+  logic                        push;
+  logic                        pop;
+  logic                        queue_full;
+
+  logic                        fifo_masked;
+  logic                        masked;
+  logic                        active;
+  logic                        half;
+  logic [1:0]                  slot;
+  logic [31:0]                 expected;
+  logic [7:0]                  pin_mask;
+  logic                        present;
+  logic                        consume;
+  logic [31:0]                 difference;
+  logic [7:0]                  pins;
+  logic [3:0]                  beats;
+
+  // port registers
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_valid <= 1'b0;
+      window_entry <= '0;
+      window_tag <= '0;
+      vec_q <= '0;
+    end else begin
+      window_valid <= cmp_valid;
+      window_entry <= cmp_entry;
+      window_tag <= cmp_tag;
+      vec_q <= vec_field;
+    end
+  end
+
+  assign vec_valid = vec_q[40];
+  assign vec_half = vec_q[41];
+  assign vec_slot = vec_q[43:42];
+
+  // window queue
+  assign head_entry = queue_entry[head];
+  assign head_tag = queue_tag[head];
+  assign have_window = (count != 3'd0);
+  assign distance = capture_index - head_entry;
+  assign hit_first = capture_valid && have_window && (distance == '0);
+  assign hit_second = capture_valid && have_window && (distance == ENTRY_W'(1));
+  assign window_hit = hit_first || hit_second;
+
+  // a window whose entries were passed over in a FIFO restart is dropped
+  assign stale = capture_valid && have_window && (distance >= ENTRY_W'(2)) && !distance[ENTRY_W-1];
+
+  assign queue_full = (count == 3'(WINDOWS));
+  assign push = window_valid && !queue_full;
+  assign pop = hit_second || stale;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      queue_entry <= '0;
+      queue_tag <= '0;
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        queue_entry[tail] <= window_entry;
+        queue_tag[tail] <= window_tag;
+        tail <= tail + 2'd1;
+      end
+      if (pop) begin
+        head <= head + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(pop);
+    end
+  end
+
+  // compare in window entries, masked from a FIFO error until the restart
+  assign fifo_masked = masked && !capture_restart;
+  assign active = window_hit && compare_enable && !fifo_masked && !capture_fifo_error;
+  assign half = hit_second;
+  assign slot = head_tag[1:0];
+  assign expected = expected_data[slot][half];
+  assign pin_mask = expected_mask[slot][half];
+  assign present = expected_full[slot][half];
+  assign consume = active && present;
+
+  for (genvar b = 0; b < 4; b++) begin : g_beat
+    assign difference[8*b +: 8] = (captured[8*b +: 8] ^ expected[8*b +: 8]) & ~pin_mask;
+    assign beats[b] = |difference[8*b +: 8];
+  end
+
+  for (genvar p = 0; p < 8; p++) begin : g_pin
+    assign pins[p] = difference[p] || difference[8+p] || difference[16+p] || difference[24+p];
+  end
+
+  assign signature_update = active;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      masked <= 1'b0;
+    end else begin
+      masked <= fifo_masked || capture_fifo_error;
+    end
+  end
+
+  // expected slots, where a new half wins over a compare that empties it
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      expected_data <= '0;
+      expected_mask <= '0;
+      expected_full <= '0;
+    end else begin
+      if (consume) begin
+        expected_full[slot][half] <= 1'b0;
+      end
+      if (vec_valid) begin
+        expected_data[vec_slot][vec_half] <= vec_q[31:0];
+        expected_mask[vec_slot][vec_half] <= vec_q[39:32];
+        expected_full[vec_slot][vec_half] <= 1'b1;
+      end
+    end
+  end
+
+  // results
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vec_credit <= 1'b0;
+      log_valid <= 1'b0;
+      log_marker <= 1'b0;
+      log_tag <= '0;
+      log_half <= 1'b0;
+      log_pins <= '0;
+      log_beats <= '0;
+      strobe_error_event <= 1'b0;
+      missing_event <= 1'b0;
+      overrun_event <= 1'b0;
+      window_overflow_event <= 1'b0;
+    end else begin
+      vec_credit <= consume;
+      log_valid <= (consume && (|difference)) || capture_fifo_error;
+      log_marker <= capture_fifo_error;
+      log_tag <= capture_fifo_error ? 5'd0 : head_tag;
+      log_half <= half && !capture_fifo_error;
+      log_pins <= capture_fifo_error ? 8'd0 : pins;
+      log_beats <= capture_fifo_error ? 4'd0 : beats;
+      strobe_error_event <= window_hit && capture_strobe_error;
+      missing_event <= active && !present;
+      overrun_event <= vec_valid && expected_full[vec_slot][vec_half] && !(consume && (vec_slot == slot) && (vec_half == half));
+      window_overflow_event <= window_valid && queue_full;
+    end
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+module addr_map (
+  input  logic            clk_core,
+  input  logic            core_rst_n,
+
+  // command read of both maps, first in every cycle
+  input  logic            cmd_read,
+  input  logic [8:0]      cmd_addr,
+
+  // table write to one map
+  input  logic [1:0]      table_write,
+  input  logic [8:0]      table_addr,
+  input  logic [31:0]     table_data,
+  output logic [1:0]      table_grant,
+
+  // register window read, last
+  input  logic [1:0]      window_read,
+  input  logic [8:0]      window_addr,
+  output logic [1:0]      window_grant,
+
+  output logic [1:0][31:0] map_data,
+
+  // memory BIST
+  input  logic            bist_mode,
+  input  logic            bist_start,
+  output logic [1:0]      bist_done,
+  output logic [1:0]      bist_fail
+);
+
+  for (genvar m = 0; m < 2; m++) begin : g_map
+    logic        men;
+    logic        wen;
+    logic        ren;
+    logic [8:0]  addr;
+    logic [31:0] dout;
+    logic        march_men;
+    logic        march_wen;
+    logic        march_ren;
+    logic [8:0]  march_addr;
+    logic [31:0] march_din;
+
+    assign men = cmd_read || table_write[m] || window_read[m];
+    assign wen = !cmd_read && table_write[m];
+    assign ren = cmd_read || (!table_write[m] && window_read[m]);
+    assign addr = cmd_read ? cmd_addr : (table_write[m] ? table_addr : window_addr);
+
+    assign table_grant[m] = table_write[m] && !cmd_read;
+    assign window_grant[m] = window_read[m] && !cmd_read && !table_write[m];
+
+    tch_sram_512x32 u_sram (
+      .clk       (clk_core),
+      .men       (men),
+      .wen       (wen),
+      .ren       (ren),
+      .addr      (addr),
+      .din       (table_data),
+      .dout      (dout),
+      .bist_en   (bist_mode),
+      .bist_men  (march_men),
+      .bist_wen  (march_wen),
+      .bist_ren  (march_ren),
+      .bist_addr (march_addr),
+      .bist_din  (march_din)
+    );
+
+    tch_march #(
+      .ADDR_W (9),
+      .DATA_W (32)
+    ) u_march (
+      .clk       (clk_core),
+      .rst_n     (core_rst_n),
+      .start     (bist_start),
+      .bist_men  (march_men),
+      .bist_wen  (march_wen),
+      .bist_ren  (march_ren),
+      .bist_addr (march_addr),
+      .bist_din  (march_din),
+      .dout      (dout),
+      .done      (bist_done[m]),
+      .fail      (bist_fail[m])
+    );
+
+    // read data straight into flops beside the macro
+    always_ff @(posedge clk_core or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        map_data[m] <= '0;
+      end else begin
+        map_data[m] <= dout;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,140 @@
+module bist_ctrl #(
+  parameter int QUIET_CYCLES = 8
+) (
+  input  logic        clk_core,
+  input  logic        core_rst_n,
+  input  logic        mbist_en,
+
+  // to the top's SRAM units and the lanes
+  output logic        bist_hold,
+  output logic        bist_mode,
+  output logic        bist_start,
+
+  // map 0, map 1 and request log, then the lanes
+  input  logic [2:0]  top_done,
+  input  logic [2:0]  top_fail,
+  input  logic [3:0]  lane_done,
+  input  logic [3:0]  lane_fail,
+
+  output logic        mbist_done,
+  output logic        mbist_fail,
+  output logic [8:0]  mbist_status
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    ENTER_HOLD,
+    ENTER_MODE,
+    RUNNING,
+    RESULT,
+    LEAVE_MODE,
+    LEAVE_HOLD
+  } state_t;
+
+  localparam logic [3:0] QUIET_LAST = 4'(QUIET_CYCLES - 1);
+
+  logic mbist_request;
+
+  tch_sync u_mbist_sync (
+    .clk   (clk_core),
+    .rst_n (core_rst_n),
+    .d     (mbist_en),
+    .q     (mbist_request)
+  );
+
+  state_t      state;
+  logic [3:0]  wait_count;
+  logic        wait_over;
+  logic        all_done;
+  logic [6:0]  sram_fail;
+
+  assign wait_over = (wait_count == QUIET_LAST);
+  assign all_done = (&top_done) && (&lane_done);
+
+  // register order: lanes 0 to 3, then map 0, map 1, request log
+  assign sram_fail = {top_fail, lane_fail};
+
+  // every phase lasts QUIET_CYCLES, so the SRAMs are idle around each
+  // change of A_BIST_EN and old done flags have cleared before they are read
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      state <= IDLE;
+      wait_count <= '0;
+      bist_start <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      mbist_status <= '0;
+    end else begin
+      bist_start <= 1'b0;
+      wait_count <= wait_over ? wait_count : wait_count + 4'd1;
+      case (state)
+        IDLE: begin
+          wait_count <= '0;
+          if (mbist_request) begin
+            state <= ENTER_HOLD;
+          end
+        end
+        ENTER_HOLD: begin
+          if (wait_over) begin
+            state <= ENTER_MODE;
+            wait_count <= '0;
+          end
+        end
+        ENTER_MODE: begin
+          if (wait_over) begin
+            state <= RUNNING;
+            wait_count <= '0;
+            bist_start <= 1'b1;
+          end
+        end
+        RUNNING: begin
+          if (wait_over && all_done) begin
+            wait_count <= '0;
+            if (mbist_request) begin
+              state <= RESULT;
+              mbist_done <= 1'b1;
+              mbist_fail <= |sram_fail;
+              mbist_status <= {sram_fail, |sram_fail, 1'b1};
+            end else begin
+              state <= LEAVE_MODE;
+            end
+          end
+        end
+        RESULT: begin
+          wait_count <= '0;
+          if (!mbist_request) begin
+            state <= LEAVE_MODE;
+            mbist_done <= 1'b0;
+            mbist_fail <= 1'b0;
+            mbist_status <= '0;
+          end
+        end
+        LEAVE_MODE: begin
+          if (wait_over) begin
+            state <= LEAVE_HOLD;
+            wait_count <= '0;
+          end
+        end
+        LEAVE_HOLD: begin
+          if (wait_over) begin
+            state <= IDLE;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  // A_BIST_EN and the hold reach the macros, so they reset synchronously
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      bist_hold <= 1'b0;
+      bist_mode <= 1'b0;
+    end else begin
+      bist_hold <= (state != IDLE) || mbist_request;
+      bist_mode <= (state == ENTER_HOLD && wait_over) || (state == ENTER_MODE) || (state == RUNNING)
+                   || (state == RESULT) || (state == LEAVE_MODE && !wait_over);
+    end
+  end
+
+endmodule
