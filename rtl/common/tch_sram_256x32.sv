@@ -1,5 +1,6 @@
 module tch_sram_256x32 (
   input  logic         clk,
+  input  logic         rst_n,
 
   // functional port
   input  logic         men,
@@ -38,17 +39,14 @@ module tch_sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // no access in the cycle before or after A_BIST_EN changes (macro datasheet);
-  // the check starts once the reset has made the inputs known
+  // no access in the cycle before or after A_BIST_EN changes (macro datasheet)
   property quiet_around_bist_switch;
-    @(posedge clk)
-      !$isunknown({bist_en, men, bist_men, $past(bist_en), $past(men), $past(bist_men)}) && $changed(bist_en)
-      |-> !(men || bist_men) && !$past(men || bist_men);
+    @(posedge clk) disable iff (!rst_n)
+      $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
   property quiet_after_bist_switch;
-    @(posedge clk)
-      !$isunknown({$past(bist_en, 2), $past(bist_en), men, bist_men}) && $past($changed(bist_en))
-      |-> !(men || bist_men);
+    @(posedge clk) disable iff (!rst_n)
+      $past($changed(bist_en)) |-> !(men || bist_men);
   endproperty
 
   assert property (quiet_around_bist_switch);
