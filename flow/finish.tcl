@@ -1,0 +1,29 @@
+set stage finish
+set previous route
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/load.tcl
+set started [clock seconds]
+
+# checks on the routed design
+check_placement
+check_wiring
+drt::check_drc -output_file $build_dir/finish_drc.rpt
+check_antennas -report_file $build_dir/finish_antennas.rpt
+
+# timing on extracted wires, slow and fast corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set report $build_dir/finish.rpt
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_clock_skew -digits 3}
+tee -file $report -append -quiet {report_worst_slack -max -digits 3}
+tee -file $report -append -quiet {report_tns -digits 3}
+tee -file $report -append -quiet {report_worst_slack -min -digits 3}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+# hand-off
+write_db $build_dir/finish.odb
+write_def $build_dir/finish.def
+write_verilog $build_dir/$level.v
+write_spef $build_dir/$level.spef
+write_sdc $build_dir/$level.sdc
+puts "finish: [expr {[clock seconds] - $started}] s"

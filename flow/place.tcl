@@ -1,0 +1,45 @@
+set stage place
+set previous floorplan
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/load.tcl
+source $flow_dir/procs.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set started [clock seconds]
+
+# first placement, for the scan order only
+global_placement -density $place_density
+source $flow_dir/scan_stitch.tcl
+if {[file exists $flow_dir/$level/place.tcl]} {
+  source $flow_dir/$level/place.tcl
+}
+
+# placement with the chains
+global_placement -density $place_density -routability_driven
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+detailed_placement
+check_placement
+
+# reports
+set report $build_dir/place.rpt
+estimate_parasitics -placement
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_worst_slack -max -digits 3}
+tee -file $report -append -quiet {report_tns -digits 3}
+tee -file $report -append -quiet {report_worst_slack -min -digits 3}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format end}
+tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+
+write_db $build_dir/place.odb
+write_def $build_dir/place.def
+
+# congestion estimate
+set_routing_layers -signal $signal_layers
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -file $report -append -quiet [list global_route -allow_congestion -verbose -congestion_report_file $build_dir/place_congestion.rpt]
+tee -file $report -append -quiet {report_wire_length -global_route -summary}
+puts "place: [expr {[clock seconds] - $started}] s"

@@ -1,0 +1,117 @@
+set_thread_count 8
+
+set level $::env(LEVEL)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set flow_dir $root/flow
+set build_root $root/build
+set build_dir $build_root/$level
+file mkdir $build_dir
+
+# kit
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib [dict create \
+  slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  typ $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set sram_corner {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+set sram_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_1P_256x32_c2_bm_bist
+}
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# inputs
+if {[info exists ::env(NETLIST)]} {
+  set netlist $::env(NETLIST)
+} else {
+  set netlist $build_dir/synth/$level.v
+}
+if {[info exists ::env(SDC)]} {
+  set sdc_file $::env(SDC)
+} else {
+  set sdc_file $root/constraints/${level}_func.sdc
+}
+set lane_lef $build_root/tch_lane/tch_lane.lef
+
+# timing
+set derate_late 1.05
+set derate_early 0.95
+
+# floorplan
+# the growth is the cell area after the clock tree and its repair over the
+# scan netlist's, measured on the lane (497,000 against 425,400 um2)
+set utilization 0.62
+set macro_halo 40.0
+set macro_band 30.0
+set macro_gap 10.0
+set die_height_max 1673.0
+set south_band 15.12
+set corridor_height 230.0
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set scan_twin {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+switch $level {
+  tch_lane {
+    set area_growth 1.17
+    set north_band 80.0
+    set bank_channel 30.0
+    set north_pin_reach 130.0
+    set south_pin_pitch 4.8
+    set north_pin_spacing 2
+    set signal_layers Metal2-Metal4
+    # the lane has no Metal5, so Metal3 is its only horizontal layer, and
+    # Metal2 carries the side channels with the pin access
+    set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15}
+    set scan_ports {0 1 2 3}
+    set place_density 0.60
+  }
+  tch_top {
+    set lane_channel 20.16
+    set die_width_max 4183.0
+    set row_gap 2.0
+    set sram_gap 20.16
+    set area_growth 1.17
+    # the corridor left by the die height holds no 40 um halo and a flop
+    # band under the SRAMs, so the read-data flops keep a 6 um halo
+    set macro_halo 6.0
+    set vec_stage_density 0.6
+    set signal_layers Metal2-Metal5
+    set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+    set scan_ports {16 17 18 19}
+    set place_density 0.60
+  }
+}
+
+# scan
+set scan_chains 4
+set scan_band 40.0
+set scan_spread 0.08
+set lockup_master sg13g2_dllrq_1
+set tie_high_master sg13g2_tiehi
+
+# placement
+set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# clock tree
+# the kit's fanout limit of 8 binds the leaves of the tree too, and hold
+# into the SRAMs needs a margin of 0.1 ns
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_max_skew 0.15
+set hold_margin 0.1
+
+# routing
+# fill without decap cells, which break the kit's rule M1.b
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

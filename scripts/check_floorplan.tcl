@@ -1,0 +1,509 @@
+# holds a placed or routed level to the floorplan and scan targets.
+# LEVEL=tch_lane DEF=build/tch_lane/place.def openroad -exit scripts/check_floorplan.tcl
+# it reads only LEF and DEF, so any OpenROAD-based tool can run it. The exit
+# status is 1 on any failed item and on anything that cannot be checked.
+
+set level $::env(LEVEL)
+set root [file normalize [file join [file dirname [info script]] ..]]
+set def_file $::env(DEF)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# targets
+set utilization_target 62.0
+set utilization_tolerance 5.0
+set macro_halo 40.0
+set channel_max 30.0
+set die_area_max 7.0
+set die_width_max 4183.0
+set die_height_max 1673.0
+set aspect_range {2.25 2.75}
+set scan_balance 0.10
+switch $level {
+  tch_lane {
+    set scan_ports {0 1 2 3}
+    set top_signal_layer Metal4
+    set supply_pin_layer TopMetal1
+  }
+  tch_top {
+    set scan_ports {16 17 18 19}
+    set top_signal_layer Metal5
+    set supply_pin_layer TopMetal2
+  }
+  default {
+    puts "check_floorplan: unknown level $level"
+    exit 1
+  }
+}
+set signal_pin_layers {Metal2 Metal3}
+set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+
+# design
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master {512x64 512x32 256x32} {
+  read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${master}_c2_bm_bist.lef
+}
+if {$level eq "tch_top"} {
+  read_lef $root/build/tch_lane/tch_lane.lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+set failures 0
+proc result {item ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr failures
+  }
+}
+
+proc um {value} {
+  global dbu
+  return [expr {$value / double($dbu)}]
+}
+
+proc box {object} {
+  set b [$object getBBox]
+  return [list [um [$b xMin]] [um [$b yMin]] [um [$b xMax]] [um [$b yMax]]]
+}
+
+proc is_filler {master} {
+  return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
+}
+
+# instances by kind
+set srams {}
+set lanes {}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match RM_IHPSG13_* [$master getName]]} {
+    lappend srams $inst
+  } elseif {[$master getName] eq "tch_lane"} {
+    lappend lanes $inst
+  } elseif {![is_filler $master]} {
+    lappend cells $inst
+  }
+}
+
+# utilization
+# a lane is judged over its core. The top is judged over its own area, the
+# core less the lanes, since the lanes are judged on their own.
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set used 0.0
+foreach inst [concat $cells $srams] {
+  set master [$inst getMaster]
+  set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set own_area $core_area
+foreach inst $lanes {
+  lassign [box $inst] x1 y1 x2 y2
+  set own_area [expr {$own_area - ($x2 - $x1) * ($y2 - $y1)}]
+}
+set utilization [expr {100.0 * $used / $own_area}]
+result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f" $utilization $own_area $utilization_target $utilization_tolerance]
+
+# macro orientation
+foreach inst [concat $srams $lanes] {
+  result orientation/[$inst getName] [expr {[$inst getOrient] eq "R0"}] [$inst getOrient]
+}
+
+# keep-outs: no cell within the halo below an SRAM's pin edge
+foreach sram $srams {
+  lassign [box $sram] x1 y1 x2 y2
+  set inside 0
+  foreach inst $cells {
+    lassign [box $inst] a1 b1 a2 b2
+    if {$a2 > $x1 && $a1 < $x2 && $b2 > $y1 - $macro_halo && $b1 < $y1} {
+      incr inside
+    }
+  }
+  result keepout/[$sram getName] [expr {$inside == 0}] "$inside cells within $macro_halo um of the pin edge"
+}
+
+# pin sides and layers
+proc pin_side {bterm} {
+  global block
+  set die [$block getDieArea]
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return none
+  }
+  set b [[lindex $pins 0] getBBox]
+  if {[$b yMin] <= [$die yMin]} {
+    return south
+  } elseif {[$b yMax] >= [$die yMax]} {
+    return north
+  } elseif {[$b xMin] <= [$die xMin]} {
+    return west
+  } elseif {[$b xMax] >= [$die xMax]} {
+    return east
+  }
+  return inside
+}
+
+proc pin_layer {bterm} {
+  set pins [$bterm getBPins]
+  if {[llength $pins] == 0} {
+    return none
+  }
+  return [[[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer] getName]
+}
+
+proc pin_x {bterm} {
+  set b [[lindex [$bterm getBPins] 0] getBBox]
+  return [um [expr {([$b xMin] + [$b xMax]) / 2}]]
+}
+
+proc expected_side {level name} {
+  if {$level eq "tch_lane"} {
+    return [expr {[string match pe_* $name] ? "south" : "north"}]
+  }
+  if {[string match pe_* $name] || $name in {rx_clk rx_rst_n}} {
+    return south
+  }
+  if {[string match vec_in* $name] || [string match vec_credit* $name]} {
+    return west
+  }
+  if {[string match vec_out* $name]} {
+    return east
+  }
+  return north
+}
+
+set wrong_side {}
+set wrong_layer {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    if {[pin_layer $bterm] ne $supply_pin_layer} {
+      lappend wrong_layer $name
+    }
+    continue
+  }
+  if {[pin_side $bterm] ne [expected_side $level $name]} {
+    lappend wrong_side "$name ([pin_side $bterm])"
+  }
+  if {[pin_layer $bterm] ni $signal_pin_layers} {
+    lappend wrong_layer "$name ([pin_layer $bterm])"
+  }
+}
+result pin_sides [expr {[llength $wrong_side] == 0}] "[llength $wrong_side] on the wrong edge [lrange $wrong_side 0 4]"
+result pin_layers [expr {[llength $wrong_layer] == 0}] "[llength $wrong_layer] on the wrong layer [lrange $wrong_layer 0 4]"
+
+# south pin order
+proc bus_bits {bus} {
+  global block
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp "^${bus}(\\\[(\\d+)\\\])?\$" [$bterm getName] -> - index]} {
+      lappend bits [list [expr {$index eq "" ? 0 : $index}] $bterm]
+    }
+  }
+  return [lmap bit [lsort -integer -index 0 $bits] {lindex $bit 1}]
+}
+
+proc in_order {groups} {
+  set last -1e9
+  foreach group $groups {
+    foreach bterm $group {
+      set x [pin_x $bterm]
+      if {$x <= $last} {
+        return 0
+      }
+      set last $x
+    }
+  }
+  return 1
+}
+
+if {$level eq "tch_lane"} {
+  set order {}
+  foreach bus {pe_rx_data pe_rx_strb pe_tx_data pe_tx_strb pe_tx_oe} {
+    lappend order [bus_bits $bus]
+  }
+  result pin_order [in_order $order] "pe_rx_data, pe_rx_strb, pe_tx_data, pe_tx_strb, pe_tx_oe west to east"
+} else {
+  set lane_master [[ord::get_db] findMaster tch_lane]
+  set order {}
+  foreach k {0 1 command 2 3} {
+    if {$k eq "command"} {
+      lappend order [concat [bus_bits pe_cmd_data] [bus_bits pe_cmd_ck] [bus_bits rx_clk] [bus_bits rx_rst_n]]
+      continue
+    }
+    set group {}
+    foreach bus {rx_data rx_strb tx_data tx_strb tx_oe} {
+      lappend group {*}[bus_bits pe_[string range $bus 0 1]${k}_[string range $bus 3 end]]
+    }
+    lappend order $group
+  }
+  result pin_order [in_order [lrange $order 0 1]] "lane 0 west of lane 1"
+  set sequence_ok 1
+  foreach left [lrange $order 0 3] right [lrange $order 1 4] {
+    set left_max [tcl::mathfunc::max {*}[lmap b $left {pin_x $b}]]
+    set right_min [tcl::mathfunc::min {*}[lmap b $right {pin_x $b}]]
+    if {$left_max >= $right_min} {
+      set sequence_ok 0
+    }
+  }
+  result pin_groups $sequence_ok "lane 0, lane 1, command group, lane 2, lane 3 west to east"
+
+  # each lane's port right below the lane's own pin
+  set misplaced 0
+  set compared 0
+  foreach inst $lanes {
+    lassign [box $inst] lx
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match pe_* $pin] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach bterm [[$iterm getNet] getBTerms] {
+        set b [[$iterm getMTerm] getBBox]
+        set lane_pin_x [expr {$lx + [um [expr {([$b xMin] + [$b xMax]) / 2}]]}]
+        incr compared
+        if {abs([pin_x $bterm] - $lane_pin_x) > 0.01} {
+          incr misplaced
+        }
+      }
+    }
+  }
+  result pins_below_lanes [expr {$compared > 0 && $misplaced == 0}] "$misplaced of $compared ports off their lane pin"
+
+  # lanes and channels
+  set boxes [lsort -real -index 0 [lmap inst $lanes {box $inst}]]
+  result lanes [expr {[llength $boxes] == 4}] "[llength $boxes] lanes"
+  if {[llength $boxes] == 4} {
+    set bottoms [lsort -unique [lmap b $boxes {lindex $b 1}]]
+    result lane_row [expr {[llength $bottoms] == 1}] "lane bottoms at $bottoms um"
+    foreach {a b} {0 1 2 3} {
+      set channel [expr {[lindex $boxes $b 0] - [lindex $boxes $a 2]}]
+      result channel_$a$b [expr {$channel <= $channel_max}] [format "%.2f um" $channel]
+    }
+  }
+  set die [$block getDieArea]
+  set width [um [$die dx]]
+  set height [um [$die dy]]
+  set area [expr {$width * $height / 1e6}]
+  result die_area [expr {$area <= $die_area_max && $width <= $die_width_max && $height <= $die_height_max}] \
+    [format "%.2f x %.2f um, %.3f mm2" $width $height $area]
+  set aspect [expr {$width / $height}]
+  result die_aspect [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
+    [format "%.2f:1" $aspect]
+}
+
+# scan chains
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      return [$cell getName]
+    }
+  }
+  return none
+}
+
+# repair puts buffers, inverter pairs and delay cells on scan and enable
+# nets; the checks look through them.
+proc passes_through {inst} {
+  return [regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# the next scan input on a net
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dl* $master])} {
+        return $iterm
+      }
+      if {$pin eq "A" && [passes_through $inst]} {
+        lappend nets [output_of $inst]
+      }
+    }
+  }
+  return ""
+}
+
+proc reaches {net target} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq $target} {
+      return 1
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "A" && [passes_through $inst]} {
+        lappend nets [output_of $inst]
+      }
+    }
+  }
+  return 0
+}
+
+set scan_flops [dict create]
+foreach inst $cells {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    dict set scan_flops [$inst getName] 0
+  }
+}
+set lengths {}
+foreach port $scan_ports {
+  set scan_in [$block findBTerm "scan_in\[$port\]"]
+  set scan_out [$block findBTerm "scan_out\[$port\]"]
+  if {$scan_in eq "NULL" || $scan_out eq "NULL"} {
+    result chain_$port 0 "no scan port"
+    continue
+  }
+  set net [$scan_in getNet]
+  set count 0
+  set last ""
+  set root ""
+  set unguarded 0
+  set latch_before 0
+  set ended 0
+  while {$net ne "NULL" && $count <= [dict size $scan_flops]} {
+    if {[reaches $net [$scan_out getNet]]} {
+      set ended 1
+      break
+    }
+    set iterm [next_in_chain $net]
+    if {$iterm eq ""} {
+      break
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      set this_root [clock_root $inst]
+      if {$root ne "" && $this_root ne $root && !$latch_before} {
+        incr unguarded
+      }
+      set root $this_root
+      set latch_before 0
+      dict incr scan_flops [$inst getName]
+      incr count
+      set last [$inst getName]
+      set net [[$inst findITerm Q] getNet]
+    } else {
+      set latch_before 1
+      set net [[$inst findITerm Q] getNet]
+    }
+  }
+  lappend lengths $count
+  result chain_$port [expr {$ended && $count > 0}] "$count flops, ends on $last"
+  result chain_${port}_end [expr {![string match *sync_stage1* $last]}] "last flop $last"
+  result chain_${port}_lockups [expr {$unguarded == 0}] "$unguarded clock-tree changes without a lockup latch"
+}
+if {[llength $lengths] > 0} {
+  set longest [tcl::mathfunc::max {*}$lengths]
+  set shortest [tcl::mathfunc::min {*}$lengths]
+  result scan_balance [expr {$longest > 0 && ($longest - $shortest) <= $scan_balance * $longest}] \
+    "chains of $lengths flops"
+}
+set missing 0
+set twice 0
+dict for {name seen} $scan_flops {
+  if {$seen == 0} {
+    incr missing
+  } elseif {$seen > 1} {
+    incr twice
+  }
+}
+result scan_coverage [expr {$missing == 0 && $twice == 0}] \
+  "[dict size $scan_flops] scan flops, $missing on no chain, $twice on two"
+
+# scan enable through a buffer tree to every scan flop
+set enable_net [[$block findBTerm scan_en] getNet]
+set reached [dict create]
+set nets [list $enable_net]
+set widest 0
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$iterm getInst]
+    if {[passes_through $inst]} {
+      lappend nets [output_of $inst]
+    } elseif {[[$iterm getMTerm] getName] eq "SCE" && [dict exists $scan_flops [$inst getName]]} {
+      dict set reached [$inst getName] 1
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+result scan_enable [expr {[dict size $reached] == [dict size $scan_flops]}] \
+  "[dict size $reached] of [dict size $scan_flops] scan enables reached from scan_en"
+result scan_enable_tree [expr {$widest <= 8}] "largest fanout in the tree $widest"
+
+# routing layers
+set limit [lsearch $layer_order $top_signal_layer]
+set high 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [lsearch $layer_order [$layer getName]] > $limit} {
+      incr high
+      break
+    }
+  }
+}
+result routing_layers [expr {$high == 0}] "$high signal nets above $top_signal_layer"
+
+puts "check_floorplan: $level, $failures failed"
+if {$failures > 0} {
+  exit 1
+}
