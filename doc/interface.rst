@@ -201,15 +201,19 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
   compare and restarts at the fill target.
 
 An entry is idle when its command is a no-operation (see `Commands`_) and it lies outside
-every write window (see `Write commands`_). The DUT must leave one idle entry in 32 for the
-rate correction to keep up with a 3% clock difference.
+every write window (see `Write commands`_). One idle entry in ``N`` entries keeps up with a
+clock difference of one entry in ``N+1``, so the DUT must leave one idle entry in 32 for a
+difference of up to 3.0%.
 
-The fill target is 4 after reset. Writes below ``FILL_MIN`` give ``FILL_MIN``, and writes
-above ``FIFO_DEPTH-7`` give ``FIFO_DEPTH-7``. At ``FILL_MIN`` no hold can happen before an
-underflow, so that target serves latency measurement only, with a DUT no slower than
-``clk_core``. Each entry of fill above ``FILL_MIN`` adds one
-cycle to the read latency. The lanes read two cycles after the command group, so their fill
-is two entries higher, and each lane flags its own overflow above ``FIFO_DEPTH-4``.
+The fill target is 5 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 6 at
+``FIFO_DEPTH`` = 14), and writes outside the range take its nearer end. The synchronized write
+pointer trails the true one by up to three entries, so a target of 2 underflows on
+synchronizer timing alone. At the minimum target of 3 no hold can act before an underflow, so
+that target serves latency measurement with a DUT no slower than ``clk_core``. From 5 upwards
+both holds and skips act. With a fast DUT the fill reaches the target plus two, which sets the
+upper end. Each entry of fill above the minimum adds one cycle to the read latency. The lanes
+read two cycles after the command group and trail it by one to three entries. Each lane flags
+its own underflow below ``FILL_MIN`` and overflow above ``FIFO_DEPTH-3``.
 
 Deskew, strobe and beats
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -284,7 +288,7 @@ source if the lane's ``PRBS`` bit is set. A burst is two consecutive cycles with
 Reads enter a request queue of 8 entries, which is bypassed when empty. Bursts leave in
 command order, one every two cycles at most. The read latency is the number of ``clk_core``
 cycles from the ``rx_clk`` edge that samples the command's last sample at the port to the
-first ``clk_core`` edge at which ``pe_tx*_oe`` is high. At ``FILL_TARGET`` = ``FILL_MIN`` and
+first ``clk_core`` edge at which ``pe_tx*_oe`` is high. At the minimum ``FILL_TARGET`` of 3 and
 ``RL_EXTRA`` = 0, with an empty queue, it is at most 15 cycles. ``RL_EXTRA`` adds whole cycles.
 A read that can't be driven at its time, because the previous burst still holds the lane, is
 driven as soon as the lane is free and sets ``STATUS.drive_late``. A read that finds the
@@ -295,7 +299,9 @@ Write commands
 ~~~~~~~~~~~~~~
 
 A write at entry ``e`` opens a write window on every enabled lane at entries ``e + WL`` and
-``e + WL + 1`` (``WL`` from register ``LATENCY``, 4 to 31, default 8, writes below 4 give 4). Entries are counted in DUT
+``e + WL + 1`` (``WL`` from register ``LATENCY``, 8 to 31, default 8, writes below 8 give 8).
+A write's window reaches the rate correction several cycles after the write is read, and a
+shorter latency would let a window entry be skipped as idle before it is marked. Entries are counted in DUT
 cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
 (half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
 that finds the queue full is dropped and sets the lane's ``window_overflow`` flag. A window
@@ -338,13 +344,20 @@ start, the lane:
 1. updates its signature: ``SIGNATURE = step(SIGNATURE) ^ captured``, where ``step`` is one
    left shift of the 32-bit Galois register with feedback ``0x04C11DB7`` from bit 31;
 2. if the window's half of slot ``tag[1:0]`` is full, compares the captured word with it,
-   ignoring masked pins, empties the half and pulses ``vec_credit``;
+   ignoring masked pins;
 3. if that half is empty, sets ``expected_missing`` and compares nothing;
 4. if any compared bit differs, counts a mismatching cycle (``FAIL_COUNT``) and writes a
    fail-log entry.
 
-Sequencer and DUT run on different clocks, so the sequencer sends expected data ahead and
-paces itself by ``vec_credit``: each lane starts with eight credits, one per half.
+In every window entry, compared or not (compare disabled, FIFO error, half missing), the lane
+empties the window's half if it is full and pulses ``vec_credit`` once. Sequencer and DUT run
+on different clocks, so the sequencer sends expected data ahead and paces itself by the
+credits. Each lane starts with eight credits, one per half. The sequencer sends the half for a
+slot only after the credit of the last window that used that slot and half. Two writes that
+are outstanding at once must name different slots. A half that arrives in the cycle of its
+window, or later, is late: it is stored, and the next write on that slot and half finds it
+already full and sets ``expected_overrun``. A window dropped because its entries have passed
+returns no credit. After a FIFO error the sequencer counts its credits again from ``STATUS``.
 
 .. list-table:: Fail-log entry
    :header-rows: 1
@@ -456,8 +469,8 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
    * - ``0x0002``
      - ``FILL_TARGET``
      - RW
-     - 4
-     - [4:0] fill target; a write restarts the FIFOs
+     - 5
+     - [4:0] fill target, 3 to ``FIFO_DEPTH-8``; a write restarts the FIFOs
    * - ``0x0003``
      - ``LATENCY``
      - RW
@@ -684,6 +697,9 @@ Requests that meet
      - No compare, ``expected_missing`` set, signature still updated.
    * - Expected half arriving into a full half
      - Overwritten, ``expected_overrun`` set.
+   * - Expected half arriving at or after its window
+     - Late. The window finds it missing, and the next field for that half sets
+       ``expected_overrun``.
    * - Fail log full, stop mode
      - Entry lost and counted, ``fail_full`` set.
    * - Fill above target, idle entry next

@@ -1,7 +1,7 @@
 package tch_pkg;
 
   // alignment FIFO depth, even, 6 to 20
-  localparam int FIFO_DEPTH = 20;
+  localparam int FIFO_DEPTH = 14;
 
   // pointers count 0 .. 2*FIFO_DEPTH-1 and cross clocks in a 6-bit Gray code
   localparam int PTR_W = 6;
@@ -18,17 +18,19 @@ package tch_pkg;
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;
 
-  // fill limits: entries r and r+1 visible, and room for the write side
-  // that runs ahead of its synchronized pointer; the lanes read two cycles
-  // behind the command group, so their fill is two entries higher
+  // fill limits. A window reads entries r and r+1. The lanes trail the
+  // command group by one to three entries, and the write side runs up to
+  // three entries ahead of its synchronized pointer. The target range is the
+  // one at which both holds and skips keep the fill inside the limits.
   localparam int FILL_MIN = 2;
   localparam int FILL_MAX = FIFO_DEPTH - 6;
-  localparam int LANE_FILL_MAX = FIFO_DEPTH - 4;
-  localparam int FILL_TARGET_MAX = FIFO_DEPTH - 7;
-  localparam int FILL_TARGET_RESET = 4;
+  localparam int LANE_FILL_MAX = FIFO_DEPTH - 3;
+  localparam int FILL_TARGET_MIN = 3;
+  localparam int FILL_TARGET_MAX = FIFO_DEPTH - 8;
+  localparam int FILL_TARGET_RESET = 5;
 
   // write latency bounds, in DUT cycles
-  localparam int WL_MIN = 4;
+  localparam int WL_MIN = 8;
   localparam int WL_MAX = 31;
 
   // 32-bit Galois feedback for the signatures and the PRBS source

@@ -73,6 +73,7 @@ module lane_compare (
 
   logic                        fifo_masked;
   logic                        masked;
+  logic                        release_half;
   logic                        active;
   logic                        half;
   logic [1:0]                  slot;
@@ -149,6 +150,10 @@ module lane_compare (
   assign present = expected_full[slot][half];
   assign consume = active && present;
 
+  // every window half frees its expected half and returns a credit, compared
+  // or not, so the sequencer's credit count never drifts
+  assign release_half = window_hit && present;
+
   for (genvar b = 0; b < 4; b++) begin : g_beat
     assign difference[8*b +: 8] = (captured[8*b +: 8] ^ expected[8*b +: 8]) & ~pin_mask;
     assign beats[b] = |difference[8*b +: 8];
@@ -175,7 +180,7 @@ module lane_compare (
       expected_mask <= '0;
       expected_full <= '0;
     end else begin
-      if (consume) begin
+      if (release_half) begin
         expected_full[slot][half] <= 1'b0;
       end
       if (vec_valid) begin
@@ -201,7 +206,7 @@ module lane_compare (
       overrun_event <= 1'b0;
       window_overflow_event <= 1'b0;
     end else begin
-      vec_credit <= consume;
+      vec_credit <= window_hit;
       log_valid <= (consume && (|difference)) || capture_fifo_error;
       log_marker <= capture_fifo_error;
       log_tag <= capture_fifo_error ? 5'd0 : head_tag;
@@ -210,7 +215,7 @@ module lane_compare (
       log_beats <= capture_fifo_error ? 4'd0 : beats;
       strobe_error_event <= window_hit && capture_strobe_error;
       missing_event <= active && !present;
-      overrun_event <= vec_valid && expected_full[vec_slot][vec_half] && !(consume && (vec_slot == slot) && (vec_half == half));
+      overrun_event <= vec_valid && expected_full[vec_slot][vec_half] && !(release_half && (vec_slot == slot) && (vec_half == half));
       window_overflow_event <= window_valid && queue_full;
     end
   end

@@ -165,8 +165,8 @@ module reg_port (
 
   always_comb begin
     target_written = wdata_q[4:0];
-    if (target_written < 5'(FILL_MIN)) begin
-      target_written = 5'(FILL_MIN);
+    if (target_written < 5'(FILL_TARGET_MIN)) begin
+      target_written = 5'(FILL_TARGET_MIN);
     end else if (target_written > 5'(FILL_TARGET_MAX)) begin
       target_written = 5'(FILL_TARGET_MAX);
     end
