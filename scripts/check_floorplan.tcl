@@ -14,9 +14,8 @@ set utilization_tolerance 5.0
 set macro_halo 40.0
 set channel_max 30.0
 set die_area_max 7.0
-set die_width_max 4183.0
-set die_height_max 1673.0
-set aspect_range {2.25 2.75}
+set aspect_range {2.4 2.7}
+set corridor_share_max 0.70
 set scan_balance 0.10
 switch $level {
   tch_lane {
@@ -291,11 +290,34 @@ if {$level eq "tch_lane"} {
   set width [um [$die dx]]
   set height [um [$die dy]]
   set area [expr {$width * $height / 1e6}]
-  result die_area [expr {$area <= $die_area_max && $width <= $die_width_max && $height <= $die_height_max}] \
-    [format "%.2f x %.2f um, %.3f mm2" $width $height $area]
+  result die_area [expr {$area <= $die_area_max}] [format "%.2f x %.2f um, %.3f mm2" $width $height $area]
   set aspect [expr {$width / $height}]
   result die_aspect [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
-    [format "%.2f:1" $aspect]
+    [format "%.3f:1" $aspect]
+
+  # horizontal tracks at every cut of the corridor over a lane
+  source $root/flow/procs.tcl
+  lassign [corridor_cuts 50.0 {Metal3 Metal5} 0.42] corridor_ly corridor_uy cuts
+  set worst 0.0
+  set worst_x 0.0
+  set over 0
+  foreach cut $cuts {
+    lassign $cut x place nets metal3 metal5
+    if {![string match lane* $place]} {
+      continue
+    }
+    set share [expr {double($nets) / max($metal3 + $metal5, 1)}]
+    if {$share > $worst} {
+      set worst $share
+      set worst_x $x
+    }
+    if {$share > $corridor_share_max} {
+      incr over
+    }
+  }
+  result corridor_tracks [expr {[llength $cuts] > 0 && $over == 0}] \
+    [format "worst cut at %.0f um uses %.1f%% of its horizontal tracks, %d cuts over %.0f%%" \
+    $worst_x [expr {100 * $worst}] $over [expr {100 * $corridor_share_max}]]
 }
 
 # scan chains

@@ -1,0 +1,182 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+LEVELS := tch_lane tch_top
+STAGES := floorplan place cts route finish
+
+# sources, the package first
+COMMON_RTL := rtl/common/tch_pkg.sv $(filter-out rtl/common/tch_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+LANE_RTL := $(sort $(wildcard rtl/lane/*.sv))
+TOP_RTL := $(sort $(wildcard rtl/top/*.sv))
+RTL_tch_lane := $(COMMON_RTL) $(LANE_RTL)
+RTL_tch_top := $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)
+BLACKBOX_tch_lane := -
+BLACKBOX_tch_top := tch_lane
+BENCH := tb/tch_model_pkg.sv tb/tch_tb.sv
+
+TESTS := workload latency bist bist_traffic reset_rx reset_core reset_both phases slow_dut fast_dut expected tables
+
+# the top is placed on the lane's abstract and timing views, written from the
+# lane's last stage; sign-off also takes the typical view
+LANE_VIEW_STAGE ?= $(lastword $(foreach stage,$(STAGES),$(if $(wildcard flow/$(stage).tcl),$(stage))))
+LANE_ABSTRACT := build/tch_lane/tch_lane.lef build/tch_lane/tch_lane_slow.lib build/tch_lane/tch_lane_fast.lib
+LANE_VIEWS := $(LANE_ABSTRACT) build/tch_lane/tch_lane_typ.lib build/tch_lane/final.gds
+
+# CI runs the layout of each level through routing, or as far as the stage
+# scripts are written
+CI_STAGE ?= $(lastword synth $(foreach stage,floorplan place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage))))
+CI_STAGE_tch_lane ?= $(CI_STAGE)
+CI_STAGE_tch_top ?= $(CI_STAGE)
+
+# flow settings that every stage reads
+FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)))
+
+.PHONY: all synth flow test lint bench ci ci-flow early signoff views sim equiv clean FORCE \
+  $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-early)
+
+all: synth
+
+# build/ is a link on the team's machines and a plain folder elsewhere
+build/.folder:
+	@if [ ! -d build ]; then mkdir build; fi
+	@touch $@
+
+# synthesis
+define synth_rules
+build/$(1)/synth/inputs.sha256: FORCE | build/.folder
+	@scripts/stamp $$@ $$(RTL_$(1)) constraints/$(1)_func.sdc constraints/$(1)_common.sdc tools/synth.tcl
+
+build/$(1)/synth/$(1).v: build/$(1)/synth/inputs.sha256
+	@echo "synthesis of $(1)"
+	@rm -rf build/$(1)/synth/stages build/$(1)/synth/modules
+	$$(call synthesize,$(1),constraints/$(1)_func.sdc,build/$(1)/synth,$$(BLACKBOX_$(1)),flat,$$(RTL_$(1)))
+	@mkdir -p build/$(1)/synth/modules
+	$$(call synthesize,$(1),constraints/$(1)_func.sdc,build/$(1)/synth/modules,$$(BLACKBOX_$(1)),modules,$$(RTL_$(1)))
+	python3 scripts/cell_table.py build/$(1)/synth/modules/$(1).json build/$(1)/synth/$(1).json | tee build/$(1)/synth/cell_table.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
+
+# layout stages, each on the database of the one before
+PREVIOUS_place := floorplan
+PREVIOUS_cts := place
+PREVIOUS_route := cts
+PREVIOUS_finish := route
+stage_input = $(if $(PREVIOUS_$(2)),build/$(1)/$(PREVIOUS_$(2)).odb,build/$(1)/synth/$(1).v)
+stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE_ABSTRACT))
+
+define stage_rules
+build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2))
+	@scripts/stamp $$@ $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2)) flow/$(2).tcl \
+	  $$(FLOW_COMMON) $$(sort $$(wildcard flow/$(1)/*)) $$(wildcard constraints/$(1)_*.sdc)
+
+build/$(1)/$(2).odb: build/$(1)/$(2).sha256
+	@echo "$(2) of $(1)"
+	$$(call run_stage,$(1),$(2))
+
+$(1)-$(2): build/$(1)/$(2).odb
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
+
+$(LEVELS): %: build/%/finish.odb
+flow: $(LEVELS)
+
+# views of the lane; the slow one comes with the abstract
+build/tch_lane/tch_lane_%.lib: build/tch_lane/$(LANE_VIEW_STAGE).odb
+	$(call write_views,tch_lane,$(LANE_VIEW_STAGE),$*)
+
+build/tch_lane/tch_lane.lef: build/tch_lane/tch_lane_slow.lib
+	@test -f $@ || { echo "$@ was not written with the lane's slow view"; exit 1; }
+
+# the stages write a DEF beside each database, which sign-off reads; DEF from
+# an older database is written again here
+build/%/finish.def: build/%/finish.odb
+	@test $@ -nt $< || $(call write_def,$<,$@)
+
+build/%/place.def: build/%/place.odb
+	@test $@ -nt $< || $(call write_def,$<,$@)
+
+KLAYOUT ?= klayout
+build/%/final.gds: build/%/finish.def
+	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd level=$* -rd def=$< -rd gds=$@
+
+build/tch_top/final.gds: build/tch_lane/final.gds build/tch_lane/tch_lane.lef
+
+# lint of the RTL; the kit's cell and SRAM models are read as libraries and
+# their own warnings are left out
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach sram,512x64 256x32 512x32,$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(sram)_c2_bm_bist.v)
+
+lint: | build/.folder
+	@mkdir -p build/lint
+	verilator --lint-only -Wall -Wno-fatal --timescale 1ns/1ps --top-module tch_top \
+	  $(KIT_MODELS:%=-v %) $(RTL_tch_top) > build/lint/lint.log 2>&1 || { cat build/lint/lint.log; exit 1; }
+	@if grep -E '^%(Warning|Error)' build/lint/lint.log | grep -v '$(KIT)/'; then \
+	  echo "lint: the RTL has the warnings above"; exit 1; fi
+	@echo "lint: no warning on the RTL"
+
+# the lane is tested where it stands, by the top's bench, so its own run reads the design alone
+bench: | build/.folder
+	signoff run signoff/tch_top.toml --only lock,design,bench --out build/signoff_test/tch_top
+	signoff run signoff/tch_lane.toml --only lock,design --out build/signoff_test/tch_lane
+
+test: lint bench
+
+sim: | build/.folder
+	@mkdir -p build/sim
+	$(foreach test,$(TESTS),$(call simulate,tch_tb,$(KIT_MODELS:%=-v %) $(RTL_tch_top) $(BENCH),+test=$(test),build/sim/$(test).log) &&) true
+
+# constraints and taps before routing, on the placed design where CI places it
+early_input = $(if $(filter synth floorplan,$(CI_STAGE_$(1))),build/$(1)/synth/$(1).v,build/$(1)/place.def)
+
+# until the lane is laid out, the top is timed on views of the synthesized lane
+EARLY_LANE_VIEWS := build/tch_lane/synth/views
+
+build/tch_lane/synth/views/tch_lane_%.lib: build/tch_lane/synth/tch_lane.v
+	@mkdir -p $(@D)
+	$(call lane_view,$*,$<,$@)
+
+tch_lane-early: $(call early_input,tch_lane)
+	signoff run signoff/tch_lane.toml --early $< --out build/signoff_early/tch_lane
+
+tch_top-early: $(call early_input,tch_top) $(foreach corner,slow typ fast,$(EARLY_LANE_VIEWS)/tch_lane_$(corner).lib)
+	signoff run signoff/tch_top.toml -D lane_views=$(EARLY_LANE_VIEWS) --early $< --out build/signoff_early/tch_top
+
+early: $(LEVELS:%=%-early)
+
+# equivalence of each synthesized netlist with the RTL
+CLOCKS_tch_lane := clk_core,rx_clk
+CLOCKS_tch_top := clk_core,rx_clk,scan_clk
+define equiv_rules
+$(1)-equiv: build/$(1)/synth/$(1).v
+	$$(call equivalence,$(1),build/$(1)/synth/$(1).v,build/$(1)/synth/stages,build/$(1)/equiv,$$(BLACKBOX_$(1)),$$(CLOCKS_$(1)),$$(RTL_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
+equiv: $(LEVELS:%=%-equiv)
+
+# continuous integration: the layout of each level runs as far as CI_STAGE says
+ci_target = $(if $(filter synth,$(CI_STAGE_$(1))),build/$(1)/synth/$(1).v,build/$(1)/$(CI_STAGE_$(1)).odb)
+ci-flow: $(foreach level,$(LEVELS),$(call ci_target,$(level)))
+	@$(foreach level,$(LEVELS),echo "layout of $(level) in CI: up to $(CI_STAGE_$(level))";)
+
+ci:
+	.ci/run
+
+# whole sign-off runs from the finished layouts, the lane first
+signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
+	signoff run signoff/tch_lane.toml
+	signoff run signoff/tch_top.toml
+
+# hand-off views of each level
+views: $(LANE_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
+	$(foreach corner,slow typ fast,$(call write_views,tch_top,finish,$(corner)) &&) true
+
+clean:
+	rm -rf $(LEVELS:%=build/%) build/signoff_test build/signoff_early build/sim build/.folder

@@ -1,0 +1,109 @@
+# mode is func, mbist or shift, set by the mode file that sources this one
+
+# clocks
+if {$mode eq "shift"} {
+  create_clock -name scan_clk -period 40.0 [get_ports scan_clk]
+} else {
+  create_clock -name clk_core -period 7.843 [get_ports clk_core]
+  create_clock -name rx_clk -period 7.633 [get_ports rx_clk]
+}
+set_clock_uncertainty -setup 0.235 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# test modes
+set mbist_request [get_pins u_bist_ctrl.u_mbist_sync.sync_stage2*/Q]
+switch $mode {
+  func {
+    # scan is off and the clock muxes pass the functional clocks
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # the synchronized BIST request stays low in functional operation
+    set_case_analysis 0 $mbist_request
+  }
+  mbist {
+    # scan is off and the clock muxes pass the functional clocks
+    set_case_analysis 0 [get_ports scan_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    # the synchronized BIST request stays high while BIST runs
+    set_case_analysis 1 $mbist_request
+  }
+  shift {
+    # scan shift: both clock trees carry scan_clk and the reset synchronizers are bypassed
+    set_case_analysis 1 [get_ports scan_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+}
+
+# drivers and loads; a block's timing views are written without the drivers
+if {![info exists timing_views]} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
+set_load 0.010 [all_outputs]
+
+# port budgets against the mean clock arrival at the top's registers
+source /opt/signoff/sdc.tcl
+set inputs {}
+foreach port [all_inputs] {
+  if {![regexp {^(clk_core|rx_clk|scan_clk|scan_mode|scan_en)$} [get_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs [all_outputs]
+
+if {$mode eq "shift"} {
+  set scan [at_mean_arrival scan_clk]
+  set_input_delay {*}$scan -max 10.0 $inputs
+  set_input_delay {*}$scan -min 0.0 $inputs
+  set_output_delay {*}$scan -max 10.0 $outputs
+  set_output_delay {*}$scan -min 0.0 $outputs
+} else {
+  set core [at_mean_arrival clk_core]
+  set rx [at_mean_arrival rx_clk]
+
+  # pin electronics, south
+  set samples [get_ports {pe_rx*_data* pe_rx*_strb* pe_cmd_data* pe_cmd_ck*}]
+  set_input_delay {*}$rx -max 3.1 $samples
+  set_input_delay {*}$rx -min 0.0 $samples
+  set drive [get_ports pe_tx*]
+  set_output_delay {*}$core -max 3.1 $drive
+  set_output_delay {*}$core -min 0.0 $drive
+
+  # vector bus, west in and east out
+  set_input_delay {*}$core -max 3.9 [get_ports vec_in*]
+  set_input_delay {*}$core -min 0.0 [get_ports vec_in*]
+  set_output_delay {*}$core -max 3.9 [get_ports {vec_out* vec_credit*}]
+  set_output_delay {*}$core -min 0.0 [get_ports {vec_out* vec_credit*}]
+
+  # register port, table load and scan ports, north
+  set north_in [get_ports {reg_req reg_we reg_addr* reg_wdata* tbl_valid tbl_first tbl_last tbl_data* scan_in*}]
+  set_input_delay {*}$core -max 3.5 $north_in
+  set_input_delay {*}$core -min 0.0 $north_in
+  set north_out [get_ports {reg_ack reg_rdata* tbl_ready scan_out* mbist_done mbist_fail}]
+  set_output_delay {*}$core -max 3.5 $north_out
+  set_output_delay {*}$core -min 0.0 $north_out
+
+  # asynchronous inputs
+  # raw resets reach only their own synchronizers, which assert asynchronously
+  set_max_delay 7.6 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
+  set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
+  # mbist_en is a static request that enters its synchronizer
+  set_max_delay 7.6 -ignore_clock_latency -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
+  set_false_path -hold -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
+
+  # clock crossings, rx_clk to clk_core
+  # Gray write pointer and rx reset state into the first stages of their synchronizers
+  set_max_delay 7.6 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
+  set_false_path -hold -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
+  # command FIFO words are read only behind the synchronized write pointer
+  set_max_delay 7.6 -ignore_clock_latency -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
+}

@@ -1,0 +1,94 @@
+include = "signoff/tch_lane.limits.toml"
+design = "designs/tch_lane.json"
+
+[files]
+synth = "build/tch_lane/synth/tch_lane.v"
+def = "build/tch_lane/finish.def"
+gds = "build/tch_lane/final.gds"
+
+# the layout is made with the kit's own LEF, whose vias the platform's lacks
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tch_lane_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tch_lane_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tch_lane_shift.sdc"]
+
+# Port budgets of the lane, against its own mean clock arrival.
+#
+# South ports face the top's pins across the top's south band of about 15 um.
+# The top's budget there is 3.1 ns, and its port buffer and band wire add up
+# to about 0.2 ns at the slow corner, so the lane takes 3.3 ns.
+#
+# North ports are driven by and drive flops of the top's corridor, up to about
+# 1.4 mm away. At the slow corner with 5% derate a corridor flop gives its
+# output about 0.5 ns after the clock, and 1.4 mm of repeated Metal3 to Metal5
+# wire with four or five buffers takes about 1.2 ns, so the top spends about
+# 1.7 ns of the 3.5 ns that the lane leaves it, and 1.8 ns stay for the
+# top's share of the 0.7 ns skew across the levels and for detours. The same
+# holds for outputs, whose capture flop in the corridor needs about 0.2 ns of
+# setup. The lane keeps 7.843 - 0.235 - 3.5 = 4.1 ns for its own flop next
+# to the pin, far more than it needs, so 3.5 ns in and out is the start.
+[[timing.port]]
+name = "pe_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo_ctrl.u_wptr.wr_gray*"]
+to = ["u_fifo_ctrl.u_gray_sync.sync_stage1*"]
+reason = "Gray write pointer, one bit changes per rx_clk edge"
+
+# The read pointer enters on fifo_ptr from the top, whose fifo_master sets it
+# from the command group's synchronized write pointer, so no synchronizer of
+# the lane's own qualifies the read; the top's entry checks that structure.
+[[crossing]]
+scheme = "other"
+from = ["g_pin*.u_fifo.g_entry*"]
+reason = "FIFO words, read only in entries that the top's synchronized write pointer has passed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the layout flow"
+
+[power]
+workload = "test=workload"

@@ -1,0 +1,89 @@
+include = "signoff/tch_top.limits.toml"
+design = "designs/tch_top.json"
+
+# the lane's timing views; before the lane is laid out, early runs take
+# those of its synthesized netlist (-D lane_views=build/tch_lane/synth/views)
+[vars]
+lane_views = "build/tch_lane"
+
+[files]
+synth = "build/tch_top/synth/tch_top.v"
+def = "build/tch_top/finish.def"
+gds = "build/tch_top/final.gds"
+
+# the layout is made with the kit's own LEF, whose vias the platform's lacks
+[platform]
+lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tch_top_func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/tch_top_mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tch_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "tch_lane"
+lef = "build/tch_lane/tch_lane.lef"
+gds = "build/tch_lane/final.gds"
+lib = { slow = "$lane_views/tch_lane_slow.lib", typical = "$lane_views/tch_lane_typ.lib", fast = "$lane_views/tch_lane_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n"]
+modes = ["func", "mbist"]
+reason = "raw resets, asserted asynchronously and released through their own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cmd_capture.u_wptr.wr_gray*"]
+to = ["u_cmd_capture.u_gray_sync.sync_stage1*"]
+reason = "Gray write pointer of the command group, one bit changes per rx_clk edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_reset_sync.u_sync.sync_stage2*"]
+to = ["u_rx_state_sync.sync_stage1*"]
+reason = "synchronized rx_rst_n, seen from the core side as the write-side reset state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+to = ["u_bist_ctrl.u_mbist_sync.sync_stage1*"]
+reason = "asynchronous BIST request pin"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_capture.g_pin*.u_fifo.g_entry*"]
+reason = "command FIFO words, read only in entries that the synchronized write pointer has passed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after synthesis by the layout flow"
+
+# Each rail is fed at five TopMetal2 taps, three on the north edge at 1/6, 1/2
+# and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
+# the outermost strap of its rail. The figures are those of the floorplan for
+# a die of 4099.2 x 1670.76 um, and change with it.
+[power]
+workload = "test=workload"
+sources.VDD = [["TopMetal2", 683.20, 1629.78], ["TopMetal2", 2049.60, 1629.78], ["TopMetal2", 3416.00, 1629.78],
+               ["TopMetal2", 1024.80, 9.78], ["TopMetal2", 3074.40, 9.78]]
+sources.VSS = [["TopMetal2", 683.20, 1659.78], ["TopMetal2", 2049.60, 1659.78], ["TopMetal2", 3416.00, 1659.78],
+               ["TopMetal2", 1024.80, 39.78], ["TopMetal2", 3074.40, 39.78]]
