@@ -195,7 +195,7 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
   entry ``r``'s deskew window.
 * Hold. When the fill is below the target and entry ``r`` is idle, ``r`` stays for one cycle
   and the core processes no entry in that cycle.
-* Skips and holds never happen in two consecutive cycles.
+* A skip or a hold is followed by at least two normal steps.
 * Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FIFO_DEPTH-6`` while the write
   side runs, the core counts a FIFO error, sets the sticky flags, writes a marker entry in every fail log, masks every
   compare and restarts at the fill target.

@@ -60,9 +60,10 @@ Top
    * - Unit
      - Function
    * - ``cmd_capture``
-     - Ten alignment FIFOs (the lane's module) with one write pointer, deskew, command-clock
-       edges, the 36-bit command of entry ``r``, and the lookahead decode of entries ``r+1``
-       and ``r+2`` for the rate correction.
+     - Ten alignment FIFOs (the lane's module) with one write pointer. A read and deskew stage
+       and a decode stage (command-clock edges, beats, the 36-bit command of entry ``r``), and
+       the same two stages for the lookahead decode of entries ``r+2`` and ``r+3`` for the rate
+       correction.
    * - ``fifo_master``
      - Start, idle skip, hold and error restart for all 46 FIFOs, from the command group's
        synchronized write pointer. Sends the read pointer and entry index to the lanes.
@@ -145,10 +146,11 @@ same ``rx_clk`` edge. The only crossings run from ``rx_clk`` to ``clk_core``:
      - two-stage synchronizer
 
 The alignment FIFOs move in lockstep. ``fifo_master`` decides one step per cycle from
-registered information only: the fill, the lookahead flags of entries ``r+1`` and ``r+2`` and a
-bitmap of the write-window entries ahead of the read pointer. A skip or a hold is never
-followed by another in the next cycle, so the lookahead registered one cycle earlier always
-describes the entries that the decision concerns. The lanes get the read pointer from flops in
+registered information only: the fill, the lookahead flags and a bitmap of the write-window
+entries ahead of the read pointer. The flags are decoded from entries ``r+2`` and ``r+3`` of
+the read two cycles earlier. A decision is taken only after two normal steps, so the read
+pointer is then exactly two entries further and the flags describe the current entry and the
+next one. A skip or a hold is therefore followed by at least two normal steps. The lanes get the read pointer from flops in
 the top and register it at their port, so each lane processes an entry exactly two cycles
 after the command group. This lag is the same in all lanes.
 
@@ -172,7 +174,9 @@ Reply loop
      - 2
    * - Write pointer synchronizer
      - 2
-   * - Read, deskew, command-clock edges and decode of entry ``r``
+   * - Read and deskew of entries ``r`` and ``r+1``
+     - 1
+   * - Command-clock edges, beats and decode of entry ``r``
      - 1
    * - Address-map read and data flop
      - 2
@@ -184,8 +188,8 @@ Reply loop
      - 1
 
 The measured latency is given in the results table of the README, from the run that measured
-it. Two SRAM reads and a clock crossing lie in the loop, so no stage can be added to relieve
-timing.
+it. Two SRAM reads and a clock crossing lie in the loop, and the loop is at its limit of 15
+cycles at the minimum fill target, so no further stage can be added to relieve timing.
 
 Modes
 ~~~~~

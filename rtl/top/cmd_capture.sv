@@ -10,17 +10,18 @@ module cmd_capture (
   input  logic                          clk_core,
   input  logic                          core_rst_n,
   output logic [tch_pkg::PTR_W-1:0]     wr_gray_sync,
-  input  logic [3:0][4:0]               rd_index,
+  input  logic [4:0][4:0]               rd_index,
   input  logic                          rd_run,
   input  logic                          rd_valid,
   input  logic [tch_pkg::ENTRY_W-1:0]   rd_entry,
-  input  logic                          ahead1_visible,
   input  logic                          ahead2_visible,
+  input  logic                          ahead3_visible,
   input  logic [31:0]                   deskew_low,
   input  logic [7:0]                    deskew_high,
   output logic                          ahead_offset_zero,
 
-  // command of entry r
+  // command of entry r, two cycles after the read
+  output logic                          cmd_run,
   output logic                          cmd_valid,
   output logic [tch_pkg::ENTRY_W-1:0]   cmd_entry,
   output logic [1:0]                    cmd_op,
@@ -28,9 +29,9 @@ module cmd_capture (
   output logic [4:0]                    cmd_tag,
   output logic                          cmd_clock_error,
 
-  // lookahead on entries r+1 and r+2
-  output logic                          ahead1_nop,
-  output logic                          ahead2_nop
+  // lookahead on entries r+2 and r+3, two cycles after the read
+  output logic                          ahead2_nop,
+  output logic                          ahead3_nop
 );
 
   import tch_pkg::*;
@@ -78,17 +79,17 @@ module cmd_capture (
     .q     (wr_gray_sync)
   );
 
-  // alignment FIFOs, with r+2 and r+3 also read on the op pins and the clock
+  // alignment FIFOs, with r+2 to r+4 also read on the op pins and the clock
   logic [CMD_PINS-1:0][1:0][SAMPLES-1:0] near_data;
-  logic [2:0][1:0][SAMPLES-1:0]          far_data;
+  logic [2:0][2:0][SAMPLES-1:0]          far_data;
 
   for (genvar p = 0; p < CMD_PINS; p++) begin : g_pin
     if (p < 2 || p == CLOCK_PIN) begin : g_ahead
       localparam int SLOT = (p == CLOCK_PIN) ? 2 : p;
-      logic [3:0][SAMPLES-1:0] rd_data;
+      logic [4:0][SAMPLES-1:0] rd_data;
 
       lane_align_fifo #(
-        .READS (4)
+        .READS (5)
       ) u_fifo (
         .entry_clk (entry_clk),
         .wdata     (sample[p]),
@@ -97,7 +98,7 @@ module cmd_capture (
       );
 
       assign near_data[p] = rd_data[1:0];
-      assign far_data[SLOT] = rd_data[3:2];
+      assign far_data[SLOT] = rd_data[4:2];
     end else begin : g_main
       lane_align_fifo #(
         .READS (2)
@@ -123,15 +124,65 @@ module cmd_capture (
   // only its first entry
   assign ahead_offset_zero = (offset[0] == 4'd0) && (offset[1] == 4'd0) && (offset[CLOCK_PIN] == 4'd0);
 
-  // window (r, r+1) on every pin
-  logic [CMD_PINS-1:0][SAMPLES-1:0] main_sample;
-  logic [1:0][SAMPLES-1:0]          main_select;
-  logic                             main_four;
-  logic                             clock_previous;
+  // read stage: window (r, r+1) on every pin
+  logic [CMD_PINS-1:0][SAMPLES-1:0] main_deskew;
 
   for (genvar p = 0; p < CMD_PINS; p++) begin : g_main_deskew
-    assign main_sample[p] = deskew({near_data[p][1], near_data[p][0]}, offset[p]);
+    assign main_deskew[p] = deskew({near_data[p][1], near_data[p][0]}, offset[p]);
   end
+
+  // read stage: windows (r+2, r+3) and (r+3, r+4) on pins 0, 1 and the
+  // clock, and the last clock sample of window (r+1, r+2) for the first edge
+  logic [2:0][SAMPLES-1:0] ahead2_deskew;
+  logic [2:0][SAMPLES-1:0] ahead3_deskew;
+  logic [SAMPLES-1:0]      ahead1_clock;
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_ahead_deskew
+    localparam int PIN = (slot == 2) ? CLOCK_PIN : slot;
+    assign ahead2_deskew[slot] = deskew({far_data[slot][1], far_data[slot][0]}, offset[PIN]);
+    assign ahead3_deskew[slot] = deskew({far_data[slot][2], far_data[slot][1]}, offset[PIN]);
+  end
+
+  assign ahead1_clock = deskew({far_data[2][0], near_data[CLOCK_PIN][1]}, offset[CLOCK_PIN]);
+
+  logic                             stage_run;
+  logic                             stage_valid;
+  logic [ENTRY_W-1:0]               stage_entry;
+  logic [CMD_PINS-1:0][SAMPLES-1:0] main_sample;
+  logic [2:0][SAMPLES-1:0]          ahead2_sample;
+  logic [2:0][SAMPLES-1:0]          ahead3_sample;
+  logic                             ahead2_previous;
+  logic                             ahead2_ready;
+  logic                             ahead3_ready;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      stage_run <= 1'b0;
+      stage_valid <= 1'b0;
+      stage_entry <= '0;
+      main_sample <= '0;
+      ahead2_sample <= '0;
+      ahead3_sample <= '0;
+      ahead2_previous <= 1'b0;
+      ahead2_ready <= 1'b0;
+      ahead3_ready <= 1'b0;
+    end else begin
+      stage_run <= rd_run;
+      stage_valid <= rd_valid;
+      stage_entry <= rd_entry;
+      main_sample <= main_deskew;
+      ahead2_sample <= ahead2_deskew;
+      ahead3_sample <= ahead3_deskew;
+      ahead2_previous <= ahead1_clock[SAMPLES-1];
+      ahead2_ready <= ahead2_visible;
+      ahead3_ready <= ahead3_visible;
+    end
+  end
+
+  // decode stage: command clock edges of the main window
+  logic [1:0][SAMPLES-1:0] main_select;
+  logic                    main_four;
+  logic                    clock_previous;
 
   cmd_strobe #(
     .BEATS (2)
@@ -142,44 +193,47 @@ module cmd_capture (
     .four_edges (main_four)
   );
 
-  // windows (r+1, r+2) and (r+2, r+3) on pins 0, 1 and the clock
-  logic [2:0][SAMPLES-1:0] ahead1_sample;
-  logic [2:0][SAMPLES-1:0] ahead2_sample;
-  logic [SAMPLES-1:0]      ahead1_select;
-  logic [SAMPLES-1:0]      ahead2_select;
-  logic                    ahead1_four;
-  logic                    ahead2_four;
-
-  for (genvar slot = 0; slot < 3; slot++) begin : g_ahead_deskew
-    localparam int PIN = (slot == 2) ? CLOCK_PIN : slot;
-    assign ahead1_sample[slot] = deskew({far_data[slot][0], near_data[PIN][1]}, offset[PIN]);
-    assign ahead2_sample[slot] = deskew({far_data[slot][1], far_data[slot][0]}, offset[PIN]);
+  // last clock sample of the previous processed entry, 0 after a start
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clock_previous <= 1'b0;
+    end else if (!stage_run) begin
+      clock_previous <= 1'b0;
+    end else if (stage_valid) begin
+      clock_previous <= main_sample[CLOCK_PIN][SAMPLES-1];
+    end
   end
 
-  cmd_strobe #(
-    .BEATS (1)
-  ) u_ahead1_strobe (
-    .clock      (ahead1_sample[2]),
-    .previous   (main_sample[CLOCK_PIN][SAMPLES-1]),
-    .select     (ahead1_select),
-    .four_edges (ahead1_four)
-  );
+  // decode stage: lookahead edges
+  logic [SAMPLES-1:0] ahead2_select;
+  logic [SAMPLES-1:0] ahead3_select;
+  logic               ahead2_four;
+  logic               ahead3_four;
 
   cmd_strobe #(
     .BEATS (1)
   ) u_ahead2_strobe (
     .clock      (ahead2_sample[2]),
-    .previous   (ahead1_sample[2][SAMPLES-1]),
+    .previous   (ahead2_previous),
     .select     (ahead2_select),
     .four_edges (ahead2_four)
+  );
+
+  cmd_strobe #(
+    .BEATS (1)
+  ) u_ahead3_strobe (
+    .clock      (ahead3_sample[2]),
+    .previous   (ahead2_sample[2][SAMPLES-1]),
+    .select     (ahead3_select),
+    .four_edges (ahead3_four)
   );
 
   // beats 0 and 1 carry op, addr and tag
   logic [8:0] beat0;
   logic [6:0] beat1;
   logic [1:0] main_op;
-  logic [1:0] ahead1_op;
   logic [1:0] ahead2_op;
+  logic [1:0] ahead3_op;
 
   for (genvar p = 0; p < 9; p++) begin : g_beat0
     assign beat0[p] = pick(main_select[0], main_sample[p]);
@@ -190,8 +244,8 @@ module cmd_capture (
   end
 
   assign main_op = main_four ? beat0[1:0] : OP_NOP;
-  assign ahead1_op = {pick(ahead1_select, ahead1_sample[1]), pick(ahead1_select, ahead1_sample[0])};
   assign ahead2_op = {pick(ahead2_select, ahead2_sample[1]), pick(ahead2_select, ahead2_sample[0])};
+  assign ahead3_op = {pick(ahead3_select, ahead3_sample[1]), pick(ahead3_select, ahead3_sample[0])};
 
   // valid, op and addr reach the map macros, so they reset synchronously
   always_ff @(posedge clk_core) begin
@@ -200,38 +254,31 @@ module cmd_capture (
       cmd_op <= OP_NOP;
       cmd_addr <= '0;
     end else begin
-      cmd_valid <= rd_valid;
+      cmd_valid <= stage_valid;
       cmd_op <= main_op;
       cmd_addr <= {beat1[1:0], beat0[8:2]};
     end
   end
 
-  // an entry that is not visible yet is never taken as a no-operation
+  // an entry that was not visible at its read is never taken as a no-operation
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_entry <= '0;
       cmd_tag <= '0;
       cmd_clock_error <= 1'b0;
-      ahead1_nop <= 1'b0;
       ahead2_nop <= 1'b0;
+      ahead3_nop <= 1'b0;
     end else begin
-      cmd_entry <= rd_entry;
+      cmd_entry <= stage_entry;
       cmd_tag <= beat1[6:2];
-      cmd_clock_error <= rd_valid && !main_four;
-      ahead1_nop <= ahead1_visible && (!ahead1_four || (ahead1_op[0] == ahead1_op[1]));
-      ahead2_nop <= ahead2_visible && (!ahead2_four || (ahead2_op[0] == ahead2_op[1]));
+      cmd_clock_error <= stage_valid && !main_four;
+      ahead2_nop <= ahead2_ready && (!ahead2_four || (ahead2_op[0] == ahead2_op[1]));
+      ahead3_nop <= ahead3_ready && (!ahead3_four || (ahead3_op[0] == ahead3_op[1]));
     end
   end
 
-  // last clock sample of the previous processed entry, 0 after a start
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      clock_previous <= 1'b0;
-    end else if (!rd_run) begin
-      clock_previous <= 1'b0;
-    end else if (rd_valid) begin
-      clock_previous <= main_sample[CLOCK_PIN][SAMPLES-1];
-    end
-  end
+  // run flag one cycle late, in step with the commands, so that the handshake
+  // engine still drops every write read in the last three cycles of a run
+  assign cmd_run = stage_run;
 
 endmodule

@@ -9,19 +9,19 @@ module fifo_master (
   input  logic [4:0]                    write_latency,
   input  logic                          ahead_offset_zero,
 
-  // registered decode of the command group
-  input  logic                          ahead1_nop,
+  // decode of the command group, two cycles after the read
   input  logic                          ahead2_nop,
+  input  logic                          ahead3_nop,
   input  logic                          cmd_valid,
   input  logic [1:0]                    cmd_op,
 
   // command group read
-  output logic [3:0][4:0]               rd_index,
+  output logic [4:0][4:0]               rd_index,
   output logic                          rd_run,
   output logic                          rd_valid,
   output logic [tch_pkg::ENTRY_W-1:0]   rd_entry,
-  output logic                          ahead1_visible,
   output logic                          ahead2_visible,
+  output logic                          ahead3_visible,
 
   // read commands to the lanes
   output logic                          fifo_valid,
@@ -37,12 +37,13 @@ module fifo_master (
 
   import tch_pkg::*;
 
-  // write windows reach WL_MAX + 1 entries ahead of the current one
-  localparam int SPAN = WL_MAX + 2;
+  // write windows reach WL_MAX entries ahead of the current one
+  localparam int SPAN = WL_MAX + 1;
 
   localparam logic [1:0] STEP_HOLD = 2'd0;
   localparam logic [1:0] STEP_NORMAL = 2'd1;
   localparam logic [1:0] STEP_SKIP = 2'd2;
+  localparam logic [1:0] STEP_START = 2'd3;
 
   function automatic logic [4:0] index_add(input logic [4:0] index, input logic [2:0] count);
     logic [5:0] sum;
@@ -55,9 +56,10 @@ module fifo_master (
 
   logic                   running;
   logic [PTR_W-1:0]       read_ptr;
-  logic [3:0][4:0]        read_index;
+  logic [4:0][4:0]        read_index;
   logic [ENTRY_W-1:0]     entry;
   logic [1:0]             last_step;
+  logic [1:0]             older_step;
   logic                   first_pending;
   logic                   filled;
   logic [SPAN-1:0]        window_map;
@@ -79,12 +81,13 @@ module fifo_master (
   assign fill_high = fill > PTR_W'(FILL_MAX);
   assign fill_error = running && (fill_low || fill_high);
 
-  // a lookahead window is visible once every entry that it samples is written
-  assign ahead1_visible = ahead_offset_zero ? (fill >= PTR_W'(2)) : (fill >= PTR_W'(3));
+  // a lookahead window is visible once every entry that it samples is written,
+  // including the entry before it for the first edge
   assign ahead2_visible = ahead_offset_zero ? (fill >= PTR_W'(3)) : (fill >= PTR_W'(4));
+  assign ahead3_visible = ahead_offset_zero ? (fill >= PTR_W'(4)) : (fill >= PTR_W'(5));
 
-  // decide only after a normal step, when the lookahead is current (a start
-  // counts as a skip)
+  // the lookahead was read two cycles ago, so it describes entries r and r+1
+  // only after two normal steps
   logic       decide;
   logic       idle_now;
   logic       idle_next;
@@ -95,9 +98,9 @@ module fifo_master (
   logic       valid;
   logic       stop;
 
-  assign decide = running && (last_step == STEP_NORMAL);
-  assign idle_now = ahead1_nop && !window_map[0];
-  assign idle_next = ahead2_nop && !window_map[1];
+  assign decide = running && (last_step == STEP_NORMAL) && (older_step == STEP_NORMAL);
+  assign idle_now = ahead2_nop && !window_map[0];
+  assign idle_next = ahead3_nop && !window_map[1];
   assign cmd_write = cmd_valid && (cmd_op == OP_WRITE);
   assign hold = decide && (fill < target) && idle_now;
   assign skip = decide && (fill > target) && idle_next;
@@ -109,13 +112,16 @@ module fifo_master (
   assign skip_event = running && !stop && skip;
   assign hold_event = running && !stop && hold;
 
-  // a write decoded now marks entries w + WL and w + WL + 1, counted from the
-  // current entry, which is w + last_step
+  // a write decoded now was read at entry w two cycles ago, and the current
+  // entry is w plus the last two steps; a write read before the start of
+  // this run marks nothing
+  logic            mark_valid;
   logic [4:0]      mark_offset;
   logic [SPAN-1:0] marks;
 
-  assign mark_offset = write_latency - {3'b0, last_step};
-  assign marks = cmd_write ? (SPAN'(2'b11) << mark_offset) : '0;
+  assign mark_valid = cmd_write && (last_step != STEP_START) && (older_step != STEP_START);
+  assign mark_offset = write_latency - ({3'b0, last_step} + {3'b0, older_step});
+  assign marks = mark_valid ? (SPAN'(2'b11) << mark_offset) : '0;
 
   // start at the fill target once the write side has written that far
   logic             start_ready;
@@ -130,32 +136,36 @@ module fifo_master (
       read_ptr <= '0;
       read_index <= '0;
       entry <= '0;
-      last_step <= STEP_SKIP;
+      last_step <= STEP_START;
+      older_step <= STEP_START;
       first_pending <= 1'b0;
       window_map <= '0;
     end else if (!running) begin
       if (start_ready) begin
         running <= 1'b1;
         read_ptr <= start_ptr;
-        for (int i = 0; i < 4; i++) begin
+        for (int i = 0; i < 5; i++) begin
           read_index[i] <= ptr_index(ptr_add(start_ptr, 3'(i)));
         end
         entry <= '0;
         first_pending <= 1'b1;
       end
-      last_step <= STEP_SKIP;
+      last_step <= STEP_START;
+      older_step <= STEP_START;
       window_map <= '0;
     end else if (stop) begin
       running <= 1'b0;
-      last_step <= STEP_SKIP;
+      last_step <= STEP_START;
+      older_step <= STEP_START;
       window_map <= '0;
     end else begin
       read_ptr <= ptr_add(read_ptr, {1'b0, step});
-      for (int i = 0; i < 4; i++) begin
+      for (int i = 0; i < 5; i++) begin
         read_index[i] <= index_add(read_index[0], 3'(i) + {1'b0, step});
       end
       entry <= entry + ENTRY_W'(step);
       last_step <= step;
+      older_step <= last_step;
       if (valid) begin
         first_pending <= 1'b0;
       end
@@ -186,6 +196,12 @@ module fifo_master (
 
   assign overflow_event = pending_overflow && rx_running;
   assign underflow_event = pending_underflow && rx_running;
+
+  property corrections_apart;
+    @(posedge clk_core) disable iff (!core_rst_n)
+      (skip_event || hold_event) |-> !$past(skip_event || hold_event, 1) && !$past(skip_event || hold_event, 2);
+  endproperty
+  assert property (corrections_apart);
 
   assign rd_index = read_index;
   assign rd_run = running;

@@ -121,21 +121,22 @@ module tch_top (
 
   // command group
   logic [PTR_W-1:0]   wr_gray_sync;
-  logic [3:0][4:0]    rd_index;
+  logic [4:0][4:0]    rd_index;
   logic               rd_run;
   logic               rd_valid;
   logic [ENTRY_W-1:0] rd_entry;
-  logic               ahead1_visible;
   logic               ahead2_visible;
+  logic               ahead3_visible;
   logic               ahead_offset_zero;
+  logic               cmd_run;
   logic               cmd_valid;
   logic [ENTRY_W-1:0] cmd_entry;
   logic [1:0]         cmd_op;
   logic [8:0]         cmd_addr;
   logic [4:0]         cmd_tag;
   logic               cmd_clock_error;
-  logic               ahead1_nop;
   logic               ahead2_nop;
+  logic               ahead3_nop;
 
   cmd_capture u_cmd_capture (
     .rx_clk            (rx_clock),
@@ -150,19 +151,20 @@ module tch_top (
     .rd_run            (rd_run),
     .rd_valid          (rd_valid),
     .rd_entry          (rd_entry),
-    .ahead1_visible    (ahead1_visible),
     .ahead2_visible    (ahead2_visible),
+    .ahead3_visible    (ahead3_visible),
     .deskew_low        (cmd_deskew_low),
     .deskew_high       (cmd_deskew_high),
     .ahead_offset_zero (ahead_offset_zero),
+    .cmd_run           (cmd_run),
     .cmd_valid         (cmd_valid),
     .cmd_entry         (cmd_entry),
     .cmd_op            (cmd_op),
     .cmd_addr          (cmd_addr),
     .cmd_tag           (cmd_tag),
     .cmd_clock_error   (cmd_clock_error),
-    .ahead1_nop        (ahead1_nop),
-    .ahead2_nop        (ahead2_nop)
+    .ahead2_nop        (ahead2_nop),
+    .ahead3_nop        (ahead3_nop)
   );
 
   // FIFO control for all 46 FIFOs
@@ -184,16 +186,16 @@ module tch_top (
     .restart_request   (fill_restart),
     .write_latency     (write_latency),
     .ahead_offset_zero (ahead_offset_zero),
-    .ahead1_nop        (ahead1_nop),
     .ahead2_nop        (ahead2_nop),
+    .ahead3_nop        (ahead3_nop),
     .cmd_valid         (cmd_valid),
     .cmd_op            (cmd_op),
     .rd_index          (rd_index),
     .rd_run            (rd_run),
     .rd_valid          (rd_valid),
     .rd_entry          (rd_entry),
-    .ahead1_visible    (ahead1_visible),
     .ahead2_visible    (ahead2_visible),
+    .ahead3_visible    (ahead3_visible),
     .fifo_valid        (fifo_valid),
     .fifo_ptr          (fifo_ptr),
     .fifo_entry        (fifo_entry),
@@ -269,7 +271,7 @@ module tch_top (
     .cmd_op               (cmd_op),
     .cmd_addr             (cmd_addr),
     .cmd_tag              (cmd_tag),
-    .fifo_run             (rd_run),
+    .fifo_run             (cmd_run),
     .bist_hold            (bist_hold),
     .write_latency        (write_latency),
     .read_extra           (read_extra),
