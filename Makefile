@@ -16,7 +16,7 @@ RTL_tch_lane := $(COMMON_RTL) $(LANE_RTL)
 RTL_tch_top := $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)
 BLACKBOX_tch_lane := -
 BLACKBOX_tch_top := tch_lane
-BENCH := tb/tch_model_pkg.sv tb/tch_tb.sv
+BENCH := tb/tch_bench_if.sv tb/tch_model_pkg.sv tb/tch_bench_pkg.sv tb/tch_tb.sv
 
 TESTS := workload latency bist bist_traffic reset_rx reset_core reset_both phases slow_dut fast_dut expected tables
 

@@ -11,7 +11,7 @@
   "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tch_tb",
-    "files": ["tb/tch_model_pkg.sv", "tb/tch_tb.sv"],
+    "files": ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"],
     "inc": [],
     "data": [],
     "plusargs": ["+test=workload", "+test=latency", "+test=bist", "+test=bist_traffic", "+test=reset_rx", "+test=reset_core", "+test=reset_both", "+test=phases", "+test=slow_dut", "+test=fast_dut", "+test=expected", "+test=tables"]

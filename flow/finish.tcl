@@ -10,8 +10,11 @@ check_wiring
 drt::check_drc -output_file $build_dir/finish_drc.rpt
 check_antennas -report_file $build_dir/finish_antennas.rpt
 
-# timing on extracted wires, slow and fast corners
+# timing on extracted wires, slow and fast corners. The timer sees the
+# extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$level.spef
+read_spef $build_dir/$level.spef
 set report $build_dir/finish.rpt
 tee -file $report -quiet {report_design_area}
 tee -file $report -append -quiet {report_clock_skew -digits 3}
@@ -24,6 +27,5 @@ tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance 
 write_db $build_dir/finish.odb
 write_def $build_dir/finish.def
 write_verilog $build_dir/$level.v
-write_spef $build_dir/$level.spef
 write_sdc $build_dir/$level.sdc
 puts "finish: [expr {[clock seconds] - $started}] s"

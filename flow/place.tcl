@@ -13,10 +13,12 @@ if {[file exists $flow_dir/$level/place.tcl]} {
   source $flow_dir/$level/place.tcl
 }
 
-# placement with the chains
-global_placement -density $place_density -routability_driven
+# placement with the chains, timing-driven: it buffers and sizes as it goes,
+# and works with the scan flops in place
+global_placement -density $place_density -routability_driven -timing_driven
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin 0.0
 detailed_placement
 improve_placement
 detailed_placement
@@ -42,4 +44,9 @@ foreach {layer adjustment} $routing_adjustment {
 }
 tee -file $report -append -quiet [list global_route -allow_congestion -verbose -congestion_report_file $build_dir/place_congestion.rpt]
 tee -file $report -append -quiet {report_wire_length -global_route -summary}
+
+# the level's own checks on the placed design
+if {[file exists $flow_dir/$level/corridor.tcl]} {
+  source $flow_dir/$level/corridor.tcl
+}
 puts "place: [expr {[clock seconds] - $started}] s"

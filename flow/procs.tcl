@@ -102,3 +102,134 @@ proc add_macro_bands {} {
     puts "band under $name: $members flops in [format %.1f $y1]..[format %.1f $y2] um"
   }
 }
+
+# horizontal tracks at vertical cuts of the top's corridor
+# the lanes are closed to the top's wiring on every signal layer, so a net
+# whose pins lie on both sides of a cut over a lane crosses it in the
+# corridor above the lanes. Returns the corridor's bounds and, for each cut,
+# its x, the nets that cross it and the free tracks on each horizontal layer.
+proc corridor_cuts {step layers pitch} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+
+  set lane_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tch_lane"} {
+      lappend lane_boxes [macro_box $inst]
+    }
+  }
+  set low [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
+  set high [microns [$core yMax]]
+
+  # pin span of every signal net
+  set spans {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set xs {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    if {[llength $xs] > 1} {
+      lappend spans [list [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::max {*}$xs]]]
+    }
+  }
+
+  # macro obstructions and supply straps on the horizontal layers
+  set blocked [dict create]
+  foreach layer $layers {
+    dict set blocked $layer {}
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [$master getName] eq "tch_lane"} {
+      continue
+    }
+    lassign [macro_box $inst] lx ly ux uy
+    set width [microns [$master getWidth]]
+    set height [microns [$master getHeight]]
+    set orient [$inst getOrient]
+    foreach obstruction [$master getObstructions] {
+      set layer [$obstruction getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $layers} {
+        continue
+      }
+      set x1 [microns [$obstruction xMin]]
+      set y1 [microns [$obstruction yMin]]
+      set x2 [microns [$obstruction xMax]]
+      set y2 [microns [$obstruction yMax]]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+      }
+      if {$orient in {R0 MX MY R180}} {
+        set box [list [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]
+      } else {
+        set box [list $lx $ly $ux $uy]
+      }
+      dict lappend blocked [$layer getName] $box
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} {
+          continue
+        }
+        dict lappend blocked [[$box getTechLayer] getName] [list [microns [$box xMin]] [microns [$box yMin]] \
+          [microns [$box xMax]] [microns [$box yMax]]]
+      }
+    }
+  }
+
+  set cuts {}
+  set x [expr {ceil([microns [$core xMin]] / $step) * $step}]
+  while {$x < [microns [$core xMax]]} {
+    set nets 0
+    foreach span $spans {
+      if {[lindex $span 0] < $x && $x < [lindex $span 1]} {
+        incr nets
+      }
+    }
+    set tracks {}
+    foreach layer $layers {
+      set stretches {}
+      foreach box [dict get $blocked $layer] {
+        lassign $box x1 y1 x2 y2
+        if {$x1 <= $x && $x <= $x2 && $y2 > $low && $y1 < $high} {
+          lappend stretches [list [expr {max($y1, $low)}] [expr {min($y2, $high)}]]
+        }
+      }
+      set covered 0.0
+      set reach $low
+      foreach stretch [lsort -real -index 0 $stretches] {
+        lassign $stretch y1 y2
+        if {$y2 > $reach} {
+          set covered [expr {$covered + $y2 - max($y1, $reach)}]
+          set reach $y2
+        }
+      }
+      lappend tracks [expr {int(($high - $low - $covered) / $pitch)}]
+    }
+    set place "between lanes"
+    foreach box [lsort -real -index 0 $lane_boxes] index {0 1 2 3} {
+      if {[lindex $box 0] <= $x && $x <= [lindex $box 2]} {
+        set place "lane $index"
+      }
+    }
+    lappend cuts [list $x $place $nets {*}$tracks]
+    set x [expr {$x + $step}]
+  }
+  return [list $low $high $cuts]
+}

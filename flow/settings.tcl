@@ -44,15 +44,10 @@ set derate_late 1.05
 set derate_early 0.95
 
 # floorplan
-# the growth is the cell area after the clock tree and its repair over the
-# scan netlist's, measured on the lane (497,000 against 425,400 um2)
 set utilization 0.62
 set macro_halo 40.0
 set macro_band 30.0
 set macro_gap 10.0
-set die_height_max 1673.0
-set south_band 15.12
-set corridor_height 230.0
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set scan_twin {
@@ -61,14 +56,32 @@ set scan_twin {
   sg13g2_dfrbp_1 sg13g2_sdfrbp_1
   sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
+
+# die plan, shared by both levels
+# the four lanes, their channels and the command column fill the die width
+# at the die aspect, and the lane height is what the corridor, the port band
+# and the margins leave. The corridor is as high as 7.0 mm2 allows at that
+# aspect, and the column holds the command FIFO registers at the target
+# utilization.
+set die_aspect 2.41
+set die_area_max 7.0e6
+set corridor_height 291.06
+set column_width 201.6
+set lane_channel 20.16
+set south_band 15.12
+set top_margin_x [expr {8 * $site_width}]
+set top_margin_y $row_height
+set lane_margin_x [expr {4 * $site_width}]
+set lane_margin_y $row_height
+# the growth is the cell area after the clock tree and its repair over the
+# scan netlist's, measured on each level; the top's long wires take more
+# buffers
 switch $level {
   tch_lane {
     set area_growth 1.17
     set north_band 80.0
     set bank_channel 30.0
-    set north_pin_reach 130.0
     set south_pin_pitch 4.8
-    set north_pin_spacing 2
     set signal_layers Metal2-Metal4
     # the lane has no Metal5, so Metal3 is its only horizontal layer, and
     # Metal2 carries the side channels with the pin access
@@ -77,14 +90,10 @@ switch $level {
     set place_density 0.60
   }
   tch_top {
-    set lane_channel 20.16
-    set die_width_max 4183.0
+    set area_growth 1.27
     set row_gap 2.0
     set sram_gap 20.16
-    set area_growth 1.17
-    # the corridor left by the die height holds no 40 um halo and a flop
-    # band under the SRAMs, so the read-data flops keep a 6 um halo
-    set macro_halo 6.0
+    set north_pin_gap 20.0
     set vec_stage_density 0.6
     set signal_layers Metal2-Metal5
     set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -115,3 +124,8 @@ set hold_margin 0.1
 # routing
 # fill without decap cells, which break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+
+# a level's own settings, read last
+if {[file exists $flow_dir/$level/settings.tcl]} {
+  source $flow_dir/$level/settings.tcl
+}

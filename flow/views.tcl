@@ -14,7 +14,7 @@ switch $previous {
     estimate_parasitics -placement
   }
   default {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
   }
 }
 write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) -cell_name $level \

@@ -19,19 +19,31 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the lane's height is what the die height leaves beside the top's port
-# band and corridor. Its width follows from the area after the clock tree
-# and repair at the target utilization.
-set margin_x [expr {4 * $site_width}]
-set margin_y $row_height
-set core_height [expr {floor(($die_height_max - 4 * $row_height - $south_band - $corridor_height) \
-  / $row_height) * $row_height}]
+# the lane core holds the area after the clock tree and repair at the target
+# utilization. Its height solves the die plan: with the die at its aspect,
+# the die width (four lanes, two channels, the column and the margins) over
+# the die height (lane, port band, corridor and margins) gives
+#   aspect * height^2 + (aspect * fixed_height - fixed_width) * height - 4 * area = 0
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
+set fixed_height [expr {2 * $lane_margin_y + 2 * $top_margin_y + $south_band + $corridor_height}]
+set fixed_width [expr {8 * $lane_margin_x + 2 * $top_margin_x + 2 * $lane_channel + $column_width}]
+set b [expr {$die_aspect * $fixed_height - $fixed_width}]
+set height [expr {(-$b + sqrt($b * $b + 16.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
+set core_height [expr {ceil($height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set margin_x $lane_margin_x
+set margin_y $lane_margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 puts [format "outline: cells %.0f um2 x %.2f, macros %.0f um2, at %.0f%% core %.2f x %.2f um, die %.2f x %.2f um" \
   $cell_area $area_growth $macro_area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
+set chip_width [expr {4 * $die_width + $fixed_width - 8 * $lane_margin_x}]
+set chip_height [expr {$die_height + $fixed_height - 2 * $lane_margin_y}]
+puts [format "outline: chip %.2f x %.2f um, %.3f mm2, %.2f:1" $chip_width $chip_height \
+  [expr {$chip_width * $chip_height / 1e6}] [expr {$chip_width / $chip_height}]]
+if {$chip_width * $chip_height > $die_area_max} {
+  puts [format "warning: the chip is over its area limit of %.3f mm2" [expr {$die_area_max / 1e6}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -98,20 +110,38 @@ foreach name $south {
 puts "south pins: [llength $south] at [format %.2f $pitch] um"
 
 # north pins
-# the banks block Metal1 to Metal4, so the north pins stay over the side
-# channels and the outer ends of the banks
+# spread evenly over the whole width in port order, so that neither the port
+# flops above the upper bank nor the top's wires into the lane bunch up. The
+# clocks and resets come first, over the west side channel, since their
+# wires run the length of the lane and would otherwise go round the banks.
+set north_order {clk_core rx_clk core_rst_n rx_rst_n vec_lane vec_credit fifo_* drq_* cmp_*
+  scan_* tbl_* lreg_* bist_* lane_irq}
 set north {}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $south} {
-    lappend north [$bterm getName]
+foreach pattern $north_order {
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $south || $name in $north} {
+      continue
+    }
+    if {[regexp {^([^\[]+)(\[(\d+)\])?$} $name -> bus - index] && [string match $pattern $bus]} {
+      lappend bits [list $bus [expr {$index eq "" ? 0 : $index}] $name]
+    }
+  }
+  foreach bit [lsort -index 0 [lsort -integer -index 1 $bits]] {
+    lappend north [lindex $bit 2]
   }
 }
-set bank_box [macro_box [lindex $banks 0]]
-set closed_lx [expr {[lindex $bank_box 0] + $north_pin_reach}]
-set closed_ux [expr {[lindex $bank_box 2] - $north_pin_reach}]
-set_io_pin_constraint -pin_names $north -region top:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:* -exclude left:* -exclude right:* \
-  -exclude top:[format %.2f $closed_lx]-[format %.2f $closed_ux] \
-  -corner_avoidance 10 -min_distance $north_pin_spacing -min_distance_in_tracks
-puts "north pins: [llength $north]"
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $south && [$bterm getName] ni $north} {
+    error "north pin [$bterm getName] has no place in the port order"
+  }
+}
+set edge_gap 10.0
+set pitch [expr {floor(($die_width - 2 * $edge_gap) / ([llength $north] - 1) / $site_width) * $site_width}]
+set x [snap [expr {$die_width / 2 - $pitch * ([llength $north] - 1) / 2}] $site_width]
+foreach name $north {
+  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
+  set x [expr {$x + $pitch}]
+}
+puts "north pins: [llength $north] at [format %.2f $pitch] um"

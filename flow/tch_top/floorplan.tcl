@@ -43,34 +43,32 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the die height is the limit of the outline. The lanes, the port band
-# below them and the corridor above fill it. The command column is as wide
-# as the larger of two needs: the top's own area at the target utilization,
-# and the registers of the command FIFOs at that utilization next to their
-# pins. The die width limit caps it.
-set margin_x [expr {8 * $site_width}]
-set margin_y $row_height
-set core_height [expr {floor(($die_height_max - 2 * $margin_y) / $row_height) * $row_height}]
-set corridor [expr {$core_height - $south_band - $lane_height}]
-set own_area [expr {($cell_area * $area_growth + $sram_area) / $utilization}]
-set column_for_area [expr {($own_area + 4 * $lane_width * $lane_height) / $core_height \
-  - 4 * $lane_width - 2 * $lane_channel}]
+# the lanes, their channels and the command column set the die width. The
+# die height is the lane, the port band below it and the corridor above it.
+# The command column is checked against the registers of the command FIFOs,
+# which sit in it next to their pins at the target utilization.
+set margin_x $top_margin_x
+set margin_y $top_margin_y
+set column $column_width
 set column_for_fifos [expr {$command_area / $utilization / $lane_height}]
-set column_max [expr {$die_width_max - 2 * $margin_x - 4 * $lane_width - 2 * $lane_channel}]
-set column [expr {ceil(max($column_for_area, $column_for_fifos) / $site_width) * $site_width}]
-puts [format "outline: column %.1f um for the area, %.1f um for the command FIFOs, %.1f um within the die width limit" \
-  $column_for_area $column_for_fifos $column_max]
-if {$column > $column_max} {
-  puts [format "warning: the die is %.1f um wider than its limit of %.0f um" [expr {$column - $column_max}] $die_width_max]
+if {$column_for_fifos > $column} {
+  puts [format "warning: the command FIFO registers need a column of %.1f um, %.1f um wider than the plan" \
+    $column_for_fifos [expr {$column_for_fifos - $column}]]
 }
+set corridor [expr {round($corridor_height / $row_height) * $row_height}]
+set core_height [expr {$south_band + $lane_height + $corridor}]
 set core_width [expr {4 * $lane_width + 2 * $lane_channel + $column}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2 x %.2f, SRAMs %.0f um2, own area at %.0f%% %.0f um2" \
-  $cell_area $area_growth $sram_area [expr {100 * $utilization}] $own_area]
-puts [format "outline: lanes %.2f x %.2f um, column %.2f um, corridor %.2f um, die %.2f x %.2f um (%.3f mm2, %.2f:1)" \
-  $lane_width $lane_height $column $corridor $die_width $die_height \
+set own_area [expr {$core_width * $core_height - 4 * $lane_width * $lane_height}]
+puts [format "outline: cells %.0f um2 x %.2f, SRAMs %.0f um2, own area %.0f um2 (%.1f%% at that growth)" \
+  $cell_area $area_growth $sram_area $own_area [expr {100 * ($cell_area * $area_growth + $sram_area) / $own_area}]]
+puts [format "outline: lanes %.2f x %.2f um, column %.2f um (%.1f um for the FIFO registers), corridor %.2f um, die %.2f x %.2f um (%.3f mm2, %.2f:1)" \
+  $lane_width $lane_height $column $column_for_fifos $corridor $die_width $die_height \
   [expr {$die_width * $die_height / 1e6}] [expr {$die_width / $die_height}]]
+if {$die_width * $die_height > $die_area_max} {
+  puts [format "warning: the die is over its area limit of %.3f mm2" [expr {$die_area_max / 1e6}]]
+}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -94,8 +92,8 @@ set column_lx [expr {[lindex $lane_x 1] + $lane_width}]
 set column_ux [expr {[lindex $lane_x 2]}]
 set lane_top [expr {$lane_y + $lane_height}]
 
-# SRAMs side by side at the north edge, centred over the command column,
-# the address maps on either side of the request log
+# SRAMs side by side at the north edge, pins facing south, centred over the
+# command column, the address maps on either side of the request log
 set maps {}
 set logs {}
 foreach inst [sram_instances] {
@@ -110,6 +108,7 @@ foreach inst $row {
   set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]]}]
 }
 set x [snap [expr {($column_lx + $column_ux - $row_width) / 2}] $site_width]
+set sram_lx $x
 foreach inst $row {
   set height [microns [[$inst getMaster] getHeight]]
   set y [expr {floor(($core_uy - $height) / $row_height) * $row_height}]
@@ -117,13 +116,17 @@ foreach inst $row {
   $inst setPlacementStatus FIRM
   set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $sram_gap}]
 }
-
-# the band for the read-data flops fills the strip above the lanes
-set sram_bottom [lindex [macro_box [lindex $row 0]] 1]
-set macro_band [expr {floor(($sram_bottom - $macro_halo - $lane_top - $row_gap) / $row_height) * $row_height}]
+set sram_ux [expr {$x - $sram_gap}]
+set sram_bottom [tcl::mathfunc::min {*}[lmap inst $row {lindex [macro_box $inst] 1}]]
 
 cut_rows -halo_width_x $macro_gap -halo_width_y $row_gap
 add_macro_keepouts
+
+# the lane pins under the SRAM row leave sideways in the channel between
+# the lanes and the flop bands
+set channel_uy [expr {$sram_bottom - $macro_halo - $macro_band}]
+puts [format "corridor: SRAMs %.1f..%.1f um from %.1f um up, halo and band down to %.1f, channel %.1f um" \
+  $sram_lx $sram_ux $sram_bottom $channel_uy [expr {$channel_uy - $lane_top}]]
 
 # south pins, each right below the lane pin it feeds
 set south {}
@@ -188,6 +191,9 @@ set corridor_region [format %.2f-%.2f [expr {$lane_top + 5}] [expr {$core_uy - 5
 set_io_pin_constraint -pin_names $west -region left:$corridor_region
 set_io_pin_constraint -pin_names $east -region right:$corridor_region
 set_io_pin_constraint -pin_names $north -region top:*
+# the north ports stay beside the SRAM row, whose Metal2 to Metal4 they
+# could not cross
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:* -corner_avoidance 10
+  -exclude bottom:* -corner_avoidance 10 \
+  -exclude top:[format %.2f-%.2f [expr {$sram_lx - $north_pin_gap}] [expr {$sram_ux + $north_pin_gap}]]
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north"

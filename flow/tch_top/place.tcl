@@ -1,8 +1,9 @@
 # vector pipeline stages, found by their connections: stage 1 takes vec_in,
 # stage 3 drives vec_out, stage 2 feeds stage 3. Each stage is fenced at a
 # quarter, a half and three quarters of the die width: the outer two in the
-# corridor, the middle one in the command column under the SRAMs, whose
-# straps leave Metal5 free for the bus to cross them.
+# corridor beside the SRAM row, the middle one under the request log, the
+# lowest SRAM of the row, so that the command column keeps its room and the
+# bus crosses the address maps on Metal5 between their straps.
 proc buffered {net} {
   set nets [list $net]
   set loads {}
@@ -66,6 +67,11 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -real -index 0 $lanes]
+foreach inst [sram_instances] {
+  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
+    set request_log $inst
+  }
+}
 set lane_top [lindex $lanes 0 3]
 set column_lx [lindex $lanes 1 2]
 set column_ux [lindex $lanes 2 0]
@@ -78,9 +84,8 @@ foreach name {one two three} flops [list $stage_one $stage_two $stage_three] sha
   }
   set area [expr {$area / $vec_stage_density}]
   if {$name eq "two"} {
-    set x1 [expr {$column_lx + $macro_gap}]
-    set x2 [expr {$column_ux - $macro_gap}]
-    set y2 $lane_top
+    lassign [macro_box $request_log] x1 log_bottom x2
+    set y2 [expr {floor(($log_bottom - $macro_halo - $macro_band) / $row_height) * $row_height}]
     set y1 [expr {$y2 - ceil($area / ($x2 - $x1) / $row_height) * $row_height}]
   } else {
     set y1 [expr {$lane_top + $row_height}]
