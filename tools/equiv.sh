@@ -3,6 +3,8 @@
 # Proves NETLIST equal to the RTL. BLACKBOX is a hardened block or -, CLOCKS
 # a comma-separated list. eqcheck takes no path through a link and no input
 # in its own folder, so it runs in the real folder with the inputs below it.
+# For a netlist with scan chains, DROP names the scan outputs, which leave
+# both sides, and HOLD the inputs held in functional mode (scan_en:0).
 set -e
 level=$1 netlist=$2 stages=$3 out=$4 blackbox=$5 clocks=$6
 shift 6
@@ -15,7 +17,11 @@ mkdir -p "$out"
 out=$(realpath "$out")
 rm -rf "$out/in"
 mkdir -p "$out/in"
-cp "$netlist" "$out/in/netlist.v"
+if [ -n "${DROP:-}" ]; then
+  python3 scripts/drop_port.py "$level" "$netlist" "$out/in/netlist.v" $DROP
+else
+  cp "$netlist" "$out/in/netlist.v"
+fi
 cp -r "$stages" "$out/in/stages"
 cd "$out"
 
@@ -25,6 +31,9 @@ for sram in 512x64 256x32 512x32; do
   libs="$libs $kit/sg13g2_sram/lib/RM_IHPSG13_1P_${sram}_c2_bm_bist_slow_1p08V_125C.lib"
 done
 box=""
+for port in ${DROP:-}; do
+  box="$box --remove-port $port"
+done
 if [ "$blackbox" != "-" ]; then
   box="--blackbox $blackbox"
 fi
@@ -48,6 +57,9 @@ hints: ['in/stages']
 budget_wall_s: 1800
 threads: 8
 JOB
+if [ -n "${HOLD:-}" ]; then
+  echo "constants: {$(echo "$HOLD" | sed 's/:/: /g; s/,/, /g')}" >> job.yaml
+fi
 status=0
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
 grep "Verdict" eqcheck.log || tail -n 20 eqcheck.log

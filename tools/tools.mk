@@ -26,3 +26,4 @@ write_def = ODB=$(1) DEF=$(2) laypnr -exit -no_splash -log $(2).log scripts/writ
 # one bench run on the RTL: $(call simulate,TOP,FILES,PLUSARGS,LOG)
 simulate = poppy sim -nospecify $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1 \
   || { tail -n 30 $(4); exit 1; }
+include tools/sim.mk
