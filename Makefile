@@ -35,8 +35,8 @@ CI_STAGE_tch_top ?= $(CI_STAGE)
 # flow settings that every stage reads
 FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)))
 
-.PHONY: all synth flow test lint bench ci ci-flow early signoff views sim equiv clean FORCE \
-  $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-early)
+.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE \
+  $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
 
 all: synth
 
@@ -87,7 +87,7 @@ $(LEVELS): %: build/%/finish.odb
 flow: $(LEVELS)
 
 # views of the lane; the slow one comes with the abstract
-build/tch_lane/tch_lane_%.lib: build/tch_lane/$(LANE_VIEW_STAGE).odb
+build/tch_lane/tch_lane_%.lib: build/tch_lane/$(LANE_VIEW_STAGE).odb flow/views.tcl
 	$(call write_views,tch_lane,$(LANE_VIEW_STAGE),$*)
 
 build/tch_lane/tch_lane.lef: build/tch_lane/tch_lane_slow.lib
@@ -123,11 +123,16 @@ lint: | build/.folder
 	@echo "lint: no warning on the RTL"
 
 # the lane is tested where it stands, by the top's bench, so its own run reads the design alone
+BENCH_CHECKS ?= lock,design,bench
 bench: | build/.folder
-	signoff run signoff/tch_top.toml --only lock,design,bench --out build/signoff_test/tch_top
+	signoff run signoff/tch_top.toml --only $(BENCH_CHECKS) --out build/signoff_test/tch_top
 	signoff run signoff/tch_lane.toml --only lock,design --out build/signoff_test/tch_lane
 
 test: lint bench
+
+# protocol models, outside CI
+model: | build/.folder
+	model/run.sh
 
 sim: | build/.folder
 	@mkdir -p build/sim
@@ -161,6 +166,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rules,$(level))))
 equiv: $(LEVELS:%=%-equiv)
 
+# equivalence of the finished layout's netlist, with the scan outputs left out
+# and scan_en held low, as in functional mode
+define equiv_final_rules
+$(1)-equiv-final: build/$(1)/finish.odb
+	DROP=scan_out HOLD=scan_en:0 $$(call equivalence,$(1),build/$(1)/$(1).v,build/$(1)/synth/stages,build/$(1)/equiv_final,$$(BLACKBOX_$(1)),$$(CLOCKS_$(1)),$$(RTL_$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_final_rules,$(level))))
+equiv-final: $(LEVELS:%=%-equiv-final)
+
 # continuous integration: the layout of each level runs as far as CI_STAGE says
 ci_target = $(if $(filter synth,$(CI_STAGE_$(1))),build/$(1)/synth/$(1).v,build/$(1)/$(CI_STAGE_$(1)).odb)
 ci-flow: $(foreach level,$(LEVELS),$(call ci_target,$(level)))
@@ -180,3 +194,53 @@ views: $(LANE_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
 
 clean:
 	rm -rf $(LEVELS:%=build/%) build/signoff_test build/signoff_early build/sim build/.folder
+
+# the project's own netlist simulations, on the netlist of SIMCHK_STAGE
+# (finish: the one that the finish stage writes) with the chains that the
+# place stage reports; each also runs its case, which must fail
+SIMCHK := build/simchk
+SIMCHK_STAGE ?= finish
+SIMCHK_SECONDS ?= 900
+SCAN_REPORTS ?= build
+simchk_netlist = $(if $(filter finish,$(SIMCHK_STAGE)),build/$(1)/$(1).v,$(SIMCHK)/$(1)_$(SIMCHK_STAGE).v)
+simchk_inputs = --netlist $(call simchk_netlist,$(1)) $(if $(filter tch_top,$(1)),--lane-netlist $(call simchk_netlist,tch_lane))
+
+define simchk_rules
+$(SIMCHK)/$(1)_$(SIMCHK_STAGE).v: build/$(1)/$(SIMCHK_STAGE).odb
+	@mkdir -p $$(@D)
+	$$(call write_netlist,$$<,$$@)
+
+build/$(1)/$(1).v: build/$(1)/finish.odb
+	@test -f $$@ || { echo "$$@ was not written by the finish stage"; exit 1; }
+
+scan-shift-$(1): $(call simchk_netlist,$(1)) $(call simchk_netlist,tch_lane)
+	python3 scripts/scan_shift.py prepare $(1) $(SIMCHK)/scan/$(1) $(call simchk_inputs,$(1)) \
+	  --report $(SCAN_REPORTS)/$(1)/place.log --lane-report $(SCAN_REPORTS)/tch_lane/place.log
+	$$(call sim_check,$(SIMCHK)/scan/$(1),$(SIMCHK_SECONDS))
+	python3 scripts/scan_shift.py judge $(SIMCHK)/scan/$(1)
+
+reset-x-$(1): $(call simchk_netlist,$(1)) $(call simchk_netlist,tch_lane)
+	python3 scripts/reset_x.py prepare $(1) $(SIMCHK)/reset/$(1) $(call simchk_inputs,$(1))
+	$$(call sim_check,$(SIMCHK)/reset/$(1),$(SIMCHK_SECONDS))
+	python3 scripts/reset_x.py judge $(SIMCHK)/reset/$(1)
+	python3 scripts/reset_x.py prepare $(1) $(SIMCHK)/reset/$(1)_rtl --rtl $$(RTL_$(1))
+	$$(call sim_check,$(SIMCHK)/reset/$(1)_rtl,$(SIMCHK_SECONDS))
+	python3 scripts/reset_x.py judge $(SIMCHK)/reset/$(1)_rtl
+endef
+$(foreach level,$(LEVELS),$(eval $(call simchk_rules,$(level))))
+
+scan-shift-case: $(call simchk_netlist,tch_lane)
+	python3 scripts/scan_shift.py prepare tch_lane $(SIMCHK)/scan/case $(call simchk_inputs,tch_lane) \
+	  --report $(SCAN_REPORTS)/tch_lane/place.log --case tests/cases/scan_cut_chain.txt
+	$(call sim_check,$(SIMCHK)/scan/case,$(SIMCHK_SECONDS))
+	python3 scripts/scan_shift.py judge $(SIMCHK)/scan/case
+
+reset-x-case: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
+	python3 scripts/reset_x.py prepare tch_top $(SIMCHK)/reset/case $(call simchk_inputs,tch_top) \
+	  --case tests/cases/reset_tied_status.txt
+	$(call sim_check,$(SIMCHK)/reset/case,$(SIMCHK_SECONDS))
+	python3 scripts/reset_x.py judge $(SIMCHK)/reset/case
+
+scan-shift: $(LEVELS:%=scan-shift-%) scan-shift-case
+reset-x: $(LEVELS:%=reset-x-%) reset-x-case
+.PHONY: scan-shift reset-x scan-shift-case reset-x-case $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-x-%)
