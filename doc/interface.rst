@@ -41,8 +41,8 @@ A reset of one domain alone:
 
 * ``rx_rst_n`` asserted: the write pointers stop at zero, the core side sees no new entries
   and every FIFO is marked not ready. Commands and write data stop. Drive bursts already
-  scheduled complete. After the release the FIFOs restart at the fill target (see
-  `Alignment FIFOs`_).
+  scheduled complete. No FIFO error is counted and no marker is written. After the release
+  the FIFOs restart at the fill target (see `Alignment FIFOs`_).
 * ``core_rst_n`` asserted: the write sides keep running. ``reg_ack``, ``tbl_ready``,
   ``pe_tx*_oe`` and ``mbist_done`` are low, and every port that starts a transfer is held off.
   All core state, counters and status return to their reset values. After the release the
@@ -213,7 +213,42 @@ that target serves latency measurement with a DUT no slower than ``clk_core``. F
 both holds and skips act. With a fast DUT the fill reaches the target plus two, which sets the
 upper end. Each entry of fill above the minimum adds one cycle to the read latency. The lanes
 read two cycles after the command group and trail it by one to three entries. Each lane flags
-its own underflow below ``FILL_MIN`` and overflow above ``FIFO_DEPTH-3``.
+its own underflow below ``FILL_MIN`` and overflow above ``FIFO_DEPTH-3`` while its write side
+runs.
+
+The first entry written after ``rx_rst_n`` is released holds the first DUT cycle sampled at
+the port, so a start on a clean stream counts no command clock error.
+
+FIFO command port
+~~~~~~~~~~~~~~~~~
+
+``fifo_master`` sends each read to the four lanes on one set of flops, and every lane
+registers it at its port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Description
+   * - ``fifo_valid``
+     - 1
+     - The lanes process entry ``fifo_ptr``.
+   * - ``fifo_ptr``
+     - 6
+     - Read pointer ``r``.
+   * - ``fifo_entry``
+     - 8
+     - Entry number in DUT cycles from the start, matched against the write windows.
+   * - ``fifo_restart``
+     - 1
+     - With ``fifo_valid`` high, the first read of a start. With ``fifo_valid`` low, a FIFO
+       error that the core has counted, and a restart follows.
+
+In a cycle with ``fifo_restart`` high and ``fifo_valid`` low every lane counts a FIFO error in
+its ``ERR_COUNT``, writes its marker entry and masks its compares until the next start. A lane
+that has already counted an error of its own since the last start counts nothing more, so each
+lane counts at most one FIFO error and writes at most one marker per start.
 
 Deskew, strobe and beats
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +340,8 @@ shorter latency would let a window entry be skipped as idle before it is marked.
 cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
 (half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
 that finds the queue full is dropped and sets the lane's ``window_overflow`` flag. A window
-whose entries have already passed, as after a restart, is dropped. Writes must be at least two
+whose entries have already passed is dropped, and every start drops the windows queued
+before it. Writes must be at least two
 entries apart, because a burst takes two entries. If they are not, the later window's half 0
 is not compared.
 

@@ -29,7 +29,8 @@ Lane partition
        ``FIFO_DEPTH`` cycles.
    * - ``lane_fifo_ctrl``
      - The lane's write pointer (``rx_clk``) and the read pointer received from the top. A Gray
-       synchronizer of the write pointer flags overflow and underflow.
+       synchronizer of the write pointer flags overflow and underflow while the write side runs.
+       FIFO errors, the lane's own or signalled by the top, are counted and marked once per start.
    * - ``lane_deskew``
      - Per pin, 16 samples out of the 32 of entries ``r`` and ``r+1``, at offset 0 to 15.
    * - ``lane_strobe``
@@ -69,7 +70,8 @@ Top
        synchronized write pointer. Sends the read pointer and entry index to the lanes.
    * - ``hs_engine``
      - Command decode, address-map reads, request queue of eight reads, read-latency timing,
-       write windows, drive requests.
+       write windows, drive requests. Windows leave three cycles after the map data, so that
+       the lanes' queues of four hold writes two entries apart at the minimum write latency.
    * - ``addr_map``
      - Two 512x32 address maps, both read by every command.
    * - ``req_log``
@@ -129,7 +131,9 @@ selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed cl
 
 Each reset has one synchronizer, in the top, in its own domain. The synchronized resets reach
 the top logic and the four lanes on the same nets, so every write pointer leaves reset on the
-same ``rx_clk`` edge. The only crossings run from ``rx_clk`` to ``clk_core``:
+same ``rx_clk`` edge. A write pointer first advances on the second edge after the release,
+because the first one writes the reset value of the port register into entry 0. The only
+crossings run from ``rx_clk`` to ``clk_core``:
 
 .. list-table::
    :header-rows: 1
@@ -140,8 +144,8 @@ same ``rx_clk`` edge. The only crossings run from ``rx_clk`` to ``clk_core``:
      - two-stage synchronizer
    * - FIFO entries read under the synchronized pointer
      - qualified by the pointer, read two or more entries behind it
-   * - Synchronized ``rx_rst_n`` state
-     - two-stage synchronizer
+   * - Synchronized ``rx_rst_n`` state, in the top and in each lane
+     - two-stage synchronizer, cleared at once by the reset in the lanes
    * - ``mbist_en`` (asynchronous input)
      - two-stage synchronizer
 

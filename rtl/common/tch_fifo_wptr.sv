@@ -11,18 +11,25 @@ module tch_fifo_wptr (
   logic [PTR_W-1:0] wptr;
   logic [PTR_W-1:0] wptr_next;
   logic [4:0]       write_index;
+  logic             primed;
 
   assign wptr_next = ptr_add(wptr, 3'd1);
   assign write_index = ptr_index(wptr);
 
-  // wr_gray always equals the Gray code of wptr, so it changes one bit per edge
+  // The first edge after reset writes the port register's reset value into
+  // entry 0, so the pointer waits one edge and entry 0 then takes the first
+  // sampled DUT cycle. wr_gray always equals the Gray code of wptr.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
+      primed <= 1'b0;
       wptr <= '0;
       wr_gray <= ptr_to_gray('0);
     end else begin
-      wptr <= wptr_next;
-      wr_gray <= ptr_to_gray(wptr_next);
+      primed <= 1'b1;
+      if (primed) begin
+        wptr <= wptr_next;
+        wr_gray <= ptr_to_gray(wptr_next);
+      end
     end
   end
 

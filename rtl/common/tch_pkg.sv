@@ -12,8 +12,7 @@ package tch_pkg;
   localparam int CMD_PINS = 10;
   localparam int ENTRY_W = 8;
 
-  // command word, 9 pins x 4 beats, bit 9*beat+pin
-  localparam int CMD_W = 36;
+  // command opcodes, bits 1:0 of the command word
   localparam logic [1:0] OP_NOP = 2'd0;
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [1:0] OP_WRITE = 2'd2;

@@ -69,6 +69,7 @@ module lane_compare (
   logic                        window_hit;
   logic                        push;
   logic                        pop;
+  logic                        flush;
   logic                        queue_full;
 
   logic                        fifo_masked;
@@ -104,10 +105,15 @@ module lane_compare (
   assign vec_half = vec_q[41];
   assign vec_slot = vec_q[43:42];
 
+  // Entry numbers start again at every start, so the first entry of a start
+  // drops every window queued before it. The top sends a window at least two
+  // cycles after that entry reaches this stage.
+  assign flush = capture_valid && capture_restart;
+
   // window queue
   assign head_entry = queue_entry[head];
   assign head_tag = queue_tag[head];
-  assign have_window = (count != 3'd0);
+  assign have_window = (count != 3'd0) && !flush;
   assign distance = capture_index - head_entry;
   assign hit_first = capture_valid && have_window && (distance == '0);
   assign hit_second = capture_valid && have_window && (distance == ENTRY_W'(1));
@@ -133,10 +139,16 @@ module lane_compare (
         queue_tag[tail] <= window_tag;
         tail <= tail + 2'd1;
       end
-      if (pop) begin
+      if (flush) begin
+        head <= tail;
+      end else if (pop) begin
         head <= head + 2'd1;
       end
-      count <= count + 3'(push) - 3'(pop);
+      if (flush) begin
+        count <= 3'(push);
+      end else begin
+        count <= count + 3'(push) - 3'(pop);
+      end
     end
   end
 
@@ -219,5 +231,10 @@ module lane_compare (
       window_overflow_event <= window_valid && queue_full;
     end
   end
+
+  property no_window_at_start;
+    @(posedge clk_core) disable iff (!core_rst_n) (flush || $past(flush)) |-> !window_valid;
+  endproperty
+  assert property (no_window_at_start);
 
 endmodule

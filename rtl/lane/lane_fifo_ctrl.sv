@@ -5,6 +5,9 @@ module lane_fifo_ctrl (
   input  logic                           rx_rst_n,
   input  logic                           scan_en,
 
+  // write side out of reset, synchronized to clk_core
+  input  logic                           rx_running,
+
   input  logic                           fifo_valid,
   input  logic [tch_pkg::PTR_W-1:0]      fifo_ptr,
   input  logic [tch_pkg::ENTRY_W-1:0]    fifo_entry,
@@ -39,6 +42,7 @@ module lane_fifo_ctrl (
   logic [PTR_W-1:0]   check_write_ptr;
   logic [ENTRY_W-1:0] check_entry;
   logic               check_restart;
+  logic               check_top_error;
   logic [PTR_W-1:0]   fill;
   logic               underflow;
   logic               overflow;
@@ -83,7 +87,9 @@ module lane_fifo_ctrl (
   assign read_index[0] = ptr_index(read_ptr);
   assign read_index[1] = ptr_index(ptr_add(read_ptr, 3'd1));
 
-  // fill check, one cycle later on both pointers of the read cycle
+  // fill check, one cycle later on both pointers of the read cycle; restart
+  // with valid marks the first read of a start, restart alone an error that
+  // the top counted
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       check_valid <= 1'b0;
@@ -91,22 +97,27 @@ module lane_fifo_ctrl (
       check_write_ptr <= '0;
       check_entry <= '0;
       check_restart <= 1'b0;
+      check_top_error <= 1'b0;
     end else begin
       check_valid <= port_valid;
       check_read_ptr <= read_ptr;
       check_write_ptr <= gray_to_ptr(write_gray_sync);
       check_entry <= port_entry;
-      check_restart <= port_restart;
+      check_restart <= port_restart && port_valid;
+      check_top_error <= port_restart && !port_valid;
     end
   end
 
+  // reads still in flight when the write side enters reset see its pointer
+  // at zero, so the check waits until the write side runs again
   assign fill = ptr_diff(check_write_ptr, check_read_ptr);
-  assign underflow = check_valid && (fill < PTR_W'(FILL_MIN));
-  assign overflow = check_valid && (fill > PTR_W'(LANE_FILL_MAX));
+  assign underflow = check_valid && rx_running && (fill < PTR_W'(FILL_MIN));
+  assign overflow = check_valid && rx_running && (fill > PTR_W'(LANE_FILL_MAX));
 
-  // one counted error and one marker per start
+  // one counted error and one marker per start, from this lane's check or
+  // from the top's
   assign error_before = error_seen && !check_restart;
-  assign first_error = (underflow || overflow) && !error_before;
+  assign first_error = (underflow || overflow || check_top_error) && !error_before;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -119,7 +130,7 @@ module lane_fifo_ctrl (
       underflow_event <= 1'b0;
       error_event <= 1'b0;
     end else begin
-      error_seen <= error_before || underflow || overflow;
+      error_seen <= error_before || underflow || overflow || check_top_error;
       entry_valid <= check_valid;
       entry_index <= check_entry;
       entry_restart <= check_restart;

@@ -2,7 +2,10 @@ module tch_lane (
   // clocks, resets and test
   input  logic         clk_core,
   input  logic         rx_clk,
+  // the SRAM input registers take the core reset synchronously
+  /* verilator lint_off SYNCASYNCNET */
   input  logic         core_rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic         rx_rst_n,
   input  logic         scan_mode,
   input  logic         scan_en,
@@ -65,6 +68,7 @@ module tch_lane (
   import tch_pkg::*;
 
   logic [LANE_PINS-1:0][15:0]      sample;
+  logic                            rx_running;
   logic [FIFO_DEPTH-1:0]           entry_clk;
   logic [1:0][4:0]                 read_index;
   logic [LANE_PINS-1:0][1:0][15:0] read_data;
@@ -169,6 +173,14 @@ module tch_lane (
     end
   end
 
+  // write side reset state, seen from the core side
+  tch_sync u_rx_state_sync (
+    .clk   (clk_core),
+    .rst_n (rx_rst_n),
+    .d     (1'b1),
+    .q     (rx_running)
+  );
+
   // alignment FIFOs
   lane_fifo_ctrl u_fifo_ctrl (
     .clk_core         (clk_core),
@@ -176,6 +188,7 @@ module tch_lane (
     .rx_clk           (rx_clk),
     .rx_rst_n         (rx_rst_n),
     .scan_en          (scan_en),
+    .rx_running       (rx_running),
     .fifo_valid       (fifo_valid),
     .fifo_ptr         (fifo_ptr),
     .fifo_entry       (fifo_entry),

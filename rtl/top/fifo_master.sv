@@ -208,7 +208,8 @@ module fifo_master (
   assign rd_valid = valid;
   assign rd_entry = entry;
 
-  // read commands, one flop for all four lanes
+  // read commands, one flop for all four lanes; restart with valid marks the
+  // first read of a start, and restart alone a counted FIFO error
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fifo_valid <= 1'b0;
@@ -219,7 +220,7 @@ module fifo_master (
       fifo_valid <= valid;
       fifo_ptr <= read_ptr;
       fifo_entry <= entry;
-      fifo_restart <= valid && first_pending;
+      fifo_restart <= (valid && first_pending) || overflow_event || underflow_event;
     end
   end
 

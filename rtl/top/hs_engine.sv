@@ -64,6 +64,8 @@ module hs_engine (
   logic [ENTRY_W-1:0] window_access;
   logic               read_data;
   logic               write_data;
+  logic [4:0]         tag_data;
+  logic [ENTRY_W-1:0] window_data;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -73,8 +75,8 @@ module hs_engine (
       window_access <= '0;
       read_data <= 1'b0;
       write_data <= 1'b0;
-      cmp_tag <= '0;
-      cmp_entry <= '0;
+      tag_data <= '0;
+      window_data <= '0;
     end else begin
       read_access <= accept && (cmd_op == OP_READ);
       write_access <= accept && (cmd_op == OP_WRITE) && fifo_run;
@@ -82,13 +84,40 @@ module hs_engine (
       window_access <= cmd_entry + ENTRY_W'(write_latency);
       read_data <= read_access && !bist_hold;
       write_data <= write_access && fifo_run;
-      cmp_tag <= tag_access;
-      cmp_entry <= window_access;
+      tag_data <= tag_access;
+      window_data <= window_access;
     end
   end
 
-  // windows of writes read before a FIFO restart are dropped
-  assign cmp_valid = {4{write_data && fifo_run}} & map_enable;
+  // Windows reach the lanes WINDOW_DELAY cycles after the map data, so that
+  // a lane's queue of four covers writes two entries apart at the minimum
+  // write latency. Windows of writes read before a FIFO restart are dropped.
+  localparam int WINDOW_DELAY = 3;
+
+  logic [WINDOW_DELAY-1:0][3:0]         delay_valid;
+  logic [WINDOW_DELAY-1:0][ENTRY_W-1:0] delay_entry;
+  logic [WINDOW_DELAY-1:0][4:0]         delay_tag;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      delay_valid <= '0;
+      delay_entry <= '0;
+      delay_tag <= '0;
+    end else begin
+      delay_valid[0] <= {4{write_data && fifo_run}} & map_enable;
+      delay_entry[0] <= window_data;
+      delay_tag[0] <= tag_data;
+      for (int i = 1; i < WINDOW_DELAY; i++) begin
+        delay_valid[i] <= fifo_run ? delay_valid[i-1] : 4'b0;
+        delay_entry[i] <= delay_entry[i-1];
+        delay_tag[i] <= delay_tag[i-1];
+      end
+    end
+  end
+
+  assign cmp_valid = fifo_run ? delay_valid[WINDOW_DELAY-1] : 4'b0;
+  assign cmp_entry = delay_entry[WINDOW_DELAY-1];
+  assign cmp_tag = delay_tag[WINDOW_DELAY-1];
 
   hs_read_queue u_read_queue (
     .clk_core       (clk_core),

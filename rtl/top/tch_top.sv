@@ -70,9 +70,14 @@ module tch_top (
   // clocks and resets
   logic core_clock;
   logic rx_clock;
+  logic rx_running;
+
+  // both resets also reach flop data pins, the core reset in the SRAM input
+  // registers and the write-side reset in its state synchronizer
+  /* verilator lint_off SYNCASYNCNET */
   logic core_reset_n;
   logic rx_reset_n;
-  logic rx_running;
+  /* verilator lint_on SYNCASYNCNET */
 
   tch_clock_mux u_core_clock_mux (
     .clk_func    (clk_core),
@@ -643,5 +648,8 @@ module tch_top (
 
   // the top's chains are stitched after synthesis
   assign scan_out[19:16] = 4'b0;
+
+  logic unused_scan_in;
+  assign unused_scan_in = ^scan_in[19:16];
 
 endmodule
