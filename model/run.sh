@@ -1,7 +1,9 @@
 #!/bin/bash
+# usage: model/run.sh [runs file], by default model/runs.txt
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
+runs_file=${1:-$here/runs.txt}
 build=${MODEL_BUILD:-$here/../build/model}
 threads=${MODEL_THREADS:-4}
 limit=${MODEL_TIME_LIMIT:-300}
@@ -12,35 +14,34 @@ for tool in rumur cc timeout; do
     exit 1
   fi
 done
+if [ ! -r "$runs_file" ]; then
+  echo "model: no runs file $runs_file" >&2
+  exit 1
+fi
 mkdir -p "$build" || exit 1
 
-# name | model | constant overrides | expected: pass, or the failing properties (extended regular expression)
-# with several threads the first counterexample found can differ between runs
-runs=(
-  "expected_data|expected_data||pass"
-  "expected_data_rotation|expected_data|SLOTS_IN_ROTATION=true SLOT_TRACKING=false|pass"
-  "expected_data_no_credit_on_missing|expected_data|CREDIT_ON_MISSING=false|every processed window half returns one credit"
-  "expected_data_send_credited|expected_data|SKIP_CREDITED=false|credit count within its start value"
-  "expected_data_count_only|expected_data|SLOT_TRACKING=false|live expected data overwritten"
-  "expected_data_masked_no_credit|expected_data|MASKED_CONSUME=false|every processed window half returns one credit"
-  "fifo_fast_target5|fifo_read|DRIFT=1 TARGET=5|pass"
-  "fifo_fast_target8|fifo_read|DRIFT=1 TARGET=8|pass"
-  "fifo_slow_target5|fifo_read|DRIFT=-1 TARGET=5|pass"
-  "fifo_slow_target8|fifo_read|DRIFT=-1 TARGET=8|pass"
-  "fifo_fast_wl8|fifo_read|DRIFT=1 TARGET=5 WL=8|pass"
-  "fifo_wl5|fifo_read|DRIFT=1 WL=5|skipped an entry with a command or write data"
-  "fifo_target_min|fifo_read|DRIFT=1 TARGET=2|FIFO fill out of range"
-  "fifo_slow_target4|fifo_read|DRIFT=-1 TARGET=4|FIFO fill out of range"
-  "fifo_fast_target9|fifo_read|DRIFT=1 TARGET=9|FIFO fill out of range"
-  "fifo_idle_one_in_n|fifo_read|DRIFT=1 IDLE_N=8|FIFO fill out of range"
-  "fifo_lane_threshold|fifo_read|DRIFT=1 TARGET=8 LANE_OVERFLOW_ABOVE=DEPTH-4|lane overflow flagged"
-  "fifo_count_processed|fifo_read|DRIFT=1 COUNT_IN_ENTRIES=false|window marking of a processed entry is wrong|skipped an entry with a command or write data"
-  "fifo_stale_flags|fifo_read|DRIFT=1 FLAGS_AFTER_NORMAL=false|skipped an entry with a command or write data|hold before an entry that is not idle"
-)
+# one run per line: name | model | constant overrides | pass, or the failing
+# properties as an extended regular expression, which may itself hold a |
+runs=()
+while IFS= read -r line; do
+  case "$line" in
+    ''|'#'*) continue ;;
+  esac
+  fields=$(awk -F'|' '{ print NF }' <<< "$line")
+  if [ "$fields" -lt 4 ]; then
+    echo "model: unparsed line in $runs_file: $line" >&2
+    exit 1
+  fi
+  runs+=("$line")
+done < "$runs_file"
+if [ ${#runs[@]} = 0 ]; then
+  echo "model: no runs in $runs_file" >&2
+  exit 1
+fi
 
 passed=0
 failed=0
-printf '%-36s %-15s %-6s %10s %8s  %s\n' run expected result states seconds detail
+printf '%-36s %-15s %-6s %10s %11s %8s  %s\n' run expected result states rules seconds detail
 
 for entry in "${runs[@]}"; do
   name=${entry%%|*}
@@ -51,16 +52,22 @@ for entry in "${runs[@]}"; do
   expect=${rest#*|}
   source_file=$here/$model.m
   work=$build/$name
+  rm -rf "$work"
   mkdir -p "$work"
-  cp "$source_file" "$work/$name.m"
 
   # constant overrides, each of which must match exactly one line
   bad_override=""
+  if [ ! -r "$source_file" ]; then
+    bad_override="model $model.m"
+  else
+    cp "$source_file" "$work/$name.m"
+  fi
   for pair in $overrides; do
+    [ -n "$bad_override" ] && break
     key=${pair%%=*}
     value=${pair#*=}
     if [ "$(grep -c "^  $key : [^;]*;" "$work/$name.m")" != 1 ]; then
-      bad_override=$key
+      bad_override="constant $key"
       break
     fi
     sed -i "s/^  $key : [^;]*;/  $key : $value;/" "$work/$name.m"
@@ -69,9 +76,10 @@ for entry in "${runs[@]}"; do
   result=fail
   detail=""
   states=-
+  rules=-
   seconds=-
   if [ -n "$bad_override" ]; then
-    detail="no constant $bad_override in $model.m"
+    detail="no $bad_override"
   elif ! rumur --quiet --threads "$threads" --colour off "$work/$name.m" --output "$work/$name.c" > "$work/rumur.log" 2>&1; then
     detail="rumur failed, see $work/rumur.log"
   elif ! cc -O2 -mcx16 -pthread -o "$work/$name" "$work/$name.c" > "$work/cc.log" 2>&1; then
@@ -82,13 +90,16 @@ for entry in "${runs[@]}"; do
     status=$?
     elapsed=$((($(date +%s%N) - start) / 100000000))
     seconds=$((elapsed / 10)).$((elapsed % 10))
-    states=$(sed -n 's/^[[:space:]]*\([0-9]*\) states, .*/\1/p' "$work/$name.log" | tail -1)
-    states=${states:--}
+    summary=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$work/$name.log" | tail -1)
+    if [ -n "$summary" ]; then
+      states=$(awk '{ print $1 }' <<< "$summary")
+      rules=$(awk '{ print $3 }' <<< "$summary")
+    fi
     reason=$(grep -m1 -E '^[[:space:]]*(invariant .* failed|Assertion failed|deadlock|liveness property .* violated|cover .* not hit)' "$work/$name.log" | sed 's/^[[:space:]]*//')
 
     if [ $status = 124 ]; then
       detail="time limit of ${limit}s reached"
-    elif ! grep -q '^Status:' "$work/$name.log"; then
+    elif ! grep -q '^Status:' "$work/$name.log" || [ -z "$summary" ]; then
       detail="no result (exit $status), see $work/$name.log"
     elif [ "$expect" = pass ]; then
       if [ $status = 0 ] && grep -q 'No error found' "$work/$name.log"; then
@@ -98,7 +109,7 @@ for entry in "${runs[@]}"; do
       fi
     else
       found=$(grep -o -m1 -E "$expect" "$work/$name.log")
-      if [ $status != 0 ] && [ -n "$found" ]; then
+      if [ $status != 0 ] && [ -n "$found" ] && [ -n "$reason" ]; then
         result=pass
         detail="counterexample: $found"
       elif [ $status = 0 ]; then
@@ -116,7 +127,7 @@ for entry in "${runs[@]}"; do
   fi
   kind=counterexample
   [ "$expect" = pass ] && kind=holds
-  printf '%-36s %-15s %-6s %10s %8s  %s\n' "$name" "$kind" "$result" "$states" "$seconds" "$detail"
+  printf '%-36s %-15s %-6s %10s %11s %8s  %s\n' "$name" "$kind" "$result" "$states" "$rules" "$seconds" "$detail"
 done
 
 echo "model: $passed passed, $failed failed"
