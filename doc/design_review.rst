@@ -42,7 +42,7 @@ First review
      - medium
      - Idle skip in all FIFOs at once. Beyond the correction, overflow is a counted error with a
        fail-log marker and masked compares.
-     - ``+test=workload`` at both timing periods with no error flag. ``+test=overflow`` with a 3%
+     - ``+test=workload`` at both timing periods with no error flag. ``+test=fast_dut`` with a 3%
        fast DUT and no idle entries shows the flag, count and marker.
    * - R4
      - Lanes 0 and 1 get expected data two cycles before lanes 2 and 3, so identical lanes pair
@@ -132,7 +132,7 @@ Second review
      - high
      - Each window reads entries ``r`` and ``r+1``, and a skip advances by two. The decision comes
        from a registered lookahead decode of the next two entries.
-     - ``+test=table`` and ``+test=workload`` with offsets 0 and 8 on different pins.
+     - ``+test=tables`` and ``+test=workload`` with offsets 0 and 8 on different pins.
    * - S3
      - A DUT slightly slower than ``clk_core`` underflowed the FIFOs every few thousand cycles.
      - medium
