@@ -189,32 +189,75 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
 ``fifo_master`` keeps the fill near the fill target (register ``FILL_TARGET``):
 
 * Start. After both resets are released, and after every write to ``FILL_TARGET``, reading
-  starts with ``r`` set to the synchronized write pointer minus the fill target.
+  starts with ``r`` set to the synchronized write pointer minus the fill target plus one. The
+  synchronized pointer moves on by one entry before the first read in most cycles, so the
+  first read finds the fill at the target, and at one entry below or above it when the
+  synchronizer sample moves by zero or two. After a reset of the write side the start waits
+  until the synchronized write pointer has reached the fill target minus one, so that the
+  first read is of entry 0.
 * Idle skip. When the fill is above the target and entry ``r+1`` is idle, ``r`` advances by
   two, so that entry ``r+1`` is never processed. Its samples still serve as the tail of
   entry ``r``'s deskew window.
 * Hold. When the fill is below the target and entry ``r`` is idle, ``r`` stays for one cycle
   and the core processes no entry in that cycle.
-* A skip or a hold is followed by at least two normal steps.
+* The first two steps of a start are normal, and a skip or a hold is followed by at least two
+  normal steps.
 * Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FIFO_DEPTH-6`` while the write
   side runs, the core counts a FIFO error, sets the sticky flags, writes a marker entry in every fail log, masks every
   compare and restarts at the fill target.
 
 An entry is idle when its command is a no-operation (see `Commands`_) and it lies outside
-every write window (see `Write commands`_). One idle entry in ``N`` entries keeps up with a
-clock difference of one entry in ``N+1``, so the DUT must leave one idle entry in 32 for a
-difference of up to 3.0%.
+every write window of the current start (see `Write commands`_). The window entries of writes
+read before a start are idle after it. The rate correction sees an idle entry only through the
+lookahead flag read two cycles before the decision (Cloudy-TCH specification, Clocks and
+resets). After a skip the next two entries can't be skipped, and after a hold the next
+entry can't be held at, so one idle entry in ``M`` entries keeps up with a clock difference of
+one entry in ``M+2`` core cycles. The DUT must leave one idle entry in 32, which covers one
+entry in 34 cycles, 2.9% either way: ``rx_clk`` from 7.619 ns (35 entries in 34 cycles) to
+8.081 ns (33 entries in 34 cycles). The timing period of 7.633 ns lies inside this range.
 
-The fill target is 5 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 6 at
-``FIFO_DEPTH`` = 14), and writes outside the range take its nearer end. The synchronized write
-pointer trails the true one by up to three entries, so a target of 2 underflows on
-synchronizer timing alone. At the minimum target of 3 no hold can act before an underflow, so
-that target serves latency measurement with a DUT no slower than ``clk_core``. From 5 upwards
-both holds and skips act. With a fast DUT the fill reaches the target plus two, which sets the
-upper end. Each entry of fill above the minimum adds one cycle to the read latency. The lanes
-read two cycles after the command group and trail it by one to three entries. Each lane flags
-its own underflow below ``FILL_MIN`` and overflow above ``FIFO_DEPTH-3`` while its write side
-runs.
+The fill target is 6 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 6 at
+``FIFO_DEPTH`` = 14), and writes outside the range take its nearer end. Each entry of fill
+target above the minimum adds one cycle to the read latency. The synchronized write pointer
+trails the true one by up to three entries, so a target of 2 underflows on synchronizer
+timing alone. With a fast DUT the fill reaches the target plus two before the first decision
+of a start, which sets the upper end.
+
+A hold needs the lookahead flag of entry ``r``, which is set only when the fill was at least 4
+at its read (3 when the deskew offsets of both op pins and of the command clock are 0), and a
+fill below the target at the decision. At target 6 that leaves two fill values, 4 and 5, and a
+hold can act whichever of two adjacent values the synchronizer samples. At targets 3 to 5 it
+leaves at most one value (two at target 5 with zero offsets). A synchronizer that samples near
+an ``rx_clk`` edge, as it does for long stretches when the two clocks are close, can keep
+every idle entry out of a single value, and a slow DUT then underflows.
+
+.. list-table:: Fill targets at ``FIFO_DEPTH`` = 14
+   :header-rows: 1
+
+   * - ``FILL_TARGET``
+     - DUT clock served
+     - Corrections
+   * - 3
+     - no slower than ``clk_core``
+     - Idle skips. With a slow DUT a hold can still act in the first decision of a start, after
+       a first fill of 4, but not later.
+   * - 4
+     - no slower than ``clk_core``
+     - Idle skips. Holds act only while the synchronizer sample is steady, which a slow DUT
+       can't rely on.
+   * - 5
+     - no slower than ``clk_core``, or 2.9% slow with the deskew offsets of both op pins and
+       of the command clock at 0
+     - Idle skips. Holds as at target 4, or as at target 6 with zero offsets.
+   * - 6
+     - 2.9% fast to 2.9% slow
+     - Idle skips and holds.
+
+Target 3 serves latency measurement. Ordinary operation with a DUT clock that can be slower
+than ``clk_core`` uses target 6. The lanes read two cycles after the command group and trail
+it by one to three entries. Each lane checks its fill on every read that processes an entry,
+not on the repeated read of a hold, and flags its own underflow below ``FILL_MIN`` and
+overflow above ``FIFO_DEPTH-3`` while its write side runs.
 
 The first entry written after ``rx_rst_n`` is released holds the first DUT cycle sampled at
 the port, so a start on a clean stream counts no command clock error.
@@ -335,9 +378,7 @@ Write commands
 
 A write at entry ``e`` opens a write window on every enabled lane at entries ``e + WL`` and
 ``e + WL + 1`` (``WL`` from register ``LATENCY``, 8 to 31, default 8, writes below 8 give 8).
-A write's window reaches the rate correction several cycles after the write is read, and a
-shorter latency would let a window entry be skipped as idle before it is marked. Entries are counted in DUT
-cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
+Entries are counted in DUT cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
 (half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
 that finds the queue full is dropped and sets the lane's ``window_overflow`` flag. A window
 whose entries have already passed is dropped, and every start drops the windows queued
@@ -505,7 +546,7 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
    * - ``0x0002``
      - ``FILL_TARGET``
      - RW
-     - 5
+     - 6
      - [4:0] fill target, 3 to ``FIFO_DEPTH-8``; a write restarts the FIFOs
    * - ``0x0003``
      - ``LATENCY``

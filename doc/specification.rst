@@ -154,17 +154,55 @@ registered information only: the fill, the lookahead flags and a bitmap of the w
 entries ahead of the read pointer. The flags are decoded from entries ``r+2`` and ``r+3`` of
 the read two cycles earlier. A decision is taken only after two normal steps, so the read
 pointer is then exactly two entries further and the flags describe the current entry and the
-next one. A skip or a hold is therefore followed by at least two normal steps. The lanes get the read pointer from flops in
-the top and register it at their port, so each lane processes an entry exactly two cycles
-after the command group. This lag is the same in all lanes.
+next one. A skip or a hold is therefore followed by at least two normal steps. The lanes get
+the read pointer from flops in the top and register it at their port, so each lane processes
+an entry exactly two cycles after the command group. This lag is the same in all lanes.
+
+A lookahead flag marks an entry as a no-operation only when every entry that its deskew
+window samples, with the entry before it for the first edge, lay below the synchronized write
+pointer at the read. That is a fill of at least 4 for entry ``r+2`` and 5 for entry ``r+3``, or
+3 and 4 when the deskew offsets of both op pins and of the command clock are 0. An entry that
+was not visible at its read is never taken as idle.
+
+A write read in cycle ``t`` is decoded in cycle ``t+2``. At the end of that cycle its window
+is marked in the bitmap ``WL`` entries ahead of the write, which is ``WL`` minus the steps of
+cycles ``t`` and ``t+1`` entries ahead of ``r``, so the window is counted in DUT entries
+whatever was skipped or held in between. The decision of cycle ``t+3`` is the first to see it,
+and no other path marks window entries. A start clears the bitmap, and writes read before it
+mark nothing in the new run.
+
+At a start the read pointer is set to the synchronized write pointer of the start cycle minus
+the fill target plus one. The pointer moves on by zero to two entries before the first read,
+so the first fill is the target minus one to the target plus one, and no decision can act in
+the first two cycles. A fast DUT can add one more entry in that time, so the fill reaches the
+target plus two, which is ``FIFO_DEPTH-6`` at the highest target. A start at the synchronized
+pointer minus the target would reach the target plus three and overflow at target 6.
 
 Rate correction
 ~~~~~~~~~~~~~~~
 
 At the timing periods, ``rx_clk`` at 7.633 ns and ``clk_core`` at 7.843 ns, the DUT writes
-7.843 / 7.633 = 1.0275 entries per core cycle. One idle entry in 32 allows 1/32 = 0.031 skips
-per cycle, more than the 0.0275 needed. A DUT slower than the core is corrected by holds at
-idle entries in the same way.
+7.843 / 7.633 = 1.0275 entries per core cycle. After a skip the next two entries can't be
+skipped, because the next two steps are normal. One idle entry in 32 entries therefore allows
+one skip in 34 cycles, 0.029 skips per cycle, more than the 0.0275 needed. The limit is a DUT
+that writes 35 entries in 34 core cycles (``rx_clk`` at 7.619 ns). A DUT slower than the core
+is corrected by holds at idle entries in the same way, up to one missing entry in 34 cycles
+(``rx_clk`` at 8.081 ns), at fill target 6, or 5 with zero offsets. The reasons for the fill
+targets are given in the interface document (Cloudy-TCH interface, Alignment FIFOs). The
+figures scale the results of the protocol model (Protocol models, Runs) at one entry of
+difference in 8 cycles, where one idle entry in 6 held in both directions and one in 7 failed
+(runs ``fifo_idle_one_in_n`` and ``fifo_slow_idle_one_in_n``).
+
+At target 3 no hold can act in steady state, because a hold needs a fill of 2 at the decision
+and a flag read at a fill of 4. Right after a start, with a slow DUT, the first fill of 4 can
+fall to 2 by the first decision, and a hold then acts (run ``fifo_slow_target3_hold``).
+
+A write's window must be in the bitmap before a decision can skip its first entry. The
+decision in the cycle that decodes a write can skip the entry three places after it, so the
+rate correction needs a ``WL`` of at least 4. At 3 the first window entry is skipped as idle
+(runs ``fifo_wl3`` and ``fifo_fast_wl4``). The floor of 8 of ``LATENCY.WL`` is kept for the
+window's path through the address-map read and the window delay in ``hs_engine`` to the
+lanes' queues, which the protocol model does not cover.
 
 Reply loop
 ~~~~~~~~~~

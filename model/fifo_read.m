@@ -2,7 +2,7 @@ const
   DEPTH : 14;
   FILL_MIN : 2;
   FILL_MAX : DEPTH - 6;
-  TARGET : 5;
+  TARGET : 6;
   WL : 8;
 
   -- the DUT writes one entry more (1) or one less (-1) at most once in N cycles
@@ -19,7 +19,7 @@ const
   AHEAD_OFFSET_ZERO : false;
 
   -- the first read pointer lies START_AHEAD entries above the synchronized pointer minus the target
-  START_AHEAD : 0;
+  START_AHEAD : 1;
 
   -- a start finds the DUT running, as at a restart, instead of idle
   START_WITH_TRAFFIC : true;

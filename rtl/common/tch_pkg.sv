@@ -19,14 +19,16 @@ package tch_pkg;
 
   // fill limits. A window reads entries r and r+1. The lanes trail the
   // command group by one to three entries, and the write side runs up to
-  // three entries ahead of its synchronized pointer. The target range is the
-  // one at which both holds and skips keep the fill inside the limits.
+  // three entries ahead of its synchronized pointer. Every target in the
+  // range serves a DUT no slower than clk_core. A slower DUT needs a target of
+  // 6 or more, so that holds can act at two fill values, and the reset value
+  // is 6, which needs FIFO_DEPTH 14 or more.
   localparam int FILL_MIN = 2;
   localparam int FILL_MAX = FIFO_DEPTH - 6;
   localparam int LANE_FILL_MAX = FIFO_DEPTH - 3;
   localparam int FILL_TARGET_MIN = 3;
   localparam int FILL_TARGET_MAX = FIFO_DEPTH - 8;
-  localparam int FILL_TARGET_RESET = 5;
+  localparam int FILL_TARGET_RESET = 6;
 
   // write latency bounds, in DUT cycles
   localparam int WL_MIN = 8;

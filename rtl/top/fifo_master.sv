@@ -123,12 +123,16 @@ module fifo_master (
   assign mark_offset = write_latency - ({3'b0, last_step} + {3'b0, older_step});
   assign marks = mark_valid ? (SPAN'(2'b11) << mark_offset) : '0;
 
-  // start at the fill target once the write side has written that far
+  // start one entry short of the fill target below the synchronized pointer,
+  // because that pointer moves on by about one entry before the first read and
+  // no decision can act in the first two cycles of a run
   logic             start_ready;
+  logic [PTR_W-1:0] start_distance;
   logic [PTR_W-1:0] start_ptr;
 
-  assign start_ready = rx_running && (filled || (wr_ptr_sync >= target)) && !restart_request;
-  assign start_ptr = ptr_diff(wr_ptr_sync, target);
+  assign start_distance = target - PTR_W'(1);
+  assign start_ready = rx_running && (filled || (wr_ptr_sync >= start_distance)) && !restart_request;
+  assign start_ptr = ptr_diff(wr_ptr_sync, start_distance);
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -173,12 +177,12 @@ module fifo_master (
     end
   end
 
-  // the write side has written up to the fill target since its reset
+  // the write side has written up to the start distance since its reset
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       filled <= 1'b0;
     end else begin
-      filled <= rx_running && (filled || (wr_ptr_sync >= target));
+      filled <= rx_running && (filled || (wr_ptr_sync >= start_distance));
     end
   end
 
