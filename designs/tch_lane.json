@@ -10,7 +10,7 @@
   "more_resets": [{"port": "rx_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "tch_tb",
-    "files": ["rtl/top/*.sv", "tb/tch_model_pkg.sv", "tb/tch_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"],
     "inc": [],
     "data": [],
     "instance": "dut.u_lane0",
