@@ -27,3 +27,4 @@ write_def = ODB=$(1) DEF=$(2) laypnr -exit -no_splash -log $(2).log scripts/writ
 simulate = poppy sim -nospecify $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1 \
   || { tail -n 30 $(4); exit 1; }
 include tools/sim.mk
+include tools/check.mk
