@@ -244,3 +244,69 @@ reset-x-case: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
 scan-shift: $(LEVELS:%=scan-shift-%) scan-shift-case
 reset-x: $(LEVELS:%=reset-x-%) reset-x-case
 .PHONY: scan-shift reset-x scan-shift-case reset-x-case $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-x-%)
+
+# the project's own physical checks on the finished levels
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram ci-gate \
+  $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
+
+PHYSCHK := build/physchk
+FLAT_MODES := func mbist shift
+FLAT_CORNERS := slow fast
+FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).txt))
+
+# flat timing across the lanes, one session a mode and corner, on the
+# netlists and parasitics that each level's finish stage writes
+$(PHYSCHK)/flat/%.txt: build/tch_top/finish.odb build/tch_lane/finish.odb scripts/flat_timing.tcl flow/settings.tcl \
+  $(wildcard constraints/tch_top_*.sdc) | build/.folder
+	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(PHYSCHK)/flat)
+
+flat-sessions: $(FLAT)
+
+flat-timing: flat-sessions
+	python3 scripts/flat_timing.py $(PHYSCHK)/flat
+
+skew: flat-sessions
+	python3 scripts/skew.py $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).arrivals.tsv))
+
+# the flat session must fail on a lane SPEF that annotates one net
+flat-timing-case: build/tch_top/finish.odb build/tch_lane/finish.odb | build/.folder
+	$(call flat_timing_fails,LANE_SPEF=tests/cases/check_flat_timing_lane.spef,$(PHYSCHK)/case,drivers with loads and no parasitics)
+
+# utilization of each level and the channels between the lanes
+LEF_KIT := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach sram,512x64 256x32 512x32,$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_$(sram)_c2_bm_bist.lef)
+
+utilization-tch_lane: build/tch_lane/finish.def
+	python3 scripts/utilization.py $< --lef $(LEF_KIT)
+
+utilization-tch_top: build/tch_top/finish.def build/tch_lane/tch_lane.lef
+	python3 scripts/utilization.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
+
+utilization: $(LEVELS:%=utilization-%)
+
+channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
+	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
+
+# drop at the SRAM supply pins, from the whole sign-off runs of both levels
+ir-sram:
+	python3 scripts/ir_sram.py --lane-ir build/signoff/tch_lane/ir --top-ir build/signoff/tch_top/ir
+
+physchk: flat-timing skew utilization channels ir-sram
+
+# router violations, slack, unrouted nets and supply connections of each
+# routed level, against the open items in signoff/pending
+define gate_rules
+$(PHYSCHK)/$(1)/route_connect.txt: build/$(1)/route.odb scripts/route_connect.tcl | build/.folder
+	@mkdir -p $$(@D)
+	$$(call route_connect,$(1),$$<,$$@)
+
+$(1)-gate: $(PHYSCHK)/$(1)/route_connect.txt
+	python3 scripts/ci_gate.py $(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
+
+ci-gate: $(LEVELS:%=%-gate)
+
+# each check above fails on its bad input in tests/cases
+physchk-cases:
+	scripts/check_cases.sh
