@@ -310,3 +310,19 @@ ci-gate: $(LEVELS:%=%-gate)
 # each check above fails on its bad input in tests/cases
 physchk-cases:
 	scripts/check_cases.sh
+
+# the placed design and the flow's settings against the floorplan and scan
+# targets; the case's settings must make it fail
+.PHONY: check-floorplan check-floorplan-case $(LEVELS:%=check-floorplan-%)
+check-floorplan-%: build/%/place.def
+	LEVEL=$* DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1 \
+	  || { cat build/$*/check_floorplan.log; exit 1; }
+	@tail -n 3 build/$*/check_floorplan.log
+
+check-floorplan-case: build/tch_top/place.def
+	! LEVEL=tch_top DEF=$< SETTINGS=tests/cases/check_floorplan_wide_channel.tcl \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/tch_top/check_floorplan_case.log 2>&1
+	grep -q settings_channel build/tch_top/check_floorplan_case.log
+	@echo "check_floorplan: the wide-channel case fails as it must"
+
+check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case

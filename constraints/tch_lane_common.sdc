@@ -47,6 +47,10 @@ if {![info exists timing_views]} {
 }
 set_load 0.010 [all_outputs]
 
+# the top's port budgets count a sharp edge at the lane's pins, far below
+# the kit's own transition limit
+set_max_transition 0.4 [all_outputs]
+
 # port budgets against the mean clock arrival at the lane's registers
 source /opt/signoff/sdc.tcl
 set inputs {}
@@ -82,7 +86,8 @@ if {$mode eq "shift"} {
   set_input_delay {*}$rx -max 3.5 [get_ports rx_rst_n]
   set_input_delay {*}$rx -min 0.0 [get_ports rx_rst_n]
 
-  # north ports, core reset and scan ports on clk_core
+  # north ports, core reset and scan ports on clk_core; every scan chain
+  # begins and ends on a clk_core flop
   set north_in {}
   foreach port $inputs {
     if {![regexp {^(pe_rx_data|pe_rx_strb|rx_rst_n)} [get_name $port]]} {
@@ -107,4 +112,20 @@ if {$mode eq "shift"} {
   # FIFO words are read only behind the synchronized write pointer
   set_max_delay 7.6 -ignore_clock_latency -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
   set_false_path -hold -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
+
+  # write-side reset into the core side's reset-state synchronizer, its only
+  # clk_core load
+  set_max_delay 7.6 -ignore_clock_latency -from [get_ports rx_rst_n] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_ports rx_rst_n] -to [get_clocks clk_core]
+
+  # scan lockup latches
+  # a lockup latch drives only the scan data input of a flop on the other
+  # tree, which these modes deselect with scan_en held low. The kit's scan
+  # flop checks that input whatever the enable, so the hop is bounded like
+  # a crossing.
+  set lockups [get_cells -quiet scan_lockup_latch_*]
+  if {[llength $lockups] > 0} {
+    set_max_delay 7.6 -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
+  }
 }

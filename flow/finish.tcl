@@ -10,22 +10,26 @@ check_wiring
 drt::check_drc -output_file $build_dir/finish_drc.rpt
 check_antennas -report_file $build_dir/finish_antennas.rpt
 
+# hand-off, written ahead of the extraction, which drops the router's patches
+write_db $build_dir/finish.odb
+write_def $build_dir/finish.def
+write_verilog $build_dir/$level.v
+write_sdc $build_dir/$level.sdc
+
 # timing on extracted wires, slow and fast corners. The timer sees the
 # extraction only once it is read back as SPEF.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/$level.spef
-read_spef $build_dir/$level.spef
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$level.spef
+}
 set report $build_dir/finish.rpt
 tee -file $report -quiet {report_design_area}
 tee -file $report -append -quiet {report_clock_skew -digits 3}
 tee -file $report -append -quiet {report_worst_slack -max -digits 3}
 tee -file $report -append -quiet {report_tns -digits 3}
 tee -file $report -append -quiet {report_worst_slack -min -digits 3}
+tee -file $report -append -quiet {report_checks -path_delay max -group_path_count 5 -format end -corner slow}
+tee -file $report -append -quiet {report_checks -path_delay min -group_path_count 5 -format end -corner fast}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
-
-# hand-off
-write_db $build_dir/finish.odb
-write_def $build_dir/finish.def
-write_verilog $build_dir/$level.v
-write_sdc $build_dir/$level.sdc
 puts "finish: [expr {[clock seconds] - $started}] s"

@@ -9,6 +9,10 @@ set started [clock seconds]
 # first placement, for the scan order only
 global_placement -density $place_density
 source $flow_dir/scan_stitch.tcl
+source $flow_dir/scan_enable.tcl
+
+# constraints again, so that the exceptions find the lockup latches
+source $flow_dir/constraints.tcl
 if {[file exists $flow_dir/$level/place.tcl]} {
   source $flow_dir/$level/place.tcl
 }

@@ -233,3 +233,125 @@ proc corridor_cuts {step layers pitch} {
   }
   return [list $low $high $cuts]
 }
+
+# buffer tree on a net
+# the loads are split by location into groups of at most the fanout, each
+# behind a buffer at its centre, level by level up to the root. The tree's
+# buffers and nets are kept from repair, which would otherwise string them
+# into chains again; the root net stays free for it.
+proc split_by_location {items groups} {
+  if {$groups <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set low_groups [expr {$groups / 2}]
+  set count [expr {round([llength $items] * double($low_groups) / $groups)}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$count - 1}]] $low_groups] \
+    [split_by_location [lrange $sorted $count end] [expr {$groups - $low_groups}]]]
+}
+
+proc buffer_tree {root fanout masters prefix} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set root_name [$root getName]
+
+  # buffers that synthesis or an earlier repair put on the net go first, so
+  # that the tree sees every load
+  set sinks {}
+  set flattened {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL" && [llength [$output getBTerms]] == 0} {
+          lappend flattened $inst $output
+          lappend nets $output
+          continue
+        }
+      }
+      lassign [$inst getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  foreach {inst net} $flattened {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  if {[llength $flattened] > 0} {
+    puts "buffer tree: [expr {[llength $flattened] / 2}] buffers taken off $root_name"
+  }
+
+  set loads [llength $sinks]
+  set kept {}
+  set level 0
+  set buffers 0
+  while {[llength $sinks] > $fanout} {
+    set groups [expr {int(ceil([llength $sinks] / double($fanout)))}]
+    while {1} {
+      set parts [split_by_location $sinks $groups]
+      if {[tcl::mathfunc::max {*}[lmap part $parts {llength $part}]] <= $fanout} {
+        break
+      }
+      incr groups
+    }
+    set master [$db findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+    set next {}
+    set index 0
+    foreach part $parts {
+      set name "${prefix}_${level}_$index"
+      set buffer [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block "${name}_net"]
+      set sum_x 0
+      set sum_y 0
+      foreach sink $part {
+        lassign $sink iterm x y
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+        }
+        $iterm connect $net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      [$buffer findITerm X] connect $net
+      lappend kept $buffer $net
+      set x [expr {$sum_x / [llength $part]}]
+      set y [expr {$sum_y / [llength $part]}]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr buffers
+      incr index
+    }
+    puts "buffer tree: $root_name level $level, [llength $parts] [$master getName] for [llength $sinks] loads"
+    set sinks $next
+    incr level
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    if {[$iterm getNet] eq "NULL"} {
+      $iterm connect $root
+    }
+  }
+  foreach object $kept {
+    $object setDoNotTouch 1
+  }
+  puts "buffer tree: $root_name, $loads loads, $buffers buffers in $level levels"
+}

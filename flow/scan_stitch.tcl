@@ -1,10 +1,8 @@
 # chains are stitched in placement order: the flops of each clock tree are
-# walked in serpentine bands. Where the trees can share the chains out
-# within the balance limit, each chain stays on one tree. Otherwise the
-# trees are joined end to end and the walk is cut into equal chains, and
-# where a chain passes from one tree to the other it goes through a lockup
-# latch, open while the launching clock is low, so the shift data are held
-# for half a cycle against the skew between the trees.
+# walked in serpentine bands. Where a chain passes from one tree to another
+# it goes through a lockup latch, open while the launching clock is low, so
+# the shift data are held for half a cycle against the skew between the
+# trees.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -76,77 +74,71 @@ foreach tree [lsort [dict keys $trees]] {
   puts "scan: tree $tree has [llength [dict get $trees $tree]] flops"
 }
 
-# chains for each tree, where that keeps the balance
+# chains
+# every chain begins and ends on the home tree, whose clock times the scan
+# ports in functional mode, and takes its share of each other tree in the
+# middle: the home walk is cut into two pieces a chain and each other walk
+# into one, so the chains stay within a flop or two of each other
 set walks [dict create]
 foreach item $walk {
   dict lappend walks [lindex $item 0] $item
 }
-proc shares {trees chains} {
-  if {[llength $trees] == 1} {
-    return [list [list $chains]]
-  }
-  set found {}
-  for {set n 1} {$n <= $chains - [llength $trees] + 1} {incr n} {
-    foreach rest [shares [lrange $trees 1 end] [expr {$chains - $n}]] {
-      lappend found [concat $n $rest]
-    }
-  }
-  return $found
-}
-set best ""
-set best_spread 1.0
-if {[dict size $walks] <= $scan_chains} {
-  foreach share [shares [dict keys $walks] $scan_chains] {
-    set lengths {}
-    foreach tree [dict keys $walks] n $share {
-      set count [llength [dict get $walks $tree]]
-      lappend lengths [expr {int(ceil($count / double($n)))}] [expr {$count / $n}]
-    }
-    set spread [expr {1.0 - double([tcl::mathfunc::min {*}$lengths]) / [tcl::mathfunc::max {*}$lengths]}]
-    if {$spread < $best_spread} {
-      set best $share
-      set best_spread $spread
+set home $scan_home_tree
+if {![dict exists $walks $home]} {
+  set home ""
+  dict for {tree members} $walks {
+    if {$home eq "" || [llength $members] > [llength [dict get $walks $home]]} {
+      set home $tree
     }
   }
 }
-set pieces {}
-if {$best ne "" && $best_spread <= $scan_spread} {
-  foreach tree [dict keys $walks] n $best {
-    lappend pieces [list [dict get $walks $tree] $n]
+proc cut_walk {members count} {
+  set total [llength $members]
+  set pieces {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend pieces [lrange $members [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
   }
-  puts [format "scan: one tree a chain, lengths within %.1f%%" [expr {100 * $best_spread}]]
+  return $pieces
+}
+set others [lsearch -all -inline -not -exact [lsort [dict keys $walks]] $home]
+if {[llength $others] == 0} {
+  set home_pieces [cut_walk [dict get $walks $home] $scan_chains]
 } else {
-  lappend pieces [list $walk $scan_chains]
-  puts "scan: chains cross trees through lockup latches"
+  set home_pieces [cut_walk [dict get $walks $home] [expr {2 * $scan_chains}]]
 }
+set other_pieces [dict create]
+foreach tree $others {
+  dict set other_pieces $tree [cut_walk [dict get $walks $tree] $scan_chains]
+}
+puts "scan: chains begin and end on tree $home"
 
 set chains {}
-foreach piece $pieces {
-  lassign $piece members_all count
-  set total [llength $members_all]
-  set start 0
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set end [expr {($chain + 1) * $total / $count}]
-    set members [lrange $members_all $start [expr {$end - 1}]]
-    set start $end
-
-    # a chain never ends on the first stage of a synchronizer
-    set last [expr {[llength $members] - 1}]
-    set keep $last
-    while {$keep > 0 && [string match *sync_stage1* [[lindex $members $keep 1] getName]]} {
-      incr keep -1
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  if {[llength $others] == 0} {
+    set members [lindex $home_pieces $chain]
+  } else {
+    set members [lindex $home_pieces [expr {2 * $chain}]]
+    foreach tree $others {
+      lappend members {*}[lindex [dict get $other_pieces $tree] $chain]
     }
-    if {$keep != $last} {
-      set moved [lindex $members $keep]
-      set members [lreplace $members $keep $keep]
-      lappend members $moved
-    }
-    lappend chains $members
+    lappend members {*}[lindex $home_pieces [expr {2 * $chain + 1}]]
   }
+
+  # a chain never ends on the first stage of a synchronizer
+  set last [expr {[llength $members] - 1}]
+  set keep $last
+  while {$keep > 0 && [string match *sync_stage1* [[lindex $members $keep 1] getName]]} {
+    incr keep -1
+  }
+  if {$keep != $last} {
+    set moved [lindex $members $keep]
+    set members [lreplace $members $keep $keep]
+    lappend members $moved
+  }
+  lappend chains $members
 }
 
 # stitch
-set tie_net ""
 set lockups 0
 foreach members $chains port [lrange $scan_ports 0 [expr {$scan_chains - 1}]] {
   set scan_in [$block findBTerm "scan_in\[$port\]"]
@@ -157,20 +149,19 @@ foreach members $chains port [lrange $scan_ports 0 [expr {$scan_chains - 1}]] {
   foreach member $members {
     lassign $member tree inst
     if {$previous_tree ne "" && $tree ne $previous_tree} {
-      if {$tie_net eq ""} {
-        set tie [odb::dbInst_create $block [$db findMaster $tie_high_master] scan_lockup_tie]
-        set tie_net [odb::dbNet_create $block scan_lockup_tie]
-        [$tie findITerm L_HI] connect $tie_net
-        $tie setLocation {*}[$previous_inst getLocation]
-        $tie setPlacementStatus PLACED
-      }
-      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_$lockups"]
-      set latch_net [odb::dbNet_create $block "scan_lockup_$lockups"]
+      set location [$previous_inst getLocation]
+      set tie [odb::dbInst_create $block [$db findMaster $tie_high_master] "scan_lockup_tie_$lockups"]
+      set tie_net [odb::dbNet_create $block "scan_lockup_tie_net_$lockups"]
+      [$tie findITerm L_HI] connect $tie_net
+      $tie setLocation {*}$location
+      $tie setPlacementStatus PLACED
+      set latch [odb::dbInst_create $block [$db findMaster $lockup_master] "scan_lockup_latch_$lockups"]
+      set latch_net [odb::dbNet_create $block "scan_lockup_q_$lockups"]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm GATE_N] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm Q] connect $latch_net
-      $latch setLocation {*}[$previous_inst getLocation]
+      $latch setLocation {*}$location
       $latch setPlacementStatus PLACED
       set previous_net $latch_net
       incr lockups
@@ -183,19 +174,26 @@ foreach members $chains port [lrange $scan_ports 0 [expr {$scan_chains - 1}]] {
     set previous_inst $inst
   }
 
-  # the old driver of the scan output, a tie cell, goes
+  # the old driver of the scan output, a tie cell, goes. Synthesis may share
+  # that tie with constant register inputs, and the net may carry the port's
+  # name, which the netlist would then join to the port again: it is renamed.
   set old_net [$scan_out getNet]
   if {$old_net ne "NULL"} {
     $scan_out disconnect
+    set destroyed 0
     foreach iterm [$old_net getITerms] {
       set cell [$iterm getInst]
       if {[$iterm isOutputSignal] && [regexp {^sg13g2_tie} [[$cell getMaster] getName]]} {
         if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
           odb::dbInst_destroy $cell
           odb::dbNet_destroy $old_net
+          set destroyed 1
           break
         }
       }
+    }
+    if {!$destroyed && [$old_net getName] eq [$scan_out getName]} {
+      $old_net rename "scan_out_tie_$port"
     }
   }
   if {[llength [$previous_net getBTerms]] > 0} {
@@ -209,6 +207,6 @@ foreach members $chains port [lrange $scan_ports 0 [expr {$scan_chains - 1}]] {
     set previous_net $port_net
   }
   $scan_out connect $previous_net
-  puts "scan: chain $port has [llength $members] flops, ends on [[lindex $members end 1] getName]"
+  puts "scan: chain $port has [llength $members] flops, [[lindex $members 0 1] getName] to [[lindex $members end 1] getName]"
 }
 puts "scan: $lockups lockup latches"

@@ -1,4 +1,9 @@
-set_thread_count 8
+# threads: FLOW_THREADS, 8 by default
+if {[info exists ::env(FLOW_THREADS)]} {
+  set_thread_count $::env(FLOW_THREADS)
+} else {
+  set_thread_count 8
+}
 
 set level $::env(LEVEL)
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -80,7 +85,7 @@ switch $level {
   tch_lane {
     set area_growth 1.17
     set north_band 80.0
-    set bank_channel 30.0
+    set bank_channel 50.0
     set south_pin_pitch 4.8
     set signal_layers Metal2-Metal4
     # the lane has no Metal5, so Metal3 is its only horizontal layer, and
@@ -105,7 +110,7 @@ switch $level {
 # scan
 set scan_chains 4
 set scan_band 40.0
-set scan_spread 0.08
+set scan_home_tree clk_core
 set lockup_master sg13g2_dllrq_1
 set tie_high_master sg13g2_tiehi
 

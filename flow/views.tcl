@@ -1,14 +1,15 @@
 # abstract and timing views of a hardened level, from the database of STAGE,
-# one corner a session: LEVEL=tch_lane STAGE=place CORNER=slow
+# one corner a session: LEVEL=tch_lane STAGE=finish CORNER=slow
 set stage views
 set previous $::env(STAGE)
 set corners [list $::env(CORNER)]
 source [file join [file dirname [info script]] settings.tcl]
+
+# the views carry no port driver, so that the clock port's driving cell is
+# not counted into every arc of the model and the top's own drivers count once
+set timing_views 1
 source $flow_dir/load.tcl
 
-# the clock port's driving cell would be counted into every arc of the
-# model, so the views are written from ideal input drivers.
-set_drive 0 [all_inputs]
 switch $previous {
   floorplan - place - cts {
     estimate_parasitics -placement
@@ -20,9 +21,95 @@ switch $previous {
 write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) -cell_name $level \
   $build_dir/${level}_$::env(CORNER).lib
 
-# the abstract closes every layer the lane uses over its whole area: from a
-# database before routing, the default abstract left Metal2 to Metal4 mostly
-# open, and the top routed across the lanes
+# abstract
+# the top routes up to Metal5 and may cross a lane only there, so Metal1 to
+# Metal4 and their cuts are closed over the whole lane, while Metal5 and
+# TopMetal1 keep the lane's own shapes (the SRAM straps, the via pads under
+# the TopMetal1 straps and the straps themselves), each grown by its layer's
+# spacing to a wide wire. The abstract is written unbloated and its
+# obstructions are rewritten here.
+proc rewrite_obstructions {path closed open} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set die_box [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  # shapes of the open layers from the written obstructions
+  set shapes [dict create]
+  set head {}
+  set tail {}
+  set part head
+  set layer ""
+  foreach line $lines {
+    switch $part {
+      head {
+        if {[string trim $line] eq "OBS"} {
+          set part obs
+        } else {
+          lappend head $line
+        }
+      }
+      obs {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+          continue
+        }
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+          if {$layer in $open} {
+            dict lappend shapes $layer [list $x1 $y1 $x2 $y2]
+          }
+          continue
+        }
+        if {[string trim $line] eq "END"} {
+          set part tail
+        }
+      }
+      tail {
+        lappend tail $line
+      }
+    }
+  }
+  if {$part ne "tail"} {
+    error "no obstructions found in $path"
+  }
+
+  set obstruction {"  OBS"}
+  foreach name $closed {
+    lappend obstruction "    LAYER $name ;" "     RECT  [join $die_box { }] ;"
+  }
+  lassign $die_box die_lx die_ly die_ux die_uy
+  foreach name $open {
+    if {![dict exists $shapes $name]} {
+      continue
+    }
+    set tech_layer [$tech findLayer $name]
+    lappend obstruction "    LAYER $name ;"
+    foreach box [dict get $shapes $name] {
+      lassign $box x1 y1 x2 y2
+      set width [expr {round(min($x2 - $x1, $y2 - $y1) * $dbu)}]
+      set length [expr {round(max($x2 - $x1, $y2 - $y1) * $dbu)}]
+      set grow [expr {max([$tech_layer getSpacing], [$tech_layer getSpacing $width $length]) / double($dbu)}]
+      set x1 [expr {max($die_lx, $x1 - $grow)}]
+      set y1 [expr {max($die_ly, $y1 - $grow)}]
+      set x2 [expr {min($die_ux, $x2 + $grow)}]
+      set y2 [expr {min($die_uy, $y2 + $grow)}]
+      lappend obstruction [format "     RECT  %.3f %.3f %.3f %.3f ;" $x1 $y1 $x2 $y2]
+    }
+  }
+  lappend obstruction "  END"
+
+  set file [open $path w]
+  puts $file [join [concat $head $obstruction $tail] "\n"]
+  close $file
+}
+
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef
+  write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
+  rewrite_obstructions $build_dir/$level.lef \
+    {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4} {Metal5 TopMetal1}
 }

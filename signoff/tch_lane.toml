@@ -1,6 +1,9 @@
 include = "signoff/tch_lane.limits.toml"
 design = "designs/tch_lane.json"
 
+# the decks run on a die of 1.3 mm2 beside other jobs
+patience = 2
+
 [files]
 synth = "build/tch_lane/synth/tch_lane.v"
 def = "build/tch_lane/finish.def"
@@ -83,6 +86,24 @@ reason = "Gray write pointer, one bit changes per rx_clk edge"
 scheme = "other"
 from = ["g_pin*.u_fifo.g_entry*"]
 reason = "FIFO words, read only in entries that the top's synchronized write pointer has passed"
+
+# The write-side reset clears the core side's reset-state synchronizer
+# directly, and its release reaches the core side only through that chain.
+[[crossing]]
+scheme = "reset"
+from = ["rx_rst_n"]
+to = ["u_rx_state_sync.sync_stage*"]
+reason = "write-side reset, released into clk_core through its two-stage synchronizer"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode", "vec_lane[44]", "vec_lane[45]", "vec_lane[46]", "vec_lane[47]"]
+reason = "scan_mode selects the clocks in the top alone, and the top four vector bits are reserved"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "scan lockup latches, one where a chain passes between the clock trees"
 
 [[inserted]]
 hold = { scan_en = 0 }

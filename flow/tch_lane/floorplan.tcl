@@ -31,6 +31,11 @@ set b [expr {$die_aspect * $fixed_height - $fixed_width}]
 set height [expr {(-$b + sqrt($b * $b + 16.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
 set core_height [expr {ceil($height / $row_height) * $row_height}]
 set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+if {[info exists lane_core_size]} {
+  puts [format "outline: die plan asks for core %.2f x %.2f um, kept at the published %.2f x %.2f um" \
+    $core_width $core_height {*}$lane_core_size]
+  lassign $lane_core_size core_width core_height
+}
 set margin_x $lane_margin_x
 set margin_y $lane_margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -52,9 +57,11 @@ source $flow_dir/tracks.tcl
 
 # macros
 # both banks are stacked at the north, pins facing south, each with a band
-# for its data flops below it. A routing channel under the upper band takes
-# the wires that leave that bank sideways: without it global routing found
-# about 700 nets for 300 tracks past the lower bank. The fail log sits in
+# for its data flops below it. A routing channel under each band takes the
+# wires that leave that bank sideways: without it global routing found
+# about 700 nets for 300 tracks past the lower bank, and at 30 um it still
+# overflowed by some 640 tracks where the upper band meets the east side
+# channel. The fail log sits in
 # the middle of the lane, beside the compare logic, and leaves both side
 # channels free.
 set core_lx $margin_x
@@ -145,3 +152,7 @@ foreach name $north {
   set x [expr {$x + $pitch}]
 }
 puts "north pins: [llength $north] at [format %.2f $pitch] um"
+
+# the buffers of synthesis go before placement, which would otherwise have
+# to place them before their loads
+remove_buffers
