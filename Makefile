@@ -168,9 +168,12 @@ equiv: $(LEVELS:%=%-equiv)
 
 # equivalence of the finished layout's netlist, with the scan outputs left out
 # and scan_en held low, as in functional mode
+# (EQUIV_STAGE route: the netlist written from the routed database, as in CI)
+EQUIV_STAGE ?= finish
+equiv_netlist = $(if $(filter finish,$(EQUIV_STAGE)),build/$(1)/$(1).v,build/simchk/$(1)_$(EQUIV_STAGE).v)
 define equiv_final_rules
-$(1)-equiv-final: build/$(1)/finish.odb
-	DROP=scan_out HOLD=scan_en:0 $$(call equivalence,$(1),build/$(1)/$(1).v,build/$(1)/synth/stages,build/$(1)/equiv_final,$$(BLACKBOX_$(1)),$$(CLOCKS_$(1)),$$(RTL_$(1)))
+$(1)-equiv-final: $(call equiv_netlist,$(1))
+	DROP=scan_out HOLD=scan_en:0 $$(call equivalence,$(1),$$<,build/$(1)/synth/stages,build/$(1)/equiv_final,$$(BLACKBOX_$(1)),$$(CLOCKS_$(1)),$$(RTL_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_rules,$(level))))
 equiv-final: $(LEVELS:%=%-equiv-final)
