@@ -43,13 +43,13 @@ expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
 expect_fail ir_sram "u_lane3/u_drive.g_bank\\[1\\].u_sram.u_macro/VDD! .* 1.333 .*FAIL" \
   python3 scripts/ir_sram.py --lane-ir $cases/check_ir_sram/lane --top-ir $cases/check_ir_sram/top
 
-expect_fail ci_gate_hold "FAIL tch_lane:route:hold WNS -0.018 ns" \
+expect_fail ci_gate_hold "FAIL tch_lane.route.hold WNS -0.018 ns" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending $cases/check_ci_gate_route/pending
 
-expect_fail ci_gate_stale "FAIL tch_lane:route:unrouted is pending, but nothing under it fails" \
+expect_fail ci_gate_stale "FAIL tch_lane.route.unrouted is pending, but nothing under it fails" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending $cases/check_ci_gate_route/pending
 
-expect_fail ci_gate_drc "FAIL tch_lane:route:drc 2 router violations" \
+expect_fail ci_gate_drc "FAIL tch_lane.route.drc 2 router violations" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending /dev/null
 
 echo "check_cases: $passed passed, $failed failed"

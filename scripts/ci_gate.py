@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Gate on a level's routed stage: router DRC, slack, unrouted nets and supply connections.
 
-Items are LEVEL:route:ITEM, with ITEM one of drc, setup, hold, unrouted and
+Items are LEVEL.route.ITEM, project keys without a colon,, with ITEM one of drc, setup, hold, unrouted and
 supply. A failing item passes the gate when signoff/pending lists it (a key,
 with * allowed in the level and the item, then the reason), and a row of this
 level's route items under which nothing fails is a failure of its own.
@@ -108,8 +108,8 @@ def read_pending(path):
 
 
 def covers(key, item):
-    parts = key.split(":")
-    wanted = item.split(":")
+    parts = key.split(".")
+    wanted = item.split(".")
     if len(parts) == 2:
         parts.append("*")
     if len(parts) != 3:
@@ -142,13 +142,13 @@ def main():
     try:
         pending = read_pending(args.pending)
     except ValueError as error:
-        print(f"FAIL {args.level}:route:pending {error}")
+        print(f"FAIL {args.level}.route.pending {error}")
         return 1
 
     failures = 0
     for item in ITEMS:
         ok, text = results[item]
-        key = f"{args.level}:route:{item}"
+        key = f"{args.level}.route.{item}"
         listed = [reason for row, reason in pending if covers(row, key)]
         judged = "cannot be judged" in text
         if ok:
@@ -159,9 +159,9 @@ def main():
             print(f"FAIL {key} {text}")
             failures += 1
     for row, reason in pending:
-        name = row.split(":")[0]
-        if name == args.level and row.split(":")[1:2] == ["route"]:
-            if not any(covers(row, f"{args.level}:route:{item}") and not results[item][0] for item in ITEMS):
+        name = row.split(".")[0]
+        if name == args.level and row.split(".")[1:2] == ["route"]:
+            if not any(covers(row, f"{args.level}.route.{item}") and not results[item][0] for item in ITEMS):
                 print(f"FAIL {row} is pending, but nothing under it fails: remove the row")
                 failures += 1
     print(f"ci_gate {args.level}: {failures} failed")
