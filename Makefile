@@ -187,9 +187,14 @@ ci:
 	.ci/run
 
 # whole sign-off runs from the finished layouts, the lane first
+# every step runs, and the target fails if any did
+SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram check-floorplan scan-shift reset-x physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
-	signoff run signoff/tch_lane.toml
-	signoff run signoff/tch_top.toml
+	status=0; \
+	signoff run signoff/tch_lane.toml || status=1; \
+	signoff run signoff/tch_top.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
+	exit $$status
 
 # hand-off views of each level
 views: $(LANE_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
@@ -258,9 +263,14 @@ FLAT_CORNERS := slow fast
 FLAT := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).txt))
 
 # flat timing across the lanes, one session a mode and corner, on the
-# netlists and parasitics that each level's finish stage writes
+# netlists of each level's finish stage and the parasitics that sign-off
+# extracts for that corner (max RC at slow, min RC at fast)
+SPEF_slow := slow_1p08V_125C.spef
+SPEF_fast := fast_1p32V_m40C.spef
 $(PHYSCHK)/flat/%.txt: build/tch_top/finish.odb build/tch_lane/finish.odb scripts/flat_timing.tcl flow/settings.tcl \
   $(wildcard constraints/tch_top_*.sdc) | build/.folder
+	export TOP_SPEF=build/signoff/tch_top/parasitics/$(SPEF_$(word 2,$(subst _, ,$*))); \
+	export LANE_SPEF=build/signoff/tch_lane/parasitics/$(SPEF_$(word 2,$(subst _, ,$*))); \
 	$(call flat_timing,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(PHYSCHK)/flat)
 
 flat-sessions: $(FLAT)
