@@ -1,0 +1,92 @@
+Runs
+====
+
+Each row is one layout run of a level, at eight threads, with the slow corner for setup and
+the fast corner for hold. WNS and TNS are in ns, overflow is the global router's count of
+tracks short, and DRC is the detailed router's violation count. Area is the standard-cell
+area; the SRAMs add 349,693 um2 in the lane and 208,928 um2 in the top. The records below
+the table give the paths, causes and fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``tch_lane``
+     - 12:45, flow before commit 6f6cefd
+     - route
+     - -0.971
+     - -21.696
+     - -
+     - -
+     - 0
+     - -
+   * - ``tch_lane``
+     - 13:29, flow before commit 6f6cefd
+     - finish
+     - +0.138
+     - 0
+     - +0.101
+     - -
+     - 0
+     - -
+   * - ``tch_lane``
+     - 14:20, commit 6f6cefd
+     - finish
+     - +0.209
+     - 0
+     - +0.097
+     - 550
+     - 0
+     - 484,920
+   * - ``tch_lane``
+     - sign-off 15:19, commit 6f6cefd layout
+     - sign-off
+     - +0.199
+     - 0
+     - +0.108
+     - -
+     - 0 (DRC deck)
+     - 484,920
+   * - ``tch_top``
+     - 13:44, an earlier version of the top scripts
+     - route
+     - -1.692
+     - -9.964
+     - -0.265
+     - 21,346
+     - 165,104
+     - -
+   * - ``tch_top``
+     - 14:39, top scripts before their commit, lane LEF of commit 6f6cefd
+     - route
+     - -0.277
+     - -3.530
+     - +0.065
+     - 11,253
+     - 151,267
+     - -
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Decided
+   * - ``bench_first_pass.rst``
+     - five RTL faults found by the first bench runs and their fixes
+   * - ``fifo_model.rst``
+     - the FIFO start rule and the fill target's reset value, from the model
+   * - ``lane_layout.rst``
+     - scan chain arrangement, reset trees, the bank channel and the routed repair of the lane
+   * - ``top_layout.rst``
+     - the top's routing over the lanes and its congestion at the SRAM row

@@ -1,0 +1,40 @@
+name,figure,value
+tch_lane,bench_bist_cycles,5139
+tch_lane,bench_capture_burst_cycles,2
+tch_lane,bench_cycles,23010
+tch_lane,bench_drive_burst_cycles,2
+tch_lane,bench_duty_lane0_bank0,0.998
+tch_lane,bench_duty_lane0_bank1,0.998
+tch_lane,bench_duty_lane0_banks,0.998
+tch_lane,bench_duty_lane0_fail_log,0.959
+tch_lane,bench_duty_lane1_bank0,0.998
+tch_lane,bench_duty_lane1_bank1,0.998
+tch_lane,bench_duty_lane1_banks,0.998
+tch_lane,bench_duty_lane1_fail_log,0.959
+tch_lane,bench_duty_lane2_bank0,0.998
+tch_lane,bench_duty_lane2_bank1,0.998
+tch_lane,bench_duty_lane2_banks,0.998
+tch_lane,bench_duty_lane2_fail_log,0.959
+tch_lane,bench_duty_lane3_bank0,0.998
+tch_lane,bench_duty_lane3_bank1,0.998
+tch_lane,bench_duty_lane3_banks,0.998
+tch_lane,bench_duty_lane3_fail_log,0.958
+tch_lane,bench_duty_map0,0.959
+tch_lane,bench_duty_map1,0.96
+tch_lane,bench_duty_request_log,0.957
+tch_lane,bench_holds,0
+tch_lane,bench_idle_skips,535
+tch_lane,bench_read_latency_cycles,15
+tch_lane,cell_area_um2,484920
+tch_lane,core_area_um2,1.32748e+06
+tch_lane,die_area_um2,1.34007e+06
+tch_lane,excepted_endpoints,1180
+tch_lane,exceptions,16
+tch_lane,hold_slack_ns,0.108164
+tch_lane,max_delays_ns,7.6
+tch_lane,period_ns,7.843
+tch_lane,power_mw,63.8474
+tch_lane,setup_slack_ns,0.199397
+tch_lane,synth_cells,15068
+tch_lane,timed_endpoints,37811
+tch_lane,wire_length_um,1.80073e+06
