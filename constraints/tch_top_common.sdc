@@ -84,6 +84,8 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0.0 [get_ports {vec_out* vec_credit*}]
 
   # register port, table load and scan ports, north
+  # every scan chain, in the top and in the lanes, begins and ends on the
+  # clk_core tree, so the scan ports take the clk_core budget here too
   set north_in [get_ports {reg_req reg_we reg_addr* reg_wdata* tbl_valid tbl_first tbl_last tbl_data* scan_in*}]
   set_input_delay {*}$core -max 3.5 $north_in
   set_input_delay {*}$core -min 0.0 $north_in
@@ -106,4 +108,21 @@ if {$mode eq "shift"} {
   # command FIFO words are read only behind the synchronized write pointer
   set_max_delay 7.6 -ignore_clock_latency -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
   set_false_path -hold -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
+  # the synchronized rx reset also enters each lane's core-side reset-state
+  # synchronizer, so the lanes' views check it against clk_core as well. Its
+  # other clk_core load is the top's own reset-state synchronizer.
+  set rx_reset [get_cells u_rx_reset_sync.u_sync.sync_stage2*]
+  set_max_delay 7.6 -ignore_clock_latency -from $rx_reset -to [get_clocks clk_core]
+  set_false_path -hold -from $rx_reset -to [get_clocks clk_core]
+
+  # scan lockup latches
+  # a lockup latch drives only the scan data input of a flop on the other
+  # tree, which these modes deselect with scan_en held low. The kit's scan
+  # flop checks that input whatever the enable, so the hop is bounded like
+  # a crossing.
+  set lockups [get_cells -quiet scan_lockup_latch_*]
+  if {[llength $lockups] > 0} {
+    set_max_delay 7.6 -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
+  }
 }

@@ -18,13 +18,26 @@ write_sdc $build_dir/$level.sdc
 
 # timing on extracted wires, slow and fast corners. The timer sees the
 # extraction only once it is read back as SPEF.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/$level.spef
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/$level.spef
-}
+# A layout with shorts is refused by the extractor. The stage then reports
+# timing on estimated wires under a heading that says so, since the
+# databases above are already written and sign-off extracts on its own.
 set report $build_dir/finish.rpt
-tee -file $report -quiet {report_design_area}
+file delete -force $build_dir/$level.spef
+if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+  puts "finish: extraction refused: $message"
+  set output [open $report w]
+  puts $output "NO EXTRACTED PARASITICS: $message"
+  puts $output "timing below is on wires estimated from placement"
+  close $output
+  estimate_parasitics -placement
+} else {
+  write_spef $build_dir/$level.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$level.spef
+  }
+  file delete -force $report
+}
+tee -file $report -append -quiet {report_design_area}
 tee -file $report -append -quiet {report_clock_skew -digits 3}
 tee -file $report -append -quiet {report_worst_slack -max -digits 3}
 tee -file $report -append -quiet {report_tns -digits 3}

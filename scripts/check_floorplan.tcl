@@ -35,6 +35,11 @@ switch $level {
 }
 set signal_pin_layers {Metal2 Metal3}
 set layer_order {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+if {[info exists ::env(SETTINGS)]} {
+  set settings_file [file normalize $::env(SETTINGS)]
+} else {
+  set settings_file $root/flow/settings.tcl
+}
 
 # design
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -49,17 +54,6 @@ read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set failures 0
-proc result {item ok text} {
-  global failures
-  if {$ok} {
-    puts "PASS $item: $text"
-  } else {
-    puts "FAIL $item: $text"
-    incr failures
-  }
-}
-
 proc um {value} {
   global dbu
   return [expr {$value / double($dbu)}]
@@ -72,6 +66,52 @@ proc box {object} {
 
 proc is_filler {master} {
   return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
+}
+
+set failures 0
+proc result {item ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $text"
+  } else {
+    puts "FAIL $item: $text"
+    incr failures
+  }
+}
+
+# flow settings
+# they are read inside a procedure, so that none of their names shadows the
+# targets above
+proc read_settings {file} {
+  source $file
+  set values {}
+  foreach name [info locals] {
+    if {[array exists $name]} {
+      continue
+    }
+    dict set values $name [set $name]
+  }
+  return $values
+}
+
+if {[catch {read_settings $settings_file} settings]} {
+  result settings 0 "cannot read $settings_file: $settings"
+} else {
+  set value [dict get $settings utilization]
+  result settings_utilization [expr {abs($value * 100.0 - $utilization_target) < 0.01}] \
+    "[expr {$value * 100.0}]%, target $utilization_target%"
+  set value [dict get $settings macro_halo]
+  result settings_halo [expr {$value >= $macro_halo}] "$value um, at least $macro_halo"
+  set chains [dict get $settings scan_chains]
+  result settings_chains [expr {$chains == [llength $scan_ports]}] "$chains chains, [llength $scan_ports] planned"
+  set value [dict get $settings signal_layers]
+  result settings_layers [expr {$value eq "Metal2-$top_signal_layer"}] "signal layers $value, Metal2-$top_signal_layer"
+  if {$level eq "tch_top"} {
+    set value [dict get $settings lane_channel]
+    result settings_channel [expr {$value <= $channel_max}] "$value um, at most $channel_max"
+    set value [expr {[dict get $settings die_area_max] / 1e6}]
+    result settings_die_area [expr {$value <= $die_area_max}] "$value mm2, at most $die_area_max"
+  }
 }
 
 # instances by kind
@@ -253,7 +293,33 @@ if {$level eq "tch_lane"} {
   }
   result pin_groups $sequence_ok "lane 0, lane 1, command group, lane 2, lane 3 west to east"
 
-  # each lane's port right below the lane's own pin
+  # each lane's port right below the lane's own pin. Repair may put buffers
+  # between the two, so the port is found through them.
+  proc ports_behind {net} {
+    set seen [dict create]
+    set nets [list $net]
+    set ports {}
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      lappend ports {*}[$net getBTerms]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![regexp {^sg13g2_(buf|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      }
+    }
+    return $ports
+  }
   set misplaced 0
   set compared 0
   foreach inst $lanes {
@@ -263,7 +329,7 @@ if {$level eq "tch_lane"} {
       if {![string match pe_* $pin] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      foreach bterm [[$iterm getNet] getBTerms] {
+      foreach bterm [ports_behind [$iterm getNet]] {
         set b [[$iterm getMTerm] getBBox]
         set lane_pin_x [expr {$lx + [um [expr {([$b xMin] + [$b xMax]) / 2}]]}]
         incr compared
@@ -423,6 +489,7 @@ foreach port $scan_ports {
   set count 0
   set last ""
   set root ""
+  set first_root ""
   set unguarded 0
   set latch_before 0
   set ended 0
@@ -439,6 +506,9 @@ foreach port $scan_ports {
     set master [[$inst getMaster] getName]
     if {[string match sg13g2_sdf* $master]} {
       set this_root [clock_root $inst]
+      if {$first_root eq ""} {
+        set first_root $this_root
+      }
       if {$root ne "" && $this_root ne $root && !$latch_before} {
         incr unguarded
       }
@@ -457,6 +527,9 @@ foreach port $scan_ports {
   result chain_$port [expr {$ended && $count > 0}] "$count flops, ends on $last"
   result chain_${port}_end [expr {![string match *sync_stage1* $last]}] "last flop $last"
   result chain_${port}_lockups [expr {$unguarded == 0}] "$unguarded clock-tree changes without a lockup latch"
+  # the scan ports are budgeted on clk_core in every mode but shift
+  result chain_${port}_clock [expr {[string match *core* $first_root] && [string match *core* $root]}] \
+    "begins on $first_root, ends on $root"
 }
 if {[llength $lengths] > 0} {
   set longest [tcl::mathfunc::max {*}$lengths]
@@ -485,7 +558,9 @@ while {[llength $nets]} {
   set nets [lassign $nets net]
   set fanout 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    # antenna diodes load the net but count for no fanout, as in the kit's
+    # limit
+    if {![$iterm isInputSignal] || [string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
       continue
     }
     incr fanout

@@ -61,6 +61,12 @@ to = ["u_rx_state_sync.sync_stage1*"]
 reason = "synchronized rx_rst_n, seen from the core side as the write-side reset state"
 
 [[crossing]]
+scheme = "other"
+from = ["u_rx_reset_sync.u_sync.sync_stage2*"]
+to = ["u_lane*.rx_rst_n"]
+reason = "synchronized rx_rst_n into each lane, whose own reset-state synchronizer takes it into clk_core"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["mbist_en"]
 to = ["u_bist_ctrl.u_mbist_sync.sync_stage1*"]
@@ -71,6 +77,11 @@ scheme = "qualified"
 from = ["u_cmd_capture.g_pin*.u_fifo.g_entry*"]
 reason = "command FIFO words, read only in entries that the synchronized write pointer has passed"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "scan lockup latches, one where a chain passes between the clock trees"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -80,10 +91,10 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # Each rail is fed at five TopMetal2 taps, three on the north edge at 1/6, 1/2
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
 # the outermost strap of its rail. The figures are those of the floorplan for
-# a die of 4099.2 x 1670.76 um, and change with it.
+# a die of 4170.72 x 1678.32 um, and change with it.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 683.20, 1629.78], ["TopMetal2", 2049.60, 1629.78], ["TopMetal2", 3416.00, 1629.78],
-               ["TopMetal2", 1024.80, 9.78], ["TopMetal2", 3074.40, 9.78]]
-sources.VSS = [["TopMetal2", 683.20, 1659.78], ["TopMetal2", 2049.60, 1659.78], ["TopMetal2", 3416.00, 1659.78],
-               ["TopMetal2", 1024.80, 39.78], ["TopMetal2", 3074.40, 39.78]]
+sources.VDD = [["TopMetal2", 695.12, 1629.78], ["TopMetal2", 2085.36, 1629.78], ["TopMetal2", 3475.60, 1629.78],
+               ["TopMetal2", 1042.68, 9.78], ["TopMetal2", 3128.04, 9.78]]
+sources.VSS = [["TopMetal2", 695.12, 1659.78], ["TopMetal2", 2085.36, 1659.78], ["TopMetal2", 3475.60, 1659.78],
+               ["TopMetal2", 1042.68, 39.78], ["TopMetal2", 3128.04, 39.78]]

@@ -43,19 +43,22 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the lanes, their channels and the command column set the die width. The
-# die height is the lane, the port band below it and the corridor above it.
-# The command column is checked against the registers of the command FIFOs,
-# which sit in it next to their pins at the target utilization.
+# the corridor is as high as the SRAM row, its halo, the band of flops under
+# it and a routing channel above the lanes. The command column takes the
+# width that the area limit leaves, since the lanes and the SRAM row close
+# it on three sides and the command capture logic has no other place near
+# its FIFO registers.
 set margin_x $top_margin_x
 set margin_y $top_margin_y
-set column $column_width
+set sram_height [tcl::mathfunc::max {*}[lmap inst [sram_instances] {microns [[$inst getMaster] getHeight]}]]
+set corridor [expr {ceil(($sram_height + $row_height + $macro_halo + $macro_band + $corridor_channel) / $row_height) * $row_height}]
+set die_height [expr {$south_band + $lane_height + $corridor + 2 * $margin_y}]
+set column [expr {floor(($die_area_max / $die_height - 2 * $margin_x - 4 * $lane_width - 2 * $lane_channel) / $site_width) * $site_width}]
 set column_for_fifos [expr {$command_area / $utilization / $lane_height}]
 if {$column_for_fifos > $column} {
-  puts [format "warning: the command FIFO registers need a column of %.1f um, %.1f um wider than the plan" \
+  puts [format "warning: the command FIFO registers need a column of %.1f um, %.1f um wider than the area allows" \
     $column_for_fifos [expr {$column_for_fifos - $column}]]
 }
-set corridor [expr {round($corridor_height / $row_height) * $row_height}]
 set core_height [expr {$south_band + $lane_height + $corridor}]
 set core_width [expr {4 * $lane_width + 2 * $lane_channel + $column}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -119,7 +122,9 @@ foreach inst $row {
 set sram_ux [expr {$x - $sram_gap}]
 set sram_bottom [tcl::mathfunc::min {*}[lmap inst $row {lindex [macro_box $inst] 1}]]
 
-cut_rows -halo_width_x $macro_gap -halo_width_y $row_gap
+# rows run close to the lanes, so that the narrow channels between them
+# keep some rows; the SRAMs get their gaps from their keep-outs
+cut_rows -halo_width_x $lane_gap -halo_width_y $row_gap
 add_macro_keepouts
 
 # the lane pins under the SRAM row leave sideways in the channel between
@@ -190,9 +195,13 @@ foreach bterm [$block getBTerms] {
 set corridor_region [format %.2f-%.2f [expr {$lane_top + 5}] [expr {$core_uy - 5}]]
 set_io_pin_constraint -pin_names $west -region left:$corridor_region
 set_io_pin_constraint -pin_names $east -region right:$corridor_region
-set_io_pin_constraint -pin_names $north -region top:*
-# the north ports stay beside the SRAM row, whose Metal2 to Metal4 they
+# the north ports sit on both sides of the SRAM row, close to it, so that
+# the logic behind them is drawn to the middle of the corridor and not out
+# to its ends. They stay off the row itself, whose Metal2 to Metal4 they
 # could not cross
+set north_lx [expr {max($core_lx, $sram_lx - $north_pin_gap - $north_pin_span)}]
+set north_ux [expr {min($core_ux, $sram_ux + $north_pin_gap + $north_pin_span)}]
+set_io_pin_constraint -pin_names $north -region top:[format %.2f-%.2f $north_lx $north_ux]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -exclude bottom:* -corner_avoidance 10 \
   -exclude top:[format %.2f-%.2f [expr {$sram_lx - $north_pin_gap}] [expr {$sram_ux + $north_pin_gap}]]

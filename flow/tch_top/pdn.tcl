@@ -24,7 +24,7 @@ add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 # SRAM grid
 # the SRAM supply pins run upright on Metal4, so Metal5 straps cross every
 # pin and carry the current up to TopMetal1.
-define_pdn_grid -name sram -macro -cells [join $sram_masters |] -halo 2.0 -grid_over_boundary
+define_pdn_grid -name sram -macro -cells [join $sram_masters |] -halo [list $lane_gap $row_gap $lane_gap $row_gap] -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 8.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

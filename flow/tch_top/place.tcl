@@ -73,8 +73,6 @@ foreach inst [sram_instances] {
   }
 }
 set lane_top [lindex $lanes 0 3]
-set column_lx [lindex $lanes 1 2]
-set column_ux [lindex $lanes 2 0]
 
 foreach name {one two three} flops [list $stage_one $stage_two $stage_three] share {0.25 0.5 0.75} {
   set area 0.0
@@ -104,3 +102,8 @@ foreach name {one two three} flops [list $stage_one $stage_two $stage_three] sha
   }
   puts [format "vector stage %s: %d flops in %.1f..%.1f x %.1f..%.1f um" $name [llength $flops] $x1 $x2 $y1 $y2]
 }
+
+# port buffers
+# every port that switches meets a buffer first; the south ones go to the
+# band under the lanes, at their pins
+buffer_ports -inputs -outputs

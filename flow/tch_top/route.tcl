@@ -24,6 +24,10 @@ foreach lane [$block getInsts] {
         }
       }
     }
+    # the scan enable tree is kept from repair, so it is opened for the
+    # diode alone
+    set kept [$net isDoNotTouch]
+    $net setDoNotTouch 0
     foreach place $places {
       set diode [odb::dbInst_create $block $diode_master "lane_antenna_$diodes"]
       [$diode findITerm A] connect $net
@@ -31,8 +35,24 @@ foreach lane [$block getInsts] {
       $diode setPlacementStatus PLACED
       incr diodes
     }
+    $net setDoNotTouch $kept
   }
 }
 global_connect
 detailed_placement
 puts "route: $diodes antenna diodes at the lanes"
+
+# Metal5 over the lanes
+# the lanes' via stacks leave pads on Metal5 at every rail under each of
+# their straps, which close about half of its tracks for the whole width of
+# a lane. The global router sees them only where they stand, so the lanes'
+# Metal5 capacity is cut to what a straight wire can use.
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] getName] ne "tch_lane"} {
+    continue
+  }
+  set box [$lane getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  set_global_routing_region_adjustment $region -layer Metal5 -adjustment $lane_metal5_adjustment
+}
