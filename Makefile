@@ -123,7 +123,7 @@ lint: | build/.folder
 	@echo "lint: no warning on the RTL"
 
 # the lane is tested where it stands, by the top's bench, so its own run reads the design alone
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench: | build/.folder
 	signoff run signoff/tch_top.toml --only $(BENCH_CHECKS) --out build/signoff_test/tch_top
 	signoff run signoff/tch_lane.toml --only lock,design --out build/signoff_test/tch_lane

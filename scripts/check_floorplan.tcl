@@ -68,11 +68,35 @@ proc is_filler {master} {
   return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
 }
 
+# open items: a miss that signoff/pending lists as LEVEL.floorplan.ITEM is
+# reported as open and does not fail the check, and a row under which
+# nothing fails is a failure of its own
+set pending {}
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+if {[file exists $pending_file]} {
+  set input [open $pending_file]
+  foreach line [split [read $input] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set key [lindex [split $line] 0]
+    if {[string match "$level.floorplan.*" $key]} {
+      dict set pending [string range $key [string length "$level.floorplan."] end] \
+        [string trim [string range $line [string length $key] end]]
+    }
+  }
+  close $input
+}
 set failures 0
+set open_items {}
 proc result {item ok text} {
-  global failures
+  global failures pending open_items
   if {$ok} {
     puts "PASS $item: $text"
+  } elseif {[dict exists $pending $item]} {
+    puts "OPEN $item: $text (pending: [dict get $pending $item])"
+    lappend open_items $item
   } else {
     puts "FAIL $item: $text"
     incr failures
@@ -600,6 +624,12 @@ foreach net [$block getNets] {
 }
 result routing_layers [expr {$high == 0}] "$high signal nets above $top_signal_layer"
 
+dict for {item reason} $pending {
+  if {$item ni $open_items} {
+    puts "FAIL $level.floorplan.$item is pending, but nothing under it fails: remove the row"
+    incr failures
+  }
+}
 puts "check_floorplan: $level, $failures failed"
 if {$failures > 0} {
   exit 1
