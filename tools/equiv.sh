@@ -35,7 +35,7 @@ for port in ${DROP:-}; do
   box="$box --remove-port $port"
 done
 if [ "$blackbox" != "-" ]; then
-  box="--blackbox $blackbox"
+  box="$box --blackbox $blackbox"
 fi
 gatesyn ref --top "$level" $(printf -- '--lib %s ' $libs) $box --findings in/findings.txt \
   -o in/reference.v $sources > ref.log 2>&1 || { tail -n 20 ref.log; exit 1; }
