@@ -327,10 +327,13 @@ physchk-cases:
 # the placed design and the flow's settings against the floorplan and scan
 # targets; the case's settings must make it fail
 .PHONY: check-floorplan check-floorplan-case $(LEVELS:%=check-floorplan-%)
-check-floorplan-%: build/%/place.def
-	LEVEL=$* DEF=$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$*/check_floorplan.log 2>&1 \
-	  || { cat build/$*/check_floorplan.log; exit 1; }
-	@tail -n 3 build/$*/check_floorplan.log
+define check_floorplan_rules
+check-floorplan-$(1): build/$(1)/place.def
+	LEVEL=$(1) DEF=$$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
+	  || { cat build/$(1)/check_floorplan.log; exit 1; }
+	@grep -E '^(OPEN|FAIL)|^check_floorplan' build/$(1)/check_floorplan.log
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))
 
 check-floorplan-case: build/tch_top/place.def
 	! LEVEL=tch_top DEF=$< SETTINGS=tests/cases/check_floorplan_wide_channel.tcl \
