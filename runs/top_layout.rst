@@ -57,3 +57,53 @@ give back the half of Metal5 that the pads take. The sign-off slack run of the 1
 also showed 97 setup misses in the top, the worst -1.06 ns from ``u_reg_port.addr_q`` to
 ``reg_rdata``, and wide fanout from ``u_bist_ctrl.bist_hold``; these are to be judged again
 once the top routes.
+
+Corridor height
+---------------
+
+Placement-stage global routing of scratch copies of the top floorplan, with the corridor
+raised and everything else as committed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corridor (um)
+     - Die (mm2)
+     - Overflow (tracks)
+   * - 264.6
+     - 7.00
+     - 38,000 to 47,000
+   * - 336
+     - 7.36
+     - 8,600
+   * - 374
+     - 7.53
+     - 6,700
+   * - 412
+     - 7.70
+     - 50 to 76
+
+The 412 um copy routed with no violation, with an extracted setup WNS of +0.414 ns and hold of
++0.042 ns; its sign-off slack run passed 69 of 72 items, missing hold in shift mode by up to
+0.063 ns. It exceeds the 7.0 mm2 limit, so it is not the design. Within the limit the lanes
+have to shorten by about 130 um, which needs ``FIFO_DEPTH`` near 6, or the lane abstract has to
+give the top vertical feedthroughs on Metal2 and Metal4 and a Metal5 without via pads.
+
+Final route and sign-off
+------------------------
+
+The route of 16:14 (commit b543eb9, RTL of commit eeabce1) left 220,761 violations, setup
+-1.477 ns and hold -0.339 ns in the flow's report. The sign-off run of 16:35, all checks but
+DRC, coverage and mutants, passed 18 checks and failed crossings, routing, antenna, LVS, slack,
+clocks, electrical and levels:
+
+.. code-block:: text
+
+   PASS  ir           drop/VDD 0.65417 % (at most 0.9), drop/VSS 0.57283 %
+   PASS  power        total 91.42 mW on the run test=workload
+   FAIL  slack        setup/func/slow_1p08V_125C: -3.1795 ns, 279 of 11626 endpoints miss
+   FAIL  lvs          shorts: 190 shorts
+   FAIL  levels       tch_lane: no run of its own has judged this GDS
+
+The drop figures stand on a layout with shorts and are estimates. The levels failure comes
+from the lane's finish stage running again after the lane's whole sign-off run.
