@@ -29,4 +29,7 @@ layout.read(os.path.abspath(globals()["def"]), options)
 missing = [cell.name for cell in layout.each_cell() if cell.is_ghost_cell()]
 if missing:
     raise RuntimeError(f"cells without a layout: {', '.join(sorted(missing)[:10])}")
-layout.write(gds)
+# no timestamps, so that the same DEF always gives the same bytes
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(gds, save)
