@@ -124,16 +124,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend members {*}[lindex $home_pieces [expr {2 * $chain + 1}]]
   }
 
-  # a chain never ends on the first stage of a synchronizer
+  # a synchronizer's first stage is followed by a flop of its own tree: a
+  # chain that ends on it, or a lockup latch after it, fails the crossing
+  # check. Where a tree's run of the chain ends on first stages, the last
+  # other flop of that run moves to its end.
   set last [expr {[llength $members] - 1}]
-  set keep $last
-  while {$keep > 0 && [string match *sync_stage1* [[lindex $members $keep 1] getName]]} {
-    incr keep -1
-  }
-  if {$keep != $last} {
-    set moved [lindex $members $keep]
-    set members [lreplace $members $keep $keep]
-    lappend members $moved
+  for {set index $last} {$index > 0} {incr index -1} {
+    lassign [lindex $members $index] tree inst
+    if {![string match *sync_stage1* [$inst getName]]} {
+      continue
+    }
+    if {$index < $last && [lindex $members [expr {$index + 1}] 0] eq $tree} {
+      continue
+    }
+    set other $index
+    while {$other > 0 && [string match *sync_stage1* [[lindex $members $other 1] getName]]} {
+      incr other -1
+    }
+    if {[lindex $members $other 0] ne $tree || [string match *sync_stage1* [[lindex $members $other 1] getName]]} {
+      error "scan: no place in chain $chain for [$inst getName] away from the end of its tree's run"
+    }
+    set moved [lindex $members $other]
+    set members [linsert [lreplace $members $other $other] $index $moved]
   }
   lappend chains $members
 }
