@@ -7,8 +7,11 @@ synthesize = gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) $(5) $(6) > $(3)/$(5).l
 # equivalence with the RTL: $(call equivalence,LEVEL,NETLIST,STAGES,OUT_DIR,BLACKBOX,CLOCKS,FILES)
 equivalence = tools/equiv.sh $(1) $(2) $(3) $(4) $(5) $(6) $(7)
 
+# files of the layout tool that every stage reads
+FLOW_TOOL_FILES := tools/layout_hooks.tcl
+
 # place and route stage: $(call run_stage,LEVEL,STAGE)
-run_stage = LEVEL=$(1) laypnr -exit -no_splash -log build/$(1)/$(2).log flow/$(2).tcl > /dev/null \
+run_stage = FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) laypnr -exit -no_splash -log build/$(1)/$(2).log flow/$(2).tcl > /dev/null \
   || { tail -n 30 build/$(1)/$(2).log; exit 1; }
 
 # timing view of the synthesized lane: $(call lane_view,CORNER,NETLIST,LIB)
@@ -16,7 +19,7 @@ lane_view = CORNER=$(1) NETLIST=$(2) OUT=$(3) laypnr -exit -no_splash -log $(3).
   || { tail -n 30 $(3).log; exit 1; }
 
 # timing views and abstract of a laid-out level: $(call write_views,LEVEL,STAGE,CORNER)
-write_views = LEVEL=$(1) STAGE=$(2) CORNER=$(3) laypnr -exit -no_splash -log build/$(1)/views_$(3).log flow/views.tcl > /dev/null \
+write_views = FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) STAGE=$(2) CORNER=$(3) laypnr -exit -no_splash -log build/$(1)/views_$(3).log flow/views.tcl > /dev/null \
   || { tail -n 30 build/$(1)/views_$(3).log; exit 1; }
 
 # a database as DEF: $(call write_def,ODB,DEF)
