@@ -73,7 +73,7 @@ stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE
 define stage_rules
 build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2))
 	@scripts/stamp $$@ $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2)) flow/$(2).tcl \
-	  $$(FLOW_COMMON) $$(sort $$(wildcard flow/$(1)/*)) $$(wildcard constraints/$(1)_*.sdc)
+	  $$(FLOW_COMMON) $$(FLOW_TOOL_FILES) $$(sort $$(wildcard flow/$(1)/*)) $$(wildcard constraints/$(1)_*.sdc)
 
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(2) of $(1)"

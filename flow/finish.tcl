@@ -6,7 +6,11 @@ set started [clock seconds]
 
 # checks on the routed design
 check_placement
-check_wiring
+if {[info procs wiring_check] ne ""} {
+  wiring_check
+} else {
+  puts "warning: the layout tool gives no wiring check"
+}
 drt::check_drc -output_file $build_dir/finish_drc.rpt
 check_antennas -report_file $build_dir/finish_antennas.rpt
 

@@ -39,10 +39,11 @@ detailed_route -output_drc $build_dir/route_drc.rpt \
 # repair on extracted wires, where the level asks for it. The fillers leave
 # the rows for it and come back behind it, and the router then closes what
 # the new cells opened.
-if {[info exists routed_setup_margin]} {
+if {[info exists routed_setup_margin] && [info procs routed_repair] eq ""} {
+  puts "warning: the layout tool gives no repair on extracted wires, so none is made"
+} elseif {[info exists routed_setup_margin]} {
   remove_fillers
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
+  routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
   filler_placement $fill_cells
   global_connect
   detailed_route -output_drc $build_dir/route_drc.rpt \

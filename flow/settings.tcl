@@ -134,3 +134,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 if {[file exists $flow_dir/$level/settings.tcl]} {
   source $flow_dir/$level/settings.tcl
 }
+
+# the layout tool's own commands, where the tool layer gives them
+if {[info exists ::env(FLOW_HOOKS)]} {
+  source $::env(FLOW_HOOKS)
+}
