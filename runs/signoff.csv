@@ -25,16 +25,16 @@ tch_lane,bench_duty_request_log,0.957
 tch_lane,bench_holds,0
 tch_lane,bench_idle_skips,535
 tch_lane,bench_read_latency_cycles,15
-tch_lane,cell_area_um2,484920
-tch_lane,core_area_um2,1.32748e+06
-tch_lane,die_area_um2,1.34007e+06
+tch_lane,cell_area_um2,487199
+tch_lane,core_area_um2,1.25494e+06
+tch_lane,die_area_um2,1.26724e+06
 tch_lane,excepted_endpoints,1180
 tch_lane,exceptions,16
-tch_lane,hold_slack_ns,0.108164
+tch_lane,hold_slack_ns,0.093267
 tch_lane,max_delays_ns,7.6
 tch_lane,period_ns,7.843
-tch_lane,power_mw,63.8474
-tch_lane,setup_slack_ns,0.199397
+tch_lane,power_mw,64.3385
+tch_lane,setup_slack_ns,0.054616
 tch_lane,synth_cells,15068
 tch_lane,timed_endpoints,37811
-tch_lane,wire_length_um,1.80073e+06
+tch_lane,wire_length_um,1.82323e+06

@@ -43,21 +43,30 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the corridor is as high as the SRAM row, its halo, the band of flops under
-# it and a routing channel above the lanes. The command column takes the
-# width that the area limit leaves, since the lanes and the SRAM row close
-# it on three sides and the command capture logic has no other place near
-# its FIFO registers.
+# the command column has a set width, which holds the command FIFO registers
+# and the handshake engine. The die is as wide as the four lanes, their
+# channels and the column, and as high as the area limit then allows. Above
+# the lanes and the port band, the corridor takes the rest: the SRAM row,
+# its halo, the band of flops under it and a routing channel between that
+# band and the lanes, through which every net from the column to the lanes
+# under the SRAM row and every east-west bus passes.
 set margin_x $top_margin_x
 set margin_y $top_margin_y
 set sram_height [tcl::mathfunc::max {*}[lmap inst [sram_instances] {microns [[$inst getMaster] getHeight]}]]
-set corridor [expr {ceil(($sram_height + $row_height + $macro_halo + $macro_band + $corridor_channel) / $row_height) * $row_height}]
-set die_height [expr {$south_band + $lane_height + $corridor + 2 * $margin_y}]
-set column [expr {floor(($die_area_max / $die_height - 2 * $margin_x - 4 * $lane_width - 2 * $lane_channel) / $site_width) * $site_width}]
+set column $command_column
 set column_for_fifos [expr {$command_area / $utilization / $lane_height}]
 if {$column_for_fifos > $column} {
-  puts [format "warning: the command FIFO registers need a column of %.1f um, %.1f um wider than the area allows" \
+  puts [format "warning: the command FIFO registers need a column of %.1f um, %.1f um wider than the plan's" \
     $column_for_fifos [expr {$column_for_fifos - $column}]]
+}
+set core_width [expr {4 * $lane_width + 2 * $lane_channel + $column}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {floor($die_area_max / $die_width / $row_height) * $row_height}]
+set corridor [expr {$die_height - 2 * $margin_y - $south_band - $lane_height}]
+set corridor_channel [expr {$corridor - $sram_height - $row_height - $macro_halo - $macro_band}]
+if {$corridor_channel < $corridor_channel_min} {
+  error [format "the corridor leaves a channel of %.1f um under the SRAM row, less than %.1f um" \
+    $corridor_channel $corridor_channel_min]
 }
 set core_height [expr {$south_band + $lane_height + $corridor}]
 set core_width [expr {4 * $lane_width + 2 * $lane_channel + $column}]
@@ -95,8 +104,12 @@ set column_lx [expr {[lindex $lane_x 1] + $lane_width}]
 set column_ux [expr {[lindex $lane_x 2]}]
 set lane_top [expr {$lane_y + $lane_height}]
 
-# SRAMs side by side at the north edge, pins facing south, centred over the
-# command column, the address maps on either side of the request log
+# SRAMs at the north edge, pins facing south, at the two ends of the
+# corridor: address map 0 over lane 0, address map 1 over lane 3 with the
+# request log beside it. A row of all three over the command column closed
+# Metal1 to Metal4 over 1,290 um of the corridor, and with the request log
+# alone there the column's nets still crowded round it, so the corridor
+# over the column and the inner lanes is kept free of macros.
 set maps {}
 set logs {}
 foreach inst [sram_instances] {
@@ -105,33 +118,37 @@ foreach inst [sram_instances] {
     default { lappend logs $inst }
   }
 }
-set row [list [lindex $maps 0] {*}$logs {*}[lrange $maps 1 end]]
-set row_width [expr {$sram_gap * ([llength $row] - 1)}]
-foreach inst $row {
-  set row_width [expr {$row_width + [microns [[$inst getMaster] getWidth]]}]
+set maps [lmap item [lsort -dictionary -index 0 [lmap inst $maps {list [$inst getName] $inst}]] {lindex $item 1}]
+set row [list [list [lindex $maps 0] $core_lx]]
+set x $core_ux
+foreach inst [concat [lrange $maps 1 end] $logs] {
+  set x [expr {floor(($x - [microns [[$inst getMaster] getWidth]]) / $site_width) * $site_width}]
+  lappend row [list $inst $x]
+  set x [expr {$x - $sram_gap}]
 }
-set x [snap [expr {($column_lx + $column_ux - $row_width) / 2}] $site_width]
-set sram_lx $x
-foreach inst $row {
+foreach item $row {
+  lassign $item inst x
   set height [microns [[$inst getMaster] getHeight]]
   set y [expr {floor(($core_uy - $height) / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  set x [expr {$x + [microns [[$inst getMaster] getWidth]] + $sram_gap}]
+  puts [format "SRAM %s at %.2f %.2f" [$inst getName] $x $y]
 }
-set sram_ux [expr {$x - $sram_gap}]
+set row [lmap item $row {lindex $item 0}]
 set sram_bottom [tcl::mathfunc::min {*}[lmap inst $row {lindex [macro_box $inst] 1}]]
+set west_ux [lindex [macro_box [lindex $maps 0]] 2]
+set east_lx [tcl::mathfunc::min {*}[lmap inst [lrange $row 1 end] {lindex [macro_box $inst] 0}]]
 
 # rows run close to the lanes, so that the narrow channels between them
 # keep some rows; the SRAMs get their gaps from their keep-outs
 cut_rows -halo_width_x $lane_gap -halo_width_y $row_gap
 add_macro_keepouts
 
-# the lane pins under the SRAM row leave sideways in the channel between
-# the lanes and the flop bands
+# the lane pins under the SRAMs are reached through the channel between the
+# lanes and the flop bands
 set channel_uy [expr {$sram_bottom - $macro_halo - $macro_band}]
-puts [format "corridor: SRAMs %.1f..%.1f um from %.1f um up, halo and band down to %.1f, channel %.1f um" \
-  $sram_lx $sram_ux $sram_bottom $channel_uy [expr {$channel_uy - $lane_top}]]
+puts [format "corridor: free of SRAMs over %.1f..%.1f um, SRAMs from %.1f um up, halo and band down to %.1f, channel %.1f um" \
+  $west_ux $east_lx $sram_bottom $channel_uy [expr {$channel_uy - $lane_top}]]
 
 # south pins, each right below the lane pin it feeds
 set south {}
@@ -192,17 +209,20 @@ foreach bterm [$block getBTerms] {
     lappend north $name
   }
 }
-set corridor_region [format %.2f-%.2f [expr {$lane_top + 5}] [expr {$core_uy - 5}]]
+# the vector bus pins stay below the address maps at both ends
+set corridor_region [format %.2f-%.2f [expr {$lane_top + 5}] [expr {$sram_bottom - 5}]]
 set_io_pin_constraint -pin_names $west -region left:$corridor_region
 set_io_pin_constraint -pin_names $east -region right:$corridor_region
-# the north ports sit on both sides of the SRAM row, close to it, so that
-# the logic behind them is drawn to the middle of the corridor and not out
-# to its ends. They stay off the row itself, whose Metal2 to Metal4 they
-# could not cross
-set north_lx [expr {max($core_lx, $sram_lx - $north_pin_gap - $north_pin_span)}]
-set north_ux [expr {min($core_ux, $sram_ux + $north_pin_gap + $north_pin_span)}]
+# the north ports sit over the middle of the corridor, centred on the
+# column, so that the logic behind them is drawn to the middle and not out
+# to its ends
+set centre [expr {($column_lx + $column_ux) / 2}]
+set north_lx [expr {max($west_ux + $north_pin_gap, $centre - $north_pin_span)}]
+set north_ux [expr {min($east_lx - $north_pin_gap, $centre + $north_pin_span)}]
 set_io_pin_constraint -pin_names $north -region top:[format %.2f-%.2f $north_lx $north_ux]
+# the vector bus needs every track of the edge below the address maps
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -exclude bottom:* -corner_avoidance 10 \
-  -exclude top:[format %.2f-%.2f [expr {$sram_lx - $north_pin_gap}] [expr {$sram_ux + $north_pin_gap}]]
+  -min_distance 1 -min_distance_in_tracks -exclude bottom:* -corner_avoidance 10 \
+  -exclude top:[format %.2f-%.2f $core_lx [expr {$west_ux + $north_pin_gap}]] \
+  -exclude top:[format %.2f-%.2f [expr {$east_lx - $north_pin_gap}] $core_ux]
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north"

@@ -1,9 +1,8 @@
 # vector pipeline stages, found by their connections: stage 1 takes vec_in,
 # stage 3 drives vec_out, stage 2 feeds stage 3. Each stage is fenced at a
-# quarter, a half and three quarters of the die width: the outer two in the
-# corridor beside the SRAM row, the middle one under the request log, the
-# lowest SRAM of the row, so that the command column keeps its room and the
-# bus crosses the address maps on Metal5 between their straps.
+# quarter, a half and three quarters of the die width, in the corridor. The
+# middle one lies along the north edge over the column, clear of the
+# column's own wiring below it.
 proc buffered {net} {
   set nets [list $net]
   set loads {}
@@ -67,11 +66,6 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -real -index 0 $lanes]
-foreach inst [sram_instances] {
-  if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
-    set request_log $inst
-  }
-}
 set lane_top [lindex $lanes 0 3]
 
 foreach name {one two three} flops [list $stage_one $stage_two $stage_three] share {0.25 0.5 0.75} {
@@ -82,16 +76,16 @@ foreach name {one two three} flops [list $stage_one $stage_two $stage_three] sha
   }
   set area [expr {$area / $vec_stage_density}]
   if {$name eq "two"} {
-    lassign [macro_box $request_log] x1 log_bottom x2
-    set y2 [expr {floor(($log_bottom - $macro_halo - $macro_band) / $row_height) * $row_height}]
-    set y1 [expr {$y2 - ceil($area / ($x2 - $x1) / $row_height) * $row_height}]
+    set width $vec_middle_width
+    set y2 [expr {$core_uy - $row_height}]
+    set y1 [expr {$y2 - ceil($area / $width / $row_height) * $row_height}]
   } else {
     set y1 [expr {$lane_top + $row_height}]
     set y2 [expr {$core_uy - $row_height}]
     set width [expr {ceil($area / ($y2 - $y1) / $site_width) * $site_width}]
-    set x1 [snap [expr {$share * $die_width - $width / 2}] $site_width]
-    set x2 [expr {$x1 + $width}]
   }
+  set x1 [snap [expr {$share * $die_width - $width / 2}] $site_width]
+  set x2 [expr {$x1 + $width}]
   set region [odb::dbRegion_create $block "vec_stage_$name"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \

@@ -1,12 +1,17 @@
 # floorplan
-# the command column takes the width that the area limit leaves once the
-# corridor is as low as the SRAM row allows, so the channels between the
-# lanes are kept narrow and the flop band under each SRAM is 24 um
+# the corridor's routing channel takes the height that the area limit leaves
+# over the lanes, so the channels between the lanes are kept narrow and the
+# flop band under each SRAM is 24 um. The column keeps the width of the first
+# routed top (289.44 um), where the command FIFO registers alone needed
+# 200.5 um at the target utilization. A channel of 7.8 um under the SRAM row
+# left 220,761 router violations there; one of 151 um, in a scratch copy of
+# 7.7 mm2, routed clean.
 set lane_channel 10.08
 set lane_gap 0.96
-set corridor_channel 4.0
+set command_column 289.44
+set corridor_channel_min 60.0
 set macro_band 24.0
-set north_pin_span 300.0
+set north_pin_span 500.0
 
 # placement and global routing
 # the corridor carries the east-west wiring on Metal3 and Metal5 alone, so
@@ -21,3 +26,7 @@ set lane_metal5_adjustment 0.5
 # the command FIFO entries sit densely in the column, and leaves of 50 um
 # left some of their clock pins over the sign-off slew limit
 set cts_cluster_diameter 30
+
+# vector pipeline
+# the middle stage is a band along the north edge over the column
+set vec_middle_width 400.0
