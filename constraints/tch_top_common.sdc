@@ -97,9 +97,10 @@ if {$mode eq "shift"} {
   # raw resets reach only their own synchronizers, which assert asynchronously
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
   set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
-  # mbist_en is a static request that enters its synchronizer
+  # mbist_en is a static request that enters its synchronizer. Its hold is
+  # timed from a zero input delay, as in shift, where it is an ordinary port.
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
-  set_false_path -hold -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
+  set_input_delay {*}$core -min 0.0 [get_ports mbist_en]
 
   # clock crossings, rx_clk to clk_core
   # Gray write pointer and rx reset state into the first stages of their synchronizers

@@ -6,8 +6,14 @@ source $flow_dir/procs.tcl
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set started [clock seconds]
 
-# first placement, for the scan order only
+# first placement, for the scan order only. A level's fences are set up
+# on it, and the placement is redone inside them, so that the chains and the
+# scan enable tree are built where the fenced flops will stay.
 global_placement -density $place_density
+if {[file exists $flow_dir/$level/fences.tcl]} {
+  source $flow_dir/$level/fences.tcl
+  global_placement -density $place_density
+}
 source $flow_dir/scan_stitch.tcl
 source $flow_dir/scan_enable.tcl
 

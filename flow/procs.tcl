@@ -234,6 +234,16 @@ proc corridor_cuts {step layers pitch} {
   return [list $low $high $cuts]
 }
 
+# driver of a net
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # buffer tree on a net
 # the loads are split by location into groups of at most the fanout, each
 # behind a buffer at its centre, level by level up to the root. The tree's

@@ -8,15 +8,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # clock trees are named by their root: a port, or the first cell on the way
 # back that is no buffer, inverter or clock gate
 proc clock_root {inst} {
