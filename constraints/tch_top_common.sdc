@@ -94,18 +94,23 @@ if {$mode eq "shift"} {
   set_output_delay {*}$core -min 0.0 $north_out
 
   # asynchronous inputs
-  # raw resets reach only their own synchronizers, which assert asynchronously
+  # raw resets reach only their own synchronizers, which assert
+  # asynchronously, and mbist_en is a static request that enters its
+  # synchronizer. Each is bounded by a maximum delay from the pin, and has
+  # a zero input delay against its own clock, so that the layout also meets
+  # the removal and hold checks that shift makes of these ports.
+  set_input_delay {*}$core 0.0 [get_ports {core_rst_n mbist_en}]
+  set_input_delay {*}$rx 0.0 [get_ports rx_rst_n]
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
-  set_false_path -hold -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
-  # mbist_en is a static request that enters its synchronizer. Its hold is
-  # timed from a zero input delay, as in shift, where it is an ordinary port.
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
-  set_input_delay {*}$core -min 0.0 [get_ports mbist_en]
 
   # clock crossings, rx_clk to clk_core
-  # Gray write pointer and rx reset state into the first stages of their synchronizers
+  # Gray write pointer and rx reset state into the first stages of their
+  # synchronizers. Shift puts scan_clk on both trees and times these paths,
+  # since the kit's scan flop checks its D input whatever the enable, so
+  # each keeps a minimum delay against the skew between the trees.
   set_max_delay 7.6 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
-  set_false_path -hold -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
+  set_min_delay 0.25 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
   # command FIFO words are read only behind the synchronized write pointer
   set_max_delay 7.6 -ignore_clock_latency -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
   set_false_path -hold -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]

@@ -9,11 +9,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # TopMetal2 straps cross the whole die and feed the lanes' TopMetal1 pins
-# from above. TopMetal1 straps in the top's own area feed its rails.
+# from above. TopMetal1 straps in the top's own area feed its rails. The
+# lanes draw three quarters of the current, and it enters at five points on
+# the die's edges, so the TopMetal2 straps are wide: at 6 um the drop
+# reached 3.2%.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 17.8 -pitch 40.0 -offset 10.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 24.0 -pitch 60.0 -offset 6.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch 60.0 -offset 6.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
@@ -32,34 +35,45 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # supply taps
-# each rail is fed at five TopMetal2 points: on the outermost strap of its
-# net at the north edge at 1/6, 1/2 and 5/6 of the width, and at the south
-# edge at 1/4 and 3/4. The sign-off configuration reads them from this file.
+# each rail is fed at five TopMetal2 points: on the outermost full-width
+# strap of its net at the north edge at 1/6, 1/2 and 5/6 of the width, and
+# at the south edge at 1/4 and 3/4. The narrow pieces in the port band under
+# the lanes reach too little of the grid to carry a tap. The sign-off
+# configuration reads the taps from this file.
+set strap_width 20.0
 set taps [open $build_dir/power_taps.toml w]
 puts $taps "\[power\]"
 foreach net_name {VDD VSS} {
-  set lowest ""
-  set highest ""
+  set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
         continue
       }
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {$lowest eq "" || $y < $lowest} {
-        set lowest $y
+      if {[microns [expr {[$box yMax] - [$box yMin]}]] < $strap_width - 0.01} {
+        continue
       }
-      if {$highest eq "" || $y > $highest} {
-        set highest $y
-      }
+      lappend straps [list [microns [$box xMin]] [microns [$box xMax]] \
+        [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
     }
   }
   set points {}
-  foreach share {0.166667 0.5 0.833333} {
-    lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$share * $die_width}] $highest]
-  }
-  foreach share {0.25 0.75} {
-    lappend points [format {["TopMetal2", %.2f, %.2f]} [expr {$share * $die_width}] $lowest]
+  foreach share {0.166667 0.5 0.833333 0.25 0.75} edge {north north north south south} {
+    set x [expr {$share * $die_width}]
+    set best ""
+    foreach strap $straps {
+      lassign $strap x1 x2 y
+      if {$x < $x1 || $x > $x2} {
+        continue
+      }
+      if {$best eq "" || ($edge eq "north" && $y > $best) || ($edge eq "south" && $y < $best)} {
+        set best $y
+      }
+    }
+    if {$best eq ""} {
+      error "no full-width TopMetal2 strap of $net_name at x = $x"
+    }
+    lappend points [format {["TopMetal2", %.2f, %.2f]} $x $best]
   }
   puts $taps "sources.$net_name = \[[join $points {, }]\]"
 }
