@@ -1,5 +1,5 @@
 # picture of a placed level from its DEF, for plain OpenROAD without a GUI:
-# QT_QPA_PLATFORM=offscreen LEVEL=tch_lane DEF=build/tch_lane/place.def IMAGE=out.png openroad -exit scripts/place_image.tcl
+# QT_QPA_PLATFORM=offscreen LEVEL=tch_lane DEF=build/tch_lane/place.def IMAGE=out.png [IMAGE_WIDTH=2400] openroad -exit scripts/place_image.tcl
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set root [file normalize [file join [file dirname [info script]] ..]]
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
@@ -18,4 +18,8 @@ set options {}
 foreach control $hidden {
   lappend options -display_option [list $control false]
 }
-save_image -width 2400 {*}$options $::env(IMAGE)
+set width 2400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$options $::env(IMAGE)

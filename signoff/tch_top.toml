@@ -90,11 +90,11 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
 # Each rail is fed at five TopMetal2 taps, three on the north edge at 1/6, 1/2
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
-# the outermost strap of its rail. The figures are those of the floorplan for
+# the outermost full-width strap of its rail. The figures are those of the floorplan for
 # a die of 4170.72 x 1678.32 um, and change with it.
 [power]
 workload = "test=workload"
 sources.VDD = [["TopMetal2", 695.12, 1629.78], ["TopMetal2", 2085.36, 1629.78], ["TopMetal2", 3475.60, 1629.78],
-               ["TopMetal2", 1042.68, 9.78], ["TopMetal2", 3128.04, 9.78]]
+               ["TopMetal2", 1042.68, 69.78], ["TopMetal2", 3128.04, 69.78]]
 sources.VSS = [["TopMetal2", 695.12, 1659.78], ["TopMetal2", 2085.36, 1659.78], ["TopMetal2", 3475.60, 1659.78],
                ["TopMetal2", 1042.68, 39.78], ["TopMetal2", 3128.04, 39.78]]

@@ -11,11 +11,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps cross the whole die and feed the lanes' TopMetal1 pins
 # from above. TopMetal1 straps in the top's own area feed its rails. The
 # lanes draw three quarters of the current, and it enters at five points on
-# the die's edges, so the TopMetal2 straps are wide: at 6 um the drop
-# reached 3.2%.
+# the die's edges, so the TopMetal2 straps are wide and the TopMetal1
+# straps, which carry it from the north taps down through the corridor and
+# the column, are twice as dense as the lanes' own: with 6 um TopMetal2 and
+# TopMetal1 every 40 um the drop reached 3.2%, and 1.07% with 20 um
+# TopMetal2 alone.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 17.8 -pitch 40.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.6 -spacing 7.4 -pitch 20.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch 60.0 -offset 6.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
