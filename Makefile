@@ -32,8 +32,9 @@ CI_STAGE ?= $(lastword synth $(foreach stage,floorplan place cts route,$(if $(wi
 CI_STAGE_tch_lane ?= $(CI_STAGE)
 CI_STAGE_tch_top ?= $(CI_STAGE)
 
-# flow settings that every stage reads
-FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl),$(sort $(wildcard flow/*.tcl)))
+# flow settings that every stage reads; the views script reads a finished
+# stage and feeds none
+FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
 
 .PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
@@ -92,6 +93,15 @@ build/tch_lane/tch_lane_%.lib: build/tch_lane/$(LANE_VIEW_STAGE).odb flow/views.
 
 build/tch_lane/tch_lane.lef: build/tch_lane/tch_lane_slow.lib
 	@test -f $@ || { echo "$@ was not written with the lane's slow view"; exit 1; }
+
+# views of the top for the chip, from its finished layout
+build/tch_top/tch_top_%.lib: build/tch_top/finish.odb flow/views.tcl
+	$(call write_views,tch_top,finish,$*)
+
+build/tch_top/tch_top.lef: build/tch_top/tch_top_slow.lib
+	@test -f $@ || { echo "$@ was not written with the top's slow view"; exit 1; }
+
+TOP_VIEWS := build/tch_top/tch_top.lef $(foreach corner,slow typ fast,build/tch_top/tch_top_$(corner).lib)
 
 # the stages write a DEF beside each database, which sign-off reads; DEF from
 # an older database is written again here
@@ -197,7 +207,7 @@ signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish
 	exit $$status
 
 # hand-off views of each level
-views: $(LANE_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
+views: $(LANE_VIEWS) $(TOP_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
 	$(foreach corner,slow typ fast,$(call write_views,tch_top,finish,$(corner)) &&) true
 
 clean:

@@ -108,8 +108,15 @@ proc rewrite_obstructions {path closed open} {
   close $file
 }
 
+# The top is closed in the same way up to Metal5, its highest signal layer,
+# and keeps its TopMetal1 and TopMetal2 supply shapes.
 if {$::env(CORNER) eq "slow"} {
   write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
-  rewrite_obstructions $build_dir/$level.lef \
-    {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4} {Metal5 TopMetal1}
+  if {$level eq "tch_top"} {
+    rewrite_obstructions $build_dir/$level.lef \
+      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5} {TopMetal1 TopMetal2}
+  } else {
+    rewrite_obstructions $build_dir/$level.lef \
+      {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4} {Metal5 TopMetal1}
+  }
 }

@@ -30,3 +30,16 @@ set cts_cluster_diameter 30
 # vector pipeline
 # the middle stage is a band along the north edge over the column
 set vec_middle_width 400.0
+
+# scan enable
+# the top's leaves drive lane pins and antenna diodes across long wires,
+# and buf_2 leaves left a lane's scan_en pin over its slew limit
+set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# routing
+# sign-off's extraction read a map read-back path 0.27 ns short of setup
+# where the flow's estimate showed +0.43 ns, so the routed top is repaired
+# on extracted wires too. At a margin of 0.15 ns sign-off still read the
+# command FIFO read-index paths 0.15 ns short, 0.27 ns below the flow's own
+# extraction.
+set routed_setup_margin 0.45
