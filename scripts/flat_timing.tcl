@@ -103,6 +103,22 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_timing_derate -late $derate_late
 set_timing_derate -early $derate_early
+
+# the lanes keep the exceptions of their own constraints: the lockup hops,
+# which only the deselected scan input sees outside shift, and no hold on
+# the rx_clk synchronizer inputs, which the top's constraints time only for
+# its own synchronizers
+if {$mode ne "shift"} {
+  foreach lane $lanes {
+    set lockups [get_cells -quiet $lane/scan_lockup_latch_*]
+    if {[llength $lockups] == 0} {
+      fail "$lane has no lockup latches to except"
+    }
+    set_max_delay 7.6 -ignore_clock_latency -from $lockups
+    set_false_path -hold -from $lockups
+    set_false_path -hold -from [get_clocks rx_clk] -to [get_pins $lane/*sync_stage1*/D]
+  }
+}
 read_parasitics
 
 # every driver with a load has parasitics
