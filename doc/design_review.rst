@@ -156,3 +156,56 @@ Second review
      - An idle entry has neither a command nor write data. The workload leaves out one read and
        the write whose data would cover that entry.
      - ``+test=workload``.
+
+Floorplan review
+----------------
+
+The top's first floorplan placed the three SRAMs side by side over the command column, and its
+route left 220,761 violations there (see the top layout record). The changed floorplan, with
+the address maps and the request log at the ends of the corridor, was reviewed in the same way
+on its first routed layout and that layout's sign-off reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - With the lanes' current counted, the top dropped 3.23% on VDD and 2.12% on VSS against
+       its share of 0.9%. The 6 um TopMetal2 straps constricted the current near the five
+       taps, the south VDD taps sat on short pieces of strap in the port band, and TopMetal1
+       every 40 um carried the north taps' current down too thinly.
+     - high
+     - TopMetal2 straps of 20 um on the 60 um pitch, taps on the outermost full-width strap of
+       each net, and TopMetal1 every 20 um in the top's own area.
+     - Sign-off ``ir`` on the whole top run: VDD 0.71%, VSS 0.61%.
+   * - F2
+     - The scan enable tree was built before the vector stage fences moved their flops, so 29
+       scan enable pins exceeded the slew limit (worst 4.8 ns at the slow corner).
+     - medium
+     - The fences go in after the first placement, which is redone inside them before the
+       chains and the tree are built.
+     - Sign-off ``electrical`` on the whole top run.
+   * - F3
+     - In shift, ``mbist_en`` into its synchronizer missed hold by 0.263 ns at the slow corner,
+       since the functional constraints took its hold out of the layout's repair.
+     - medium
+     - Zero input delays on ``mbist_en`` and the raw resets against their own clocks, and a
+       minimum delay of 0.25 ns on the rx to ``clk_core`` synchronizer inputs.
+     - Sign-off ``slack`` in ``shift`` on the whole top run.
+   * - F4
+     - The port buffer of ``scan_clk`` (``sg13g2_buf_1``) drives both clock muxes about 840 um
+       away, with 1.21 ns of slew at the slow corner ahead of the trees in shift.
+     - medium
+     - None yet. The sign-off ``clocks`` check passes, since the slew limit applies at the
+       trees' sinks. A stronger buffer near the muxes is the intended fix.
+     - Open.
+
+The review also worked the address-map and request-log paths over the new distances (worst
+setup slack 0.163 ns at sign-off, on a drive request from the read queue to lane 0), the
+vector bus pins below the maps, the corridor track budget (worst cut 63.1%) and the BIST of
+the top SRAMs, and found no fault there.

@@ -3,8 +3,8 @@ Cloudy-TCH integration notes
 
 Cloudy-TCH is delivered as one hard block, ``tch_top``, which holds four placed copies of the
 hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its supplies at the
-taps below and drives its ports within the budgets of the specification. The block is not
-signed off yet. The open items are listed in the README and in ``signoff/pending``.
+taps below and drives its ports within the budgets of the specification. The open items
+are listed in the README and in ``signoff/pending``.
 
 Hand-off views
 --------------
@@ -23,7 +23,8 @@ layout). Files are written under ``build/``.
      - The top's GDS holds the lane's cells.
    * - Abstract
      - ``build/tch_top/tch_top.lef``, ``build/tch_lane/tch_lane.lef``
-     - The lane's abstract closes Metal1 to Metal4 over the whole lane and keeps the real
+     - The top's abstract closes Metal1 to Metal5 over the whole die and keeps the real
+       TopMetal1 and TopMetal2 shapes. The lane's closes Metal1 to Metal4 and keeps the real
        Metal5 and TopMetal1 shapes.
    * - Timing models
      - ``build/<level>/<level>_{slow,typ,fast}.lib``
@@ -44,10 +45,11 @@ layout). Files are written under ``build/``.
 Outline and pins
 ----------------
 
-The die is 4170.72 x 1678.32 um (7.000 mm2, 2.49:1), from the top's floorplan of the run
+The die is 4170.72 x 1678.32 um (7.000 mm2, 2.49:1), from the top's floorplan of the runs
 recorded in ``runs/``. The four lanes stand in a row along the south edge, each
-963.36 x 1391.04 um, with 10.08 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the command column between lanes 1 and 2.
+963.36 x 1315.44 um, with 10.08 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 289.44 um command column between lanes 1 and 2. The three top SRAMs sit at the
+north-west and north-east corners.
 
 .. list-table::
    :header-rows: 1
@@ -61,9 +63,9 @@ and the command column between lanes 1 and 2.
      - Register port, table-load stream, ``clk_core``, ``core_rst_n``, ``scan_*``,
        ``mbist_*``, over the middle of the die.
    * - West
-     - ``vec_in[191:0]`` and ``vec_credit[3:0]`` at the height of the corridor.
+     - ``vec_in[191:0]`` and ``vec_credit[3:0]`` in the corridor, below the SRAM at that corner.
    * - East
-     - ``vec_out[191:0]`` at the height of the corridor.
+     - ``vec_out[191:0]`` in the corridor, below the SRAMs at that corner.
 
 Signal pins are on Metal2 (north and south) and Metal3 (west and east). The exact order and
 positions are those of the top's DEF and LEF.
@@ -73,8 +75,9 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, with pins on TopMetal2 straps that cross
 the whole die. Each rail must be fed at exactly the five taps below, which the IR analysis
-assumes. The coordinates are written by the power-grid script into the top's sign-off
-configuration and change with the outline.
+assumes. The power-grid script writes the coordinates to ``build/tch_top/power_taps.toml``,
+and the top's sign-off configuration carries the same figures, which change with the outline.
+The straps are 20 um wide on a 60 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -82,9 +85,11 @@ configuration and change with the outline.
    * - Edge
      - Positions along the width
    * - North
-     - 1/6, 1/2, 5/6, on the outermost strap of each rail
+     - 1/6, 1/2, 5/6, on the outermost full-width strap of each rail (VDD at y = 1629.78 um,
+       VSS at y = 1659.78 um)
    * - South
-     - 1/4, 3/4, on the outermost strap of each rail
+     - 1/4, 3/4, on the outermost full-width strap of each rail (VDD at y = 69.78 um, VSS at
+       y = 39.78 um)
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the

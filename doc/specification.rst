@@ -259,10 +259,19 @@ The die is a rectangle of about 2.5:1 and at most 7.0 mm2. The lanes sit in a ro
 south edge, unrotated, with channels of at most 30 um between lanes 0 and 1 and between lanes 2
 and 3. The top's own area has three parts: a band below the lanes for the south port buffers,
 the command column between lanes 1 and 2, and a corridor across the north edge. The corridor
-holds the three top SRAMs side by side at its centre, pins facing south, above the command
-column, with the north-port logic, ``fifo_master``, ``bist_ctrl`` and the vector pipeline.
-The vector pipeline's three stages are placed at about one quarter, one half and three
-quarters of the die width. In each lane the sample FIFOs, deskew and capture sit at the south,
+holds the three top SRAMs at the north edge, pins facing south, at its two ends: address map 0
+over lane 0, which serves lanes 0 and 1, and address map 1 with the request log over lane 3.
+The corridor over the command column and the inner lanes holds no macro. It carries the
+north-port logic, ``fifo_master``, ``hs_engine``, ``bist_ctrl`` and the vector pipeline, and
+under the SRAMs a routing channel runs above the lanes. The vector pipeline's three stages are
+placed at about one quarter, one half and three quarters of the die width, the middle one along
+the north edge over the column. The north ports are centred on the column, and the vector bus
+ports sit on the west and east edges below the address maps.
+
+An earlier floorplan put the three SRAMs side by side over the command column. They closed
+Metal1 to Metal4 over 1,290 um of the corridor, every net between the column and the outer
+lanes and every east-west bus had to pass under them, and that layout did not route (see the
+floorplan results). In each lane the sample FIFOs, deskew and capture sit at the south,
 the two banks are stacked at the north with a logic band under each for their data flops, and
 the fail log sits beside the compare logic.
 
@@ -272,14 +281,43 @@ utilization in each level. The derivation and the figures are in the floorplan r
 Floorplan results
 ~~~~~~~~~~~~~~~~~
 
-Not measured yet.
+The lane's core holds its standard cells at 62% of the rows left free by the SRAMs, their halos
+and keep-outs. The first routed lane, at a core 1383.48 um high, took only 56.4%, so the core
+was lowered by 20 rows. The top's die is as wide as the four lanes, two lane channels and the
+column, and as high as 7.0 mm2 then allows. The corridor takes what is left above the lanes and
+the port band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - Lane core, die
+     - 959.52 x 1307.88 um, 963.36 x 1315.44 um
+   * - Lane utilization (finished layout)
+     - 61.9% (487,199 um2 of standard cells in 786,695 um2 of free rows)
+   * - Die
+     - 4170.72 x 1678.32 um, 7.000 mm2, 2.49:1
+   * - Command column, lane channels
+     - 289.44 um, 10.08 um
+   * - Corridor, channel under the SRAMs
+     - 340.20 um, 83.4 um
+   * - Worst corridor cut over a lane
+     - 63.1% of the horizontal tracks on Metal3 and Metal5 (limit 70%)
+   * - Top utilization (finished layout)
+     - 37.1% of the top's free rows (583,134 um2 in 1,570,077 um2)
+
+The top stays below 62% because its area is set by routing, not by its cells. A corridor of
+264.6 um, with the SRAMs over the column, left 220,761 router violations, and no lower
+corridor was tried with the SRAMs at the ends.
 
 Power grid
 ----------
 
-Lanes have Metal1 rails, Metal5 horizontal and TopMetal1 vertical straps, and supply pins on
-TopMetal1. The SRAMs' Metal4 supply pins are crossed by Metal5 straps. The top adds its own
-straps and TopMetal2 horizontal straps over the whole die. Each rail is fed at five TopMetal2
+Lanes have Metal1 rails and vertical TopMetal1 straps, 2.2 um wide on a 40 um pitch for each
+pair, which are also their supply pins. The SRAMs' Metal4 supply pins are crossed by Metal5
+straps. The top has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal
+TopMetal2 straps 20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at five TopMetal2
 taps: on the north edge at one sixth, one half and five sixths of the width, and on the south
 edge at one quarter and three quarters.
 

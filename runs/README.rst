@@ -73,6 +73,96 @@ the table give the paths, causes and fixes.
      - 11,253
      - 151,267
      - -
+   * - ``tch_lane``
+     - 18:40, commit 95b8e2a (core 1307.88 um high)
+     - finish
+     - +0.143
+     - 0
+     - +0.101
+     - 2,287
+     - 0
+     - 487,199
+   * - ``tch_lane``
+     - sign-off 18:47, commit 95b8e2a layout
+     - sign-off
+     - +0.055
+     - 0
+     - +0.093
+     - -
+     - 0 (DRC deck)
+     - 487,199
+   * - ``tch_top``
+     - 18:52, SRAM row over the column, corridor 340.2 um
+     - place
+     - +0.443
+     - 0
+     - -
+     - 12,762
+     - -
+     - -
+   * - ``tch_top``
+     - 18:58, request log over the column, maps at the ends
+     - place
+     - +0.520
+     - 0
+     - -
+     - 5,919
+     - -
+     - -
+   * - ``tch_top``
+     - 19:07, commit 065f67b, all SRAMs at the ends
+     - route
+     - +0.422
+     - 0
+     - +0.090
+     - 47
+     - 0
+     - -
+   * - ``tch_top``
+     - sign-off 19:17 (so_top1), all checks but DRC, coverage and mutants
+     - sign-off
+     - +0.163
+     - 0
+     - -0.263 (shift)
+     - -
+     - -
+     - 573,610
+   * - ``tch_top``
+     - 20:36, commit 40c94ed, TopMetal2 20 um
+     - route
+     - +0.456
+     - 0
+     - +0.100
+     - -
+     - 0
+     - -
+   * - ``tch_top``
+     - 20:59, commit d4d38d8, TopMetal1 every 20 um
+     - route
+     - +0.434
+     - 0
+     - +0.100
+     - -
+     - 0
+     - -
+   * - ``tch_top``
+     - sign-off 20:59, same layout
+     - sign-off
+     - -0.267
+     - -0.401
+     - -
+     - -
+     - -
+     - -
+   * - ``tch_top``
+     - 21:36, repair on extracted wires at 0.45 ns
+     - route
+     - +0.417 (extracted)
+     - 0
+     - +0.099
+     - 45
+     - 0
+     - 583,134
 
 Records
 -------
@@ -90,3 +180,6 @@ Records
      - scan chain arrangement, reset trees, the bank channel and the routed repair of the lane
    * - ``top_layout.rst``
      - the top's routing over the lanes and its congestion at the SRAM row
+   * - ``top_floorplan.rst``
+     - the SRAMs at the corridor's ends, the top's power grid, and the repairs that closed its
+       timing and slew

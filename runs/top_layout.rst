@@ -107,3 +107,12 @@ clocks, electrical and levels:
 
 The drop figures stand on a layout with shorts and are estimates. The levels failure comes
 from the lane's finish stage running again after the lane's whole sign-off run.
+
+What followed
+-------------
+
+Both ideas above were taken together: the lanes were lowered to their target utilization, which
+gave the corridor a channel of 83.4 um within 7.0 mm2, and the SRAMs moved to the ends of the
+corridor. That layout routed with no violation; the record of the top floorplan gives the runs.
+The IR figures above counted the top's own cells alone, since the lane's run did not match its
+GDS; with the lanes counted, the same grid dropped over 2%.

@@ -10,46 +10,48 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 
 ![Lane partition, routed](runs/tch_lane.png)
 
-The lane `tch_lane` is signed off (SIGNOFF PASS). The top `tch_top` is **not signed off**: its
-routing leaves about 150,000 violations at the SRAM row beside the command column, and its
-timing and IR drop are not closed. The table gives each target of the requirements against the
-measured figure and the run that measured it (run records in `runs/`).
+The lane `tch_lane` is signed off (SIGNOFF PASS). The top `tch_top` routes with no violation
+and passes every check of the sign-off command but DRC, where two minimum-area markers come
+from how the command cuts the lane's shapes (a `tool:` item in `signoff/pending`), so its
+verdict is SIGNOFF OPEN. The table gives each target of the requirements against the measured
+figure and the run that measured it (run records in `runs/`, the top's layout in
+`runs/tch_top.png`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.199 ns | -3.180 ns (routed with shorts) | lane: whole sign-off, `runs/signoff.csv`; top: sign-off at 16:35 on the layout of commit b543eb9, all checks but DRC, coverage and mutants |
-| Hold at the fast corner, 50 ps | >= 0 ns | +0.108 ns | -0.309 ns (shift) | same runs |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.055 ns | +0.103 ns; flat through the lanes +0.009 ns | whole sign-off runs, `runs/signoff.csv`; `make flat-timing` |
+| Hold at the fast corner, 50 ps, all modes | >= 0 ns | +0.093 ns | +0.082 ns; flat +0.011 ns (shift) | same runs |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
 | One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.704 ns rise, 0.736 ns fall (after the tree, lane views) | top layout record; flat timing not run |
-| Utilization | 62% | 62.9% (cells and SRAMs over the core) | 44.1% of the top's own area | floorplan check on the placed designs |
-| Channels between partitions | <= 30 um | - | 10.08 um | floorplan |
-| Outline | <= 7.0 mm2, about 2.5:1 | 963.36 x 1391.04 um | 4170.72 x 1678.32 um, 7.000 mm2, 2.49:1 | floorplan |
-| Static IR per rail at the workload power (1.25 x: 2%) | lane 0.7%, top 0.9% | 0.079% | VDD 0.654%, VSS 0.573% (routed with shorts) | sign-off `ir` |
-| IR at every SRAM supply pin, levels added | 1.2% (1.5% at 1.25 x) | - | 0.497% worst (0.621% at 1.25 x) | `make ir-sram` on both sign-off runs |
-| Power on the power virus | - | 63.8 mW | 91.4 mW (top's own cells and SRAMs) | sign-off `power`, `+test=workload` |
-| DRC and LVS | clean | clean | 220,761 router violations; DRC deck not run | sign-off; `runs/top_layout.rst` |
-| BIST on the final netlist | passes | passes (gatesim) | passes on the netlists (gatesim) | sign-off `gatesim` |
-| Cells | about 24,000 / 28,000 | 15,068 synthesized | 18,929 synthesized | sign-off `size`, `make synth` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.681 ns at slow, 0.382 ns at fast | `make skew` on both sign-off runs' parasitics |
+| Utilization | 62% | 61.9% of the free rows | 37.1% of the free rows (set by routing) | `make utilization` on the finished layouts |
+| Channels between partitions | <= 30 um | - | 10.08 um | `make channels` |
+| Outline | <= 7.0 mm2, about 2.5:1 | 963.36 x 1315.44 um | 4170.72 x 1678.32 um, 7.000 mm2, 2.49:1 | floorplan |
+| Static IR per rail at the workload power (1.25 x: 2%) | lane 0.7%, top 0.9% | 0.071% | VDD 0.71%, VSS 0.61% | sign-off `ir`, five taps a rail |
+| IR at every SRAM supply pin, levels added | 1.2% (1.5% at 1.25 x) | - | 0.727% worst (0.909% at 1.25 x) | `make ir-sram` on both sign-off runs |
+| Power on the power virus | - | 64.3 mW | 339 mW, the four lanes included | sign-off `power`, `+test=workload` |
+| DRC and LVS | clean | clean | LVS clean; DRC 2 markers from the command's cut of the lane (`tool:`) | sign-off `drc`, `lvs` |
+| BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | sign-off `gatesim` |
+| Coverage, mutants | 90%, 26 of 30 | - | 99.3% lines, 98.2% branches; 28 of 30 | sign-off `coverage`, `mutants` |
+| Cells | about 24,000 / 28,000 | 15,068 synthesized | 18,929 synthesized | sign-off `size` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 14, set by the 7.0 mm2 outline | | specification, floorplan results |
 
 ## Status
 
-The RTL is frozen at commit eeabce1 (every later commit leaves rtl/ unchanged). Closed: the function (all twelve testbench runs,
-coverage, mutants of the lane), the lane's layout and its whole sign-off run, the protocol
-models. Open, each with its figure in `signoff/pending` and `tb/pending`:
+The RTL is frozen at commit eeabce1 (every later commit leaves rtl/ unchanged). Closed: the
+function (twelve testbench runs, coverage, mutants), both layouts through GDS, the lane's whole
+sign-off run, the top's whole sign-off run but DRC, flat timing and skew through the hierarchy,
+drop at every SRAM pin, the scan shift and four-state reset checks on the routed netlists, and
+the protocol models. Open, each with its figure in `signoff/pending`:
 
-- The top does not route at 7.0 mm2: the SRAM row leaves the corridor about half the horizontal
-  tracks it needs. A scratch copy with a 412 um corridor (7.7 mm2) routed with no violation, so
-  the fix is a change of plan: a lower `FIFO_DEPTH` (about 6) to shorten the lanes, or a lane
-  abstract with feedthroughs and Metal5 straps in place of stacked vias (`runs/top_layout.rst`).
-- The top's timing, slew, antenna, LVS and DRC results follow from the shorts, and its DRC deck
-  was not run; flat timing across the hierarchy waits for a top that extracts.
-- The mutant draw catches 24 of 30 in the general draw (26 needed); one survivor needs a scan
-  run that the mutant build cannot simulate.
-- A top scan chain starts at the rx reset synchronizer's first stage.
+- Top DRC: two minimum-area markers inside lane 1, where the top's DRC keeps the lane's wires
+  near its edge but drops their via pads; the lane's own run checks the same shapes whole and
+  passes (`tool:`).
+- The top's utilization is 37.1%, not 62%: its corridor needs the height for routing.
 - One idle entry in 32 covers a DUT 2.9% fast, not 3%.
 - The locked lane limit of 48,000 cells is twice the requirements' estimate of 24,000.
+- The scan clock reaches both clock muxes from a small port buffer about 840 um away (1.21 ns
+  of slew ahead of the trees in shift); the sign-off clocks check passes (design review F4).
 
 ## Documents
 
@@ -83,7 +85,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins |
 | `make model` | the Murphi models of the protocol rules (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
-| `make views` | hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC |
+| `make views` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 
 `build/` holds every result and is never committed. `.ci/run` is the CI entry; it runs the test
 command, both levels through detailed routing and the checks above.
