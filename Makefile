@@ -198,7 +198,7 @@ ci:
 
 # whole sign-off runs from the finished layouts, the lane first
 # every step runs, and the target fails if any did
-SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram check-floorplan scan-shift reset-x physchk-cases
+SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan scan-shift reset-x physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
 	status=0; \
 	signoff run signoff/tch_lane.toml || status=1; \
@@ -264,7 +264,7 @@ reset-x: $(LEVELS:%=reset-x-%) reset-x-case
 .PHONY: scan-shift reset-x scan-shift-case reset-x-case $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-x-%)
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -310,11 +310,16 @@ utilization: $(LEVELS:%=utilization-%)
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
 
+# minimum metal area along the lanes' edges in the top's full GDS, which
+# stands in where the sign-off DRC reads the lanes' edges without their vias
+lane-edge-area: build/tch_top/final.gds
+	python3 scripts/lane_edge_area.py --gds $<
+
 # drop at the SRAM supply pins, from the whole sign-off runs of both levels
 ir-sram:
 	python3 scripts/ir_sram.py --lane-ir build/signoff/tch_lane/ir --top-ir build/signoff/tch_top/ir
 
-physchk: flat-timing skew utilization channels ir-sram
+physchk: flat-timing skew utilization channels ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in signoff/pending

@@ -29,6 +29,9 @@ expect_fail() {
 expect_fail flat_timing "FAIL flat/func/fast/hold" \
   python3 scripts/flat_timing.py $cases/check_flat_timing_hold
 
+expect_fail lane_edge_area "FAIL lane_edge_area: Metal3 polygon of 0.133 um2" \
+  python3 scripts/lane_edge_area.py --case $cases/lane_edge_area_small.txt
+
 expect_fail skew "FAIL skew $cases/check_skew_spread.tsv: 0.850 ns" \
   python3 scripts/skew.py $cases/check_skew_spread.tsv
 

@@ -11,7 +11,7 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 ![Lane partition, routed](runs/tch_lane.png)
 
 The lane `tch_lane` is signed off (SIGNOFF PASS). The top `tch_top` routes with no violation
-and passes every check of the sign-off command but DRC, where two minimum-area markers come
+and passes every check of the sign-off command but DRC, where one minimum-area marker comes
 from how the command cuts the lane's shapes (a `tool:` item in `signoff/pending`), so its
 verdict is SIGNOFF OPEN. The table gives each target of the requirements against the measured
 figure and the run that measured it (run records in `runs/`, the top's layout in
@@ -30,7 +30,7 @@ figure and the run that measured it (run records in `runs/`, the top's layout in
 | Static IR per rail at the workload power (1.25 x: 2%) | lane 0.7%, top 0.9% | 0.071% | VDD 0.71%, VSS 0.61% | sign-off `ir`, five taps a rail |
 | IR at every SRAM supply pin, levels added | 1.2% (1.5% at 1.25 x) | - | 0.727% worst (0.909% at 1.25 x) | `make ir-sram` on both sign-off runs |
 | Power on the power virus | - | 64.3 mW | 339 mW, the four lanes included | sign-off `power`, `+test=workload` |
-| DRC and LVS | clean | clean | LVS clean; DRC 2 markers from the command's cut of the lane (`tool:`) | sign-off `drc`, `lvs` |
+| DRC and LVS | clean | clean | LVS clean; DRC 1 marker from the command's cut of the lane (`tool:`) | sign-off `drc`, `lvs` |
 | BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | sign-off `gatesim` |
 | Coverage, mutants | 90%, 26 of 30 | - | 99.3% lines, 98.2% branches; 28 of 30 | sign-off `coverage`, `mutants` |
 | Cells | about 24,000 / 28,000 | 15,068 synthesized | 18,929 synthesized | sign-off `size` |
@@ -44,9 +44,10 @@ sign-off run, the top's whole sign-off run but DRC, flat timing and skew through
 drop at every SRAM pin, the scan shift and four-state reset checks on the routed netlists, and
 the protocol models. Open, each with its figure in `signoff/pending`:
 
-- Top DRC: two minimum-area markers inside lane 1, where the top's DRC keeps the lane's wires
+- Top DRC: one minimum-area marker inside lane 1, where the top's DRC keeps the lane's wires
   near its edge but drops their via pads; the lane's own run checks the same shapes whole and
-  passes (`tool:`).
+  passes (`tool:`). `make lane-edge-area` stands in: it holds every metal polygon near the
+  lanes' edges in the top's full GDS to the kit's minimum area, and finds none under it.
 - The top's utilization is 37.1%, not 62%: its corridor needs the height for routing.
 - One idle entry in 32 covers a DUT 2.9% fast, not 3%.
 - The locked lane limit of 48,000 cells is twice the requirements' estimate of 24,000.
@@ -82,7 +83,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make ci-gate` | router violations, slack, unrouted nets and supplies of each routed level against `signoff/pending` |
 | `make equiv-final` | equivalence of each level's last netlist with the RTL |
 | `make scan-shift`, `make reset-x` | scan shift through all 20 chains and the four-state reset check, on the netlists |
-| `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins |
+| `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins, metal area at the lanes' edges |
 | `make model` | the Murphi models of the protocol rules (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks |
 | `make views` | hand-off views of both levels: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
