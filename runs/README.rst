@@ -163,6 +163,15 @@ the table give the paths, causes and fixes.
      - 45
      - 0
      - 583,134
+   * - ``tch_top``
+     - sign-off 21:49, commit 9630f2a layout, whole run
+     - sign-off
+     - +0.103
+     - 0
+     - +0.082
+     - -
+     - 0 (DRC deck)
+     - 583,134
 
 Records
 -------
@@ -172,6 +181,8 @@ Records
 
    * - Record
      - Decided
+   * - ``bench_mutants.rst``
+     - the tests that answer the mutant survivors, and the survivors left
    * - ``bench_first_pass.rst``
      - five RTL faults found by the first bench runs and their fixes
    * - ``fifo_model.rst``

@@ -38,3 +38,42 @@ tch_lane,setup_slack_ns,0.054616
 tch_lane,synth_cells,15068
 tch_lane,timed_endpoints,37811
 tch_lane,wire_length_um,1.82323e+06
+tch_top,bench_bist_cycles,5139
+tch_top,bench_capture_burst_cycles,2
+tch_top,bench_cycles,23010
+tch_top,bench_drive_burst_cycles,2
+tch_top,bench_duty_lane0_bank0,0.998
+tch_top,bench_duty_lane0_bank1,0.998
+tch_top,bench_duty_lane0_banks,0.998
+tch_top,bench_duty_lane0_fail_log,0.959
+tch_top,bench_duty_lane1_bank0,0.998
+tch_top,bench_duty_lane1_bank1,0.998
+tch_top,bench_duty_lane1_banks,0.998
+tch_top,bench_duty_lane1_fail_log,0.959
+tch_top,bench_duty_lane2_bank0,0.998
+tch_top,bench_duty_lane2_bank1,0.998
+tch_top,bench_duty_lane2_banks,0.998
+tch_top,bench_duty_lane2_fail_log,0.959
+tch_top,bench_duty_lane3_bank0,0.998
+tch_top,bench_duty_lane3_bank1,0.998
+tch_top,bench_duty_lane3_banks,0.998
+tch_top,bench_duty_lane3_fail_log,0.958
+tch_top,bench_duty_map0,0.959
+tch_top,bench_duty_map1,0.96
+tch_top,bench_duty_request_log,0.957
+tch_top,bench_holds,0
+tch_top,bench_idle_skips,535
+tch_top,bench_read_latency_cycles,15
+tch_top,cell_area_um2,583134
+tch_top,core_area_um2,6.95544e+06
+tch_top,die_area_um2,6.9998e+06
+tch_top,excepted_endpoints,1118
+tch_top,exceptions,18
+tch_top,hold_slack_ns,0.082403
+tch_top,max_delays_ns,7.6
+tch_top,period_ns,7.843
+tch_top,power_mw,337.716
+tch_top,setup_slack_ns,0.10259
+tch_top,synth_cells,18929
+tch_top,timed_endpoints,43783
+tch_top,wire_length_um,4.07357e+06

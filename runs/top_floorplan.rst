@@ -124,8 +124,13 @@ Whole sign-off run
 ------------------
 
 The whole run of the top (``signoff run signoff/tch_top.toml --record``, 21:49, layout of
-commit 9630f2a) passed every check but DRC. Flat timing through the lanes and the skew
-script ran on its parasitics and the lane's.
+commit 9630f2a) ended in SIGNOFF PASS with 30 checks. Its DRC took 58 minutes. The kit's extra
+rules marked one Metal3 polygon inside lane 1 under the minimum area (0.133 um2), where the
+command keeps the lane's wires near its edge without their via pads. The command notes the
+lane as a black box not checked inside, and its DRC passed with that marker in the extra rules'
+report. ``make lane-edge-area`` reads the full GDS near the lanes'
+edges and finds no polygon under the minimum area. Flat timing through the lanes and the skew
+script ran on the run's parasitics and the lane's.
 
 .. code-block:: text
 
@@ -133,7 +138,9 @@ script ran on its parasitics and the lane's.
    PASS  electrical   28 of 28 items passed
    PASS  ir           2 of 2 items passed      VDD 0.71 %, VSS 0.61 % (at most 0.9)
    PASS  lvs          12 of 12 items passed
-   PASS  mutants      2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed      27 of 30, control 16 of 20
+   SIGNOFF PASS tch_top: 30 passed
    flat timing   func slow setup +0.009 ns, shift fast hold +0.011 ns, 0 misses
    skew          0.681 ns at slow, 0.382 ns at fast (at most 0.7 ns)
    ir_sram       worst 0.727 % at lane 0's bank 0 VDD! (limit 1.2 %)

@@ -10,10 +10,9 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 
 ![Lane partition, routed](runs/tch_lane.png)
 
-The lane `tch_lane` is signed off (SIGNOFF PASS). The top `tch_top` routes with no violation
-and passes every check of the sign-off command but DRC, where one minimum-area marker comes
-from how the command cuts the lane's shapes (a `tool:` item in `signoff/pending`), so its
-verdict is SIGNOFF OPEN. The table gives each target of the requirements against the measured
+Both levels are signed off: the lane `tch_lane` and the top `tch_top` each have a whole run of
+the sign-off command that ends in SIGNOFF PASS (28 and 30 checks), recorded in
+`runs/signoff.csv`. The table gives each target of the requirements against the measured
 figure and the run that measured it (run records in `runs/`, the top's layout in
 `runs/tch_top.png`).
 
@@ -29,30 +28,34 @@ figure and the run that measured it (run records in `runs/`, the top's layout in
 | Outline | <= 7.0 mm2, about 2.5:1 | 963.36 x 1315.44 um | 4170.72 x 1678.32 um, 7.000 mm2, 2.49:1 | floorplan |
 | Static IR per rail at the workload power (1.25 x: 2%) | lane 0.7%, top 0.9% | 0.071% | VDD 0.71%, VSS 0.61% | sign-off `ir`, five taps a rail |
 | IR at every SRAM supply pin, levels added | 1.2% (1.5% at 1.25 x) | - | 0.727% worst (0.909% at 1.25 x) | `make ir-sram` on both sign-off runs |
-| Power on the power virus | - | 64.3 mW | 339 mW, the four lanes included | sign-off `power`, `+test=workload` |
-| DRC and LVS | clean | clean | LVS clean; DRC 1 marker from the command's cut of the lane (`tool:`) | sign-off `drc`, `lvs` |
+| Power on the power virus | - | 64.3 mW | 338 mW, the four lanes included | sign-off `power`, `+test=workload` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | BIST on the final netlist | passes | passes (gatesim) | passes (gatesim) | sign-off `gatesim` |
-| Coverage, mutants | 90%, 26 of 30 | - | 99.3% lines, 98.2% branches; 28 of 30 | sign-off `coverage`, `mutants` |
+| Coverage, mutants | 90%, 26 of 30 | - | 99.3% lines, 98.2% branches; 27 of 30 (control 16 of 20) | sign-off `coverage`, `mutants` of the whole top run |
 | Cells | about 24,000 / 28,000 | 15,068 synthesized | 18,929 synthesized | sign-off `size` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 14, set by the 7.0 mm2 outline | | specification, floorplan results |
 
 ## Status
 
 The RTL is frozen at commit eeabce1 (every later commit leaves rtl/ unchanged). Closed: the
-function (twelve testbench runs, coverage, mutants), both layouts through GDS, the lane's whole
-sign-off run, the top's whole sign-off run but DRC, flat timing and skew through the hierarchy,
-drop at every SRAM pin, the scan shift and four-state reset checks on the routed netlists, and
-the protocol models. Open, each with its figure in `signoff/pending`:
+function (twelve testbench runs, coverage, mutants), both layouts through GDS and both whole
+sign-off runs, flat timing and skew through the hierarchy, drop at every SRAM pin, the scan
+shift and four-state reset checks on the routed netlists, and the protocol models. Open items
+with a figure stand in `signoff/pending`; weaknesses that no check fails are listed here:
 
-- Top DRC: one minimum-area marker inside lane 1, where the top's DRC keeps the lane's wires
-  near its edge but drops their via pads; the lane's own run checks the same shapes whole and
-  passes (`tool:`). `make lane-edge-area` stands in: it holds every metal polygon near the
-  lanes' edges in the top's full GDS to the kit's minimum area, and finds none under it.
 - The top's utilization is 37.1%, not 62%: its corridor needs the height for routing.
 - One idle entry in 32 covers a DUT 2.9% fast, not 3%.
 - The locked lane limit of 48,000 cells is twice the requirements' estimate of 24,000.
+- Three mutants of the whole top run survive: the read queue slots never reset and a repeated
+  request-log window read change nothing at the ports by the reasoning in `runs/bench_mutants.rst`,
+  and a lost reset of the lane register write enable, which is only used with a request that is
+  reset on the same edges. Four control mutants in `lane_drive` survive and were not examined.
 - The scan clock reaches both clock muxes from a small port buffer about 840 um away (1.21 ns
   of slew ahead of the trees in shift); the sign-off clocks check passes (design review F4).
+- The top's DRC does not look inside the lanes, whose own run checks them whole; near their
+  edges it keeps their wires without their via pads and marked one lane wire, which it then
+  left out. `make lane-edge-area` holds every metal polygon near the lanes' edges in the full GDS
+  to the kit's minimum area and finds none under it.
 
 ## Documents
 
