@@ -6,7 +6,7 @@ SHELL := bash
 include tools/tools.mk
 
 LEVELS := tch_lane tch_top
-STAGES := floorplan place cts route finish
+STAGES := floorplan place cts route eco finish
 
 # sources, the package first
 COMMON_RTL := rtl/common/tch_pkg.sv $(filter-out rtl/common/tch_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
@@ -67,7 +67,8 @@ synth: $(foreach level,$(LEVELS),build/$(level)/synth/$(level).v)
 PREVIOUS_place := floorplan
 PREVIOUS_cts := place
 PREVIOUS_route := cts
-PREVIOUS_finish := route
+PREVIOUS_eco := route
+PREVIOUS_finish := eco
 stage_input = $(if $(PREVIOUS_$(2)),build/$(1)/$(PREVIOUS_$(2)).odb,build/$(1)/synth/$(1).v)
 stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE_ABSTRACT))
 

@@ -1,16 +1,15 @@
 set stage finish
-set previous route
+set previous eco
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 set started [clock seconds]
 
 # checks on the routed design
 check_placement
-if {[info procs wiring_check] ne ""} {
-  wiring_check
-} else {
-  puts "warning: the layout tool gives no wiring check"
+if {[info procs wiring_check] eq ""} {
+  error "finish: the layout tool's hooks give no wiring check (FLOW_HOOKS)"
 }
+wiring_check
 drt::check_drc -output_file $build_dir/finish_drc.rpt
 check_antennas -report_file $build_dir/finish_antennas.rpt
 

@@ -36,20 +36,6 @@ set highest [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $build_dir/route_drc.rpt \
   -bottom_routing_layer $lowest -top_routing_layer $highest
 
-# repair on extracted wires, where the level asks for it. The fillers leave
-# the rows for it and come back behind it, and the router then closes what
-# the new cells opened.
-if {[info exists routed_setup_margin] && [info procs routed_repair] eq ""} {
-  puts "warning: the layout tool gives no repair on extracted wires, so none is made"
-} elseif {[info exists routed_setup_margin]} {
-  remove_fillers
-  routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
-  filler_placement $fill_cells
-  global_connect
-  detailed_route -output_drc $build_dir/route_drc.rpt \
-    -bottom_routing_layer $lowest -top_routing_layer $highest
-}
-
 # reports
 set report $build_dir/route.rpt
 check_antennas

@@ -1,0 +1,92 @@
+set stage eco
+set previous route
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/load.tcl
+set started [clock seconds]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the repair on extracted wires is a command of the layout tool alone, and
+# a level that asks for it can't be finished without it
+if {![info exists routed_setup_margin]} {
+  error "eco: $level sets no routed_setup_margin"
+}
+if {[info procs routed_repair] eq ""} {
+  error "eco: the layout tool's hooks give no repair on extracted wires (FLOW_HOOKS)"
+}
+
+# cells before the change, fill aside
+proc placed_cells {block fill_cells} {
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master in $fill_cells} {
+      continue
+    }
+    dict set cells [$inst getName] [list $master {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+set before [placed_cells $block $fill_cells]
+
+# repair on extracted wires. The fillers leave the rows for it and come back
+# behind it, and the router then closes what the new cells opened.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+remove_fillers
+routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
+filler_placement $fill_cells
+global_connect
+set lowest [lindex [split $signal_layers -] 0]
+set highest [lindex [split $signal_layers -] 1]
+detailed_route -output_drc $build_dir/eco_drc.rpt \
+  -bottom_routing_layer $lowest -top_routing_layer $highest
+
+# change list
+set after [placed_cells $block $fill_cells]
+set changes $build_dir/eco_changes.txt
+set output [open $changes w]
+set counts [dict create added 0 removed 0 resized 0 moved 0]
+dict for {name cell} $after {
+  if {![dict exists $before $name]} {
+    puts $output [format "added    %-48s %-20s at %.2f %.2f" $name [lindex $cell 0] \
+      [expr {[lindex $cell 1] / double($dbu)}] [expr {[lindex $cell 2] / double($dbu)}]]
+    dict incr counts added
+    continue
+  }
+  set old [dict get $before $name]
+  if {[lindex $old 0] ne [lindex $cell 0]} {
+    puts $output [format "resized  %-48s %s -> %s" $name [lindex $old 0] [lindex $cell 0]]
+    dict incr counts resized
+  }
+  if {[lrange $old 1 end] ne [lrange $cell 1 end]} {
+    puts $output [format "moved    %-48s %.2f %.2f -> %.2f %.2f" $name \
+      [expr {[lindex $old 1] / double($dbu)}] [expr {[lindex $old 2] / double($dbu)}] \
+      [expr {[lindex $cell 1] / double($dbu)}] [expr {[lindex $cell 2] / double($dbu)}]]
+    dict incr counts moved
+  }
+}
+dict for {name cell} $before {
+  if {![dict exists $after $name]} {
+    puts $output [format "removed  %-48s %s" $name [lindex $cell 0]]
+    dict incr counts removed
+  }
+}
+close $output
+puts [format "eco: %d cells added, %d removed, %d resized, %d moved (list in %s)" \
+  [dict get $counts added] [dict get $counts removed] [dict get $counts resized] [dict get $counts moved] $changes]
+set file [open $changes r]
+puts -nonewline [read $file]
+close $file
+
+# reports
+set report $build_dir/eco.rpt
+check_antennas
+tee -file $report -quiet {report_design_area}
+tee -file $report -append -quiet {report_wire_length -detailed_route -summary}
+tee -file $report -append -quiet {report_worst_slack -max -digits 3}
+tee -file $report -append -quiet {report_tns -digits 3}
+tee -file $report -append -quiet {report_worst_slack -min -digits 3}
+
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+puts "eco: [expr {[clock seconds] - $started}] s"
