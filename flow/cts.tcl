@@ -4,6 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 set started [clock seconds]
 
+# a level's own clock wiring ahead of the trees
+if {[file exists $flow_dir/$level/cts.tcl]} {
+  source $flow_dir/$level/cts.tcl
+}
+
 # clock trees
 # the kit's fanout limit of 8 binds the tree too, so no leaf cluster is
 # larger. The skew bound keeps the tree builder from spending skew on

@@ -43,3 +43,6 @@ set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # command FIFO read-index paths 0.15 ns short, 0.27 ns below the flow's own
 # extraction.
 set routed_setup_margin 0.45
+
+# scan clock ahead of the trees
+set scan_clock_buffer sg13g2_buf_8
