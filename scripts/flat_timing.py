@@ -37,12 +37,35 @@ def read_figures(path, mode, corner):
     return values
 
 
+def read_worst(path, mode):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise ReadError(f"{path}: {error}")
+    paths = []
+    slews = []
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if len(fields) == 7 and fields[0] == "path" and fields[1] in ("setup", "hold"):
+            paths.append((fields[1], float(fields[2]), fields[3], fields[4], fields[5], fields[6]))
+        elif len(fields) == 3 and fields[0] == "slew":
+            slews.append((fields[1], float(fields[2])))
+        else:
+            raise ReadError(f"{path}:{number}: not understood: {line}")
+    if not any(p[0] == "setup" for p in paths) or not any(p[0] == "hold" for p in paths):
+        raise ReadError(f"{path}: no worst setup or hold path")
+    if mode == "shift" and len(slews) != 2:
+        raise ReadError(f"{path}: {len(slews)} clock mux slews, not 2")
+    return paths, slews
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="OUT of the flat timing sessions")
     args = parser.parse_args()
     failed = 0
     cells = set()
+    worst = []
     print(f"{'mode':6} {'corner':6} {'setup_wns':>10} {'setup_tns':>11} {'fails':>6} "
           f"{'hold_wns':>10} {'hold_tns':>11} {'fails':>6}")
     for mode in MODES:
@@ -54,6 +77,13 @@ def main():
                 print(f"FAIL flat/{mode}/{corner}: {error}")
                 failed += 1
                 continue
+            try:
+                paths, slews = read_worst(os.path.join(args.folder, f"{mode}_{corner}.worst.txt"), mode)
+            except ReadError as error:
+                print(f"FAIL flat/{mode}/{corner}: {error}")
+                failed += 1
+                continue
+            worst.append((mode, corner, paths, slews))
             cells.add(values["cells"])
             print(f"{mode:6} {corner:6} {values['setup_wns_ns']:10.3f} {values['setup_tns_ns']:11.3f} "
                   f"{values['setup_failing_endpoints']:6.0f} {values['hold_wns_ns']:10.3f} "
@@ -66,6 +96,11 @@ def main():
             if mode != "shift" and values["clock_pins"] == 0:
                 print(f"FAIL flat/{mode}/{corner}: no clk_core clock pin was found")
                 failed += 1
+    for mode, corner, paths, slews in worst:
+        for check, slack, start, end, _, _ in paths:
+            print(f"worst {mode:6} {corner:6} {check:5} {slack:8.3f}  {start} -> {end}")
+        for pin, slew in slews:
+            print(f"slew  {mode:6} {corner:6} {pin} {slew:.3f} ns")
     if len(cells) > 1:
         print(f"FAIL flat: the sessions read different designs ({sorted(cells)} cells)")
         failed += 1

@@ -47,7 +47,7 @@ set lane_spef [input LANE_SPEF $build_root/tch_lane/tch_lane.spef]
 set sdc [input SDC $root/constraints/tch_top_$mode.sdc]
 file mkdir $out_dir
 set stem $out_dir/${mode}_$corner
-file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv
+file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv $stem.worst.txt
 set started [clock milliseconds]
 
 # libraries, one corner; the lane's own timing views are not read, so the
@@ -170,6 +170,34 @@ report_checks -path_delay max -group_path_count 10 -format end > $stem.paths.txt
 report_checks -path_delay min -group_path_count 10 -format end >> $stem.paths.txt
 report_checks -path_delay max -group_path_count 1 >> $stem.paths.txt
 report_checks -path_delay min -group_path_count 1 >> $stem.paths.txt
+
+# the three worst paths of each check, with the levels that they start and
+# end in, and in shift the scan clock's slew at the clock muxes
+proc place_of {name} {
+  if {[regexp {^(u_lane\d)/([^./]+)} $name -> lane unit]} {
+    return "$lane.$unit"
+  }
+  if {[regexp {^([^./]+)} $name -> unit]} {
+    return "top.$unit"
+  }
+  return $name
+}
+set worst [open $stem.worst.txt w]
+foreach check {max min} {
+  foreach path [find_timing_paths -path_delay $check -group_path_count 3 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts $worst [format "path %s %.4f %s %s %s %s" [expr {$check eq "max" ? "setup" : "hold"}] \
+      [sta::time_sta_ui [get_property $path slack]] [place_of $from] [place_of $to] $from $to]
+  }
+}
+if {$mode eq "shift"} {
+  foreach pin [get_pins {u_core_clock_mux.u_mux/A1 u_rx_clock_mux.u_mux/A1}] {
+    puts $worst [format "slew %s %.4f" [get_full_name $pin] \
+      [sta::time_sta_ui [get_property $pin slew_max]]]
+  }
+}
+close $worst
 
 # clock arrival at every clk_core register and SRAM clock pin; clock gates
 # and lockup latches are left out
