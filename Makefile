@@ -18,7 +18,7 @@ BLACKBOX_tch_lane := -
 BLACKBOX_tch_top := tch_lane
 BENCH := tb/tch_bench_if.sv tb/tch_model_pkg.sv tb/tch_bench_pkg.sv tb/tch_tb.sv
 
-TESTS := workload latency bist bist_traffic reset_rx reset_core reset_both phases slow_dut fast_dut expected tables
+TESTS := workload latency bist bist_traffic resets phases slow_dut fast_dut expected tables fast_covered fast_overflow
 
 # the top is placed on the lane's abstract and timing views, written from the
 # lane's last stage; sign-off also takes the typical view

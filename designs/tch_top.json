@@ -14,7 +14,7 @@
     "files": ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload", "+test=latency", "+test=bist", "+test=bist_traffic", "+test=reset_rx", "+test=reset_core", "+test=reset_both", "+test=phases", "+test=slow_dut", "+test=fast_dut", "+test=expected", "+test=tables"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=bist", "+test=bist_traffic", "+test=resets", "+test=phases", "+test=slow_dut", "+test=fast_dut", "+test=expected", "+test=tables", "+test=fast_covered", "+test=fast_overflow"]
   },
   "spec": "doc/interface.rst",
   "model": null,

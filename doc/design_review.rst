@@ -68,16 +68,16 @@ First review
      - An asynchronous reset clears a macro's address mid-cycle and a write lands in a wrong row.
      - medium
      - Registers that drive a macro's enables, address and data take a synchronous reset.
-     - ``+test=reset_core`` asserts the core reset in each cycle of a table-load write and checks
-       that no other row changed.
+     - ``+test=resets`` (its core reset series) asserts the core reset in each cycle of a
+       table-load write and checks that no other row changed.
    * - R8
      - After a core reset the read pointers restart at zero against running write pointers, and
        the table load resumes mid-packet.
      - medium
      - ``fifo_master`` restarts at the fill target after either reset. The table load discards
        beats until a header marked by ``tbl_first``.
-     - ``+test=reset_rx``, ``+test=reset_core`` and ``+test=reset_both`` in mid-traffic, with an
-       access in the first cycle after release.
+     - ``+test=resets``, which runs the ``rx_rst_n``, core and combined reset series in
+       mid-traffic, with an access in the first cycle after release.
    * - R9
      - The IR split gave 1.6% at a lane SRAM pin against 1.2% allowed at the workload power.
      - high
@@ -148,7 +148,7 @@ Second review
      - medium
      - Header beats are marked by ``tbl_first``. After a core reset only beats before the next
        header are discarded.
-     - ``+test=reset_core`` loads a full table after a reset with no load in progress.
+     - ``+test=resets`` loads a full table after a core reset with no load in progress.
    * - S6
      - One command-free cycle in 32 left no idle entry at full traffic, because write data
        covered it.

@@ -21,7 +21,8 @@ Clocks and resets
      - Core clock, 127.5 MHz (7.843 ns).
    * - ``rx_clk``
      - Forwarded DUT clock, one edge per DUT cycle. Asynchronous to ``clk_core``. Timed at
-       131 MHz (7.633 ns), so a DUT up to 3% fast is covered.
+       131 MHz (7.633 ns). The idle density that a DUT up to 3% fast needs is given in the
+       specification (Cloudy-TCH specification, Rate correction).
    * - ``scan_clk``
      - Scan shift clock, 25 MHz. Replaces both ``clk_core`` and ``rx_clk`` while
        ``scan_mode`` is high.
@@ -212,9 +213,12 @@ read before a start are idle after it. The rate correction sees an idle entry on
 lookahead flag read two cycles before the decision (Cloudy-TCH specification, Clocks and
 resets). After a skip the next two entries can't be skipped, and after a hold the next
 entry can't be held at, so one idle entry in ``M`` entries keeps up with a clock difference of
-one entry in ``M+2`` core cycles. The DUT must leave one idle entry in 32, which covers one
-entry in 34 cycles, 2.9% either way: ``rx_clk`` from 7.619 ns (35 entries in 34 cycles) to
-8.081 ns (33 entries in 34 cycles). The timing period of 7.633 ns lies inside this range.
+one entry in ``M+2`` core cycles. The DUT must leave at least the density of idle entries that
+its clock offset needs (Cloudy-TCH specification, Rate correction). One idle entry in 32 covers
+one entry in 34 cycles, 2.9% either way, which is ``rx_clk`` from 7.619 ns (35 entries in 34
+cycles) to 8.081 ns (33 entries in 34 cycles) and includes the timing period of 7.633 ns. A
+DUT 3% fast (``rx_clk`` at 7.615 ns) needs one idle entry in 31. With fewer idle entries the
+fill can leave its range, which is a FIFO error.
 
 The fill target is 6 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 6 at
 ``FIFO_DEPTH`` = 14), and writes outside the range take its nearer end. Each entry of fill

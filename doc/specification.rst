@@ -182,16 +182,62 @@ Rate correction
 ~~~~~~~~~~~~~~~
 
 At the timing periods, ``rx_clk`` at 7.633 ns and ``clk_core`` at 7.843 ns, the DUT writes
-7.843 / 7.633 = 1.0275 entries per core cycle. After a skip the next two entries can't be
-skipped, because the next two steps are normal. One idle entry in 32 entries therefore allows
-one skip in 34 cycles, 0.029 skips per cycle, more than the 0.0275 needed. The limit is a DUT
-that writes 35 entries in 34 core cycles (``rx_clk`` at 7.619 ns). A DUT slower than the core
-is corrected by holds at idle entries in the same way, up to one missing entry in 34 cycles
-(``rx_clk`` at 8.081 ns), at fill target 6, or 5 with zero offsets. The reasons for the fill
-targets are given in the interface document (Cloudy-TCH interface, Alignment FIFOs). The
-figures scale the results of the protocol model (Protocol models, Runs) at one entry of
-difference in 8 cycles, where one idle entry in 6 held in both directions and one in 7 failed
-(runs ``fifo_idle_one_in_n`` and ``fifo_slow_idle_one_in_n``).
+7.843 / 7.633 = 1.0275 entries per core cycle, and each idle skip takes up one extra entry.
+After a skip the next two entries can't be skipped, because the next two steps are normal, and
+an idle entry is seen only through the flag read two cycles before the decision. One idle entry
+in ``M`` entries therefore keeps up with one entry of difference in ``M+2`` core cycles, however
+the synchronizer samples. The figures scale the results of the protocol model (Protocol models,
+Runs) at one entry of difference in 8 cycles, where one idle entry in 6 held in both directions
+and one in 7 failed (runs ``fifo_idle_one_in_n`` and ``fifo_slow_idle_one_in_n``).
+
+A DUT that is fast by the fraction ``x`` (``rx_clk`` at 7.843 ns / (1 + ``x``)) writes ``x``
+extra entries per core cycle. It needs one idle entry in ``M`` entries with ``M+2`` at most
+``1/x``, which is an idle fraction of at least ``x / (1 - 2x)``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - DUT fast by
+     - ``rx_clk`` (ns)
+     - Idle entries needed
+   * - 1%
+     - 7.765
+     - 1 in 98
+   * - 2%
+     - 7.689
+     - 1 in 48
+   * - 2.75%
+     - 7.633
+     - 1 in 34
+   * - 2.94%
+     - 7.619
+     - 1 in 32
+   * - 3%
+     - 7.615
+     - 1 in 31
+
+The workload's one idle entry in 32 covers a DUT up to ``rx_clk`` at 7.619 ns (35 entries in 34
+core cycles), which includes the timing period. A DUT slower than the core is corrected by holds
+at idle entries in the same way, up to one missing entry in ``M+2`` cycles, at fill target 6, or
+5 with zero offsets. One idle entry in 32 covers a slow DUT up to ``rx_clk`` at 8.081 ns (33
+entries in 34 cycles). The reasons for the fill targets are given in the interface document
+(Cloudy-TCH interface, Alignment FIFOs).
+
+At 3% fast (``rx_clk`` at 7.615 ns) the rate correction holds when the DUT leaves at least one
+idle entry in 31. With one in 32 the skips fall short by one entry in 1,890 core cycles in the
+worst case, and the fill can pass the three entries above target 6 after about 5,700 cycles. The
+FIFOs then treat it as any FIFO error. The overflow flag is set in ``STATUS``, ``ERR_COUNT``
+counts one error, every fail log gets a marker entry, and reading restarts at the fill target.
+Traffic resumes after the restart, and the error can come again while the density stays at one
+in 32.
+
+A zero-delay simulation with fixed clock periods samples the write pointer at one phase per
+``rx_clk`` edge, and every idle entry that comes while the fill is above the target is skipped.
+Idle entries exactly ``M`` apart then keep up with one entry in ``M-1`` cycles, or about one in
+``M`` with 0.3 ns of edge jitter. At 7.615 ns the testbench, at its seed, holds with one idle
+entry in 32 and in 33 and first overflows at one in 34. Its holding run (``fast_covered``)
+therefore takes one in 31 at 7.615 ns, and its overflow run (``fast_overflow``) one in 32 at
+``rx_clk`` 7.58 ns.
 
 At target 3 no hold can act in steady state, because a hold needs a fill of 2 at the decision
 and a flag read at a fill of 4. Right after a start, with a slow DUT, the first fill of 4 can

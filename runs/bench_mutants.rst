@@ -38,8 +38,60 @@ draw, two short of the 26 needed. Each survivor was worked through against the s
      - Equivalent by reasoning: the enable is used only together with the request, which is
        reset and loaded on the same edges.
      - none possible
+   * - 90, ``lane_drive.sv`` line 156: ``u_lane0.u_drive.slot_bank`` stuck at 1
+     - Not observable at the ports. The bank of the slot is used only while the slot holds a
+       request, and the slot loads only when a request meets the burst of the one before it.
+       The top's read queue marks a lane busy in the cycle after each request and gives it
+       nothing then, and both sides leave core reset on the same net, so no lane gets requests
+       in two cycles in a row and the slot stays empty. Coverage agrees, as the slot arms of
+       lines 153 and 154 and the hold branch of line 165 are never taken.
+     - none possible. The audit of every run now requires the lane's drive collision flag
+       (``STATUS`` bit 7), which rises exactly where the slot would load, to be clear.
+   * - 96, ``lane_drive.sv`` line 150: ``!issued`` stuck at 0 in ``issue_slot``
+     - Not observable at the ports, as 90: the slot never holds a request, so it is never
+       issued. The draws of 23:50 and 00:10 proved it equivalent, where the run at 21:49 had
+       left it undecided.
+     - none possible
+   * - 97, ``lane_drive.sv`` line 156: ``u_lane2.u_drive.slot_bank`` inverted
+     - Not observable at the ports, as 90.
+     - none possible, as 90
+   * - 101, ``lane_drive.sv`` line 128: ``u_lane2.u_drive.request_bank`` never reset
+     - Equivalent by reasoning. The request bank reaches the bank enables, the address and the
+       serializer only through a request that ``request_valid`` issues, and ``request_valid``
+       is reset and loaded on the same edges. The bank delay line follows it in every cycle,
+       but its value is used only in the cycles of a burst.
+     - none possible
 
 The bench's own draw then caught 28 of 30 (control 16 of 20). The whole sign-off run of the top
-at 21:49 drew again and caught 27 of 30 (control 16 of 20); its survivors are the last three
-rows above. The control survivors 90, 96, 97 and 101, all in ``lane_drive``, were not examined.
-Coverage stayed at 99.3% of lines and 98.2% of branches, and the twelve runs take 21 s together.
+at 21:49 drew again and caught 27 of 30 (control 16 of 20). It left the read queue slots, the
+request-log window and the lane register write enable in the general draw, and 90, 96, 97 and
+101 in the control draw.
+
+The ``lane_drive`` survivors were then worked through against the specification, and the audit
+now reads bit 7 of each lane's ``STATUS``. A lane fault that raises the collision flag on every
+request passed ``slow_dut``, ``phases`` and ``workload`` before and now fails them (test case
+``bench_drive_collision_every_request``). The mutants check was run before and after, with the
+same draw. The bench then also had the rate-correction runs ``fast_covered`` and
+``fast_overflow``, and ``resets`` in place of ``reset_rx``, ``reset_core`` and ``reset_both``,
+because the sign-off bench takes at most twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants check
+     - General draw
+     - Control
+     - Survivors
+   * - 2026-12-23 23:50 UTC, bench before the changes
+     - 28 of 30 (3 equivalent, 1 set aside)
+     - 17 of 20 (2 equivalent)
+     - 4, 18, 90, 97, 101
+   * - 2026-12-24 00:10 UTC, bench with the changes
+     - 28 of 30 (3 equivalent, 1 set aside)
+     - 17 of 20 (2 equivalent)
+     - 4, 18, 90, 97, 101
+
+Survivor 4 is the read queue slot that is never reset, and 18 inverts bit 2 of the reset value
+of the register port's ``window_request`` (``reg_port.sv`` line 246), which was not examined
+here. Coverage stayed at 99.3% of lines and 98.2% of branches. The twelve runs took 8.4 s together in the run
+of 00:10, against 9.8 s for the twelve before at 23:50.
