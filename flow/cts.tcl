@@ -23,7 +23,7 @@ read_sdc $sdc_file
 
 # timing repair behind the tree
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

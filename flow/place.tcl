@@ -27,7 +27,7 @@ if {[file exists $flow_dir/$level/place.tcl]} {
 # and works with the scan flops in place
 global_placement -density $place_density -routability_driven -timing_driven
 estimate_parasitics -placement
-repair_design
+repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.0
 detailed_placement
 improve_placement
@@ -56,7 +56,7 @@ tee -file $report -append -quiet [list global_route -allow_congestion -verbose -
 tee -file $report -append -quiet {report_wire_length -global_route -summary}
 
 # the level's own checks on the placed design
-if {[file exists $flow_dir/$level/corridor.tcl]} {
-  source $flow_dir/$level/corridor.tcl
+if {[file exists $flow_dir/$level/cuts.tcl]} {
+  source $flow_dir/$level/cuts.tcl
 }
 puts "place: [expr {[clock seconds] - $started}] s"

@@ -36,7 +36,19 @@ proc is_register {inst} {
   return [expr {[dict exists $scan_twin $name] || $name in [dict values $scan_twin]}]
 }
 
-# SRAM keep-outs: the halo below the pin edge, a gap on the other sides
+# edge of an SRAM that carries its pins, which are on the south edge of the
+# unturned macro
+proc pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MY { return south }
+    MX - R180 { return north }
+    R90 - MXR90 { return east }
+    R270 - MYR90 { return west }
+  }
+  error "SRAM [$inst getName] has an orientation [$inst getOrient] that the flow does not handle"
+}
+
+# SRAM keep-outs: the halo on the pin edge, a gap on the other sides
 proc add_macro_keepouts {} {
   global macro_halo macro_gap
   set die [[ord::get_db_block] getDieArea]
@@ -47,17 +59,20 @@ proc add_macro_keepouts {} {
   set die_uy [expr {[$die yMax] / double($dbu)}]
   foreach inst [sram_instances] {
     lassign [macro_box $inst] lx ly ux uy
-    set x1 [expr {max($die_lx, $lx - $macro_gap)}]
-    set x2 [expr {min($die_ux, $ux + $macro_gap)}]
-    set y1 [expr {max($die_ly, $ly - $macro_halo)}]
-    set y2 [expr {min($die_uy, $uy + $macro_gap)}]
+    set halo [dict create south $macro_gap north $macro_gap west $macro_gap east $macro_gap]
+    dict set halo [pin_side $inst] $macro_halo
+    set x1 [expr {max($die_lx, $lx - [dict get $halo west])}]
+    set x2 [expr {min($die_ux, $ux + [dict get $halo east])}]
+    set y1 [expr {max($die_ly, $ly - [dict get $halo south])}]
+    set y2 [expr {min($die_uy, $uy + [dict get $halo north])}]
     create_blockage -region [list $x1 $y1 $x2 $y2]
   }
 }
 
 # the read data leave a macro about 6.8 ns after the clock at the slow
 # corner, so the flops that take them, and those that drive its inputs, are
-# fenced in a band right below the halo. A flop tied to two macros stays
+# fenced in a band right beyond the halo on its pin edge. Beside a turned
+# macro the rows are short, and the band is twice as wide. A flop tied to two macros stays
 # free.
 proc add_macro_bands {} {
   global macro_halo macro_band
@@ -87,10 +102,32 @@ proc add_macro_bands {} {
     set name [$inst getName]
     set region [odb::dbRegion_create $block "band_$name"]
     $region setRegionType EXCLUSIVE
-    set y2 [expr {$ly - $macro_halo}]
-    set y1 [expr {$y2 - $macro_band}]
-    odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($y1 * $dbu)}] \
-      [expr {round($ux * $dbu)}] [expr {round($y2 * $dbu)}]
+    set x1 $lx
+    set x2 $ux
+    switch [pin_side $inst] {
+      north {
+        set y1 [expr {$uy + $macro_halo}]
+        set y2 [expr {$y1 + $macro_band}]
+      }
+      south {
+        set y2 [expr {$ly - $macro_halo}]
+        set y1 [expr {$y2 - $macro_band}]
+      }
+      east {
+        set x1 [expr {$ux + $macro_halo}]
+        set x2 [expr {$x1 + 2 * $macro_band}]
+        set y1 $ly
+        set y2 $uy
+      }
+      west {
+        set x2 [expr {$lx - $macro_halo}]
+        set x1 [expr {$x2 - 2 * $macro_band}]
+        set y1 $ly
+        set y2 $uy
+      }
+    }
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
     set group [odb::dbGroup_create $region "band_$name"]
     set members 0
     dict for {flop macros} $owner {
@@ -99,139 +136,143 @@ proc add_macro_bands {} {
         incr members
       }
     }
-    puts "band under $name: $members flops in [format %.1f $y1]..[format %.1f $y2] um"
+    puts [format "band by %s: %d flops in %.1f..%.1f x %.1f..%.1f um" $name $members $x1 $x2 $y1 $y2]
   }
 }
 
-# horizontal tracks at vertical cuts of the top's corridor
-# the lanes are closed to the top's wiring on every signal layer, so a net
-# whose pins lie on both sides of a cut over a lane crosses it in the
-# corridor above the lanes. Returns the corridor's bounds and, for each cut,
-# its x, the nets that cross it and the free tracks on each horizontal layer.
-proc corridor_cuts {step layers pitch} {
+# track cuts of the top
+# the lanes close Metal1 to Metal4 to the top, and their own Metal5 pads
+# close some tracks. A net between two places on either side of a vertical
+# cut over a lane crosses it on Metal5 over the lane or in the port band
+# under it. A net with pins above and below a horizontal cut crosses it on
+# Metal2 or Metal4 outside the lanes and the SRAMs. Returns the cuts of both
+# kinds, each with its place, the nets that cross it and its free tracks.
+proc pin_spans {} {
   set block [ord::get_db_block]
-  set core [$block getCoreArea]
-
-  set lane_boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "tch_lane"} {
-      lappend lane_boxes [macro_box $inst]
-    }
-  }
-  set low [tcl::mathfunc::max {*}[lmap box $lane_boxes {lindex $box 3}]]
-  set high [microns [$core yMax]]
-
-  # pin span of every signal net
   set spans {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
     set xs {}
+    set ys {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend xs [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      lappend ys [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     if {[llength $xs] > 1} {
-      lappend spans [list [microns [tcl::mathfunc::min {*}$xs]] [microns [tcl::mathfunc::max {*}$xs]]]
+      lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs] \
+        [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
     }
   }
+  return $spans
+}
 
-  # macro obstructions and supply straps on the horizontal layers
-  set blocked [dict create]
-  foreach layer $layers {
-    dict set blocked $layer {}
-  }
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [$master getName] eq "tch_lane"} {
-      continue
-    }
-    lassign [macro_box $inst] lx ly ux uy
-    set width [microns [$master getWidth]]
-    set height [microns [$master getHeight]]
-    set orient [$inst getOrient]
-    foreach obstruction [$master getObstructions] {
-      set layer [$obstruction getTechLayer]
-      if {$layer eq "NULL" || [$layer getName] ni $layers} {
-        continue
-      }
-      set x1 [microns [$obstruction xMin]]
-      set y1 [microns [$obstruction yMin]]
-      set x2 [microns [$obstruction xMax]]
-      set y2 [microns [$obstruction yMax]]
-      if {$orient in {MY R180}} {
-        lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
-      }
-      if {$orient in {MX R180}} {
-        lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
-      }
-      if {$orient in {R0 MX MY R180}} {
-        set box [list [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]
-      } else {
-        set box [list $lx $ly $ux $uy]
-      }
-      dict lappend blocked [$layer getName] $box
+proc lane_boxes {} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "tch_lane"} {
+      lappend boxes [list {*}[macro_box $inst] $inst]
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-      continue
-    }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} {
-          continue
-        }
-        dict lappend blocked [[$box getTechLayer] getName] [list [microns [$box xMin]] [microns [$box yMin]] \
-          [microns [$box xMax]] [microns [$box yMax]]]
-      }
-    }
-  }
+  return [lsort -real -index 0 $boxes]
+}
 
+proc track_cuts {step pitch_x pitch_y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_lx [microns [$core xMin]]
+  set core_ly [microns [$core yMin]]
+  set core_ux [microns [$core xMax]]
+  set core_uy [microns [$core yMax]]
+  set spans [pin_spans]
+  set lanes [lane_boxes]
+
+  # Metal5 tracks that run clear across a lane, the same for every lane
+  set master [[lindex $lanes 0 4] getMaster]
+  set closed {}
+  foreach obstruction [$master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "Metal5"} {
+      lappend closed [list [expr {[microns [$obstruction yMin]] - $pitch_y / 2}] \
+        [expr {[microns [$obstruction yMax]] + $pitch_y / 2}]]
+    }
+  }
+  set closed [lsort -real -index 0 $closed]
+  set height [microns [$master getHeight]]
+  set lane_tracks 0
+  for {set y [expr {$pitch_y / 2}]} {$y < $height} {set y [expr {$y + $pitch_y}]} {
+    set free 1
+    foreach interval $closed {
+      if {[lindex $interval 0] > $y} {
+        break
+      }
+      if {$y < [lindex $interval 1]} {
+        set free 0
+        break
+      }
+    }
+    incr lane_tracks $free
+  }
+  set lane_ly [lindex $lanes 0 1]
+  set lane_uy [lindex $lanes 0 3]
+  set band_tracks [expr {int(2 * (($lane_ly - $core_ly) + ($core_uy - $lane_uy)) / $pitch_y)}]
+
+  # vertical cuts over the lanes
   set cuts {}
-  set x [expr {ceil([microns [$core xMin]] / $step) * $step}]
-  while {$x < [microns [$core xMax]]} {
+  foreach lane $lanes index {0 1 2 3} {
+    lassign $lane lx ly ux uy
+    for {set x [expr {$lx + $step / 2}]} {$x < $ux} {set x [expr {$x + $step}]} {
+      set nets 0
+      foreach span $spans {
+        if {[lindex $span 0] < $x && $x < [lindex $span 1]} {
+          incr nets
+        }
+      }
+      lappend cuts [list over_lane $x "lane $index" $nets [expr {$lane_tracks + $band_tracks}]]
+    }
+  }
+
+  # horizontal cuts across the die, open outside the lanes and the SRAMs
+  set closed_x {}
+  foreach lane $lanes {
+    lappend closed_x [lrange $lane 0 3]
+  }
+  foreach inst [sram_instances] {
+    lappend closed_x [macro_box $inst]
+  }
+  for {set y [expr {$lane_ly + $step / 2}]} {$y < $lane_uy} {set y [expr {$y + $step}]} {
     set nets 0
     foreach span $spans {
-      if {[lindex $span 0] < $x && $x < [lindex $span 1]} {
+      if {[lindex $span 2] < $y && $y < [lindex $span 3]} {
         incr nets
       }
     }
-    set tracks {}
-    foreach layer $layers {
-      set stretches {}
-      foreach box [dict get $blocked $layer] {
-        lassign $box x1 y1 x2 y2
-        if {$x1 <= $x && $x <= $x2 && $y2 > $low && $y1 < $high} {
-          lappend stretches [list [expr {max($y1, $low)}] [expr {min($y2, $high)}]]
-        }
-      }
-      set covered 0.0
-      set reach $low
-      foreach stretch [lsort -real -index 0 $stretches] {
-        lassign $stretch y1 y2
-        if {$y2 > $reach} {
-          set covered [expr {$covered + $y2 - max($y1, $reach)}]
-          set reach $y2
-        }
-      }
-      lappend tracks [expr {int(($high - $low - $covered) / $pitch)}]
-    }
-    set place "between lanes"
-    foreach box [lsort -real -index 0 $lane_boxes] index {0 1 2 3} {
-      if {[lindex $box 0] <= $x && $x <= [lindex $box 2]} {
-        set place "lane $index"
+    set stretches {}
+    foreach box $closed_x {
+      lassign $box x1 y1 x2 y2
+      if {$y1 <= $y && $y <= $y2} {
+        lappend stretches [list $x1 $x2]
       }
     }
-    lappend cuts [list $x $place $nets {*}$tracks]
-    set x [expr {$x + $step}]
+    set covered 0.0
+    set reach $core_lx
+    foreach stretch [lsort -real -index 0 $stretches] {
+      lassign $stretch x1 x2
+      if {$x2 > $reach} {
+        set covered [expr {$covered + $x2 - max($x1, $reach)}]
+        set reach $x2
+      }
+    }
+    lappend cuts [list across $y column $nets [expr {int(2 * ($core_ux - $core_lx - $covered) / $pitch_x)}]]
   }
-  return [list $low $high $cuts]
+  return $cuts
 }
 
 # driver of a net

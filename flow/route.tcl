@@ -17,7 +17,7 @@ if {[file exists $flow_dir/$level/route.tcl]} {
 # global route and repair on its wires
 global_route -allow_congestion -congestion_report_file $build_dir/route_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -63,16 +63,17 @@ set scan_twin {
 }
 
 # die plan, shared by both levels
-# the four lanes, their channels and the command column fill the die width
-# at the die aspect, and the lane height is what the corridor, the port band
-# and the margins leave. The corridor is as high as 7.0 mm2 allows at that
-# aspect, and the column holds the command FIFO registers at the target
-# utilization.
-set die_aspect 2.41
+# the four lanes, their channels, the edge strips for the vector bus's port
+# buffers and the command column side by side make the die width, at the
+# die aspect; the lanes and the port band make its height. The column's
+# area is the top's rows at the target utilization, its SRAMs and their
+# keep-outs, which the top's floorplan derives; the lanes' plan takes this
+# estimate of it.
+set die_aspect 2.5
 set die_area_max 7.0e6
-set corridor_height 291.06
-set column_width 201.6
+set column_area 1.065e6
 set lane_channel 20.16
+set edge_strip 23.04
 set south_band 15.12
 set top_margin_x [expr {8 * $site_width}]
 set top_margin_y $row_height
@@ -83,10 +84,10 @@ set lane_margin_y $row_height
 # buffers
 switch $level {
   tch_lane {
-    set area_growth 1.17
-    set north_band 80.0
+    set area_growth 1.18
+    set north_band 10.0
     set bank_channel 50.0
-    set south_pin_pitch 4.8
+    set south_pin_pitch 4.32
     set signal_layers Metal2-Metal4
     # the lane has no Metal5, so Metal3 is its only horizontal layer, and
     # Metal2 carries the side channels with the pin access
@@ -116,6 +117,10 @@ set tie_high_master sg13g2_tiehi
 
 # placement
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+
+# repair
+# margins on the slew and capacitance limits, where a level needs them
+set design_repair_margins {}
 
 # clock tree
 # the kit's fanout limit of 8 binds the leaves of the tree too, and hold

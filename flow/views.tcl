@@ -27,7 +27,8 @@ write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) 
 # TopMetal1 keep the lane's own shapes (the SRAM straps, the via pads under
 # the TopMetal1 straps and the straps themselves), each grown by its layer's
 # spacing to a wide wire. The abstract is written unbloated and its
-# obstructions are rewritten here.
+# obstructions are rewritten here. It is declared mirrorable, since the
+# lanes east of the command column are placed mirrored.
 proc rewrite_obstructions {path closed open} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -51,8 +52,13 @@ proc rewrite_obstructions {path closed open} {
       head {
         if {[string trim $line] eq "OBS"} {
           set part obs
+        } elseif {[regexp {^\s*SYMMETRY\s} $line]} {
+          continue
         } else {
           lappend head $line
+          if {[regexp {^\s*SIZE\s} $line]} {
+            lappend head "  SYMMETRY X Y ;"
+          }
         }
       }
       obs {

@@ -19,36 +19,38 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the lane core holds the area after the clock tree and repair at the target
-# utilization. Its height solves the die plan: with the die at its aspect,
-# the die width (four lanes, two channels, the column and the margins) over
-# the die height (lane, port band, corridor and margins) gives
-#   aspect * height^2 + (aspect * fixed_height - fixed_width) * height - 4 * area = 0
-set core_area [expr {($cell_area * $area_growth + $macro_area) / $utilization}]
-set fixed_height [expr {2 * $lane_margin_y + 2 * $top_margin_y + $south_band + $corridor_height}]
-set fixed_width [expr {8 * $lane_margin_x + 2 * $top_margin_x + 2 * $lane_channel + $column_width}]
-set b [expr {$die_aspect * $fixed_height - $fixed_width}]
-set height [expr {(-$b + sqrt($b * $b + 16.0 * $die_aspect * $core_area)) / (2.0 * $die_aspect)}]
-set core_height [expr {ceil($height / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-if {[info exists lane_core_size]} {
-  puts [format "outline: die plan asks for core %.2f x %.2f um, kept at the published %.2f x %.2f um" \
-    $core_width $core_height {*}$lane_core_size]
-  lassign $lane_core_size core_width core_height
+# the core holds the cells after the clock tree and repair at the target
+# utilization, beside the SRAMs and the rows that their keep-outs take. Its
+# width solves the die plan: four lanes, their channels, the edge strips and
+# the command column side by side, at the die aspect.
+set core_area [expr {$cell_area * $area_growth / $utilization + $lane_macro_footprint}]
+set fixed_width [expr {8 * $lane_margin_x + 2 * $top_margin_x + 2 * $lane_channel + 2 * $edge_strip}]
+set fixed_height [expr {2 * $lane_margin_y + 2 * $top_margin_y + $south_band}]
+set low 600.0
+set high 1200.0
+for {set step 0} {$step < 60} {incr step} {
+  set width [expr {($low + $high) / 2}]
+  set lane_height [expr {$core_area / $width + 2 * $lane_margin_y}]
+  set die_width [expr {4 * $width + $fixed_width + $column_area / $lane_height}]
+  set die_height [expr {$core_area / $width + $fixed_height}]
+  if {$die_width / $die_height > $die_aspect} {
+    set high $width
+  } else {
+    set low $width
+  }
 }
+set core_width [expr {ceil($width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin_x $lane_margin_x
 set margin_y $lane_margin_y
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "outline: cells %.0f um2 x %.2f, macros %.0f um2, at %.0f%% core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $area_growth $macro_area [expr {100 * $utilization}] $core_width $core_height $die_width $die_height]
-set chip_width [expr {4 * $die_width + $fixed_width - 8 * $lane_margin_x}]
+puts [format "outline: cells %.0f um2 x %.2f, macros %.0f um2, core %.2f x %.2f um (%.0f um2), die %.2f x %.2f um" \
+  $cell_area $area_growth $macro_area $core_width $core_height [expr {$core_width * $core_height}] $die_width $die_height]
+set chip_width [expr {4 * $die_width + $fixed_width - 8 * $lane_margin_x + $column_area / $die_height}]
 set chip_height [expr {$die_height + $fixed_height - 2 * $lane_margin_y}]
-puts [format "outline: chip %.2f x %.2f um, %.3f mm2, %.2f:1" $chip_width $chip_height \
+puts [format "outline: chip about %.2f x %.2f um, %.3f mm2, %.2f:1" $chip_width $chip_height \
   [expr {$chip_width * $chip_height / 1e6}] [expr {$chip_width / $chip_height}]]
-if {$chip_width * $chip_height > $die_area_max} {
-  puts [format "warning: the chip is over its area limit of %.3f mm2" [expr {$die_area_max / 1e6}]]
-}
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
@@ -56,14 +58,11 @@ initialize_floorplan -site $site \
 source $flow_dir/tracks.tcl
 
 # macros
-# both banks are stacked at the north, pins facing south, each with a band
-# for its data flops below it. A routing channel under each band takes the
-# wires that leave that bank sideways: without it global routing found
-# about 700 nets for 300 tracks past the lower bank, and at 30 um it still
-# overflowed by some 640 tracks where the upper band meets the east side
-# channel. The fail log sits in
-# the middle of the lane, beside the compare logic, and leaves both side
-# channels free.
+# the banks stand upright side by side at the north, turned so that their
+# pins face each other across a shared column that holds both data flop
+# bands and the drive logic. That column opens onto the logic below, so the
+# read data never pass beside a bank. The fail log sits at the west end of
+# the logic, pins down.
 set core_lx $margin_x
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
@@ -75,16 +74,29 @@ foreach inst [sram_instances] {
     RM_IHPSG13_1P_256x32_c2_bm_bist { lappend fail_logs $inst }
   }
 }
-set step [expr {$macro_halo + $macro_band + $macro_gap + $bank_channel}]
-set top [expr {$core_uy - $north_band}]
-foreach inst [concat $banks $fail_logs] {
-  set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
-  set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-  set x [snap [expr {$core_lx + ($core_width - $width) / 2}] $site_width]
-  set y [snap [expr {$top - $height}] $row_height]
+set bank_top [expr {$core_uy - $north_band}]
+foreach inst $banks orient {R90 R270} side {west east} {
+  set width [microns [[$inst getMaster] getHeight]]
+  set height [microns [[$inst getMaster] getWidth]]
+  if {$side eq "west"} {
+    set x [snap [expr {$core_lx + $macro_gap}] $site_width]
+  } else {
+    set x [expr {floor(($core_ux - $macro_gap - $width) / $site_width) * $site_width}]
+  }
+  set y [expr {floor(($bank_top - $height) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+set bank_bottom [tcl::mathfunc::min {*}[lmap inst $banks {lindex [macro_box $inst] 1}]]
+foreach inst $fail_logs {
+  set height [microns [[$inst getMaster] getHeight]]
+  set x [snap [expr {$core_lx + $macro_gap}] $site_width]
+  set y [expr {floor(($bank_bottom - $macro_gap - $bank_channel - $height) / $row_height) * $row_height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
-  set top [expr {$y - $step}]
+}
+foreach inst [sram_instances] {
+  puts [format "SRAM %s %s at %.2f %.2f %.2f %.2f" [$inst getName] [$inst getOrient] {*}[macro_box $inst]]
 }
 
 cut_rows -halo_width_x $macro_gap -halo_width_y $macro_gap
@@ -116,19 +128,21 @@ foreach name $south {
 }
 puts "south pins: [llength $south] at [format %.2f $pitch] um"
 
-# north pins
-# spread evenly over the whole width in port order, so that neither the port
-# flops above the upper bank nor the top's wires into the lane bunch up. The
-# clocks and resets come first, over the west side channel, since their
-# wires run the length of the lane and would otherwise go round the banks.
-set north_order {clk_core rx_clk core_rst_n rx_rst_n vec_lane vec_credit fifo_* drq_* cmp_*
-  scan_* tbl_* lreg_* bist_* lane_irq}
-set north {}
-foreach pattern $north_order {
+# side pins
+# every port to the top lies on the east edge, so that the lanes west of the
+# command column face it as placed and those east of it face it mirrored.
+# The banks close the edge above the logic, so the pins are spread in port
+# order from just below the banks down to the south edge, the drive and
+# table-load ports first, nearest the banks. A try with these beside the
+# east bank, reached through a channel over the banks, crowded that channel.
+set side_order {tbl_* drq_* bist_* lreg_* cmp_* vec_lane vec_credit fifo_* scan_* lane_irq
+  core_rst_n rx_rst_n clk_core rx_clk}
+set side {}
+foreach pattern $side_order {
   set bits {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[$bterm getSigType] ne "SIGNAL" || $name in $south || $name in $north} {
+    if {[$bterm getSigType] ne "SIGNAL" || $name in $south || $name in $side} {
       continue
     }
     if {[regexp {^([^\[]+)(\[(\d+)\])?$} $name -> bus - index] && [string match $pattern $bus]} {
@@ -136,22 +150,23 @@ foreach pattern $north_order {
     }
   }
   foreach bit [lsort -index 0 [lsort -integer -index 1 $bits]] {
-    lappend north [lindex $bit 2]
+    lappend side [lindex $bit 2]
   }
 }
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $south && [$bterm getName] ni $north} {
-    error "north pin [$bterm getName] has no place in the port order"
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $south && [$bterm getName] ni $side} {
+    error "pin [$bterm getName] has no place in the port order"
   }
 }
-set edge_gap 10.0
-set pitch [expr {floor(($die_width - 2 * $edge_gap) / ([llength $north] - 1) / $site_width) * $site_width}]
-set x [snap [expr {$die_width / 2 - $pitch * ([llength $north] - 1) / 2}] $site_width]
-foreach name $north {
-  place_pin -pin_name $name -layer $pin_layer_vertical -location [list $x $die_height] -force_to_die_boundary
-  set x [expr {$x + $pitch}]
+set uy [expr {$bank_bottom - $side_pin_gap}]
+set ly [expr {$margin_y + $side_pin_gap}]
+set pitch [expr {floor(($uy - $ly) / ([llength $side] - 1) / $row_height * 9) * $row_height / 9}]
+set y $uy
+foreach name $side {
+  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $die_width $y] -force_to_die_boundary
+  set y [expr {$y - $pitch}]
 }
-puts "north pins: [llength $north] at [format %.2f $pitch] um"
+puts "side pins: [llength $side] at [format %.2f $pitch] um from [format %.1f $uy] um down"
 
 # the buffers of synthesis go before placement, which would otherwise have
 # to place them before their loads

@@ -1,15 +1,22 @@
 # outline
-# the top is floorplanned around the published lane, so its core stays at
-# this size while the netlist changes; the die plan's own solution is still
-# printed by the floorplan for comparison. The die plan counts the macros at
-# the target utilization too, and the first routed lane at 1383.48 um left
-# its standard cells at 56.4% of the rows free to them (484,920 um2 in
-# 859,235 um2), so the core is 20 rows lower: the same cells then take about
-# 62%, and the top's corridor gets the 75.6 um for a routing channel under
-# its SRAM row.
-set lane_core_size {959.52 1307.88}
+# the rows that the SRAMs and their keep-outs take from the core, measured on
+# the routed lane with turned banks (1,255,855 um2 of core, 790,139 um2 of
+# free rows)
+set lane_macro_footprint 465716.0
+set side_pin_gap 10.0
 
-# routing
+# power grid
+# with 2.2 um straps the top dropped 0.89% on VSS at the lanes' mid-height,
+# against 0.9%, at FIFO_DEPTH 14
+set lane_strap_width 6.0
+set lane_strap_cuts 5
+
+# repair
+# at FIFO_DEPTH 20 sign-off read two deskew nets 0.15 ns over the slew
+# limit of 2.507 ns that the flow had met
+set design_repair_margins {-slew_margin 10}
+
+# ECO
 # sign-off's slow corner reads about 0.1 ns less setup slack than the flow's
 # extraction, so the repair on extracted wires aims past that
 set routed_setup_margin 0.15

@@ -2,7 +2,8 @@
 # scan_clk enters at the north edge, and the muxes sit by their functional
 # clocks, rx_clk's at the south edge. The port buffer alone left 1.21 ns of
 # slew at the muxes, so it is made strong and each mux gets a buffer of its
-# own beside it.
+# own beside it. The functional modes define no scan clock, so repair would
+# treat the net as data and take the buffers back; they are kept from it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set port_net [[$block findBTerm scan_clk] getNet]
@@ -21,10 +22,16 @@ foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set box [$inst getBBox]
   set location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
-  insert_buffer -buffer_cell $scan_clock_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-    -location $location -buffer_name scan_clk_mux_buffer_$index -net_name scan_clk_mux_$index
+  set buffer [insert_buffer -buffer_cell $scan_clock_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+    -location $location -buffer_name scan_clk_mux_buffer_$index -net_name scan_clk_mux_$index]
+  set_dont_touch $buffer
   puts [format "scan_clk: buffer beside %s at %.1f %.1f" [$inst getName] {*}$location]
   incr index
+}
+set_dont_touch [get_cells [$port_buffer getName]]
+set_dont_touch [get_nets [$clock_net getName]]
+foreach iterm [$clock_net getITerms] {
+  set_dont_touch [get_nets [[[[$iterm getInst] findITerm X] getNet] getName]]
 }
 if {$index != 2} {
   error "scan_clk reaches $index cells behind its port buffer, not the two clock muxes"

@@ -1,8 +1,5 @@
 # vector pipeline stages, found by their connections: stage 1 takes vec_in,
-# stage 3 drives vec_out, stage 2 feeds stage 3. Each stage is fenced at a
-# quarter, a half and three quarters of the die width, in the corridor. The
-# middle one lies along the north edge over the column, clear of the
-# column's own wiring below it.
+# stage 3 drives vec_out, stage 2 feeds stage 3
 set block [ord::get_db_block]
 
 proc buffered {net} {
@@ -59,8 +56,10 @@ foreach inst $stage_three {
   }
 }
 
-set die_width [microns [[$block getDieArea] xMax]]
-set core_uy [microns [[$block getCoreArea] yMax]]
+# the stages stand in the command column below the SRAM stack, level with
+# the vector pins: the first at the column's west edge, the last at its east
+# edge and the middle one between them, so that the bus crosses the lanes on
+# Metal5 without a stop
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tch_lane"} {
@@ -68,26 +67,38 @@ foreach inst [$block getInsts] {
   }
 }
 set lanes [lsort -real -index 0 $lanes]
-set lane_top [lindex $lanes 0 3]
+set column_lx [expr {[lindex $lanes 1 2] + $row_height}]
+set column_ux [expr {[lindex $lanes 2 0] - $row_height}]
+set srams [lmap inst [sram_instances] {macro_box $inst}]
+set stack_ly [expr {[tcl::mathfunc::min {*}[lmap box $srams {lindex $box 1}]] - $macro_halo - $macro_band}]
+set middle_y [expr {$stack_ly - $row_height - $vec_pin_span / 2}]
 
-foreach name {one two three} flops [list $stage_one $stage_two $stage_three] share {0.25 0.5 0.75} {
+foreach name {one two three} flops [list $stage_one $stage_two $stage_three] {
   set area 0.0
   foreach inst $flops {
     set master [$inst getMaster]
     set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set area [expr {$area / $vec_stage_density}]
-  if {$name eq "two"} {
-    set width $vec_middle_width
-    set y2 [expr {$core_uy - $row_height}]
-    set y1 [expr {$y2 - ceil($area / $width / $row_height) * $row_height}]
-  } else {
-    set y1 [expr {$lane_top + $row_height}]
-    set y2 [expr {$core_uy - $row_height}]
-    set width [expr {ceil($area / ($y2 - $y1) / $site_width) * $site_width}]
+  switch $name {
+    one {
+      set x1 $column_lx
+      set x2 [expr {$column_lx + $vec_side_width}]
+    }
+    three {
+      set x1 [expr {$column_ux - $vec_side_width}]
+      set x2 $column_ux
+    }
+    two {
+      set x1 [expr {($column_lx + $column_ux) / 2 - $vec_middle_width / 2}]
+      set x2 [expr {$x1 + $vec_middle_width}]
+    }
   }
-  set x1 [snap [expr {$share * $die_width - $width / 2}] $site_width]
-  set x2 [expr {$x1 + $width}]
+  set x1 [snap $x1 $site_width]
+  set x2 [snap $x2 $site_width]
+  set height [expr {ceil($area / ($x2 - $x1) / $row_height) * $row_height}]
+  set y2 [expr {$middle_y + $height / 2}]
+  set y1 [expr {$y2 - $height}]
   set region [odb::dbRegion_create $block "vec_stage_$name"]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
@@ -98,4 +109,3 @@ foreach name {one two three} flops [list $stage_one $stage_two $stage_three] sha
   }
   puts [format "vector stage %s: %d flops in %.1f..%.1f x %.1f..%.1f um" $name [llength $flops] $x1 $x2 $y1 $y2]
 }
-
