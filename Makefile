@@ -28,7 +28,7 @@ LANE_VIEWS := $(LANE_ABSTRACT) build/tch_lane/tch_lane_typ.lib build/tch_lane/fi
 
 # CI runs the layout of each level through routing, or as far as the stage
 # scripts are written
-CI_STAGE ?= $(lastword synth $(foreach stage,floorplan place cts route,$(if $(wildcard flow/$(stage).tcl),$(stage))))
+CI_STAGE ?= $(lastword synth $(foreach stage,floorplan place cts route eco,$(if $(wildcard flow/$(stage).tcl),$(stage))))
 CI_STAGE_tch_lane ?= $(CI_STAGE)
 CI_STAGE_tch_top ?= $(CI_STAGE)
 
@@ -112,6 +112,9 @@ build/%/finish.def: build/%/finish.odb
 build/%/place.def: build/%/place.odb
 	@test $@ -nt $< || $(call write_def,$<,$@)
 
+build/%/route.def: build/%/route.odb
+	@test $@ -nt $< || $(call write_def,$<,$@)
+
 KLAYOUT ?= klayout
 build/%/final.gds: build/%/finish.def
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd level=$* -rd def=$< -rd gds=$@
@@ -179,7 +182,7 @@ equiv: $(LEVELS:%=%-equiv)
 
 # equivalence of the finished layout's netlist, with the scan outputs left out
 # and scan_en held low, as in functional mode
-# (EQUIV_STAGE route: the netlist written from the routed database, as in CI)
+# (EQUIV_STAGE eco: the netlist written from the ECO database, as in CI)
 EQUIV_STAGE ?= finish
 equiv_netlist = $(if $(filter finish,$(EQUIV_STAGE)),build/$(1)/$(1).v,build/simchk/$(1)_$(EQUIV_STAGE).v)
 define equiv_final_rules
@@ -325,7 +328,7 @@ physchk: flat-timing skew utilization channels ir-sram lane-edge-area
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in signoff/pending
 define gate_rules
-$(PHYSCHK)/$(1)/route_connect.txt: build/$(1)/route.odb scripts/route_connect.tcl | build/.folder
+$(PHYSCHK)/$(1)/route_connect.txt: build/$(1)/eco.odb scripts/route_connect.tcl | build/.folder
 	@mkdir -p $$(@D)
 	$$(call route_connect,$(1),$$<,$$@)
 
@@ -340,18 +343,18 @@ ci-gate: $(LEVELS:%=%-gate)
 physchk-cases:
 	scripts/check_cases.sh
 
-# the placed design and the flow's settings against the floorplan and scan
+# the routed design and the flow's settings against the floorplan and scan
 # targets; the case's settings must make it fail
 .PHONY: check-floorplan check-floorplan-case $(LEVELS:%=check-floorplan-%)
 define check_floorplan_rules
-check-floorplan-$(1): build/$(1)/place.def
+check-floorplan-$(1): build/$(1)/route.def
 	LEVEL=$(1) DEF=$$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
 	  || { cat build/$(1)/check_floorplan.log; exit 1; }
 	@grep -E '^(OPEN|FAIL)|^check_floorplan' build/$(1)/check_floorplan.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))
 
-check-floorplan-case: build/tch_top/place.def
+check-floorplan-case: build/tch_top/route.def
 	! LEVEL=tch_top DEF=$< SETTINGS=tests/cases/check_floorplan_wide_channel.tcl \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/tch_top/check_floorplan_case.log 2>&1
 	grep -q settings_channel build/tch_top/check_floorplan_case.log

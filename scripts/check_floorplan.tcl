@@ -1,5 +1,5 @@
 # holds a placed or routed level to the floorplan and scan targets.
-# LEVEL=tch_lane DEF=build/tch_lane/place.def openroad -exit scripts/check_floorplan.tcl
+# LEVEL=tch_lane DEF=build/tch_lane/route.def openroad -exit scripts/check_floorplan.tcl
 # it reads only LEF and DEF, so any OpenROAD-based tool can run it. The exit
 # status is 1 on any failed item and on anything that cannot be checked.
 
@@ -15,7 +15,7 @@ set macro_halo 40.0
 set channel_max 30.0
 set die_area_max 7.0
 set aspect_range {2.4 2.7}
-set corridor_share_max 0.70
+set track_share_max 0.70
 set scan_balance 0.10
 switch $level {
   tch_lane {
@@ -27,6 +27,7 @@ switch $level {
     set scan_ports {16 17 18 19}
     set top_signal_layer Metal5
     set supply_pin_layer TopMetal2
+    set vector_pin_layer Metal5
   }
   default {
     puts "check_floorplan: unknown level $level"
@@ -154,40 +155,96 @@ foreach inst [$block getInsts] {
 }
 
 # utilization
-# a lane is judged over its core. The top is judged over its own area, the
-# core less the lanes, since the lanes are judged on their own.
+# standard cells, fill and decap aside, over the free rows of the level's
+# own area: the rows, which stop at the lanes and SRAMs, less the hard
+# placement blockages over them (the SRAMs' keep-outs). The same measure as
+# scripts/utilization.py.
 set core [$block getCoreArea]
-set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set row_area 0.0
+set row_boxes {}
+foreach row [$block getRows] {
+  set b [box $row]
+  lappend row_boxes $b
+  set row_area [expr {$row_area + ([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}]
+}
+set blocked 0.0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    continue
+  }
+  lassign [box $blockage] b1 b2 b3 b4
+  foreach r $row_boxes {
+    lassign $r r1 r2 r3 r4
+    set w [expr {min($b3, $r3) - max($b1, $r1)}]
+    set h [expr {min($b4, $r4) - max($b2, $r2)}]
+    if {$w > 0 && $h > 0} {
+      set blocked [expr {$blocked + $w * $h}]
+    }
+  }
+}
 set used 0.0
-foreach inst [concat $cells $srams] {
+foreach inst $cells {
   set master [$inst getMaster]
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set own_area $core_area
-foreach inst $lanes {
-  lassign [box $inst] x1 y1 x2 y2
-  set own_area [expr {$own_area - ($x2 - $x1) * ($y2 - $y1)}]
-}
-set utilization [expr {100.0 * $used / $own_area}]
+set free_area [expr {$row_area - $blocked}]
+set utilization [expr {100.0 * $used / $free_area}]
 result utilization [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
-  [format "%.1f%% of %.0f um2, target %.0f%% +- %.0f" $utilization $own_area $utilization_target $utilization_tolerance]
+  [format "%.1f%% of %.0f um2 of free rows, target %.0f%% +- %.0f" $utilization $free_area $utilization_target $utilization_tolerance]
 
-# macro orientation
-foreach inst [concat $srams $lanes] {
-  result orientation/[$inst getName] [expr {[$inst getOrient] eq "R0"}] [$inst getOrient]
+# macro orientation and pin edges
+# the lanes west of the command column are placed as drawn and those east of
+# it mirrored, so that their pin edges face the column. In a lane the banks
+# stand turned with their pins facing each other, and the fail log as drawn.
+proc sram_pin_side {inst} {
+  switch [$inst getOrient] {
+    R0 - MY { return south }
+    MX - R180 { return north }
+    R90 - MXR90 { return east }
+    R270 - MYR90 { return west }
+  }
+  return unknown
+}
+set core_mid [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}]
+foreach inst $srams {
+  lassign [box $inst] x1 y1 x2 y2
+  if {$level eq "tch_lane" && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
+    set expected [expr {($x1 + $x2) / 2 < $core_mid ? "R90" : "R270"}]
+  } else {
+    set expected R0
+  }
+  result orientation/[$inst getName] [expr {[$inst getOrient] eq $expected}] "[$inst getOrient], $expected planned"
+}
+if {$level eq "tch_top"} {
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] < [[$b getBBox] xMin] ? -1 : 1}}}} $lanes] \
+    expected {R0 R0 MY MY} {
+    result orientation/[$inst getName] [expr {[$inst getOrient] eq $expected}] "[$inst getOrient], $expected planned"
+  }
 }
 
-# keep-outs: no cell within the halo below an SRAM's pin edge
+# keep-outs: no cell within the halo on an SRAM's pin edge
 foreach sram $srams {
   lassign [box $sram] x1 y1 x2 y2
+  switch [sram_pin_side $sram] {
+    south { set zone [list $x1 [expr {$y1 - $macro_halo}] $x2 $y1] }
+    north { set zone [list $x1 $y2 $x2 [expr {$y2 + $macro_halo}]] }
+    east { set zone [list $x2 $y1 [expr {$x2 + $macro_halo}] $y2] }
+    west { set zone [list [expr {$x1 - $macro_halo}] $y1 $x1 $y2] }
+    default { set zone {} }
+  }
+  if {$zone eq ""} {
+    result keepout/[$sram getName] 0 "orientation [$sram getOrient] has no known pin edge"
+    continue
+  }
+  lassign $zone z1 z2 z3 z4
   set inside 0
   foreach inst $cells {
     lassign [box $inst] a1 b1 a2 b2
-    if {$a2 > $x1 && $a1 < $x2 && $b2 > $y1 - $macro_halo && $b1 < $y1} {
+    if {$a2 > $z1 && $a1 < $z3 && $b2 > $z2 && $b1 < $z4} {
       incr inside
     }
   }
-  result keepout/[$sram getName] [expr {$inside == 0}] "$inside cells within $macro_halo um of the pin edge"
+  result keepout/[$sram getName] [expr {$inside == 0}] "$inside cells within $macro_halo um of the [sram_pin_side $sram] pin edge"
 }
 
 # pin sides and layers
@@ -226,7 +283,7 @@ proc pin_x {bterm} {
 
 proc expected_side {level name} {
   if {$level eq "tch_lane"} {
-    return [expr {[string match pe_* $name] ? "south" : "north"}]
+    return [expr {[string match pe_* $name] ? "south" : "east"}]
   }
   if {[string match pe_* $name] || $name in {rx_clk rx_rst_n}} {
     return south
@@ -253,7 +310,11 @@ foreach bterm [$block getBTerms] {
   if {[pin_side $bterm] ne [expected_side $level $name]} {
     lappend wrong_side "$name ([pin_side $bterm])"
   }
-  if {[pin_layer $bterm] ni $signal_pin_layers} {
+  if {[string match vec_* $name] && [info exists vector_pin_layer]} {
+    if {[pin_layer $bterm] ne $vector_pin_layer} {
+      lappend wrong_layer "$name ([pin_layer $bterm])"
+    }
+  } elseif {[pin_layer $bterm] ni $signal_pin_layers} {
     lappend wrong_layer "$name ([pin_layer $bterm])"
   }
 }
@@ -347,7 +408,7 @@ if {$level eq "tch_lane"} {
   set misplaced 0
   set compared 0
   foreach inst $lanes {
-    lassign [box $inst] lx
+    lassign [box $inst] lx - ux
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
       if {![string match pe_* $pin] || [$iterm getNet] eq "NULL"} {
@@ -355,7 +416,8 @@ if {$level eq "tch_lane"} {
       }
       foreach bterm [ports_behind [$iterm getNet]] {
         set b [[$iterm getMTerm] getBBox]
-        set lane_pin_x [expr {$lx + [um [expr {([$b xMin] + [$b xMax]) / 2}]]}]
+        set offset [um [expr {([$b xMin] + [$b xMax]) / 2}]]
+        set lane_pin_x [expr {[$inst getOrient] eq "MY" ? $ux - $offset : $lx + $offset}]
         incr compared
         if {abs([pin_x $bterm] - $lane_pin_x) > 0.01} {
           incr misplaced
@@ -385,29 +447,27 @@ if {$level eq "tch_lane"} {
   result die_aspect [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] \
     [format "%.3f:1" $aspect]
 
-  # horizontal tracks at every cut of the corridor over a lane
+  # tracks at every cut over a lane and across the die
+  set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
   source $root/flow/procs.tcl
-  lassign [corridor_cuts 50.0 {Metal3 Metal5} 0.42] corridor_ly corridor_uy cuts
-  set worst 0.0
-  set worst_x 0.0
+  set worst [dict create over_lane {0.0 0} across {0.0 0}]
   set over 0
+  set cuts [track_cuts 50.0 0.48 0.42]
   foreach cut $cuts {
-    lassign $cut x place nets metal3 metal5
-    if {![string match lane* $place]} {
-      continue
+    lassign $cut kind at place nets tracks
+    set share [expr {double($nets) / max($tracks, 1)}]
+    if {$share > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $share $at]
     }
-    set share [expr {double($nets) / max($metal3 + $metal5, 1)}]
-    if {$share > $worst} {
-      set worst $share
-      set worst_x $x
-    }
-    if {$share > $corridor_share_max} {
+    if {$share > $track_share_max} {
       incr over
     }
   }
-  result corridor_tracks [expr {[llength $cuts] > 0 && $over == 0}] \
-    [format "worst cut at %.0f um uses %.1f%% of its horizontal tracks, %d cuts over %.0f%%" \
-    $worst_x [expr {100 * $worst}] $over [expr {100 * $corridor_share_max}]]
+  result track_cuts [expr {[llength $cuts] > 0 && $over == 0}] \
+    [format "worst over a lane %.1f%% at x = %.0f um, across the die %.1f%% at y = %.0f um, %d cuts over %.0f%%" \
+    [expr {100 * [lindex [dict get $worst over_lane] 0]}] [lindex [dict get $worst over_lane] 1] \
+    [expr {100 * [lindex [dict get $worst across] 0]}] [lindex [dict get $worst across] 1] \
+    $over [expr {100 * $track_share_max}]]
 }
 
 # scan chains

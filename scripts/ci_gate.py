@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Gate on a level's routed stage: router DRC, slack, unrouted nets and supply connections.
+"""Gate on a level's last routed stage, the ECO: router DRC, slack, unrouted nets and supply connections.
 
 Items are LEVEL.route.ITEM, project keys without a colon,, with ITEM one of drc, setup, hold, unrouted and
 supply. A failing item passes the gate when signoff/pending lists it (a key,
@@ -14,6 +14,7 @@ import re
 import sys
 
 ITEMS = ("drc", "setup", "hold", "unrouted", "supply")
+STAGE = "eco"
 DRC_REPORT_CAP = 20000
 
 
@@ -25,27 +26,27 @@ def read(path):
 
 
 def drc_item(build):
-    log = read(os.path.join(build, "route.log"))
+    log = read(os.path.join(build, f"{STAGE}.log"))
     if "DRT-0198" not in log:
-        raise ValueError("route.log: the detailed route did not complete (no DRT-0198)")
+        raise ValueError(f"{STAGE}.log: the detailed route did not complete (no DRT-0198)")
     counts = re.findall(r"DRT-0199\]\s+Number of violations = (\d+)", log)
     if not counts:
-        raise ValueError("route.log: no violation count (DRT-0199)")
+        raise ValueError(f"{STAGE}.log: no violation count (DRT-0199)")
     final = int(counts[-1])
-    report = read(os.path.join(build, "route_drc.rpt"))
+    report = read(os.path.join(build, f"{STAGE}_drc.rpt"))
     listed = len(re.findall(r"^violation type:", report, re.M))
     other = [line for line in report.splitlines()
              if line.strip() and not re.match(r"(violation type:|\s+srcs:|\s+bbox =)", line)]
     if other:
-        raise ValueError(f"route_drc.rpt: line not understood: {other[0]}")
+        raise ValueError(f"{STAGE}_drc.rpt: line not understood: {other[0]}")
     if (final == 0) != (listed == 0) or listed > max(final, DRC_REPORT_CAP):
-        raise ValueError(f"route.log counts {final} violations, route_drc.rpt lists {listed}")
+        raise ValueError(f"{STAGE}.log counts {final} violations, {STAGE}_drc.rpt lists {listed}")
     text = f"{final} router violations"
 
     # the finish stage checks the routed design again; its report counts
     # once the finish database is no older than the routed one
     finish = os.path.join(build, "finish.odb")
-    if os.path.exists(finish) and os.path.getmtime(finish) >= os.path.getmtime(os.path.join(build, "route.odb")):
+    if os.path.exists(finish) and os.path.getmtime(finish) >= os.path.getmtime(os.path.join(build, f"{STAGE}.odb")):
         report = read(os.path.join(build, "finish_drc.rpt"))
         checked = len(re.findall(r"^violation type:", report, re.M))
         if report.strip() and not checked:
@@ -56,17 +57,17 @@ def drc_item(build):
 
 
 def slack_items(build):
-    report = read(os.path.join(build, "route.rpt"))
+    report = read(os.path.join(build, f"{STAGE}.rpt"))
     figures = {}
     for key, pattern in (("setup", r"^worst slack max (\S+)"), ("tns", r"^tns max (\S+)"),
                          ("hold", r"^worst slack min (\S+)")):
         match = re.search(pattern, report, re.M)
         if not match:
-            raise ValueError(f"route.rpt: no line '{pattern[1:-5]}'")
+            raise ValueError(f"{STAGE}.rpt: no line '{pattern[1:-5]}'")
         try:
             figures[key] = float(match.group(1))
         except ValueError:
-            raise ValueError(f"route.rpt: '{match.group(0)}' not understood")
+            raise ValueError(f"{STAGE}.rpt: '{match.group(0)}' not understood")
     return {"setup": (figures["setup"] >= 0, f"WNS {figures['setup']:.3f} ns, TNS {figures['tns']:.3f} ns"),
             "hold": (figures["hold"] >= 0, f"WNS {figures['hold']:.3f} ns")}
 

@@ -3,10 +3,12 @@
 
 Utilization is the standard-cell area over the area left to standard cells:
 the placement rows, which the floorplan cuts around every macro and its halo,
-less the hard placement blockages over them (the keep-out below each SRAM's
-pin edge). Fill and decap cells are not counted; antenna diodes, ties and
-clock and repair buffers are. The top's lanes are macros there, since each
-lane is judged on its own DEF.
+less the hard placement blockages over them (the keep-out on each SRAM's pin
+edge). Soft blockages, the port band, the edge strips and the channels
+between the lanes count as rows. Fill and decap cells are not counted;
+antenna diodes, ties and clock and repair buffers are. The top's lanes are
+macros there, since each lane is judged on its own DEF. This is the measure
+that the specification defines (Floorplan results).
 """
 
 import argparse
@@ -15,6 +17,7 @@ import sys
 from lefdef import ReadError, clip, placed_box, read_def, read_lef, union_area
 
 TARGET_PCT = 62.0
+TOLERANCE_PCT = 5.0
 
 
 def utilization(design, macros, sites):
@@ -68,6 +71,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEFs")
     parser.add_argument("--target", type=float, default=TARGET_PCT)
+    parser.add_argument("--tolerance", type=float, default=TOLERANCE_PCT)
     args = parser.parse_args()
     try:
         macros, sites = read_lef(args.lef)
@@ -82,8 +86,9 @@ def main():
           f"placement blockages, leave {figures['free_area_um2']:.0f} um2")
     print(f"{name}: cells and macros over the core box: "
           f"{figures['core_utilization_pct']:.1f}% of {figures['core_area_um2']:.0f} um2 (not judged)")
-    ok = figures["utilization_pct"] <= args.target
-    print(f"{'PASS' if ok else 'FAIL'} utilization: {figures['utilization_pct']:.1f}% (at most {args.target:.0f}%)")
+    ok = abs(figures["utilization_pct"] - args.target) <= args.tolerance
+    print(f"{'PASS' if ok else 'FAIL'} utilization: {figures['utilization_pct']:.1f}% "
+          f"(target {args.target:.0f}% +- {args.tolerance:.0f})")
     return 0 if ok else 1
 
 

@@ -94,7 +94,7 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # a die of 4170.72 x 1678.32 um, and change with it.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 695.12, 1629.78], ["TopMetal2", 2085.36, 1629.78], ["TopMetal2", 3475.60, 1629.78],
-               ["TopMetal2", 1042.68, 69.78], ["TopMetal2", 3128.04, 69.78]]
-sources.VSS = [["TopMetal2", 695.12, 1659.78], ["TopMetal2", 2085.36, 1659.78], ["TopMetal2", 3475.60, 1659.78],
-               ["TopMetal2", 1042.68, 39.78], ["TopMetal2", 3128.04, 39.78]]
+sources.VDD = [["TopMetal2", 699.76, 1629.78], ["TopMetal2", 2099.28, 1629.78], ["TopMetal2", 3498.80, 1629.78],
+               ["TopMetal2", 1049.64, 69.78], ["TopMetal2", 3148.92, 69.78]]
+sources.VSS = [["TopMetal2", 699.76, 1599.78], ["TopMetal2", 2099.28, 1599.78], ["TopMetal2", 3498.80, 1599.78],
+               ["TopMetal2", 1049.64, 39.78], ["TopMetal2", 3148.92, 39.78]]
