@@ -16,9 +16,9 @@ module tch_fifo_wptr (
   assign wptr_next = ptr_add(wptr, 3'd1);
   assign write_index = ptr_index(wptr);
 
-  // The first edge after reset writes the port register's reset value into
-  // entry 0, so the pointer waits one edge and entry 0 then takes the first
-  // sampled DUT cycle. wr_gray always equals the Gray code of wptr.
+  // The port register holds its reset value on the first edge after reset,
+  // so the pointer waits one edge and entry 0 then takes the first sampled
+  // DUT cycle. wr_gray always equals the Gray code of wptr.
   always_ff @(posedge rx_clk or negedge rx_rst_n) begin
     if (!rx_rst_n) begin
       primed <= 1'b0;
@@ -33,11 +33,14 @@ module tch_fifo_wptr (
     end
   end
 
-  // one gate per entry, open in the cycle that writes it
+  // one gate per entry, open in the cycle that writes it. No entry is
+  // written in reset or on the first edge after it, since the read side
+  // still reads entry 0 under the old pointer until the reset state has
+  // crossed into clk_core.
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
     tch_clock_gate u_gate (
       .clk         (rx_clk),
-      .enable      (write_index == 5'(i)),
+      .enable      (primed && write_index == 5'(i)),
       .test_enable (scan_en),
       .gclk        (entry_clk[i])
     );
