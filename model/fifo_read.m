@@ -1,5 +1,5 @@
 const
-  DEPTH : 14;
+  DEPTH : 20;
   FILL_MIN : 2;
   FILL_MAX : DEPTH - 6;
   TARGET : 6;
