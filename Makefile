@@ -201,12 +201,14 @@ ci:
 	.ci/run
 
 # whole sign-off runs from the finished layouts, the lane first
-# every step runs, and the target fails if any did
+# every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan scan-shift reset-x physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
 	status=0; \
-	signoff run signoff/tch_lane.toml || status=1; \
-	signoff run signoff/tch_top.toml || status=1; \
+	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tch_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 

@@ -59,12 +59,19 @@ foreach port [all_inputs] {
 }
 set outputs [all_outputs]
 
+# the layout is repaired in the functional modes alone, while shift times
+# the ports against the mean scan clock arrival over both trees, which sat
+# 0.2 to 0.3 ns from the core tree's at the slow corner. The layout's own
+# timing therefore asks this much more hold at the ports (port_hold_margin,
+# set by the flow; sign-off reads none).
+set hold_floor [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0.0}]
+
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
   set_input_delay {*}$scan -max 10.0 $inputs
-  set_input_delay {*}$scan -min 0.0 $inputs
+  set_input_delay {*}$scan -min $hold_floor $inputs
   set_output_delay {*}$scan -max 10.0 $outputs
-  set_output_delay {*}$scan -min 0.0 $outputs
+  set_output_delay {*}$scan -min $hold_floor $outputs
 } else {
   set core [at_mean_arrival clk_core]
   set rx [at_mean_arrival rx_clk]
@@ -72,26 +79,26 @@ if {$mode eq "shift"} {
   # pin electronics, south
   set samples [get_ports {pe_rx*_data* pe_rx*_strb* pe_cmd_data* pe_cmd_ck*}]
   set_input_delay {*}$rx -max 3.1 $samples
-  set_input_delay {*}$rx -min 0.0 $samples
+  set_input_delay {*}$rx -min $hold_floor $samples
   set drive [get_ports pe_tx*]
   set_output_delay {*}$core -max 3.1 $drive
-  set_output_delay {*}$core -min 0.0 $drive
+  set_output_delay {*}$core -min $hold_floor $drive
 
   # vector bus, west in and east out
   set_input_delay {*}$core -max 3.9 [get_ports vec_in*]
-  set_input_delay {*}$core -min 0.0 [get_ports vec_in*]
+  set_input_delay {*}$core -min $hold_floor [get_ports vec_in*]
   set_output_delay {*}$core -max 3.9 [get_ports {vec_out* vec_credit*}]
-  set_output_delay {*}$core -min 0.0 [get_ports {vec_out* vec_credit*}]
+  set_output_delay {*}$core -min $hold_floor [get_ports {vec_out* vec_credit*}]
 
   # register port, table load and scan ports, north
   # every scan chain, in the top and in the lanes, begins and ends on the
   # clk_core tree, so the scan ports take the clk_core budget here too
   set north_in [get_ports {reg_req reg_we reg_addr* reg_wdata* tbl_valid tbl_first tbl_last tbl_data* scan_in*}]
   set_input_delay {*}$core -max 3.5 $north_in
-  set_input_delay {*}$core -min 0.0 $north_in
+  set_input_delay {*}$core -min $hold_floor $north_in
   set north_out [get_ports {reg_ack reg_rdata* tbl_ready scan_out* mbist_done mbist_fail}]
   set_output_delay {*}$core -max 3.5 $north_out
-  set_output_delay {*}$core -min 0.0 $north_out
+  set_output_delay {*}$core -min $hold_floor $north_out
 
   # asynchronous inputs
   # raw resets reach only their own synchronizers, which assert
