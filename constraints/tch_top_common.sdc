@@ -60,11 +60,12 @@ foreach port [all_inputs] {
 set outputs [all_outputs]
 
 # the layout is repaired in the functional modes alone, while shift times
-# the ports against the mean scan clock arrival over both trees, which sat
-# 0.2 to 0.3 ns from the core tree's at the slow corner. The layout's own
-# timing therefore asks this much more hold at the ports (port_hold_margin,
-# set by the flow; sign-off reads none).
-set hold_floor [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0.0}]
+# the ports against the mean scan clock arrival over both trees, and the
+# crossings between the trees, whose latencies lay 0.2 to 0.3 ns apart at
+# the slow corner. The layout's own timing therefore asks this much more
+# hold there (shift_hold_margin, set by the flow; sign-off reads none).
+set shift_margin [expr {[info exists ::shift_hold_margin] ? $::shift_hold_margin : 0.0}]
+set hold_floor [expr {-$shift_margin}]
 
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
@@ -106,8 +107,10 @@ if {$mode eq "shift"} {
   # synchronizer. Each is bounded by a maximum delay from the pin, and has
   # a zero input delay against its own clock, so that the layout also meets
   # the removal and hold checks that shift makes of these ports.
-  set_input_delay {*}$core 0.0 [get_ports {core_rst_n mbist_en}]
-  set_input_delay {*}$rx 0.0 [get_ports rx_rst_n]
+  set_input_delay {*}$core -max 0.0 [get_ports {core_rst_n mbist_en}]
+  set_input_delay {*}$core -min $hold_floor [get_ports {core_rst_n mbist_en}]
+  set_input_delay {*}$rx -max 0.0 [get_ports rx_rst_n]
+  set_input_delay {*}$rx -min $hold_floor [get_ports rx_rst_n]
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports {core_rst_n rx_rst_n}] -to [get_pins -hier *sync_stage*/RESET_B]
   set_max_delay 7.6 -ignore_clock_latency -from [get_ports mbist_en] -to [get_pins -hier *sync_stage1*/D]
 
@@ -117,7 +120,7 @@ if {$mode eq "shift"} {
   # since the kit's scan flop checks its D input whatever the enable, so
   # each keeps a minimum delay against the skew between the trees.
   set_max_delay 7.6 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
-  set_min_delay 0.25 -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
+  set_min_delay [expr {0.25 + $shift_margin}] -ignore_clock_latency -from [get_clocks rx_clk] -to [get_pins -hier *sync_stage1*/D]
   # command FIFO words are read only behind the synchronized write pointer
   set_max_delay 7.6 -ignore_clock_latency -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]
   set_false_path -hold -from [get_cells -hier *g_entry*.stored*] -to [get_clocks clk_core]

@@ -5,15 +5,17 @@ set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -outputs
 
 # port band
-# the band under the lanes holds the south port buffers alone: repair
-# otherwise strings the lanes' shared buses through it, the only rows that
-# run the width of the die
+# the south port buffers stay in the band under the lanes. The band is open
+# to other cells, since the hold buffers of the south ports belong there
+# too: fenced off, one went to the edge strip and left a lane pin's net
+# over the antenna rule. The lanes' shared buses, which repair once strung
+# through the band, are buffered at the column below.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set lane_ly [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
   expr {[[$inst getMaster] getName] eq "tch_lane" ? [[$inst getBBox] yMin] : [continue]}}]]
 set region [odb::dbRegion_create $block port_band]
-$region setRegionType EXCLUSIVE
+$region setRegionType INCLUSIVE
 odb::dbBox_create $region [$core xMin] [$core yMin] [$core xMax] $lane_ly
 set group [odb::dbGroup_create $region port_band]
 set members 0

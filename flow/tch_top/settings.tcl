@@ -36,15 +36,17 @@ set lane_bus_buffer sg13g2_buf_8
 # repair
 # the lanes' outputs drive the long Metal5 runs to the column, which
 # extraction finds heavier than the flow's estimate: sign-off read one lane
-# pin 1.8 fF over its limit of 300 fF, and at FIFO_DEPTH 20 a command FIFO
-# clock gate's enable 0.06 ns over the slew limit, so repair keeps margins
-set design_repair_margins {-cap_margin 15 -slew_margin 10}
+# pin 1.8 fF over its limit of 300 fF, and at FIFO_DEPTH 20 a repair buffer
+# 23.7 fF over it and a command FIFO clock gate's enable 0.06 ns over the
+# slew limit, so repair keeps margins
+set design_repair_margins {-cap_margin 25 -slew_margin 10}
 
-# ports
+# shift
 # sign-off's shift mode read an output 0.18 ns short of hold at the slow
-# corner, and an input 4 ps short at the fast one, against the mean scan
-# clock arrival that the functional repair does not see (constraints)
-set port_hold_margin 0.25
+# corner, the core reset 0.12 ns short of removal and the Gray pointer into
+# its synchronizer 0.13 ns short of hold at the fast corner, between the
+# two trees, which the functional repair does not see (constraints)
+set shift_hold_margin 0.25
 
 # scan
 # the top's trees are named by their clock muxes; the chains begin and end
