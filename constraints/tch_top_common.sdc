@@ -64,8 +64,12 @@ set outputs [all_outputs]
 # crossings between the trees, whose latencies lay 0.2 to 0.3 ns apart at
 # the slow corner. The layout's own timing therefore asks this much more
 # hold there (shift_hold_margin, set by the flow; sign-off reads none).
+# The south buses meet flops in the port band's reach, where a hold buffer
+# on each of their 886 pins would crowd the band, and take a margin of
+# their own (south_hold_margin).
 set shift_margin [expr {[info exists ::shift_hold_margin] ? $::shift_hold_margin : 0.0}]
 set hold_floor [expr {-$shift_margin}]
+set south_floor [expr {[info exists ::south_hold_margin] ? -$::south_hold_margin : 0.0}]
 
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
@@ -80,10 +84,10 @@ if {$mode eq "shift"} {
   # pin electronics, south
   set samples [get_ports {pe_rx*_data* pe_rx*_strb* pe_cmd_data* pe_cmd_ck*}]
   set_input_delay {*}$rx -max 3.1 $samples
-  set_input_delay {*}$rx -min $hold_floor $samples
+  set_input_delay {*}$rx -min $south_floor $samples
   set drive [get_ports pe_tx*]
   set_output_delay {*}$core -max 3.1 $drive
-  set_output_delay {*}$core -min $hold_floor $drive
+  set_output_delay {*}$core -min $south_floor $drive
 
   # vector bus, west in and east out
   set_input_delay {*}$core -max 3.9 [get_ports vec_in*]

@@ -47,6 +47,10 @@ set design_repair_margins {-cap_margin 25 -slew_margin 10}
 # its synchronizer 0.13 ns short of hold at the fast corner, between the
 # two trees, which the functional repair does not see (constraints)
 set shift_hold_margin 0.25
+# a margin of 0.25 ns on the south buses as well put a hold buffer on most
+# of their pins, which crowded the port band and left 110 router shorts on
+# Metal5 above it; they missed by 4 ps at most
+set south_hold_margin 0.03
 
 # scan
 # the top's trees are named by their clock muxes; the chains begin and end
