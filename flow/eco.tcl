@@ -33,7 +33,15 @@ set before [placed_cells $block $fill_cells]
 # behind it, and the router then closes what the new cells opened.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 remove_fillers
+
+# the level's own last fixes go first, so that the repair on extracted wires
+# closes the timing that they move
+if {[file exists $flow_dir/$level/eco.tcl]} {
+  source $flow_dir/$level/eco.tcl
+}
+
 routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
+
 filler_placement $fill_cells
 global_connect
 set lowest [lindex [split $signal_layers -] 0]

@@ -75,3 +75,5 @@ set scan_clock_buffer sg13g2_buf_8
 # command FIFO read-index paths 0.15 ns short, 0.27 ns below the flow's own
 # extraction.
 set routed_setup_margin 0.45
+set scan_mode_buffer sg13g2_buf_8
+set eco_cap_margin 40
