@@ -97,8 +97,10 @@ def main():
                 print(f"FAIL flat/{mode}/{corner}: no clk_core clock pin was found")
                 failed += 1
     for mode, corner, paths, slews in worst:
-        for check, slack, start, end, _, _ in paths:
-            print(f"worst {mode:6} {corner:6} {check:5} {slack:8.3f}  {start} -> {end}")
+        for kind in ("setup", "hold"):
+            ranked = sorted((p for p in paths if p[0] == kind), key=lambda p: p[1])[:3]
+            for check, slack, start, end, _, _ in ranked:
+                print(f"worst {mode:6} {corner:6} {check:5} {slack:8.3f}  {start} -> {end}")
         for pin, slew in slews:
             print(f"slew  {mode:6} {corner:6} {pin} {slew:.3f} ns")
     if len(cells) > 1:

@@ -188,13 +188,13 @@ foreach check {max min} {
     set from [get_full_name [get_property $path startpoint]]
     set to [get_full_name [get_property $path endpoint]]
     puts $worst [format "path %s %.4f %s %s %s %s" [expr {$check eq "max" ? "setup" : "hold"}] \
-      [sta::time_sta_ui [get_property $path slack]] [place_of $from] [place_of $to] $from $to]
+      [get_property $path slack] [place_of $from] [place_of $to] $from $to]
   }
 }
 if {$mode eq "shift"} {
   foreach pin [get_pins {u_core_clock_mux.u_mux/A1 u_rx_clock_mux.u_mux/A1}] {
     puts $worst [format "slew %s %.4f" [get_full_name $pin] \
-      [sta::time_sta_ui [get_property $pin slew_max]]]
+      [get_property $pin slew_max]]
   }
 }
 close $worst
