@@ -201,11 +201,76 @@ on its first routed layout and that layout's sign-off reports.
      - The port buffer of ``scan_clk`` (``sg13g2_buf_1``) drives both clock muxes about 840 um
        away, with 1.21 ns of slew at the slow corner ahead of the trees in shift.
      - medium
-     - None yet. The sign-off ``clocks`` check passes, since the slew limit applies at the
-       trees' sinks. A stronger buffer near the muxes is the intended fix.
-     - Open.
+     - The port buffer is an ``sg13g2_buf_8`` and each mux gets an ``sg13g2_buf_8`` of its own
+       beside it before the trees are built, all kept from repair, which had taken them back
+       in the functional modes where ``scan_clk`` is no clock.
+     - Flat timing in ``shift`` gives the slew at both mux inputs: 0.300 ns at the
+       ``rx_clk`` mux and 1.088 ns at the ``clk_core`` mux at the slow corner (0.200 and 0.767 ns at the fast one): the tree builder moved the ``clk_core`` mux
+       from the north edge to the south end of the column after its buffer was placed, so this
+       input is still open (runs record "Column floorplan").
 
 The review also worked the address-map and request-log paths over the new distances (worst
 setup slack 0.163 ns at sign-off, on a drive request from the read queue to lane 0), the
 vector bus pins below the maps, the corridor track budget (worst cut 63.1%) and the BIST of
 the top SRAMs, and found no fault there.
+
+Column floorplan review
+-----------------------
+
+To reach 62% in the top, the corridor was given up for a wide command column that holds the
+top's SRAMs, with the lanes' ports moved to their east edges and the lanes east of the column
+mirrored. The changed plan was reviewed against the requirements before any of its layouts was
+judged, with two variants: lanes 806.40 um wide with no other top area, and lanes 860.16 um
+wide under a 100 um band along the north edge that held the vector pipeline and the north-port
+logic. The review worked the cases from the layout of the corridor floorplan (its DEF, SPEF and
+views) and the port lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - With the banks stacked, 295 nets join the upper bank and its band to the logic below
+       and can pass the lower bank only on Metal2 and Metal4 beside it: 81 tracks after the
+       lane's adjustments at 806.40 um, 254 at 860.16 um.
+     - high
+     - The banks stand turned (``R90`` and ``R270``) side by side, pins facing a shared column
+       that holds both bands and the drive logic and opens onto the logic below. A lane with
+       the lower bank mirrored under the upper one still sent the read data, the BIST compare
+       and the register reads past the lower bank.
+     - Lane placements of the runs record "Column floorplan": 1,622 gcell edges short with
+       stacked banks, 6,069 with facing banks, none with turned banks. The routed lane at ``FIFO_DEPTH`` 20 has no router violation and passed its whole sign-off run (runs record "Column floorplan").
+   * - C2
+     - In the variant with a north band, the SRAM stack fills the 477 um column, and about 660
+       to 780 nets between the band and the column below have 220 tracks after adjustment.
+     - high
+     - The variant was dropped. The SRAM stack stands against lane 1, and the north ports and
+       their logic reach the column's lower part through the wide strip east of it.
+     - Track cuts across the die at placement (``track_cuts.rpt``). On the final layout: 29.6% over a lane and 44.5% across the die at placement.
+   * - C3
+     - 181 south pins of the lane at a 4.80 um pitch span 864 um, more than the lane.
+     - low
+     - A pitch of 4.32 um.
+     - ``check-floorplan``: ``pins_below_lanes``.
+   * - C4
+     - The lane's abstract declared no symmetry, so a mirrored lane was not a legal placement,
+       and the floorplan check held every lane to ``R0``.
+     - low
+     - The abstract is written with ``SYMMETRY X Y``. The floorplan check expects ``R0`` for
+       lanes 0 and 1, ``MY`` for lanes 2 and 3, ``R90`` and ``R270`` for the lane's banks.
+     - ``check-floorplan``: ``orientation``.
+
+The review also worked the Metal5 tracks over lanes 1 and 2 (about 25% used), the lane's
+east-edge pins and the 10.08 um channels, the unrepeated runs of about 1 mm to lanes 0 and 3
+with extracted Metal5 of up to 0.26 fF/um, and the vector bus runs of 1.7 mm, and found no
+fault there. It noted two conditions without a fault. The lanes' latency rises with the clock
+slew at their pin, so the leaf buffers of lanes 0 and 3 must stand in the channels, where the
+tree builder put them; the skew through the hierarchy is measured on the final layout. The
+drop was not computed, and the top's TopMetal1 had run over some lanes and not over others,
+so an early run of the drop on the new floorplan was advised. It gave 0.89% on VSS at
+``FIFO_DEPTH`` 14 against 0.9%, and the lanes' TopMetal1 straps were widened to 6 um. The final top run drops 0.60% on VDD and 0.49% on VSS.

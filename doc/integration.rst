@@ -45,11 +45,13 @@ layout). Files are written under ``build/``.
 Outline and pins
 ----------------
 
-The die is 4170.72 x 1678.32 um (7.000 mm2, 2.49:1), from the top's floorplan of the runs
+The die is 4200.00 x 1655.64 um (6.954 mm2, 2.54:1), from the top's floorplan of the runs
 recorded in ``runs/``. The four lanes stand in a row along the south edge, each
-963.36 x 1315.44 um, with 10.08 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the 289.44 um command column between lanes 1 and 2. The three top SRAMs sit at the
-north-west and north-east corners.
+847.20 x 1632.96 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 717.12 um command column between lanes 1 and 2, which holds the three top SRAMs at its
+north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
+so the bit order of ``pe_rx{k}_*`` and ``pe_tx{k}_*`` along the south edge runs east to west
+under lanes 2 and 3.
 
 .. list-table::
    :header-rows: 1
@@ -61,14 +63,15 @@ north-west and north-east corners.
        (``pe_cmd_data``, ``pe_cmd_ck``, ``rx_clk``, ``rx_rst_n``) below the command column.
    * - North
      - Register port, table-load stream, ``clk_core``, ``core_rst_n``, ``scan_*``,
-       ``mbist_*``, over the middle of the die.
+       ``mbist_*``, over the command column east of its SRAMs.
    * - West
-     - ``vec_in[191:0]`` and ``vec_credit[3:0]`` in the corridor, below the SRAM at that corner.
+     - ``vec_in[191:0]`` and ``vec_credit[3:0]`` beside lane 0, level with the column's rows
+       below its SRAMs.
    * - East
-     - ``vec_out[191:0]`` in the corridor, below the SRAMs at that corner.
+     - ``vec_out[191:0]`` beside lane 3, at the same height.
 
-Signal pins are on Metal2 (north and south) and Metal3 (west and east). The exact order and
-positions are those of the top's DEF and LEF.
+Signal pins are on Metal2 (north and south) and Metal5 (west and east), where the vector bus
+crosses the lanes. The exact order and positions are those of the top's DEF and LEF.
 
 Power
 -----
@@ -86,7 +89,7 @@ The straps are 20 um wide on a 60 um pitch.
      - Positions along the width
    * - North
      - 1/6, 1/2, 5/6, on the outermost full-width strap of each rail (VDD at y = 1629.78 um,
-       VSS at y = 1659.78 um)
+       VSS at y = 1599.78 um)
    * - South
      - 1/4, 3/4, on the outermost full-width strap of each rail (VDD at y = 69.78 um, VSS at
        y = 39.78 um)

@@ -52,6 +52,11 @@ Lane partition
    * - ``lane_bist``
      - March C- on the BIST ports of the three lane SRAMs.
 
+``FIFO_DEPTH`` is 20. It is the largest even depth within its range of 6 to 20 whose outline
+fits 7.0 mm2 at 62% utilization in each level, and at 20 the die is 6.954 mm2 (see the
+floorplan results). The depth sets the DUT clock wander that the FIFOs absorb, which the
+interface document derives (Cloudy-TCH interface, Alignment FIFOs).
+
 Top
 ~~~
 
@@ -127,7 +132,10 @@ Clocks and resets
 
 ``clk_core`` and ``scan_clk`` enter at the north edge and ``rx_clk`` at the south edge between
 lanes 1 and 2. Each of ``clk_core`` and ``rx_clk`` passes one clock mux in the top, which
-selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed clocks.
+selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed clocks. The mux
+for ``rx_clk`` stands at the south end of the column and the one for ``clk_core`` at its north
+end, so ``scan_clk`` leaves its port through an ``sg13g2_buf_8`` and reaches each mux through an
+``sg13g2_buf_8`` of its own beside it.
 
 Each reset has one synchronizer, in the top, in its own domain. The synchronized resets reach
 the top logic and the four lanes on the same nets, so every write pointer leaves reset on the
@@ -176,7 +184,8 @@ the fill target plus one. The pointer moves on by zero to two entries before the
 so the first fill is the target minus one to the target plus one, and no decision can act in
 the first two cycles. A fast DUT can add one more entry in that time, so the fill reaches the
 target plus two, which is ``FIFO_DEPTH-6`` at the highest target. A start at the synchronized
-pointer minus the target would reach the target plus three and overflow at target 6.
+pointer minus the target would reach the target plus three and overflow at the highest target,
+12 at ``FIFO_DEPTH`` = 20.
 
 Rate correction
 ~~~~~~~~~~~~~~~
@@ -218,14 +227,14 @@ extra entries per core cycle. It needs one idle entry in ``M`` entries with ``M+
 
 The workload's one idle entry in 32 covers a DUT up to ``rx_clk`` at 7.619 ns (35 entries in 34
 core cycles), which includes the timing period. A DUT slower than the core is corrected by holds
-at idle entries in the same way, up to one missing entry in ``M+2`` cycles, at fill target 6, or
-5 with zero offsets. One idle entry in 32 covers a slow DUT up to ``rx_clk`` at 8.081 ns (33
+at idle entries in the same way, up to one missing entry in ``M+2`` cycles, at fill targets 6 to 12,
+or 5 with zero offsets. One idle entry in 32 covers a slow DUT up to ``rx_clk`` at 8.081 ns (33
 entries in 34 cycles). The reasons for the fill targets are given in the interface document
 (Cloudy-TCH interface, Alignment FIFOs).
 
 At 3% fast (``rx_clk`` at 7.615 ns) the rate correction holds when the DUT leaves at least one
 idle entry in 31. With one in 32 the skips fall short by one entry in 1,890 core cycles in the
-worst case, and the fill can pass the three entries above target 6 after about 5,700 cycles. The
+worst case, and the fill can pass the nine entries above target 6 after about 17,000 cycles. The
 FIFOs then treat it as any FIFO error. The overflow flag is set in ``STATUS``, ``ERR_COUNT``
 counts one error, every fail log gets a marker entry, and reading restarts at the fill target.
 Traffic resumes after the restart, and the error can come again while the density stays at one
@@ -302,36 +311,51 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2.5:1 and at most 7.0 mm2. The lanes sit in a row along the
-south edge, unrotated, with channels of at most 30 um between lanes 0 and 1 and between lanes 2
-and 3. The top's own area has three parts: a band below the lanes for the south port buffers,
-the command column between lanes 1 and 2, and a corridor across the north edge. The corridor
-holds the three top SRAMs at the north edge, pins facing south, at its two ends: address map 0
-over lane 0, which serves lanes 0 and 1, and address map 1 with the request log over lane 3.
-The corridor over the command column and the inner lanes holds no macro. It carries the
-north-port logic, ``fifo_master``, ``hs_engine``, ``bist_ctrl`` and the vector pipeline, and
-under the SRAMs a routing channel runs above the lanes. The vector pipeline's three stages are
-placed at about one quarter, one half and three quarters of the die width, the middle one along
-the north edge over the column. The north ports are centred on the column, and the vector bus
-ports sit on the west and east edges below the address maps.
+south edge above a port band of 15.12 um, with channels of 20.16 um between lanes 0 and 1 and
+between lanes 2 and 3. The top's own area is the command column between lanes 1 and 2, the port
+band, the channels and an edge strip of 23.04 um at the west and east edges; there is no
+corridor above the lanes. Each lane has every port to the top on its east edge, so lanes 0 and
+1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis (``MY``), and every
+lane's pin edge faces the column. Lanes 1 and 2 abut the column. The top's nets to lanes 0 and
+3 cross lanes 1 and 2 on Metal5, which the lanes leave open outside the pads of their supply
+vias, and come down onto the pins in the channels. A bus that reaches several lanes gets one
+``sg13g2_buf_8`` at each side of the column, which drives the lanes on that side.
 
-An earlier floorplan put the three SRAMs side by side over the command column. They closed
-Metal1 to Metal4 over 1,290 um of the corridor, every net between the column and the outer
-lanes and every east-west bus had to pass under them, and that layout did not route (see the
-floorplan results). In each lane the sample FIFOs, deskew and capture sit at the south,
-the two banks are stacked at the north with a logic band under each for their data flops, and
-the fail log sits beside the compare logic.
+The column holds the three top SRAMs stacked at its north end against lane 1, pins facing
+south: the two address maps and then the request log, each with its keep-out and its band of
+data flops below it. The command group's capture FIFOs sit at the column's south end, next to
+their pins between lanes 1 and 2. ``hs_engine``, ``fifo_master``, ``reg_port``, ``tbl_load``,
+``bist_ctrl`` and the vector pipeline fill the rest of the column, and the strip of the column
+east of the SRAM stack carries the north ports' wiring down to them. The north ports sit over
+that strip. The vector bus enters on Metal5 at the west edge and leaves at the east edge, level
+with the column's rows below the SRAM stack. Its port buffers stand in the edge strips, its
+first and last stages at the column's west and east edges and its middle stage between them,
+so that the bus runs straight across the lanes in each direction.
 
-The outlines are derived from the placed area after the clock tree and repair, at 62%
-utilization in each level. The derivation and the figures are in the floorplan results below.
+In each lane the sample FIFOs, deskew and capture sit at the south next to the ``pe_*`` pins.
+The two response banks stand turned at the north, bank 0 at the west edge (``R90``) and bank 1
+at the east edge (``R270``), so that their pin edges face each other across a shared column that
+holds both data flop bands and the drive logic. That column opens onto the logic below, so no
+wire has to pass beside a bank. The fail log sits at the west end of the logic, pins facing
+south. The lane's ports to the top are spread over the east edge from just below the banks down
+to the south edge, the drive and table-load ports nearest the banks.
+
+The outlines follow from the placed area after the clock tree and repair, at 62% utilization
+in each level. The lane's core holds its cells at the target beside its SRAMs and the rows that
+their keep-outs take, and its width solves the die plan: four lanes, their channels, the edge
+strips and the column side by side at the die aspect. The top's floorplan then sizes the column
+so that the top's cells take 62% of its free rows. ``FIFO_DEPTH`` is the largest even value
+within 6 to 20 whose outline at 62% in each level fits 7.0 mm2, which is 20.
 
 Floorplan results
 ~~~~~~~~~~~~~~~~~
 
-The lane's core holds its standard cells at 62% of the rows left free by the SRAMs, their halos
-and keep-outs. The first routed lane, at a core 1383.48 um high, took only 56.4%, so the core
-was lowered by 20 rows. The top's die is as wide as the four lanes, two lane channels and the
-column, and as high as 7.0 mm2 then allows. The corridor takes what is left above the lanes and
-the port band.
+Utilization is the standard-cell area over the free rows of a level's own area: the placement
+rows, which stop at the lanes, the SRAMs and a row's gap around them, less the hard placement
+blockages over them, which are the SRAMs' keep-outs. The port band, the edge strips and the
+channels between the lanes count as rows. Fill and decap cells are not counted; antenna diodes,
+ties and clock and repair buffers are. The target is 62%, held within 5 points. The floorplan
+scripts, the floorplan check and the utilization check use this one measure.
 
 .. list-table::
    :header-rows: 1
@@ -339,33 +363,55 @@ the port band.
    * - Item
      - Figure
    * - Lane core, die
-     - 959.52 x 1307.88 um, 963.36 x 1315.44 um
+     - 843.36 x 1625.40 um, 847.20 x 1632.96 um
    * - Lane utilization (finished layout)
-     - 61.9% (487,199 um2 of standard cells in 786,695 um2 of free rows)
+     - 62.6% (566,338 um2 of standard cells in 905,082 um2 of free rows)
    * - Die
-     - 4170.72 x 1678.32 um, 7.000 mm2, 2.49:1
-   * - Command column, lane channels
-     - 289.44 um, 10.08 um
-   * - Corridor, channel under the SRAMs
-     - 340.20 um, 83.4 um
-   * - Worst corridor cut over a lane
-     - 63.1% of the horizontal tracks on Metal3 and Metal5 (limit 70%)
+     - 4200.00 x 1655.64 um, 6.954 mm2, 2.54:1
+   * - Command column, lane channels, edge strips, port band
+     - 717.12 um, 20.16 um, 23.04 um, 15.12 um
    * - Top utilization (finished layout)
-     - 37.1% of the top's free rows (583,134 um2 in 1,570,077 um2)
+     - 64.6% (688,743 um2 of standard cells in 1,065,671 um2 of free rows)
+   * - Worst track cut at placement
+     - 29.6% over a lane, 44.5% across the die (limit 70%)
 
-The top stays below 62% because its area is set by routing, not by its cells. A corridor of
-264.6 um, with the SRAMs over the column, left 220,761 router violations, and no lower
-corridor was tried with the SRAMs at the ends.
+Three floorplans were tried before this one (runs record "Column floorplan"). With the banks
+stacked as before in a lane 806 um wide, the read data of the upper bank had 11 um beside the
+lower bank and global routing found 1,622 gcell edges short; a lane of 865 um still had 2,249.
+With the lower bank mirrored so that both banks faced one band, the read data, the BIST
+compare and the register reads still ran past the lower bank to the logic below (6,069 edges
+short). Turned banks routed with 35 tracks of overflow and no edge short.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells planned (requirements)
+     - Cells as synthesized at ``FIFO_DEPTH`` 20
+   * - ``tch_lane``, each of four
+     - 24,000
+     - 16,959 (25,341 placed)
+   * - ``tch_top``, own cells
+     - 28,000
+     - 21,672 (36,088 placed)
+
+The requirements estimate about 124,000 cells as placed. The synthesized counts above leave out
+the buffers and ties that synthesis inserts; the layout adds the clock trees, repair buffers and
+antenna diodes.
 
 Power grid
 ----------
 
-Lanes have Metal1 rails and vertical TopMetal1 straps, 2.2 um wide on a 40 um pitch for each
-pair, which are also their supply pins. The SRAMs' Metal4 supply pins are crossed by Metal5
-straps. The top has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal
-TopMetal2 straps 20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at five TopMetal2
-taps: on the north edge at one sixth, one half and five sixths of the width, and on the south
-edge at one quarter and three quarters.
+Lanes have Metal1 rails and vertical TopMetal1 straps, 6 um wide on a 40 um pitch for each
+pair, which are also their supply pins. The straps carry the current from the die's taps down
+the height of the lane, while the via stacks down to the rails keep five cuts across, the width
+of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open. The fail
+log's Metal4 supply pins are crossed by Metal5 straps. The turned banks' Metal4 supply pins run
+along the rows, so the TopMetal1 straps cross them and reach down to them directly. The top
+has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal TopMetal2 straps
+20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at
+five TopMetal2 taps: on the north edge at one sixth, one half and five sixths of the width,
+and on the south edge at one quarter and three quarters.
 
 The requirements' limits are 2% per rail and 1.5% at every SRAM supply pin at 1.25 times the
 workload power. Static drop scales with current, so at the workload power the limits are

@@ -172,6 +172,42 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 583,134
+   * - ``tch_lane``
+     - column floorplan, turned banks, ``FIFO_DEPTH`` 20, commit b815068
+     - finish
+     - +0.420
+     - 0
+     - +0.101
+     - 126
+     - 0
+     - 566,338
+   * - ``tch_lane``
+     - sign-off 03:34, commit b815068, whole run
+     - sign-off
+     - +0.424
+     - 0
+     - +0.067
+     - -
+     - 0 (DRC deck)
+     - 566,338
+   * - ``tch_top``
+     - column floorplan, ``FIFO_DEPTH`` 20, commit e96e249
+     - finish
+     - +0.399
+     - 0
+     - +0.095
+     - 699
+     - 0
+     - 688,743
+   * - ``tch_top``
+     - sign-off 04:02, commit e96e249, whole run
+     - sign-off
+     - +0.190
+     - 0
+     - +0.022
+     - -
+     - 0 (DRC deck)
+     - 688,743
 
 Records
 -------
@@ -194,3 +230,8 @@ Records
    * - ``top_floorplan.rst``
      - the SRAMs at the corridor's ends, the top's power grid, and the repairs that closed its
        timing and slew
+   * - ``bench_mutants.rst``, section at ``FIFO_DEPTH`` 20
+     - the write pointer's reset fault and its fix, and the mutants at the new depth
+   * - ``column_floorplan.rst``
+     - the column floorplan with turned lane banks, every lane and top attempt on the way, the
+       placement density and margins of the final layout, and its whole sign-off run

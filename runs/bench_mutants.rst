@@ -95,3 +95,74 @@ Survivor 4 is the read queue slot that is never reset, and 18 inverts bit 2 of t
 of the register port's ``window_request`` (``reg_port.sv`` line 246), which was not examined
 here. Coverage stayed at 99.3% of lines and 98.2% of branches. The twelve runs took 8.4 s together in the run
 of 00:10, against 9.8 s for the twelve before at 23:50.
+
+At ``FIFO_DEPTH`` 20
+--------------------
+
+The first run of design, bench, coverage and mutants at ``FIFO_DEPTH`` 20 (2026-12-24 00:37)
+failed in the reset run, and coverage and mutants stopped at it:
+
+.. code-block:: text
+
+   fail run/test=reset_rx: BENCH FAIL (2 errors)
+   ERROR 37192.5 ns: reset 2: ERR_COUNT 00010000, expected 00000000
+   ERROR 73929.1 ns: reset 6: ERR_COUNT 00020000, expected 00010000
+
+The fault was in the design, not in the depth. While ``rx_rst_n`` was asserted every
+``rx_clk`` edge wrote the port register's reset value into entry 0 of every FIFO, and the
+core side, which reads on for two or three cycles until the reset state has crossed into
+``clk_core``, could read that entry and count a command clock error (test case
+``bench_rx_reset_entry_zero``). At depth 14 the resets of the bench never met entry 0, and
+with every reset delayed by a few cycles they did. The write pointer's entry gates now open
+only once the pointer is primed, so no entry is written in reset or on the first edge after
+it, and the run of 02:24 (RTL of commit 20a3d4c at depth 20) passed all twelve runs.
+
+The depth also opened a gap in ``fast_dut``. Its 200 restarts used the reset target 6, which
+was the highest target at depth 14. At depth 20 the fill has room above target 6, so the start
+two entries short of the rule (test case ``bench_start_above_target``), injected into a copy
+of the RTL, stayed in range there and was caught only by a command count later in the run.
+The restarts now use ``FILL_TARGET_MAX``, and that fault fails the step again with "restarts
+at fill target 12 with a fast DUT: STATUS 00000f01, ERR_COUNT 0000000c". The run of 00:37
+already has this change.
+
+In the run of 02:24 the general draw caught 28 of 30 (3 others proved equivalent, 1 set aside)
+and the control draw 16 of 20 (1 other proved equivalent). Survivors 4 and 18 are the read queue slots and the repeated
+request-log window read above (18 resets the window request to the log's bit after a grant,
+which only repeats that read). The control survivors 90, 96, 97 and 101 are the ``lane_drive``
+slot mutants answered above and below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Finding
+     - Test now
+   * - ``lane_drive`` slot issue with ``!issued`` stuck at 0 (control, 96)
+     - Not observable at the ports: the read queue marks a lane busy in the cycle after each
+       drive request, so no request meets a running issue, the slot never fills and the slot
+       issue stays 0 with or without the mutant.
+     - none possible
+   * - ``lane_drive`` request bank never reset (control, 101)
+     - Equivalent by reasoning: the port register loads on every edge, and the bank is used
+       only with the request valid flag, which is reset, or through the slot, which never
+       fills.
+     - none possible
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``FIFO_DEPTH`` 14, run of 21:49
+     - ``FIFO_DEPTH`` 20, run of 02:24
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - General draw
+     - 27 of 30
+     - 28 of 30
+   * - Control draw
+     - 16 of 20
+     - 16 of 20
+   * - Lines, branches
+     - 99.3%, 98.2%
+     - 99.3% (1157 of 1165), 98.2% (448 of 456)
