@@ -21,6 +21,11 @@ clock_tree_synthesis -buf_list $cts_buffers \
 set ::clock_tree_built 1
 read_sdc $sdc_file
 
+# a level's own work on its trees ahead of repair
+if {[file exists $flow_dir/$level/trees.tcl]} {
+  source $flow_dir/$level/trees.tcl
+}
+
 # timing repair behind the tree
 estimate_parasitics -placement
 repair_design {*}$design_repair_margins

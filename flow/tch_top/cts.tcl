@@ -1,11 +1,17 @@
 # scan clock to the clock muxes
 # scan_clk enters at the north edge, and the muxes sit by their functional
-# clocks, rx_clk's at the south edge. The port buffer alone left 1.21 ns of
-# slew at the muxes, so it is made strong and each mux gets a buffer of its
-# own beside it. The functional modes define no scan clock, so repair would
+# clocks. The port buffer alone left 1.21 ns of slew at the muxes, so it is
+# made strong and each mux gets a buffer of its own beside it. The functional modes define no scan clock, so repair would
 # treat the net as data and take the buffers back; they are kept from it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the tree builder moved both muxes to the column's south end, away from
+# these buffers (1.09 ns of slew at the core mux), so they stay where
+# placement put them, by their clock ports
+foreach name {u_core_clock_mux.u_mux u_rx_clock_mux.u_mux} {
+  [$block findInst $name] setPlacementStatus FIRM
+}
 set port_net [[$block findBTerm scan_clk] getNet]
 set port_buffers [lmap iterm [$port_net getITerms] {$iterm getInst}]
 if {[llength $port_buffers] != 1} {

@@ -77,3 +77,12 @@ set scan_clock_buffer sg13g2_buf_8
 set routed_setup_margin 0.45
 set scan_mode_buffer sg13g2_buf_8
 set eco_cap_margin 40
+
+# scan clock balance
+# the lanes' write side needs the lead at the fast corner, where 0.15 ns
+# closed their hold in flat timing and 0.26 ns broke output hold; 0.2 ns at
+# the slow corner gives about 0.12 ns there
+set scan_balance_lead 0.2
+set scan_balance_step 0.1
+set scan_balance_max 12
+set scan_balance_buffer sg13g2_buf_2
