@@ -31,3 +31,7 @@ simulate = poppy sim -nospecify $(2) --top $(1) --seed 1 $(3) > $(4) 2>&1 \
   || { tail -n 30 $(4); exit 1; }
 include tools/sim.mk
 include tools/check.mk
+
+# hand-off constraints of one mode, from a finished level: $(call handoff_sdc,LEVEL,MODE,SDC)
+handoff_sdc = LEVEL=$(1) MODE=$(2) OUT=$(3) laypnr -exit -no_splash -log build/$(1)/handoff_$(2).log flow/handoff.tcl > /dev/null \
+  || { tail -n 30 build/$(1)/handoff_$(2).log; exit 1; }
