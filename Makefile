@@ -32,9 +32,9 @@ CI_STAGE ?= $(lastword synth $(foreach stage,floorplan place cts route eco,$(if 
 CI_STAGE_tch_lane ?= $(CI_STAGE)
 CI_STAGE_tch_top ?= $(CI_STAGE)
 
-# flow settings that every stage reads; the views script reads a finished
-# stage and feeds none
-FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl,$(sort $(wildcard flow/*.tcl)))
+# flow settings that every stage reads; the views and hand-off scripts read
+# a finished stage and feed none
+FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/handoff.tcl,$(sort $(wildcard flow/*.tcl)))
 
 .PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
@@ -212,12 +212,78 @@ signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) $$check || { echo "signoff: $$check failed"; status=1; }; done; \
 	exit $$status
 
-# hand-off views of each level
-views: $(LANE_VIEWS) $(TOP_VIEWS) build/tch_top/final.gds build/tch_top/finish.def
-	$(foreach corner,slow typ fast,$(call write_views,tch_top,finish,$(corner)) &&) true
+# hand-off views of each level, gathered under build/views: the layout's own
+# files, sign-off's extraction at each corner (the platform's rules hold the
+# nominal RC model alone), and the constraints of each mode and the pin
+# order, written from the finished layout. Run after make signoff.
+VIEWS := build/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func mbist shift
+view_files = $(addprefix $(VIEWS)/$(1)/$(1),.gds .lef .v _pin_order.tsv \
+  $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc))
+VIEW_FILES := $(foreach level,$(LEVELS),$(call view_files,$(level)))
+
+# hard links, or copies where the file system refuses them
+link_view = @mkdir -p $(@D) && { ln -f $< $@ 2>/dev/null || cp $< $@; }
+
+define view_rules
+$(VIEWS)/$(1)/$(1).gds: build/$(1)/final.gds
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1).lef: build/$(1)/$(1).lef
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1).v: build/$(1)/$(1).v
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1)_%.lib: build/$(1)/$(1)_%.lib
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1)_slow.spef: build/signoff/$(1)/parasitics/slow_1p08V_125C.spef
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1)_typ.spef: build/signoff/$(1)/parasitics/typ_1p20V_25C.spef
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1)_fast.spef: build/signoff/$(1)/parasitics/fast_1p32V_m40C.spef
+	$$(link_view)
+
+$(VIEWS)/$(1)/$(1)_%.sdc: build/$(1)/finish.odb flow/handoff.tcl flow/settings.tcl constraints/$(1)_%.sdc \
+  constraints/$(1)_common.sdc $(if $(filter tch_top,$(1)),build/tch_lane/tch_lane_slow.lib)
+	@mkdir -p $$(@D)
+	$$(call handoff_sdc,$(1),$$*,$$@)
+
+$(VIEWS)/$(1)/$(1)_pin_order.tsv: build/$(1)/finish.def scripts/pin_order.py
+	@mkdir -p $$(@D)
+	python3 scripts/pin_order.py $$< --out $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+
+# every view is there and holds something: $(call check_views,FILES)
+check_views = status=0; for file in $(1); do test -s $$file || { echo "views: $$file is missing or empty"; status=1; }; \
+  done; exit $$status
+
+views: $(LANE_VIEWS) $(TOP_VIEWS) $(VIEW_FILES) views-case
+	@$(call check_views,$(VIEW_FILES))
+	@echo "views: $(words $(VIEW_FILES)) files in $(VIEWS)"
+
+# the check must name the missing and the empty view of its list, and the
+# pin order must refuse a pin that touches no edge of the die
+VIEWS_CASE := $(VIEWS)/case
+views-case: | build/.folder
+	@mkdir -p $(VIEWS_CASE)
+	! ( $(call check_views,$(shell grep -v '^#' tests/cases/views_incomplete.txt)) ) > $(VIEWS_CASE)/check.log
+	grep -q 'tests/cases/views_missing.spef is missing or empty' $(VIEWS_CASE)/check.log
+	grep -q 'tests/cases/views_empty.lib is missing or empty' $(VIEWS_CASE)/check.log
+	! grep -q 'views_incomplete.txt' $(VIEWS_CASE)/check.log
+	! python3 scripts/pin_order.py tests/cases/views_pin_off_edge.def --out $(VIEWS_CASE)/pin_order.tsv \
+	  > $(VIEWS_CASE)/pin_order.log
+	grep -q 'FAIL pin_order: pin lane_irq .* touches no edge' $(VIEWS_CASE)/pin_order.log
+	@echo "views: the incomplete list and the pin off the edge fail as they must"
+.PHONY: views-case
 
 clean:
-	rm -rf $(LEVELS:%=build/%) build/signoff_test build/signoff_early build/sim build/.folder
+	rm -rf $(LEVELS:%=build/%) $(VIEWS) build/signoff_test build/signoff_early build/sim build/.folder
 
 # the project's own netlist simulations, on the netlist of SIMCHK_STAGE
 # (finish: the one that the finish stage writes) with the chains that the
