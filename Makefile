@@ -204,7 +204,7 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan scan-shift reset-x physchk-cases
+SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan scan-shift reset-x bist-netlist physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -292,6 +292,12 @@ SIMCHK := build/simchk
 SIMCHK_STAGE ?= finish
 SIMCHK_SECONDS ?= 900
 SCAN_REPORTS ?= build
+
+# the bench's BIST runs the lane's netlist inside the top's RTL, and the bench
+# itself needs the package at either level
+BIST_RTL_tch_lane := $(COMMON_RTL) $(filter-out rtl/lane/tch_lane.sv,$(LANE_RTL)) $(TOP_RTL)
+BIST_RTL_tch_top := rtl/common/tch_pkg.sv
+
 simchk_netlist = $(if $(filter finish,$(SIMCHK_STAGE)),build/$(1)/$(1).v,$(SIMCHK)/$(1)_$(SIMCHK_STAGE).v)
 simchk_inputs = --netlist $(call simchk_netlist,$(1)) $(if $(filter tch_top,$(1)),--lane-netlist $(call simchk_netlist,tch_lane))
 
@@ -316,6 +322,12 @@ reset-x-$(1): $(call simchk_netlist,$(1)) $(call simchk_netlist,tch_lane)
 	python3 scripts/reset_x.py prepare $(1) $(SIMCHK)/reset/$(1)_rtl --rtl $$(RTL_$(1))
 	$$(call sim_check,$(SIMCHK)/reset/$(1)_rtl,$(SIMCHK_SECONDS))
 	python3 scripts/reset_x.py judge $(SIMCHK)/reset/$(1)_rtl
+
+bist-netlist-$(1): $(call simchk_netlist,$(1)) $(call simchk_netlist,tch_lane)
+	python3 scripts/bist_netlist.py prepare $(1) $(SIMCHK)/bist/$(1) $(call simchk_inputs,$(1)) \
+	  --rtl $$(BIST_RTL_$(1)) --bench $$(BENCH)
+	$$(call sim_check,$(SIMCHK)/bist/$(1),$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call simchk_rules,$(level))))
 
@@ -331,9 +343,17 @@ reset-x-case: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
 	$(call sim_check,$(SIMCHK)/reset/case,$(SIMCHK_SECONDS))
 	python3 scripts/reset_x.py judge $(SIMCHK)/reset/case
 
+bist-netlist-case: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/case $(call simchk_inputs,tch_top) \
+	  --rtl $(BIST_RTL_tch_top) --bench $(BENCH) --case tests/cases/bist_request_log_no_write.txt
+	$(call sim_check,$(SIMCHK)/bist/case,$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/case
+
 scan-shift: $(LEVELS:%=scan-shift-%) scan-shift-case
 reset-x: $(LEVELS:%=reset-x-%) reset-x-case
-.PHONY: scan-shift reset-x scan-shift-case reset-x-case $(LEVELS:%=scan-shift-%) $(LEVELS:%=reset-x-%)
+bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case
+.PHONY: scan-shift reset-x bist-netlist scan-shift-case reset-x-case bist-netlist-case $(LEVELS:%=scan-shift-%) \
+  $(LEVELS:%=reset-x-%) $(LEVELS:%=bist-netlist-%)
 
 # the project's own physical checks on the finished levels
 .PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram lane-edge-area ci-gate \
