@@ -411,6 +411,26 @@ lane-edge-area: build/tch_top/final.gds
 ir-sram:
 	python3 scripts/ir_sram.py --lane-ir build/signoff/tch_lane/ir --top-ir build/signoff/tch_top/ir
 
+# drop maps of both levels and rails from the same runs, with the worst drop
+# in each region of the floorplan and the hot spots
+.PHONY: ir-map ir-map-case
+IR_MAP := $(PHYSCHK)/ir_map
+
+ir-map:
+	@mkdir -p $(IR_MAP)
+	$(foreach level,$(LEVELS),$(foreach rail,VDD VSS,python3 scripts/ir_map.py $(level) $(rail) \
+	  --signoff build/signoff/$(level) --def build/$(level)/finish.def --lef build/tch_lane/tch_lane.lef \
+	  --limits signoff/$(level).limits.toml --out $(IR_MAP)/$(level)_$(rail) > /dev/null &&)) true
+	@cat $(IR_MAP)/*.txt | grep -E '^(tch_|worst )'
+
+# the map must refuse a voltage file cut off in a row
+ir-map-case:
+	@mkdir -p $(IR_MAP)
+	status=0; python3 scripts/ir_map.py tch_lane VDD --voltage tests/cases/ir_map_cut_row.csv \
+	  --def build/tch_lane/finish.def --out $(IR_MAP)/case > $(IR_MAP)/case.log 2>&1 || status=$$?; \
+	cat $(IR_MAP)/case.log; \
+	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
+
 physchk: flat-timing skew utilization channels ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each

@@ -235,3 +235,9 @@ Records
    * - ``column_floorplan.rst``
      - the column floorplan with turned lane banks, every lane and top attempt on the way, the
        placement density and margins of the final layout, and its whole sign-off run
+   * - ``netlist_tests.rst``
+     - memory BIST of all 15 SRAMs, the scan shift of the 20 chains and the reset check on the
+       final netlists, each with its failing case, and what was not run
+   * - ``ir_power_virus.rst``
+     - drop maps of both levels and rails on the power virus, the hot spots and their causes,
+       the workload's toggle rates, and the input ports that the sign-off activity leaves silent
