@@ -204,7 +204,7 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan scan-shift reset-x bist-netlist physchk-cases
+SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -450,6 +450,11 @@ ci-gate: $(LEVELS:%=%-gate)
 # each check above fails on its bad input in tests/cases
 physchk-cases:
 	scripts/check_cases.sh
+
+# sign-off's supply sources on the taps that the floorplan drew
+check-taps: build/tch_top/floorplan.odb
+	python3 scripts/check_taps.py signoff/tch_top.toml build/tch_top/power_taps.toml
+.PHONY: check-taps
 
 # the routed design and the flow's settings against the floorplan and scan
 # targets; the case's settings must make it fail

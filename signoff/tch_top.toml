@@ -90,11 +90,12 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
 # Each rail is fed at five TopMetal2 taps, three on the north edge at 1/6, 1/2
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
-# the outermost full-width strap of its rail. The figures are those of the floorplan for
-# a die of 4170.72 x 1678.32 um, and change with it.
+# the outermost full-width strap of its rail. The figures are those that the
+# floorplan writes to build/tch_top/power_taps.toml for the die of
+# 4200.00 x 1655.64 um, and make check-taps compares the two.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 699.76, 1629.78], ["TopMetal2", 2099.28, 1629.78], ["TopMetal2", 3498.80, 1629.78],
-               ["TopMetal2", 1049.64, 69.78], ["TopMetal2", 3148.92, 69.78]]
-sources.VSS = [["TopMetal2", 699.76, 1599.78], ["TopMetal2", 2099.28, 1599.78], ["TopMetal2", 3498.80, 1599.78],
-               ["TopMetal2", 1049.64, 39.78], ["TopMetal2", 3148.92, 39.78]]
+sources.VDD = [["TopMetal2", 700.00, 1629.78], ["TopMetal2", 2100.00, 1629.78], ["TopMetal2", 3500.00, 1629.78],
+               ["TopMetal2", 1050.00, 69.78], ["TopMetal2", 3150.00, 69.78]]
+sources.VSS = [["TopMetal2", 700.00, 1599.78], ["TopMetal2", 2100.00, 1599.78], ["TopMetal2", 3500.00, 1599.78],
+               ["TopMetal2", 1050.00, 39.78], ["TopMetal2", 3150.00, 39.78]]
