@@ -40,7 +40,38 @@ if {[file exists $flow_dir/$level/eco.tcl]} {
   source $flow_dir/$level/eco.tcl
 }
 
-routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules
+# the limits keep the level's repair margins on extracted wires too
+if {![info exists routed_design_margins]} {
+  set routed_design_margins $design_repair_margins
+}
+routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules $routed_design_margins
+
+# limits at sign-off's slow corner
+# sign-off reads the routed wires at the slow corner with its maximum RC,
+# 1.12 times the nominal capacitance that the flow extracts, and found
+# drivers left by the repairs up to 5% over their limits. The last repair
+# reads the routed wires so scaled at the slow corner.
+set spef $build_dir/eco_routed.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+set file [open $spef]
+set text [read $file]
+close $file
+if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $slow_cap_scale PF" text]} {
+  error "eco: no capacitance unit of 1 PF in $spef"
+}
+set file [open $build_dir/eco_routed_slow.spef w]
+puts -nonewline $file $text
+close $file
+read_spef -corner slow $build_dir/eco_routed_slow.spef
+read_spef -corner fast $spef
+repair_design -cap_margin $slow_cap_margin
+detailed_placement
+
+# antennas
+# the repair's reroute leaves nets under dont_touch, such as the scan enable
+# tree's, with what it broke, and sign-off read one at a ratio of 294
+repair_antennas sg13g2_antennanp -ratio_margin 30
 
 filler_placement $fill_cells
 global_connect

@@ -135,6 +135,12 @@ set hold_margin 0.1
 # fill without decap cells, which break the kit's rule M1.b
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
+# ECO
+# sign-off's slow corner takes 1.12 times the nominal capacitance (its
+# maximum RC), and the ECO's last repair keeps 5% below the limits there
+set slow_cap_scale 1.12
+set slow_cap_margin 5
+
 # a level's own settings, read last
 if {[file exists $flow_dir/$level/settings.tcl]} {
   source $flow_dir/$level/settings.tcl

@@ -16,7 +16,10 @@ set_dont_touch $buffer
 # capacitance
 # extraction in sign-off found nets heavier than the flow's estimate, and
 # one repair buffer drove 308.2 fF against its limit of 300 fF at a margin
-# of 25%, so the last repair keeps a wider one
+# of 25%, so the last repair keeps a wider one. It reads the global
+# routes, since on the placement's estimate it had left a new buffer at
+# 305 fF.
+estimate_parasitics -global_routing
 repair_design -cap_margin $eco_cap_margin
 detailed_placement
 global_route -end_incremental

@@ -77,6 +77,9 @@ set scan_clock_buffer sg13g2_buf_8
 set routed_setup_margin 0.45
 set scan_mode_buffer sg13g2_buf_8
 set eco_cap_margin 40
+# sign-off takes 12% more capacitance at the slow corner than the flow's
+# nominal extraction, and read two repair buffers 1% over their limits
+set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
 
 # scan clock balance
 # the lanes' write side needs the lead at the fast corner, where 0.15 ns
@@ -86,3 +89,10 @@ set scan_balance_lead 0.2
 set scan_balance_step 0.1
 set scan_balance_max 12
 set scan_balance_buffer sg13g2_buf_2
+
+# repair buffers
+# the top's repair buffers stand in the column, the channels and the edge
+# strips and drive nets that cross lanes or reach far ports. After routing,
+# sign-off read two sg13g2_buf_1 left by repair at 305 and 314 fF against
+# their limit of 300 fF, so the top's repairs start at sg13g2_buf_2.
+lappend dont_use sg13g2_buf_1
