@@ -67,9 +67,13 @@ set outputs [all_outputs]
 # The south buses meet flops in the port band's reach, where a hold buffer
 # on each of their 886 pins would crowd the band, and take a margin of
 # their own (south_hold_margin).
+# The command group's pins feed the top's own sample flops, which in
+# shift take the scan clock behind the rx_clk tree's lead, and take a
+# margin of their own (command_hold_margin).
 set shift_margin [expr {[info exists ::shift_hold_margin] ? $::shift_hold_margin : 0.0}]
 set hold_floor [expr {-$shift_margin}]
 set south_floor [expr {[info exists ::south_hold_margin] ? -$::south_hold_margin : 0.0}]
+set command_floor [expr {[info exists ::command_hold_margin] ? -$::command_hold_margin : $south_floor}]
 
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
@@ -85,6 +89,7 @@ if {$mode eq "shift"} {
   set samples [get_ports {pe_rx*_data* pe_rx*_strb* pe_cmd_data* pe_cmd_ck*}]
   set_input_delay {*}$rx -max 3.1 $samples
   set_input_delay {*}$rx -min $south_floor $samples
+  set_input_delay {*}$rx -min $command_floor [get_ports {pe_cmd_data* pe_cmd_ck*}]
   set drive [get_ports pe_tx*]
   set_output_delay {*}$core -max 3.1 $drive
   set_output_delay {*}$core -min $south_floor $drive

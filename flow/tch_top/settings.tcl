@@ -51,6 +51,11 @@ set shift_hold_margin 0.25
 # of their pins, which crowded the port band and left 110 router shorts on
 # Metal5 above it; they missed by 4 ps at most
 set south_hold_margin 0.03
+# the command group's sample flops take the scan clock behind the rx_clk
+# tree's lead (scan clock balance below), and flat timing read
+# pe_cmd_ck[14] 0.018 ns short of hold in shift at the fast corner, 0.173 ns
+# below its functional slack at sign-off
+set command_hold_margin 0.15
 
 # scan
 # the top's trees are named by their clock muxes; the chains begin and end
