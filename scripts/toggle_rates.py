@@ -4,6 +4,8 @@
 probe writes a counting module and the simulator's arguments for a bench run of
 +test=workload into a folder, and report reads what that run counted, after its
 bench passed, and with --activity the activity that sign-off's power checks read.
+activity reads that activity alone, and with the levels' DEF files also counts
+the port buffers whose output never toggles.
 Rates are toggles per bit per clk_core period (7.843 ns), duty is the share of
 clk_core cycles in which an SRAM's enable is high.
 """
@@ -203,10 +205,15 @@ def read_activity(path):
     except OSError as error:
         raise ReadError(f"{path}: {error}")
     with handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
             match = ACTIVITY.match(line.strip())
             if match:
-                activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+                try:
+                    activity[match.group(1).replace("\\", "")] = (float(match.group(2)), float(match.group(3)))
+                except ValueError:
+                    match = None
+            if not match and line.startswith('set "::so::activity('):
+                raise ReadError(f"{path}:{number}: not understood: {line.strip()}")
     if not activity:
         raise ReadError(f"{path}: no activity lines")
     return activity
@@ -239,6 +246,66 @@ def activity_groups(top, lane):
             raise ReadError(f"no activity for {pin}")
         duty[name] = activity[pin][1]
     return found, duty
+
+
+def port_buffers(def_path):
+    """Port bus of each input buffer that a port drives, from the NETS section of the DEF."""
+    try:
+        text = Path(def_path).read_text()
+    except OSError as error:
+        raise ReadError(f"{def_path}: {error}")
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        raise ReadError(f"{def_path}: no NETS section")
+    buses = {}
+    for statement in text[start:end].split(";"):
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0])
+        ports = [pin for instance, pin in pins if instance == "PIN"]
+        if len(ports) != 1:
+            continue
+        for instance, pin in pins:
+            if instance != "PIN" and pin == "A" and re.fullmatch(r"input\d+", instance):
+                buses[instance] = re.sub(r"\[\d+\]$", "", ports[0])
+    if not buses:
+        raise ReadError(f"{def_path}: no input buffer on a port")
+    return buses
+
+
+def silent_buffers(activity, buses):
+    """Per input bus: buffers and those whose output never toggles."""
+    found = {}
+    for instance, bus in buses.items():
+        output = f"{instance}.X"
+        if output not in activity:
+            raise ReadError(f"no activity for {output}")
+        total, silent = found.get(bus, (0, 0))
+        found[bus] = (total + 1, silent + (activity[output][0] == 0))
+    return found
+
+
+def activity_only(args):
+    levels = {"tch_top": None, "tch_lane": None}
+    for level in levels:
+        levels[level] = read_activity(args.signoff / level / "activity/activity.tcl")
+    rates, duty = activity_groups(levels["tch_top"], levels["tch_lane"])
+    print(f"activity of {args.signoff}, whole run, toggles per bit per clk_core period")
+    print(f"{'group':22} {'bits':>6} {'rate':>8} {'silent':>6}")
+    for group, (bits, rate, silent) in rates.items():
+        print(f"{group:22} {bits:6d} {rate:8.3f} {silent:6d}")
+    print(f"{'SRAM':22} {'duty':>6}")
+    for name, value in duty.items():
+        print(f"{name:22} {value:6.3f}")
+    for level, def_path in (("tch_top", args.top_def), ("tch_lane", args.lane_def)):
+        if def_path is None:
+            continue
+        found = silent_buffers(levels[level], port_buffers(def_path))
+        print(f"{level} input buffers: {sum(total for total, silent in found.values())}, "
+              f"silent {sum(silent for total, silent in found.values())}")
+        for bus, (total, silent) in sorted(found.items()):
+            if silent:
+                print(f"  {bus}: {silent} of {total} silent")
+    return 0
 
 
 def report(args):
@@ -289,11 +356,17 @@ def main():
     summary.add_argument("run", type=Path, help="the folder that probe wrote and the run counted into")
     summary.add_argument("--log", type=Path, help="the run's log, by default workload.log in the folder")
     summary.add_argument("--activity", type=Path, help="folder of the sign-off runs, such as build/signoff")
+    alone = commands.add_parser("activity", help="rates from the sign-off activity alone")
+    alone.add_argument("signoff", type=Path, help="folder of the sign-off runs, such as build/signoff")
+    alone.add_argument("--top-def", type=Path, help="the top's DEF, to count its silent input buffers")
+    alone.add_argument("--lane-def", type=Path, help="the lane's DEF, to count its silent input buffers")
     args = parser.parse_args()
     try:
         if args.command == "probe":
             write_probe(args.out)
             return 0
+        if args.command == "activity":
+            return activity_only(args)
         return report(args)
     except (ReadError, netlist_sim.CheckError) as error:
         print(f"FAIL toggle_rates: {error}")
