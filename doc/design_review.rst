@@ -203,11 +203,14 @@ on its first routed layout and that layout's sign-off reports.
      - medium
      - The port buffer is an ``sg13g2_buf_8`` and each mux gets an ``sg13g2_buf_8`` of its own
        beside it before the trees are built, all kept from repair, which had taken them back
-       in the functional modes where ``scan_clk`` is no clock.
-     - Flat timing in ``shift`` gives the slew at both mux inputs: 0.300 ns at the
-       ``rx_clk`` mux and 1.088 ns at the ``clk_core`` mux at the slow corner (0.200 and 0.767 ns at the fast one): the tree builder moved the ``clk_core`` mux
-       from the north edge to the south end of the column after its buffer was placed, so this
-       input is still open (runs record "Column floorplan").
+       in the functional modes where ``scan_clk`` is no clock. The muxes are fixed where
+       placement puts them, and a tree hook balances the scan clock across the two trees.
+     - Flat timing in ``shift`` gives the slew at both mux inputs. On the column floorplan the
+       tree builder moved both muxes to the column's south end after the buffers were placed,
+       which left 1.088 ns at the ``clk_core`` mux at the slow corner. The muxes are now fixed
+       by their clock ports before the buffers go in. The release run reads 0.036 ns at the
+       ``clk_core`` mux and 0.033 ns at the ``rx_clk`` mux at the slow corner, and 0.013 and
+       0.014 ns at the fast one (runs record "Release 1.0").
 
 The review also worked the address-map and request-log paths over the new distances (worst
 setup slack 0.163 ns at sign-off, on a drive request from the read queue to lane 0), the

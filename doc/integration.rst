@@ -6,6 +6,11 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``signoff/pending``.
 
+The figures in these notes come from the release run (commit be2efaf), in which both levels
+were laid out from an empty build and signed off by one ``make signoff SIGNOFF_FLAGS=--record``.
+Both sign-off runs passed (28 checks for the lane and 30 for the top), and flat timing through
+the hierarchy passed every mode and corner.
+
 Hand-off views
 --------------
 
@@ -14,7 +19,8 @@ under ``build/views/<level>/``. The GDS, abstract, timing models and netlist are
 files that the layout flow writes under ``build/<level>/``, and the parasitics are links to
 sign-off's own extraction, so ``make views`` runs after ``make signoff``. The constraints of
 each mode and the pin order are written from the finished database by ``make views`` itself.
-The target fails when any file of the table is missing or empty.
+The target fails when any file of the table is missing or empty. On the release run's layouts
+it wrote the 26 files of both levels in 50 s with two layout threads (``FLOW_THREADS=2``).
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +81,8 @@ The corners are those of the kit's libraries.
 Outline and pins
 ----------------
 
-The die is 4200.00 x 1655.64 um (6.954 mm2, 2.54:1), from the top's floorplan of the runs
-recorded in ``runs/``. The four lanes stand in a row along the south edge, each
+The die is 4200.00 x 1655.64 um (6.954 mm2, 2.54:1), as the top's finished DEF of the release
+run gives it. The four lanes stand in a row along the south edge, each
 847.20 x 1632.96 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
 and the 717.12 um command column between lanes 1 and 2, which holds the three top SRAMs at its
 north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
@@ -158,43 +164,74 @@ rail at the north or south edge. The power-grid script writes the coordinates to
      - 69.78
      - 39.78
 
-The figures below come from the top's whole sign-off run on the final layout (commit e96e249),
-on the power-virus activity. Its sources stood up to 1.2 um west of the points above, on the
-same straps. The block drew 353.3 mW at 1.20 V, the four lanes included, which is 294 mA
-through the five taps of each rail. The run reports the current of each grid segment
-(``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of each tap, and
-the split of that current between the taps is not given here.
+In the release run sign-off's IR sources stood at exactly these points, and ``make check-taps``
+compared the two.
+
+The figures below come from the top's sign-off in the release run, on the power-virus activity.
+The block drew 366.1 mW at 1.20 V, the four lanes included at the 69.39 mW of the lane's own
+run, which is 305 mA through the five taps of each rail. The run reports the current of each
+grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
+each tap, and the split of that current between the taps is not given here.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
-     - Worst static drop
+     - ``tch_top``, worst static drop
+     - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 7.14 mV (0.60%)
+     - 6.88 mV (0.573%)
+     - 0.805 mV (0.067%)
      - 1.6%
    * - ``VSS``
-     - 5.93 mV (0.49%)
+     - 6.53 mV (0.544%)
+     - 0.809 mV (0.067%)
      - 1.6%
+
+The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
+``VDD!`` of the fail log's SRAM in ``u_lane3`` at 0.541%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
-levels as the specification's power-grid section gives.
+levels as the specification's power-grid section gives (0.9% for the top and 0.7% for each
+lane, of which 0.3% to its SRAM pins).
 
 Clocks
 ------
 
 ``clk_core`` and ``scan_clk`` enter on the north edge and ``rx_clk`` on the south edge below the
-command column. Both functional clocks pass one clock mux in the top, which selects
-``scan_clk`` while ``scan_mode`` is high, so in ``shift`` the scan clock runs on both trees.
-The port budgets assume the chip delivers ``clk_core`` to the pin with the latency given in
-the top's timing model, which carries the clock tree delay of ``clk_core`` and ``rx_clk`` at
-each corner.
+command column. Each functional clock passes a clock mux of its own in the top
+(``u_core_clock_mux`` and ``u_rx_clock_mux``), which selects ``scan_clk`` while ``scan_mode`` is
+high, so in ``shift`` the scan clock runs on both trees. The port budgets assume the chip
+delivers ``clk_core`` to the pin with the latency given in the top's timing model, which
+carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
+
+The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
+not move them. In the release run the core mux stands at the north edge beside the ``clk_core``
+and ``scan_clk`` pins, and the rx mux about 170 um above the south edge and 40 um west of the
+``rx_clk`` pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
+clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
+release run's flat timing the scan clock's slew at the muxes' scan inputs was as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mux input
+     - Slow (ns)
+     - Fast (ns)
+   * - ``u_core_clock_mux.u_mux/A1``
+     - 0.0360
+     - 0.0132
+   * - ``u_rx_clock_mux.u_mux/A1``
+     - 0.0325
+     - 0.0142
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
-port, in the whole sign-off runs of the final layouts (the lane's of commit b815068, the top's
-of commit e96e249). The top's figures count its registers alone and leave out the lanes.
+port, as each level's sign-off in the release run reports them (the figures
+``clock_arrival_<clock>_<mode>_<corner>_ns`` of ``build/signoff/<level>/report.json``). The
+top's figures count its registers alone and leave out the lanes. ``func`` and ``mbist`` give
+the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -207,26 +244,107 @@ of commit e96e249). The top's figures count its registers alone and leave out th
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 2.823 / 1.778 / 1.179
-     - 1.580 / 0.984 / 0.648
+     - 2.910 / 1.823 / 1.211
+     - 1.546 / 0.950 / 0.612
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.291 / 1.430 / 0.943
-     - 1.453 / 0.907 / 0.595
+     - 2.510 / 1.556 / 1.020
+     - 1.442 / 0.899 / 0.589
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.167 / 2.044 / 1.404
-     - 1.512 / 0.942 / 0.619
+     - 3.414 / 2.148 / 1.446
+     - 1.490 / 0.922 / 0.600
+
+In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
+lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
+launched on ``rx_clk``, would reach the core-side flops early. After the trees are built,
+``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
+lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
+to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
+against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.092 ns
+ahead of the ``clk_core`` pins before balancing, and three buffers ahead of the ``rx_clk`` mux
+set them 0.210 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+
+   scan balance: rx_clk pins -0.092 ns after clk_core pins
+   scan balance: 3 buffers, rx_clk pins +0.210 ns after clk_core pins
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics) puts the late ``clk_core`` arrival at the 13,006 ``clk_core`` registers of the top
-and the four lanes between 2.883 and 3.179 ns at the slow corner and between 1.179 and
-1.316 ns at the fast corner, and at the 15 SRAM clock pins between 2.918 and 3.037 ns at the
-slow corner. In ``shift`` the two trees reach the lanes' ``clk_core`` and ``rx_clk`` pins about
-0.55 ns apart, which the flat run reads as hold misses inside the lanes (runs record "Column
-floorplan").
+parasitics, reports in ``build/physchk/flat/``) times the 314,226 cells of the top and the four
+lanes at once. It gave the following worst slacks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - ``func``, ``mbist``
+     - slow
+     - 0.147
+     - 0.214
+   * - ``func``, ``mbist``
+     - fast
+     - 2.467
+     - 0.054
+   * - ``shift``
+     - slow
+     - 16.944
+     - 0.214
+   * - ``shift``
+     - fast
+     - 18.584
+     - 0.054
+
+No path missed in any mode or corner. The command group's pins (``pe_cmd_data`` and
+``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
+scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
+hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
+out, as it does the flow's other hold margins, and no command group input is among the ten worst
+hold endpoints of ``shift`` at the fast corner. The worst hold path of every mode runs from the
+table-load registers (``u_tbl_load``) into an address map SRAM of the top.
+
+The late ``clk_core`` arrival at the 13,021 clock pins of the top and the four lanes (13,006
+registers and the 15 SRAMs) spreads as below in ``func``, and ``mbist`` gives the same. ``make
+skew`` holds the spread over all of them to 0.7 ns at each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock pins
+     - Slow, earliest to latest (ns)
+     - Fast, earliest to latest (ns)
+   * - ``tch_top``
+     - 2,545
+     - 3.012 to 3.147 (0.135)
+     - 1.266 to 1.318 (0.052)
+   * - ``u_lane0``
+     - 2,619
+     - 2.841 to 3.144 (0.303)
+     - 1.189 to 1.304 (0.114)
+   * - ``u_lane1``
+     - 2,619
+     - 2.802 to 3.105 (0.303)
+     - 1.154 to 1.269 (0.114)
+   * - ``u_lane2``
+     - 2,619
+     - 2.800 to 3.103 (0.303)
+     - 1.159 to 1.273 (0.114)
+   * - ``u_lane3``
+     - 2,619
+     - 2.835 to 3.138 (0.303)
+     - 1.191 to 1.305 (0.114)
+   * - SRAMs, of the above
+     - 15
+     - 2.883 to 3.120 (0.237)
+     - 1.173 to 1.291 (0.118)
+   * - All
+     - 13,021
+     - 2.800 to 3.147 (0.348)
+     - 1.154 to 1.318 (0.164)
 
 Test modes
 ----------
@@ -293,8 +411,8 @@ every pin and bus bit and access every SRAM in each cycle that its port allows, 
 both levels. The simulator's command line of ``make sim`` (the ``simulate`` macro in
 ``tools/``) takes the kit's cell and SRAM models as libraries, ``build/tch_lane/tch_lane.v``,
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
-the top ``tch_tb``. Run this way with two simulator threads, the workload passed on the final
-netlists in 13 s.
+the top ``tch_tb``. Run this way with two simulator threads, the workload passed on the release
+run's final netlists in 13 s.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
@@ -302,7 +420,7 @@ and duty of every net, over the 190.6 us of the run, to
 ``build/signoff/tch_top/activity/activity.tcl``. The power check reads that file with the
 extracted parasitics, and the IR check takes the resulting power. A chip team gets the same
 file with ``signoff run signoff/tch_top.toml --only power,ir --out DIR``, under
-``DIR/activity/``. On two cores that took 4 minutes and wrote an activity file identical to the
-sign-off run's, with the same 353.3 mW. A dump of all nets of the netlists came to 4.2 GB for
-the first 22 us of the run, and a waveform for the chip's power tools is best taken over a
-window.
+``DIR/activity/``. On the release run's layout, with ``-j 2``, that took 3.5 minutes and wrote
+an activity file identical to the sign-off run's, with the same 366.1 mW and the same drops. A
+dump of all nets of the netlists came to 4.2 GB for the first 22 us of the run, and a waveform
+for the chip's power tools is best taken over a window.

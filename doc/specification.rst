@@ -132,10 +132,17 @@ Clocks and resets
 
 ``clk_core`` and ``scan_clk`` enter at the north edge and ``rx_clk`` at the south edge between
 lanes 1 and 2. Each of ``clk_core`` and ``rx_clk`` passes one clock mux in the top, which
-selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed clocks. The mux
-for ``rx_clk`` stands at the south end of the column and the one for ``clk_core`` at its north
-end, so ``scan_clk`` leaves its port through an ``sg13g2_buf_8`` and reaches each mux through an
-``sg13g2_buf_8`` of its own beside it.
+selects ``scan_clk`` while ``scan_mode`` is high. The lanes receive the muxed clocks. The muxes
+are fixed where placement puts them, before the clock trees are built, and ``scan_clk`` leaves
+its port through an ``sg13g2_buf_8`` and reaches each mux through an ``sg13g2_buf_8`` of its own
+beside it.
+
+In shift both trees carry ``scan_clk``, and the lanes' write-side Gray pointers and FIFO words
+then meet core-side flops on the same clock. Inside a lane the core tree is the deeper one, so
+the top delays the earlier tree's scan branch with buffers ahead of its mux until the scan clock
+reaches the lanes' ``rx_clk`` pins 0.2 ns after their ``clk_core`` pins at the slow corner
+(within half a buffer). The lead is bounded from above by output hold in shift, since the ports
+are timed against the mean arrival over both trees.
 
 Each reset has one synchronizer, in the top, in its own domain. The synchronized resets reach
 the top logic and the four lanes on the same nets, so every write pointer leaves reset on the

@@ -208,6 +208,78 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 688,743
+   * - ``tch_lane``
+     - sign-off 05:51, commit 69c0335, whole run
+     - sign-off
+     - +0.424
+     - 0
+     - +0.067
+     - -
+     - 0 (DRC deck)
+     - 566,338
+   * - ``tch_top``
+     - sign-off 06:16, commit 69c0335, whole run (output setup failed)
+     - sign-off
+     - -0.168
+     - -0.168
+     - +0.091
+     - -
+     - 0 (DRC deck)
+     - 694,665
+   * - ``tch_lane``
+     - sign-off 06:46, commit 14f12ee, whole run
+     - sign-off
+     - +0.252
+     - 0
+     - +0.106
+     - -
+     - 0 (DRC deck)
+     - 566,880
+   * - ``tch_top``
+     - sign-off 07:06, commit 14f12ee, whole run (capacitance and antenna failed)
+     - sign-off
+     - +0.053
+     - 0
+     - +0.045
+     - -
+     - 0 (DRC deck)
+     - 690,798
+   * - ``tch_lane``
+     - sign-off 07:38, commit 34d9f47, whole run
+     - sign-off
+     - +0.252
+     - 0
+     - +0.106
+     - -
+     - 0 (DRC deck)
+     - 566,880
+   * - ``tch_top``
+     - sign-off 08:00, commit 34d9f47, whole run (flat shift hold -0.018)
+     - sign-off
+     - +0.335
+     - 0
+     - +0.067
+     - -
+     - 0 (DRC deck)
+     - 699,575
+   * - ``tch_lane``
+     - sign-off 08:45, commit be2efaf, whole run (Release 1.0)
+     - sign-off
+     - +0.252
+     - 0
+     - +0.106
+     - -
+     - 0 (DRC deck)
+     - 566,880
+   * - ``tch_top``
+     - sign-off 09:03, commit be2efaf, whole run (Release 1.0)
+     - sign-off
+     - +0.330
+     - 0
+     - +0.071
+     - -
+     - 0 (DRC deck)
+     - 702,503
 
 Records
 -------
@@ -237,7 +309,13 @@ Records
        placement density and margins of the final layout, and its whole sign-off run
    * - ``netlist_tests.rst``
      - memory BIST of all 15 SRAMs, the scan shift of the 20 chains and the reset check on the
-       final netlists, each with its failing case, and what was not run
+       netlists of the release run (commit be2efaf), each with its failing case, and what was
+       not run
    * - ``ir_power_virus.rst``
-     - drop maps of both levels and rails on the power virus, the hot spots and their causes,
-       the workload's toggle rates, and the input ports that the sign-off activity leaves silent
+     - drop maps of both levels and rails on the power virus from the same run, the hot spots
+       and their causes, the toggle rates in its activity, and the input ports that an earlier
+       activity left silent
+   * - ``release.rst``
+     - Release 1.0: the scan clock's balance across the trees, the muxes kept in place, vias
+       extracted as sign-off does, the ECO's limits at the slow corner, the bench's input
+       drive for the activity count, and the whole sign-off run of the release

@@ -1,14 +1,21 @@
 Tests on the final netlists
 ===========================
 
-The netlists under test are the ones that the finish stage writes for each level. They come
-from the final layouts in the Runs table, the lane's at commit b815068 and the top's at commit
-e96e249. The checks ran on commit ea65461 with the memory BIST check added. Every run is a
-zero-delay, four-state simulation with the kit's cell and SRAM models, with specify blocks off,
-seed 1 and four simulator threads. Each make target below was called with ``-o`` on both
-levels' ``finish.odb``, so that no layout stage could run again. Each check also runs its
-case, which must fail. A crash, a time-out or a missing verdict line fails a check. The wall
-times are the judges' own figures, from the prepare step to the verdict, on one run each.
+The netlists under test are the ones that the finish stage writes for each level in the
+release run (commit be2efaf), a ``make signoff SIGNOFF_FLAGS=--record`` on an empty build.
+That run lays out both levels, signs them off and then calls ``scan-shift``, ``reset-x`` and
+``bist-netlist`` in turn, so every figure below comes from its log and from its outputs under
+``build/simchk``. Both levels passed sign-off (28 and 30 checks), and every check of the
+project passed, flat timing included. Nothing was simulated again for this record.
+
+The lane's netlist is the same file as in the candidate run of commit 34d9f47. The top was
+laid out again with a hold margin of 0.15 ns on the command group's pins. Every count and
+verdict below equals that run's, and only the wall times differ.
+
+Every run is a zero-delay, four-state simulation with the kit's cell and SRAM models, with
+specify blocks off, seed 1, four simulator threads and a time-out of 900 s. Each check also
+runs its case, which must fail. A crash, a time-out or a missing verdict line fails a check.
+The wall times are the judges' own figures, from the prepare step to the verdict.
 
 Memory BIST
 -----------
@@ -38,32 +45,34 @@ bench alone. The first sessions are summed up in ``srams.txt`` beside the log.
      - 5139
      - 15 of 15
      - pass
-     - 4 s
+     - 3 s
    * - ``bist-netlist-tch_top``
      - top and lane netlists
      - 5139
      - 15 of 15
      - pass
-     - 6 s
+     - 3 s
    * - ``bist-netlist-case``
      - top netlist with the request log's ``A_BIST_WEN`` tied low
      - 5139
      - 14 of 15
      - fail, as required
-     - 5 s
-   * - none (reference)
+     - 3 s
+   * - sign-off bench check (reference)
      - RTL
      - 5139
-     - 15 of 15
+     - not watched
      - pass
-     - 1 s
+     - 0.7 s
 
-``bist_cycles`` is the bench's own figure. Each run simulates 11,418 ``clk_core`` cycles, and
-the whole ``make bist-netlist`` took 17 s. The reference row is one run of the same bench and
-monitor on the RTL, outside make, with the simulator's command line of the check.
+``bist_cycles`` is the bench's own figure. Each run simulates 11,418 ``clk_core`` cycles. The
+reference row is the ``+test=bist`` run of the same seed in sign-off's own bench check of the
+top, which binds no monitor, and its wall time is the simulator's own figure. The
+``bist_traffic`` test of that check gave 5140. The three targets' files under
+``build/simchk/bist`` span 11 s from the first to the last.
 
-The monitor gave the same counts in both netlist runs and on the RTL. Cycles are counted from
-the first to the last BIST access of the session.
+The monitor gave the same counts in both netlist runs. Cycles are counted from the first to
+the last BIST access of the session.
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +120,11 @@ the first to the last BIST access of the session.
      - 256 of 256
      - 2560
 
+In the second session, cut by the core reset, the monitor saw every word of every SRAM written
+and read again. The response banks and address maps took 1095 writes each, and the bench
+reports 317 of the 368 words that it reads back after the cut as all ones, in both netlist runs
+and in the reference.
+
 The case ``tests/cases/bist_request_log_no_write.txt`` edits a copy of the top's netlist. Both
 the bench and the monitor fail on it, and the judge requires both:
 
@@ -120,13 +134,16 @@ the bench and the monitor fail on it, and the judge requires both:
    BENCH FAIL (1 errors)
    u_req_log.u_sram.u_macro: writes 0 (not 1280), written 0 (not 256)
 
-The same fault on the RTL, with the macro's ``A_BIST_WEN`` forced low in one extra run outside
-make, passes the bench. ``mbist_fail`` stays low and ``MBIST`` reads 0x001. The request log's
-read data are unknown in 6884 clock cycles with ``A_BIST_EN`` high, the March C- compare takes
-an unknown mismatch as no fail, and the bench's read-back of the words after BIST does not
-flag them either. On the netlist the unknown data reach the fail flag and the bench fails. The
-monitor's count of writes is the part of the check that does not depend on how unknown values
-resolve.
+The monitor still counts 1280 reads of the request log in that run, over 2304 cycles.
+
+The March C- compare has a weakness with unknown read data. The same fault on the RTL, with
+the macro's ``A_BIST_WEN`` forced low, passed the bench in one extra run outside make at commit
+ea65461. ``mbist_fail`` stayed low and ``MBIST`` read 0x001. The request log's read data were
+unknown in 6884 clock cycles with ``A_BIST_EN`` high, the compare takes an unknown mismatch as
+no fail, and the bench's read-back of the words after BIST does not flag them either. On the
+netlist the unknown data reach the fail flag and the bench fails, as the case above shows
+again at commit be2efaf. The monitor's count of writes is the part of the check that does not
+depend on how unknown values resolve.
 
 Scan shift
 ----------
@@ -136,8 +153,8 @@ then shifts a 128-bit pattern through it at 40 ns a cycle, checking ``scan_out``
 The expected lengths are read from the chain report in each level's place log (``scan: chain N
 has M flops``), and the measured length is the cycle at which the pattern's first one comes
 out. In the top's run the lanes' chains pass through the four lane instances, so the top's
-netlist carries 20 chains, as the integration notes give under Clocks, resets and test. Every measured length equals the
-reported one.
+netlist carries 20 chains, as the integration notes give under Clocks, resets and test. Every
+measured length equals the reported one.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +176,7 @@ reported one.
      - as in the lane
      - 1608
      - 0
-     - 7 s
+     - 5 s
    * - ``scan-shift-tch_top``
      - 16 to 19, in the top
      - 1478, 1480, 1479, 1480
@@ -167,14 +184,15 @@ reported one.
      - 0
      - (same run)
    * - ``scan-shift-case``
-     - lane chain 1, a write pointer flop's ``SCD`` left open
+     - lane chain 1, the ``SCD`` of write pointer flop ``u_fifo_ctrl.u_wptr.wptr[2]`` left open
      - 1413
      - 1542
      - 1542 on chain 1
      - 1 s, fails as required
 
-The 20 chains hold 28,529 flops, 5653 in each lane and 5917 in the top. The whole ``make
-scan-shift`` took 9 s.
+The 20 chains hold 28,529 flops, 5653 in each lane and 5917 in the top, which matches the
+register counts of both sign-off runs. The files of ``make scan-shift`` under
+``build/simchk/scan`` span 7 s.
 
 Reset to known outputs
 ----------------------
@@ -197,7 +215,7 @@ low. Each level also runs on its RTL, which gives the same count of checks.
      - lane netlist
      - 6150
      - 0
-     - 1 s
+     - 0 s
    * - ``reset-x-tch_lane``
      - lane RTL
      - 6150
@@ -207,7 +225,7 @@ low. Each level also runs on its RTL, which gives the same count of checks.
      - top and lane netlists
      - 75,645
      - 0
-     - 2 s
+     - 1 s
    * - ``reset-x-tch_top``
      - RTL
      - 75,645
@@ -219,7 +237,7 @@ low. Each level also runs on its RTL, which gives the same count of checks.
      - 2404 (``lane_irq`` of all four lanes)
      - 1 s, fails as required
 
-The whole ``make reset-x`` took 6 s.
+The files of ``make reset-x`` under ``build/simchk/reset`` span 4 s.
 
 Not run
 -------
@@ -229,7 +247,8 @@ Not run
 * Only the ``bist`` test of the bench ran on the netlists. ``bist_traffic`` and the other ten
   tests were not run there, and no seed other than 1 was run.
 * The lane has no BIST run of its own, because the top starts the lanes' BIST engines.
+* The monitor was not bound to an RTL run of commit be2efaf, and the RTL run with
+  ``A_BIST_WEN`` forced low was not repeated at that commit.
 * Scan was shifted only. No capture cycle and no test pattern was simulated.
 * The reset check ran in functional mode only, with ``scan_mode`` and ``mbist_en`` low.
-* The netlists of the ECO stage (``SIMCHK_STAGE=eco``) and the whole ``make signoff``, which
-  now includes ``bist-netlist``, were not run.
+* The netlists of the ECO stage (``SIMCHK_STAGE=eco``) were not simulated in this run.
