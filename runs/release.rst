@@ -171,6 +171,108 @@ Release run
      - -
      - ``clk_core`` 0.036 / 0.013 ns, ``rx_clk`` 0.033 / 0.014 ns
 
+The three worst paths of each mode in flat timing, by the level and unit (or port) where they
+start and end (``build/physchk/flat/*.worst.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Check
+     - Slack (ns)
+     - From
+     - To
+   * - ``func``
+     - setup, slow
+     - +0.147
+     - ``u_lane3/u_drive``
+     - ``scan_out[15]``
+   * - ``func``
+     - setup, slow
+     - +0.156
+     - ``u_lane1/u_drive``
+     - ``scan_out[7]``
+   * - ``func``
+     - setup, slow
+     - +0.173
+     - ``u_lane2/u_drive``
+     - ``scan_out[11]``
+   * - ``func``
+     - hold, fast
+     - +0.054
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``func``
+     - hold, fast
+     - +0.080
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``func``
+     - hold, fast
+     - +0.085
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``mbist``
+     - setup, slow
+     - +0.147
+     - ``u_lane3/u_drive``
+     - ``scan_out[15]``
+   * - ``mbist``
+     - setup, slow
+     - +0.156
+     - ``u_lane1/u_drive``
+     - ``scan_out[7]``
+   * - ``mbist``
+     - setup, slow
+     - +0.173
+     - ``u_lane2/u_drive``
+     - ``scan_out[11]``
+   * - ``mbist``
+     - hold, fast
+     - +0.054
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``mbist``
+     - hold, fast
+     - +0.080
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``mbist``
+     - hold, fast
+     - +0.085
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``shift``
+     - setup, slow
+     - +16.944
+     - ``u_lane3/scan_lockup_latch_7``
+     - ``u_lane3/u_drive``
+   * - ``shift``
+     - setup, slow
+     - +16.951
+     - ``u_lane2/scan_lockup_latch_7``
+     - ``u_lane2/u_drive``
+   * - ``shift``
+     - setup, slow
+     - +16.964
+     - ``u_lane0/scan_lockup_latch_7``
+     - ``u_lane0/u_drive``
+   * - ``shift``
+     - hold, fast
+     - +0.054
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``shift``
+     - hold, fast
+     - +0.080
+     - ``u_tbl_load``
+     - ``u_addr_map``
+   * - ``shift``
+     - hold, fast
+     - +0.083
+     - ``pe_rx2_data[21]``
+     - ``u_lane2/sample[21]$_DFF_PN0_``
+
 The project's checks of the same run passed: utilization, channels, drop at the SRAM pins, metal
 area at the lanes' edges, the floorplan check, the taps check, the scan shift of the 20 chains,
 the four-state reset check and memory BIST on the final netlists, and each check's failing case.

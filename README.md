@@ -40,6 +40,16 @@ below come from that run (`runs/signoff.csv`, `runs/release.rst`).
 | Cells | about 24,000 / 28,000 (124,000 placed) | 16,959 synthesized, 25,337 placed | 21,672 synthesized, 36,378 placed | sign-off `size`, `placement` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 20, the largest whose outline at 62% fits 7.0 mm2 | | specification |
 
+Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
+with the levels added, 1.5% at every SRAM supply pin):
+
+| Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
+|---|---|---|---|---|
+| Lane `tch_lane` alone | 0.067% | 0.084% | 0.067% | 0.084% |
+| Top `tch_top` alone | 0.573% | 0.717% | 0.544% | 0.681% |
+| Top and lane added | 0.640% | 0.800% | 0.612% | 0.765% |
+| Worst SRAM supply pin, levels added | 0.541% | 0.677% | 0.500% | 0.625% |
+
 The drop maps of both levels and rails, the hot spots and the power virus's toggle rates are in
 `runs/ir_power_virus.rst`; no spot stands far enough above its surroundings to need a local fix.
 The hand-off views are written by `make views` (see `doc/integration.rst`).
