@@ -68,10 +68,10 @@ set scan_twin {
 # die aspect; the lanes and the port band make its height. The column's
 # area is the top's rows at the target utilization, its SRAMs and their
 # keep-outs, which the top's floorplan derives; the lanes' plan takes this
-# estimate of it.
+# estimate of it (the column at 62% times the lane height, FIFO_DEPTH 16).
 set die_aspect 2.5
 set die_area_max 7.0e6
-set column_area 1.065e6
+set column_area 1.11e6
 set lane_channel 20.16
 set edge_strip 23.04
 set south_band 15.12
@@ -79,12 +79,13 @@ set top_margin_x [expr {8 * $site_width}]
 set top_margin_y $row_height
 set lane_margin_x [expr {4 * $site_width}]
 set lane_margin_y $row_height
-# the growth is the cell area after the clock tree and its repair over the
-# scan netlist's, measured on each level; the top's long wires take more
-# buffers
+# the growth is the finished cell area over the scan netlist's, measured on
+# each level at FIFO_DEPTH 16 (lane 1.20, top 1.32). The top's figure also
+# covers the rows that its floorplan's estimate of the SRAM keep-outs leaves
+# out: at 1.27 the top finished at 66.1% of its free rows.
 switch $level {
   tch_lane {
-    set area_growth 1.18
+    set area_growth 1.20
     set north_band 10.0
     set bank_channel 50.0
     set south_pin_pitch 4.32
@@ -96,7 +97,7 @@ switch $level {
     set place_density 0.60
   }
   tch_top {
-    set area_growth 1.27
+    set area_growth 1.35
     set row_gap 2.0
     set sram_gap 20.16
     set north_pin_gap 20.0

@@ -32,7 +32,7 @@ expect_fail flat_timing "FAIL flat/func/fast/hold" \
 expect_fail lane_edge_area "FAIL lane_edge_area: Metal3 polygon of 0.133 um2" \
   python3 scripts/lane_edge_area.py --case $cases/lane_edge_area_small.txt
 
-expect_fail check_taps "FAIL VDD: source \['TopMetal2', 2090.0, 1629.78\]" \
+expect_fail check_taps "FAIL VDD: source \['TopMetal2', 2016.56, 1569.78\]" \
   python3 scripts/check_taps.py $cases/check_taps_moved.toml signoff/tch_top.toml
 
 expect_fail skew "FAIL skew $cases/check_skew_spread.tsv: 0.850 ns" \
