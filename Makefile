@@ -115,6 +115,9 @@ build/%/place.def: build/%/place.odb
 build/%/route.def: build/%/route.odb
 	@test $@ -nt $< || $(call write_def,$<,$@)
 
+build/%/eco.def: build/%/eco.odb
+	@test $@ -nt $< || $(call write_def,$<,$@)
+
 KLAYOUT ?= klayout
 build/%/final.gds: build/%/finish.def
 	$(KLAYOUT) -zz -r scripts/merge_gds.py -rd level=$* -rd def=$< -rd gds=$@
@@ -460,17 +463,20 @@ check-taps: build/tch_top/floorplan.odb
 # targets; the case's settings must make it fail
 .PHONY: check-floorplan check-floorplan-case $(LEVELS:%=check-floorplan-%)
 define check_floorplan_rules
-check-floorplan-$(1): build/$(1)/route.def
+check-floorplan-$(1): build/$(1)/eco.def
 	LEVEL=$(1) DEF=$$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
 	  || { cat build/$(1)/check_floorplan.log; exit 1; }
 	@grep -E '^(OPEN|FAIL)|^check_floorplan' build/$(1)/check_floorplan.log
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_floorplan_rules,$(level))))
 
-check-floorplan-case: build/tch_top/route.def
+check-floorplan-case: build/tch_top/eco.def
 	! LEVEL=tch_top DEF=$< SETTINGS=tests/cases/check_floorplan_wide_channel.tcl \
 	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/tch_top/check_floorplan_case.log 2>&1
 	grep -q settings_channel build/tch_top/check_floorplan_case.log
-	@echo "check_floorplan: the wide-channel case fails as it must"
+	! LEVEL=tch_lane DEF=tests/cases/check_utilization_edge.def \
+	  openroad -exit -no_splash scripts/check_floorplan.tcl > build/tch_lane/check_floorplan_case.log 2>&1
+	grep -q 'FAIL utilization: 63.8%' build/tch_lane/check_floorplan_case.log
+	@echo "check_floorplan: the wide-channel and the 63.8% cases fail as they must"
 
 check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case

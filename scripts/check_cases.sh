@@ -42,6 +42,10 @@ expect_fail utilization "FAIL utilization: 91.2%" \
   python3 scripts/utilization.py $cases/check_utilization_crowded.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
+expect_fail utilization_band "FAIL utilization: 63.8%" \
+  python3 scripts/utilization.py $cases/check_utilization_edge.def \
+  --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
 expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
   python3 scripts/channels.py $cases/check_channels_wide.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef

@@ -1,5 +1,5 @@
 # holds a placed or routed level to the floorplan and scan targets.
-# LEVEL=tch_lane DEF=build/tch_lane/route.def openroad -exit scripts/check_floorplan.tcl
+# LEVEL=tch_lane DEF=build/tch_lane/eco.def openroad -exit scripts/check_floorplan.tcl
 # it reads only LEF and DEF, so any OpenROAD-based tool can run it. The exit
 # status is 1 on any failed item and on anything that cannot be checked.
 
@@ -10,7 +10,7 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # targets
 set utilization_target 62.0
-set utilization_tolerance 5.0
+set utilization_tolerance 1.0
 set macro_halo 40.0
 set channel_max 30.0
 set die_area_max 7.0

@@ -17,7 +17,7 @@ import sys
 from lefdef import ReadError, clip, placed_box, read_def, read_lef, union_area
 
 TARGET_PCT = 62.0
-TOLERANCE_PCT = 5.0
+TOLERANCE_PCT = 1.0
 
 
 def utilization(design, macros, sites):
