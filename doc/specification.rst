@@ -52,10 +52,13 @@ Lane partition
    * - ``lane_bist``
      - March C- on the BIST ports of the three lane SRAMs.
 
-``FIFO_DEPTH`` is 20. It is the largest even depth within its range of 6 to 20 whose outline
-fits 7.0 mm2 at 62% utilization in each level, and at 20 the die is 6.954 mm2 (see the
-floorplan results). The depth sets the DUT clock wander that the FIFOs absorb, which the
-interface document derives (Cloudy-TCH interface, Alignment FIFOs).
+``FIFO_DEPTH`` is 16. The design is sized by its cell count, and the depth is the parameter
+that sets it: ``FIFO_DEPTH`` is the even value within the range that the fill limits allow (14
+to 20) whose placed cell count of the whole design, four lanes and the top's own cells after
+the clock trees and repair, comes nearest the requirements' estimate of 124,000. The counts
+measured at 14 and 16 are given with the floorplan results. The depth sets the DUT clock
+wander that the FIFOs absorb, 4 DUT cycles at 16, which the interface document derives
+(Cloudy-TCH interface, Alignment FIFOs).
 
 Top
 ~~~
@@ -192,7 +195,7 @@ so the first fill is the target minus one to the target plus one, and no decisio
 the first two cycles. A fast DUT can add one more entry in that time, so the fill reaches the
 target plus two, which is ``FIFO_DEPTH-6`` at the highest target. A start at the synchronized
 pointer minus the target would reach the target plus three and overflow at the highest target,
-12 at ``FIFO_DEPTH`` = 20.
+8 at ``FIFO_DEPTH`` = 16.
 
 Rate correction
 ~~~~~~~~~~~~~~~
@@ -234,7 +237,7 @@ extra entries per core cycle. It needs one idle entry in ``M`` entries with ``M+
 
 The workload's one idle entry in 32 covers a DUT up to ``rx_clk`` at 7.619 ns (35 entries in 34
 core cycles), which includes the timing period. A DUT slower than the core is corrected by holds
-at idle entries in the same way, up to one missing entry in ``M+2`` cycles, at fill targets 6 to 12,
+at idle entries in the same way, up to one missing entry in ``M+2`` cycles, at fill targets 6 to 8,
 or 5 with zero offsets. One idle entry in 32 covers a slow DUT up to ``rx_clk`` at 8.081 ns (33
 entries in 34 cycles). The reasons for the fill targets are given in the interface document
 (Cloudy-TCH interface, Alignment FIFOs).
@@ -361,7 +364,7 @@ Utilization is the standard-cell area over the free rows of a level's own area: 
 rows, which stop at the lanes, the SRAMs and a row's gap around them, less the hard placement
 blockages over them, which are the SRAMs' keep-outs. The port band, the edge strips and the
 channels between the lanes count as rows. Fill and decap cells are not counted; antenna diodes,
-ties and clock and repair buffers are. The target is 62%, held within 5 points. The floorplan
+ties and clock and repair buffers are. The target is 62%, held within 1 point. The floorplan
 scripts, the floorplan check and the utilization check use this one measure.
 
 .. list-table::
