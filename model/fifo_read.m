@@ -1,5 +1,5 @@
 const
-  DEPTH : 20;
+  DEPTH : 16;
   FILL_MIN : 2;
   FILL_MAX : DEPTH - 6;
   TARGET : 6;

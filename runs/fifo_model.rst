@@ -40,3 +40,16 @@ entry in 32 covers 2.9%.
 The full table after the fix gave 27 of 27 expected results. The idle density was checked at
 N = 8 only; the figure for 32 is scaled from it. A DUT 3.0% fast would need one idle entry in
 31, and this is listed as open.
+
+The runs were redone at ``FIFO_DEPTH`` 16 (from 20 at commit f762c7c): the 32 runs of the
+model table, 32 of 32 expected results, 947 s of model time and about seventeen minutes in
+all, one run at a time on four threads. The highest fill target is now 8 and ``FILL_MAX`` 10. The
+runs at target 8 take ``WL`` 8 instead of the ``WL`` 4 that target 12 needed:
+``fifo_fast_target8`` held with 2,065,686 states in 134.8 s and ``fifo_slow_target8`` with
+1,299,544 states in 76.1 s (at depth 20, ``fifo_fast_target12_wl4`` 1,864,948 states in 97.4 s
+and ``fifo_slow_target12_wl4`` 1,188,816 in 54.2 s). ``fifo_slow_target8_band`` holds with
+``FILL_MIN`` 6. ``fifo_fast_target9`` and ``fifo_fast_target8_start_at_target`` reach a fill
+of 11, and in ``fifo_lane_threshold`` the lane fill reaches 13 (``FIFO_DEPTH-3``) with the
+command group at 10, which a lane threshold of 12 flags. The holding runs at targets 3 to 6
+keep their state counts. ``fifo_idle_one_in_n`` at target 6, run once outside the table,
+left the range at 11 after 158 cycles (2,963,116 states in 178.4 s).
