@@ -354,8 +354,10 @@ The outlines follow from the placed area after the clock tree and repair, at 62%
 in each level. The lane's core holds its cells at the target beside its SRAMs and the rows that
 their keep-outs take, and its width solves the die plan: four lanes, their channels, the edge
 strips and the column side by side at the die aspect. The top's floorplan then sizes the column
-so that the top's cells take 62% of its free rows. ``FIFO_DEPTH`` is the largest even value
-within 6 to 20 whose outline at 62% in each level fits 7.0 mm2, which is 20.
+so that the top's cells take 62% of its free rows. The growth from the scan netlist's cell
+area to the finished one was measured on each level at ``FIFO_DEPTH`` 16: 1.20 in the lane,
+and in the top 1.32, taken as 1.35 because the column's free rows come out below the
+floorplan's estimate of them.
 
 Floorplan results
 ~~~~~~~~~~~~~~~~~
@@ -373,17 +375,17 @@ scripts, the floorplan check and the utilization check use this one measure.
    * - Item
      - Figure
    * - Lane core, die
-     - 843.36 x 1625.40 um, 847.20 x 1632.96 um
+     - 812.16 x 1591.38 um, 816.00 x 1598.94 um
    * - Lane utilization (finished layout)
-     - 62.6% (566,338 um2 of standard cells in 905,082 um2 of free rows)
+     - 61.7% (509,877 um2 of standard cells in 826,739 um2 of free rows)
    * - Die
-     - 4200.00 x 1655.64 um, 6.954 mm2, 2.54:1
+     - 4053.12 x 1621.62 um, 6.573 mm2, 2.50:1
    * - Command column, lane channels, edge strips, port band
-     - 717.12 um, 20.16 um, 23.04 um, 15.12 um
+     - 695.04 um, 20.16 um, 23.04 um, 15.12 um
    * - Top utilization (finished layout)
-     - 64.6% (688,743 um2 of standard cells in 1,065,671 um2 of free rows)
-   * - Worst track cut at placement
-     - 29.6% over a lane, 44.5% across the die (limit 70%)
+     - 62.2% (623,348 um2 of standard cells in 1,001,501 um2 of free rows)
+   * - Worst track cut (floorplan check)
+     - 36.2% over a lane, 45.6% across the die (limit 70%)
 
 Three floorplans were tried before this one (runs record "Column floorplan"). With the banks
 stacked as before in a lane 806 um wide, the read data of the upper bank had 11 um beside the
@@ -397,17 +399,43 @@ short). Turned banks routed with 35 tracks of overflow and no edge short.
 
    * - Level
      - Cells planned (requirements)
-     - Cells as synthesized at ``FIFO_DEPTH`` 20
+     - Synthesized at ``FIFO_DEPTH`` 16
    * - ``tch_lane``, each of four
      - 24,000
-     - 16,959 (25,341 placed)
+     - 15,499
    * - ``tch_top``, own cells
      - 28,000
-     - 21,672 (36,088 placed)
+     - 19,488
 
-The requirements estimate about 124,000 cells as placed. The synthesized counts above leave out
-the buffers and ties that synthesis inserts; the layout adds the clock trees, repair buffers and
-antenna diodes.
+The requirements estimate about 124,000 cells as placed. A placed count is every standard cell
+of a level's layout but fill and decap, so it includes the clock trees, repair buffers, ties
+and antenna diodes that synthesis does not insert. Both depths that lie nearest the estimate
+were laid out through the finished layout (runs record "Release 1.1"). The measurement runs
+used the outlines of the earlier growth factors (lane 1.18, top 1.27), and the release layout
+those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Lane, after the tree / finished
+     - Top's own, after the tree / finished
+     - Whole design, after the tree / finished
+   * - ``FIFO_DEPTH`` 14, measurement run
+     - 20,822 / 21,552
+     - 28,383 / 31,289
+     - 111,671 / 117,497
+   * - ``FIFO_DEPTH`` 16, measurement run
+     - 21,964 / 23,106
+     - 30,307 / 32,792
+     - 118,163 / 125,216
+   * - ``FIFO_DEPTH`` 16, release layout
+     - 22,039 / 22,996
+     - 29,949 / 32,832
+     - 118,105 / 124,816
+
+Depth 16 is nearer 124,000 than 14 at either stage, and the depths above it only add cells,
+so ``FIFO_DEPTH`` is 16.
 
 Power grid
 ----------
@@ -421,7 +449,12 @@ along the rows, so the TopMetal1 straps cross them and reach down to them direct
 has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal TopMetal2 straps
 20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at
 five TopMetal2 taps: on the north edge at one sixth, one half and five sixths of the width,
-and on the south edge at one quarter and three quarters.
+and on the south edge at one quarter and three quarters. The lane's keep-out cuts the column's
+last TopMetal1 VDD strap before lane 2, so one more VDD strap of the same width stands between
+the column's last VSS strap and lane 2, over the 600 um band of the vector pins below the SRAM
+stack.
+It feeds the rows of the vector pipeline's last stage, the ``vec_out`` drivers and the lane bus
+buffers from both sides.
 
 The requirements' limits are 2% per rail and 1.5% at every SRAM supply pin at 1.25 times the
 workload power. Static drop scales with current, so at the workload power the limits are

@@ -37,6 +37,74 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# local VDD strap at the column's east edge
+# the lane keep-out cuts the column's last TopMetal1 VDD strap, so the rows
+# of its east-most 20 um take VDD from one side only. The vector pipeline's
+# last stage and the vec_out drivers stand there, and in the run of 40fea28
+# they dropped 0.11% below their surroundings on VDD. A strap of the same
+# width stands midway between the last VSS strap and the lane, over the band
+# of the vector pins, with the via stacks of its western neighbour copied
+# along. Run down to the lanes' south edge, it moved the repair buffers of
+# the vector bus into one row there, which then stood 0.13% above its
+# surroundings on VSS.
+set strap_y1 [expr {$stack_ly - $vec_pin_span}]
+set strap_y2 $stack_ly
+set strap_width_tm1 2.6
+set vdd_net [$block findNet VDD]
+set vss_x {}
+set vdd_x {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      if {[microns [expr {[$box yMax] - [$box yMin]}]] < $strap_y2 - $strap_y1} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$x < $column_lx || $x > $column_ux} {
+        continue
+      }
+      lappend [string tolower $net_name]_x $x
+    }
+  }
+}
+set last_vdd [tcl::mathfunc::max {*}$vdd_x]
+set last_vss [tcl::mathfunc::max {*}$vss_x]
+if {$last_vss < $last_vdd} {
+  error "no VSS strap east of the column's last VDD strap at $last_vdd um"
+}
+set strap_x [snap [expr {($last_vss + $strap_width_tm1 / 2 + $column_ux - $lane_gap) / 2}] 0.01]
+set shift [expr {round(($strap_x - $last_vdd) * $dbu)}]
+set copied 0
+foreach swire [$vdd_net getSWires] {
+  foreach box [$swire getWires] {
+    if {![$box isVia]} {
+      continue
+    }
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($x - $last_vdd) > 0.01 || $y < $strap_y1 || $y > $strap_y2} {
+      continue
+    }
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+      set via [$box getBlockVia]
+    }
+    set origin [$box getViaXY]
+    odb::dbSBox_create $swire $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
+    incr copied
+  }
+}
+set swire [lindex [$vdd_net getSWires] 0]
+set layer [[ord::get_db_tech] findLayer TopMetal1]
+odb::dbSBox_create $swire $layer [expr {round(($strap_x - $strap_width_tm1 / 2) * $dbu)}] \
+  [expr {round($strap_y1 * $dbu)}] [expr {round(($strap_x + $strap_width_tm1 / 2) * $dbu)}] \
+  [expr {round($strap_y2 * $dbu)}] STRIPE
+puts [format "pdn: local VDD strap at x = %.2f um from %.2f to %.2f um, %d vias copied from the strap at %.2f um" \
+  $strap_x $strap_y1 $strap_y2 $copied $last_vdd]
+
 # supply taps
 # each rail is fed at five TopMetal2 points: on the outermost full-width
 # strap of its net at the north edge at 1/6, 1/2 and 5/6 of the width, and
