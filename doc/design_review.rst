@@ -89,7 +89,9 @@ First review
      - Outlines derived from the area after the clock tree. ``FIFO_DEPTH`` lowered within 6 to 20
        if the outline does not fit.
      - The first synthesis cell table and the placed area table in the floorplan section of the
-       specification, and the utilization script.
+       specification, and the utilization script. With the column floorplan the die at
+       ``FIFO_DEPTH`` 16 is 6.573 mm2 (Release 1.1, ``make check-floorplan``), and the depth is
+       now set by the placed cell count.
    * - R11
      - The command column could not hold a 512x32 macro with its halos.
      - high

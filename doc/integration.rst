@@ -6,8 +6,9 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``signoff/pending``.
 
-The figures in these notes come from the release run (commit be2efaf), in which both levels
-were laid out from an empty build and signed off by one ``make signoff SIGNOFF_FLAGS=--record``.
+The figures in these notes come from the release run of Release 1.1 (commit 667f937), in
+which both levels were laid out from an empty build and signed off by one ``make signoff
+SIGNOFF_FLAGS=--record``.
 Both sign-off runs passed (28 checks for the lane and 30 for the top), and flat timing through
 the hierarchy passed every mode and corner.
 
@@ -20,7 +21,7 @@ files that the layout flow writes under ``build/<level>/``, and the parasitics a
 sign-off's own extraction, so ``make views`` runs after ``make signoff``. The constraints of
 each mode and the pin order are written from the finished database by ``make views`` itself.
 The target fails when any file of the table is missing or empty. On the release run's layouts
-it wrote the 26 files of both levels in 50 s with two layout threads (``FLOW_THREADS=2``).
+it wrote the 26 files of both levels in 51 s with two layout threads (``FLOW_THREADS=2``).
 
 .. list-table::
    :header-rows: 1
@@ -81,10 +82,10 @@ The corners are those of the kit's libraries.
 Outline and pins
 ----------------
 
-The die is 4200.00 x 1655.64 um (6.954 mm2, 2.54:1), as the top's finished DEF of the release
+The die is 4053.12 x 1621.62 um (6.573 mm2, 2.50:1), as the top's finished DEF of the release
 run gives it. The four lanes stand in a row along the south edge, each
-847.20 x 1632.96 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the 717.12 um command column between lanes 1 and 2, which holds the three top SRAMs at its
+816.00 x 1598.94 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 695.04 um command column between lanes 1 and 2, which holds the three top SRAMs at its
 north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
 so the bit order of ``pe_rx{k}_*`` and ``pe_tx{k}_*`` along the south edge runs east to west
 under lanes 2 and 3.
@@ -156,11 +157,11 @@ rail at the north or south edge. The power-grid script writes the coordinates to
      - ``VDD`` strap, y (um)
      - ``VSS`` strap, y (um)
    * - North
-     - 700.00, 2100.00, 3500.00 (1/6, 1/2, 5/6 of the width)
-     - 1629.78
+     - 675.52, 2026.56, 3377.60 (1/6, 1/2, 5/6 of the width)
+     - 1569.78
      - 1599.78
    * - South
-     - 1050.00, 3150.00 (1/4, 3/4 of the width)
+     - 1013.28, 3039.84 (1/4, 3/4 of the width)
      - 69.78
      - 39.78
 
@@ -168,8 +169,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 366.1 mW at 1.20 V, the four lanes included at the 69.39 mW of the lane's own
-run, which is 305 mA through the five taps of each rail. The run reports the current of each
+The block drew 342.8 mW at 1.20 V, the four lanes included at the 64.67 mW of the lane's own
+run, which is 286 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -181,16 +182,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 6.88 mV (0.573%)
-     - 0.805 mV (0.067%)
+     - 6.75 mV (0.563%)
+     - 0.741 mV (0.062%)
      - 1.6%
    * - ``VSS``
-     - 6.53 mV (0.544%)
-     - 0.809 mV (0.067%)
+     - 6.32 mV (0.527%)
+     - 0.807 mV (0.067%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VDD!`` of the fail log's SRAM in ``u_lane3`` at 0.541%, against 1.2%.
+``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.493%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -221,11 +222,11 @@ release run's flat timing the scan clock's slew at the muxes' scan inputs was as
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.0360
-     - 0.0132
+     - 0.0306
+     - 0.0125
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.0325
-     - 0.0142
+     - 0.0360
+     - 0.0154
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -244,18 +245,18 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 2.910 / 1.823 / 1.211
-     - 1.546 / 0.950 / 0.612
+     - 2.909 / 1.832 / 1.216
+     - 1.468 / 0.903 / 0.582
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.510 / 1.556 / 1.020
-     - 1.442 / 0.899 / 0.589
+     - 2.853 / 1.775 / 1.163
+     - 1.432 / 0.891 / 0.586
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.414 / 2.148 / 1.446
-     - 1.490 / 0.922 / 0.600
+     - 3.318 / 2.072 / 1.371
+     - 1.450 / 0.897 / 0.584
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
@@ -263,15 +264,15 @@ launched on ``rx_clk``, would reach the core-side flops early. After the trees a
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
 lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
 to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.092 ns
+against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.147 ns
 ahead of the ``clk_core`` pins before balancing, and three buffers ahead of the ``rx_clk`` mux
-set them 0.210 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+set them 0.154 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
 
-   scan balance: rx_clk pins -0.092 ns after clk_core pins
-   scan balance: 3 buffers, rx_clk pins +0.210 ns after clk_core pins
+   scan balance: rx_clk pins -0.147 ns after clk_core pins
+   scan balance: 3 buffers, rx_clk pins +0.154 ns after clk_core pins
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 314,226 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 290,062 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -283,30 +284,30 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.147
-     - 0.214
+     - 0.062
+     - 0.261
    * - ``func``, ``mbist``
      - fast
-     - 2.467
-     - 0.054
+     - 2.396
+     - 0.084
    * - ``shift``
      - slow
-     - 16.944
-     - 0.214
+     - 17.623
+     - 0.261
    * - ``shift``
      - fast
-     - 18.584
-     - 0.054
+     - 18.908
+     - 0.084
 
-No path missed in any mode or corner. The command group's pins (``pe_cmd_data`` and
+No path missed in any mode or corner. The worst setup path runs from the vector pipeline's
+last stage to ``vec_out[25]``, and the worst hold paths of ``func`` and ``shift`` at the fast
+corner lie inside the lanes' ``u_drive``. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
-out, as it does the flow's other hold margins, and no command group input is among the ten worst
-hold endpoints of ``shift`` at the fast corner. The worst hold path of every mode runs from the
-table-load registers (``u_tbl_load``) into an address map SRAM of the top.
+out, as it does the flow's other hold margins.
 
-The late ``clk_core`` arrival at the 13,021 clock pins of the top and the four lanes (13,006
+The late ``clk_core`` arrival at the 13,016 clock pins of the top and the four lanes (13,001
 registers and the 15 SRAMs) spreads as below in ``func``, and ``mbist`` gives the same. ``make
 skew`` holds the spread over all of them to 0.7 ns at each corner.
 
@@ -318,33 +319,33 @@ skew`` holds the spread over all of them to 0.7 ns at each corner.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``tch_top``
-     - 2,545
-     - 3.012 to 3.147 (0.135)
-     - 1.266 to 1.318 (0.052)
+     - 2,540
+     - 2.998 to 3.119 (0.121)
+     - 1.239 to 1.314 (0.076)
    * - ``u_lane0``
      - 2,619
-     - 2.841 to 3.144 (0.303)
-     - 1.189 to 1.304 (0.114)
+     - 2.882 to 3.053 (0.171)
+     - 1.189 to 1.254 (0.065)
    * - ``u_lane1``
      - 2,619
-     - 2.802 to 3.105 (0.303)
-     - 1.154 to 1.269 (0.114)
+     - 2.851 to 3.021 (0.171)
+     - 1.161 to 1.225 (0.065)
    * - ``u_lane2``
      - 2,619
-     - 2.800 to 3.103 (0.303)
-     - 1.159 to 1.273 (0.114)
+     - 2.848 to 3.019 (0.171)
+     - 1.159 to 1.224 (0.065)
    * - ``u_lane3``
      - 2,619
-     - 2.835 to 3.138 (0.303)
-     - 1.191 to 1.305 (0.114)
+     - 2.880 to 3.051 (0.171)
+     - 1.188 to 1.253 (0.065)
    * - SRAMs, of the above
      - 15
-     - 2.883 to 3.120 (0.237)
-     - 1.173 to 1.291 (0.118)
+     - 2.889 to 3.084 (0.195)
+     - 1.167 to 1.306 (0.139)
    * - All
-     - 13,021
-     - 2.800 to 3.147 (0.348)
-     - 1.154 to 1.318 (0.164)
+     - 13,016
+     - 2.848 to 3.119 (0.272)
+     - 1.159 to 1.314 (0.155)
 
 Test modes
 ----------
@@ -412,7 +413,7 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``tools/``) takes the kit's cell and SRAM models as libraries, ``build/tch_lane/tch_lane.v``,
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on the release
-run's final netlists in 13 s.
+run's final netlists in 12 s.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
@@ -420,7 +421,7 @@ and duty of every net, over the 190.6 us of the run, to
 ``build/signoff/tch_top/activity/activity.tcl``. The power check reads that file with the
 extracted parasitics, and the IR check takes the resulting power. A chip team gets the same
 file with ``signoff run signoff/tch_top.toml --only power,ir --out DIR``, under
-``DIR/activity/``. On the release run's layout, with ``-j 2``, that took 3.5 minutes and wrote
-an activity file identical to the sign-off run's, with the same 366.1 mW and the same drops. A
-dump of all nets of the netlists came to 4.2 GB for the first 22 us of the run, and a waveform
-for the chip's power tools is best taken over a window.
+``DIR/activity/``. On the release run's layout, with ``-j 2``, that took 3.4 minutes and wrote
+an activity file identical to the sign-off run's, with the same 342.8 mW and the same drops. On
+the layout of Release 1.0 a dump of all nets of the netlists came to 4.2 GB for the first 22 us
+of the run, and a waveform for the chip's power tools is best taken over a window.

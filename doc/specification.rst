@@ -383,7 +383,7 @@ scripts, the floorplan check and the utilization check use this one measure.
    * - Command column, lane channels, edge strips, port band
      - 695.04 um, 20.16 um, 23.04 um, 15.12 um
    * - Top utilization (finished layout)
-     - 62.2% (623,348 um2 of standard cells in 1,001,501 um2 of free rows)
+     - 62.3% (623,477 um2 of standard cells in 1,001,501 um2 of free rows)
    * - Worst track cut (floorplan check)
      - 36.2% over a lane, 45.6% across the die (limit 70%)
 
@@ -431,8 +431,8 @@ those above.
      - 118,163 / 125,216
    * - ``FIFO_DEPTH`` 16, release layout
      - 22,039 / 22,996
-     - 29,949 / 32,832
-     - 118,105 / 124,816
+     - 29,985 / 32,889
+     - 118,141 / 124,873
 
 Depth 16 is nearer 124,000 than 14 at either stage, and the depths above it only add cells,
 so ``FIFO_DEPTH`` is 16.

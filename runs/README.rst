@@ -280,6 +280,96 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 702,503
+   * - ``tch_lane``
+     - FIFO_DEPTH 14 measurement, flow of 84f201e at four threads
+     - finish
+     - +0.405
+     - 0
+     - +0.109
+     - 108
+     - 0
+     - 477,316
+   * - ``tch_top``
+     - FIFO_DEPTH 14 measurement, flow of 84f201e at four threads
+     - finish
+     - +0.141
+     - 0
+     - +0.100
+     - 2,117
+     - 0
+     - 590,591
+   * - ``tch_lane``
+     - FIFO_DEPTH 16 measurement, flow of 84f201e at four threads
+     - finish
+     - +0.388
+     - 0
+     - +0.115
+     - 39
+     - 0
+     - 511,659
+   * - ``tch_top``
+     - FIFO_DEPTH 16 measurement, flow of 84f201e at four threads
+     - finish
+     - +0.441
+     - 0
+     - +0.086
+     - 735
+     - 0
+     - 621,710
+   * - ``tch_lane``
+     - commit 40fea28, outlines at 62%
+     - finish
+     - +0.399
+     - 0
+     - +0.103
+     - 44
+     - 0
+     - 509,877
+   * - ``tch_top``
+     - commit 40fea28, outlines at 62%
+     - finish
+     - +0.426
+     - 0
+     - +0.077
+     - 111
+     - 0
+     - 623,348
+   * - ``tch_lane``
+     - sign-off, commit 40fea28, whole run
+     - sign-off
+     - +0.406
+     - 0
+     - +0.092
+     - -
+     - 0 (DRC deck)
+     - 509,877
+   * - ``tch_top``
+     - sign-off, commit 40fea28, whole run
+     - sign-off
+     - +0.423
+     - 0
+     - +0.097
+     - -
+     - 0 (DRC deck)
+     - 623,348
+   * - ``tch_top``
+     - local VDD strap over the vector band (commit 3a3e5dc), power-only sign-off without the lanes
+     - sign-off, layout and timing
+     - +0.329
+     - 0
+     - +0.097
+     - -
+     - -
+     - -
+   * - ``tch_top``
+     - full-height local VDD strap, power-only sign-off without the lanes (not kept)
+     - sign-off, layout and timing
+     - +0.299
+     - 0
+     - +0.091
+     - 41
+     - 0
+     - -
 
 Records
 -------
@@ -315,6 +405,10 @@ Records
      - drop maps of both levels and rails on the power virus from the same run, the hot spots
        and their causes, the toggle rates in its activity, and the input ports that an earlier
        activity left silent
+   * - ``release_1_1.rst``
+     - Release 1.1: ``FIFO_DEPTH`` 16 from the placed cell counts at 14 and 16, the growth factors
+       that put both levels at 62%, the local VDD strap at the column's east edge, and the whole
+       sign-off run of the release
    * - ``release.rst``
      - Release 1.0: the scan clock's balance across the trees, the muxes kept in place, vias
        extracted as sign-off does, the ECO's limits at the slow corner, the bench's input

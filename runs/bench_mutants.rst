@@ -166,3 +166,58 @@ slot mutants answered above and below.
    * - Lines, branches
      - 99.3%, 98.2%
      - 99.3% (1157 of 1165), 98.2% (448 of 456)
+
+At ``FIFO_DEPTH`` 16
+--------------------
+
+The bench is the release's and stays unchanged at depth 16. The run of design, bench, coverage
+and mutants of the top (``signoff run --only lock,design,bench,coverage,mutants``, RTL at depth
+16) and the whole sign-off runs of commit 40fea28 gave the figures below. The top's draw has
+the same survivors as at depth 20 less control survivor 90, which the draw no longer picks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top's draw
+     - Lane's own draw
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - General draw
+     - 28 of 30 (survivors 4 and 18)
+     - 28 of 30 (survivors 5 and 26)
+   * - Control draw
+     - 17 of 20 (survivors 96, 97 and 101)
+     - 15 of 20 (survivors 96, 97, 98, 106 and 108)
+   * - Lines, branches
+     - 99.3%, 98.2%
+     - 98.5%, 97.9%
+
+The lane's own run draws its mutants from the lane's RTL alone, and the top's bench tests the
+lane where it stands. Its survivors were not worked through in this release, because the bench
+is held unchanged while the depth and the outlines change. They are listed as open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Mutant
+   * - 5 (general)
+     - ``lane_fifo_ctrl.sv`` line 119: ``u_fifo_ctrl.error_before`` inverted
+   * - 26 (general)
+     - ``lane_drive.sv`` line 165: ``!slot_valid`` stuck at 0 in the logic of ``u_drive.slot_bank``
+   * - 96 (control)
+     - ``lane_compare.sv`` line 156: ``!capture_restart`` inverted in ``masked && !capture_restart``
+   * - 97 (control)
+     - ``lane_fail_log.sv`` line 59: ``!write`` stuck at 1 in ``read_request && !write``
+   * - 98 (control)
+     - ``lane_drive.sv`` line 179: the scrub read condition stuck at 1
+   * - 106 (control)
+     - ``lane_fifo_ctrl.sv`` line 73: ``u_fifo_ctrl.port_restart`` never reset
+   * - 108 (control)
+     - ``lane_drive.sv`` line 165: ``issue_slot || !slot_valid`` stuck at 0 as the slot row's
+       load condition
+
+Survivors 26 and 108 act on the drive slot, which never fills while the read queue keeps a
+lane busy in the cycle after each request (survivor 96 of the top's draw above).

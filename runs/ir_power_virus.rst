@@ -1,7 +1,189 @@
 Static drop on the power virus
 ==============================
 
-Every figure below comes from the release run (commit be2efaf), a ``make signoff
+Release 1.1
+-----------
+
+Every figure of this section comes from the release run of Release 1.1 (commit 667f937), a
+``make signoff SIGNOFF_FLAGS=--record`` on an empty build, in which both levels passed sign-off
+(28 and 30 checks) and every check of the project passed. Each run's power check read the
+bench's ``+test=workload``, the 20,000-cycle power virus, and found 64.67 mW in the lane and
+342.8 mW in the die with the four lanes, of which 84.1 mW is the top's own. The drop is static,
+fed at the lane's 21 TopMetal1 pin straps and at the top's five TopMetal2 taps a rail.
+``make ir-map`` and ``make ir-sram``, run afterwards in the same work tree, drew the maps and
+wrote the tables below. Static drop is linear in the current, so every figure at 1.25 times
+the workload power is 1.25 times the measured one.
+
+.. image:: ir_tch_lane_VDD.png
+.. image:: ir_tch_lane_VSS.png
+.. image:: ir_tch_top_VDD.png
+.. image:: ir_tch_top_VSS.png
+
+The die's figure adds the top's worst drop to the lane's worst. The two lie in different
+places, so the sum is an upper bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail
+     - Worst
+     - At 1.25 times
+     - Limit at 1.25 times
+     - Worst cell
+   * - ``tch_lane`` VDD
+     - 0.0617% (0.741 mV)
+     - 0.0772%
+     - 0.875% (level)
+     - ``clkbuf_leaf_16_rx_clk``, south edge (401.7, 15.6)
+   * - ``tch_lane`` VSS
+     - 0.0673% (0.807 mV)
+     - 0.0841%
+     - 0.875% (level)
+     - ``input255``, east edge (812.8, 722.3)
+   * - ``tch_top`` VDD
+     - 0.5625% (6.750 mV)
+     - 0.7031%
+     - 1.125% (level)
+     - ``rebuffer6833``, channel between lanes 0 and 1 (847.2, 763.9)
+   * - ``tch_top`` VSS
+     - 0.5268% (6.322 mV)
+     - 0.6585%
+     - 1.125% (level)
+     - ``rebuffer6600``, channel between lanes 0 and 1 (858.7, 767.1)
+   * - Die VDD, top and lane added
+     - 0.6242%
+     - 0.7803%
+     - 2%
+     -
+   * - Die VSS, top and lane added
+     - 0.5941%
+     - 0.7426%
+     - 2%
+     -
+
+The worst SRAM supply pin with both levels' drops added is ``VDD!`` of the fail log in
+``u_lane0`` at 0.493% (0.617% at 1.25 times), and on VSS the same macro's ``VSS!`` at 0.486%
+(0.607%), against 1.5% at 1.25 times. None of the 45 pins is over. The top's own SRAMs reach
+0.404% (``u_req_log``, VSS).
+
+Hot spots are found as in the Release 1.0 section below. On the top, the candidate run of
+commit 40fea28 had one spot that stood clear of the rest: the vector pipeline's last stage and
+the ``vec_out`` drivers at the command column's east edge, at 0.569% on VDD and 0.110% above
+their ring, twice the excess of any other spot. The column's last full-height VDD strap stood
+20 um from lane 2 there. A local VDD strap over the vector pins' band cleared it (runs record
+"Release 1.1"), and in the release run the same place reads 0.506%, 0.048% above its ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, rail, place
+     - Worst
+     - Ring median
+     - Excess
+   * - top VDD, channel between lanes 0 and 1, 730-770 um
+     - 0.5625%
+     - 0.4693%
+     - 0.0932%
+   * - top VDD, channel between lanes 0 and 1, 580-590 um
+     - 0.5383%
+     - 0.4717%
+     - 0.0666%
+   * - top VDD, west edge, 240-250 um (``vec_in`` port buffers)
+     - 0.5067%
+     - 0.4532%
+     - 0.0534%
+   * - top VDD, column east edge, 410-490 um (vector stage three)
+     - 0.5062%
+     - 0.4582%
+     - 0.0479%
+   * - top VSS, channel between lanes 0 and 1, 740-770 um
+     - 0.5268%
+     - 0.4578%
+     - 0.0691%
+   * - top VSS, channel between lanes 0 and 1, 500-510 um
+     - 0.5076%
+     - 0.4309%
+     - 0.0767%
+   * - lane VDD, south edge, 0-40 um (``pe_rx_data`` port buffers and ``rx_clk`` leaves)
+     - 0.0617%
+     - 0.0195%
+     - 0.0423%
+   * - lane VSS, east edge, 720-730 um (port buffers)
+     - 0.0673%
+     - 0.0301%
+     - 0.0372%
+
+The top's worst spot is now the 20.16 um channel between lanes 0 and 1, at 0.5625% on VDD and
+0.093% (20%) above its ring, with repair buffers of the nets that cross the lanes
+(``rebuffer6833``). In the candidate run of commit 40fea28 the same place read 0.504%, and the
+change is in where the placement put those buffers. The channel has a VDD strap at 853.84 um
+and VSS straps at 849.04 and 863.84 um, so its cells are fed at a few microns, and the spot lies
+at mid-height between the north and south taps, as the channel's other spots do. A local strap
+would add no feed there, and the spot was not cleared. It uses 63% of the top's own limit,
+and the die's sum 39% of its limit.
+
+The regions of the top, at the workload power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Cells
+     - Worst VDD
+     - Worst VSS
+     - Power (mW)
+   * - vector stage one
+     - 913
+     - 0.482%
+     - 0.449%
+     - 4.62
+   * - vector stage two
+     - 885
+     - 0.473%
+     - 0.446%
+     - 3.24
+   * - vector stage three
+     - 995
+     - 0.505%
+     - 0.492%
+     - 5.27
+   * - command FIFOs and their clock cells
+     - 4,984
+     - 0.482%
+     - 0.446%
+     - 13.26
+   * - beside and between SRAMs
+     - 4,666
+     - 0.467%
+     - 0.426%
+     - 3.66
+   * - command column, other cells
+     - 40,382
+     - 0.506%
+     - 0.492%
+     - 34.80
+   * - rest (channels, strips, port band)
+     - 15,402
+     - 0.563%
+     - 0.527%
+     - 10.49
+
+The lane's FIFO arrays and their clock cells draw 11.40 mW of its 64.67 mW and reach 0.043%.
+
+Toggle rates of the release run's activity (``scripts/toggle_rates.py activity``), in toggles
+per bit per ``clk_core`` cycle, are those of Release 1.0 on every pin bus and on ``vec_in`` and
+``vec_out`` (0.880 on the ``pe_rx`` and ``pe_cmd`` data, 0.887 on the vector bus). At 16 entries
+each FIFO entry is written once every 16 ``rx_clk`` cycles, so the lane FIFO words toggle at
+0.028 and the command FIFO words at 0.025, against 0.025 and 0.022 at 20 entries. SRAM enable
+duty is 0.907 for the banks, 0.795 for the fail logs and the request log and 0.80 for the
+address maps. The top has 25 silent input buffers of 1,066 (``scan_in``, ``mbist_en`` and 6 of
+the 16 of ``reg_addr``), and the lane 12 of 356 (``scan_in``, ``bist_start``, ``bist_hold``, 5 of
+the 12 of ``lreg_addr`` and the top bit of ``fifo_ptr``, which 32 pointer values never reach).
+
+Release 1.0
+-----------
+
+Every figure of this section comes from the release run of Release 1.0 (commit be2efaf), a ``make signoff
 SIGNOFF_FLAGS=--record`` on an empty build, in which both levels passed sign-off (28 and 30
 checks) and every check of the project passed. Its runs are in ``build/signoff/tch_lane`` and
 ``build/signoff/tch_top``. Each run's power check read the bench's ``+test=workload``, the
@@ -28,8 +210,10 @@ times the measured one.
 .. image:: ir_tch_top_VDD.png
 .. image:: ir_tch_top_VSS.png
 
+The maps of that run were replaced by those of Release 1.1 above.
+
 Drop per level and rail
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The die's figure adds the top's worst drop to the lane's worst. The two lie in different
 places, so the sum is an upper bound.
@@ -78,7 +262,7 @@ The die uses 40% of its limit on VDD and 38% on VSS. In the candidate run of com
 the top's worst was 0.549% on VDD and 0.516% on VSS.
 
 SRAM supply pins
-----------------
+~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +295,7 @@ against 0.527% and 0.480% at lane 1's node, so a lane pin away from that node ca
 about 0.05% more than the sum above on VDD and 0.06% on VSS.
 
 Hot spots
----------
+~~~~~~~~~
 
 A hot spot is a connected group of 10 um bins above the level's 99th percentile. Its excess is
 its worst drop less the median of the cells in a 40 um ring around it. The power density is
@@ -234,7 +418,7 @@ layout, the ``vec_out`` repeaters at the column's east edge at vector stage 3 wi
 ring, and draws 4.20 mW against 5.03 mW before.
 
 Regions
--------
+~~~~~~~
 
 A cell belongs to the first region that holds its centre. The FIFO regions take the entry flops
 and every clock gate and buffer whose sinks are all FIFO cells. The SRAM region takes the cells
@@ -311,7 +495,7 @@ between three VDD straps. A VDD strap near x = 838 um in the lane would clear it
 edge, but it changes the lane's pins and abstract and buys 0.03%.
 
 Activity of the input ports
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The earlier version of this record, on the lane of commit b815068 and the top of commit
 e96e249, read an activity in which 892 of the top's input bits never toggled (every
@@ -334,7 +518,7 @@ before, 366.1 mW in the die against 353.3 mW and 88.6 mW of the top's own agains
 layouts changed as well, so these differences are not the activity's alone.
 
 Toggle rates
-------------
+~~~~~~~~~~~~
 
 ``scripts/toggle_rates.py activity`` reads the activity files that the run's power checks
 read, both covering the whole run of 190.6 us, and with each level's DEF counts the port
@@ -456,7 +640,7 @@ found ``pe_tx*_data`` toggling 21% more often in the loop than over the whole ru
 of 1.25 covers this.
 
 Not run
--------
+~~~~~~~
 
 The loop alone was not counted for this run, and dynamic drop was not analysed. The maps place
 each terminal at the node where sign-off reports its voltage, and the top's map shows each lane

@@ -10,49 +10,57 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 
 ![The top, routed: four lanes and the command column](runs/tch_top_small.png)
 
-## Release 1.0
+## Releases
 
-Release 1.0 is signed off. The whole `make signoff` run of commit be2efaf on an empty `build/`
-ended in SIGNOFF PASS for the lane `tch_lane` (28 checks) and the top `tch_top` (30 checks),
-and every project check that it runs passed, flat timing through the lanes included. On the
-same build `make equiv-final` proved both routed netlists equal to the RTL and `make views`
-wrote every hand-off view. The commits after it change records and documents only. The figures
-below come from that run (`runs/signoff.csv`, `runs/release.rst`).
+| Release | Released at | Whole sign-off run | `FIFO_DEPTH` | Die | Verdict |
+|---|---|---|---|---|---|
+| 1.0 | 84f201e | be2efaf | 20 | 4200.00 x 1655.64 um, 6.954 mm2 | SIGNOFF PASS at both levels |
+| 1.1 | the commit of this README | 667f937 | 16 | 4053.12 x 1621.62 um, 6.573 mm2 | SIGNOFF PASS at both levels |
+
+Release 1.1 is signed off. The design is sized by its cell count: `FIFO_DEPTH` is 16, the even
+depth whose placed design comes nearest the requirements' estimate of 124,000 cells, and both
+levels are laid out at 62% of their free rows. The whole `make signoff SIGNOFF_FLAGS=--record`
+run of commit 667f937 on an empty `build/` ended in SIGNOFF PASS for the lane `tch_lane` (28
+checks) and the top `tch_top` (30 checks), with the locked testbench unchanged, and every
+project check that it runs passed. On the same build `make equiv-final` proved both routed
+netlists equal to the RTL and `make views` wrote every hand-off view. The commits after it
+change records and documents only. The figures below come from that run (`runs/signoff.csv`,
+`runs/release_1_1.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.252 ns (shift +17.48) | +0.330 ns (shift +17.95) | sign-off `slack` |
-| Hold, 50 ps, all modes and corners | >= 0 ns | +0.106 ns | +0.071 ns | sign-off `slack` |
-| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.147 ns, hold +0.054 ns, no failing endpoint | `make flat-timing` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.348 ns at slow, 0.164 ns at fast | `make skew` |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.406 ns (shift +17.68) | +0.329 ns (shift +17.72) | sign-off `slack` |
+| Hold, 50 ps, all modes and corners | >= 0 ns | +0.092 ns | +0.097 ns | sign-off `slack` |
+| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.062 ns, hold +0.084 ns, no failing endpoint | `make flat-timing` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.272 ns at slow, 0.155 ns at fast | `make skew` |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
 | One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| Utilization (standard cells over free rows) | 62% | 62.6% | 65.9% | `make utilization` |
+| Utilization (standard cells over free rows) | 62% (61% to 63%) | 61.7% | 62.3% | `make utilization` |
 | Channels between partitions | <= 30 um | - | 20.16 um | `make channels` |
-| Outline | <= 7.0 mm2, about 2.5:1 | 847.20 x 1632.96 um | 4200.00 x 1655.64 um, 6.954 mm2, 2.54:1 | sign-off `size` |
-| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.067%, VSS 0.067% (0.084% at 1.25 x) | VDD 0.573%, VSS 0.544% alone; with the lane 0.800% and 0.765% at 1.25 x | sign-off `ir`, five taps a rail |
-| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.541% worst (0.677% at 1.25 x) | `make ir-sram` |
-| Power on the power virus | - | 69.4 mW | 366.1 mW, the four lanes included | sign-off `power`, `+test=workload` |
+| Outline | <= 7.0 mm2, about 2.5:1 | 816.00 x 1598.94 um | 4053.12 x 1621.62 um, 6.573 mm2, 2.50:1 | sign-off `size` |
+| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.062%, VSS 0.067% (0.077% and 0.084% at 1.25 x) | VDD 0.563%, VSS 0.527% alone; with the lane 0.780% and 0.743% at 1.25 x | sign-off `ir`, five taps a rail |
+| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.493% worst (0.617% at 1.25 x) | `make ir-sram` |
+| Power on the power virus | - | 64.7 mW | 342.8 mW, the four lanes included | sign-off `power`, `+test=workload` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
-| Coverage, mutants | 90%, 26 of 30 | - | 99.3% lines, 98.2% branches; 28 of 30 (control 16 of 20) | sign-off `coverage`, `mutants` |
-| Cells | about 24,000 / 28,000 (124,000 placed) | 16,959 synthesized, 25,337 placed | 21,672 synthesized, 36,378 placed | sign-off `size`, `placement` |
-| Alignment FIFO depth | 6 to 20, planned 16 | 20, the largest whose outline at 62% fits 7.0 mm2 | | specification |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.5% lines, 97.9% branches; 28 of 30 (control 15 of 20) | 99.3% lines, 98.2% branches; 28 of 30 (control 17 of 20) | sign-off `coverage`, `mutants` |
+| Cells | about 24,000 / 28,000 (124,000 placed) | 15,499 synthesized, 22,996 placed | 19,488 synthesized, 32,889 placed; 124,873 placed in all | sign-off `size`, `placement` |
+| Alignment FIFO depth | 6 to 20, planned 16 | 16, the depth nearest 124,000 placed cells | | specification |
 
 Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
 with the levels added, 1.5% at every SRAM supply pin):
 
 | Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
 |---|---|---|---|---|
-| Lane `tch_lane` alone | 0.067% | 0.084% | 0.067% | 0.084% |
-| Top `tch_top` alone | 0.573% | 0.717% | 0.544% | 0.681% |
-| Top and lane added | 0.640% | 0.800% | 0.612% | 0.765% |
-| Worst SRAM supply pin, levels added | 0.541% | 0.677% | 0.500% | 0.625% |
+| Lane `tch_lane` alone | 0.062% | 0.077% | 0.067% | 0.084% |
+| Top `tch_top` alone | 0.563% | 0.703% | 0.527% | 0.659% |
+| Top and lane added | 0.624% | 0.780% | 0.594% | 0.743% |
+| Worst SRAM supply pin, levels added | 0.493% | 0.617% | 0.486% | 0.607% |
 
-The drop maps of both levels and rails, the hot spots and the power virus's toggle rates are in
-`runs/ir_power_virus.rst`; no spot stands far enough above its surroundings to need a local fix.
-The hand-off views are written by `make views` (see `doc/integration.rst`).
+The drop maps of both levels and rails, the hot spots and the local VDD strap that cleared the
+worst of them are in `runs/ir_power_virus.rst`. The hand-off views are written by `make views`
+(see `doc/integration.rst`).
 
 ## Open items and weaknesses
 
@@ -61,14 +69,16 @@ check fails:
 
 - The top's DRC checks each lane as a black box: the GDS that it checks holds no shape of the
   lane, so the top's wires and the lanes' shapes along the lanes' edges are checked in neither
-  level's run. `signoff/pending` keeps this as a `tool:` row, and `make lane-edge-area` stands
-  in: it holds every metal polygon within 5 um of the lanes' edges in the full GDS to the
-  kit's minimum area, and finds none under it.
-- The top's utilization is 65.9% of its free rows, within the 5 points that the floorplan
-  check allows but not at 62%: the column is sized with the growth factor of the corridor
-  floorplan's top, and the finished top grew more.
-- The design places about 137,000 standard cells against the requirements' estimate of about
-  124,000; the sizing rule set `FIFO_DEPTH` to 20.
+  level's run. The release run tried the row again: sign-off 1.6d still leaves the lane out of
+  the checked GDS and notes that nothing fails under the row, which stays because its fault is
+  not mended. `make lane-edge-area` stands in: it holds every metal polygon within 5 um of the
+  lanes' edges in the full GDS to the kit's minimum area, and finds none under it.
+- The top's worst drop spot of the release run, 0.563% on VDD in the channel between lanes 0
+  and 1, stands 0.093% (20%) above its ring and was not cleared. Straps of both rails stand
+  within 7 um of its cells, and the spot lies at mid-height between the north and south taps
+  (`runs/ir_power_virus.rst`).
+- At `FIFO_DEPTH` 16 the FIFOs absorb 4 DUT cycles of clock wander (about 30.5 ns), 2 either
+  way at the reset fill target, against 8 cycles at 20.
 - The layout is repaired in the functional modes only. Shift is closed through margins that
   the layout's own timing asks for (0.25 ns on most ports and the crossings, 0.15 ns on the
   command group's pins, 0.03 ns on the other south buses), and through the balance of the
@@ -77,9 +87,11 @@ check fails:
   that is unknown in simulation does not fail it. In an RTL run with one SRAM's BIST write
   enable forced low, the bench passed; `make bist-netlist` counts the BIST port's writes and
   reads at each SRAM and fails that case.
-- Mutant survivors: the read queue slots never reset and the repeated request-log window read
-  change nothing at the ports, and four `lane_drive` control survivors are unobservable or
-  equivalent, each by the reasoning in `runs/bench_mutants.rst`.
+- Mutant survivors of the top's draw: the read queue slots never reset and the repeated
+  request-log window read change nothing at the ports, and three `lane_drive` control
+  survivors are unobservable or equivalent, each by the reasoning in `runs/bench_mutants.rst`.
+  The lane's own draw leaves two general and five control survivors, which were not worked
+  through in this release, because the testbench is held unchanged (same record).
 - At 3% fast the DUT must leave one idle entry in 31; the workload's one in 32 covers a DUT up
   to 2.94% fast, and the holding run `fast_covered` is shorter than the cycles in which one in
   32 could overflow in the worst case.
@@ -87,8 +99,8 @@ check fails:
   power is left out, and on the SRAMs' Liberty power.
 - The hand-off SPEF of each corner is sign-off's extraction, so `make views` runs after
   `make signoff`.
-- The RTL changed after its freeze at eeabce1 twice: the depth parameter (14 to 20), and the
-  FIFO write pointer, which wrote entry 0 while `rx_rst_n` was asserted.
+- The RTL changed after its freeze at eeabce1 in two ways: the depth parameter (14, then 20,
+  now 16), and the FIFO write pointer, which wrote entry 0 while `rx_rst_n` was asserted.
 
 ## Documents
 
@@ -116,7 +128,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make tch_lane-eco`, `make tch_top-eco` | the scripted ECO stage on a level's routed database: repair on extracted wires, limits at sign-off's slow corner, antennas and a detailed route, with every cell added, removed, resized or moved listed in `build/<level>/eco_changes.txt` and the stage's log |
 | `make ci-flow` | both levels through detailed routing and the ECO stage, as CI runs them |
 | `make early` | `signoff run --early` on each level's placed design |
-| `make check-floorplan` | the routed designs and the flow's settings against the floorplan and scan targets |
+| `make check-floorplan` | the ECO stage's layouts and the flow's settings against the floorplan and scan targets, utilization within 1 point of 62% |
 | `make check-taps` | sign-off's supply sources against the taps that the floorplan drew |
 | `make ci-gate` | router violations, slack, unrouted nets and supplies of each routed level against `signoff/pending` |
 | `make equiv-final` | equivalence of each level's last netlist with the RTL |
