@@ -370,6 +370,24 @@ the table give the paths, causes and fixes.
      - 41
      - 0
      - -
+   * - ``tch_lane``
+     - sign-off, commit 667f937, whole run (Release 1.1)
+     - sign-off
+     - +0.406
+     - 0
+     - +0.092
+     - -
+     - 0 (DRC deck)
+     - 509,877
+   * - ``tch_top``
+     - sign-off, commit 667f937, whole run (Release 1.1)
+     - sign-off
+     - +0.329
+     - 0
+     - +0.097
+     - -
+     - 0 (DRC deck)
+     - 623,477
 
 Records
 -------
@@ -392,6 +410,9 @@ Records
    * - ``top_floorplan.rst``
      - the SRAMs at the corridor's ends, the top's power grid, and the repairs that closed its
        timing and slew
+   * - ``bench_mutants.rst``, section at ``FIFO_DEPTH`` 16
+     - the top's and the lane's own mutant draws at the new depth, and the lane's survivors left
+       open while the bench is held unchanged
    * - ``bench_mutants.rst``, section at ``FIFO_DEPTH`` 20
      - the write pointer's reset fault and its fix, and the mutants at the new depth
    * - ``column_floorplan.rst``
