@@ -26,6 +26,10 @@ if {[file exists $flow_dir/$level/place.tcl]} {
 # placement with the chains, timing-driven: it buffers and sizes as it goes,
 # and works with the scan flops in place
 global_placement -density $place_density -routability_driven -timing_driven
+
+# the spare-cell reserve, outside the scan chains, ahead of repair
+source $flow_dir/spares.tcl
+
 estimate_parasitics -placement
 repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.0

@@ -95,6 +95,8 @@ switch $level {
     set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15}
     set scan_ports {0 1 2 3}
     set place_density 0.60
+    set spare_pitch 200.0
+    set spare_clock_register {u_regs.fifo_errors\[0\]*}
   }
   tch_top {
     set area_growth 1.35
@@ -106,6 +108,8 @@ switch $level {
     set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
     set scan_ports {16 17 18 19}
     set place_density 0.60
+    set spare_pitch 250.0
+    set spare_clock_register {u_reg_port.fifo_error_count\[0\]*}
   }
 }
 
@@ -131,6 +135,23 @@ set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_max_skew 0.15
 set hold_margin 0.1
+
+# spare-cell reserve (specification, Spare cells): a group at each point of
+# a grid of the level's pitch over its rows. Of each gate: what a small
+# change takes (inversion, two-input gates of both polarities, four-input
+# gates for decodes and compares, an and-or and an or-and, a multiplexer,
+# an exclusive-or, a buffer), a flop with reset, and a diode for antenna
+# mends in metal. Ties of at most eight input pins each, the kit's fanout
+# limit.
+set spare_group {
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2
+  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nor4_1
+  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
+  sg13g2_dfrbpq_1 sg13g2_antennanp
+}
+set spare_tie sg13g2_tielo
+set spare_tie_fanout 8
 
 # routing
 # fill without decap cells, which break the kit's rule M1.b
