@@ -36,7 +36,7 @@ CI_STAGE_tch_top ?= $(CI_STAGE)
 # a finished stage and feed none
 FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/handoff.tcl,$(sort $(wildcard flow/*.tcl)))
 
-.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE \
+.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
 
 all: synth
@@ -207,7 +207,7 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases
+SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS)
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -401,6 +401,18 @@ utilization-tch_top: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/utilization.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
 
 utilization: $(LEVELS:%=utilization-%)
+
+# the spare-cell reserve of each level, listed from its finished layout;
+# spare-list renews the committed lists in runs/
+SPARES := build/spares
+spares: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch_lane.lef
+	@mkdir -p $(SPARES)
+	python3 scripts/spare_list.py build/tch_lane/finish.def --lef $(LEF_KIT) --out $(SPARES)/spares_tch_lane.tsv
+	python3 scripts/spare_list.py build/tch_top/finish.def --lef $(LEF_KIT) build/tch_lane/tch_lane.lef \
+	  --out $(SPARES)/spares_tch_top.tsv
+
+spare-list: spares
+	cp $(SPARES)/spares_tch_lane.tsv $(SPARES)/spares_tch_top.tsv runs/
 
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
