@@ -470,3 +470,122 @@ four in each lane and four in the top, balanced within 10%. A chain changes cloc
 through a lockup latch and never ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on their test enable. In ``mbist`` the BIST engines drive the macros' own BIST ports
 at ``clk_core`` speed.
+
+Spare cells
+-----------
+
+Each level carries a reserve of unused cells, so that a small logic fix can be made later in
+the metal and via layers alone. The reserve is placed in groups. Every group holds the same
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per group
+     - Use
+   * - ``sg13g2_inv_1``
+     - 2
+     - inversion
+   * - ``sg13g2_buf_2``
+     - 1
+     - a stronger driver for a long added wire
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - any two-input function with the inverters
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - gating and merging of enables
+   * - ``sg13g2_nand4_1``
+     - 2
+     - decodes and compares (four bits each)
+   * - ``sg13g2_nor4_1``
+     - 1
+     - joins four ``nand4`` outputs into a 16-bit all-ones compare
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - and-or and or-and terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - forcing a net to a value under a condition
+   * - ``sg13g2_xor2_1``
+     - 1
+     - parity and compares
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - a register with reset
+   * - ``sg13g2_antennanp``
+     - 1
+     - antenna mends in metal
+   * - ``sg13g2_tielo``
+     - 5
+     - input ties, at most eight pins each (the kit's fanout limit)
+
+A group goes to each point of a square grid over the level's core whose pitch is 200 um in
+the lane and 250 um in the top, where the point lies on a placement row at least 20 um from the
+row's ends and from any hard placement blockage. A fence region that no grid point reaches (the
+SRAM data-flop bands and the top's three vector stages) gets one group at its centre, and a
+group inside a fence joins it. So every standard-cell region has spares: the lane's rows, its
+bank column and fail-log band, and the top's command column, SRAM bands and vector stages. The
+cells of a group are set at its point after global placement and spread by legalization over
+about 25 um in the lane and 45 um in the top.
+
+Every input pin of a spare gate is tied low. Its output is left unconnected. The spare flop
+takes ``D`` and ``RESET_B`` from a tie, so it is held in reset, and its clock pin joins the
+``clk_core`` net of the level's error counters ahead of the clock tree, so that it is a sink of
+the tree, timed and balanced with them. A change that uses it moves ``D`` and ``RESET_B`` to
+its logic and keeps the clock. Spare flops are not scan flops and stay out of the chains, so a
+used one is a non-scan register. The diodes have no connection until a change needs one.
+
+The reserve is not in the RTL. The placement stage adds it after the scan chains are stitched,
+so scan insertion never sees it, and before the first repair. Gates, buffers, ties and tie nets
+are marked dont_touch, so that repair neither resizes, buffers nor removes them. The flops are
+not, because the clock tree builder stops on a dont_touch register, and no stage removes a
+register. Sign-off sees the reserve as unloaded gates on constant inputs and lists nothing
+for it. The generated lists ``runs/spares_tch_lane.tsv`` and ``runs/spares_tch_top.tsv`` give
+each spare's group, name, cell and place (``make spare-list``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells
+     - Area
+     - Share of placed cells
+   * - ``tch_lane``
+     - 21
+     - 483
+     - 5,068 um2
+     - 2.1%
+   * - ``tch_top``
+     - 15
+     - 345
+     - 3,620 um2
+     - 1.0%
+
+The utilization of both levels counts the reserve and stays within 61.0% to 63.0%.
+
+Metal-only changes
+------------------
+
+A metal-only change keeps every layer below Metal1 as it is: every cell and filler in its
+place and orientation, the pins, their order along the edges, and the die and core outlines.
+Only the routing layers (Metal1 to Metal4 in the lane, Metal1 to Metal5 in the top) and their
+vias change. The change starts from the level's routed base and runs as a stage of its own:
+
+1. The new function is taken from the new RTL and applied by query on the base netlist. The
+   changed registers are found by name, and with them the combinational logic that feeds
+   only them. The nets that enter that logic from elsewhere are its inputs.
+2. Each gate that the change needs is the nearest free spare of its kind to the pins that it
+   serves. Its inputs leave the tie net for the logic nets, and its output drives a new net.
+3. The wires of every net whose pins changed are destroyed and routed again by incremental
+   global and detailed routing. All other wires stay as they are, apart from what the router
+   moves nearby to clear its own violations.
+4. Antenna violations on the new wires are mended with metal jumpers, or with a spare diode
+   of a nearby group, never with a new cell.
+5. The stage lists every change with the spare that it used and that spare's distance from
+   the logic that it serves. Sign-off then proves the result with its frozen check, which
+   allows no added, removed, resized or moved cell and keeps the pins, pin order and outline,
+   and with its equivalence check against the new RTL's synthesis, and repeats every other
+   check of the level.
