@@ -522,13 +522,13 @@ cells:
      - input ties, at most eight pins each (the kit's fanout limit)
 
 A group goes to each point of a square grid over the level's core whose pitch is 200 um in
-the lane and 250 um in the top, where the point lies on a placement row at least 20 um from the
+the lane and 180 um in the top, where the point lies on a placement row at least 20 um from the
 row's ends and from any hard placement blockage. A fence region that no grid point reaches (the
 SRAM data-flop bands and the top's three vector stages) gets one group at its centre, and a
 group inside a fence joins it. So every standard-cell region has spares: the lane's rows, its
 bank column and fail-log band, and the top's command column, SRAM bands and vector stages. The
 cells of a group are set at its point after global placement and spread by legalization over
-about 25 um in the lane and 45 um in the top.
+about 26 um in the lane and 36 um in the top.
 
 Every input pin of a spare gate is tied low. Its output is left unconnected. The spare flop
 takes ``D`` and ``RESET_B`` from a tie, so it is held in reset, and its clock pin joins the
@@ -559,10 +559,10 @@ each spare's group, name, cell and place (``make spare-list``).
      - 5,068 um2
      - 2.1%
    * - ``tch_top``
-     - 15
-     - 345
-     - 3,620 um2
-     - 1.0%
+     - 23
+     - 529
+     - 5,550 um2
+     - 1.6%
 
 The utilization of both levels counts the reserve and stays within 61.0% to 63.0%.
 

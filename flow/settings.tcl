@@ -108,7 +108,7 @@ switch $level {
     set routing_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
     set scan_ports {16 17 18 19}
     set place_density 0.60
-    set spare_pitch 250.0
+    set spare_pitch 180.0
     set spare_clock_register {u_reg_port.fifo_error_count\[0\]*}
   }
 }
