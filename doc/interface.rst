@@ -589,7 +589,7 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
      - ``ERR_COUNT``
      - RO
      - 0
-     - [15:0] FIFO errors, [31:16] command clock errors
+     - [15:0] FIFO errors, [31:16] command clock errors; each field holds at 0xFFFF
    * - ``0x0007``
      - ``CMD_COUNT``
      - RO
@@ -711,7 +711,7 @@ Lane registers
      - ``ERR_COUNT``
      - RO
      - 0
-     - [15:0] FIFO errors, [31:16] strobe errors
+     - [15:0] FIFO errors, [31:16] strobe errors; each field holds at 0xFFFF
    * - ``0x009``
      - ``PRBS``
      - RW
@@ -758,7 +758,8 @@ A lane interrupt (``STATUS[11:8]`` of the top) is the OR of that lane's ``STATUS
 When two updates of one register meet in a cycle, a new ``STATUS`` event wins over a
 write-1-to-clear, a signature clear wins over a signature update, and a ``PRBS`` write wins over
 a PRBS step. ``CTRL[6]`` clears ``BANK_SIG0`` and ``BANK_SIG1`` only, and the scrub pass that is
-running continues. The 16-bit fields of ``ERR_COUNT`` wrap.
+running continues. Each 16-bit field of ``ERR_COUNT``, in the top and in every lane, counts up to
+0xFFFF and holds there through further events until the core reset clears it; it never wraps.
 
 Memory BIST
 -----------
@@ -807,5 +808,13 @@ Requests that meet
    * - FIFO overflow or underflow
      - Error flags and counts, marker in every fail log, compares masked until the
        restart at the fill target.
+   * - Error event at an ``ERR_COUNT`` field that holds 0xFFFF
+     - The field stays at 0xFFFF; the event's ``STATUS`` flag, marker and masking act as for
+       any other event.
+   * - Error event in the cycle in which the core reset is asserted
+     - The reset wins: the field reads 0 after the release, whether it held 0xFFFF or less.
+   * - Error event in the first cycle after the core reset's release
+     - Counted from 0. A register read issued in that cycle returns the count when its data is
+       taken, which in the top is before the event is counted (0) and in a lane after it (1).
    * - Table beat during core reset or before a header
      - Not accepted during reset. Discarded after it until a header.

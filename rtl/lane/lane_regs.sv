@@ -172,8 +172,13 @@ module lane_regs (
       end else begin
         status <= status | status_set;
       end
-      fifo_errors <= fifo_errors + 16'(fifo_error_event);
-      strobe_errors <= strobe_errors + 16'(strobe_error_event);
+      // each count holds at its maximum until the core reset clears it
+      if (fifo_error_event && (fifo_errors != 16'hFFFF)) begin
+        fifo_errors <= fifo_errors + 16'd1;
+      end
+      if (strobe_error_event && (strobe_errors != 16'hFFFF)) begin
+        strobe_errors <= strobe_errors + 16'd1;
+      end
       lane_irq <= |status;
     end
   end

@@ -154,8 +154,13 @@ module reg_port (
       status <= (status & ~status_clear) | status_set;
       skip_count <= skip_count + 16'(skip_event);
       hold_count <= hold_count + 16'(hold_event);
-      fifo_error_count <= fifo_error_count + 16'(fifo_overflow_event || fifo_underflow_event);
-      clock_error_count <= clock_error_count + 16'(clock_error_event);
+      // each count holds at its maximum until the core reset clears it
+      if ((fifo_overflow_event || fifo_underflow_event) && (fifo_error_count != 16'hFFFF)) begin
+        fifo_error_count <= fifo_error_count + 16'd1;
+      end
+      if (clock_error_event && (clock_error_count != 16'hFFFF)) begin
+        clock_error_count <= clock_error_count + 16'd1;
+      end
     end
   end
 
