@@ -11,7 +11,7 @@ foreach corner $corners {
     read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_[dict get $sram_corner $corner].lib
   }
   if {$level eq "tch_top"} {
-    read_liberty -corner $corner $build_root/tch_lane/tch_lane_$corner.lib
+    read_liberty -corner $corner $lane_view_dir/tch_lane_$corner.lib
   }
 }
 

@@ -35,14 +35,21 @@ set site_width 0.48
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 } else {
-  set netlist $build_dir/synth/$level.v
+  set netlist $root/base/$level.v
 }
 if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 } else {
   set sdc_file $root/constraints/${level}_func.sdc
 }
-set lane_lef $build_root/tch_lane/tch_lane.lef
+# the top is laid out on the views of the lane's base, and its own views
+# for the chip take the changed lane's
+if {[info exists stage] && $stage eq "views"} {
+  set lane_view_dir $build_root/tch_lane
+} else {
+  set lane_view_dir $build_root/tch_lane/base
+}
+set lane_lef $lane_view_dir/tch_lane.lef
 
 # timing
 set derate_late 1.05
@@ -97,6 +104,7 @@ switch $level {
     set place_density 0.60
     set spare_pitch 200.0
     set spare_clock_register {u_regs.fifo_errors\[0\]*}
+    set change_counters {u_regs.fifo_errors u_regs.strobe_errors}
   }
   tch_top {
     set area_growth 1.35
@@ -110,6 +118,7 @@ switch $level {
     set place_density 0.60
     set spare_pitch 180.0
     set spare_clock_register {u_reg_port.fifo_error_count\[0\]*}
+    set change_counters {u_reg_port.fifo_error_count u_reg_port.clock_error_count}
   }
 }
 

@@ -9,6 +9,11 @@ source [file join [file dirname [info script]] settings.tcl]
 # not counted into every arc of the model and the top's own drivers count once
 set timing_views 1
 source $flow_dir/load.tcl
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+} else {
+  set view_dir $build_dir
+}
 
 switch $previous {
   floorplan - place - cts {
@@ -19,7 +24,7 @@ switch $previous {
   }
 }
 write_timing_model -corner $::env(CORNER) -library_name ${level}_$::env(CORNER) -cell_name $level \
-  $build_dir/${level}_$::env(CORNER).lib
+  $view_dir/${level}_$::env(CORNER).lib
 
 # abstract
 # the top routes up to Metal5 and may cross a lane only there, so Metal1 to
@@ -117,12 +122,12 @@ proc rewrite_obstructions {path closed open} {
 # The top is closed in the same way up to Metal5, its highest signal layer,
 # and keeps its TopMetal1 and TopMetal2 supply shapes.
 if {$::env(CORNER) eq "slow"} {
-  write_abstract_lef -bloat_factor 0 $build_dir/$level.lef
+  write_abstract_lef -bloat_factor 0 $view_dir/$level.lef
   if {$level eq "tch_top"} {
-    rewrite_obstructions $build_dir/$level.lef \
+    rewrite_obstructions $view_dir/$level.lef \
       {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5} {TopMetal1 TopMetal2}
   } else {
-    rewrite_obstructions $build_dir/$level.lef \
+    rewrite_obstructions $view_dir/$level.lef \
       {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4} {Metal5 TopMetal1}
   }
 }
