@@ -125,7 +125,10 @@ def main():
     parser.add_argument("--build", help="the level's build folder, default build/LEVEL")
     parser.add_argument("--connect", help="the level's route_connect.txt, default build/physchk/LEVEL/route_connect.txt")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--stage", default="eco", help="the routed stage whose report and log are read")
     args = parser.parse_args()
+    global STAGE
+    STAGE = args.stage
     build = args.build or os.path.join("build", args.level)
     connect = args.connect or os.path.join("build", "physchk", args.level, "route_connect.txt")
 

@@ -5,10 +5,12 @@ design = "designs/tch_top.json"
 # those of its synthesized netlist (-D lane_views=build/tch_lane/synth/views)
 [vars]
 lane_views = "build/tch_lane"
+final_def = "build/tch_top/finish.def"
+synth = "build/tch_top/synth/tch_top.v"
 
 [files]
-synth = "build/tch_top/synth/tch_top.v"
-def = "build/tch_top/finish.def"
+synth = "$synth"
+def = "$final_def"
 gds = "build/tch_top/final.gds"
 
 # the layout is made with the kit's own LEF, whose vias the platform's lacks
@@ -99,3 +101,12 @@ sources.VDD = [["TopMetal2", 675.52, 1569.78], ["TopMetal2", 2026.56, 1569.78], 
                ["TopMetal2", 1013.28, 69.78], ["TopMetal2", 3039.84, 69.78]]
 sources.VSS = [["TopMetal2", 675.52, 1599.78], ["TopMetal2", 2026.56, 1599.78], ["TopMetal2", 3377.60, 1599.78],
                ["TopMetal2", 1013.28, 39.78], ["TopMetal2", 3039.84, 39.78]]
+
+# the saturating error counters are a metal-only change on the routed base
+# (specification, Metal-only changes). The spares are wired in Metal1 to Metal5 and Via1 to Via4,
+# the router's layers; the layers above keep every wire and via
+[frozen]
+start = "build/tch_top/eco.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "metal-only change of Release 1.2 on the base's reserve, in Metal1 to Metal5 and Via1 to Via4"
