@@ -279,3 +279,125 @@ tree builder put them; the skew through the hierarchy is measured on the final l
 drop was not computed, and the top's TopMetal1 had run over some lanes and not over others,
 so an early run of the drop on the new floorplan was advised. It gave 0.89% on VSS at
 ``FIFO_DEPTH`` 14 against 0.9%, and the lanes' TopMetal1 straps were widened to 6 um. The final top run drops 0.60% on VDD and 0.49% on VSS.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The plan's sections "Spare cells" and "Metal-only changes" and the first change on the reserve
+(the saturating ``ERR_COUNT`` fields) were worked through by a reviewer who had no part in
+them, with the requirements, the changed plan and a finished layout of both levels with the
+reserve (lane pitch 200 um, top pitch 180 um). The reviewer traced the counter logic in those
+netlists, applied the plan's spare choice and estimated the added delays from the kit's
+Liberty tables with wire at 1.2 times the half-perimeter, without routing a patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - In the top, the nearest free spare of each kind, chosen gate by gate, puts the ``nor4``
+       of a field 135 to 141 um from its inputs, driving a ``full`` net of 342 to 361 um. The
+       estimated setup slack of the compare path is -1.21 ns and -1.46 ns at the slow corner.
+     - high
+     - The change stage picks a field's event ``mux2`` first, next to the pins that it feeds,
+       and then the ``nor4`` at the centre of the field's ``nand4`` spares and its muxes. It
+       reports the worst setup and hold slack at the counters' D pins before and after, on
+       extracted wires.
+     - The change stage's list (``build/<level>/change_list.txt``) and sign-off's ``slack``
+       and ``electrical`` checks on the changed levels (runs record "Release 1.2").
+   * - S2
+     - A group holds two ``nand4``, so each 16-bit compare takes two groups, and two fields
+       side by side take four. At the top's first pitch of 250 um, the second field's spares
+       lay 267 to 453 um away.
+     - medium
+     - The top's pitch is 180 um (23 groups). A trial change on that base kept 0.96 ns of
+       setup at the top's counters, where 250 um had kept 0.65 ns.
+     - Trial change stage on the base of each pitch, and the release's change stage.
+   * - S3
+     - The event nets also drive scan data inputs and other logic (the lane's ``STATUS``
+       strobe bit among them). Gating the whole net would hide events from that logic and
+       force the chain data while a field is full.
+     - medium
+     - Only the pins inside the counter's own logic move to the ``mux2`` output; the plan names
+       them, and the driver keeps every other load. The plan says so.
+     - The plan file ``build/<level>/change_plan.txt`` (two pins a field), ``make scan-shift``
+       and the bench's ``STATUS`` checks on the changed netlists.
+   * - S4
+     - No base with the reserve had passed a whole sign-off run, and nothing showed that a
+       later rebuild is the same layout. Stamps do not cover the thread count or the tools.
+     - high
+     - The base is signed off by a whole run of its own commit at eight threads. Its
+       synthesized netlists are committed under ``base/`` with their generator, and the
+       digests of its routed DEFs (die, pins, components, special nets, nets) are committed.
+       ``make base-check`` compares a rebuilt base with them and fails on one moved cell.
+     - The base's whole run and ``make base-check`` in the release run of 1.2.
+   * - S5
+     - The top's port band, the lane channels and the edge strips hold no group; 2,273 of the
+       top's cells, 751 port buffers and 434 hold buffers among them, lie over 500 um from a
+       group.
+     - medium
+     - Not changed in this release. The reserve covers the regions that the requirements
+       name (the lane's rows, the command column, the vector stages) and the SRAM bands. A fix
+       at the lanes' ports would have to reach the column's nearest group.
+     - Listed as open in the README.
+   * - S6
+     - Weak spares on long added wires: a ``nor4_1`` into 400 um of wire switches in 2.09 ns
+       with a 2.55 ns edge, over the kit's limit.
+     - medium
+     - The ``nor4`` now stands between its ``nand4`` spares and its muxes, which shortens the
+       ``full`` net (172 um at most in the release's change). The stage has no rule that
+       inserts the group's ``buf_2``; a change whose added net breaks a slew or capacitance
+       limit must add one by hand. The specification says so.
+     - Sign-off's ``electrical`` check on the changed levels, and the change stage's own
+       report of slew and capacitance violators (``build/<level>/change.rpt``).
+   * - S7
+     - A lane change alters the lane's timing views and GDS, which the top's sign-off and flat
+       timing read.
+     - low
+     - The lane's views are written again from the changed lane for the top's sign-off, the
+       flat timing and the hand-off, while the top's layout keeps the base lane's views.
+     - The top's sign-off, ``make flat-timing`` and ``make views`` of the release run.
+   * - S8
+     - Every spare flop is on ``clk_core``, so the lane's ``rx_clk`` logic has none, and a used
+       flop whose reset comes from logic would be an asynchronous reset that scan cannot hold.
+     - low
+     - The specification says that a used spare flop takes the level's core reset on
+       ``RESET_B`` and that ``rx_clk`` logic has no spare register.
+     - Listed as open in the README.
+   * - S9
+     - The lane's reserve is 2.1% of its cells, above the aim of 1 to 2%, and is paid in each
+       of the four lanes.
+     - low
+     - Kept: the lane's counters use four groups, and a sparser lane grid would leave its
+       strobe counter's spares farther away. The share is stated.
+     - ``make spares``.
+   * - S10
+     - About 240 um of wire on one spare input can break the antenna rule, and the router's
+       own repair adds diode cells, which a metal-only change may not.
+     - low
+     - The change stage repairs antennas with metal jumpers alone and stops if any remains; a
+       group's spare diode is the fallback.
+     - The change stage's antenna check and sign-off's ``antenna`` and ``frozen`` checks.
+   * - S11
+     - The plan proved the changed netlist only against the new RTL's synthesis.
+     - low
+     - Sign-off's ``rtl`` check and ``make equiv-final`` also compare it with the new RTL.
+     - The release run of 1.2.
+   * - S12
+     - The new row for an event in the first cycle after the core reset said that a read in
+       that cycle returns 0; a lane's read data is taken three cycles later and returns 1.
+     - low
+     - The interface description now says which value each level returns.
+     - The bench's saturation phases.
+
+The reviewer found the plan sound where the cases below are concerned: each field has exactly
+one event net into its logic, whose idle value is 0, so six spares serve a field; fast-corner
+hold at the counters had 0.225 to 0.404 ns and the change only adds delay; shift mode keeps
+35 ns of setup at 40 ns; the RTL and the changed netlist agree when a field saturates in the
+cycle of its reset; the utilization with the reserve is 62.4% in the lane and 62.6% in the top;
+every tie drives at most eight pins.

@@ -533,9 +533,13 @@ about 26 um in the lane and 36 um in the top.
 Every input pin of a spare gate is tied low. Its output is left unconnected. The spare flop
 takes ``D`` and ``RESET_B`` from a tie, so it is held in reset, and its clock pin joins the
 ``clk_core`` net of the level's error counters ahead of the clock tree, so that it is a sink of
-the tree, timed and balanced with them. A change that uses it moves ``D`` and ``RESET_B`` to
-its logic and keeps the clock. Spare flops are not scan flops and stay out of the chains, so a
-used one is a non-scan register. The diodes have no connection until a change needs one.
+the tree, timed and balanced with them. A change that uses it moves ``D`` to its logic and
+``RESET_B`` to the level's core reset net, never to logic, so that scan can still hold it, and
+keeps the clock. Spare flops are not scan flops and stay out of the chains, so a used one is a
+non-scan register. No spare flop is on ``rx_clk``, so a fix in the lane's write-side logic has
+no spare register. The diodes have no connection until a change needs one. The port band, the
+lane channels and the edge strips hold no group, so a fix at the lanes' ports takes the
+nearest group of the command column.
 
 The reserve is not in the RTL. The placement stage adds it after the scan chains are stitched,
 so scan insertion never sees it, and before the first repair. Gates, buffers, ties and tie nets
@@ -576,16 +580,45 @@ vias change. The change starts from the level's routed base and runs as a stage 
 
 1. The new function is taken from the new RTL and applied by query on the base netlist. The
    changed registers are found by name, and with them the combinational logic that feeds
-   only them. The nets that enter that logic from elsewhere are its inputs.
+   only them. The nets that enter that logic from elsewhere are its inputs. Only pins inside
+   that logic move; a driver keeps every other load, the scan data inputs among them.
 2. Each gate that the change needs is the nearest free spare of its kind to the pins that it
-   serves. Its inputs leave the tie net for the logic nets, and its output drives a new net.
+   serves, chosen so that a weak gate drives a short net: a gate that feeds others is chosen
+   after them, at their centre. Its inputs leave the tie net for the logic nets, and its
+   output drives a new net. The stage adds no buffer by itself; a net that breaks a slew or
+   capacitance limit takes the group's ``buf_2`` by hand.
 3. The wires of every net whose pins changed are destroyed and routed again by incremental
    global and detailed routing. All other wires stay as they are, apart from what the router
    moves nearby to clear its own violations.
 4. Antenna violations on the new wires are mended with metal jumpers, or with a spare diode
    of a nearby group, never with a new cell.
 5. The stage lists every change with the spare that it used and that spare's distance from
-   the logic that it serves. Sign-off then proves the result with its frozen check, which
-   allows no added, removed, resized or moved cell and keeps the pins, pin order and outline,
-   and with its equivalence check against the new RTL's synthesis, and repeats every other
-   check of the level.
+   the logic that it serves, and the worst setup and hold slack at the changed registers
+   before and after, on extracted wires. It stops if any cell was added, removed, resized or
+   moved. Sign-off then proves the result with its frozen check, which allows no added,
+   removed, resized or moved cell and keeps the pins, pin order, outline and the layers above
+   the router's, and with its equivalence checks against the new RTL and its synthesis, and
+   repeats every other check of the level.
+
+Saturating error counters
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first change on the reserve holds each 16-bit field of ``ERR_COUNT`` at 0xFFFF (interface
+description, Top registers and Lane registers). Four fields change: the FIFO and command clock
+error counts in the top's ``reg_port``, and the FIFO and strobe error counts in every lane's
+``lane_regs``. Each field's counter logic feeds only its own 16 registers, and its inputs are
+the field's own outputs and the event nets. For each field:
+
+* four ``nand4`` spares compare the field's bits in fours, and one ``nor4`` spare joins them
+  into ``full``, high while the field holds 0xFFFF;
+* each event net that enters the counter logic passes a ``mux2`` spare whose select is
+  ``full`` and whose other input holds the value at which the counter keeps its state (found
+  from the cells' Liberty functions), so that a full field sees no event.
+
+Each of the four fields has one such net, whose holding value is 0, so a field takes six
+spares and the mux's other input stays on its tie. The ``mux2`` is chosen next to the two
+pins that it feeds, and the ``nor4`` between the ``nand4`` spares and the ``mux2``. The
+layout's netlists are those of the base, committed under ``base/`` with the command that
+made them, and the stage runs between the ECO and finish stages. The asynchronous core reset
+still clears the field, and an event in the cycle in which the reset is asserted is lost with
+it.
