@@ -250,7 +250,7 @@ ci:
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := base-check signoff-cases flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) \
-  build/tch_lane/eco.def build/tch_top/eco.def
+  build/tch_lane/eco.def build/tch_top/eco.def synth
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tch_top.toml $(SIGNOFF_FLAGS) || status=1; \
