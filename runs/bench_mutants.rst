@@ -221,3 +221,194 @@ is held unchanged while the depth and the outlines change. They are listed as op
 
 Survivors 26 and 108 act on the drive slot, which never fills while the read queue keeps a
 lane busy in the cycle after each request (survivor 96 of the top's draw above).
+
+Saturating ``ERR_COUNT``
+------------------------
+
+Each 16-bit field of ``ERR_COUNT``, in the top and in every lane, now counts up to 0xFFFF and
+holds there until the core reset (Cloudy-TCH interface, Lane registers and Requests that meet).
+The audits and error checks of the bench compare every field with the model's count held at
+0xFFFF, where they took its low 16 bits before. No existing check was weakened. Two runs take every
+field to the limit through the ports, in new phases at their end, because the bench keeps its
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Fields at the limit
+   * - ``fast_dut``
+     - ``rx_clk`` stopped at ``FILL_TARGET`` 3 behind entries with a flat command clock. The FIFOs
+       start, read one entry and underflow, so each restart takes three cycles and counts a FIFO
+       error in the top and in every lane and a command clock error.
+     - top FIFO errors, command clock errors, FIFO errors of lanes 0 to 3
+   * - ``expected``
+     - A write on every second entry with a flat strobe in every lane, so that every entry lies in
+       a window and counts a strobe error. The pins take two fixed entries, ``rx_clk`` runs at the
+       core period, compare is off and the request log is frozen.
+     - strobe errors of lanes 0 to 3
+
+Both phases read every field while the events run. A field may only rise or hold between core
+resets, so a wrap shows as a fall. The phases then check, in this order:
+
+* Further events at the limit (about 1,000 restarts, and 2,465 strobe errors after 34,000
+  writes). The ``STATUS`` flags are cleared at the limit and must be set again, the fail logs
+  must be full of markers, every window half must be credited and ``CMD_COUNT`` must rise by the
+  number of writes.
+* ``rx_rst_n`` asserted for 8 DUT cycles, after which every field must still read 0xFFFF.
+* Traffic at the limit with a command clock error in a window entry, an overflow from ``rx_clk``
+  at half the core period, or eight windows with a strobe of two edges. The audit after each
+  expects 0xFFFF and the event's flag.
+* The core reset asserted while the events run, with a register read presented at the release.
+  It must return 0, and every field must read 0 once the FIFOs have started. ``fast_dut``
+  repeats this at each of the three phases of the restart loop, reading a lane's ``ERR_COUNT``
+  first.
+
+The restart loop reached 0xFFFF in every FIFO and command clock field 196,548 cycles after
+``rx_clk`` stopped, and the writes reached it in every lane's strobe field after 65,604 cycles.
+The FIFO and strobe fields can't get there much faster. A lane counts at most one FIFO error per
+start, a restart takes three cycles at least, and a strobe error needs a window entry, of which
+there is at most one per cycle. The command clock field alone could count one error per entry,
+but it takes no extra time on the restart loop.
+
+.. list-table:: Runs of the top (Verilator, sign-off runs of 20:00 and 21:13)
+   :header-rows: 1
+
+   * - Run
+     - Core cycles before
+     - Core cycles now
+     - Run time before
+     - Run time now
+   * - ``fast_dut``
+     - 10,548
+     - 217,463
+     - 0.55 s
+     - 6.21 s
+   * - ``expected``
+     - 36,749
+     - 136,578
+     - 1.37 s
+     - 4.46 s
+   * - ``resets``
+     - 59,936
+     - 60,206
+     - 2.44 s
+     - 2.52 s
+   * - the other nine
+     - 119,499
+     - 119,675
+     - 6.58 s
+     - 6.61 s
+   * - all twelve
+     - 226,732
+     - 533,922
+     - 10.9 s
+     - 19.8 s
+
+The run times are the simulator's wall times from the run logs, on a shared machine. The
+sign-off bench check gave 10.9 s and 19.8 s of simulation for the two runs. The watchdogs of ``fast_dut`` and ``expected`` now allow 320,000 and 160,000
+core cycles.
+
+On a copy of the RTL with ``reg_port.sv`` and ``lane_regs.sv`` of release 1.1, whose counts wrap,
+``fast_dut`` failed with 102 errors and ``expected`` with 25, and the other ten runs passed (test
+case "ERR_COUNT fields that wrap at 0xFFFF"). The first lines were:
+
+.. code-block:: text
+
+   ERROR 1623894.1 ns: restarts with rx_clk stopped: top FIFO errors fell from fff7 to 0000
+   ERROR 1623894.1 ns: restarts with rx_clk stopped: lane 0 FIFO errors fell from fff7 to 0000
+   ERROR 1625988.2 ns: restarts with rx_clk stopped: command clock errors fell from ffe8 to 0041
+   ERROR 865429.0 ns: strobe errors on every entry: lane 1 strobe errors fell from ffe9 to 0004
+   ERROR 886816.9 ns: strobe errors beyond the limit: lane 0 strobe errors 09a0, expected ffff
+
+The lane's own survivors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven survivors of the lane's own draw at ``FIFO_DEPTH`` 16 were worked through with the
+bench above. Three more checks came of them: ``expected`` reads old fail-log entries while 100%
+mismatches write the log, every check of the bank signatures first requires ``SCRUB_COUNT`` to
+stay still for 40 cycles with ``CTRL.scrub`` clear, and ``fast_dut`` has the core resets in the
+restart loop described above. On copies of the RTL with the fault made by hand, the fail-log
+reads failed (``lane 1 entry 0 reads e0110031, expected 40ffe001``) with the read grant taken in
+a log write cycle, the scrub check failed in ``resets`` and ``tables`` with the scrub read
+always on, and the core resets failed (``lane 2 ERR_COUNT 00000001, expected 0``) with
+``port_restart`` holding its value through the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Finding
+     - Test now
+   * - 5, ``lane_fifo_ctrl.sv`` line 119: ``error_before`` inverted
+     - With the mutant the lane's error flag alternates from cycle to cycle after a start, so
+       whether an error is counted depends on its cycle. The runs had few FIFO errors, and the
+       checks of their counts passed with the mutant.
+     - Caught by ``fast_dut``. In the three-cycle restart loop the lane counts none
+       (``restarts at the limit: lane 0 FIFO errors 0038, expected ffff``).
+   * - 26, ``lane_drive.sv`` line 165: ``!slot_valid`` stuck at 0 in the logic of ``slot_bank``
+     - Not observable at the ports. The drive slot never fills, because the top's read queue
+       gives no lane a request in the cycle after the one before it (survivor 90 above).
+     - none possible
+   * - 96, ``lane_compare.sv`` line 156: ``!capture_restart`` inverted in
+       ``masked && !capture_restart``
+     - Not observable at the ports. The mutant unmasks the entries after a lane's FIFO error and
+       masks the first entry of a start, which is never in a window. After an error that the
+       top counts, no entry is read until the restart. A lane's own overflow (fill above 13) is
+       measured against the write pointer of the cycle after the entry's read. The command
+       group's next read uses that pointer and a read pointer at most two entries further on,
+       so it finds a fill above 10, counts its own error and is not passed on. A lane's fill is
+       never below the command group's, so its own underflow can't come first.
+     - none possible
+   * - 97, ``lane_fail_log.sv`` line 59: ``!write`` stuck at 1 in ``read_request && !write``
+     - Fail-log reads were made only with the ports quiet.
+     - Caught by ``expected``: 32 reads of old entries while mismatches write the log.
+   * - 98, ``lane_drive.sv`` line 179: the scrub read condition stuck at 1
+     - No run read ``SCRUB_COUNT`` with the scrub off.
+     - Caught by the new ``SCRUB_COUNT`` check, in ``tables`` (``bist_traffic`` in the lane's
+       run of 20:43).
+   * - 106, ``lane_fifo_ctrl.sv`` line 73: ``port_restart`` never reset
+     - Equivalent at the ports. As drawn, the register still loads ``fifo_restart`` on every
+       clock edge, in reset as well, and that flop of the top is reset. The internal core reset
+       lasts 8 cycles at least and two more cycles in the synchronizer after the release, so the
+       register holds 0 when the reset ends.
+     - none possible. A register that held its value through the reset fails the new core
+       resets of ``fast_dut``.
+   * - 108, ``lane_drive.sv`` line 165: ``issue_slot || !slot_valid`` stuck at 0 as the load
+       condition of the slot row
+     - Not observable at the ports, as 26.
+     - none possible
+
+The survivors of the top's draw are those of ``FIFO_DEPTH`` 16 under new numbers: 4 and 18 in
+the general draw, 98 (``slot_bank`` of lane 2 inverted, 97 before) and 103 (``request_bank`` of
+lane 2 never reset, 101 before) in the control draw, answered above. The ``!issued`` mutant of
+lane 0 (96 before) is now proved equivalent.
+
+.. list-table:: ``signoff run --only design,bench,coverage,mutants`` on 2026-12-24
+   :header-rows: 1
+
+   * - Figure
+     - Top's draw, run of 21:13 UTC
+     - Lane's own draw, run of 21:24 UTC
+   * - Bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - General draw
+     - 28 of 30 (3 equivalent, 1 set aside; survivors 4, 18)
+     - 29 of 30 (survivor 26)
+   * - Control draw
+     - 18 of 20 (3 equivalent; survivors 98, 103)
+     - 17 of 20 (survivors 96, 106, 108)
+   * - Lines, branches
+     - 99.3% (1161 of 1169), 98.3% (456 of 464)
+     - 98.5% (660 of 670), 97.9% (236 of 241)
+   * - Run time of the twelve runs
+     - 19.8 s
+     - 21.6 s
+
+Earlier runs with the bench of the saturation phases alone (top at 20:32 UTC) and with the
+full bench before the polls of the strobe errors had a bound in cycles (top at 20:53, lane at
+20:43) drew the same survivors with the same coverage. Gate-level simulation was not run for
+this change. ``fast_dut`` now simulates 217,463 core cycles, which the gate-level runs repeat
+four times on each netlist.
