@@ -12,6 +12,30 @@ SIGNOFF_FLAGS=--record``.
 Both sign-off runs passed (28 checks for the lane and 30 for the top), and flat timing through
 the hierarchy passed every mode and corner.
 
+Changes in Release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Layers
+     - Cells
+   * - Spare-cell reserve in both levels: 21 groups (483 cells) in each lane, 23 groups (529
+       cells) in the top, inputs tied low, outputs open, flops on ``clk_core``
+       (``runs/spares_tch_lane.tsv``, ``runs/spares_tch_top.tsv``). No function changes.
+     - all layers: a new base, laid out again from the Release 1.1 RTL
+     - 2,461 spare cells in the whole block; every other cell may have moved
+   * - Each 16-bit field of ``ERR_COUNT`` holds at 0xFFFF until the core reset, in the top
+       (FIFO errors, command clock errors) and in every lane (FIFO errors, strobe errors).
+     - Metal1 to Metal4 and Via1 to Via3 in the lane, Metal1 to Metal5 and Via1 to Via4 in the
+       top; every layer below Metal1 and above those is the base's
+     - no cell added, removed, resized or moved; six spares per field wired in (four
+       ``nand4_1``, one ``nor4_1``, one ``mux2_1``), 12 in each lane and 12 in the top
+
+The outline, the pins and their order, the power taps and the supply straps are those of
+Release 1.1. The timing models, netlists and parasitics of both levels are new.
+
 Hand-off views
 --------------
 
