@@ -209,7 +209,8 @@ build/tch_lane/synth/views/tch_lane_%.lib: build/tch_lane/synth/tch_lane.v
 tch_lane-early: $(call early_input,tch_lane)
 	signoff run signoff/tch_lane.toml --early $< --out build/signoff_early/tch_lane
 
-tch_top-early: $(call early_input,tch_top) $(foreach corner,slow typ fast,$(EARLY_LANE_VIEWS)/tch_lane_$(corner).lib)
+tch_top-early: $(call early_input,tch_top) $(foreach corner,slow typ fast,$(EARLY_LANE_VIEWS)/tch_lane_$(corner).lib) \
+  build/tch_lane/tch_lane.lef
 	signoff run signoff/tch_top.toml -D lane_views=$(EARLY_LANE_VIEWS) --early $< --out build/signoff_early/tch_top
 
 early: $(LEVELS:%=%-early)
@@ -230,7 +231,7 @@ equiv: $(LEVELS:%=%-equiv)
 EQUIV_STAGE ?= finish
 equiv_netlist = $(if $(filter finish,$(EQUIV_STAGE)),build/$(1)/$(1).v,build/simchk/$(1)_$(EQUIV_STAGE).v)
 define equiv_final_rules
-$(1)-equiv-final: $(call equiv_netlist,$(1))
+$(1)-equiv-final: $(call equiv_netlist,$(1)) build/$(1)/synth/$(1).v
 	DROP=scan_out HOLD=scan_en:0 $$(call equivalence,$(1),$$<,build/$(1)/synth/stages,build/$(1)/equiv_final,$$(BLACKBOX_$(1)),$$(CLOCKS_$(1)),$$(RTL_$(1)))
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_final_rules,$(level))))
@@ -238,7 +239,7 @@ equiv-final: $(LEVELS:%=%-equiv-final)
 
 # continuous integration: the layout of each level runs as far as CI_STAGE says
 ci_target = $(if $(filter synth,$(CI_STAGE_$(1))),build/$(1)/synth/$(1).v,build/$(1)/$(CI_STAGE_$(1)).odb)
-ci-flow: $(foreach level,$(LEVELS),$(call ci_target,$(level)))
+ci-flow: $(foreach level,$(LEVELS),$(call ci_target,$(level))) build/tch_lane/tch_lane.lef
 	@$(foreach level,$(LEVELS),echo "layout of $(level) in CI: up to $(CI_STAGE_$(level))";)
 
 ci:
@@ -531,7 +532,7 @@ check-taps: build/tch_top/floorplan.odb
 # targets; the case's settings must make it fail
 .PHONY: check-floorplan check-floorplan-case $(LEVELS:%=check-floorplan-%)
 define check_floorplan_rules
-check-floorplan-$(1): build/$(1)/eco.def
+check-floorplan-$(1): build/$(1)/eco.def $(if $(filter tch_top,$(1)),build/tch_lane/tch_lane.lef)
 	LEVEL=$(1) DEF=$$< openroad -exit -no_splash scripts/check_floorplan.tcl > build/$(1)/check_floorplan.log 2>&1 \
 	  || { cat build/$(1)/check_floorplan.log; exit 1; }
 	@grep -E '^(OPEN|FAIL)|^check_floorplan' build/$(1)/check_floorplan.log

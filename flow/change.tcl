@@ -346,6 +346,7 @@ set slack_after [counter_slack $counter_flops]
 
 set report $build_dir/change.rpt
 tee -file $report -quiet {report_worst_slack -max -digits 3}
+tee -file $report -append -quiet {report_tns -digits 3}
 tee -file $report -append -quiet {report_worst_slack -min -digits 3}
 tee -file $report -append -quiet {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 
