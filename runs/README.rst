@@ -388,6 +388,51 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 623,477
+   * - ``tch_top``
+     - trial change on the base of commit 5eaa865 (250 um spare pitch), first spare choice
+     - change
+     - +0.065 (counters)
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - ``tch_top``
+     - the same base, the mux first and the nor4 between
+     - change
+     - +0.649 (counters)
+     - -
+     - -
+     - -
+     - 0
+     - -
+   * - ``tch_top``
+     - trial change on the base with a 180 um spare pitch (commit 2956090)
+     - change
+     - +0.963 (counters)
+     - -
+     - +0.288 (counters)
+     - -
+     - 0
+     - -
+   * - ``tch_lane``
+     - sign-off, commit 2956090, whole run (base of Release 1.2)
+     - sign-off
+     - +0.375
+     - 0
+     - +0.085
+     - -
+     - 0 (DRC deck)
+     - 515,660
+   * - ``tch_top``
+     - sign-off, commit 2956090, whole run (base of Release 1.2)
+     - sign-off
+     - +0.322
+     - 0
+     - +0.093
+     - -
+     - 0 (DRC deck)
+     - 627,230
 
 Records
 -------
@@ -426,6 +471,10 @@ Records
      - drop maps of both levels and rails on the power virus from the same run, the hot spots
        and their causes, the toggle rates in its activity, and the input ports that an earlier
        activity left silent
+   * - ``release_1_2.rst``
+     - Release 1.2: the spare-cell reserve and its pitch, the base's whole sign-off run and its
+       rebuild, the metal-only change of the saturating error counters with the spares that it
+       used, and the release run
    * - ``release_1_1.rst``
      - Release 1.1: ``FIFO_DEPTH`` 16 from the placed cell counts at 14 and 16, the growth factors
        that put both levels at 62%, the local VDD strap at the column's east edge, and the whole
