@@ -44,7 +44,7 @@ CI_STAGE_tch_top ?= $(CI_STAGE)
 FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/handoff.tcl,$(sort $(wildcard flow/*.tcl)))
 
 .PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list \
-  base-netlists base-check signoff-cases \
+  base-netlists base-check signoff-cases spare-map \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
 
 all: synth
@@ -469,6 +469,13 @@ spares: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch_la
 
 spare-list: spares
 	cp $(SPARES)/spares_tch_lane.tsv $(SPARES)/spares_tch_top.tsv runs/
+
+# maps of the reserve, the wired spares and the changed counters' registers
+spare-map: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch_lane.lef
+	python3 scripts/spare_map.py build/tch_lane/finish.def --lef $(LEF_KIT) --width 400 \
+	  --mark u_regs.fifo_errors --mark u_regs.strobe_errors --out runs/spares_tch_lane.svg
+	python3 scripts/spare_map.py build/tch_top/finish.def --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --width 1400 \
+	  --mark u_reg_port.fifo_error_count --mark u_reg_port.clock_error_count --out runs/spares_tch_top.svg
 
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef

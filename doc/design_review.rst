@@ -350,7 +350,7 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
        with a 2.55 ns edge, over the kit's limit.
      - medium
      - The ``nor4`` now stands between its ``nand4`` spares and its muxes, which shortens the
-       ``full`` net (172 um at most in the release's change). The stage has no rule that
+       ``full`` net (179 um at most, Manhattan, in the release's change). The stage has no rule that
        inserts the group's ``buf_2``; a change whose added net breaks a slew or capacitance
        limit must add one by hand. The specification says so.
      - Sign-off's ``electrical`` check on the changed levels, and the change stage's own

@@ -6,11 +6,10 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``signoff/pending``.
 
-The figures in these notes come from the release run of Release 1.1 (commit 667f937), in
+The figures in these notes come from the release run of Release 1.2 (commit 96239c0), in
 which both levels were laid out from an empty build and signed off by one ``make signoff
-SIGNOFF_FLAGS=--record``.
-Both sign-off runs passed (28 checks for the lane and 30 for the top), and flat timing through
-the hierarchy passed every mode and corner.
+SIGNOFF_FLAGS=--record``. Both sign-off runs passed (29 checks for the lane and 31 for the top),
+and flat timing through the hierarchy passed every mode and corner.
 
 Changes in Release 1.2
 ----------------------
@@ -45,7 +44,7 @@ files that the layout flow writes under ``build/<level>/``, and the parasitics a
 sign-off's own extraction, so ``make views`` runs after ``make signoff``. The constraints of
 each mode and the pin order are written from the finished database by ``make views`` itself.
 The target fails when any file of the table is missing or empty. On the release run's layouts
-it wrote the 26 files of both levels in 51 s with two layout threads (``FLOW_THREADS=2``).
+it wrote the 26 files of both levels with two layout threads (``FLOW_THREADS=2``).
 
 .. list-table::
    :header-rows: 1
@@ -193,8 +192,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 342.8 mW at 1.20 V, the four lanes included at the 64.67 mW of the lane's own
-run, which is 286 mA through the five taps of each rail. The run reports the current of each
+The block drew 346.4 mW at 1.20 V, the four lanes included at the 65.45 mW of the lane's own
+run, which is 289 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -206,16 +205,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 6.75 mV (0.563%)
-     - 0.741 mV (0.062%)
+     - 6.58 mV (0.549%)
+     - 0.770 mV (0.064%)
      - 1.6%
    * - ``VSS``
-     - 6.32 mV (0.527%)
-     - 0.807 mV (0.067%)
+     - 6.46 mV (0.538%)
+     - 0.728 mV (0.061%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.493%, against 1.2%.
+``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.498%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -234,7 +233,7 @@ carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
 
 The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
 not move them. In the release run the core mux stands at the north edge beside the ``clk_core``
-and ``scan_clk`` pins, and the rx mux about 170 um above the south edge and 40 um west of the
+and ``scan_clk`` pins, and the rx mux about 612 um above the south edge and 18 um west of the
 ``rx_clk`` pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
 clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
 release run's flat timing the scan clock's slew at the muxes' scan inputs was as follows.
@@ -246,11 +245,11 @@ release run's flat timing the scan clock's slew at the muxes' scan inputs was as
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.0306
-     - 0.0125
+     - 0.0308
+     - 0.0128
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.0360
-     - 0.0154
+     - 0.0634
+     - 0.0245
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -269,18 +268,18 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 2.909 / 1.832 / 1.216
-     - 1.468 / 0.903 / 0.582
+     - 2.896 / 1.810 / 1.193
+     - 1.555 / 0.959 / 0.619
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.853 / 1.775 / 1.163
-     - 1.432 / 0.891 / 0.586
+     - 2.823 / 1.766 / 1.161
+     - 1.392 / 0.867 / 0.569
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.318 / 2.072 / 1.371
-     - 1.450 / 0.897 / 0.584
+     - 3.329 / 2.074 / 1.366
+     - 1.476 / 0.915 / 0.595
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
@@ -288,15 +287,15 @@ launched on ``rx_clk``, would reach the core-side flops early. After the trees a
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
 lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
 to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.147 ns
+against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.062 ns
 ahead of the ``clk_core`` pins before balancing, and three buffers ahead of the ``rx_clk`` mux
-set them 0.154 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+set them 0.240 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
 
-   scan balance: rx_clk pins -0.147 ns after clk_core pins
-   scan balance: 3 buffers, rx_clk pins +0.154 ns after clk_core pins
+   scan balance: rx_clk pins -0.062 ns after clk_core pins
+   scan balance: 3 buffers, rx_clk pins +0.240 ns after clk_core pins
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 290,062 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 289,709 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -308,31 +307,31 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.062
-     - 0.261
+     - 0.208
+     - 0.257
    * - ``func``, ``mbist``
      - fast
-     - 2.396
-     - 0.084
+     - 2.479
+     - 0.086
    * - ``shift``
      - slow
-     - 17.623
-     - 0.261
+     - 17.710
+     - 0.257
    * - ``shift``
      - fast
-     - 18.908
-     - 0.084
+     - 18.962
+     - 0.086
 
 No path missed in any mode or corner. The worst setup path runs from the vector pipeline's
-last stage to ``vec_out[25]``, and the worst hold paths of ``func`` and ``shift`` at the fast
-corner lie inside the lanes' ``u_drive``. The command group's pins (``pe_cmd_data`` and
+last stage to ``vec_out[83]``, and the worst hold path at the fast corner runs from the request
+log's write data register to its SRAM's ``A_DIN[10]``. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
 out, as it does the flow's other hold margins.
 
-The late ``clk_core`` arrival at the 13,016 clock pins of the top and the four lanes (13,001
-registers and the 15 SRAMs) spreads as below in ``func``, and ``mbist`` gives the same. ``make
+The late ``clk_core`` arrival at the 13,123 clock pins of the top and the four lanes (13,108
+registers, the spare flops among them, and the 15 SRAMs) spreads as below in ``func``, and ``mbist`` gives the same. ``make
 skew`` holds the spread over all of them to 0.7 ns at each corner.
 
 .. list-table::
@@ -343,33 +342,33 @@ skew`` holds the spread over all of them to 0.7 ns at each corner.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``tch_top``
-     - 2,540
-     - 2.998 to 3.119 (0.121)
-     - 1.239 to 1.314 (0.076)
+     - 2,563
+     - 3.005 to 3.111 (0.106)
+     - 1.237 to 1.290 (0.052)
    * - ``u_lane0``
-     - 2,619
-     - 2.882 to 3.053 (0.171)
-     - 1.189 to 1.254 (0.065)
+     - 2,640
+     - 2.843 to 3.027 (0.184)
+     - 1.180 to 1.244 (0.064)
    * - ``u_lane1``
-     - 2,619
-     - 2.851 to 3.021 (0.171)
-     - 1.161 to 1.225 (0.065)
+     - 2,640
+     - 2.808 to 2.992 (0.184)
+     - 1.149 to 1.212 (0.064)
    * - ``u_lane2``
-     - 2,619
-     - 2.848 to 3.019 (0.171)
-     - 1.159 to 1.224 (0.065)
+     - 2,640
+     - 2.810 to 2.994 (0.184)
+     - 1.150 to 1.214 (0.064)
    * - ``u_lane3``
-     - 2,619
-     - 2.880 to 3.051 (0.171)
-     - 1.188 to 1.253 (0.065)
+     - 2,640
+     - 2.845 to 3.030 (0.184)
+     - 1.182 to 1.246 (0.064)
    * - SRAMs, of the above
      - 15
-     - 2.889 to 3.084 (0.195)
-     - 1.167 to 1.306 (0.139)
+     - 2.928 to 3.086 (0.158)
+     - 1.182 to 1.285 (0.103)
    * - All
-     - 13,016
-     - 2.848 to 3.119 (0.272)
-     - 1.159 to 1.314 (0.155)
+     - 13,123
+     - 2.808 to 3.111 (0.303)
+     - 1.149 to 1.290 (0.141)
 
 Test modes
 ----------
@@ -436,8 +435,8 @@ every pin and bus bit and access every SRAM in each cycle that its port allows, 
 both levels. The simulator's command line of ``make sim`` (the ``simulate`` macro in
 ``tools/``) takes the kit's cell and SRAM models as libraries, ``build/tch_lane/tch_lane.v``,
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
-the top ``tch_tb``. Run this way with two simulator threads, the workload passed on the release
-run's final netlists in 12 s.
+the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
+1.1's final netlists in 12 s; it was not run this way on Release 1.2's.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
@@ -445,7 +444,7 @@ and duty of every net, over the 190.6 us of the run, to
 ``build/signoff/tch_top/activity/activity.tcl``. The power check reads that file with the
 extracted parasitics, and the IR check takes the resulting power. A chip team gets the same
 file with ``signoff run signoff/tch_top.toml --only power,ir --out DIR``, under
-``DIR/activity/``. On the release run's layout, with ``-j 2``, that took 3.4 minutes and wrote
-an activity file identical to the sign-off run's, with the same 342.8 mW and the same drops. On
+``DIR/activity/``. On Release 1.1's layout, with ``-j 2``, that took 3.4 minutes and wrote an
+activity file identical to that sign-off run's, with the same 342.8 mW and the same drops. On
 the layout of Release 1.0 a dump of all nets of the netlists came to 4.2 GB for the first 22 us
 of the run, and a waveform for the chip's power tools is best taken over a window.

@@ -433,6 +433,24 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 627,230
+   * - ``tch_lane``
+     - sign-off, commit 96239c0, whole run (Release 1.2, after the metal-only change)
+     - sign-off
+     - +0.367
+     - 0
+     - +0.085
+     - -
+     - 0 (DRC deck)
+     - 515,658
+   * - ``tch_top``
+     - sign-off, commit 96239c0, whole run (Release 1.2, after the metal-only change)
+     - sign-off
+     - +0.322
+     - 0
+     - +0.093
+     - -
+     - 0 (DRC deck)
+     - 627,225
 
 Records
 -------

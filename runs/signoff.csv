@@ -30,14 +30,14 @@ tch_lane,core_area_um2,1.29246e+06
 tch_lane,die_area_um2,1.30474e+06
 tch_lane,excepted_endpoints,1180
 tch_lane,exceptions,16
-tch_lane,hold_slack_ns,0.084838
+tch_lane,hold_slack_ns,0.084824
 tch_lane,max_delays_ns,7.6
 tch_lane,period_ns,7.843
-tch_lane,power_mw,65.4381
-tch_lane,setup_slack_ns,0.374695
-tch_lane,synth_cells,15499
+tch_lane,power_mw,65.4466
+tch_lane,setup_slack_ns,0.367397
+tch_lane,synth_cells,15477
 tch_lane,timed_endpoints,39545
-tch_lane,wire_length_um,1.79856e+06
+tch_lane,wire_length_um,1.80365e+06
 tch_top,bench_bist_cycles,5139
 tch_top,bench_capture_burst_cycles,2
 tch_top,bench_cycles,23010
@@ -72,8 +72,8 @@ tch_top,exceptions,18
 tch_top,hold_slack_ns,0.092874
 tch_top,max_delays_ns,7.6
 tch_top,period_ns,7.843
-tch_top,power_mw,346.352
-tch_top,setup_slack_ns,0.32241
-tch_top,synth_cells,19488
+tch_top,power_mw,346.397
+tch_top,setup_slack_ns,0.321903
+tch_top,synth_cells,19509
 tch_top,timed_endpoints,45664
-tch_top,wire_length_um,3.93717e+06
+tch_top,wire_length_um,3.94504e+06
