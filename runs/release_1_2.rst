@@ -115,9 +115,9 @@ The base rebuilt
 ----------------
 
 The base's netlists are committed under ``base/`` (``make base-netlists``, which synthesizes
-the RTL of commit 2956090 from the repository's history; the netlists equal that run's
-synthesis byte for byte). The routed base of both levels is rebuilt from them by the stages up
-to the ECO stage. ``base/digests.txt`` holds the digests of the base's routed DEFs (die, pins,
+the RTL of commit 2956090 from the repository's history). They equal that run's synthesis line
+for line, but for the synthesis tool's header comment, which is left out. The routed base of
+both levels is rebuilt from them by the stages up to the ECO stage. ``base/digests.txt`` holds the digests of the base's routed DEFs (die, pins,
 components, special nets, nets with their wires) from the run above, and ``make base-check``
 compares a rebuilt base with them. In the first rebuild, in a separate build of the release's
 flow, both levels matched:
