@@ -300,3 +300,8 @@ and ``runs/tch_lane.png`` and ``runs/tch_top.png`` are drawn again from the rele
 Not run or left open: the drop maps were not drawn again; the top's DRC still checks the lanes
 as black boxes (pending row ``tch_top:drc``); the design review's findings S5, S8 and S9 stand
 as the README lists them.
+
+After the base's netlists lost the synthesis tool's header comment (commit 91573ea), a local CI
+run of that commit on a clean clone with an empty home passed all eleven steps in 11 minutes
+(23:02 to 23:13 UTC), and ``make base-check`` in the same build found the rebuilt base of both
+levels equal to the signed-off one.

@@ -44,8 +44,10 @@ one `mux2_1`), destroys and routes again only the touched nets, and moves no cel
 `make signoff SIGNOFF_FLAGS=--record` run of commit 96239c0 on an empty `build/` ended in SIGNOFF
 PASS for the lane (29 checks) and the top (31 checks), sign-off's frozen check included, and
 every project check passed; `make equiv-final` and `make views` passed on the same build. The
-commits after it change records and documents only. The figures below come from that run
-(`runs/signoff.csv`, `runs/release_1_2.rst`).
+commits after it change records and documents, add the spare maps' script (`make spare-map`),
+and drop the synthesis tool's header comment from the base's netlists; a rebuild from those
+netlists gave the signed-off base again (`make base-check`). The figures below come from that
+run (`runs/signoff.csv`, `runs/release_1_2.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
@@ -180,7 +182,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 `build/` holds every result and is never committed. `.ci/run` is the CI entry; it runs the test
 command, both levels from the base's netlists through the metal-only change, and the checks
 above on them, equivalence of the changed netlists with the new RTL among them. It runs the
-base and the change in one flow, in about 15 minutes, and leaves the sign-off runs, which take
+base and the change in one flow, in 11 to 16 minutes on this machine, and leaves the sign-off runs, which take
 about 45 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `signoff/pending` with a
