@@ -4,6 +4,7 @@ module tch_march #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              start,
   output logic              bist_men,
   output logic              bist_wen,
@@ -40,6 +41,9 @@ module tch_march #(
   logic [DATA_W-1:0] captured;
   logic              mismatch;
 
+  logic              state_clk;
+  logic              capture_clk;
+
   // next operation, one per cycle
   assign two_ops = (element != 3'd0) && (element != LAST_ELEMENT);
   assign down = (element == 3'd3) || (element == 3'd4);
@@ -71,8 +75,26 @@ module tch_march #(
     end
   end
 
+  // The state only moves from a start to the last check, and the synchronous
+  // reset needs the clock too. The captured word is read only in the cycle
+  // after a check_1, so it loads only then.
+  tch_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start || bist_men || check_1 || check_2
+                  || (expect_1 != expect_bit) || (expect_2 != expect_1)),
+    .test_enable (scan_en),
+    .gclk        (state_clk)
+  );
+
+  tch_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (check_1),
+    .test_enable (scan_en),
+    .gclk        (capture_clk)
+  );
+
   // macro inputs, reset synchronously
-  always_ff @(posedge clk) begin
+  always_ff @(posedge state_clk) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -90,7 +112,7 @@ module tch_march #(
 
   assign bist_din = {DATA_W{din_bit}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
       element <= 3'd0;
       write_phase <= 1'b0;
@@ -103,15 +125,21 @@ module tch_march #(
   end
 
   // read data: macro edge, capture edge, then compare
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge capture_clk or negedge rst_n) begin
     if (!rst_n) begin
       captured <= '0;
+    end else begin
+      captured <= dout;
+    end
+  end
+
+  always_ff @(posedge state_clk or negedge rst_n) begin
+    if (!rst_n) begin
       check_1 <= 1'b0;
       check_2 <= 1'b0;
       expect_1 <= 1'b0;
       expect_2 <= 1'b0;
     end else begin
-      captured <= dout;
       check_1 <= bist_ren && !start;
       check_2 <= check_1 && !start;
       expect_1 <= expect_bit;

@@ -1,6 +1,7 @@
 module lane_bist (
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
 
   input  logic             bist_hold,
   input  logic             bist_mode,
@@ -58,6 +59,7 @@ module lane_bist (
     ) u_march (
       .clk       (clk_core),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .start     (start),
       .bist_men  (bank_men[b]),
       .bist_wen  (bank_wen[b]),
@@ -76,6 +78,7 @@ module lane_bist (
   ) u_log_march (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .start     (start),
     .bist_men  (log_men),
     .bist_wen  (log_wen),

@@ -417,6 +417,7 @@ module tch_lane (
   lane_bist u_bist (
     .clk_core     (clk_core),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),

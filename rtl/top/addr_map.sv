@@ -1,6 +1,7 @@
 module addr_map (
   input  logic            clk_core,
   input  logic            core_rst_n,
+  input  logic            scan_en,
 
   // command read of both maps, first in every cycle
   input  logic            cmd_read,
@@ -69,6 +70,7 @@ module addr_map (
     ) u_march (
       .clk       (clk_core),
       .rst_n     (core_rst_n),
+      .scan_en   (scan_en),
       .start     (bist_start),
       .bist_men  (march_men),
       .bist_wen  (march_wen),

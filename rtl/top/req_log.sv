@@ -1,6 +1,7 @@
 module req_log (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        freeze,
 
   input  logic        log_write,
@@ -90,6 +91,7 @@ module req_log (
   ) u_march (
     .clk       (clk_core),
     .rst_n     (core_rst_n),
+    .scan_en   (scan_en),
     .start     (bist_start),
     .bist_men  (march_men),
     .bist_wen  (march_wen),

@@ -343,6 +343,7 @@ module tch_top (
   addr_map u_addr_map (
     .clk_core     (core_clock),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .cmd_read     (map_read),
     .cmd_addr     (map_read_addr),
     .table_write  (table_map_write),
@@ -362,6 +363,7 @@ module tch_top (
   req_log u_req_log (
     .clk_core     (core_clock),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .freeze       (log_freeze),
     .log_write    (log_write),
     .log_entry    (log_entry),
