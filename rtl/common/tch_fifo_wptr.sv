@@ -3,6 +3,7 @@ module tch_fifo_wptr (
   input  logic                            rx_rst_n,
   input  logic                            scan_en,
   output logic [tch_pkg::FIFO_DEPTH-1:0]  entry_clk,
+  output logic [tch_pkg::FIFO_GROUPS-1:0] write_group,
   output logic [tch_pkg::PTR_W-1:0]       wr_gray
 );
 
@@ -44,6 +45,12 @@ module tch_fifo_wptr (
       .test_enable (scan_en),
       .gclk        (entry_clk[i])
     );
+  end
+
+
+  // group of the entry under write
+  for (genvar g = 0; g < FIFO_GROUPS; g++) begin : g_group
+    assign write_group[g] = (write_index / 5'(FIFO_GROUP)) == 5'(g);
   end
 
 endmodule

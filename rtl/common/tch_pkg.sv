@@ -5,6 +5,12 @@ package tch_pkg;
 
   // pointers count 0 .. 2*FIFO_DEPTH-1 and cross clocks in a 6-bit Gray code
   localparam int PTR_W = 6;
+
+  // The write data reaches the entries in groups of four, and a group's copy
+  // is held low while another group is written, so that the entries' data
+  // pins do not follow every sample.
+  localparam int FIFO_GROUP = 4;
+  localparam int FIFO_GROUPS = (FIFO_DEPTH + FIFO_GROUP - 1) / FIFO_GROUP;
   localparam int GRAY_BASE = 32 - FIFO_DEPTH;
 
   localparam int SAMPLES = 16;

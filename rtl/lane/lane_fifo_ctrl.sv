@@ -14,6 +14,7 @@ module lane_fifo_ctrl (
   input  logic                           fifo_restart,
 
   output logic [tch_pkg::FIFO_DEPTH-1:0] entry_clk,
+  output logic [tch_pkg::FIFO_GROUPS-1:0] write_group,
   output logic [1:0][4:0]                read_index,
 
   // entry control, aligned with the deskewed samples
@@ -55,8 +56,9 @@ module lane_fifo_ctrl (
     .rx_clk    (rx_clk),
     .rx_rst_n  (rx_rst_n),
     .scan_en   (scan_en),
-    .entry_clk (entry_clk),
-    .wr_gray   (write_gray)
+    .entry_clk   (entry_clk),
+    .write_group (write_group),
+    .wr_gray     (write_gray)
   );
 
   tch_sync #(

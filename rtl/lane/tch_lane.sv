@@ -70,6 +70,7 @@ module tch_lane (
   logic [LANE_PINS-1:0][15:0]      sample;
   logic                            rx_running;
   logic [FIFO_DEPTH-1:0]           entry_clk;
+  logic [FIFO_GROUPS-1:0]          write_group;
   logic [1:0][4:0]                 read_index;
   logic [LANE_PINS-1:0][1:0][15:0] read_data;
   logic [LANE_PINS-1:0][15:0]      deskewed;
@@ -194,6 +195,7 @@ module tch_lane (
     .fifo_entry       (fifo_entry),
     .fifo_restart     (fifo_restart),
     .entry_clk        (entry_clk),
+    .write_group      (write_group),
     .read_index       (read_index),
     .entry_valid      (entry_valid),
     .entry_index      (entry_index),
@@ -208,8 +210,9 @@ module tch_lane (
     lane_align_fifo #(
       .READS (2)
     ) u_fifo (
-      .entry_clk (entry_clk),
-      .wdata     (sample[p]),
+      .entry_clk   (entry_clk),
+      .write_group (write_group),
+      .wdata       (sample[p]),
       .rd_index  (read_index),
       .rd_data   (read_data[p])
     );

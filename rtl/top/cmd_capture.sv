@@ -58,15 +58,17 @@ module cmd_capture (
   end
 
   // write pointer and its crossing
-  logic [FIFO_DEPTH-1:0] entry_clk;
-  logic [PTR_W-1:0]      wr_gray;
+  logic [FIFO_DEPTH-1:0]  entry_clk;
+  logic [FIFO_GROUPS-1:0] write_group;
+  logic [PTR_W-1:0]       wr_gray;
 
   tch_fifo_wptr u_wptr (
     .rx_clk    (rx_clk),
     .rx_rst_n  (rx_rst_n),
     .scan_en   (scan_en),
-    .entry_clk (entry_clk),
-    .wr_gray   (wr_gray)
+    .entry_clk   (entry_clk),
+    .write_group (write_group),
+    .wr_gray     (wr_gray)
   );
 
   tch_sync #(
@@ -91,8 +93,9 @@ module cmd_capture (
       lane_align_fifo #(
         .READS (5)
       ) u_fifo (
-        .entry_clk (entry_clk),
-        .wdata     (sample[p]),
+        .entry_clk   (entry_clk),
+        .write_group (write_group),
+        .wdata       (sample[p]),
         .rd_index  (rd_index),
         .rd_data   (rd_data)
       );
@@ -103,8 +106,9 @@ module cmd_capture (
       lane_align_fifo #(
         .READS (2)
       ) u_fifo (
-        .entry_clk (entry_clk),
-        .wdata     (sample[p]),
+        .entry_clk   (entry_clk),
+        .write_group (write_group),
+        .wdata       (sample[p]),
         .rd_index  (rd_index[1:0]),
         .rd_data   (near_data[p])
       );
