@@ -14,7 +14,7 @@ if {[file exists $flow_dir/$level/cts.tcl]} {
 # larger. The skew bound keeps the tree builder from spending skew on
 # timing, which the port budgets at the lane's edge would not allow.
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $cts_buffers \
+clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -max_skew $cts_max_skew

@@ -1,5 +1,5 @@
 set stage finish
-set previous change
+set previous eco
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 set started [clock seconds]

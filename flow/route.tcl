@@ -1,5 +1,5 @@
 set stage route
-set previous cts
+set previous recover
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/load.tcl
 set started [clock seconds]

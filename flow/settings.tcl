@@ -35,20 +35,14 @@ set site_width 0.48
 if {[info exists ::env(NETLIST)]} {
   set netlist $::env(NETLIST)
 } else {
-  set netlist $root/base/$level.v
+  set netlist $build_root/$level/synth/$level.v
 }
 if {[info exists ::env(SDC)]} {
   set sdc_file $::env(SDC)
 } else {
   set sdc_file $root/constraints/${level}_func.sdc
 }
-# the top is laid out on the views of the lane's base, and its own views
-# for the chip take the changed lane's
-if {[info exists stage] && $stage eq "views"} {
-  set lane_view_dir $build_root/tch_lane
-} else {
-  set lane_view_dir $build_root/tch_lane/base
-}
+set lane_view_dir $build_root/tch_lane
 set lane_lef $lane_view_dir/tch_lane.lef
 
 # timing
@@ -104,7 +98,6 @@ switch $level {
     set place_density 0.60
     set spare_pitch 200.0
     set spare_clock_register {u_regs.fifo_errors\[0\]*}
-    set change_counters {u_regs.fifo_errors u_regs.strobe_errors}
   }
   tch_top {
     set area_growth 1.35
@@ -118,7 +111,6 @@ switch $level {
     set place_density 0.60
     set spare_pitch 180.0
     set spare_clock_register {u_reg_port.fifo_error_count\[0\]*}
-    set change_counters {u_reg_port.fifo_error_count u_reg_port.clock_error_count}
   }
 }
 
@@ -141,9 +133,22 @@ set design_repair_margins {}
 # into the SRAMs needs a margin of 0.1 ns
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_cluster_size 8
-set cts_cluster_diameter 50
+# An entry clock of the alignment FIFOs reaches 144 flops in the lane, placed
+# by bit beside the read multiplexers, so that flops of one entry stand 100 to
+# 300 um apart. Clusters of 50 um held 1.5 flops each (1,923 buffers behind
+# the lane's 16 entry gates); at 150 um they hold about 3 (885 buffers).
+set cts_cluster_diameter 150
+# A leaf drives at most 8 clock pins within a cluster, which a buf_2 does
+# with under 0.17 ns of slew; the buf_4 leaves of Release 1.2 drew 2.7 mW
+# of internal power in each lane's core tree.
+set cts_leaf_buffer sg13g2_buf_2
 set cts_max_skew 0.15
 set hold_margin 0.1
+
+# power recovery
+# cells on paths with more setup slack than this after the tree take
+# smaller sizes
+set recover_setup_margin 0.3
 
 # spare-cell reserve (specification, Spare cells): a group at each point of
 # a grid of the level's pitch over its rows. Of each gate: what a small

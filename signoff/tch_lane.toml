@@ -4,7 +4,7 @@ design = "designs/tch_lane.json"
 # the decks run on a die of 1.3 mm2 beside other jobs
 patience = 2
 
-# the layout under sign-off; the frozen and equivalence cases take others
+# the layout under sign-off; a run can take others
 # (-D final_def=..., -D synth=...)
 [vars]
 final_def = "build/tch_lane/finish.def"
@@ -119,12 +119,3 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
 [power]
 workload = "test=workload"
-
-# the saturating error counters are a metal-only change on the routed base
-# (specification, Metal-only changes). The spares are wired in Metal1 to Metal4 and Via1 to Via3,
-# the router's layers; the layers above keep every wire and via
-[frozen]
-start = "build/tch_lane/eco.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change of Release 1.2 on the base's reserve, in Metal1 to Metal4 and Via1 to Via3"

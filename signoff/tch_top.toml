@@ -101,12 +101,3 @@ sources.VDD = [["TopMetal2", 675.52, 1569.78], ["TopMetal2", 2026.56, 1569.78], 
                ["TopMetal2", 1013.28, 69.78], ["TopMetal2", 3039.84, 69.78]]
 sources.VSS = [["TopMetal2", 675.52, 1599.78], ["TopMetal2", 2026.56, 1599.78], ["TopMetal2", 3377.60, 1599.78],
                ["TopMetal2", 1013.28, 39.78], ["TopMetal2", 3039.84, 39.78]]
-
-# the saturating error counters are a metal-only change on the routed base
-# (specification, Metal-only changes). The spares are wired in Metal1 to Metal5 and Via1 to Via4,
-# the router's layers; the layers above keep every wire and via
-[frozen]
-start = "build/tch_top/eco.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "metal-only change of Release 1.2 on the base's reserve, in Metal1 to Metal5 and Via1 to Via4"
