@@ -459,7 +459,7 @@ ir-map-case:
 physchk: flat-timing skew utilization channels ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
-# routed level, against the open items in signoff/pending
+# routed level, against the open items in tb/pending
 GATE_STAGE ?= eco
 define gate_rules
 $(PHYSCHK)/$(1)/route_connect.txt: build/$(1)/$(GATE_STAGE).odb scripts/route_connect.tcl | build/.folder

@@ -69,11 +69,11 @@ proc is_filler {master} {
   return [regexp {^sg13g2_(fill|decap)_} [$master getName]]
 }
 
-# open items: a miss that signoff/pending lists as LEVEL.floorplan.ITEM is
+# open items: a miss that tb/pending lists as LEVEL.floorplan.ITEM is
 # reported as open and does not fail the check, and a row under which
 # nothing fails is a failure of its own
 set pending {}
-set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/signoff/pending"}]
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "$root/tb/pending"}]
 if {[file exists $pending_file]} {
   set input [open $pending_file]
   foreach line [split [read $input] "\n"] {

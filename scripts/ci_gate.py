@@ -2,7 +2,7 @@
 """Gate on a level's last routed stage, the ECO: router DRC, slack, unrouted nets and supply connections.
 
 Items are LEVEL.route.ITEM, project keys without a colon,, with ITEM one of drc, setup, hold, unrouted and
-supply. A failing item passes the gate when signoff/pending lists it (a key,
+supply. A failing item passes the gate when tb/pending lists it (a key,
 with * allowed in the level and the item, then the reason), and a row of this
 level's route items under which nothing fails is a failure of its own.
 """
@@ -124,7 +124,7 @@ def main():
     parser.add_argument("level")
     parser.add_argument("--build", help="the level's build folder, default build/LEVEL")
     parser.add_argument("--connect", help="the level's route_connect.txt, default build/physchk/LEVEL/route_connect.txt")
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("--stage", default="eco", help="the routed stage whose report and log are read")
     args = parser.parse_args()
     global STAGE
