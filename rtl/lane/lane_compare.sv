@@ -1,6 +1,7 @@
 module lane_compare (
   input  logic                      clk_core,
   input  logic                      core_rst_n,
+  input  logic                      scan_en,
 
   // write windows
   input  logic                      cmp_valid,
@@ -45,14 +46,19 @@ module lane_compare (
   logic [4:0]                  window_tag;
   logic [43:0]                 vec_q;
 
+  // every queue entry and expected half has a gated clock of its own
+  /* verilator lint_off MULTIDRIVEN */
   logic [WINDOWS-1:0][ENTRY_W-1:0] queue_entry;
   logic [WINDOWS-1:0][4:0]     queue_tag;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                  head;
   logic [1:0]                  tail;
   logic [2:0]                  count;
 
+  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][1:0][31:0]       expected_data;
   logic [3:0][1:0][7:0]        expected_mask;
+  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][1:0]             expected_full;
 
   logic                        vec_valid;
@@ -85,6 +91,10 @@ module lane_compare (
   logic [31:0]                 difference;
   logic [7:0]                  pins;
   logic [3:0]                  beats;
+
+  logic [WINDOWS-1:0]          queue_clk;
+  logic [3:0][1:0]             expected_clk;
+  logic                        full_clk;
 
   // port registers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -126,17 +136,32 @@ module lane_compare (
   assign push = window_valid && !queue_full;
   assign pop = hit_second || stale;
 
+  for (genvar w = 0; w < WINDOWS; w++) begin : g_queue
+    tch_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (push && (tail == 2'(w))),
+      .test_enable (scan_en),
+      .gclk        (queue_clk[w])
+    );
+
+    always_ff @(posedge queue_clk[w] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        queue_entry[w] <= '0;
+        queue_tag[w] <= '0;
+      end else begin
+        queue_entry[w] <= window_entry;
+        queue_tag[w] <= window_tag;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      queue_entry <= '0;
-      queue_tag <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        queue_entry[tail] <= window_entry;
-        queue_tag[tail] <= window_tag;
         tail <= tail + 2'd1;
       end
       if (flush) begin
@@ -185,19 +210,44 @@ module lane_compare (
     end
   end
 
-  // expected slots, where a new half wins over a compare that empties it
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // expected slots, each loaded only by its own vector half
+  for (genvar t = 0; t < 4; t++) begin : g_slot
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      tch_clock_gate u_gate (
+        .clk         (clk_core),
+        .enable      (vec_valid && (vec_slot == 2'(t)) && (vec_half == 1'(h))),
+        .test_enable (scan_en),
+        .gclk        (expected_clk[t][h])
+      );
+
+      always_ff @(posedge expected_clk[t][h] or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          expected_data[t][h] <= '0;
+          expected_mask[t][h] <= '0;
+        end else begin
+          expected_data[t][h] <= vec_q[31:0];
+          expected_mask[t][h] <= vec_q[39:32];
+        end
+      end
+    end
+  end
+
+  // full flags, where a new half wins over a compare that empties it
+  tch_clock_gate u_full_gate (
+    .clk         (clk_core),
+    .enable      (vec_valid || release_half),
+    .test_enable (scan_en),
+    .gclk        (full_clk)
+  );
+
+  always_ff @(posedge full_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      expected_data <= '0;
-      expected_mask <= '0;
       expected_full <= '0;
     end else begin
       if (release_half) begin
         expected_full[slot][half] <= 1'b0;
       end
       if (vec_valid) begin
-        expected_data[vec_slot][vec_half] <= vec_q[31:0];
-        expected_mask[vec_slot][vec_half] <= vec_q[39:32];
         expected_full[vec_slot][vec_half] <= 1'b1;
       end
     end

@@ -1,6 +1,7 @@
 module lane_drive (
   input  logic             clk_core,
   input  logic             core_rst_n,
+  input  logic             scan_en,
   input  logic             bist_hold,
 
   // drive requests
@@ -124,6 +125,17 @@ module lane_drive (
   logic [31:0]      second_half;
   logic             prbs_step;
 
+  logic             slot_load;
+  logic             slot_clk;
+  logic [1:0]       din_clk;
+  logic             scrub_clk;
+  logic [1:0]       pass_clk;
+  logic [1:0]       bank_sig_clk;
+  logic [1:0]       buffer_load;
+  logic [1:0]       buffer_clk;
+  logic             burst_clk;
+  logic             prbs_clk;
+
   // port registers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -157,17 +169,34 @@ module lane_drive (
     if (!core_rst_n) begin
       issued <= 1'b0;
       slot_valid <= 1'b0;
-      slot_bank <= 1'b0;
-      slot_row <= '0;
       collision_event <= 1'b0;
     end else begin
       issued <= issue;
       if (issue_slot || !slot_valid) begin
         slot_valid <= request_live && !issue_port;
-        slot_bank <= request_bank;
-        slot_row <= request_row;
       end
       collision_event <= request_live && !issue_port;
+    end
+  end
+
+  // The slot's bank and row are read only while slot_valid is set, so they
+  // load only with a request that sets it.
+  assign slot_load = (issue_slot || !slot_valid) && request_live && !issue_port;
+
+  tch_clock_gate u_slot_gate (
+    .clk         (clk_core),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gclk        (slot_clk)
+  );
+
+  always_ff @(posedge slot_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      slot_bank <= 1'b0;
+      slot_row <= '0;
+    end else begin
+      slot_bank <= request_bank;
+      slot_row <= request_row;
     end
   end
 
@@ -188,7 +217,6 @@ module lane_drive (
       sram_wen <= '0;
       sram_ren <= '0;
       sram_addr <= '0;
-      sram_din <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         sram_men[b] <= drive_read[b] || table_write[b] || register_read[b] || scrub_read[b];
@@ -198,12 +226,29 @@ module lane_drive (
           sram_addr[b] <= issue_row;
         end else if (table_write[b]) begin
           sram_addr[b] <= buffer_row[0];
-          sram_din[b] <= buffer_data[0];
         end else if (register_read[b]) begin
           sram_addr[b] <= read_row;
         end else if (scrub_read[b]) begin
           sram_addr[b] <= scrub_row[b];
         end
+      end
+    end
+  end
+
+  // write data, loaded only by a table write
+  for (genvar b = 0; b < 2; b++) begin : g_din
+    tch_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (!core_rst_n || table_write[b]),
+      .test_enable (scan_en),
+      .gclk        (din_clk[b])
+    );
+
+    always_ff @(posedge din_clk[b]) begin
+      if (!core_rst_n) begin
+        sram_din[b] <= '0;
+      end else begin
+        sram_din[b] <= buffer_data[0];
       end
     end
   end
@@ -271,33 +316,62 @@ module lane_drive (
     assign pass_next[b] = galois_step(pass_sig[b]) ^ bank_data[b][63:32] ^ bank_data[b][31:0];
   end
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  tch_clock_gate u_scrub_gate (
+    .clk         (clk_core),
+    .enable      (|scrub_read),
+    .test_enable (scan_en),
+    .gclk        (scrub_clk)
+  );
+
+  always_ff @(posedge scrub_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       scrub_row <= '0;
-      pass_sig <= '0;
-      bank_sig0 <= '0;
-      bank_sig1 <= '0;
       scrub_count <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (scrub_read[b]) begin
-          scrub_row[b] <= scrub_row[b] + 9'd1;
-        end
-        if (scrub_3[b]) begin
-          pass_sig[b] <= scrub_last_3[b] ? 32'd0 : pass_next[b];
-        end
-      end
-      if (bank_sig_clear) begin
-        bank_sig0 <= '0;
-      end else if (scrub_last_3[0]) begin
-        bank_sig0 <= pass_next[0];
-      end
-      if (bank_sig_clear) begin
-        bank_sig1 <= '0;
-      end else if (scrub_last_3[1]) begin
-        bank_sig1 <= pass_next[1];
+        scrub_row[b] <= scrub_row[b] + 9'(scrub_read[b]);
       end
       scrub_count <= scrub_count + 32'(scrub_read[0]) + 32'(scrub_read[1]);
+    end
+  end
+
+  for (genvar b = 0; b < 2; b++) begin : g_sig
+    tch_clock_gate u_pass_gate (
+      .clk         (clk_core),
+      .enable      (scrub_3[b]),
+      .test_enable (scan_en),
+      .gclk        (pass_clk[b])
+    );
+
+    always_ff @(posedge pass_clk[b] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        pass_sig[b] <= '0;
+      end else begin
+        pass_sig[b] <= scrub_last_3[b] ? 32'd0 : pass_next[b];
+      end
+    end
+
+    tch_clock_gate u_bank_sig_gate (
+      .clk         (clk_core),
+      .enable      (bank_sig_clear || scrub_last_3[b]),
+      .test_enable (scan_en),
+      .gclk        (bank_sig_clk[b])
+    );
+  end
+
+  always_ff @(posedge bank_sig_clk[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_sig0 <= '0;
+    end else begin
+      bank_sig0 <= bank_sig_clear ? 32'd0 : pass_next[0];
+    end
+  end
+
+  always_ff @(posedge bank_sig_clk[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      bank_sig1 <= '0;
+    end else begin
+      bank_sig1 <= bank_sig_clear ? 32'd0 : pass_next[1];
     end
   end
 
@@ -317,27 +391,51 @@ module lane_drive (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       buffer_valid <= '0;
-      buffer_bank <= '0;
-      buffer_row <= '0;
-      buffer_data <= '0;
       tbl_wr_ready <= 1'b0;
     end else begin
       buffer_valid <= buffer_valid_next;
-      if (buffer_pop) begin
-        buffer_bank[0] <= buffer_bank[1];
-        buffer_row[0] <= buffer_row[1];
-        buffer_data[0] <= buffer_data[1];
-      end
-      if (write_valid && !shifted_valid[0]) begin
-        buffer_bank[0] <= write_bank;
-        buffer_row[0] <= write_row;
-        buffer_data[0] <= write_data;
-      end else if (write_valid) begin
-        buffer_bank[1] <= write_bank;
-        buffer_row[1] <= write_row;
-        buffer_data[1] <= write_data;
-      end
       tbl_wr_ready <= (buffer_valid_next == 2'b00) && !bist_hold;
+    end
+  end
+
+  // entry 0 takes a new write or the shifted entry 1, entry 1 only a new write
+  assign buffer_load[0] = buffer_pop || (write_valid && !shifted_valid[0]);
+  assign buffer_load[1] = write_valid && shifted_valid[0];
+
+  for (genvar e = 0; e < 2; e++) begin : g_buffer
+    tch_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (buffer_load[e]),
+      .test_enable (scan_en),
+      .gclk        (buffer_clk[e])
+    );
+  end
+
+  always_ff @(posedge buffer_clk[0] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      buffer_bank[0] <= 1'b0;
+      buffer_row[0] <= '0;
+      buffer_data[0] <= '0;
+    end else if (write_valid && !shifted_valid[0]) begin
+      buffer_bank[0] <= write_bank;
+      buffer_row[0] <= write_row;
+      buffer_data[0] <= write_data;
+    end else begin
+      buffer_bank[0] <= buffer_bank[1];
+      buffer_row[0] <= buffer_row[1];
+      buffer_data[0] <= buffer_data[1];
+    end
+  end
+
+  always_ff @(posedge buffer_clk[1] or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      buffer_bank[1] <= 1'b0;
+      buffer_row[1] <= '0;
+      buffer_data[1] <= '0;
+    end else begin
+      buffer_bank[1] <= write_bank;
+      buffer_row[1] <= write_row;
+      buffer_data[1] <= write_data;
     end
   end
 
@@ -377,15 +475,9 @@ module lane_drive (
       pe_tx_oe <= 1'b0;
       second_pending <= 1'b0;
       second_prbs <= 1'b0;
-      second_half <= '0;
-      drive_count <= '0;
     end else begin
       second_pending <= drive_3;
       second_prbs <= prbs_3;
-      if (drive_3) begin
-        second_half <= row_data[63:32];
-        drive_count <= drive_count + 32'd1;
-      end
       if (drive_3) begin
         pe_tx_data <= prbs_3 ? prbs_state : row_data[31:0];
       end else if (second_pending) begin
@@ -398,13 +490,37 @@ module lane_drive (
     end
   end
 
+  tch_clock_gate u_burst_gate (
+    .clk         (clk_core),
+    .enable      (drive_3),
+    .test_enable (scan_en),
+    .gclk        (burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      second_half <= '0;
+      drive_count <= '0;
+    end else begin
+      second_half <= row_data[63:32];
+      drive_count <= drive_count + 32'd1;
+    end
+  end
+
   // PRBS source, stepped after each driven cycle
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  tch_clock_gate u_prbs_gate (
+    .clk         (clk_core),
+    .enable      (prbs_load || prbs_step),
+    .test_enable (scan_en),
+    .gclk        (prbs_clk)
+  );
+
+  always_ff @(posedge prbs_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       prbs_state <= 32'd1;
     end else if (prbs_load) begin
       prbs_state <= (prbs_wdata == 32'd0) ? 32'd1 : prbs_wdata;
-    end else if (prbs_step) begin
+    end else begin
       prbs_state <= galois_step(prbs_state);
     end
   end

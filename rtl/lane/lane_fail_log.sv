@@ -1,6 +1,7 @@
 module lane_fail_log (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        bist_hold,
 
   // entry from the compare
@@ -53,6 +54,10 @@ module lane_fail_log (
   logic        read_issued;
   logic        read_sampled;
 
+  logic        count_clk;
+  logic        din_clk;
+  logic        read_clk;
+
   assign accept = log_valid && !bist_hold && !fail_clear;
   assign stopped = wrapped && !fail_wrap;
   assign write = accept && !stopped;
@@ -63,32 +68,42 @@ module lane_fail_log (
   assign entry_word = {log_tag, log_half, log_marker, log_pins, log_beats, count_after[12:0]};
 
   // pointer and counts
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  tch_clock_gate u_count_gate (
+    .clk         (clk_core),
+    .enable      (fail_clear || accept),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       fail_count <= '0;
       next_entry <= '0;
       wrapped <= 1'b0;
       lost <= '0;
-      full_event <= 1'b0;
     end else if (fail_clear) begin
       fail_count <= '0;
       next_entry <= '0;
       wrapped <= 1'b0;
       lost <= '0;
-      full_event <= 1'b0;
     end else begin
-      if (accept) begin
-        fail_count <= count_after;
-      end
+      fail_count <= count_after;
       if (write) begin
         next_entry <= next_entry + 8'd1;
       end
       if (write && (next_entry == 8'hFF)) begin
         wrapped <= 1'b1;
       end
-      if (accept && stopped) begin
+      if (stopped) begin
         lost <= lost + 16'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      full_event <= 1'b0;
+    end else begin
       full_event <= accept && stopped;
     end
   end
@@ -102,17 +117,30 @@ module lane_fail_log (
       sram_wen <= 1'b0;
       sram_ren <= 1'b0;
       sram_addr <= '0;
-      sram_din <= '0;
     end else begin
       sram_men <= write || read_grant;
       sram_wen <= write;
       sram_ren <= read_grant;
       if (write) begin
         sram_addr <= next_entry;
-        sram_din <= entry_word;
       end else if (read_grant) begin
         sram_addr <= read_entry;
       end
+    end
+  end
+
+  tch_clock_gate u_din_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || write),
+    .test_enable (scan_en),
+    .gclk        (din_clk)
+  );
+
+  always_ff @(posedge din_clk) begin
+    if (!core_rst_n) begin
+      sram_din <= '0;
+    end else begin
+      sram_din <= entry_word;
     end
   end
 
@@ -134,14 +162,29 @@ module lane_fail_log (
   );
 
   // read data flop at the macro, no logic in front
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // Read data is used only with read_done, so the flop loads only in the
+  // cycle that raises it.
+  tch_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (read_sampled),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       read_data <= '0;
+    end else begin
+      read_data <= dout;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       read_issued <= 1'b0;
       read_sampled <= 1'b0;
       read_done <= 1'b0;
     end else begin
-      read_data <= dout;
       read_issued <= read_grant;
       read_sampled <= read_issued;
       read_done <= read_sampled;

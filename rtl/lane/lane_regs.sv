@@ -1,6 +1,7 @@
 module lane_regs (
   input  logic                                 clk_core,
   input  logic                                 core_rst_n,
+  input  logic                                 scan_en,
 
   // lane register bus
   input  logic                                 lreg_req,
@@ -95,16 +96,37 @@ module lane_regs (
   logic [10:0] window_address;
   logic [31:0] register_value;
 
+  logic        request_clk;
+  logic        control_clk;
+  logic        status_clk;
+  logic        window_clk;
+  logic        read_clk;
+
   // port registers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request <= 1'b0;
       write_enable <= 1'b0;
-      address <= '0;
-      write_data <= '0;
     end else begin
       request <= lreg_req;
       write_enable <= lreg_we;
+    end
+  end
+
+  // Address and write data are read only while request is set, so they load
+  // only with a request.
+  tch_clock_gate u_request_gate (
+    .clk         (clk_core),
+    .enable      (lreg_req),
+    .test_enable (scan_en),
+    .gclk        (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      address <= '0;
+      write_data <= '0;
+    end else begin
       address <= lreg_addr;
       write_data <= lreg_wdata;
     end
@@ -118,33 +140,46 @@ module lane_regs (
   assign write = request && write_enable;
 
   // control registers
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  tch_clock_gate u_control_gate (
+    .clk         (clk_core),
+    .enable      (write),
+    .test_enable (scan_en),
+    .gclk        (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       compare_enable <= 1'b1;
       fail_wrap <= 1'b0;
       scrub_enable <= 1'b0;
       prbs_enable <= 1'b0;
-      signature_clear <= 1'b0;
-      fail_clear <= 1'b0;
-      bank_sig_clear <= 1'b0;
       deskew0 <= '0;
       deskew1 <= '0;
     end else begin
-      if (write && (address == ADDR_CTRL)) begin
+      if (address == ADDR_CTRL) begin
         compare_enable <= write_data[0];
         fail_wrap <= write_data[1];
         scrub_enable <= write_data[2];
         prbs_enable <= write_data[3];
       end
+      if (address == ADDR_DESKEW0) begin
+        deskew0 <= write_data;
+      end
+      if (address == ADDR_DESKEW1) begin
+        deskew1 <= write_data[3:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      signature_clear <= 1'b0;
+      fail_clear <= 1'b0;
+      bank_sig_clear <= 1'b0;
+    end else begin
       signature_clear <= write && (address == ADDR_CTRL) && write_data[4];
       fail_clear <= write && (address == ADDR_CTRL) && write_data[5];
       bank_sig_clear <= write && (address == ADDR_CTRL) && write_data[6];
-      if (write && (address == ADDR_DESKEW0)) begin
-        deskew0 <= write_data;
-      end
-      if (write && (address == ADDR_DESKEW1)) begin
-        deskew1 <= write_data[3:0];
-      end
     end
   end
 
@@ -160,18 +195,31 @@ module lane_regs (
   assign status_set = {collision_event, full_event, window_overflow_event, overrun_event,
                        missing_event, strobe_error_event, underflow_event, overflow_event};
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  tch_clock_gate u_status_gate (
+    .clk         (clk_core),
+    .enable      (write || (|status_set)),
+    .test_enable (scan_en),
+    .gclk        (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status <= '0;
+    end else if (write && (address == ADDR_STATUS)) begin
+      status <= (status & ~write_data[7:0]) | status_set;
+    end else begin
+      status <= status | status_set;
+    end
+  end
+
+  // The error counts stay on the ungated clock, because the spare flops take
+  // their clock net from these registers.
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       fifo_errors <= '0;
       strobe_errors <= '0;
       lane_irq <= 1'b0;
     end else begin
-      if (write && (address == ADDR_STATUS)) begin
-        status <= (status & ~write_data[7:0]) | status_set;
-      end else begin
-        status <= status | status_set;
-      end
       // each count holds at its maximum until the core reset clears it
       if (fifo_error_event && (fifo_errors != 16'hFFFF)) begin
         fifo_errors <= fifo_errors + 16'd1;
@@ -184,16 +232,29 @@ module lane_regs (
   end
 
   // SRAM window reads wait for a free cycle of their macro
+  tch_clock_gate u_window_gate (
+    .clk         (clk_core),
+    .enable      (window_read),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      window_address <= '0;
+    end else begin
+      window_address <= {address[11], address[9:0]};
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       log_read_request <= 1'b0;
       bank_read_request <= 1'b0;
-      window_address <= '0;
     end else begin
       if (window_read) begin
         log_read_request <= log_window;
         bank_read_request <= bank_window;
-        window_address <= {address[11], address[9:0]};
       end else begin
         if (log_read_grant) begin
           log_read_request <= 1'b0;
@@ -233,9 +294,23 @@ module lane_regs (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       lreg_ack <= 1'b0;
-      lreg_rdata <= '0;
     end else begin
       lreg_ack <= direct || log_read_done || bank_read_done;
+    end
+  end
+
+  // read data is nonzero only in the cycle after an ack, which clears it
+  tch_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (direct || log_read_done || bank_read_done || lreg_ack),
+    .test_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lreg_rdata <= '0;
+    end else begin
       if (direct) begin
         lreg_rdata <= write_enable ? 32'd0 : register_value;
       end else if (log_read_done) begin

@@ -1,6 +1,7 @@
 module lane_signature (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        update,
   input  logic [31:0] captured,
   input  logic        clear,
@@ -9,12 +10,21 @@ module lane_signature (
 
   import tch_pkg::*;
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic signature_clk;
+
+  tch_clock_gate u_gate (
+    .clk         (clk_core),
+    .enable      (clear || update),
+    .test_enable (scan_en),
+    .gclk        (signature_clk)
+  );
+
+  always_ff @(posedge signature_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       signature <= '0;
     end else if (clear) begin
       signature <= '0;
-    end else if (update) begin
+    end else begin
       signature <= galois_step(signature) ^ captured;
     end
   end

@@ -1,6 +1,7 @@
 module lane_strobe (
   input  logic                        clk_core,
   input  logic                        core_rst_n,
+  input  logic                        scan_en,
   input  logic                        entry_valid,
   input  logic                        entry_restart,
   input  logic [tch_pkg::SAMPLES-1:0] strobe,
@@ -53,6 +54,7 @@ module lane_strobe (
   logic [SAMPLES-1:0] last_edge;
   logic [SAMPLES-1:0] third_edge;
   logic               four_edges;
+  logic               beat_clk;
 
   // an edge at s: sample s differs from the one before it
   assign previous_sample = previous && !entry_restart;
@@ -68,7 +70,6 @@ module lane_strobe (
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       previous <= 1'b0;
-      beat_sample <= '0;
       strobe_error <= 1'b0;
     end else begin
       if (entry_valid) begin
@@ -76,6 +77,23 @@ module lane_strobe (
       end else if (entry_restart) begin
         previous <= 1'b0;
       end
+      strobe_error <= !four_edges;
+    end
+  end
+
+  // The capture uses the beats only for a valid entry, so they load only
+  // with one.
+  tch_clock_gate u_beat_gate (
+    .clk         (clk_core),
+    .enable      (entry_valid),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beat_sample <= '0;
+    end else begin
       if (four_edges) begin
         beat_sample[0] <= set_index(first_edge);
         beat_sample[1] <= set_index(second_edge);
@@ -87,7 +105,6 @@ module lane_strobe (
         beat_sample[2] <= 4'd10;
         beat_sample[3] <= 4'd14;
       end
-      strobe_error <= !four_edges;
     end
   end
 

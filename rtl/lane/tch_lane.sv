@@ -227,6 +227,7 @@ module tch_lane (
   lane_strobe u_strobe (
     .clk_core      (clk_core),
     .core_rst_n    (core_rst_n),
+    .scan_en       (scan_en),
     .entry_valid   (entry_valid),
     .entry_restart (entry_restart),
     .strobe        (deskewed[8]),
@@ -256,6 +257,7 @@ module tch_lane (
   lane_compare u_compare (
     .clk_core              (clk_core),
     .core_rst_n            (core_rst_n),
+    .scan_en               (scan_en),
     .cmp_valid             (cmp_valid),
     .cmp_entry             (cmp_entry),
     .cmp_tag               (cmp_tag),
@@ -284,6 +286,7 @@ module tch_lane (
   lane_signature u_signature (
     .clk_core   (clk_core),
     .core_rst_n (core_rst_n),
+    .scan_en    (scan_en),
     .update     (signature_update),
     .captured   (captured),
     .clear      (signature_clear),
@@ -293,6 +296,7 @@ module tch_lane (
   lane_fail_log u_fail_log (
     .clk_core     (clk_core),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .bist_hold    (hold),
     .log_valid    (log_valid),
     .log_marker   (log_marker),
@@ -323,6 +327,7 @@ module tch_lane (
   lane_drive u_drive (
     .clk_core        (clk_core),
     .core_rst_n      (core_rst_n),
+    .scan_en         (scan_en),
     .bist_hold       (hold),
     .drq_valid       (drq_valid),
     .drq_bank        (drq_bank),
@@ -365,6 +370,7 @@ module tch_lane (
   lane_regs u_regs (
     .clk_core              (clk_core),
     .core_rst_n            (core_rst_n),
+    .scan_en               (scan_en),
     .lreg_req              (lreg_req),
     .lreg_we               (lreg_we),
     .lreg_addr             (lreg_addr),
