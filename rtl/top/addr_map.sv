@@ -27,12 +27,14 @@ module addr_map (
   output logic [1:0]      bist_fail
 );
 
+  logic [1:0][31:0] dout;
+  logic [1:0]       sram_read;
+
   for (genvar m = 0; m < 2; m++) begin : g_map
     logic        men;
     logic        wen;
     logic        ren;
     logic [8:0]  addr;
-    logic [31:0] dout;
     logic        march_men;
     logic        march_wen;
     logic        march_ren;
@@ -55,7 +57,7 @@ module addr_map (
       .ren       (ren),
       .addr      (addr),
       .din       (table_data),
-      .dout      (dout),
+      .dout      (dout[m]),
       .bist_en   (bist_mode),
       .bist_men  (march_men),
       .bist_wen  (march_wen),
@@ -77,18 +79,41 @@ module addr_map (
       .bist_ren  (march_ren),
       .bist_addr (march_addr),
       .bist_din  (march_din),
-      .dout      (dout),
+      .dout      (dout[m]),
       .done      (bist_done[m]),
       .fail      (bist_fail[m])
     );
 
-    // read data straight into flops beside the macro
-    always_ff @(posedge clk_core or negedge core_rst_n) begin
-      if (!core_rst_n) begin
-        map_data[m] <= '0;
-      end else begin
-        map_data[m] <= dout;
-      end
+    assign sram_read[m] = ren || march_ren;
+  end
+
+  // The macro outputs move only after a read, so the data flops load in the
+  // cycle after one. read_q resets high so that the first edge after a reset
+  // still takes dout, which the SRAMs keep through the reset.
+  logic read_q;
+  logic data_clk;
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_q <= 1'b1;
+    end else begin
+      read_q <= |sram_read;
+    end
+  end
+
+  tch_clock_gate u_data_gate (
+    .clk         (clk_core),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  // read data straight into flops beside the macros
+  always_ff @(posedge data_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      map_data <= '0;
+    end else begin
+      map_data <= dout;
     end
   end
 

@@ -3,6 +3,7 @@ module bist_ctrl #(
 ) (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        mbist_en,
 
   // to the top's SRAM units and the lanes
@@ -47,12 +48,18 @@ module bist_ctrl #(
   logic        wait_over;
   logic        all_done;
   logic [6:0]  sram_fail;
+  logic        result_set;
+  logic        result_clear;
+  logic        result_clk;
 
   assign wait_over = (wait_count == QUIET_LAST);
   assign all_done = (&top_done) && (&lane_done);
 
   // register order: lanes 0 to 3, then map 0, map 1, request log
   assign sram_fail = {top_fail, lane_fail};
+
+  assign result_set = (state == RUNNING) && wait_over && all_done && mbist_request;
+  assign result_clear = (state == RESULT) && !mbist_request;
 
   // every phase lasts QUIET_CYCLES, so the SRAMs are idle around each
   // change of A_BIST_EN and old done flags have cleared before they are read
@@ -61,9 +68,6 @@ module bist_ctrl #(
       state <= IDLE;
       wait_count <= '0;
       bist_start <= 1'b0;
-      mbist_done <= 1'b0;
-      mbist_fail <= 1'b0;
-      mbist_status <= '0;
     end else begin
       bist_start <= 1'b0;
       wait_count <= wait_over ? wait_count : wait_count + 4'd1;
@@ -92,9 +96,6 @@ module bist_ctrl #(
             wait_count <= '0;
             if (mbist_request) begin
               state <= RESULT;
-              mbist_done <= 1'b1;
-              mbist_fail <= |sram_fail;
-              mbist_status <= {sram_fail, |sram_fail, 1'b1};
             end else begin
               state <= LEAVE_MODE;
             end
@@ -104,9 +105,6 @@ module bist_ctrl #(
           wait_count <= '0;
           if (!mbist_request) begin
             state <= LEAVE_MODE;
-            mbist_done <= 1'b0;
-            mbist_fail <= 1'b0;
-            mbist_status <= '0;
           end
         end
         LEAVE_MODE: begin
@@ -122,6 +120,28 @@ module bist_ctrl #(
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  // Result, held from the end of the run until the request falls. The gate is
+  // open in reset too, so that the result also clears on a clock edge. A
+  // two-state simulation whose reset starts low has no falling edge.
+  tch_clock_gate u_result_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || result_set || result_clear),
+    .test_enable (scan_en),
+    .gclk        (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      mbist_done <= 1'b0;
+      mbist_fail <= 1'b0;
+      mbist_status <= '0;
+    end else begin
+      mbist_done <= result_set;
+      mbist_fail <= result_set && (|sram_fail);
+      mbist_status <= result_set ? {sram_fail, |sram_fail, 1'b1} : 9'b0;
     end
   end
 

@@ -1,6 +1,7 @@
 module hs_engine (
   input  logic                          clk_core,
   input  logic                          core_rst_n,
+  input  logic                          scan_en,
 
   // command stream
   input  logic                          cmd_valid,
@@ -49,10 +50,21 @@ module hs_engine (
   assign log_write = accept;
   assign log_entry = {cmd_op, cmd_tag, cmd_addr, cmd_count[15:0]};
 
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  // The gate is open in reset too, so that the count also clears on a clock
+  // edge. A two-state simulation whose reset starts low has no falling edge.
+  logic count_clk;
+
+  tch_clock_gate u_count_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || accept),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_count <= '0;
-    end else if (accept) begin
+    end else begin
       cmd_count <= cmd_count + 32'd1;
     end
   end
@@ -122,6 +134,7 @@ module hs_engine (
   hs_read_queue u_read_queue (
     .clk_core       (clk_core),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .flush          (bist_hold),
     .read_extra     (read_extra),
     .in_valid       (read_data),

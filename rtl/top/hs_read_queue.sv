@@ -1,6 +1,7 @@
 module hs_read_queue (
   input  logic            clk_core,
   input  logic            core_rst_n,
+  input  logic            scan_en,
   input  logic            flush,
   input  logic [3:0]      read_extra,
 
@@ -29,7 +30,10 @@ module hs_read_queue (
     logic [STAMP_W-1:0] stamp;
   } request_t;
 
+  // every slot has its own gated clock
+  /* verilator lint_off MULTIDRIVEN */
   request_t [DEPTH-1:0] slot;
+  /* verilator lint_on MULTIDRIVEN */
   logic [2:0]           head;
   logic [2:0]           tail;
   logic [3:0]           count;
@@ -70,9 +74,30 @@ module hs_read_queue (
   assign drq_bank = empty ? in_bank : head_request.bank;
   assign drq_row = empty ? in_row : head_request.row;
 
+  // The slot gates are open in reset too, so that the slots also clear on a
+  // clock edge. A two-state simulation whose reset starts low has no falling edge.
+  logic [DEPTH-1:0] slot_clk;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_slot
+    tch_clock_gate u_slot_gate (
+      .clk         (clk_core),
+      .enable      (!core_rst_n || (push && (tail == 3'(i)))),
+      .test_enable (scan_en),
+      .gclk        (slot_clk[i])
+    );
+
+    always_ff @(posedge slot_clk[i] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        slot[i] <= '0;
+      end else begin
+        slot[i] <= '{enable: in_enable, bank: in_bank, row: in_row, stamp: now};
+      end
+    end
+  end
+
+  // pointers
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      slot <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
@@ -82,7 +107,6 @@ module hs_read_queue (
       count <= '0;
     end else begin
       if (push) begin
-        slot[tail] <= '{enable: in_enable, bank: in_bank, row: in_row, stamp: now};
         tail <= tail + 3'd1;
       end
       if (issue) begin

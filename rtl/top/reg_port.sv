@@ -1,6 +1,7 @@
 module reg_port (
   input  logic                clk_core,
   input  logic                core_rst_n,
+  input  logic                scan_en,
 
   // register port
   input  logic                reg_req,
@@ -79,19 +80,38 @@ module reg_port (
   } state_t;
 
   // port registers
+  state_t      state;
   logic        request_q;
   logic        write_q;
   logic [15:0] addr_q;
   logic [31:0] wdata_q;
+  logic        port_clk;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       request_q <= 1'b0;
+    end else begin
+      request_q <= reg_req;
+    end
+  end
+
+  // The held request is read only while request_q is high or a transfer is
+  // open, so it loads only when one of them can follow. Every gate here is
+  // open in reset too, so that its flops also clear on a clock edge. A
+  // two-state simulation whose reset starts low has no falling edge.
+  tch_clock_gate u_port_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || reg_req || request_q || (state != IDLE)),
+    .test_enable (scan_en),
+    .gclk        (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       write_q <= 1'b0;
       addr_q <= '0;
       wdata_q <= '0;
     end else begin
-      request_q <= reg_req;
       write_q <= reg_we;
       addr_q <= reg_addr;
       wdata_q <= reg_wdata;
@@ -114,7 +134,6 @@ module reg_port (
   assign lane = addr_q[13:12];
 
   // a transfer starts once the request seen after the last answer is a new one
-  state_t state;
   logic   ack_before;
   logic   start;
   logic   start_window;
@@ -142,18 +161,48 @@ module reg_port (
   logic [15:0] hold_count;
   logic [15:0] fifo_error_count;
   logic [15:0] clock_error_count;
+  logic        skip_clk;
+  logic        hold_clk;
 
+  tch_clock_gate u_skip_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || skip_event),
+    .test_enable (scan_en),
+    .gclk        (skip_clk)
+  );
+
+  tch_clock_gate u_hold_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || hold_event),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge skip_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      skip_count <= '0;
+    end else begin
+      skip_count <= skip_count + 16'd1;
+    end
+  end
+
+  always_ff @(posedge hold_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hold_count <= '0;
+    end else begin
+      hold_count <= hold_count + 16'd1;
+    end
+  end
+
+  // the error counts stay on the free clock, as the spare flops take theirs
+  // from fifo_error_count and the metal-only change reworks both counters
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       status <= '0;
-      skip_count <= '0;
-      hold_count <= '0;
       fifo_error_count <= '0;
       clock_error_count <= '0;
     end else begin
       status <= (status & ~status_clear) | status_set;
-      skip_count <= skip_count + 16'(skip_event);
-      hold_count <= hold_count + 16'(hold_event);
       // each count holds at its maximum until the core reset clears it
       if ((fifo_overflow_event || fifo_underflow_event) && (fifo_error_count != 16'hFFFF)) begin
         fifo_error_count <= fifo_error_count + 16'd1;
@@ -181,30 +230,43 @@ module reg_port (
     end
   end
 
+  logic field_clk;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      fill_restart <= 1'b0;
+    end else begin
+      fill_restart <= write_top && (addr_q[7:0] == ADDR_FILL_TARGET);
+    end
+  end
+
+  tch_clock_gate u_field_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || write_top),
+    .test_enable (scan_en),
+    .gclk        (field_clk)
+  );
+
+  always_ff @(posedge field_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       log_freeze <= 1'b0;
       fill_target <= 5'(FILL_TARGET_RESET);
-      fill_restart <= 1'b0;
       read_extra <= '0;
       write_latency <= WL_RESET;
       cmd_deskew_low <= '0;
       cmd_deskew_high <= '0;
     end else begin
-      fill_restart <= write_top && (addr_q[7:0] == ADDR_FILL_TARGET);
-      if (write_top) begin
-        case (addr_q[7:0])
-          ADDR_CTRL: log_freeze <= wdata_q[0];
-          ADDR_FILL_TARGET: fill_target <= target_written;
-          ADDR_LATENCY: begin
-            read_extra <= wdata_q[3:0];
-            write_latency <= latency_written;
-          end
-          ADDR_CMD_DESKEW0: cmd_deskew_low <= wdata_q;
-          ADDR_CMD_DESKEW1: cmd_deskew_high <= wdata_q[7:0];
-          default: ;
-        endcase
-      end
+      case (addr_q[7:0])
+        ADDR_CTRL: log_freeze <= wdata_q[0];
+        ADDR_FILL_TARGET: fill_target <= target_written;
+        ADDR_LATENCY: begin
+          read_extra <= wdata_q[3:0];
+          write_latency <= latency_written;
+        end
+        ADDR_CMD_DESKEW0: cmd_deskew_low <= wdata_q;
+        ADDR_CMD_DESKEW1: cmd_deskew_high <= wdata_q[7:0];
+        default: ;
+      endcase
     end
   end
 
@@ -235,19 +297,29 @@ module reg_port (
   // window requests reach the macros, so they reset synchronously
   logic [2:0] window_request;
   logic       window_granted;
+  logic       window_clk;
 
   assign map_window_read = window_request[1:0] & {2{!bist_hold}};
   assign log_window_read = window_request[2] && !bist_hold;
   assign window_granted = |({log_window_grant, map_window_grant} & window_request);
 
-  always_ff @(posedge clk_core) begin
+  // The synchronous reset needs the clock too. The gate opens only for a
+  // reset, a start or a grant, so the last branch is the grant.
+  tch_clock_gate u_window_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || start_window || window_granted),
+    .test_enable (scan_en),
+    .gclk        (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (!core_rst_n) begin
       window_request <= '0;
       window_addr <= '0;
     end else if (start_window) begin
       window_request <= {in_log, in_map1, in_map0};
       window_addr <= addr_q[8:0];
-    end else if (window_granted) begin
+    end else begin
       window_request <= '0;
     end
   end
@@ -258,32 +330,37 @@ module reg_port (
   assign window_rdata = in_log ? log_data : (in_map1 ? map_data[1] : map_data[0]);
 
   // transfer sequence and answer
+  logic        answer;
+  logic [31:0] answer_data;
+  logic        answer_clk;
+  logic        lane_clk;
+
+  assign answer = start_local || (state == WINDOW_DATA) || ((state == LANE_WAIT) && lreg_ack[lane]);
+
+  always_comb begin
+    case (state)
+      WINDOW_DATA: answer_data = window_rdata;
+      LANE_WAIT: answer_data = write_q ? 32'b0 : lreg_rdata[lane];
+      default: answer_data = write_q ? 32'b0 : top_rdata;
+    endcase
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       ack_before <= 1'b0;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
       lreg_req <= '0;
-      lreg_we <= 1'b0;
-      lreg_addr <= '0;
-      lreg_wdata <= '0;
     end else begin
       ack_before <= reg_ack;
-      reg_ack <= 1'b0;
+      reg_ack <= answer;
       lreg_req <= '0;
       case (state)
         IDLE: begin
-          if (start_local) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= write_q ? 32'b0 : top_rdata;
-          end else if (start_window) begin
+          if (start_window) begin
             state <= WINDOW_REQUEST;
           end else if (start_lane) begin
             lreg_req[lane] <= 1'b1;
-            lreg_we <= write_q;
-            lreg_addr <= addr_q[11:0];
-            lreg_wdata <= wdata_q;
             state <= LANE_WAIT;
           end
         end
@@ -296,19 +373,49 @@ module reg_port (
           state <= WINDOW_DATA;
         end
         WINDOW_DATA: begin
-          reg_ack <= 1'b1;
-          reg_rdata <= window_rdata;
           state <= IDLE;
         end
         LANE_WAIT: begin
           if (lreg_ack[lane]) begin
-            reg_ack <= 1'b1;
-            reg_rdata <= write_q ? 32'b0 : lreg_rdata[lane];
             state <= IDLE;
           end
         end
         default: state <= IDLE;
       endcase
+    end
+  end
+
+  tch_clock_gate u_answer_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || answer),
+    .test_enable (scan_en),
+    .gclk        (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      reg_rdata <= '0;
+    end else begin
+      reg_rdata <= answer_data;
+    end
+  end
+
+  tch_clock_gate u_lane_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || start_lane),
+    .test_enable (scan_en),
+    .gclk        (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      lreg_we <= 1'b0;
+      lreg_addr <= '0;
+      lreg_wdata <= '0;
+    end else begin
+      lreg_we <= write_q;
+      lreg_addr <= addr_q[11:0];
+      lreg_wdata <= wdata_q;
     end
   end
 

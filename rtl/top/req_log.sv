@@ -103,7 +103,28 @@ module req_log (
     .fail      (bist_fail)
   );
 
+  // The macro output moves only after a read, so the data flops load in the
+  // cycle after one. read_q resets high so that the first edge after a reset
+  // still takes dout, which the SRAM keeps through the reset.
+  logic read_q;
+  logic data_clk;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_q <= 1'b1;
+    end else begin
+      read_q <= ren || march_ren;
+    end
+  end
+
+  tch_clock_gate u_data_gate (
+    .clk         (clk_core),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       log_data <= '0;
     end else begin

@@ -1,6 +1,7 @@
 module tbl_load (
   input  logic        clk_core,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic        bist_hold,
 
   // table-load stream
@@ -43,23 +44,44 @@ module tbl_load (
   logic  ready_q;
   beat_t beat_q;
   logic  accepted;
+  logic  beat_clk;
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       valid_q <= 1'b0;
       ready_q <= 1'b0;
-      beat_q <= '0;
     end else begin
       valid_q <= tbl_valid;
       ready_q <= tbl_ready;
+    end
+  end
+
+  // beat_q is read only while valid_q is high, so it loads only with
+  // tbl_valid. Every gate here is open in reset too, so that its flops also
+  // clear on a clock edge. A two-state simulation whose reset starts low has
+  // no falling edge.
+  tch_clock_gate u_beat_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || tbl_valid),
+    .test_enable (scan_en),
+    .gclk        (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      beat_q <= '0;
+    end else begin
       beat_q <= '{first: tbl_first, last: tbl_last, data: tbl_data};
     end
   end
 
   assign accepted = valid_q && ready_q;
 
-  // beat buffer, sized for the beats in flight behind a registered ready
+  // beat buffer, sized for the beats in flight behind a registered ready,
+  // with a gated clock for every entry
+  /* verilator lint_off MULTIDRIVEN */
   beat_t [BUFFER_DEPTH-1:0] buffer;
+  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]               head;
   logic [1:0]               tail;
   logic [1:0]               count;
@@ -119,16 +141,33 @@ module tbl_load (
 
   assign count_next = count + 2'(accepted) - 2'(pop);
 
+  logic [BUFFER_DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+    tch_clock_gate u_entry_gate (
+      .clk         (clk_core),
+      .enable      (!core_rst_n || (accepted && (tail == 2'(i)))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        buffer[i] <= '0;
+      end else begin
+        buffer[i] <= beat_q;
+      end
+    end
+  end
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      buffer <= '0;
       head <= '0;
       tail <= '0;
       count <= '0;
       tbl_ready <= 1'b0;
     end else begin
       if (accepted) begin
-        buffer[tail] <= beat_q;
         tail <= (tail == 2'(BUFFER_DEPTH - 1)) ? 2'd0 : tail + 2'd1;
       end
       if (pop) begin
@@ -140,7 +179,16 @@ module tbl_load (
   end
 
   // after a core reset, beats are dropped without an error until a header
-  always_ff @(posedge clk_core or negedge core_rst_n) begin
+  logic packet_clk;
+
+  tch_clock_gate u_packet_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || pop),
+    .test_enable (scan_en),
+    .gclk        (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       resync <= 1'b1;
       in_packet <= 1'b0;
@@ -157,7 +205,7 @@ module tbl_load (
       lane_mask <= head_beat.data[59:56];
       bank <= head_beat.data[48];
       row <= head_beat.data[40:32];
-    end else if (pop) begin
+    end else begin
       if (bank_go || map_go) begin
         row <= row + 9'd1;
       end
@@ -168,36 +216,65 @@ module tbl_load (
   end
 
   // bank writes
+  logic bank_clk;
+
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       tbl_wr_valid <= '0;
+    end else begin
+      tbl_wr_valid <= bank_go ? lane_mask : 4'b0;
+    end
+  end
+
+  tch_clock_gate u_bank_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || bank_go),
+    .test_enable (scan_en),
+    .gclk        (bank_clk)
+  );
+
+  always_ff @(posedge bank_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tbl_wr_bank <= 1'b0;
       tbl_wr_row <= '0;
       tbl_wr_data <= '0;
     end else begin
-      tbl_wr_valid <= bank_go ? lane_mask : 4'b0;
-      if (bank_go) begin
-        tbl_wr_bank <= bank;
-        tbl_wr_row <= row;
-        tbl_wr_data <= head_beat.data;
-      end
+      tbl_wr_bank <= bank;
+      tbl_wr_row <= row;
+      tbl_wr_data <= head_beat.data;
     end
   end
 
   // map write stage, held until the map is free, reset synchronously for the macro
+  logic map_clk;
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       map_pending <= 1'b0;
+    end else if (map_go) begin
+      map_pending <= 1'b1;
+    end else if (map_grant != 2'b0) begin
+      map_pending <= 1'b0;
+    end
+  end
+
+  // the synchronous reset needs the clock too
+  tch_clock_gate u_map_gate (
+    .clk         (clk_core),
+    .enable      (!core_rst_n || map_go),
+    .test_enable (scan_en),
+    .gclk        (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    if (!core_rst_n) begin
       map_select <= '0;
       map_addr <= '0;
       map_data <= '0;
-    end else if (map_go) begin
-      map_pending <= 1'b1;
+    end else begin
       map_select <= (destination == DEST_MAP0[1:0]) ? 2'b01 : 2'b10;
       map_addr <= row;
       map_data <= head_beat.data[31:0];
-    end else if (map_grant != 2'b0) begin
-      map_pending <= 1'b0;
     end
   end
 

@@ -229,6 +229,7 @@ module tch_top (
   ) u_bist_ctrl (
     .clk_core     (core_clock),
     .core_rst_n   (core_reset_n),
+    .scan_en      (scan_en),
     .mbist_en     (mbist_en),
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
@@ -271,6 +272,7 @@ module tch_top (
   hs_engine u_hs_engine (
     .clk_core             (core_clock),
     .core_rst_n           (core_reset_n),
+    .scan_en              (scan_en),
     .cmd_valid            (cmd_valid),
     .cmd_entry            (cmd_entry),
     .cmd_op               (cmd_op),
@@ -313,6 +315,7 @@ module tch_top (
   tbl_load u_tbl_load (
     .clk_core          (core_clock),
     .core_rst_n        (core_reset_n),
+    .scan_en           (scan_en),
     .bist_hold         (bist_hold),
     .tbl_valid         (tbl_valid),
     .tbl_first         (tbl_first),
@@ -390,6 +393,7 @@ module tch_top (
   reg_port u_reg_port (
     .clk_core             (core_clock),
     .core_rst_n           (core_reset_n),
+    .scan_en              (scan_en),
     .reg_req              (reg_req),
     .reg_we               (reg_we),
     .reg_addr             (reg_addr),
