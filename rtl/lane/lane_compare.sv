@@ -46,19 +46,14 @@ module lane_compare (
   logic [4:0]                  window_tag;
   logic [43:0]                 vec_q;
 
-  // every queue entry and expected half has a gated clock of its own
-  /* verilator lint_off MULTIDRIVEN */
   logic [WINDOWS-1:0][ENTRY_W-1:0] queue_entry;
   logic [WINDOWS-1:0][4:0]     queue_tag;
-  /* verilator lint_on MULTIDRIVEN */
   logic [1:0]                  head;
   logic [1:0]                  tail;
   logic [2:0]                  count;
 
-  /* verilator lint_off MULTIDRIVEN */
   logic [3:0][1:0][31:0]       expected_data;
   logic [3:0][1:0][7:0]        expected_mask;
-  /* verilator lint_on MULTIDRIVEN */
   logic [3:0][1:0]             expected_full;
 
   logic                        vec_valid;
@@ -139,20 +134,28 @@ module lane_compare (
   for (genvar w = 0; w < WINDOWS; w++) begin : g_queue
     tch_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (push && (tail == 2'(w))),
+      .enable      (!core_rst_n || (push && (tail == 2'(w)))),
       .test_enable (scan_en),
       .gclk        (queue_clk[w])
     );
 
+    // each entry is a register of its own block, since a cycle-based
+    // simulator writes a shared array back whole from every clock's process
+    logic [ENTRY_W-1:0] entry;
+    logic [4:0]         tag;
+
     always_ff @(posedge queue_clk[w] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        queue_entry[w] <= '0;
-        queue_tag[w] <= '0;
+        entry <= '0;
+        tag <= '0;
       end else begin
-        queue_entry[w] <= window_entry;
-        queue_tag[w] <= window_tag;
+        entry <= window_entry;
+        tag <= window_tag;
       end
     end
+
+    assign queue_entry[w] = entry;
+    assign queue_tag[w] = tag;
   end
 
   always_ff @(posedge clk_core or negedge core_rst_n) begin
@@ -215,27 +218,33 @@ module lane_compare (
     for (genvar h = 0; h < 2; h++) begin : g_half
       tch_clock_gate u_gate (
         .clk         (clk_core),
-        .enable      (vec_valid && (vec_slot == 2'(t)) && (vec_half == 1'(h))),
+        .enable      (!core_rst_n || (vec_valid && (vec_slot == 2'(t)) && (vec_half == 1'(h)))),
         .test_enable (scan_en),
         .gclk        (expected_clk[t][h])
       );
 
+      logic [31:0] data;
+      logic [7:0]  mask;
+
       always_ff @(posedge expected_clk[t][h] or negedge core_rst_n) begin
         if (!core_rst_n) begin
-          expected_data[t][h] <= '0;
-          expected_mask[t][h] <= '0;
+          data <= '0;
+          mask <= '0;
         end else begin
-          expected_data[t][h] <= vec_q[31:0];
-          expected_mask[t][h] <= vec_q[39:32];
+          data <= vec_q[31:0];
+          mask <= vec_q[39:32];
         end
       end
+
+      assign expected_data[t][h] = data;
+      assign expected_mask[t][h] = mask;
     end
   end
 
   // full flags, where a new half wins over a compare that empties it
   tch_clock_gate u_full_gate (
     .clk         (clk_core),
-    .enable      (vec_valid || release_half),
+    .enable      (!core_rst_n || vec_valid || release_half),
     .test_enable (scan_en),
     .gclk        (full_clk)
   );

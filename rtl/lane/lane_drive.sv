@@ -125,8 +125,6 @@ module lane_drive (
   logic [31:0]      second_half;
   logic             prbs_step;
 
-  logic             slot_load;
-  logic             slot_clk;
   logic [1:0]       din_clk;
   logic             scrub_clk;
   logic [1:0]       pass_clk;
@@ -169,34 +167,17 @@ module lane_drive (
     if (!core_rst_n) begin
       issued <= 1'b0;
       slot_valid <= 1'b0;
+      slot_bank <= 1'b0;
+      slot_row <= '0;
       collision_event <= 1'b0;
     end else begin
       issued <= issue;
       if (issue_slot || !slot_valid) begin
         slot_valid <= request_live && !issue_port;
+        slot_bank <= request_bank;
+        slot_row <= request_row;
       end
       collision_event <= request_live && !issue_port;
-    end
-  end
-
-  // The slot's bank and row are read only while slot_valid is set, so they
-  // load only with a request that sets it.
-  assign slot_load = (issue_slot || !slot_valid) && request_live && !issue_port;
-
-  tch_clock_gate u_slot_gate (
-    .clk         (clk_core),
-    .enable      (slot_load),
-    .test_enable (scan_en),
-    .gclk        (slot_clk)
-  );
-
-  always_ff @(posedge slot_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      slot_bank <= 1'b0;
-      slot_row <= '0;
-    end else begin
-      slot_bank <= request_bank;
-      slot_row <= request_row;
     end
   end
 
@@ -318,7 +299,7 @@ module lane_drive (
 
   tch_clock_gate u_scrub_gate (
     .clk         (clk_core),
-    .enable      (|scrub_read),
+    .enable      (!core_rst_n || |scrub_read),
     .test_enable (scan_en),
     .gclk        (scrub_clk)
   );
@@ -338,7 +319,7 @@ module lane_drive (
   for (genvar b = 0; b < 2; b++) begin : g_sig
     tch_clock_gate u_pass_gate (
       .clk         (clk_core),
-      .enable      (scrub_3[b]),
+      .enable      (!core_rst_n || scrub_3[b]),
       .test_enable (scan_en),
       .gclk        (pass_clk[b])
     );
@@ -353,7 +334,7 @@ module lane_drive (
 
     tch_clock_gate u_bank_sig_gate (
       .clk         (clk_core),
-      .enable      (bank_sig_clear || scrub_last_3[b]),
+      .enable      (!core_rst_n || bank_sig_clear || scrub_last_3[b]),
       .test_enable (scan_en),
       .gclk        (bank_sig_clk[b])
     );
@@ -405,7 +386,7 @@ module lane_drive (
   for (genvar e = 0; e < 2; e++) begin : g_buffer
     tch_clock_gate u_gate (
       .clk         (clk_core),
-      .enable      (buffer_load[e]),
+      .enable      (!core_rst_n || buffer_load[e]),
       .test_enable (scan_en),
       .gclk        (buffer_clk[e])
     );
@@ -492,7 +473,7 @@ module lane_drive (
 
   tch_clock_gate u_burst_gate (
     .clk         (clk_core),
-    .enable      (drive_3),
+    .enable      (!core_rst_n || drive_3),
     .test_enable (scan_en),
     .gclk        (burst_clk)
   );
@@ -510,7 +491,7 @@ module lane_drive (
   // PRBS source, stepped after each driven cycle
   tch_clock_gate u_prbs_gate (
     .clk         (clk_core),
-    .enable      (prbs_load || prbs_step),
+    .enable      (!core_rst_n || prbs_load || prbs_step),
     .test_enable (scan_en),
     .gclk        (prbs_clk)
   );

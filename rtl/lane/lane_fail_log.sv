@@ -70,7 +70,7 @@ module lane_fail_log (
   // pointer and counts
   tch_clock_gate u_count_gate (
     .clk         (clk_core),
-    .enable      (fail_clear || accept),
+    .enable      (!core_rst_n || fail_clear || accept),
     .test_enable (scan_en),
     .gclk        (count_clk)
   );
@@ -166,7 +166,7 @@ module lane_fail_log (
   // cycle that raises it.
   tch_clock_gate u_read_gate (
     .clk         (clk_core),
-    .enable      (read_sampled),
+    .enable      (!core_rst_n || read_sampled),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );

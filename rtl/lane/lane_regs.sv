@@ -117,7 +117,7 @@ module lane_regs (
   // only with a request.
   tch_clock_gate u_request_gate (
     .clk         (clk_core),
-    .enable      (lreg_req),
+    .enable      (!core_rst_n || lreg_req),
     .test_enable (scan_en),
     .gclk        (request_clk)
   );
@@ -142,7 +142,7 @@ module lane_regs (
   // control registers
   tch_clock_gate u_control_gate (
     .clk         (clk_core),
-    .enable      (write),
+    .enable      (!core_rst_n || write),
     .test_enable (scan_en),
     .gclk        (control_clk)
   );
@@ -197,7 +197,7 @@ module lane_regs (
 
   tch_clock_gate u_status_gate (
     .clk         (clk_core),
-    .enable      (write || (|status_set)),
+    .enable      (!core_rst_n || write || (|status_set)),
     .test_enable (scan_en),
     .gclk        (status_clk)
   );
@@ -234,7 +234,7 @@ module lane_regs (
   // SRAM window reads wait for a free cycle of their macro
   tch_clock_gate u_window_gate (
     .clk         (clk_core),
-    .enable      (window_read),
+    .enable      (!core_rst_n || window_read),
     .test_enable (scan_en),
     .gclk        (window_clk)
   );
@@ -302,7 +302,7 @@ module lane_regs (
   // read data is nonzero only in the cycle after an ack, which clears it
   tch_clock_gate u_read_gate (
     .clk         (clk_core),
-    .enable      (direct || log_read_done || bank_read_done || lreg_ack),
+    .enable      (!core_rst_n || direct || log_read_done || bank_read_done || lreg_ack),
     .test_enable (scan_en),
     .gclk        (read_clk)
   );

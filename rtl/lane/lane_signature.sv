@@ -14,7 +14,7 @@ module lane_signature (
 
   tch_clock_gate u_gate (
     .clk         (clk_core),
-    .enable      (clear || update),
+    .enable      (!core_rst_n || clear || update),
     .test_enable (scan_en),
     .gclk        (signature_clk)
   );

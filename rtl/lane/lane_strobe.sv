@@ -85,7 +85,7 @@ module lane_strobe (
   // with one.
   tch_clock_gate u_beat_gate (
     .clk         (clk_core),
-    .enable      (entry_valid),
+    .enable      (!core_rst_n || entry_valid),
     .test_enable (scan_en),
     .gclk        (beat_clk)
   );
