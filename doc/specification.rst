@@ -462,6 +462,212 @@ workload power. Static drop scales with current, so at the workload power the li
 or lane pins. Each lane drops at most 0.7% from its pins to its cells and 0.3% to its SRAM
 pins, so a lane SRAM pin sees at most 0.9% + 0.3% = 1.2%.
 
+Power
+-----
+
+The power figure is sign-off's, on the power virus (the testbench's ``workload`` run), at the
+typical corner, with the activity of a simulation of the routed netlist. The goals are at most
+60.0 mW for a lane and at most 318.0 mW for the die with its four lanes, 8% below Release 1.2.
+Release 1.2 drew the following, by class of cell (``scripts/power_table.py`` on its per-instance
+power table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Lane (mW)
+     - Top's own cells (mW)
+   * - Flops
+     - 33.80
+     - 37.93
+   * - SRAMs
+     - 16.57
+     - 8.79
+   * - Clock buffers
+     - 8.36
+     - 10.97
+   * - Repair buffers
+     - 2.14
+     - 12.05
+   * - Port buffers
+     - 1.26
+     - 8.21
+   * - Hold buffers
+     - 0.30
+     - 0.95
+   * - Other logic, clock gates and spares
+     - 3.02
+     - 5.71
+   * - Level
+     - 65.45
+     - 84.61 (346.4 for the die)
+
+Two thirds of the flop power was clock and data-pin power of flops that change rarely. About
+1,150 flops in each lane and 1,085 in the top took every clock edge and changed in under 5% of
+the cycles, and the 2,304 FIFO entry flops of a lane drew 10.3 mW (the top's 2,560 drew 11.6 mW),
+mostly from their data pins, which followed the write data in every cycle although each entry
+is clocked once in 16 cycles. The SRAMs' power is their accesses, which the workload sets.
+
+Clock gates
+~~~~~~~~~~~
+
+A register group that loads under one condition gets one clock gate, through the
+``tch_clock_gate`` wrapper (``sg13g2_slgcp_1``). Groups under about 8 flops stay on the free
+clock, because a gate draws about as much clock power as a flop. Each gate's enable is the
+group's load condition together with every synchronous clear or reset of the group, so a gated
+register holds exactly the value that the free one held, with two kinds of exception that the
+RTL comments name: registers that are read only in the cycle after a known event (the March
+capture, read data registers) load only for that event. Every gate also opens while its
+level's core reset is asserted. The flops reset asynchronously without it, but a two-state
+simulation sees no reset edge on a flop held in reset from time zero.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Flops
+     - Enable
+   * - ``u_compare``
+     - expected data and mask, one gate per slot half (8)
+     - 320
+     - a vector half written to that slot half
+   * - ``u_compare``
+     - queue entry and tag, one gate per entry (4)
+     - 52
+     - a push into that entry
+   * - ``u_compare``
+     - ``expected_full``
+     - 8
+     - a vector half or a released half
+   * - ``u_drive``
+     - table-write buffer, one gate per entry (2)
+     - 148
+     - the entry's load
+   * - ``u_drive``
+     - SRAM write data, one gate per bank (2)
+     - 128
+     - a table write to the bank, or reset
+   * - ``u_drive``
+     - scrub row and count
+     - 50
+     - a scrub read
+   * - ``u_drive``
+     - pass signatures and bank signatures, per bank (4)
+     - 128
+     - a scrub read's result, or a signature clear
+   * - ``u_drive``
+     - second half and drive count
+     - 64
+     - the third drive stage
+   * - ``u_drive``
+     - PRBS state
+     - 32
+     - a PRBS load or step
+   * - ``u_fail_log``
+     - count, next entry, wrap and lost count; SRAM write data; read data
+     - 121
+     - an accepted record or clear; a write; the read's completion
+   * - ``u_signature``
+     - signature
+     - 32
+     - an update or clear
+   * - ``u_strobe``
+     - beat samples
+     - 16
+     - an entry
+   * - ``u_regs``
+     - request address and data, control and deskew, status, window address, read data
+     - 135
+     - a request; a write; a write or status event; a window read; a read's completion
+   * - ``u_bist``
+     - March state and capture of each macro (2 gates per macro)
+     - 225
+     - from a start to the last check; the check cycle
+
+.. list-table:: Top
+   :header-rows: 1
+
+   * - Unit
+     - Gated registers
+     - Flops
+     - Enable
+   * - ``u_hs_engine``
+     - read-queue slots, one gate per slot (8); command count
+     - 432
+     - a push into that slot; an accepted command
+   * - ``u_tbl_load``
+     - beat register, buffer entries (3), packet state, write registers, map write registers
+     - 400
+     - a valid beat, an accepted beat, a pop, a bank write, a map write
+   * - ``u_reg_port``
+     - request, skip and hold counts, control fields, window request, read data, lane bus registers
+     - 225
+     - a request or open transfer, each count's event, a top write, a window start or grant,
+       the answer, a lane transfer
+   * - ``u_bist_ctrl``
+     - BIST results
+     - 11
+     - a result set or clear
+   * - ``u_addr_map``, ``u_req_log``
+     - read data of the maps and the request log; March state and capture (2 gates per macro)
+     - 96 and 161
+     - a read at the previous edge; as in the lane
+
+The error counters of ``ERR_COUNT`` stay on the free clock in both levels, because the spare
+flops take their clock net from them. The test enable of every gate is ``scan_en``: in shift
+every gate passes the clock and every flop shifts, and in capture the gates follow their
+enables. The latch in the gate takes ``scan_en`` while the clock is low, so a change into or out
+of shift is timed as a clock-gating check, as is every functional enable. In ``mbist`` the gates
+work as in function, and the March gates open from a start to the last check.
+
+Alignment FIFO write data
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write data reaches the FIFO entries in groups of four. Each group's copy of the sample is
+ANDed with a select that is high while the write pointer is in that group, so that a group's
+data pins are held low in the twelve cycles of sixteen in which another group is written. An
+entry is clocked only while its group's select is high, so it stores exactly what it stored
+before. This costs one ``and2`` per group and bit: 576 in each lane and 640 in the top's command
+FIFOs. One select per entry would hold the pins still in fifteen cycles of sixteen for four
+times the gates, and a registered copy per group would add flops whose clock power outweighs
+the saving.
+
+Clock trees
+~~~~~~~~~~~
+
+Gated register groups exchange data with the free flops of their clock, so each gated branch is
+balanced against the whole tree of its clock, within the same 0.15 ns bound as the free
+branches. The gate stands at the head of its branch, so its clock pin sees the clock earlier than
+the flops by the branch's delay, which the clock-gating check takes from the enable's cycle.
+The FIFO entry clocks take their data from the ``rx_clk`` sample register and are read in
+``clk_core`` two or more entries behind the synchronized pointer, so they are balanced against
+``rx_clk`` alone.
+
+An entry clock reaches one entry in every pin's FIFO (144 flops in a lane, 160 in the top), and
+placement puts an entry's flops by bit beside the read multiplexers, 100 to 300 um apart.
+Leaf clusters of at most 50 um therefore held 1.5 flops each in Release 1.2, so that the 16
+entry clocks of a lane carried 1,923 buffers. The lane's clusters may span 150 um. The top's
+command FIFO stays at 30 um, since longer leaves there broke the clock slew limit. Leaves drive
+at most 8 clock pins, the kit's fanout limit, and are ``sg13g2_buf_2``, which drive a full
+cluster with under 0.2 ns of slew. The upper levels of the trees take ``sg13g2_buf_4`` or
+``sg13g2_buf_8`` by load.
+
+Buffers and power recovery
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port buffers are ``sg13g2_buf_2`` where the flow inserts them by hand (inputs under case
+analysis) and the repair's choice elsewhere. Hold buffers are the delay cells that hold repair
+picks for each miss. A recovery stage between the clock tree and routing gives every path with
+more setup slack than 0.3 ns its slack for smaller cells and fewer buffers, and repairs hold
+again behind it. The routed design is then repaired on extracted wires as before.
+
+The expected gains in each lane are about 6 mW from the FIFO write data, 5 mW from the gated
+register groups and the March gates, and 2 to 3 mW from the clock trees, for about 52 mW. The
+top's own cells are expected to gain about 7 mW from the command FIFO write data and 5 mW from
+its gates. The figures of the release run, by class and by unit, are in the run record of
+Release 1.3.
+
 Test
 ----
 

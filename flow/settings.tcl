@@ -86,7 +86,7 @@ set lane_margin_y $row_height
 # out: at 1.27 the top finished at 66.1% of its free rows.
 switch $level {
   tch_lane {
-    set area_growth 1.20
+    set area_growth 1.15
     set north_band 10.0
     set bank_channel 50.0
     set south_pin_pitch 4.32

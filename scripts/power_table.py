@@ -75,7 +75,8 @@ def read_instances(path):
 
 
 CELL = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
+PIN = re.compile(r"\.(\w+)\s*\(([^()]*)\)")
+NET = re.compile(r"\\\S+|[^\s,{}]+")
 
 
 def read_netlist(path):
@@ -88,7 +89,8 @@ def read_netlist(path):
         if master in ("module", "input", "output", "wire", "inout", "assign"):
             continue
         name = name.replace("\\", "")
-        cells[name] = [(pin, net.strip().replace("\\", "")) for pin, net in PIN.findall(pins)]
+        cells[name] = (master, [(pin, net.replace("\\", "")) for pin, nets in PIN.findall(pins)
+                                for net in NET.findall(nets)])
     if not cells:
         raise SystemExit(f"{path}: no cells read")
     return cells
@@ -101,7 +103,10 @@ def assign_units(rows, netlist):
     """Units of every cell: named ones by name, the rest by the units that they feed."""
     loads = collections.defaultdict(list)
     outputs = {}
-    for name, pins in netlist.items():
+    blocks = set()
+    for name, (master, pins) in netlist.items():
+        if "." not in name and not master.startswith("sg13g2_"):
+            blocks.add(name)
         for pin, net in pins:
             if pin in OUTPUTS or pin.startswith("A_DOUT") or pin.startswith("B_DOUT"):
                 outputs.setdefault(name, []).append(net)
@@ -122,14 +127,16 @@ def assign_units(rows, netlist):
                         if load in seen:
                             continue
                         seen.add(load)
-                        if unit_of(load):
+                        if load in blocks:
+                            found[load] += 1
+                        elif unit_of(load):
                             found[unit_of(load)] += 1
                         else:
                             following.append(load)
             if found or not following:
                 break
             frontier = following
-        units[name] = found.most_common(1)[0][0] if found else "(ports and unplaced logic)"
+        units[name] = found.most_common(1)[0][0] if found else "(output ports)"
     return units
 
 
