@@ -401,3 +401,142 @@ hold at the counters had 0.225 to 0.404 ns and the change only adds delay; shift
 35 ns of setup at 40 ns; the RTL and the changed netlist agree when a field saturates in the
 cycle of its reset; the utilization with the reserve is 62.4% in the lane and 62.6% in the top;
 every tie drives at most eight pins.
+
+Power review
+------------
+
+The power plan of Release 1.3 (the specification's section "Power" with its clock gates, FIFO
+write-data groups, clock trees and power recovery, and the sections "Clocks and resets" and
+"Test") was worked case by case through the RTL, the clock-tree and recovery stages and the
+constraints of each mode. Timing comes from static timing of a routed trial layout of the lane
+at this RTL on its extracted wires, and of the top after power recovery on placement estimates,
+since the trial route of the top left 2,107 router violations. The runs are in
+``build/power_review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Holds. An enable that arrives late meets a gate clock pin that leads its flops by the
+       branch delay (742 ps on ``clk_core`` and 960 ps on ``rx_clk`` in the lane's tree log,
+       953 and 1,059 ps in the top's). At the slow corner with 5% OCV and 235 ps uncertainty
+       the lane's worst gate checks are 1.19 ns (core reset into
+       ``u_fail_log.u_count_gate``), 1.99 ns (``lreg_req`` into ``u_regs.u_request_gate``,
+       whose clock pin is 0.73 ns ahead of the mean arrival that launches the port) and
+       2.95 ns (write pointer into entry gate 12). In the top they are 1.15 ns (``tbl_valid``
+       into ``u_tbl_load.u_beat_gate``), 1.26 ns (``reg_req`` into ``u_reg_port.u_port_gate``)
+       and 2.43 ns (core reset synchronizer into the request log's March gate), and the core
+       reset reaches lane 3 with 0.56 ns against the lane's timing view.
+     - none
+     - None. The top's figures rest on placement estimates.
+     - ``build/power_review/lane_func_gates.txt``, ``lane_func_gate_setup.txt``,
+       ``top_func_gates.txt``, ``top_func_gate_setup.txt``, ``top_func_beat_gate.txt``.
+       Sign-off ``slack`` and flat timing on a routed top are not in place yet.
+   * - P2
+     - Holds. At the fast corner the worst hold into the 3,763 gated flops of the lane is
+       0.10 ns (FIFO entry scan inputs) and 0.11 ns (``u_drive.scrub_row``), and out of them
+       0.10 ns (bank ``A_DIN`` pins). The top's 3,885 gated flops read 0.10 ns both ways. The
+       gate's extra insertion delay is absorbed by the hold repair at its 0.1 ns margin, and
+       every ``GATE`` pin keeps at least 0.34 ns of hold.
+     - none
+     - None. The top's figures rest on placement estimates.
+     - ``build/power_review/lane_func_gated_hold.txt`` and ``top_func_gated_hold.txt``.
+   * - P3
+     - Every gate takes ``scan_en`` on its test enable, and every lane flop shifts (the top
+       was not shifted, since its trial has no routed netlist). The
+       specification says that a change of ``scan_en`` into or out of shift is timed as a
+       clock-gating check, but every mode holds ``scan_en`` by case analysis (0 in ``func``
+       and ``mbist``, 1 in ``shift``), so no ``SCE`` pin of the 56 lane and 48 top gates has
+       a timed path, as no scan enable pin of a flop has. The latch takes ``scan_en`` only
+       while the clock is low, so the change is free of glitches, and 40 ns leaves a wide
+       margin. The check is unproven, not failing.
+     - low
+     - Time ``scan_en`` in a capture mode (``scan_mode`` high, ``scan_en`` free, against
+       ``scan_clk`` with the 10 ns shift budget), so that the ``SCE`` and scan enable pins
+       get setup and hold checks, or remove the sentence from the specification. The
+       specification now says that ``scan_en`` is held by case analysis in every mode and
+       changes only with the clocks stopped; no capture mode was added.
+     - Scan shift of the trial lane netlist (``build/power_review/scan_lane``): 4 chains of
+       1,269 to 1,270 flops measured as reported, SCAN SHIFT PASS. ``SCE`` slack is
+       unconstrained in ``lane_func_gates.txt`` and ``lane_shift_gates.txt``.
+   * - P4
+     - Holds. With ``bist_men`` low the March state gate closes only when the write and read
+       enables are low, the address, element and data bit would reload their own values,
+       ``check_1`` and ``check_2`` are low and the expect pipeline is equal, so the gated
+       state equals the free one. A start and the core reset open it. The capture loads on
+       ``check_1`` and is read only with ``check_2`` a cycle later, and done and fail stay on
+       the free clock. A reset in a session clears the asynchronous group at once and the
+       macro inputs at the next edge, which the gate passes.
+     - none
+     - None.
+     - Memory BIST of the trial lane netlist inside the top's RTL
+       (``build/power_review/bist_lane``): BENCH PASS, March C- on all 15 SRAMs in two
+       sessions each. A core reset in the middle of a session was not in that run, and a
+       ``+test=resets`` step that asserts it during a March is not in place yet.
+   * - P5
+     - The first cycle after each reset holds, but the specification states two things that
+       the RTL does not do. Every gate with a synchronous-reset group (``u_drive.g_din``,
+       ``u_fail_log.u_din_gate``, the March state, ``u_reg_port.u_window_gate``,
+       ``u_tbl_load.u_map_gate``) opens on ``!core_rst_n``, and the synchronized reset spans
+       at least two ``clk_core`` edges, so each group is cleared on a gated edge. The release
+       edge is still gated open and the next edge follows the group's own condition, as in
+       the ungated design. Against the text, the March capture gates do not open in reset
+       (harmless, since the capture is read only after a ``check_1``), and "Clocks and resets"
+       says that the first ``rx_clk`` edge after release writes the port register's reset
+       value into entry 0, whereas no entry is written on that edge and entry 0 takes the
+       first sample on the second.
+     - low
+     - The specification names the March capture as an exception to opening in reset and
+       gives the first write after ``rx_rst_n`` as the RTL does. Both are in place.
+     - ``+test=resets`` with the case ``bench_rx_reset_entry_zero.txt`` covers the entry 0
+       rule in the RTL. No run was made for this row.
+   * - P6
+     - Holds by trace against the ungated RTL of Release 1.2. In the lane, address and write
+       data load with ``lreg_req`` and are decoded only with ``request`` a cycle later, the
+       control group loads on a write, a status write-1-to-clear and a new event in the same
+       cycle fall under the one gate, and ``lreg_rdata`` loads on a direct read, a window's
+       completion or the ack, so it returns to 0 a cycle after each answer as before. In the
+       top, ``addr_q``, ``write_q`` and ``wdata_q`` load while ``reg_req``, ``request_q`` or an
+       open transfer is present, which covers every cycle that reads them (the start, the
+       window data select, the lane number in ``LANE_WAIT``). A read in the cycle of a count
+       or field event returns the old value in both designs.
+     - none
+     - None.
+     - No run compares the two designs. A bench run on a copy of the RTL whose gate wrapper
+       ties its enable high, compared cycle by cycle with the gated run on ``reg_ack`` and
+       ``reg_rdata`` over ``+test=workload`` and ``+test=resets``, would show it. Not in place
+       yet.
+   * - P7
+     - Holds. The group select and the entry gate decode the same write pointer flops, with
+       2.57 ns of setup into the entries and 2.95 ns at the gates on ``rx_clk`` at the slow
+       corner, and 0.10 ns of hold into the entries at the fast one. After ``rx_rst_n`` the
+       pointer is 0, so group 0 is selected when entry 0 is first written. A restart moves
+       only the read pointer, and a stopped ``rx_clk`` clocks no entry. At ``FIFO_DEPTH`` 6,
+       10, 14 or 18 the last group holds two entries, and the decode never passes the last
+       group because the index stays below ``FIFO_DEPTH``. The cost is 144 ``and2`` a lane per
+       group, so 576 holds only from 13 to 16 entries.
+     - none
+     - None.
+     - ``build/tch_lane/finish.rpt`` of the trial layout, ``lane_func_gate_setup.txt`` and
+       ``lane_func_gated_hold.txt``. ``+test=resets`` and ``+test=workload`` at
+       ``FIFO_DEPTH`` 14 and 18 are not in place yet.
+   * - P8
+     - Unproven. The worst spots of Release 1.1 (runs record "Static drop on the power
+       virus") are the lane's south edge with its port buffers and ``rx_clk`` leaves, and the
+       top's channel between lanes 0 and 1 with repair buffers. The change lowers the
+       current at the first, where the leaves become ``sg13g2_buf_2`` in 150 um clusters (757
+       ``rx_clk`` leaves in the trial lane) and the entry data pins switch in one cycle of
+       four. The second is not touched, and the top's command FIFO keeps 30 um clusters
+       (1,935 ``buf_2`` leaves for 2,743 ``rx_clk`` sinks). Each gate adds one
+       ``sg13g2_slgcp_1`` at its branch head. The peak is not expected to rise, but no drop
+       was computed on a changed layout.
+     - low
+     - None proposed before the drop is known.
+     - Sign-off ``power`` and ``ir`` on the routed lane and top with the workload activity,
+       and ``make ir-map`` for the hot-spot tables against Release 1.1. Not in place yet.

@@ -149,8 +149,9 @@ are timed against the mean arrival over both trees.
 
 Each reset has one synchronizer, in the top, in its own domain. The synchronized resets reach
 the top logic and the four lanes on the same nets, so every write pointer leaves reset on the
-same ``rx_clk`` edge. A write pointer first advances on the second edge after the release,
-because the first one writes the reset value of the port register into entry 0. The only
+same ``rx_clk`` edge. No entry is written on the first edge after the release, which
+loads the port register with the first DUT sample, and a write pointer first advances on the
+second edge, which writes that sample into entry 0. The only
 crossings run from ``rx_clk`` to ``clk_core``:
 
 .. list-table::
@@ -518,8 +519,9 @@ group's load condition together with every synchronous clear or reset of the gro
 register holds exactly the value that the free one held, with two kinds of exception that the
 RTL comments name: registers that are read only in the cycle after a known event (the March
 capture, read data registers) load only for that event. Every gate also opens while its
-level's core reset is asserted. The flops reset asynchronously without it, but a two-state
-simulation sees no reset edge on a flop held in reset from time zero.
+level's core reset is asserted, except the March capture, which is read only after a check.
+The flops reset asynchronously without it, but a two-state simulation sees no reset edge on a
+flop held in reset from time zero.
 
 .. list-table:: Lane
    :header-rows: 1
@@ -617,9 +619,10 @@ simulation sees no reset edge on a flop held in reset from time zero.
 The error counters of ``ERR_COUNT`` stay on the free clock in both levels, because the spare
 flops take their clock net from them. The test enable of every gate is ``scan_en``: in shift
 every gate passes the clock and every flop shifts, and in capture the gates follow their
-enables. The latch in the gate takes ``scan_en`` while the clock is low, so a change into or out
-of shift is timed as a clock-gating check, as is every functional enable. In ``mbist`` the gates
-work as in function, and the March gates open from a start to the last check.
+enables. Every mode holds ``scan_en`` by case analysis, as it does for the flops' scan
+multiplexers, so it changes only with the clocks stopped, and the latch in the gate takes it
+while the clock is low. Every functional enable is timed as a clock-gating check. In ``mbist``
+the gates work as in function, and the March gates open from a start to the last check.
 
 Alignment FIFO write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -628,8 +631,8 @@ The write data reaches the FIFO entries in groups of four. Each group's copy of 
 ANDed with a select that is high while the write pointer is in that group, so that a group's
 data pins are held low in the twelve cycles of sixteen in which another group is written. An
 entry is clocked only while its group's select is high, so it stores exactly what it stored
-before. This costs one ``and2`` per group and bit: 576 in each lane and 640 in the top's command
-FIFOs. One select per entry would hold the pins still in fifteen cycles of sixteen for four
+before. This costs one ``and2`` per group and bit: at ``FIFO_DEPTH`` 16, 576 in each lane and 640 in
+the top's command FIFOs. One select per entry would hold the pins still in fifteen cycles of sixteen for four
 times the gates, and a registered copy per group would add flops whose clock power outweighs
 the saving.
 
