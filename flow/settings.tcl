@@ -81,12 +81,12 @@ set top_margin_y $row_height
 set lane_margin_x [expr {4 * $site_width}]
 set lane_margin_y $row_height
 # the growth is the finished cell area over the scan netlist's, measured on
-# each level at FIFO_DEPTH 16 (lane 1.20, top 1.32). The top's figure also
-# covers the rows that its floorplan's estimate of the SRAM keep-outs leaves
-# out: at 1.27 the top finished at 66.1% of its free rows.
+# each level at FIFO_DEPTH 16 with the clock gates of Release 1.3 (lane 62.0%
+# of its free rows at 1.14, top 61.6% at 1.35). The top's figure also covers
+# the rows that its floorplan's estimate of the SRAM keep-outs leaves out.
 switch $level {
   tch_lane {
-    set area_growth 1.15
+    set area_growth 1.14
     set north_band 10.0
     set bank_channel 50.0
     set south_pin_pitch 4.32
@@ -100,7 +100,7 @@ switch $level {
     set spare_clock_register {u_regs.fifo_errors\[0\]*}
   }
   tch_top {
-    set area_growth 1.35
+    set area_growth 1.34
     set row_gap 2.0
     set sram_gap 20.16
     set north_pin_gap 20.0

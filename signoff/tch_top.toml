@@ -94,10 +94,10 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
 # the outermost full-width strap of its rail. The figures are those that the
 # floorplan writes to build/tch_top/power_taps.toml for the die of
-# 4053.12 x 1621.62 um, and make check-taps compares the two.
+# 3977.76 x 1598.94 um, and make check-taps compares the two.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 675.52, 1569.78], ["TopMetal2", 2026.56, 1569.78], ["TopMetal2", 3377.60, 1569.78],
-               ["TopMetal2", 1013.28, 69.78], ["TopMetal2", 3039.84, 69.78]]
-sources.VSS = [["TopMetal2", 675.52, 1599.78], ["TopMetal2", 2026.56, 1599.78], ["TopMetal2", 3377.60, 1599.78],
-               ["TopMetal2", 1013.28, 39.78], ["TopMetal2", 3039.84, 39.78]]
+sources.VDD = [["TopMetal2", 662.96, 1569.78], ["TopMetal2", 1988.88, 1569.78], ["TopMetal2", 3314.80, 1569.78],
+               ["TopMetal2", 994.44, 69.78], ["TopMetal2", 2983.32, 69.78]]
+sources.VSS = [["TopMetal2", 662.96, 1539.78], ["TopMetal2", 1988.88, 1539.78], ["TopMetal2", 3314.80, 1539.78],
+               ["TopMetal2", 994.44, 39.78], ["TopMetal2", 2983.32, 39.78]]

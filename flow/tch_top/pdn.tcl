@@ -72,38 +72,45 @@ foreach net_name {VDD VSS} {
 }
 set last_vdd [tcl::mathfunc::max {*}$vdd_x]
 set last_vss [tcl::mathfunc::max {*}$vss_x]
-if {$last_vss < $last_vdd} {
+# The strap is needed only where the keep-out leaves the east-most rows over
+# a strap pitch from the last VDD strap; in an outline where the last VSS
+# strap stands against the keep-out, the rows have VDD within half a pitch.
+set vdd_reach [expr {$column_ux - $lane_gap - $last_vdd}]
+if {$vdd_reach <= 20.0} {
+  puts [format "pdn: no local VDD strap, the column's last VDD strap is %.2f um from the lane keep-out" $vdd_reach]
+} elseif {$last_vss < $last_vdd} {
   error "no VSS strap east of the column's last VDD strap at $last_vdd um"
-}
-set strap_x [snap [expr {($last_vss + $strap_width_tm1 / 2 + $column_ux - $lane_gap) / 2}] 0.01]
-set shift [expr {round(($strap_x - $last_vdd) * $dbu)}]
-set copied 0
-foreach swire [$vdd_net getSWires] {
-  foreach box [$swire getWires] {
-    if {![$box isVia]} {
-      continue
+} else {
+  set strap_x [snap [expr {($last_vss + $strap_width_tm1 / 2 + $column_ux - $lane_gap) / 2}] 0.01]
+  set shift [expr {round(($strap_x - $last_vdd) * $dbu)}]
+  set copied 0
+  foreach swire [$vdd_net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {abs($x - $last_vdd) > 0.01 || $y < $strap_y1 || $y > $strap_y2} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set origin [$box getViaXY]
+      odb::dbSBox_create $swire $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
+      incr copied
     }
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    if {abs($x - $last_vdd) > 0.01 || $y < $strap_y1 || $y > $strap_y2} {
-      continue
-    }
-    set via [$box getTechVia]
-    if {$via eq "NULL"} {
-      set via [$box getBlockVia]
-    }
-    set origin [$box getViaXY]
-    odb::dbSBox_create $swire $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
-    incr copied
   }
+  set swire [lindex [$vdd_net getSWires] 0]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  odb::dbSBox_create $swire $layer [expr {round(($strap_x - $strap_width_tm1 / 2) * $dbu)}] \
+    [expr {round($strap_y1 * $dbu)}] [expr {round(($strap_x + $strap_width_tm1 / 2) * $dbu)}] \
+    [expr {round($strap_y2 * $dbu)}] STRIPE
+  puts [format "pdn: local VDD strap at x = %.2f um from %.2f to %.2f um, %d vias copied from the strap at %.2f um" \
+    $strap_x $strap_y1 $strap_y2 $copied $last_vdd]
 }
-set swire [lindex [$vdd_net getSWires] 0]
-set layer [[ord::get_db_tech] findLayer TopMetal1]
-odb::dbSBox_create $swire $layer [expr {round(($strap_x - $strap_width_tm1 / 2) * $dbu)}] \
-  [expr {round($strap_y1 * $dbu)}] [expr {round(($strap_x + $strap_width_tm1 / 2) * $dbu)}] \
-  [expr {round($strap_y2 * $dbu)}] STRIPE
-puts [format "pdn: local VDD strap at x = %.2f um from %.2f to %.2f um, %d vias copied from the strap at %.2f um" \
-  $strap_x $strap_y1 $strap_y2 $copied $last_vdd]
 
 # supply taps
 # each rail is fed at five TopMetal2 points: on the outermost full-width
