@@ -36,7 +36,7 @@ CI_STAGE_tch_top ?= $(CI_STAGE)
 # a finished stage and feed none
 FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/handoff.tcl,$(sort $(wildcard flow/*.tcl)))
 
-.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list \
+.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list power-table \
   spare-map \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
 
@@ -423,6 +423,17 @@ spare-map: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch
 	  --mark u_regs.fifo_errors --mark u_regs.strobe_errors --out runs/spares_tch_lane.svg
 	python3 scripts/spare_map.py build/tch_top/finish.def --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --width 1400 \
 	  --mark u_reg_port.fifo_error_count --mark u_reg_port.clock_error_count --out runs/spares_tch_top.svg
+
+# power on the power virus by class of cell and by unit, from sign-off's
+# per-instance tables; POWER_BEFORE=<another build folder> sets a run beside it
+POWER_BEFORE ?=
+power-table:
+	@mkdir -p build/power
+	$(foreach level,$(LEVELS),python3 scripts/power_table.py $(level) build/signoff/$(level)/power/instances.tsv \
+	  --netlist build/$(level)/$(level).v --report build/signoff/$(level)/report.json \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/signoff/$(level)/power/instances.tsv $(POWER_BEFORE)/$(level)/$(level).v --label before 1.3) \
+	  > build/power/$(level).txt &&) true
+	@cat build/power/tch_lane.txt build/power/tch_top.txt
 
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef

@@ -32,7 +32,7 @@ expect_fail flat_timing "FAIL flat/func/fast/hold" \
 expect_fail lane_edge_area "FAIL lane_edge_area: Metal3 polygon of 0.133 um2" \
   python3 scripts/lane_edge_area.py --case $cases/lane_edge_area_small.txt
 
-expect_fail check_taps "FAIL VDD: source \['TopMetal2', 2016.56, 1569.78\]" \
+expect_fail check_taps "FAIL VDD: source \['TopMetal2', 1978.88, 1569.78\]" \
   python3 scripts/check_taps.py $cases/check_taps_moved.toml signoff/tch_top.toml
 
 expect_fail skew "FAIL skew $cases/check_skew_spread.tsv: 0.850 ns" \
@@ -52,6 +52,9 @@ expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
 
 expect_fail ir_sram "u_lane3/u_drive.g_bank\\[1\\].u_sram.u_macro/VDD! .* 1.333 .*FAIL" \
   python3 scripts/ir_sram.py --lane-ir $cases/check_ir_sram/lane --top-ir $cases/check_ir_sram/top
+
+expect_fail power_table "power_table_bad_row.tsv:3: unreadable power 'nan W'" \
+  python3 scripts/power_table.py tch_lane $cases/power_table_bad_row.tsv
 
 expect_fail ci_gate_hold "FAIL tch_lane.route.hold WNS -0.018 ns" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending $cases/check_ci_gate_route/pending
