@@ -417,7 +417,7 @@ spares: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch_la
 spare-list: spares
 	cp $(SPARES)/spares_tch_lane.tsv $(SPARES)/spares_tch_top.tsv runs/
 
-# maps of the reserve, the wired spares and the changed counters' registers
+# maps of the reserve and of the error counters' registers
 spare-map: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/spare_map.py build/tch_lane/finish.def --lef $(LEF_KIT) --width 400 \
 	  --mark u_regs.fifo_errors --mark u_regs.strobe_errors --out runs/spares_tch_lane.svg
