@@ -2,7 +2,9 @@
 # Sourced by the placement stage once global placement has spread the
 # logic, ahead of repair and legalization. A group of spare cells goes to
 # each point of a square grid of the level's pitch that falls on a
-# placement row, clear of the hard placement blockages; a fence region
+# placement row, clear of the hard placement blockages. The grid has as
+# many points across the core as the pitch fits to the nearest whole
+# number, so that no edge strip is much wider than half a pitch; a fence region
 # (the top's vector stages) that no point reaches gets one group at its
 # centre, and the groups inside a fence join its group. The cells of a group
 # are set at its point, and detailed placement spreads them over the free
@@ -43,8 +45,8 @@ proc spare_points {pitch} {
   set step [expr {round($pitch * $dbu)}]
   set width [expr {[$core xMax] - [$core xMin]}]
   set height [expr {[$core yMax] - [$core yMin]}]
-  set nx [expr {max(1, int($width / $step))}]
-  set ny [expr {max(1, int($height / $step))}]
+  set nx [expr {max(1, round(double($width) / $step))}]
+  set ny [expr {max(1, round(double($height) / $step))}]
   set x0 [expr {[$core xMin] + ($width - ($nx - 1) * $step) / 2}]
   set y0 [expr {[$core yMin] + ($height - ($ny - 1) * $step) / 2}]
   set points {}
