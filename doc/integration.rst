@@ -4,36 +4,29 @@ Cloudy-TCH integration notes
 Cloudy-TCH is delivered as one hard block, ``tch_top``, which holds four placed copies of the
 hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its supplies at the
 taps below and drives its ports within the budgets of the specification. The open items
-are listed in the README and in ``signoff/pending``.
+are listed in the README and in ``tb/pending``.
 
-The figures in these notes come from the release run of Release 1.2 (commit 96239c0), in
+The figures in these notes come from the release run of Release 1.3 (commit 03208da), in
 which both levels were laid out from an empty build and signed off by one ``make signoff
-SIGNOFF_FLAGS=--record``. Both sign-off runs passed (29 checks for the lane and 31 for the top),
+SIGNOFF_FLAGS=--record``. Both sign-off runs passed (29 checks for the lane and 30 for the top),
 and flat timing through the hierarchy passed every mode and corner.
 
-Changes in Release 1.2
+Changes in Release 1.3
 ----------------------
 
-.. list-table::
-   :header-rows: 1
+Release 1.3 is laid out again in every layer from a new RTL with the same function and ports.
+Register groups of both levels have clock gates, the alignment FIFOs take their write data in
+groups, the clock trees' leaves are smaller, and a power-recovery stage runs in the layout
+(specification, Power). The block draws 274.3 mW on the power virus, against 346.4 mW in
+Release 1.2.
 
-   * - Change
-     - Layers
-     - Cells
-   * - Spare-cell reserve in both levels: 21 groups (483 cells) in each lane, 23 groups (529
-       cells) in the top, inputs tied low, outputs open, flops on ``clk_core``
-       (``runs/spares_tch_lane.tsv``, ``runs/spares_tch_top.tsv``). No function changes.
-     - all layers: a new base, laid out again from the Release 1.1 RTL
-     - 2,461 spare cells in the whole block; every other cell may have moved
-   * - Each 16-bit field of ``ERR_COUNT`` holds at 0xFFFF until the core reset, in the top
-       (FIFO errors, command clock errors) and in every lane (FIFO errors, strobe errors).
-     - Metal1 to Metal4 and Via1 to Via3 in the lane, Metal1 to Metal5 and Via1 to Via4 in the
-       top; every layer below Metal1 and above those is the base's
-     - no cell added, removed, resized or moved; six spares per field wired in (four
-       ``nand4_1``, one ``nor4_1``, one ``mux2_1``), 12 in each lane and 12 in the top
-
-The outline, the pins and their order, the power taps and the supply straps are those of
-Release 1.1. The timing models, netlists and parasitics of both levels are new.
+The outline follows the smaller cell area, so the die, the lanes' placement, every pin's
+position and the power taps have moved. Every pin keeps its edge, and the lane's pin order and
+the top's order along its south edge are those of Release 1.2; along the top's north, east and
+west edges, where placement orders the pins within their groups, the order changed (compare the
+pin order files of both releases). The timing models, netlists and parasitics of both levels are
+new, and so is the spare reserve: 23 groups (529 cells) in each lane and 24 groups (552 cells)
+in the top (``runs/spares_tch_lane.tsv``, ``runs/spares_tch_top.tsv``).
 
 Hand-off views
 --------------
@@ -105,10 +98,10 @@ The corners are those of the kit's libraries.
 Outline and pins
 ----------------
 
-The die is 4053.12 x 1621.62 um (6.573 mm2, 2.50:1), as the top's finished DEF of the release
+The die is 3977.76 x 1598.94 um (6.360 mm2, 2.49:1), as the top's finished DEF of the release
 run gives it. The four lanes stand in a row along the south edge, each
-816.00 x 1598.94 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the 695.04 um command column between lanes 1 and 2, which holds the three top SRAMs at its
+797.76 x 1576.26 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 692.64 um command column between lanes 1 and 2, which holds the three top SRAMs at its
 north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
 so the bit order of ``pe_rx{k}_*`` and ``pe_tx{k}_*`` along the south edge runs east to west
 under lanes 2 and 3.
@@ -180,11 +173,11 @@ rail at the north or south edge. The power-grid script writes the coordinates to
      - ``VDD`` strap, y (um)
      - ``VSS`` strap, y (um)
    * - North
-     - 675.52, 2026.56, 3377.60 (1/6, 1/2, 5/6 of the width)
+     - 662.96, 1988.88, 3314.80 (1/6, 1/2, 5/6 of the width)
      - 1569.78
-     - 1599.78
+     - 1539.78
    * - South
-     - 1013.28, 3039.84 (1/4, 3/4 of the width)
+     - 994.44, 2983.32 (1/4, 3/4 of the width)
      - 69.78
      - 39.78
 
@@ -192,8 +185,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 346.4 mW at 1.20 V, the four lanes included at the 65.45 mW of the lane's own
-run, which is 289 mA through the five taps of each rail. The run reports the current of each
+The block drew 274.3 mW at 1.20 V, the four lanes included at the 51.69 mW of the lane's own
+run, which is 229 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -205,16 +198,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 6.58 mV (0.549%)
-     - 0.770 mV (0.064%)
+     - 5.92 mV (0.494%)
+     - 0.900 mV (0.075%)
      - 1.6%
    * - ``VSS``
-     - 6.46 mV (0.538%)
-     - 0.728 mV (0.061%)
+     - 6.61 mV (0.551%)
+     - 0.896 mV (0.075%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.498%, against 1.2%.
+``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.412%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -233,7 +226,7 @@ carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
 
 The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
 not move them. In the release run the core mux stands at the north edge beside the ``clk_core``
-and ``scan_clk`` pins, and the rx mux about 612 um above the south edge and 18 um west of the
+and ``scan_clk`` pins, and the rx mux about 794 um above the south edge and 12 um west of the
 ``rx_clk`` pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
 clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
 release run's flat timing the scan clock's slew at the muxes' scan inputs was as follows.
@@ -245,11 +238,11 @@ release run's flat timing the scan clock's slew at the muxes' scan inputs was as
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.0308
-     - 0.0128
+     - 0.0297
+     - 0.0124
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.0634
-     - 0.0245
+     - 0.0316
+     - 0.0140
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -268,18 +261,18 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 2.896 / 1.810 / 1.193
-     - 1.555 / 0.959 / 0.619
+     - 3.072 / 1.913 / 1.258
+     - 1.690 / 1.042 / 0.676
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.823 / 1.766 / 1.161
-     - 1.392 / 0.867 / 0.569
+     - 2.725 / 1.704 / 1.128
+     - 1.403 / 0.866 / 0.565
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.329 / 2.074 / 1.366
-     - 1.476 / 0.915 / 0.595
+     - 3.257 / 2.024 / 1.341
+     - 1.552 / 0.957 / 0.622
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
@@ -287,15 +280,15 @@ launched on ``rx_clk``, would reach the core-side flops early. After the trees a
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
 lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
 to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.062 ns
-ahead of the ``clk_core`` pins before balancing, and three buffers ahead of the ``rx_clk`` mux
-set them 0.240 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.221 ns
+ahead of the ``clk_core`` pins before balancing, and four buffers ahead of the ``rx_clk`` mux
+set them 0.179 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
 
-   scan balance: rx_clk pins -0.062 ns after clk_core pins
-   scan balance: 3 buffers, rx_clk pins +0.240 ns after clk_core pins
+   scan balance: rx_clk pins -0.221 ns after clk_core pins
+   scan balance: 4 buffers, rx_clk pins +0.179 ns after clk_core pins
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 289,709 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 276,910 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -307,32 +300,34 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.208
-     - 0.257
+     - 0.062
+     - 0.268
    * - ``func``, ``mbist``
      - fast
-     - 2.479
-     - 0.086
+     - 2.376
+     - 0.084
    * - ``shift``
      - slow
-     - 17.710
-     - 0.257
+     - 17.572
+     - 0.139
    * - ``shift``
      - fast
-     - 18.962
-     - 0.086
+     - 18.911
+     - 0.073
 
 No path missed in any mode or corner. The worst setup path runs from the vector pipeline's
-last stage to ``vec_out[83]``, and the worst hold path at the fast corner runs from the request
-log's write data register to its SRAM's ``A_DIN[10]``. The command group's pins (``pe_cmd_data`` and
+last stage to ``vec_out[188]``, and the worst hold path at the fast corner in ``func`` runs from
+the register port to an address map, and in ``shift`` from a lane's Gray write pointer to its
+synchronizer. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
 out, as it does the flow's other hold margins.
 
-The late ``clk_core`` arrival at the 13,123 clock pins of the top and the four lanes (13,108
-registers, the spare flops among them, and the 15 SRAMs) spreads as below in ``func``, and ``mbist`` gives the same. ``make
-skew`` holds the spread over all of them to 0.7 ns at each corner.
+The late ``clk_core`` arrival at the 13,134 clock pins of the top and the four lanes (the
+registers, the spare flops among them, the clock gates and the 15 SRAMs) spreads as below in
+``func``, and ``mbist`` gives the same. ``make skew`` holds the spread over all of them to 0.7 ns
+at each corner.
 
 .. list-table::
    :header-rows: 1
@@ -342,33 +337,33 @@ skew`` holds the spread over all of them to 0.7 ns at each corner.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``tch_top``
-     - 2,563
-     - 3.005 to 3.111 (0.106)
-     - 1.237 to 1.290 (0.052)
+     - 2,566
+     - 3.104 to 3.325 (0.221)
+     - 1.271 to 1.364 (0.093)
    * - ``u_lane0``
-     - 2,640
-     - 2.843 to 3.027 (0.184)
-     - 1.180 to 1.244 (0.064)
+     - 2,642
+     - 2.967 to 3.197 (0.229)
+     - 1.211 to 1.301 (0.091)
    * - ``u_lane1``
-     - 2,640
-     - 2.808 to 2.992 (0.184)
-     - 1.149 to 1.212 (0.064)
+     - 2,642
+     - 2.936 to 3.166 (0.229)
+     - 1.183 to 1.274 (0.091)
    * - ``u_lane2``
-     - 2,640
-     - 2.810 to 2.994 (0.184)
-     - 1.150 to 1.214 (0.064)
+     - 2,642
+     - 2.938 to 3.168 (0.230)
+     - 1.185 to 1.276 (0.091)
    * - ``u_lane3``
-     - 2,640
-     - 2.845 to 3.030 (0.184)
-     - 1.182 to 1.246 (0.064)
+     - 2,642
+     - 2.970 to 3.199 (0.229)
+     - 1.213 to 1.304 (0.091)
    * - SRAMs, of the above
      - 15
-     - 2.928 to 3.086 (0.158)
-     - 1.182 to 1.285 (0.103)
+     - 2.990 to 3.283 (0.293)
+     - 1.197 to 1.339 (0.142)
    * - All
-     - 13,123
-     - 2.808 to 3.111 (0.303)
-     - 1.149 to 1.290 (0.141)
+     - 13,134
+     - 2.936 to 3.325 (0.388)
+     - 1.183 to 1.364 (0.181)
 
 Test modes
 ----------
@@ -436,7 +431,8 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``tools/``) takes the kit's cell and SRAM models as libraries, ``build/tch_lane/tch_lane.v``,
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
-1.1's final netlists in 12 s; it was not run this way on Release 1.2's.
+1.1's final netlists in 12 s; it was not run this way on Release 1.2's or 1.3's. Sign-off's
+gate-level runs of the bench passed on Release 1.3's netlists.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
@@ -445,6 +441,7 @@ and duty of every net, over the 190.6 us of the run, to
 extracted parasitics, and the IR check takes the resulting power. A chip team gets the same
 file with ``signoff run signoff/tch_top.toml --only power,ir --out DIR``, under
 ``DIR/activity/``. On Release 1.1's layout, with ``-j 2``, that took 3.4 minutes and wrote an
-activity file identical to that sign-off run's, with the same 342.8 mW and the same drops. On
+activity file identical to that sign-off run's, with the same 342.8 mW and the same drops; this
+was not repeated on Release 1.3. On
 the layout of Release 1.0 a dump of all nets of the netlists came to 4.2 GB for the first 22 us
 of the run, and a waveform for the chip's power tools is best taken over a window.

@@ -785,7 +785,10 @@ Metal-only changes
 A metal-only change keeps every layer below Metal1 as it is: every cell and filler in its
 place and orientation, the pins, their order along the edges, and the die and core outlines.
 Only the routing layers (Metal1 to Metal4 in the lane, Metal1 to Metal5 in the top) and their
-vias change. The change starts from the level's routed base and runs as a stage of its own:
+vias change. Release 1.2 made the first such change, and its commit holds the stage that made
+it. Since Release 1.3 the layout is built from the RTL again, and its routed layout is the base
+for the next change, which commits that release's synthesized netlists as the base and runs as
+a stage of its own between the ECO and finish stages:
 
 1. The new function is taken from the new RTL and applied by query on the base netlist. The
    changed registers are found by name, and with them the combinational logic that feeds
@@ -826,8 +829,9 @@ the field's own outputs and the event nets. For each field:
 
 Each of the four fields has one such net, whose holding value is 0, so a field takes six
 spares and the mux's other input stays on its tie. The ``mux2`` is chosen next to the two
-pins that it feeds, and the ``nor4`` between the ``nand4`` spares and the ``mux2``. The
-layout's netlists are those of the base, committed under ``base/`` with the command that
-made them, and the stage runs between the ECO and finish stages. The asynchronous core reset
+pins that it feeds, and the ``nor4`` between the ``nand4`` spares and the ``mux2``. In
+Release 1.2 the layout's netlists were those of the base, committed with the command that made
+them; since Release 1.3 the saturation is part of the RTL of ``lane_regs`` and ``reg_port``,
+whose error counters stay on the free clock. The asynchronous core reset
 still clears the field, and an event in the cycle in which the reset is asserted is lost with
 it.

@@ -451,6 +451,33 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 627,225
+   * - ``tch_lane``
+     - trial of commit cee9bd9 (March gates, FIFO write-data groups, new clock trees)
+     - recover
+     - +0.403
+     - 0
+     - +0.100
+     - -
+     - 0
+     - -
+   * - ``tch_lane``
+     - sign-off, commit 03208da, whole run (Release 1.3)
+     - sign-off
+     - +0.365
+     - 0
+     - +0.040
+     - -
+     - 0 (DRC deck)
+     - 488,703
+   * - ``tch_top``
+     - sign-off, commit 03208da, whole run (Release 1.3)
+     - sign-off
+     - +0.326
+     - 0
+     - +0.100
+     - -
+     - 0 (DRC deck)
+     - 605,924
 
 Records
 -------
@@ -489,6 +516,10 @@ Records
      - drop maps of both levels and rails on the power virus from the same run, the hot spots
        and their causes, the toggle rates in its activity, and the input ports that an earlier
        activity left silent
+   * - ``release_1_3.rst``
+     - Release 1.3: power by class and unit against Release 1.2, what each change gained, the
+       activity held equal, size, timing with the worst paths of each mode, the drop maps and
+       hot spots, and the release run
    * - ``release_1_2.rst``
      - Release 1.2: the spare-cell reserve and its pitch, the base's whole sign-off run and its
        rebuild, the metal-only change of the saturating error counters with the spares that it
