@@ -437,7 +437,9 @@ since the trial route of the top left 2,107 router violations. The runs are in
      - None. The top's figures rest on placement estimates.
      - ``build/power_review/lane_func_gates.txt``, ``lane_func_gate_setup.txt``,
        ``top_func_gates.txt``, ``top_func_gate_setup.txt``, ``top_func_beat_gate.txt``.
-       Sign-off ``slack`` and flat timing on a routed top are not in place yet.
+       The release run (commit 03208da) then signed off both levels' slack at every mode and
+       corner, and flat timing through the hierarchy found no failing endpoint (runs record
+       "Release 1.3").
    * - P2
      - Holds. At the fast corner the worst hold into the 3,763 gated flops of the lane is
        0.10 ns (FIFO entry scan inputs) and 0.11 ns (``u_drive.scrub_row``), and out of them
@@ -538,5 +540,8 @@ since the trial route of the top left 2,107 router violations. The runs are in
        was computed on a changed layout.
      - low
      - None proposed before the drop is known.
-     - Sign-off ``power`` and ``ir`` on the routed lane and top with the workload activity,
-       and ``make ir-map`` for the hot-spot tables against Release 1.1. Not in place yet.
+     - Sign-off ``power`` and ``ir`` and ``make ir-map`` in the release run (commit 03208da,
+       runs record "Release 1.3"): the hot spots stay in the channel between lanes 0 and 1 and
+       at the west edge and at the lane's south edge, the lane's drop rose from 0.064% to
+       0.075% and the top's VSS drop from 0.538% to 0.551%, within the limits, and the top's
+       VDD drop fell from 0.549% to 0.494%. The rise on VSS was not traced to its cause.
