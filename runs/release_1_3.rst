@@ -386,6 +386,9 @@ the VDD taps' strap, where Release 1.2 fed VSS at 1599.78 um; whether that accou
 was not checked by a run. The lane's own drop rose from 0.064% to 0.075% VDD and from 0.061% to
 0.075% VSS, at its south edge, which was not analysed further.
 
+A local ``.ci/run`` on a clean clone of commit 3fd2759 (the release commit with its records),
+with an empty ``HOME``, passed 11 of 11 steps in 13 minutes (03:28 to 03:41 UTC).
+
 What was not run or not met
 ---------------------------
 
