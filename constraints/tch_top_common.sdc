@@ -74,6 +74,13 @@ set shift_margin [expr {[info exists ::shift_hold_margin] ? $::shift_hold_margin
 set hold_floor [expr {-$shift_margin}]
 set south_floor [expr {[info exists ::south_hold_margin] ? -$::south_hold_margin : 0.0}]
 set command_floor [expr {[info exists ::command_hold_margin] ? -$::command_hold_margin : $south_floor}]
+# The vector outputs leave at the east edge, up to 1.8 mm from the
+# pipeline's last stage in the column, over wires that the layout's own
+# extraction reads lighter than sign-off's, and the die is timed against the
+# mean arrival over the lanes' registers too, about 0.2 ns earlier than the
+# top's own. The layout therefore asks these outputs for more setup
+# (vec_out_setup_margin, set by the flow; sign-off reads none).
+set vec_out_margin [expr {[info exists ::vec_out_setup_margin] ? $::vec_out_setup_margin : 0.0}]
 
 if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
@@ -98,6 +105,7 @@ if {$mode eq "shift"} {
   set_input_delay {*}$core -max 3.9 [get_ports vec_in*]
   set_input_delay {*}$core -min $hold_floor [get_ports vec_in*]
   set_output_delay {*}$core -max 3.9 [get_ports {vec_out* vec_credit*}]
+  set_output_delay {*}$core -max [expr {3.9 + $vec_out_margin}] [get_ports vec_out*]
   set_output_delay {*}$core -min $hold_floor [get_ports {vec_out* vec_credit*}]
 
   # register port, table load and scan ports, north

@@ -5,10 +5,10 @@ source [file join [file dirname [info script]] settings.tcl]
 set rules $platform_dir/rcx_patterns.rules
 
 # constraints
-# the layout's own hold margins stay out of the written file, which is read
+# the layout's own margins stay out of the written file, which is read
 # as sign-off reads the mode's constraints. The ports' reference pins are
 # chosen on extracted wires at the slow corner.
-unset -nocomplain shift_hold_margin south_hold_margin command_hold_margin
+unset -nocomplain shift_hold_margin south_hold_margin command_hold_margin vec_out_setup_margin
 define_corners slow
 read_liberty [dict get $cell_lib slow]
 foreach master $sram_masters {

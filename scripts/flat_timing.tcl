@@ -98,8 +98,8 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# the layout's own hold margins are the flow's, and sign-off reads none
-unset -nocomplain ::shift_hold_margin ::south_hold_margin ::command_hold_margin
+# the layout's own margins are the flow's, and sign-off reads none
+unset -nocomplain ::shift_hold_margin ::south_hold_margin ::command_hold_margin ::vec_out_setup_margin
 set ::clock_tree_built 1
 if {[catch {read_sdc $sdc} message]} {
   fail "constraints: $message"

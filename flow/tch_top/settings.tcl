@@ -57,6 +57,12 @@ set south_hold_margin 0.03
 # below its functional slack at sign-off
 set command_hold_margin 0.15
 
+# vector outputs
+# flat timing read vec_out[188] at +0.062 ns on sign-off's extraction, where
+# the flow's own read it beyond the routed setup margin, because its last
+# stage's clock arrives 0.2 ns after the die's mean (constraints)
+set vec_out_setup_margin 0.25
+
 # scan
 # the top's trees are named by their clock muxes; the chains begin and end
 # on the core clock's, whose clock times the scan ports
