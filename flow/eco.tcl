@@ -66,6 +66,13 @@ close $file
 read_spef -corner slow $build_dir/eco_routed_slow.spef
 read_spef -corner fast $spef
 repair_design -cap_margin $slow_cap_margin
+
+# setup at sign-off's slow corner
+# the repair on extracted wires reads the nominal capacitance, and on the
+# scaled wires sign-off read the top's longest paths (the vector outputs
+# and the command FIFO read index) 0.2 to 0.4 ns worse than the flow, so
+# setup is repaired once more on these wires
+repair_timing -setup -setup_margin $scaled_setup_margin
 detailed_placement
 
 # antennas

@@ -175,6 +175,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 # sign-off's slow corner takes 1.12 times the nominal capacitance (its
 # maximum RC), and the ECO's last repair keeps 5% below the limits there
 set slow_cap_scale 1.12
+set scaled_setup_margin 0.1
 set slow_cap_margin 5
 
 # a level's own settings, read last
