@@ -101,3 +101,9 @@ sources.VDD = [["TopMetal2", 662.96, 1569.78], ["TopMetal2", 1988.88, 1569.78], 
                ["TopMetal2", 994.44, 69.78], ["TopMetal2", 2983.32, 69.78]]
 sources.VSS = [["TopMetal2", 662.96, 1539.78], ["TopMetal2", 1988.88, 1539.78], ["TopMetal2", 3314.80, 1539.78],
                ["TopMetal2", 994.44, 39.78], ["TopMetal2", 2983.32, 39.78]]
+
+# runs beside the twelve of the main bench, on the same bench
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=bist_reset"]
