@@ -119,3 +119,9 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 
 [power]
 workload = "test=workload"
+
+# the lane on its own ports, for what the top never sends it
+[[extra_bench]]
+top = "tch_lane_tb"
+files = ["tb/tch_lane_tb.sv"]
+plusargs = ["+test=drive_slot"]
