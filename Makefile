@@ -149,6 +149,36 @@ bench: | build/.folder
 
 test: lint bench
 
+# Each bench case puts a fault into a copy of the RTL, and the run named in its
+# patch must fail there with the text on its "Fails with:" line. The same runs
+# pass on the RTL as it is.
+BENCH_CASES := build/bench_cases
+BENCH_CASE_NAMES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+LANE_BENCH := tb/tch_lane_tb.sv
+
+bench_case_files = $(KIT_MODELS:%=-v %) $(addprefix $(1)/,$(if $(findstring drive_slot,$(2)),$(RTL_tch_lane),$(RTL_tch_top)))
+bench_case_sim = $(if $(findstring drive_slot,$(2)),\
+  $(call simulate,tch_lane_tb,$(call bench_case_files,$(1),$(2)) $(LANE_BENCH),+test=drive_slot,$(3)),\
+  $(call simulate,tch_tb,$(call bench_case_files,$(1),$(2)) $(BENCH),+test=bist_reset,$(3)))
+
+bench-case-clean-%: | build/.folder
+	@mkdir -p $(BENCH_CASES)
+	@$(call bench_case_sim,.,$*,$(BENCH_CASES)/clean_$*.log)
+	@echo "PASS $* on the RTL as it is"
+
+bench-case-%: | build/.folder
+	@rm -rf $(BENCH_CASES)/$* && mkdir -p $(BENCH_CASES)/$*
+	@cp -r rtl $(BENCH_CASES)/$*/
+	patch -s -d $(BENCH_CASES)/$* -p1 < tests/cases/$*.patch
+	@! ( $(call bench_case_sim,$(BENCH_CASES)/$*,$*,$(BENCH_CASES)/$*.log) ) > /dev/null
+	@grep -q -F -- "$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)" $(BENCH_CASES)/$*.log \
+	  || { echo "FAIL $*: the run failed, but not with the expected text"; tail -n 20 $(BENCH_CASES)/$*.log; exit 1; }
+	@echo "PASS $*: the run fails with '$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)'"
+
+bench-cases: bench-case-clean-drive_slot bench-case-clean-bist_reset $(BENCH_CASE_NAMES:%=bench-case-%)
+
+.PHONY: bench-cases
+
 # protocol models, outside CI
 model: | build/.folder
 	model/run.sh
@@ -289,7 +319,7 @@ views-case: | build/.folder
 .PHONY: views-case
 
 clean:
-	rm -rf $(LEVELS:%=build/%) $(VIEWS) build/signoff_test build/signoff_early build/sim build/.folder
+	rm -rf $(LEVELS:%=build/%) $(VIEWS) build/signoff_test build/signoff_early build/sim $(BENCH_CASES) build/.folder
 
 # the project's own netlist simulations, on the netlist of SIMCHK_STAGE
 # (finish: the one that the finish stage writes) with the chains that the
