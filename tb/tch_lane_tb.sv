@@ -278,7 +278,8 @@ module tch_lane_tb;
   endtask
 
   // Requests in consecutive cycles: each one after the first meets the issue of the one before
-  // it and waits in the slot, so the bursts follow each other without a gap.
+  // it and waits in the slot, so the bursts follow each other without a gap. Only the first
+  // three are driven, because a fourth finds the slot full.
   task automatic consecutive(input int banks[$], input int rows[$]);
     int first;
     string where;
@@ -287,7 +288,7 @@ module tch_lane_tb;
       where = {where, $sformatf(" %0d", banks[i])};
     end
     request_run(banks, rows, first);
-    foreach (banks[i]) begin
+    for (int i = 0; i < banks.size() && i < 3; i++) begin
       expect_burst(first + latency + 2 * i, banks[i], rows[i]);
     end
     compare_bursts(where);
@@ -313,10 +314,13 @@ module tch_lane_tb;
     consecutive('{0, 1, 0}, '{6, 3, 1});
     consecutive('{1, 0, 1}, '{7, 4, 2});
 
+    // four in a row: the fourth meets the full slot and is lost
+    consecutive('{0, 1, 1, 0}, '{3, 1, 5, 6});
+
     lone_request(0, 0);
     reg_read(LANE_DRIVE_COUNT, count1);
-    if (count1 - count0 != 17) begin
-      fail($sformatf("DRIVE_COUNT rose by %0d, expected 17 bursts", count1 - count0));
+    if (count1 - count0 != 20) begin
+      fail($sformatf("DRIVE_COUNT rose by %0d, expected 20 bursts", count1 - count0));
     end
   endtask
 
