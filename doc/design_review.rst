@@ -479,8 +479,12 @@ since the trial route of the top left 2,107 router violations. The runs are in
      - None.
      - Memory BIST of the trial lane netlist inside the top's RTL
        (``build/power_review/bist_lane``): BENCH PASS, March C- on all 15 SRAMs in two
-       sessions each. A core reset in the middle of a session was not in that run, and a
-       ``+test=resets`` step that asserts it during a March is not in place yet.
+       sessions each. A core reset in the middle of a session was not in that run. The
+       RTL bench's run ``bist_reset`` (Release 1.4) now cuts a session after 2,000 cycles by
+       a core reset of 8 cycles, presents a register read and a table packet in the first
+       cycle after the release, and then runs a whole session, which passes; a March result
+       that loses its core reset fails it (test case
+       ``bench_bist_reset_result_held``).
    * - P5
      - The first cycle after each reset holds, but the specification states two things that
        the RTL does not do. Every gate with a synchronous-reset group (``u_drive.g_din``,

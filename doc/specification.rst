@@ -299,6 +299,27 @@ The measured latency is given in the results table of the README, from the run t
 it. Two SRAM reads and a clock crossing lie in the loop, and the loop is at its limit of 15
 cycles at the minimum fill target, so no further stage can be added to relieve timing.
 
+Drive slot
+~~~~~~~~~~
+
+A lane issues a drive request in the cycle after its port flop takes it, and the burst then
+holds the lane's serializer for two cycles. A request that reaches the port flop in the cycle
+after an issue would overlap that burst. The lane holds it in a one-entry slot, issues it in
+the next cycle and sets the drive collision flag (lane ``STATUS`` bit 7), so its burst follows
+the one before it without a gap. While the slot holds a request that can't issue yet, a further
+request is lost. Three requests in consecutive cycles are therefore driven back to back, and a
+fourth is dropped.
+
+The top never fills the slot. The read queue in ``hs_engine`` marks every lane that it sends a
+request as busy for the next cycle, and neither a queued read nor one that bypasses the queue
+goes to a busy lane, so the requests to one lane are at least two cycles apart. Two reads closer
+than that are spaced by the queue, and the later one is driven late (Cloudy-TCH interface,
+Requests that meet). The busy flags and the lanes' drive units leave the same synchronized
+core reset, and ``bist_hold`` only withholds requests. In the assembled design the slot stays
+empty and the collision flag stays clear, which the testbench's audit of every run requires.
+The slot's bank and row are therefore observable only at the lane's own ports, and the lane's
+own testbench (run ``drive_slot``) drives requests there in consecutive cycles.
+
 Modes
 ~~~~~
 
