@@ -487,3 +487,146 @@ The drive slot's bank and row were first put behind a clock gate that opened onl
 the slot. Since the slot never fills in the bench, that gate's load branch was never covered
 and the top's lines fell to 99.13%; the ten flops stay on the free clock, and the figures
 above are from that RTL.
+
+Release 1.4
+-----------
+
+The bench is no longer held unchanged. Three changes answer the open rows of Release 1.3 and
+design review P4, each as a run of its own or a longer run. No run was removed or weakened,
+and the workload run is untouched.
+
+* The drive slot can't be filled from the top's ports. The read queue marks every lane that
+  it sends a request as busy for the next cycle, and neither a queued nor a bypassing read
+  goes to a busy lane, so a lane never gets requests in consecutive cycles. The busy flags and
+  the lanes leave the same synchronized core reset, and ``bist_hold`` only withholds requests.
+  The specification now states this (Cloudy-TCH specification, Drive slot). The lane has a
+  bench of its own instead (``dut`` is ``tch_lane``, run ``drive_slot``), as an extra bench of
+  the lane's sign-off. It loads 16 rows through the lane's table-write port and sends 21
+  requests: three alone, four pairs over both banks in both orders, two runs of three and one
+  of four. Every burst must come at its cycle with its own row, back to back after the first
+  of a run, the fourth of the run of four must be lost, ``STATUS`` bit 7 must be set after
+  each run and clear after a write of 1, and ``DRIVE_COUNT`` must rise by 20.
+* ``bist_reset``, an extra bench of the top on the main bench, cuts a BIST session 2,000
+  cycles after ``mbist_en`` rises (every March, the 256-word ones too, is still running) by a
+  core reset of 8 cycles, the minimum. In the first cycle after the release it presents a
+  register read of ``ID`` and a table packet of three rows. ``tbl_ready`` must rise within 4
+  cycles, ``MBIST`` and every lane's ``BIST`` must read 0, the rows must read back, the audit
+  must pass, and a whole session must then pass and leave every word at zero.
+* ``fast_covered`` paces its traffic for 18,000 core cycles instead of 12,000. The
+  specification's worst case at one idle entry in 32 passes the nine entries above target 6
+  after 17,010 cycles (1,890 per entry). The run now takes 30,392 core cycles, and at 7.615 ns
+  the bench still holds with one idle entry in 32 and in 33 and overflows at 34, after 10,510
+  cycles of the stream.
+
+Each new run was seen to fail on its fault, put into a copy of the RTL by ``make bench-cases``,
+and to pass on the RTL as it is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test case
+     - Fault
+     - Run and first error
+   * - ``bench_drive_slot_bank_load``
+     - the slot's bank loads only when the slot issues (lane 24 by hand)
+     - ``drive_slot``: "2 requests in consecutive cycles, banks 0 1: driven cycle 2 at 142:
+       data be5779ee", the row of the wrong bank
+   * - ``bench_drive_slot_never_issued``
+     - ``!issued`` stuck at 0 in ``issue_slot`` (top 100 by hand)
+     - ``drive_slot``: "banks 0 1: 2 driven cycles, expected 4"
+   * - ``bench_drive_slot_bank_stuck``
+     - the slot's bank read as 1 (top 90 by hand)
+     - ``drive_slot``: "banks 1 0: driven cycle 2", the row of bank 1
+   * - ``bench_drive_slot_bank_inverted``
+     - the slot's bank inverted (top 101 by hand)
+     - ``drive_slot``: "banks 0 1: driven cycle 2"
+   * - ``bench_bist_reset_result_held``
+     - the March result (busy, done, fail) loses its core reset
+     - ``bist_reset``: "BIST cut by a core reset: lane 0 BIST (address 400a) reads 00000001";
+       ``bist``, ``bist_traffic`` and ``resets`` pass with it
+   * - ``bench_bist_reset_march_running``
+     - the March engine's macro inputs lose their synchronous reset
+     - ``bist_reset``: the SRAM wrappers' assertion of no access around a change of
+       ``A_BIST_EN``, which ``bist`` and ``bist_traffic`` also fail; the run's own checks pass
+
+The runs below are ``signoff run signoff/tch_top.toml --only lock,design,bench,coverage,mutants
+--out build/signoff_test/tch_top`` and the same for the lane, on the bench of commit 303f12c,
+pinned to two cores of a machine shared by six jobs (load about 11 on 15 cores). Both passed
+every check that they ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top, 1.3
+     - Top, 1.4
+     - Lane, 1.3
+     - Lane, 1.4
+   * - General draw
+     - 30 of 30
+     - 30 of 30 (1 equivalent, 3 set aside)
+     - 28 of 30 (survivors 24, 32)
+     - 29 of 30 (2 equivalent, 1 set aside; survivor 32)
+   * - Control draw
+     - 16 of 20 (survivors 90, 100, 101, 107)
+     - 16 of 20 (1 equivalent; the same survivors)
+     - 18 of 20 (survivors 95, 109)
+     - 18 of 20 (1 equivalent; the same survivors)
+   * - Lines
+     - 99.37% (1253 of 1261)
+     - 99.37% (1253 of 1261)
+     - 98.61% (711 of 721)
+     - 98.61% (711 of 721)
+   * - Branches
+     - 98.43% (502 of 510)
+     - 98.43% (502 of 510)
+     - 98.09% (257 of 262)
+     - 99.24% (260 of 262)
+   * - Simulation of the twelve runs
+     - 30.7 s
+     - 30.5 s, and 1.2 s for ``bist_reset``
+     - \-
+     - 30.5 s, and 0.003 s for ``drive_slot``
+
+The draws are those of Release 1.3, since the RTL did not change. The lane's draw now catches
+survivor 24 in ``drive_slot`` ("2 requests in consecutive cycles, banks 0 1: 2 driven cycles,
+expected 4"), and the lane's branches gain the slot arms of lines 163 and 164 and the hold
+branch of line 175. The extra benches count for coverage and mutants in these runs, though not
+at a release: the last run of each of the top's survivors was ``bist_reset``, and the lane's
+draw names ``tch_lane_tb.test=drive_slot`` for mutant 24. The figure of 30.7 s for the twelve
+runs of Release 1.3 comes from the bench check of the same bench (commit a6e830c) on this
+machine at 04:49 UTC; the 19.8 s given above for the runs of 2026-12-24 was measured under
+another load. ``fast_covered`` took 2.3 s against 1.8 s, and the other runs moved with the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Finding in Release 1.4
+   * - lane 24, ``lane_drive.sv`` line 175: ``!slot_valid`` stuck at 0 in the load of
+       ``u_drive.slot_bank``
+     - Caught by ``drive_slot``.
+   * - lane 32, ``tch_march.sv`` line 150: ``|captured`` stuck at 0 in ``mismatch``
+     - Survives. No run reads a faulty SRAM word, and ``bist_reset`` adds none; line 163, the
+       fail branch, is still the one March line that no run covers. A BIST fault-injection
+       harness is to answer it, outside this change.
+   * - lane 95, ``lane_compare.sv`` line 184: ``!capture_restart`` inverted
+     - Survives, not observable at the ports, by the reasoning given for survivor 96 of
+       ``FIFO_DEPTH`` 16.
+   * - lane 109, ``lane_fifo_ctrl.sv`` line 75: ``port_restart`` never reset
+     - Survives, equivalent, by the reasoning given for survivor 106 of ``FIFO_DEPTH`` 16.
+   * - top 90 and 101, ``lane_drive.sv`` line 166: ``slot_bank`` of lane 0 stuck at 1, of
+       lane 2 inverted
+     - Survive, and can't be caught at the top's ports, since the top never fills the slot.
+       The same faults in the lane fail ``drive_slot``.
+   * - top 100, ``lane_drive.sv`` line 160: ``!issued`` stuck at 0 in ``issue_slot``
+     - Survives, as 90; the fault in the lane fails ``drive_slot``.
+   * - top 107, ``lane_drive.sv`` line 138: ``request_bank`` of lane 2 never reset
+     - Survives, equivalent, by the reasoning given for survivor 103.
+
+The workload run prints the same 24 FIGURE lines with the bench of commit a6e830c and with this
+bench, in the bench check of 04:49 UTC and in both runs above, and its log differs only in the
+line number of ``$finish`` and the CPU time. ``scripts/toggle_rates.py`` (probe, then report) on
+a workload run of each bench gives the same table: pin receive data 0.880 toggles per bit per
+cycle over the run, ``vec_in`` and ``vec_out`` 0.887, lane FIFO words 0.028, command FIFO words
+0.025, lane banks at a duty of 1.000 in the 20,000-cycle window and the maps at 0.965 and 0.966.

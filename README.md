@@ -101,15 +101,18 @@ weaknesses that no check fails:
   out of the checked GDS and notes that nothing fails under the row, which stays because its
   fault is not mended. `make lane-edge-area` stands in: it holds every metal polygon within
   5 um of the lanes' edges in the full GDS to the kit's minimum area, and finds none under it.
-- Two mutant survivors of the lane's draw would fall to tests that the locked bench lacks: a
-  drive request that fills the drive slot (survivor 24, and the top's 90, 100 and 101 on the
-  same slot) and a BIST run with a faulty SRAM word (survivor 32). Both tests are listed as
-  open, since the bench may not change in this release. The other survivors are unobservable at
-  the ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
+- The top never fills a lane's drive slot (specification, Drive slot), so the top's control
+  survivors 90, 100 and 101 on that slot can't be caught at the top's ports. The lane's own
+  bench (`tb/tch_lane_tb.sv`, run `drive_slot`) fills the slot at the lane's ports and is an
+  extra bench of the lane's sign-off; its effect on the lane's draw is in the runs record
+  "Mutant survivors and the tests that followed" (section "Release 1.4"). Survivor 32, a BIST run with a faulty SRAM
+  word, is left to a BIST fault-injection harness. The other survivors are unobservable at the
+  ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
   caught 16 of 20, against 18 in Release 1.2, above the bar of 14.
 - No run compares the gated design with the ungated one cycle by cycle; the locked bench, the
   equivalence of each netlist with the new RTL and the design review's traces stand for it
-  (design review P6). A core reset in the middle of a March session was not run (P4).
+  (design review P6). A core reset in the middle of a March session is run by `bist_reset`, an
+  extra bench of the top's sign-off (P4).
 - The power-recovery stage gained 0.00 mW in the lane and 0.31 mW in the top's own cells in
   trials with and without it, since nearly every cell with slack is already of the smallest
   size.
@@ -126,7 +129,9 @@ weaknesses that no check fails:
   in Release 1.1, and were not cleared. The top's VSS drop rose from 0.538% to 0.551% although
   its power fell, and the cause was not analysed (`runs/release_1_3.rst`).
 - `fast_dut` simulates 217,463 core cycles to take every FIFO and command clock error field to
-  0xFFFF; the twelve runs take about 20 s in the RTL bench against 40 s allowed.
+  0xFFFF. On a machine shared by six jobs the twelve runs took 30.5 s of simulation in the
+  top's bench check, and `bist_reset` 1.2 s more, against 40 s allowed (30.7 s for the twelve
+  runs of Release 1.3 under the same load).
 - At `FIFO_DEPTH` 16 the FIFOs absorb 4 DUT cycles of clock wander (about 30.5 ns), 2 either
   way at the reset fill target, against 8 cycles at 20.
 - The layout is repaired in the functional modes only. Shift is closed through margins that
@@ -183,6 +188,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make equiv-final` | equivalence of each level's last netlist with the RTL |
 | `make scan-shift`, `make reset-x` | scan shift through all 20 chains and the four-state reset check, on the netlists |
 | `make bist-netlist` | memory BIST of all 15 SRAMs on the final netlists, with the BIST port's writes and reads counted at each SRAM |
+| `make bench-cases` | each fault of `tests/cases/bench_*.patch` in a copy of the RTL, where the run that the patch names must fail with its text; CI runs it |
 | `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins, metal area at the lanes' edges |
 | `make ir-map` | drop maps of both levels and rails from sign-off's IR runs, with the worst drop per region |
 | `make model` | the Murphi models of the protocol rules (outside CI) |
