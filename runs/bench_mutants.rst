@@ -630,3 +630,8 @@ line number of ``$finish`` and the CPU time. ``scripts/toggle_rates.py`` (probe,
 a workload run of each bench gives the same table: pin receive data 0.880 toggles per bit per
 cycle over the run, ``vec_in`` and ``vec_out`` 0.887, lane FIFO words 0.028, command FIFO words
 0.025, lane banks at a duty of 1.000 in the 20,000-cycle window and the maps at 0.965 and 0.966.
+
+``drive_slot``, ``bist_reset`` and the longer ``fast_covered`` also passed on the synthesized
+netlists of both levels (``make synth`` of the same RTL), run in the simulator from an unknown
+start with the kit's cell and SRAM models. Sign-off's gate-level check, with its random starts
+and the final netlists, was not run for this change.
