@@ -355,11 +355,63 @@ bist-netlist-case: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane
 	$(call sim_check,$(SIMCHK)/bist/case,$(SIMCHK_SECONDS))
 	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/case
 
+# BIST with one stuck bit in an SRAM of each type, on the RTL and on both
+# netlists: each run must end with mbist_fail and a result that names that
+# SRAM alone, while the other 14 pass
+BIST_FAULTS := bank fail_log map
+
+define bist_fault_rules
+bist-fault-rtl-$(1):
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/fault_rtl_$(1) --design rtl --rtl $$(RTL_tch_top) \
+	  --bench $$(BENCH) --read-check --fault tests/cases/bist_fault_$(1).txt
+	$$(call sim_check,$(SIMCHK)/bist/fault_rtl_$(1),$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/fault_rtl_$(1)
+
+bist-fault-netlist-$(1): $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/fault_$(1) $(call simchk_inputs,tch_top) \
+	  --rtl $(BIST_RTL_tch_top) --bench $$(BENCH) --fault tests/cases/bist_fault_$(1).txt
+	$$(call sim_check,$(SIMCHK)/bist/fault_$(1),$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/fault_$(1)
+endef
+$(foreach fault,$(BIST_FAULTS),$(eval $(call bist_fault_rules,$(fault))))
+
+bist-fault: $(BIST_FAULTS:%=bist-fault-rtl-%) $(BIST_FAULTS:%=bist-fault-netlist-%)
+
+# no March compare may read an unknown bit in the bench's BIST runs on the
+# RTL; the case leaves one bit unknown, which must fail the March read check
+# on the RTL and the port monitor's read data on the netlists
+BIST_XCHECK_TESTS := bist bist_traffic
+
+define bist_xcheck_rules
+bist-xcheck-$(1):
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/xcheck_$(1) --design rtl --rtl $$(RTL_tch_top) \
+	  --bench $$(BENCH) --read-check --test $(1)
+	$$(call sim_check,$(SIMCHK)/bist/xcheck_$(1),$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/xcheck_$(1)
+endef
+$(foreach test,$(BIST_XCHECK_TESTS),$(eval $(call bist_xcheck_rules,$(test))))
+
+bist-xcheck-case:
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/xcheck_case_rtl --design rtl --rtl $(RTL_tch_top) \
+	  --bench $(BENCH) --read-check --fault tests/cases/bist_read_unknown.txt
+	$(call sim_check,$(SIMCHK)/bist/xcheck_case_rtl,$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/xcheck_case_rtl
+
+bist-xcheck-case-netlist: $(call simchk_netlist,tch_top) $(call simchk_netlist,tch_lane)
+	python3 scripts/bist_netlist.py prepare tch_top $(SIMCHK)/bist/xcheck_case $(call simchk_inputs,tch_top) \
+	  --rtl $(BIST_RTL_tch_top) --bench $(BENCH) --fault tests/cases/bist_read_unknown.txt
+	$(call sim_check,$(SIMCHK)/bist/xcheck_case,$(SIMCHK_SECONDS))
+	python3 scripts/bist_netlist.py judge $(SIMCHK)/bist/xcheck_case
+
+bist-xcheck: $(BIST_XCHECK_TESTS:%=bist-xcheck-%) bist-xcheck-case bist-xcheck-case-netlist
+
 scan-shift: $(LEVELS:%=scan-shift-%) scan-shift-case
 reset-x: $(LEVELS:%=reset-x-%) reset-x-case
-bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case
+bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xcheck
 .PHONY: scan-shift reset-x bist-netlist scan-shift-case reset-x-case bist-netlist-case $(LEVELS:%=scan-shift-%) \
-  $(LEVELS:%=reset-x-%) $(LEVELS:%=bist-netlist-%)
+  $(LEVELS:%=reset-x-%) $(LEVELS:%=bist-netlist-%) bist-fault $(BIST_FAULTS:%=bist-fault-rtl-%) \
+  $(BIST_FAULTS:%=bist-fault-netlist-%) bist-xcheck $(BIST_XCHECK_TESTS:%=bist-xcheck-%) bist-xcheck-case \
+  bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
 .PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram lane-edge-area ci-gate \
