@@ -344,13 +344,12 @@ def judge_results(log, fault):
 
 def judge_fault(fault, log, status, errors, problems):
     """A stuck 0 or 1 fails the bench on the BIST result alone; an unknown bit fails the read checks."""
-    word = fault["stuck"]
     hits = re.findall(r"^SRAM FAULT: .* set again (\d+) times$", log, re.M)
     if len(hits) != 1 or int(hits[0]) < 2:
         problems.append("the stuck bit was never written over" if hits else "no line from the stuck bit")
     if status != "1":
         problems.append(f"exit status {status}, not 1")
-    if word != "x":
+    if fault["stuck"] != "x":
         # the bench's count of its errors covers those past its print limit
         own = [error for error in errors if ALLOWED.search(error)]
         problems += [error for error in errors if not ALLOWED.search(error) and not error.endswith(": bench failed")]

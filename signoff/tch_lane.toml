@@ -70,8 +70,12 @@ output_ns = [0.0, 10.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
 
+# The banks' model is the kit's array behind a wrapper of the project's, which
+# can hold one stuck bit under a plusarg. Without the plusarg it is the kit's
+# model, and only the fault bench below gives it.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/bist/sram_512x64_fault_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -116,6 +120,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after synthesis by the layout flow"
+
+# BIST of lane 0's bank 1 with one stuck bit, which must end with mbist_fail
+# and the bank's own fail bit, each other SRAM passing
+[[extra_bench]]
+top = "tch_fault_tb"
+files = ["rtl/top/*.sv", "tb/bist/tch_fault_tb.sv"]
+plusargs = ["+sram_fault=u_lane0.u_drive.g_bank[1].u_sram.u_macro +sram_fault_word=300 +sram_fault_bit=45 +sram_fault_value=1 +expect_mbist=7 +expect_lane0=b",
+            "+sram_fault=u_lane0.u_drive.g_bank[1].u_sram.u_macro +sram_fault_word=301 +sram_fault_bit=12 +sram_fault_value=0 +expect_mbist=7 +expect_lane0=b"]
 
 [power]
 workload = "test=workload"
