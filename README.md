@@ -103,8 +103,10 @@ weaknesses that no check fails:
   5 um of the lanes' edges in the full GDS to the kit's minimum area, and finds none under it.
 - Two mutant survivors of the lane's draw would fall to tests that the locked bench lacks: a
   drive request that fills the drive slot (survivor 24, and the top's 90, 100 and 101 on the
-  same slot) and a BIST run with a faulty SRAM word (survivor 32). Both tests are listed as
-  open, since the bench may not change in this release. The other survivors are unobservable at
+  same slot) and a BIST run with a faulty SRAM word (survivor 32). The lane's sign-off now runs
+  an extra bench with a stuck bit in lane 0's bank 1, which catches survivor 32 and takes the
+  March's fail branch, but sign-off counts an extra bench only outside a release, so at a
+  release both stay open (`runs/bist_faults.rst`). The other survivors are unobservable at
   the ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
   caught 16 of 20, against 18 in Release 1.2, above the bar of 14.
 - No run compares the gated design with the ungated one cycle by cycle; the locked bench, the
@@ -135,7 +137,8 @@ weaknesses that no check fails:
   scan clock across the two trees; sign-off and flat timing judge shift without them.
 - The memory BIST's March compare counts a mismatch only when it is a definite 1, so read data
   that is unknown in simulation does not fail it. `make bist-netlist` counts the BIST port's
-  writes and reads at each SRAM and fails that case.
+  writes and reads at each SRAM and the unknown read data there, and `make bist-xcheck` asserts
+  on the RTL that no March compare reads an unknown bit.
 - At 3% fast the DUT must leave one idle entry in 31; the workload's one in 32 covers a DUT up
   to 2.94% fast, and the holding run `fast_covered` is shorter than the cycles in which one in
   32 could overflow in the worst case.
@@ -183,6 +186,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make equiv-final` | equivalence of each level's last netlist with the RTL |
 | `make scan-shift`, `make reset-x` | scan shift through all 20 chains and the four-state reset check, on the netlists |
 | `make bist-netlist` | memory BIST of all 15 SRAMs on the final netlists, with the BIST port's writes and reads counted at each SRAM |
+| `make bist-fault`, `make bist-xcheck` | BIST with a stuck bit in one SRAM of each type, on the RTL and the netlists, which must name that SRAM alone; the March read check on the RTL's BIST runs and its case (both run in `make bist-netlist`) |
 | `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins, metal area at the lanes' edges |
 | `make ir-map` | drop maps of both levels and rails from sign-off's IR runs, with the worst drop per region |
 | `make model` | the Murphi models of the protocol rules (outside CI) |
