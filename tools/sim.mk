@@ -10,3 +10,9 @@ sim_check = status=0; timeout $(2) poppy sim -nospecify --threads 4 --build-thre
 # netlist of a placed or routed database: $(call write_netlist,ODB,NETLIST)
 write_netlist = ODB=$(1) NETLIST=$(2) laypnr -exit -no_splash -log $(2).log scripts/write_netlist.tcl > /dev/null \
   || { tail -n 30 $(2).log; exit 1; }
+
+# the bench as a program in the simulator's Verilator form, run as often as
+# needed without a new build: $(call bench_program,DIR,FILES). The program is
+# DIR/Vtch_tb and the build log DIR.log.
+bench_program = poppy verilate --binary --timing --timescale 1ns/1ps -Wno-fatal --top-module tch_tb --Mdir $(1) $(2) \
+  > $(1).log 2>&1 || { tail -n 30 $(1).log; exit 1; }
