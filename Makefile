@@ -514,3 +514,80 @@ check-floorplan-case: build/tch_top/eco.def
 	@echo "check_floorplan: the wide-channel and the 63.8% cases fail as they must"
 
 check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case
+
+# Bench runs on copies of the RTL, each built once as a program and run once a
+# run. gate-compare takes the gated RTL against the ungated RTL of Release 1.2
+# (no RTL change lies between that release and the first clock gate) and
+# compares every output port of tch_top on every rising edge of each clock.
+# The bench must pass in both builds.
+.PHONY: gate-compare gate-compare-case gate-open
+GATE_COMPARE := build/gate_compare
+UNGATED_RELEASE := dc44e08
+GATE_RUNS ?= $(TESTS)
+TRACE_BENCH := $(BENCH) tb/tch_port_trace.sv
+PROGRAM_FILES = $(KIT_MODELS:%=-v %) $(1) $(TRACE_BENCH)
+
+$(GATE_COMPARE)/gated/program/Vtch_tb: $(RTL_tch_top) $(TRACE_BENCH) | build/.folder
+	@mkdir -p $(@D)
+	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(RTL_tch_top)))
+
+$(GATE_COMPARE)/ungated/rtl.done: | build/.folder
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(UNGATED_RELEASE) rtl | tar -x -C $(@D)
+	@touch $@
+
+$(GATE_COMPARE)/ungated/program/Vtch_tb: $(GATE_COMPARE)/ungated/rtl.done $(TRACE_BENCH)
+	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(RTL_tch_top:%=$(GATE_COMPARE)/ungated/%)))
+
+# every gate held open by the bench's own wrapper in place of the shipped one
+GATE_OPEN_RTL := $(filter-out rtl/common/tch_clock_gate.sv,$(RTL_tch_top)) tb/tch_clock_gate_open.sv
+$(GATE_COMPARE)/open/program/Vtch_tb: $(GATE_OPEN_RTL) $(TRACE_BENCH) | build/.folder
+	@mkdir -p $(@D)
+	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(GATE_OPEN_RTL)))
+
+# a gate whose enable misses a load, on a patched copy of the RTL
+GATE_CASE := tests/cases/gate_status_event_dropped.patch
+GATE_CASE_RUN := fast_overflow
+$(GATE_COMPARE)/case/rtl.done: $(GATE_CASE) $(RTL_tch_top) | build/.folder
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -d $(@D) -p1 < $(GATE_CASE)
+	@touch $@
+
+$(GATE_COMPARE)/case/program/Vtch_tb: $(GATE_COMPARE)/case/rtl.done $(TRACE_BENCH)
+	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(RTL_tch_top:%=$(GATE_COMPARE)/case/%)))
+
+# One run of a build: the bench's log, its exit status and the port trace. A
+# failing bench does not stop the rule, since the comparison judges it.
+define bench_run_rules
+$(1)/%.trace.gz: $(1)/program/Vtch_tb
+	status=0; $$< +test=$$* +port_trace=$$(@D)/$$*.trace > $$(@D)/$$*.log 2>&1 || status=$$$$?; \
+	  echo $$$$status > $$(@D)/$$*.status
+	gzip -1 -f $$(@D)/$$*.trace
+endef
+$(foreach build,gated ungated open case,$(eval $(call bench_run_rules,$(GATE_COMPARE)/$(build))))
+
+# $(call compare_runs,BUILD,REFERENCE,RUNS): the bench's verdict in both and the ports, every run
+compare_runs = status=0; for run in $(3); do \
+  for build in $(1) $(2); do grep -q '^BENCH PASS' $(GATE_COMPARE)/$$build/$$run.log \
+    || { echo "FAIL gate-compare: run $$run: no BENCH PASS in the $$build build"; status=1; }; done; \
+  python3 scripts/port_compare.py $$run $(GATE_COMPARE)/$(1)/$$run.trace.gz $(GATE_COMPARE)/$(2)/$$run.trace.gz \
+    --labels $(1),$(2) || status=1; \
+  done; exit $$status
+
+gate-compare: $(foreach run,$(GATE_RUNS),$(GATE_COMPARE)/gated/$(run).trace.gz $(GATE_COMPARE)/ungated/$(run).trace.gz) \
+  gate-compare-case
+	@$(call compare_runs,gated,ungated,$(GATE_RUNS))
+
+# the case passes the bench but must differ at the ports
+gate-compare-case: $(GATE_COMPARE)/case/$(GATE_CASE_RUN).trace.gz $(GATE_COMPARE)/ungated/$(GATE_CASE_RUN).trace.gz
+	! python3 scripts/port_compare.py $(GATE_CASE_RUN) $^ --labels case,ungated > $(GATE_COMPARE)/case/compare.log
+	@cat $(GATE_COMPARE)/case/compare.log
+	grep -q '^FAIL port_compare: run $(GATE_CASE_RUN): clk_core edge at [0-9.]* ns: reg_rdata ' $(GATE_COMPARE)/case/compare.log
+	@echo "gate-compare: the status gate without its event term differs at reg_rdata as it must"
+
+# Every gate held open against the gated RTL. This fails: many groups take
+# their load condition from the gate's enable alone, so an open gate loads
+# them on every edge.
+gate-open: $(foreach run,$(GATE_RUNS),$(GATE_COMPARE)/open/$(run).trace.gz $(GATE_COMPARE)/gated/$(run).trace.gz)
+	@$(call compare_runs,open,gated,$(GATE_RUNS))

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Compare two port traces of tch_top edge by edge and name the first difference."""
+
+import argparse
+import collections
+import gzip
+import sys
+
+
+def read_trace(path):
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        header = handle.readline().split()
+        if not header or header[0] != "ports":
+            sys.exit(f"FAIL port_compare: {path}: no header line")
+        ports = [(name, int(width)) for name, width in (field.split(":") for field in header[1:])]
+        for number, line in enumerate(handle, start=2):
+            fields = line.split()
+            if len(fields) != 3:
+                sys.exit(f"FAIL port_compare: {path}:{number}: not understood")
+            yield ports, number, fields
+
+
+def split_ports(ports, word):
+    value = int(word, 16)
+    shift = sum(width for _, width in ports)
+    for name, width in ports:
+        shift -= width
+        yield name, (value >> shift) & ((1 << width) - 1), width
+
+
+def differing_port(ports, word_a, word_b):
+    for (name, a, width), (_, b, _) in zip(split_ports(ports, word_a), split_ports(ports, word_b)):
+        if a != b:
+            digits = (width + 3) // 4
+            return f"{name} {a:0{digits}x} against {b:0{digits}x}"
+    return "no port"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("run")
+    parser.add_argument("trace")
+    parser.add_argument("reference")
+    parser.add_argument("--labels", default="gated,ungated")
+    args = parser.parse_args()
+    label, reference_label = args.labels.split(",")
+
+    edges = collections.Counter()
+    trace = read_trace(args.trace)
+    reference = read_trace(args.reference)
+    for a, b in zip(trace, reference):
+        ports, number, (time_a, clock_a, word_a) = a
+        _, _, (time_b, clock_b, word_b) = b
+        if (time_a, clock_a) != (time_b, clock_b):
+            print(f"FAIL port_compare: run {args.run}: edges part at line {number}, "
+                  f"{clock_a} at {time_a} ns in {label}, {clock_b} at {time_b} ns in {reference_label}")
+            return 1
+        if word_a != word_b:
+            print(f"FAIL port_compare: run {args.run}: {clock_a} edge at {time_a} ns: "
+                  f"{differing_port(ports, word_a, word_b)} ({label} against {reference_label})")
+            return 1
+        edges[clock_a] += 1
+
+    # the shorter trace is exhausted; the other must be too
+    rest = [name for name, stream in ((label, trace), (reference_label, reference)) if next(stream, None)]
+    if rest:
+        print(f"FAIL port_compare: run {args.run}: {rest[0]} goes on after {sum(edges.values())} edges")
+        return 1
+    if not edges:
+        print(f"FAIL port_compare: run {args.run}: no edge in either trace")
+        return 1
+
+    counts = ", ".join(f"{clock} {edges[clock]}" for clock in ("clk_core", "rx_clk", "scan_clk"))
+    print(f"port_compare: run {args.run}: every port equal on {sum(edges.values())} edges ({counts})")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
