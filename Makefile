@@ -520,7 +520,7 @@ check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case
 # (no RTL change lies between that release and the first clock gate) and
 # compares every output port of tch_top on every rising edge of each clock.
 # The bench must pass in both builds.
-.PHONY: gate-compare gate-compare-case gate-open
+.PHONY: gate-compare gate-compare-case gate-open fifo-depths fifo-depths-range
 GATE_COMPARE := build/gate_compare
 UNGATED_RELEASE := dc44e08
 GATE_RUNS ?= $(TESTS)
@@ -591,3 +591,34 @@ gate-compare-case: $(GATE_COMPARE)/case/$(GATE_CASE_RUN).trace.gz $(GATE_COMPARE
 # them on every edge.
 gate-open: $(foreach run,$(GATE_RUNS),$(GATE_COMPARE)/open/$(run).trace.gz $(GATE_COMPARE)/gated/$(run).trace.gz)
 	@$(call compare_runs,open,gated,$(GATE_RUNS))
+
+# Resets, workload and latency runs of the bench at other FIFO depths, each
+# from a copy of the package with FIFO_DEPTH changed; 16 is the shipped depth.
+# fifo-depths-range keeps to the depths that the fill limits allow.
+FIFO_SWEEP := build/fifo_depths
+FIFO_DEPTHS ?= 6 14 16 18 20
+FIFO_RANGE_DEPTHS := 14 16 18 20
+FIFO_RUNS := resets workload latency
+
+define fifo_depth_rules
+$(FIFO_SWEEP)/$(1)/rtl.done: $(RTL_tch_top) | build/.folder
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp -r rtl $$(@D)/
+	sed -i 's/localparam int FIFO_DEPTH = 16;/localparam int FIFO_DEPTH = $(1);/' $$(@D)/rtl/common/tch_pkg.sv
+	grep -q 'localparam int FIFO_DEPTH = $(1);' $$(@D)/rtl/common/tch_pkg.sv
+	@touch $$@
+
+$(FIFO_SWEEP)/$(1)/program/Vtch_tb: $(FIFO_SWEEP)/$(1)/rtl.done $(BENCH)
+	$$(call bench_program,$$(@D),$(KIT_MODELS:%=-v %) $(RTL_tch_top:%=$(FIFO_SWEEP)/$(1)/%) $(BENCH))
+
+$(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program/Vtch_tb
+	$$< +test=$$* > $$@.part 2>&1 || true
+	mv $$@.part $$@
+endef
+$(foreach depth,$(sort $(FIFO_DEPTHS) $(FIFO_RANGE_DEPTHS)),$(eval $(call fifo_depth_rules,$(depth))))
+
+fifo-depths: $(foreach depth,$(FIFO_DEPTHS),$(FIFO_RUNS:%=$(FIFO_SWEEP)/$(depth)/%.log))
+	python3 scripts/fifo_depths.py $(FIFO_SWEEP) --depths $(FIFO_DEPTHS) --runs $(FIFO_RUNS) | tee $(FIFO_SWEEP)/summary.txt
+
+fifo-depths-range: $(foreach depth,$(FIFO_RANGE_DEPTHS),$(FIFO_RUNS:%=$(FIFO_SWEEP)/$(depth)/%.log))
+	python3 scripts/fifo_depths.py $(FIFO_SWEEP) --depths $(FIFO_RANGE_DEPTHS) --runs $(FIFO_RUNS)
