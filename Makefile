@@ -520,7 +520,7 @@ check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case
 # (no RTL change lies between that release and the first clock gate) and
 # compares every output port of tch_top on every rising edge of each clock.
 # The bench must pass in both builds.
-.PHONY: gate-compare gate-compare-case gate-open fifo-depths fifo-depths-range
+.PHONY: gate-compare gate-compare-case gate-open gate-open-each fifo-depths fifo-depths-range
 GATE_COMPARE := build/gate_compare
 UNGATED_RELEASE := dc44e08
 GATE_RUNS ?= $(TESTS)
@@ -564,8 +564,32 @@ $(1)/%.trace.gz: $(1)/program/Vtch_tb
 	status=0; $$< +test=$$* +port_trace=$$(@D)/$$*.trace > $$(@D)/$$*.log 2>&1 || status=$$$$?; \
 	  echo $$$$status > $$(@D)/$$*.status
 	gzip -1 -f $$(@D)/$$*.trace
+
+$(1)/%.random.trace.gz: $(1)/program/Vtch_tb
+	status=0; $$< +test=$$* +verilator+rand+reset+2 +verilator+seed+$$(GATE_RANDOM_SEED) \
+	  +port_trace=$$(@D)/$$*.random.trace > $$(@D)/$$*.random.log 2>&1 || status=$$$$?; \
+	  echo $$$$status > $$(@D)/$$*.random.status
+	gzip -1 -f $$(@D)/$$*.random.trace
 endef
 $(foreach build,gated ungated open case,$(eval $(call bench_run_rules,$(GATE_COMPARE)/$(build))))
+
+# Some runs again, with every register of both designs at a random value
+# until its reset or first load, and in four states, where a group that a
+# gate keeps closed holds x until it loads.
+GATE_RANDOM_SEED := 7
+GATE_RANDOM_RUNS := workload resets bist bist_traffic tables
+GATE_FOUR_STATE_RUNS := workload resets bist tables
+
+$(GATE_COMPARE)/four_state/gated/%.trace.gz: $(RTL_tch_top) $(TRACE_BENCH) | build/.folder
+	@mkdir -p $(@D)
+	$(call simulate,tch_tb,$(call PROGRAM_FILES,$(RTL_tch_top)),+test=$* +port_trace=$(@D)/$*.trace,$(@D)/$*.log)
+	gzip -1 -f $(@D)/$*.trace
+
+$(GATE_COMPARE)/four_state/ungated/%.trace.gz: $(GATE_COMPARE)/ungated/rtl.done $(TRACE_BENCH)
+	@mkdir -p $(@D)
+	$(call simulate,tch_tb,$(call PROGRAM_FILES,$(RTL_tch_top:%=$(GATE_COMPARE)/ungated/%)),+test=$* \
+	  +port_trace=$(@D)/$*.trace,$(@D)/$*.log)
+	gzip -1 -f $(@D)/$*.trace
 
 # $(call compare_runs,BUILD,REFERENCE,RUNS): the bench's verdict in both and the ports, every run
 compare_runs = status=0; for run in $(3); do \
@@ -575,9 +599,15 @@ compare_runs = status=0; for run in $(3); do \
     --labels $(1),$(2) || status=1; \
   done; exit $$status
 
-gate-compare: $(foreach run,$(GATE_RUNS),$(GATE_COMPARE)/gated/$(run).trace.gz $(GATE_COMPARE)/ungated/$(run).trace.gz) \
-  gate-compare-case
-	@$(call compare_runs,gated,ungated,$(GATE_RUNS))
+GATE_TRACES := $(foreach build,gated ungated,$(GATE_RUNS:%=$(GATE_COMPARE)/$(build)/%.trace.gz) \
+  $(GATE_RANDOM_RUNS:%=$(GATE_COMPARE)/$(build)/%.random.trace.gz) \
+  $(GATE_FOUR_STATE_RUNS:%=$(GATE_COMPARE)/four_state/$(build)/%.trace.gz))
+
+gate-compare: $(GATE_TRACES) gate-compare-case
+	@echo "gate-compare: two states, registers from 0, and from random values (runs *.random)"
+	@$(call compare_runs,gated,ungated,$(GATE_RUNS) $(GATE_RANDOM_RUNS:%=%.random))
+	@echo "gate-compare: four states"
+	@$(call compare_runs,four_state/gated,four_state/ungated,$(GATE_FOUR_STATE_RUNS))
 
 # the case passes the bench but must differ at the ports
 gate-compare-case: $(GATE_COMPARE)/case/$(GATE_CASE_RUN).trace.gz $(GATE_COMPARE)/ungated/$(GATE_CASE_RUN).trace.gz
@@ -591,6 +621,13 @@ gate-compare-case: $(GATE_COMPARE)/case/$(GATE_CASE_RUN).trace.gz $(GATE_COMPARE
 # them on every edge.
 gate-open: $(foreach run,$(GATE_RUNS),$(GATE_COMPARE)/open/$(run).trace.gz $(GATE_COMPARE)/gated/$(run).trace.gz)
 	@$(call compare_runs,open,gated,$(GATE_RUNS))
+
+# one gate of each group held open at a time, which tells the groups whose
+# load condition is the gate's enable alone
+GATE_EACH_RUNS := workload resets bist tables
+gate-open-each: $(GATE_COMPARE)/open/program/Vtch_tb $(GATE_EACH_RUNS:%=$(GATE_COMPARE)/gated/%.trace.gz)
+	python3 scripts/gate_open_each.py $< $(GATE_COMPARE)/gated $(GATE_COMPARE)/open_each --runs $(GATE_EACH_RUNS) \
+	  | tee $(GATE_COMPARE)/open_each.txt
 
 # Resets, workload and latency runs of the bench at other FIFO depths, each
 # from a copy of the package with FIFO_DEPTH changed; 16 is the shipped depth.

@@ -4,6 +4,7 @@
 import argparse
 import collections
 import gzip
+import string
 import sys
 
 
@@ -21,19 +22,26 @@ def read_trace(path):
             yield ports, number, fields
 
 
-def split_ports(ports, word):
-    value = int(word, 16)
-    shift = sum(width for _, width in ports)
-    for name, width in ports:
-        shift -= width
-        yield name, (value >> shift) & ((1 << width) - 1), width
+def bits(word):
+    # a digit that is not hex is x or z in some of its bits, and stands for all four
+    return "".join(format(int(digit, 16), "04b") if digit in string.hexdigits else digit.lower() * 4
+                   for digit in word)
+
+
+def shown(value):
+    if set(value) <= {"0", "1"}:
+        return format(int(value, 2), f"0{(len(value) + 3) // 4}x")
+    return value
 
 
 def differing_port(ports, word_a, word_b):
-    for (name, a, width), (_, b, _) in zip(split_ports(ports, word_a), split_ports(ports, word_b)):
+    bits_a, bits_b = bits(word_a), bits(word_b)
+    start = len(bits_a) - sum(width for _, width in ports)
+    for name, width in ports:
+        a, b = bits_a[start:start + width], bits_b[start:start + width]
         if a != b:
-            digits = (width + 3) // 4
-            return f"{name} {a:0{digits}x} against {b:0{digits}x}"
+            return f"{name} {shown(a)} against {shown(b)}"
+        start += width
     return "no port"
 
 
