@@ -510,10 +510,12 @@ since the trial route of the top left 2,107 router violations. The runs are in
        or field event returns the old value in both designs.
      - none
      - None.
-     - No run compares the two designs. A bench run on a copy of the RTL whose gate wrapper
-       ties its enable high, compared cycle by cycle with the gated run on ``reg_ack`` and
-       ``reg_rdata`` over ``+test=workload`` and ``+test=resets``, would show it. Not in place
-       yet.
+     - ``make gate-compare`` runs the bench on this RTL and on the RTL of Release 1.2 and
+       finds every output port of ``tch_top`` equal on every clock edge of all twelve runs,
+       also from random register values and in four states, and it fails on a status gate
+       without its event term. A wrapper that ties the enable high is no ungated reference,
+       because holding one gate open changes the ports in 21 of the 47 gate groups, whose
+       load condition is in the gate alone, and ``make gate-open`` fails every run. Runs record "Gated RTL against ungated RTL, and other FIFO depths".
    * - P7
      - Holds. The group select and the entry gate decode the same write pointer flops, with
        2.57 ns of setup into the entries and 2.95 ns at the gates on ``rx_clk`` at the slow
@@ -526,8 +528,10 @@ since the trial route of the top left 2,107 router violations. The runs are in
      - none
      - None.
      - ``build/tch_lane/finish.rpt`` of the trial layout, ``lane_func_gate_setup.txt`` and
-       ``lane_func_gated_hold.txt``. ``+test=resets`` and ``+test=workload`` at
-       ``FIFO_DEPTH`` 14 and 18 are not in place yet.
+       ``lane_func_gated_hold.txt``. ``make fifo-depths`` passes ``+test=resets``,
+       ``+test=workload`` and ``+test=latency`` at ``FIFO_DEPTH`` 14, 16, 18 and 20 and fails
+       them at 6, where the fill limits leave no allowed fill (runs record "Gated RTL against
+       ungated RTL, and other FIFO depths").
    * - P8
      - Unproven. The worst spots of Release 1.1 (runs record "Static drop on the power
        virus") are the lane's south edge with its port buffers and ``rx_clk`` leaves, and the

@@ -107,9 +107,18 @@ weaknesses that no check fails:
   open, since the bench may not change in this release. The other survivors are unobservable at
   the ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
   caught 16 of 20, against 18 in Release 1.2, above the bar of 14.
-- No run compares the gated design with the ungated one cycle by cycle; the locked bench, the
-  equivalence of each netlist with the new RTL and the design review's traces stand for it
-  (design review P6). A core reset in the middle of a March session was not run (P4).
+- `make gate-compare` finds the gated RTL equal to the ungated RTL of Release 1.2 at every
+  output port of the top on every clock edge of the twelve bench runs (design review P6, runs
+  record "Gated RTL against ungated RTL, and other FIFO depths"). A core reset in the middle
+  of a March session was not run (P4).
+- `make gate-open`, which holds every gate open, fails every run and stays as a miss outside
+  CI. An open gate changes the ports in 21 of the 47 gate groups, whose load condition is in
+  the gate alone, so such a build is no ungated reference.
+- `make fifo-depths` fails every run at `FIFO_DEPTH` 6 and stays as a miss outside CI. There
+  `FILL_MAX` is 0 and no fill is allowed. The specification's range is 14 to 20, but the
+  package's comment still says 6 to 20 and the RTL does not refuse a smaller depth.
+- The locked bench passes `workload` with the hold or idle-skip counter's gate open (19,403
+  counts against 0 and 535), so it does not bound those counts.
 - The power-recovery stage gained 0.00 mW in the lane and 0.31 mW in the top's own cells in
   trials with and without it, since nearly every cell with slack is already of the smallest
   size.
@@ -188,11 +197,15 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make model` | the Murphi models of the protocol rules (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order |
+| `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in CI, about 3 minutes) |
+| `make gate-open`, `make gate-open-each` | the bench with every gate held open, or one gate of each group at a time, against the gated RTL; `gate-open` fails (outside CI) |
+| `make fifo-depths`, `make fifo-depths-range` | the resets, workload and latency runs at `FIFO_DEPTH` 6, 14, 16, 18 and 20, with a table of figures; `fifo-depths` fails at 6 (outside CI), `fifo-depths-range` keeps to 14 to 20 (in CI, about 1 minute) |
 
 `build/` holds every result and is never committed. `.ci/run` is the CI entry; it runs the test
 command, both levels from synthesis through the ECO stage, and the checks above on them,
 equivalence of the routed netlists with the RTL among them, in about 16 minutes on this
-machine, and leaves the sign-off runs, which take about 40 minutes, to `make signoff`.
+machine, then `make gate-compare` and `make fifo-depths-range` (4 min 6 s together on two
+cores), and leaves the sign-off runs, which take about 40 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `tb/pending` with a
 reason that starts with `tool:`, and the project's smallest own check stands in.
