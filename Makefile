@@ -240,7 +240,8 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases
+SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
+  gate-compare
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
