@@ -1,6 +1,6 @@
 package tch_pkg;
 
-  // alignment FIFO depth, even, 6 to 20
+  // alignment FIFO depth, even, 14 to 20 (fill limits below)
   localparam int FIFO_DEPTH = 16;
 
   // pointers count 0 .. 2*FIFO_DEPTH-1 and cross clocks in a 6-bit Gray code
