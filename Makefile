@@ -510,11 +510,12 @@ spare-map: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch
 # power on the power virus by class of cell and by unit, from sign-off's
 # per-instance tables; POWER_BEFORE=<another build folder> sets a run beside it
 POWER_BEFORE ?=
+POWER_LABELS ?= 1.3 1.4
 power-table:
 	@mkdir -p build/power
 	$(foreach level,$(LEVELS),python3 scripts/power_table.py $(level) build/signoff/$(level)/power/instances.tsv \
 	  --netlist build/$(level)/$(level).v --report build/signoff/$(level)/report.json \
-	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/signoff/$(level)/power/instances.tsv $(POWER_BEFORE)/$(level)/$(level).v --label before 1.3) \
+	  $(if $(POWER_BEFORE),--before $(POWER_BEFORE)/signoff/$(level)/power/instances.tsv $(POWER_BEFORE)/$(level)/$(level).v --label $(POWER_LABELS)) \
 	  > build/power/$(level).txt &&) true
 	@cat build/power/tch_lane.txt build/power/tch_top.txt
 
