@@ -684,7 +684,17 @@ Port buffers are ``sg13g2_buf_2`` where the flow inserts them by hand (inputs un
 analysis) and the repair's choice elsewhere. Hold buffers are the delay cells that hold repair
 picks for each miss. A recovery stage between the clock tree and routing gives every path with
 more setup slack than 0.3 ns its slack for smaller cells and fewer buffers, and repairs hold
-again behind it. The routed design is then repaired on extracted wires as before.
+again behind it. The routed design is then repaired on extracted wires as before, and once
+more for setup on the same wires with the slow corner's capacitance scaled by 1.12, as sign-off
+reads them, keeping 0.1 ns in hand. Without that step the top's longest paths, the vector
+outputs and the command FIFO read index, met the flow's routed margin and still read 0.2 to
+0.4 ns worse at sign-off.
+
+The vector outputs leave the column at the die's east edge, up to 1.8 mm from the pipeline's
+last stage, and the die is timed against the mean clock arrival over every register, the
+lanes' included. Under ``sg13g2_buf_2`` leaves the top's own registers take the clock about
+0.2 ns after that mean, so the layout's own timing asks ``vec_out`` for 0.25 ns more setup than
+its budget. The margin stays out of the hand-off constraints.
 
 The expected gains in each lane are about 6 mW from the FIFO write data, 5 mW from the gated
 register groups and the March gates, and 2 to 3 mW from the clock trees, for about 52 mW. The
@@ -700,6 +710,13 @@ four in each lane and four in the top, balanced within 10%. A chain changes cloc
 through a lockup latch and never ends on a synchronizer's first stage. Clock gates take
 ``scan_en`` on their test enable. In ``mbist`` the BIST engines drive the macros' own BIST ports
 at ``clk_core`` speed.
+
+In shift both of a lane's trees carry ``scan_clk`` from the lane's two clock pins at once, and
+the core tree is the deeper one at the write pointer's synchronizer (0.14 ns at the fast
+corner). Each Gray pointer bit therefore passes a delay cell (``sg13g2_dlygate4sd1_1``) ahead
+of the synchronizer's first stage, which keeps the lane's shift hold there near 0.14 ns. In
+the functional modes the crossing is bounded by its maximum delay alone, and a delay cell
+changes no bit's order.
 
 Spare cells
 -----------
