@@ -2,8 +2,10 @@
 """Spare-cell reserve of a level, listed from its finished DEF.
 
 Writes one line per spare cell (group, instance, cell, lower-left corner in
-microns) to the output file, and a summary of the groups to standard output.
-A level with no spare cell, or a group without its flop or ties, fails.
+microns) to the output file, and a summary of the groups to standard output,
+with the count of the level's other cells whose centre lies farther than the
+reach from the centre of every group. A level with no spare cell, or a group
+without its flop or ties, fails.
 """
 
 import argparse
@@ -12,9 +14,14 @@ import re
 import sys
 from collections import defaultdict
 
-from lefdef import ReadError, read_def, read_lef
+from lefdef import ReadError, placed_box, read_def, read_lef
 
 SPARE = re.compile(r"^spare_g(\d+)_")
+
+
+def centre(component, macros):
+    box = placed_box(component, macros)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
 def main():
@@ -23,6 +30,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--commit", default="", help="commit whose layout the list comes from")
+    parser.add_argument("--reach", type=float, default=500.0, help="distance from a group's centre, um")
     args = parser.parse_args()
 
     try:
@@ -33,13 +41,18 @@ def main():
         return 1
 
     groups = defaultdict(list)
+    others = []
     for component in design["components"]:
         match = SPARE.match(component["name"])
-        if match:
-            if component["status"] not in ("PLACED", "FIXED"):
-                print(f"spare-list: {component['name']} is not placed", file=sys.stderr)
-                return 1
-            groups[int(match.group(1))].append(component)
+        if not match:
+            kind = macros[component["master"]][0]
+            if kind.startswith("CORE") and kind != "CORE SPACER" and "decap" not in component["master"]:
+                others.append(centre(component, macros))
+            continue
+        if component["status"] not in ("PLACED", "FIXED"):
+            print(f"spare-list: {component['name']} is not placed", file=sys.stderr)
+            return 1
+        groups[int(match.group(1))].append(component)
     if not groups:
         print(f"spare-list: no spare cell in {args.def_file}", file=sys.stderr)
         return 1
@@ -52,6 +65,7 @@ def main():
     cells = defaultdict(int)
     area = 0.0
     spread = []
+    centres = []
     failed = False
     for index in sorted(groups):
         members = sorted(groups[index], key=lambda component: component["name"])
@@ -70,6 +84,8 @@ def main():
         centre_y = sum(component["y"] for component in members) / len(members)
         spread.append(max(math.hypot(component["x"] - centre_x, component["y"] - centre_y)
                           for component in members))
+        points = [centre(component, macros) for component in members]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
     with open(args.out, "w") as output:
         output.write("\n".join(lines) + "\n")
 
@@ -78,6 +94,11 @@ def main():
           f"each group within {max(spread):.1f} um of its centre")
     for master in sorted(cells):
         print(f"  {master:20s} {cells[master]}")
+    distances = [min(math.hypot(x - group_x, y - group_y) for group_x, group_y in centres) for x, y in others]
+    far = sum(1 for distance in distances if distance > args.reach)
+    print(f"{level}: {far} of {len(others)} cells over {args.reach:.0f} um from the nearest group, "
+          f"farthest {max(distances, default=0.0):.1f} um; spares {100.0 * total / (total + len(others)):.2f}% "
+          f"of {total + len(others)} placed cells")
     return 1 if failed else 0
 
 
