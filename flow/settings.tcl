@@ -97,7 +97,7 @@ switch $level {
     set scan_ports {0 1 2 3}
     set place_density 0.60
     set spare_pitch 200.0
-    set spare_clock_register {u_regs.fifo_errors\[0\]*}
+    set spare_clock_registers {{u_regs.fifo_errors\[0\]*} {sample\[0\]*}}
   }
   tch_top {
     set area_growth 1.34
@@ -110,7 +110,7 @@ switch $level {
     set scan_ports {16 17 18 19}
     set place_density 0.60
     set spare_pitch 180.0
-    set spare_clock_register {u_reg_port.fifo_error_count\[0\]*}
+    set spare_clock_registers {{u_reg_port.fifo_error_count\[0\]*} {u_cmd_capture.sample\[0\]*}}
   }
 }
 
@@ -151,19 +151,22 @@ set hold_margin 0.1
 set recover_setup_margin 0.3
 
 # spare-cell reserve (specification, Spare cells): a group at each point of
-# a grid of the level's pitch over its rows. Of each gate: what a small
-# change takes (inversion, two-input gates of both polarities, four-input
-# gates for decodes and compares, an and-or and an or-and, a multiplexer,
-# an exclusive-or, a buffer), a flop with reset, and a diode for antenna
-# mends in metal. Ties of at most eight input pins each, the kit's fanout
-# limit.
+# a grid of the level's pitch over its rows, and more where cells lie beyond
+# the reach. Of each gate: inversion, a buffer, two-input gates of both
+# polarities, four-input gates for decodes and compares, an and-or, a
+# multiplexer, an exclusive-or, a flop with reset on each clock (error
+# counters' clk_core, then rx_clk), and a diode for antenna mends in metal.
+# The 31 input pins take four ties, at most eight pins each, the kit's
+# fanout limit.
 set spare_group {
   sg13g2_inv_1 sg13g2_inv_1 sg13g2_buf_2
-  sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
-  sg13g2_and2_1 sg13g2_or2_1 sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nor4_1
-  sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1
-  sg13g2_dfrbpq_1 sg13g2_antennanp
+  sg13g2_nand2_1 sg13g2_nor2_1
+  sg13g2_nand4_1 sg13g2_nand4_1 sg13g2_nor4_1
+  sg13g2_a21oi_1 sg13g2_mux2_1 sg13g2_xor2_1
+  sg13g2_dfrbpq_1 sg13g2_dfrbpq_1 sg13g2_antennanp
 }
+set spare_reach 500.0
+set spare_reach_cells 20
 set spare_tie sg13g2_tielo
 set spare_tie_fanout 8
 
