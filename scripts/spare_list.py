@@ -4,8 +4,8 @@
 Writes one line per spare cell (group, instance, cell, lower-left corner in
 microns) to the output file, and a summary of the groups to standard output,
 with the count of the level's other cells whose centre lies farther than the
-reach from the centre of every group. A level with no spare cell, or a group
-without its flop or ties, fails.
+reach from the centre of every group. A level with no spare cell or no spare
+flop, or a group without ties, fails.
 """
 
 import argparse
@@ -70,9 +70,8 @@ def main():
     for index in sorted(groups):
         members = sorted(groups[index], key=lambda component: component["name"])
         masters = [component["master"] for component in members]
-        if not any(master.startswith("sg13g2_tie") for master in masters) or \
-                not any(master.startswith("sg13g2_dfrbp") for master in masters):
-            print(f"spare-list: group {index} has no tie or no flop", file=sys.stderr)
+        if not any(master.startswith("sg13g2_tie") for master in masters):
+            print(f"spare-list: group {index} has no tie", file=sys.stderr)
             failed = True
         for component in members:
             lines.append(f"{index}\t{component['name']}\t{component['master']}\t"
@@ -89,6 +88,9 @@ def main():
     with open(args.out, "w") as output:
         output.write("\n".join(lines) + "\n")
 
+    if not any(master.startswith("sg13g2_dfrbp") for master in cells):
+        print(f"spare-list: {level} has no spare flop", file=sys.stderr)
+        failed = True
     total = sum(cells.values())
     print(f"{level}: {len(groups)} groups, {total} spare cells, {area:.0f} um2; "
           f"each group within {max(spread):.1f} um of its centre")
