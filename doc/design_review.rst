@@ -341,10 +341,12 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
        top's cells, 751 port buffers and 434 hold buffers among them, lie over 500 um from a
        group.
      - medium
-     - Not changed in this release. The reserve covers the regions that the requirements
-       name (the lane's rows, the command column, the vector stages) and the SRAM bands. A fix
-       at the lanes' ports would have to reach the column's nearest group.
-     - Listed as open in the README.
+     - Where 20 or more placed cells lie over 500 um from every group after global
+       placement, the top adds a group on the port band's rows where it reaches most of them,
+       80 um clear of the channels and edge strips, until fewer than 20 are left. The band's
+       groups reach the port buffers below the lanes and the foot of each channel and strip.
+       They hold no flop, whose clocks would cross the lanes' Metal5 to reach them.
+     - ``make spares`` (cells over 500 um from the nearest group).
    * - S6
      - Weak spares on long added wires: a ``nor4_1`` into 400 um of wire switches in 2.09 ns
        with a 2.55 ns edge, over the kit's limit.
@@ -366,15 +368,21 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
      - Every spare flop is on ``clk_core``, so the lane's ``rx_clk`` logic has none, and a used
        flop whose reset comes from logic would be an asynchronous reset that scan cannot hold.
      - low
-     - The specification says that a used spare flop takes the level's core reset on
-       ``RESET_B`` and that ``rx_clk`` logic has no spare register.
-     - Listed as open in the README.
+     - Each group of the grid holds a second flop, whose clock pin joins the ``rx_clk`` net of the level's
+       sample registers ahead of the tree (the lane's pin samples, the top's command capture),
+       so that it is a sink of that tree. A used spare flop takes the level's synchronized reset
+       of its own clock on ``RESET_B``, never logic.
+     - The placement stage's log (each flop's clock net), ``make check-floorplan`` (scan
+       coverage) and sign-off's ``clocks``, ``crossings`` and ``slack`` checks.
    * - S9
      - The lane's reserve is 2.1% of its cells, above the aim of 1 to 2%, and is paid in each
        of the four lanes.
      - low
-     - Kept: the lane's counters use four groups, and a sparser lane grid would leave its
-       strobe counter's spares farther away. The share is stated.
+     - The lane keeps its 200 um pitch, since its counters use four groups and a sparser grid
+       would leave the strobe counter's spares farther away. The group goes from 23 cells to 18:
+       the ``and2``, ``or2``, second ``nand2`` and ``nor2`` and the ``o21ai`` are left out,
+       which the inverters and the remaining gates replace, and one tie less is needed. The
+       cells of the metal-only procedure stay, and the second flop comes in.
      - ``make spares``.
    * - S10
      - About 240 um of wire on one spare input can break the antenna rule, and the router's

@@ -684,8 +684,8 @@ Spare cells
 -----------
 
 Each level carries a reserve of unused cells, so that a small logic fix can be made later in
-the metal and via layers alone. The reserve is placed in groups. Every group holds the same
-cells:
+the metal and via layers alone. The reserve is placed in groups. Every group of the grid
+holds the same 18 cells:
 
 .. list-table::
    :header-rows: 1
@@ -700,20 +700,17 @@ cells:
      - 1
      - a stronger driver for a long added wire
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
-     - 2 each
-     - any two-input function with the inverters
-   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``
      - 1 each
-     - gating and merging of enables
+     - any two-input function with the inverters, gating and merging of enables
    * - ``sg13g2_nand4_1``
      - 2
      - decodes and compares (four bits each)
    * - ``sg13g2_nor4_1``
      - 1
      - joins four ``nand4`` outputs into a 16-bit all-ones compare
-   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - 1 each
-     - and-or and or-and terms
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - and-or terms
    * - ``sg13g2_mux2_1``
      - 1
      - forcing a net to a value under a condition
@@ -721,42 +718,68 @@ cells:
      - 1
      - parity and compares
    * - ``sg13g2_dfrbpq_1``
-     - 1
-     - a register with reset
+     - 2
+     - a register with reset on each clock, ``clk_core`` and ``rx_clk``
    * - ``sg13g2_antennanp``
      - 1
      - antenna mends in metal
    * - ``sg13g2_tielo``
-     - 5
-     - input ties, at most eight pins each (the kit's fanout limit)
+     - 4
+     - ties for the 31 input pins, at most eight each (the kit's fanout limit)
+
+The reserve is held to 1 to 2% of a level's placed cells and counts toward its utilization.
+The lane's reserve is paid four times. Its size follows from the pitch and the group. The pitch is set by the first change on the reserve, whose 16-bit compare takes the
+``nand4`` spares of two groups next to the counter's registers: 200 um in the lane, whose
+core then holds four columns of groups and keeps four groups by the strobe and FIFO error
+counters, and 180 um in the top (design review S2). The group therefore carries the cells that
+the metal-only procedure below needs (two ``nand4``, the ``nor4``, the ``mux2``, the ``buf_2``
+and the diode) and one gate of each other kind. The ``and2`` and ``or2`` gates, the second
+``nand2`` and ``nor2`` and the ``o21ai`` of earlier releases are left out. An inverter behind
+the ``nand2`` or ``nor2`` gives the ``and2`` or ``or2``, and the ``a21oi`` on inverted inputs
+gives an or-and term.
 
 A group goes to each point of a square grid over the level's core whose pitch is 200 um in
 the lane and 180 um in the top, where the point lies on a placement row at least 20 um from the
 row's ends and from any hard placement blockage. A fence region that no grid point reaches (the
 SRAM data-flop bands and the top's three vector stages) gets one group at its centre, and a
-group inside a fence joins it. So every standard-cell region has spares: the lane's rows, its
-bank column and fail-log band, and the top's command column, SRAM bands and vector stages. The
-cells of a group are set at its point after global placement and spread by legalization over
-about 26 um in the lane and 36 um in the top.
+group inside a fence joins it. The grid cannot reach the top's port band, lane channels and
+edge strips, which are narrower than a group's clearance and lie up to 1.6 mm from the column.
+Where at least 20 placed cells lie more than 500 um from every group after global placement,
+a further group goes on the port band's rows at the place that reaches most of them, until
+fewer than 20 are left. Such a group joins the band's region, since legalization keeps other
+cells out of it, and stands at least 80 um clear of the channels and strips, whose few tracks
+carry the lanes' buses down to their pins. The band's groups reach the channels and strips
+from their feet. The cells of a group are set at its point after global placement and spread
+by legalization over about 26 um in the lane and 38 um in the top.
 
-Every input pin of a spare gate is tied low. Its output is left unconnected. The spare flop
-takes ``D`` and ``RESET_B`` from a tie, so it is held in reset, and its clock pin joins the
-``clk_core`` net of the level's error counters ahead of the clock tree, so that it is a sink of
-the tree, timed and balanced with them. A change that uses it moves ``D`` to its logic and
-``RESET_B`` to the level's core reset net, never to logic, so that scan can still hold it, and
-keeps the clock. Spare flops are not scan flops and stay out of the chains, so a used one is a
-non-scan register. No spare flop is on ``rx_clk``, so a fix in the lane's write-side logic has
-no spare register. The diodes have no connection until a change needs one. The port band, the
-lane channels and the edge strips hold no group, so a fix at the lanes' ports takes the
-nearest group of the command column.
+The band's groups hold no flop, so they have 16 cells. Their flops drew both clock trees out of
+the column: the tree builder put four leaf buffers into the feet of the east channel and strip,
+and the branches to them crossed lane 2 on Metal5, where the top's buses to lanes 2 and 3
+already run. Two trial layouts with them ended routing with 18 and 620 violations, most of
+them Metal5 shorts over lane 2, and without them the top routes clean. A fix at the ports
+that needs a register takes a flop of the column's nearest group.
+
+Every input pin of a spare gate is tied low. Its output is left unconnected. A spare flop takes
+``D`` and ``RESET_B`` from a tie, so it is held in reset. The first flop of a group has its
+clock pin on the ``clk_core`` net of the level's error counters and the second on the
+``rx_clk`` net of the level's sample registers (the lane's pin samples, and in the top the
+command capture's samples behind the ``rx_clk`` mux). Both join their net ahead of the clock
+tree, so that each flop is a sink of its tree, balanced with it and timed like the registers
+beside it. A change that uses a flop moves ``D`` to its logic and ``RESET_B`` to the level's
+synchronized reset of that clock (the core reset, or the write-side reset for ``rx_clk``),
+never to logic, so that scan can still hold it, and keeps the clock. Spare flops are not scan
+flops and stay out of the chains, so a used one is a non-scan register. The diodes have no
+connection until a change needs one.
 
 The reserve is not in the RTL. The placement stage adds it after the scan chains are stitched,
 so scan insertion never sees it, and before the first repair. Gates, buffers, ties and tie nets
 are marked dont_touch, so that repair neither resizes, buffers nor removes them. The flops are
 not, because the clock tree builder stops on a dont_touch register, and no stage removes a
-register. Sign-off sees the reserve as unloaded gates on constant inputs and lists nothing
-for it. The generated lists ``runs/spares_tch_lane.tsv`` and ``runs/spares_tch_top.tsv`` give
-each spare's group, name, cell and place (``make spare-list``).
+register. Sign-off sees the reserve as unloaded gates on constant inputs and registers with
+constant data, and lists nothing for it. The generated lists ``runs/spares_tch_lane.tsv`` and
+``runs/spares_tch_top.tsv`` give each spare's group, name, cell and place (``make
+spare-list``). ``make spares`` also counts a level's cells whose centre lies more than 500 um
+from the centre of every group.
 
 .. list-table::
    :header-rows: 1
@@ -766,16 +789,24 @@ each spare's group, name, cell and place (``make spare-list``).
      - Spare cells
      - Area
      - Share of placed cells
+     - Cells over 500 um from a group
    * - ``tch_lane``
-     - 21
-     - 483
-     - 5,068 um2
-     - 2.1%
-   * - ``tch_top``
      - 23
-     - 529
+     - 414
      - 5,550 um2
-     - 1.6%
+     - 1.95%
+     - 0 of 20,785
+   * - ``tch_top``
+     - 28 (4 in the port band)
+     - 496
+     - 6,365 um2
+     - 1.51%
+     - 382 of 32,284
+
+In the top the reach count was 2,285 of 31,497 cells in Release 1.3, whose 24 groups all lay
+in the column. The cells still beyond reach lie in the channels and strips 400 to 800 um above
+the band. Most are the routing stage's antenna diodes at the lanes' pins and repair buffers of
+the lanes' buses, which did not exist when the groups were placed.
 
 The utilization of both levels counts the reserve and stays within 61.0% to 63.0%.
 
