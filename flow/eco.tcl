@@ -66,6 +66,12 @@ close $file
 read_spef -corner slow $build_dir/eco_routed_slow.spef
 read_spef -corner fast $spef
 repair_design -cap_margin $slow_cap_margin
+
+# this repair can swap a hold delay cell for a buffer of the same load (the
+# top's vec_in[97] port cell, which then missed hold by 0.016 ns), so the
+# ends that it leaves short of hold are repaired again. Without a margin:
+# with the flow's 0.1 ns the lane took 685 hold buffers here.
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 
 # antennas
