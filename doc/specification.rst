@@ -801,7 +801,7 @@ from the centre of every group.
      - 496
      - 6,365 um2
      - 1.51%
-     - 382 of 32,284
+     - 384 of 32,292
 
 In the top the reach count was 2,285 of 31,497 cells in Release 1.3, whose 24 groups all lay
 in the column. The cells still beyond reach lie in the channels and strips 400 to 800 um above
