@@ -73,6 +73,12 @@ repair_design -cap_margin $slow_cap_margin
 # and the command FIFO read index) 0.2 to 0.4 ns worse than the flow, so
 # setup is repaired once more on these wires
 repair_timing -setup -setup_margin $scaled_setup_margin
+
+# the repairs above can swap a hold delay cell for a buffer of the same
+# load (the top's vec_in[97] port cell, which then missed hold by
+# 0.016 ns), so the ends that they leave short of hold are repaired again.
+# Without a margin: with the flow's 0.1 ns the lane took 685 hold buffers here.
+repair_timing -hold -hold_margin 0.0
 detailed_placement
 
 # antennas

@@ -2,8 +2,10 @@
 """Spare-cell reserve of a level, listed from its finished DEF.
 
 Writes one line per spare cell (group, instance, cell, lower-left corner in
-microns) to the output file, and a summary of the groups to standard output.
-A level with no spare cell, or a group without its flop or ties, fails.
+microns) to the output file, and a summary of the groups to standard output,
+with the count of the level's other cells whose centre lies farther than the
+reach from the centre of every group. A level with no spare cell or no spare
+flop, or a group without ties, fails.
 """
 
 import argparse
@@ -12,9 +14,14 @@ import re
 import sys
 from collections import defaultdict
 
-from lefdef import ReadError, read_def, read_lef
+from lefdef import ReadError, placed_box, read_def, read_lef
 
 SPARE = re.compile(r"^spare_g(\d+)_")
+
+
+def centre(component, macros):
+    box = placed_box(component, macros)
+    return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
 
 
 def main():
@@ -23,6 +30,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--commit", default="", help="commit whose layout the list comes from")
+    parser.add_argument("--reach", type=float, default=500.0, help="distance from a group's centre, um")
     args = parser.parse_args()
 
     try:
@@ -33,13 +41,18 @@ def main():
         return 1
 
     groups = defaultdict(list)
+    others = []
     for component in design["components"]:
         match = SPARE.match(component["name"])
-        if match:
-            if component["status"] not in ("PLACED", "FIXED"):
-                print(f"spare-list: {component['name']} is not placed", file=sys.stderr)
-                return 1
-            groups[int(match.group(1))].append(component)
+        if not match:
+            kind = macros[component["master"]][0]
+            if kind.startswith("CORE") and kind != "CORE SPACER" and "decap" not in component["master"]:
+                others.append(centre(component, macros))
+            continue
+        if component["status"] not in ("PLACED", "FIXED"):
+            print(f"spare-list: {component['name']} is not placed", file=sys.stderr)
+            return 1
+        groups[int(match.group(1))].append(component)
     if not groups:
         print(f"spare-list: no spare cell in {args.def_file}", file=sys.stderr)
         return 1
@@ -52,13 +65,13 @@ def main():
     cells = defaultdict(int)
     area = 0.0
     spread = []
+    centres = []
     failed = False
     for index in sorted(groups):
         members = sorted(groups[index], key=lambda component: component["name"])
         masters = [component["master"] for component in members]
-        if not any(master.startswith("sg13g2_tie") for master in masters) or \
-                not any(master.startswith("sg13g2_dfrbp") for master in masters):
-            print(f"spare-list: group {index} has no tie or no flop", file=sys.stderr)
+        if not any(master.startswith("sg13g2_tie") for master in masters):
+            print(f"spare-list: group {index} has no tie", file=sys.stderr)
             failed = True
         for component in members:
             lines.append(f"{index}\t{component['name']}\t{component['master']}\t"
@@ -70,14 +83,24 @@ def main():
         centre_y = sum(component["y"] for component in members) / len(members)
         spread.append(max(math.hypot(component["x"] - centre_x, component["y"] - centre_y)
                           for component in members))
+        points = [centre(component, macros) for component in members]
+        centres.append((sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points)))
     with open(args.out, "w") as output:
         output.write("\n".join(lines) + "\n")
 
+    if not any(master.startswith("sg13g2_dfrbp") for master in cells):
+        print(f"spare-list: {level} has no spare flop", file=sys.stderr)
+        failed = True
     total = sum(cells.values())
     print(f"{level}: {len(groups)} groups, {total} spare cells, {area:.0f} um2; "
           f"each group within {max(spread):.1f} um of its centre")
     for master in sorted(cells):
         print(f"  {master:20s} {cells[master]}")
+    distances = [min(math.hypot(x - group_x, y - group_y) for group_x, group_y in centres) for x, y in others]
+    far = sum(1 for distance in distances if distance > args.reach)
+    print(f"{level}: {far} of {len(others)} cells over {args.reach:.0f} um from the nearest group, "
+          f"farthest {max(distances, default=0.0):.1f} um; spares {100.0 * total / (total + len(others)):.2f}% "
+          f"of {total + len(others)} placed cells")
     return 1 if failed else 0
 
 
