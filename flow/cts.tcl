@@ -31,6 +31,11 @@ estimate_parasitics -placement
 repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin $hold_margin
+
+# a level's own spreading of crowded cells, which legalization carries out
+if {[file exists $flow_dir/$level/spread.tcl]} {
+  source $flow_dir/$level/spread.tcl
+}
 detailed_placement
 check_placement
 

@@ -33,6 +33,11 @@ source $flow_dir/spares.tcl
 estimate_parasitics -placement
 repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.0
+
+# a level's own spreading of crowded cells, which legalization carries out
+if {[file exists $flow_dir/$level/spread.tcl]} {
+  source $flow_dir/$level/spread.tcl
+}
 detailed_placement
 improve_placement
 detailed_placement

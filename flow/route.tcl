@@ -20,6 +20,11 @@ estimate_parasitics -global_routing
 repair_design {*}$design_repair_margins
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin $hold_margin
+
+# a level's own spreading of crowded cells, which legalization carries out
+if {[file exists $flow_dir/$level/spread.tcl]} {
+  source $flow_dir/$level/spread.tcl
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -20,3 +20,7 @@ set design_repair_margins {-slew_margin 10}
 # sign-off's slow corner reads about 0.1 ns less setup slack than the flow's
 # extraction, so the repair on extracted wires aims past that
 set routed_setup_margin 0.15
+
+# south edge
+# the rows along the south pins that hold the receive sample flops
+set south_band_height 30.0
