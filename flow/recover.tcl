@@ -25,6 +25,11 @@ tee -file $report -append -quiet {report_worst_slack -max -digits 3}
 # the way to the extracted wires, where the ECO stage repairs again.
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -hold -hold_margin $hold_margin
+
+# a level's own spreading of crowded cells, which legalization carries out
+if {[file exists $flow_dir/$level/spread.tcl]} {
+  source $flow_dir/$level/spread.tcl
+}
 detailed_placement
 check_placement
 
