@@ -37,6 +37,44 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# a TopMetal1 strap of a net at new_x over y1 to y2, with the via stacks of
+# its strap at old_x copied along, each centred on the new strap. The strap
+# covers the pads of its end vias, which would otherwise stand out of it as
+# pieces under the minimum width.
+proc local_strap {net old_x new_x y1 y2 width} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set strap_ly [expr {round($y1 * $dbu)}]
+  set strap_uy [expr {round($y2 * $dbu)}]
+  set copied 0
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {abs($x - $old_x) > $width / 2 || $y < $y1 || $y > $y2} {
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+      }
+      set origin [$box getViaXY]
+      set shift [expr {round(($new_x - $x) * $dbu)}]
+      odb::dbSBox_create $swire $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
+      set strap_ly [expr {min($strap_ly, [$box yMin])}]
+      set strap_uy [expr {max($strap_uy, [$box yMax])}]
+      incr copied
+    }
+  }
+  set swire [lindex [$net getSWires] 0]
+  set layer [[ord::get_db_tech] findLayer TopMetal1]
+  odb::dbSBox_create $swire $layer [expr {round(($new_x - $width / 2) * $dbu)}] $strap_ly \
+    [expr {round(($new_x + $width / 2) * $dbu)}] $strap_uy STRIPE
+  return $copied
+}
+
 # local VDD strap at the column's east edge
 # the lane keep-out cuts the column's last TopMetal1 VDD strap, so the rows
 # of its east-most 20 um take VDD from one side only. The vector pipeline's
@@ -82,34 +120,152 @@ if {$vdd_reach <= 20.0} {
   error "no VSS strap east of the column's last VDD strap at $last_vdd um"
 } else {
   set strap_x [snap [expr {($last_vss + $strap_width_tm1 / 2 + $column_ux - $lane_gap) / 2}] 0.01]
-  set shift [expr {round(($strap_x - $last_vdd) * $dbu)}]
-  set copied 0
-  foreach swire [$vdd_net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia]} {
-        continue
-      }
-      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-      set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-      if {abs($x - $last_vdd) > 0.01 || $y < $strap_y1 || $y > $strap_y2} {
-        continue
-      }
-      set via [$box getTechVia]
-      if {$via eq "NULL"} {
-        set via [$box getBlockVia]
-      }
-      set origin [$box getViaXY]
-      odb::dbSBox_create $swire $via [expr {[lindex $origin 0] + $shift}] [lindex $origin 1] STRIPE
-      incr copied
-    }
-  }
-  set swire [lindex [$vdd_net getSWires] 0]
-  set layer [[ord::get_db_tech] findLayer TopMetal1]
-  odb::dbSBox_create $swire $layer [expr {round(($strap_x - $strap_width_tm1 / 2) * $dbu)}] \
-    [expr {round($strap_y1 * $dbu)}] [expr {round(($strap_x + $strap_width_tm1 / 2) * $dbu)}] \
-    [expr {round($strap_y2 * $dbu)}] STRIPE
+  set copied [local_strap $vdd_net $last_vdd $strap_x $strap_y1 $strap_y2 $strap_width_tm1]
   puts [format "pdn: local VDD strap at x = %.2f um from %.2f to %.2f um, %d vias copied from the strap at %.2f um" \
     $strap_x $strap_y1 $strap_y2 $copied $last_vdd]
+}
+
+# second straps at the lane edges
+# a row in a lane channel or an edge strip is shorter than two strap
+# pitches, so each rail reaches it through one via stack, through which the
+# repair buffers of the buses down the channels and the vec_in port buffers
+# in the west strip all draw. In the run of Release 1.3 they stood up to
+# 0.17% above their surroundings. Where a net's rows within two strap
+# pitches of a lane edge reach farther than strap_reach from its nearest
+# stack, the net gets one more strap there, at the place that brings the
+# farthest point of a row closest to a stack of its net, with the stacks of
+# its strap in that span copied along. The straps run over the band of the
+# vector pins, where the buses' cells stand. Run over the lanes' height in
+# the channels, they closed so many vertical tracks that the router left 33
+# shorts on Metal5 over lane 1.
+
+# farthest and mean distance from a point of the rows to a stack
+proc stack_reach {stacks lx ux} {
+  set reach 0.0
+  set total 0.0
+  set count 0
+  for {set x $lx} {$x <= $ux} {set x [expr {$x + 0.5}]} {
+    set nearest [tcl::mathfunc::min {*}[lmap stack $stacks {expr {abs($stack - $x)}}]]
+    set reach [expr {max($reach, $nearest)}]
+    set total [expr {$total + $nearest}]
+    incr count
+  }
+  return [list $reach [expr {$total / $count}]]
+}
+
+set strap_space 2.0
+set bounds [list $core_lx]
+foreach inst [lsort -real -index 1 [lmap inst [$block getInsts] \
+  {expr {[[$inst getMaster] getName] eq "tch_lane" ? [list $inst [lindex [macro_box $inst] 0]] : [continue]}}]] {
+  lassign [macro_box [lindex $inst 0]] lx - ux -
+  lappend bounds [expr {$lx - $lane_gap}] [expr {$ux + $lane_gap}]
+}
+lappend bounds $core_ux
+foreach {span_lx span_ux} $bounds {
+  # straps, rail stacks and the room they leave
+  set straps [dict create VDD {} VSS {}]
+  set stacks [dict create VDD {} VSS {}]
+  set taken {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set x1 [microns [$box xMin]]
+        set x2 [microns [$box xMax]]
+        if {$x2 < $span_lx - $strap_space || $x1 > $span_ux + $strap_space} {
+          continue
+        }
+        if {[microns [$box yMax]] < $strap_y1 || [microns [$box yMin]] > $strap_y2} {
+          continue
+        }
+        set x [expr {($x1 + $x2) / 2}]
+        if {![$box isVia]} {
+          if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+            dict lappend straps $net_name [list $x1 $x2]
+            lappend taken [list [format %.2f [expr {$x1 - $strap_space}]] [format %.2f [expr {$x2 + $strap_space}]]]
+          }
+          continue
+        }
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "Metal1" && $x >= $span_lx && $x <= $span_ux} {
+          dict lappend stacks $net_name [format %.2f $x]
+          lappend taken [list [format %.2f $x1] [format %.2f $x2]]
+        }
+      }
+    }
+  }
+  foreach net_name {VDD VSS} {
+    dict set stacks $net_name [lsort -unique -real [dict get $stacks $net_name]]
+  }
+  set taken [lsort -unique $taken]
+
+  # the net farthest from its stacks first, one strap each at each lane
+  # edge, within two strap pitches of it
+  if {$span_ux - $span_lx < 2 * $narrow_span} {
+    set zones [list [list $span_lx $span_ux]]
+  } else {
+    set zones [list [list $span_lx [expr {$span_lx + $narrow_span}]] [list [expr {$span_ux - $narrow_span}] $span_ux]]
+  }
+  foreach zone $zones {
+    lassign $zone zone_lx zone_ux
+    set order [lsort -real -decreasing -index 1 [lmap net_name {VDD VSS} \
+      {list $net_name [lindex [stack_reach [dict get $stacks $net_name] $zone_lx $zone_ux] 0]}]]
+    foreach item $order {
+      set net_name [lindex $item 0]
+      lassign [stack_reach [dict get $stacks $net_name] $zone_lx $zone_ux] reach mean
+      if {$reach <= $strap_reach} {
+        continue
+      }
+      set best_x ""
+      set best_reach [expr {$reach - 1.0}]
+      set best_mean $mean
+      for {set x [expr {max($zone_lx, $span_lx + $strap_width_tm1 / 2)}]} {$x <= min($zone_ux, $span_ux - $strap_width_tm1 / 2)} {set x [expr {$x + 0.05}]} {
+        set free 1
+        foreach box $taken {
+          if {$x + $strap_width_tm1 / 2 > [lindex $box 0] && $x - $strap_width_tm1 / 2 < [lindex $box 1]} {
+            set free 0
+            break
+          }
+        }
+        if {!$free} {
+          continue
+        }
+        lassign [stack_reach [concat [dict get $stacks $net_name] $x] $zone_lx $zone_ux] trial trial_mean
+        if {$trial < $best_reach - 0.01 || ($trial < $best_reach + 0.01 && $trial_mean < $best_mean)} {
+          set best_reach $trial
+          set best_mean $trial_mean
+          set best_x [snap $x 0.01]
+        }
+      }
+      if {$best_x eq ""} {
+        puts [format "pdn: no room for a second %s strap in %.2f to %.2f um, reach %.2f um" $net_name $span_lx $span_ux $reach]
+        continue
+      }
+
+      # the strap of the net whose stack stands nearest
+      set template ""
+      set nearest ""
+      foreach strap [dict get $straps $net_name] {
+        lassign $strap x1 x2
+        foreach stack [dict get $stacks $net_name] {
+          if {$stack >= $x1 && $stack <= $x2 && ($nearest eq "" || abs($stack - $best_x) < abs($nearest - $best_x))} {
+            set nearest $stack
+            set template [expr {($x1 + $x2) / 2}]
+          }
+        }
+      }
+      if {$template eq ""} {
+        error "no $net_name strap with rail stacks in $span_lx to $span_ux um"
+      }
+      set copied [local_strap [$block findNet $net_name] $template $best_x $strap_y1 $strap_y2 $strap_width_tm1]
+      dict lappend stacks $net_name $best_x
+      lappend taken [list [expr {$best_x - $strap_width_tm1 / 2 - $strap_space}] [expr {$best_x + $strap_width_tm1 / 2 + $strap_space}]]
+      puts [format "pdn: second %s strap at x = %.2f um from %.2f to %.2f um, %d vias copied from %.2f um, reach %.2f to %.2f um" \
+        $net_name $best_x $strap_y1 $strap_y2 $copied $template $reach $best_reach]
+    }
+  }
 }
 
 # supply taps

@@ -101,3 +101,16 @@ set scan_balance_buffer sg13g2_buf_2
 # sign-off read two sg13g2_buf_1 left by repair at 305 and 314 fF against
 # their limit of 300 fF, so the top's repairs start at sg13g2_buf_2.
 lappend dont_use sg13g2_buf_1
+
+# second straps at the lane edges
+# a span between two lanes or between a lane and the core edge that is
+# narrower than two TopMetal1 strap pitches of the top's grid has one via
+# stack of each net in a row, and the grid's own straps leave rows there up
+# to 20 um from a stack of one net, against 10 um inside the column. A
+# second strap goes in where that reach is over 12.5 um, which in this
+# outline takes the VSS of the west strip, of the channel between lanes 0
+# and 1 and of the column's west edge, and the VDD of the channel between
+# lanes 2 and 3. A second strap of each net in every span, with the
+# channels' cells spread one to a row, left the router 7,839 violations.
+set narrow_span 40.0
+set strap_reach 12.5
