@@ -198,3 +198,22 @@ set_io_pin_constraint -pin_names $north -region top:[format %.2f-%.2f [expr {$st
 place_pins -hor_layers $vec_pin_layer -ver_layers $pin_layer_vertical \
   -min_distance 1 -min_distance_in_tracks -exclude bottom:* -corner_avoidance 10
 puts "pins: [llength $west] west, [llength $east] east, [llength $north] north"
+
+# west pins spread
+# the pin placer packs the west pins at its minimum distance into little
+# more than half of their band, and their port buffers, which stand at the
+# pins, drew six to a row of the west strip, 0.11% above their surroundings
+# in the run of Release 1.3. The pins keep their order and are spread
+# evenly over the band.
+set order [lsort -real -index 1 [lmap name $west {
+  set box [[$block findBTerm $name] getBBox]
+  list $name [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}]]
+lassign [split $vec_region -] band_ly band_uy
+set pitch [expr {($band_uy - $band_ly) / ([llength $order] - 1)}]
+set y $band_ly
+foreach item $order {
+  place_pin -pin_name [lindex $item 0] -layer $vec_pin_layer -location [list 0 $y] -force_to_die_boundary
+  set y [expr {$y + $pitch}]
+}
+puts [format "west pins: %d spread at %.2f um from %.2f um" [llength $order] $pitch $band_ly]
