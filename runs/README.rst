@@ -516,6 +516,10 @@ Records
      - drop maps of both levels and rails on the power virus from the same run, the hot spots
        and their causes, the toggle rates in its activity, and the input ports that an earlier
        activity left silent
+   * - ``ir_hot_spots.rst``
+     - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
+       lane edges, the spread west pins and the lane's south-edge padding, the spots before and
+       after, the timing of the same layouts, and the spots that stay open
    * - ``release_1_3.rst``
      - Release 1.3: power by class and unit against Release 1.2, what each change gained, the
        activity held equal, size, timing with the worst paths of each mode, the drop maps and

@@ -122,9 +122,13 @@ weaknesses that no check fails:
   group, and this was not measured again). No spare flop is on `rx_clk` (S8). The lane's
   reserve is 529 cells, 2.4% of its placed cells, above the aim of 1 to 2%, and is paid in each
   lane (S9).
-- The top's worst drop spots lie in the channel between lanes 0 and 1 and at the west edge, as
-  in Release 1.1, and were not cleared. The top's VSS drop rose from 0.538% to 0.551% although
-  its power fell, and the cause was not analysed (`runs/release_1_3.rst`).
+- The drop hot spots of Release 1.3 were traced and most of them cleared after the release
+  (run record "Static drop hot spots after Release 1.3"), on layouts that passed sign-off's
+  power, drop, parasitics and slack checks but not the whole sign-off. Three VSS spots of the
+  top stay over 0.06% of the supply above their surroundings: the channel between lanes 0
+  and 1 above the vector band, the channel between lanes 2 and 3, and the column's west edge.
+  The rise of the top's VSS drop in Release 1.3 lay in the channel spot, not at the north
+  taps.
 - `fast_dut` simulates 217,463 core cycles to take every FIFO and command clock error field to
   0xFFFF; the twelve runs take about 20 s in the RTL bench against 40 s allowed.
 - At `FIFO_DEPTH` 16 the FIFOs absorb 4 DUT cycles of clock wander (about 30.5 ns), 2 either
