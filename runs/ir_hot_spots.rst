@@ -212,8 +212,12 @@ What failed or stays open
   buffers on the same nets. Padding them to two a row cleared the spot in two runs, at the cost
   above, and without padding it stood at 0.064% and now 0.104%.
 - Column's west edge on VSS (0.072%, 0.097% before its second strap).
-- The flow's own hold estimate after finish is -0.015 ns at ``u_vec_pipe.stage1[80]``, a
-  ``vec_in`` path, although sign-off reads +0.104 ns for the whole top. Flat timing's worst
+- The flow's own hold estimate after finish is -0.015 ns (-0.014 ns after the ECO stage) at
+  ``u_vec_pipe.stage1[80]``, although sign-off reads +0.104 ns for the whole top. In Release
+  1.3 the port buffer of ``vec_in[80]`` drove a repeater in the channel between lanes 0 and 1;
+  with the west pins spread it drives the flop directly, and hold repair left it short. The
+  route gate (``make ci-gate``) therefore fails on ``tch_top.route.hold``, which is listed as
+  an open item of the bench's pending list. Flat timing's worst
   hold in ``shift`` at the fast corner fell from 0.073 to 0.042 ns, inside lane 3 from
   ``g_pin[1]`` to ``u_deskew``, in the lane whose south-edge cells the padding moved.
 - A first try with a second strap of each net in every span and padding of eight sites in the
