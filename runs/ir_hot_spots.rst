@@ -17,8 +17,9 @@ Lane, south edge (0-600 x 0-30 um)
    The receive sample flops (``sample[*]``, 18 uW each on the workload), their port buffers
    and the rx_clk buffers and leaves that drive them filled the rows along the south pins at
    111 to 131 mW/mm2, against 25 mW/mm2 in the rows just above. The lane's grid is the same
-   there as elsewhere, and every cell of those rows stood at the same 0.075%: the drop is in
-   the via stacks, which carry the current of a 40 um stretch of two rows each. The clock
+   there as elsewhere, and every cell of those rows stood at the same 0.075%, near a stack or
+   between two, which puts the drop in the via stacks rather than along the rails. Each stack
+   carries the current of a 40 um stretch of two rows. The clock
    buffers are about a tenth of that current, so the leaves alone could not clear it.
 
 Top, channel between lanes 0 and 1 (820-850 um)
