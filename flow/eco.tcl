@@ -44,7 +44,10 @@ if {[file exists $flow_dir/$level/eco.tcl]} {
 if {![info exists routed_design_margins]} {
   set routed_design_margins $design_repair_margins
 }
-routed_repair $routed_setup_margin $hold_margin $platform_dir/rcx_patterns.rules $routed_design_margins
+if {![info exists routed_hold_margin]} {
+  set routed_hold_margin $hold_margin
+}
+routed_repair $routed_setup_margin $routed_hold_margin $platform_dir/rcx_patterns.rules $routed_design_margins
 
 # limits at sign-off's slow corner
 # sign-off reads the routed wires at the slow corner with its maximum RC,

@@ -20,6 +20,12 @@ set design_repair_margins {-slew_margin 10}
 # sign-off's slow corner reads about 0.1 ns less setup slack than the flow's
 # extraction, so the repair on extracted wires aims past that
 set routed_setup_margin 0.15
+# On extracted wires the scan data inputs of the FIFO entries and compare
+# slots, whose gated clocks arrive apart, read 0.06 to 0.1 ns of hold, and a
+# repair to the flow's 0.1 ns put a buf_1 on about 700 of them, which took
+# the lane to 63.1% utilization. Sign-off's hold check already holds 0.05 ns
+# of uncertainty, so the routed repair keeps 0.05 ns in hand.
+set routed_hold_margin 0.05
 
 # south edge
 # the rows along the south pins that hold the receive sample flops
