@@ -515,6 +515,7 @@ def main():
     parser.add_argument("--supply", type=float, default=SUPPLY_V)
     parser.add_argument("--bin", type=float, default=10.0, help="map bin in um")
     parser.add_argument("--pixels", type=int, default=1000, help="height of the die in the picture")
+    parser.add_argument("--spots", type=int, default=5, help="hot spots listed, worst first")
     args = parser.parse_args()
 
     try:
@@ -581,7 +582,7 @@ def main():
                      f"{figure['p90'] * percent:7.4f} {figure['around'] * percent:8.4f} "
                      f"{figure['worst'] / p90 if p90 > 0 else float('nan'):6.2f} {1000 * watts:8.2f}  "
                      f"{figure['at']} {figure['at_drop'] * percent:.4f}% ({figure['x']:.1f}, {figure['y']:.1f})")
-    spots = hot_spots(labels, names, active, x, y, drop, die, args.bin)
+    spots = hot_spots(labels, names, active, x, y, drop, die, args.bin, args.spots)
     lines += ["", f"hot spots: connected {args.bin:g} um bins above the die's 99th percentile "
               f"({np.percentile(drop, 99) * percent:.4f}%), ring of {RING_UM:g} um around each",
               f"{'worst_%':>8} {'x1.25_%':>8} {'around_%':>8} {'excess':>7} {'cells':>6} {'extent_um':>19}  "
