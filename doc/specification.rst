@@ -714,7 +714,7 @@ at ``clk_core`` speed.
 In shift both of a lane's trees carry ``scan_clk`` from the lane's two clock pins at once, and
 the core tree is the deeper one at the write pointer's synchronizer (0.14 ns at the fast
 corner). Each Gray pointer bit therefore passes a delay cell (``sg13g2_dlygate4sd1_1``) ahead
-of the synchronizer's first stage, which keeps the lane's shift hold there near 0.14 ns. In
+of the synchronizer's first stage, which adds about 0.08 ns of hold there at the fast corner. In
 the functional modes the crossing is bounded by its maximum delay alone, and a delay cell
 changes no bit's order.
 
