@@ -376,7 +376,7 @@ Size
 
 The die, lanes, channels and pins keep their place: 3977.76 x 1598.94 um, lanes of 797.76 x
 1576.26 um, channels of 20.16 um. The lane places 21,382 cells (414 spares) and the top 32,014
-(496 spares), 117,542 in all and 116,430 without spares, against the estimate of about 124,000.
+(496 spares), 117,542 in all and 115,390 without spares, against the estimate of about 124,000.
 Synthesis gives 15,220 and 18,449 cells as in Release 1.3.
 
 What was not run or not met

@@ -18,156 +18,128 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 | 1.1 | 2a693da | 667f937 | 16 | 4053.12 x 1621.62 um, 6.573 mm2 | SIGNOFF PASS at both levels |
 | 1.2 base | 2956090 | 2956090 | 16 | as 1.1 | SIGNOFF PASS at both levels |
 | 1.2 | dc44e08 | 96239c0 | 16 | as 1.1 | SIGNOFF PASS at both levels |
-| 1.3 | the commit of this README | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
+| 1.3 | a6e830c | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
+| 1.4 | the commit of this README | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
 
-Release 1.3 is signed off. It draws 51.69 mW in each lane and 274.3 mW for the die on the power
-virus, against 65.45 mW and 346.4 mW in Release 1.2 (21% less at both levels; the goals are
-60.0 mW and 318.0 mW), with every target of Release 1.2 held. The power is recovered by design,
-on the same workload (specification, Power):
+Release 1.4 is signed off. It closes what Release 1.3 left open, on the same RTL function and
+the same power virus, and holds every target of Release 1.3:
 
-- register groups that change in few cycles take a clock gate through the clock-gate wrapper,
-  one per group with `scan_en` as test enable: 56 gates in each lane and 48 in the top, the
-  March state and capture of every memory BIST among them;
-- the alignment FIFOs take their write data in groups of four entries, each group's copy held
-  low while another group is written, so that the entries' data pins no longer follow every
-  sample;
-- the clock trees' leaves are `sg13g2_buf_2` and, in the lane, clusters may span 150 um, which
-  cut the buffers behind the FIFO entry clocks by half;
-- a power-recovery stage between the clock tree and routing gives setup slack beyond 0.3 ns to
-  smaller cells (it gained little, since nearly every cell is already of the smallest size).
+- the testbench takes new runs: a core reset in the middle of a March session (`bist_reset`),
+  a longer `fast_covered`, a lane bench that fills the drive slot (`drive_slot`, which the top
+  never fills; specification, Drive slot) and a BIST bench with a stuck SRAM bit, each seen to
+  fail on its fault (`make bench-cases`); memory BIST with a stuck bit in one SRAM of each type
+  on the RTL and the netlists (`make bist-fault`); an assertion that no March compare reads an
+  unknown bit (`make bist-xcheck`); the gated RTL against Release 1.2's ungated RTL at every
+  output port on every clock edge (`make gate-compare`); and the other FIFO depths of the range
+  (`make fifo-depths-range`);
+- the top's power grid takes a second TopMetal1 strap where a channel's or strip's rows lay
+  over 12.5 um from their via stack, the west pins are spread evenly over their band, and the
+  lane's south-edge rows are padded, which took the drop hot spots over 0.06% of the supply
+  from 16 to 8, all in the top;
+- each spare group holds a second flop, on `rx_clk`, the group is 18 cells, the lane's reserve
+  is 1.94% of its cells, and the top's port band has groups of its own, so that 534 of the top's
+  cells lie over 500 um from a group, against 2,285 in Release 1.3;
+- the vector outputs keep over +0.32 ns in flat timing (+0.062 ns in 1.3), through a setup
+  margin of the layout's own and a last setup repair on the wires as sign-off reads them, and
+  each Gray pointer bit of the lane passes a delay cell ahead of its synchronizer for hold in
+  shift.
 
-The RTL changed after its freeze for these gates, because of the power table of Release 1.2;
-no function changed, and both levels' netlists are equivalent to the new RTL. The testbench is
-Release 1.2's, unchanged and locked. Its figures (cycles, duties, latency) and the toggle rates
-of the pin and vector buses are equal in both releases' runs. The saturating `ERR_COUNT` fields
-of Release 1.2 are now in the RTL, so the layout is built from the synthesis of the RTL again:
-`base/`, the metal-only change stage and sign-off's frozen check are gone, and Release 1.2
-stays buildable from its own commit. The 1.3 layout is the base for the next metal-only change,
-which would commit the release's synthesized netlists under `base/` again and add a change stage
-of its own. The spare reserve keeps its cell types and pitch: 23 groups in each lane and 24 in
-the top (`runs/spares_tch_lane.tsv`, `runs/spares_tch_top.tsv`).
+The RTL is Release 1.3's; only the package's comment on the depth's range changed, and both
+levels' netlists are equivalent to it. The die, the lanes' outline and every pin keep their
+place. Release 1.3 stays buildable from its own commit.
 
-The whole `make signoff SIGNOFF_FLAGS=--record` run of commit 03208da on an empty `build/`
+The whole `make signoff SIGNOFF_FLAGS=--record` run of commit f90e830 on an empty `build/`
 ended in SIGNOFF PASS for the lane (29 checks) and the top (30 checks), sign-off's power goals
 included, and every project check passed; `make equiv-final` and `make views` passed on the
-same build. The commits after it change records and documents only. The figures below come
-from that run (`runs/signoff.csv`, `runs/release_1_3.rst`).
+same build. The commits after it change records, documents and the drop map's listing option.
+The figures below come from that run (`runs/signoff.csv`, `runs/release_1_4.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 51.69 mW (65.45 in 1.2) | 274.3 mW, the four lanes included (346.4 in 1.2); 67.57 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.365 ns (shift +17.85) | +0.326 ns (shift +17.64) | sign-off `slack` |
-| Hold, 50 ps, all modes and corners | >= 0 ns | +0.040 ns (shift), +0.117 ns (func) | +0.100 ns | sign-off `slack` |
-| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.062 ns, hold +0.073 ns, no failing endpoint | `make flat-timing` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.388 ns at slow, 0.181 ns at fast | `make skew` |
+| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 52.06 mW (51.69 in 1.3) | 275.2 mW, the four lanes included (274.3 in 1.3); 66.95 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.354 ns (shift +17.50) | +0.311 ns (shift +17.37) | sign-off `slack` |
+| Hold, 50 ps, all modes and corners | >= 0 ns | +0.066 ns | +0.101 ns | sign-off `slack` |
+| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.188 ns, hold +0.053 ns, no failing endpoint | `make flat-timing` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.527 ns at slow, 0.248 ns at fast | `make skew` |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
 | One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 62.7% | 61.9% | `make utilization` |
+| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 62.5% | 62.0% | `make utilization` |
 | Channels between partitions | <= 30 um | - | 20.16 um | `make channels` |
 | Outline | <= 7.0 mm2, about 2.5:1 | 797.76 x 1576.26 um | 3977.76 x 1598.94 um, 6.360 mm2, 2.49:1 | sign-off `size` |
-| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.075%, VSS 0.075% (0.094% and 0.093% at 1.25 x) | VDD 0.494%, VSS 0.551% alone; with the lane 0.711% and 0.782% at 1.25 x | sign-off `ir`, five taps a rail |
-| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.412% worst (0.515% at 1.25 x) | `make ir-sram` |
+| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.064%, VSS 0.062% (0.079% and 0.078% at 1.25 x) | VDD 0.470%, VSS 0.555% alone; with the lane 0.667% and 0.772% at 1.25 x | sign-off `ir`, five taps a rail |
+| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.415% worst (0.519% at 1.25 x) | `make ir-sram` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.6% lines, 98.1% branches; 28 of 30 (control 18 of 20) | 99.4% lines, 98.4% branches; 30 of 30 (control 16 of 20) | sign-off `coverage`, `mutants` |
-| Cells | about 24,000 / 28,000 (124,000 placed) | 15,220 synthesized, 22,014 placed (529 spare) | 18,449 synthesized, 32,049 placed (552 spare); 120,105 placed in all, 117,437 without spares | sign-off `size`, `placement` |
-| Alignment FIFO depth | 6 to 20, planned 16 | 16, the depth nearest 124,000 placed cells in Release 1.1 | | specification |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.9% lines, 99.6% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.4% branches; 30 of 30 (control 16 of 20) | sign-off `coverage`, `mutants`, extra benches included |
+| Cells | about 24,000 / 28,000 (124,000 placed) | 15,220 synthesized, 21,382 placed (414 spare) | 18,449 synthesized, 32,014 placed (496 spare); 117,542 placed in all, 115,390 without spares | sign-off `size`, `placement` |
+| Alignment FIFO depth | 6 to 20, planned 16 | 16, the depth nearest 124,000 placed cells in Release 1.1; the fill limits allow 14 to 20 | | specification |
 
 Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
 with the levels added, 1.5% at every SRAM supply pin):
 
 | Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
 |---|---|---|---|---|
-| Lane `tch_lane` alone | 0.075% | 0.094% | 0.075% | 0.093% |
-| Top `tch_top` alone | 0.494% | 0.617% | 0.551% | 0.688% |
-| Top and lane added | 0.569% | 0.711% | 0.625% | 0.782% |
-| Worst SRAM supply pin, levels added | 0.412% | 0.515% | 0.408% | 0.510% |
+| Lane `tch_lane` alone | 0.064% | 0.079% | 0.062% | 0.078% |
+| Top `tch_top` alone | 0.470% | 0.588% | 0.555% | 0.694% |
+| Top and lane added | 0.534% | 0.667% | 0.617% | 0.772% |
+| Worst SRAM supply pin, levels added | 0.415% | 0.519% | 0.410% | 0.512% |
 
-The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots are in
-`runs/release_1_3.rst`; the maps of Release 1.1 and the analysis of their causes are in
-`runs/ir_power_virus.rst`. The hand-off views are written by `make views` (see
-`doc/integration.rst`, which lists the changes of 1.3).
+The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots before and
+after are in `runs/release_1_4.rst`; their causes are in `runs/ir_hot_spots.rst`. The hand-off
+views are written by `make views` (see `doc/integration.rst`, which lists the changes of 1.4).
 
 ## Open items and weaknesses
 
-Nothing fails. The bench's list of open items, `tb/pending`, is locked with the bench, so it
-takes only the sign-off command's own faults; it holds one such row, and the items below are
-weaknesses that no check fails:
+Nothing fails in the release run. The list of open items, `tb/pending`, holds the one row of a
+fault of the sign-off command, and the items below are weaknesses and listed misses:
 
 - The top's DRC checks each lane as a black box: the GDS that it checks holds no shape of the
   lane, so the top's wires and the lanes' shapes along the lanes' edges are checked in neither
-  level's run. The release run of 1.3 tried the row again: sign-off 1.6d still leaves the lane
-  out of the checked GDS and notes that nothing fails under the row, which stays because its
-  fault is not mended. `make lane-edge-area` stands in: it holds every metal polygon within
-  5 um of the lanes' edges in the full GDS to the kit's minimum area, and finds none under it.
+  level's run. The release run of 1.4 tried the row again: sign-off 1.6d still leaves the lane
+  out and notes that nothing fails under the row, which stays because its fault is not mended.
+  `make lane-edge-area` stands in: it holds every metal polygon within 5 um of the lanes' edges
+  in the full GDS to the kit's minimum area, and finds none under it.
+- Eight drop hot spots of the top stay over 0.06% of the supply above their surroundings, the
+  worst 0.159% in the channel between lanes 0 and 1 above the vector band, where the `vec_in`
+  repeaters draw through one via stack; the top's worst VSS drop rose from 0.551% to 0.555%
+  there. Full-height straps in the channel left Metal5 shorts over lane 1 and padding its cells
+  cost 0.68 ns of setup (`runs/ir_hot_spots.rst`).
+- The `clk_core` spread over all clock pins rose from 0.388 to 0.527 ns at slow, within the
+  0.7 ns limit, with the top's registers later than the lanes'; the cause was not traced.
+- The lane's repair on extracted wires keeps 0.05 ns of hold, not the flow's 0.1 ns, since the
+  scan data inputs of the FIFO entries took about 700 buffers otherwise; the lane's worst hold is
+  +0.066 ns at the drive banks' BIST and write enables (+0.053 ns in flat timing).
 - The top never fills a lane's drive slot (specification, Drive slot), so the top's control
-  survivors 90, 100 and 101 on that slot can't be caught at the top's ports. The lane's own
-  bench (`tb/tch_lane_tb.sv`, run `drive_slot`) fills the slot at the lane's ports and is an
-  extra bench of the lane's sign-off; its effect on the lane's draw is in the runs record
-  "Mutant survivors and the tests that followed" (section "Release 1.4"). Survivor 32, a BIST run with a faulty SRAM
-  word, is left to a BIST fault-injection harness. The other survivors are unobservable at the
-  ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
-- Two mutant survivors of the lane's draw would fall to tests that the locked bench lacks: a
-  drive request that fills the drive slot (survivor 24, and the top's 90, 100 and 101 on the
-  same slot) and a BIST run with a faulty SRAM word (survivor 32). The lane's sign-off now runs
-  an extra bench with a stuck bit in lane 0's bank 1, which catches survivor 32 and takes the
-  March's fail branch, but sign-off counts an extra bench only outside a release, so at a
-  release both stay open (`runs/bist_faults.rst`). The other survivors are unobservable at
-  the ports or equivalent, by the reasoning in `runs/bench_mutants.rst`. The top's control draw
-  caught 16 of 20, against 18 in Release 1.2, above the bar of 14.
-- No run compares the gated design with the ungated one cycle by cycle; the locked bench, the
-  equivalence of each netlist with the new RTL and the design review's traces stand for it
-  (design review P6). A core reset in the middle of a March session is run by `bist_reset`, an
-  extra bench of the top's sign-off (P4).
-- `make gate-compare` finds the gated RTL equal to the ungated RTL of Release 1.2 at every
-  output port of the top on every clock edge of the twelve bench runs (design review P6, runs
-  record "Gated RTL against ungated RTL, and other FIFO depths"). A core reset in the middle
-  of a March session was not run (P4).
-- `make gate-open`, which holds every gate open, fails every run and stays as a miss outside
-  CI. An open gate changes the ports in 21 of the 47 gate groups, whose load condition is in
-  the gate alone, so such a build is no ungated reference.
-- `make fifo-depths` fails every run at `FIFO_DEPTH` 6 and stays as a miss outside CI. There
-  `FILL_MAX` is 0 and no fill is allowed. The specification's range is 14 to 20, but the
-  package's comment still says 6 to 20 and the RTL does not refuse a smaller depth.
-- The locked bench passes `workload` with the hold or idle-skip counter's gate open (19,403
-  counts against 0 and 535), so it does not bound those counts.
-- The power-recovery stage gained 0.00 mW in the lane and 0.31 mW in the top's own cells in
-  trials with and without it, since nearly every cell with slack is already of the smallest
-  size.
-- The entry clocks' leaves hold about three flops each, since the tree builder's slew aim
-  bounds a leaf's wire; the buffers behind the lane's entry clocks fell by half, not more.
-- Flat timing's worst setup path, the vector pipeline to `vec_out`, keeps 0.062 ns (0.208 ns in
-  Release 1.2), and the lane's shift hold into its Gray pointer synchronizer keeps 0.040 ns.
-- The spare reserve leaves the top's port band, the lane channels and the edge strips without
-  a group (design review S5; in Release 1.2, 2,273 of the top's cells lay over 500 um from a
-  group, and this was not measured again). No spare flop is on `rx_clk` (S8). The lane's
-  reserve is 529 cells, 2.4% of its placed cells, above the aim of 1 to 2%, and is paid in each
-  lane (S9).
-- The drop hot spots of Release 1.3 were traced and most of them cleared after the release
-  (run record "Static drop hot spots after Release 1.3"), on layouts that passed sign-off's
-  power, drop, parasitics and slack checks but not the whole sign-off. Three VSS spots of the
-  top stay over 0.06% of the supply above their surroundings: the channel between lanes 0
-  and 1 above the vector band, the channel between lanes 2 and 3, and the column's west edge.
-  The rise of the top's VSS drop in Release 1.3 lay in the channel spot, not at the north
-  taps.
-- `fast_dut` simulates 217,463 core cycles to take every FIFO and command clock error field to
-  0xFFFF. On a machine shared by six jobs the twelve runs took 30.5 s of simulation in the
-  top's bench check, and `bist_reset` 1.2 s more, against 40 s allowed (30.7 s for the twelve
-  runs of Release 1.3 under the same load).
+  survivors 90, 100 and 101 can't be caught at the top's ports; the lane's own bench fills the
+  slot. Lane survivor 32 falls to the extra bench with a faulty SRAM word through the lane's own
+  model of the 512x64 SRAM. Sign-off counts extra benches only outside `--release`, where the
+  lane's general draw would be 28 of 30 and its coverage 98.6% and 98.1%. Sign-off runs neither
+  extra bench on the netlists. The other survivors are unobservable at the ports or equivalent
+  (`runs/bench_mutants.rst`).
+- `make gate-open`, which holds every gate open, fails every run and stays as a miss: the enable
+  of 21 of the 47 gate groups holds the group's load condition, so such a build is no ungated
+  reference. `make gate-compare` compares with Release 1.2's RTL instead, which the clone must
+  hold, so it runs in `make signoff` and not in CI.
+- `make fifo-depths` fails every run at `FIFO_DEPTH` 6 and stays as a miss: the fill limits allow
+  14 to 20, below the plan's range of 6 to 20, and the RTL does not refuse a smaller depth.
+- The bench passes `workload` with the hold or idle-skip counter's gate open (19,403 counts
+  against 0 and 535), so it does not bound those counts.
+- The memory BIST's March compare counts a mismatch only when it is a definite 1, so read data
+  that is unknown in simulation does not fail it in the RTL; `make bist-xcheck` asserts on the
+  RTL that no compare reads an unknown bit, and `make bist-netlist` counts unknown read data at
+  each SRAM.
+- The band's spare groups hold no flop, and 534 of the top's cells, in the channels and strips
+  400 to 800 um above the band, stay over 500 um from a group.
+- The power-recovery stage gains little, since nearly every cell with slack is already of the
+  smallest size, and the entry clocks' leaves hold about three flops each.
+- `fast_dut` simulates 217,463 core cycles; under load the twelve runs took about 31 s of the
+  40 s that sign-off allows.
 - At `FIFO_DEPTH` 16 the FIFOs absorb 4 DUT cycles of clock wander (about 30.5 ns), 2 either
   way at the reset fill target, against 8 cycles at 20.
 - The layout is repaired in the functional modes only. Shift is closed through margins that
-  the layout's own timing asks for (0.25 ns on most ports and the crossings, 0.15 ns on the
-  command group's pins, 0.03 ns on the other south buses), and through the balance of the
-  scan clock across the two trees; sign-off and flat timing judge shift without them.
-- The memory BIST's March compare counts a mismatch only when it is a definite 1, so read data
-  that is unknown in simulation does not fail it. `make bist-netlist` counts the BIST port's
-  writes and reads at each SRAM and the unknown read data there, and `make bist-xcheck` asserts
-  on the RTL that no March compare reads an unknown bit.
-- At 3% fast the DUT must leave one idle entry in 31; the workload's one in 32 covers a DUT up
-  to 2.94% fast, and the holding run `fast_covered` is shorter than the cycles in which one in
-  32 could overflow in the worst case.
+  the layout's own timing asks for, the delay cells on the lanes' Gray pointers and the balance
+  of the scan clock across the two trees; sign-off and flat timing judge shift without them.
 - The power and drop figures rest on activity from a simulation without cell delays, so glitch
   power is left out, and on the SRAMs' Liberty power.
 - The hand-off SPEF of each corner is sign-off's extraction, so `make views` runs after
@@ -211,7 +183,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make ci-gate` | router violations, slack, unrouted nets and supplies of each routed level against `tb/pending` |
 | `make equiv-final` | equivalence of each level's last netlist with the RTL |
 | `make scan-shift`, `make reset-x` | scan shift through all 20 chains and the four-state reset check, on the netlists |
-| `make bist-netlist` | memory BIST of all 15 SRAMs on the final netlists, with the BIST port's writes and reads counted at each SRAM |
+| `make bist-netlist` | memory BIST of all 15 SRAMs on the final netlists, with the BIST port's writes and reads counted at each SRAM, and the cases of `make bist-fault` and `make bist-xcheck` |
 | `make bench-cases` | each fault of `tests/cases/bench_*.patch` in a copy of the RTL, where the run that the patch names must fail with its text; CI runs it |
 | `make bist-fault`, `make bist-xcheck` | BIST with a stuck bit in one SRAM of each type, on the RTL and the netlists, which must name that SRAM alone; the March read check on the RTL's BIST runs and its case (both run in `make bist-netlist`) |
 | `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins, metal area at the lanes' edges |
@@ -219,15 +191,15 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make model` | the Murphi models of the protocol rules (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order |
-| `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in CI, about 3 minutes) |
+| `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in `make signoff`, since it needs Release 1.2's commit in the clone; about 3 minutes) |
 | `make gate-open`, `make gate-open-each` | the bench with every gate held open, or one gate of each group at a time, against the gated RTL; `gate-open` fails (outside CI) |
 | `make fifo-depths`, `make fifo-depths-range` | the resets, workload and latency runs at `FIFO_DEPTH` 6, 14, 16, 18 and 20, with a table of figures; `fifo-depths` fails at 6 (outside CI), `fifo-depths-range` keeps to 14 to 20 (in CI, about 1 minute) |
 
 `build/` holds every result and is never committed. `.ci/run` is the CI entry; it runs the test
-command, both levels from synthesis through the ECO stage, and the checks above on them,
-equivalence of the routed netlists with the RTL among them, in about 16 minutes on this
-machine, then `make gate-compare` and `make fifo-depths-range` (4 min 6 s together on two
-cores), and leaves the sign-off runs, which take about 40 minutes, to `make signoff`.
+command, the faulted RTL copies of `make bench-cases`, both levels from synthesis through the
+ECO stage, and the checks above on them, equivalence of the routed netlists with the RTL among
+them, then `make fifo-depths-range`, in about 17 minutes on this machine, and leaves the sign-off
+runs and `make gate-compare`, which take about 45 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `tb/pending` with a
 reason that starts with `tool:`, and the project's smallest own check stands in.
