@@ -346,7 +346,9 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
        80 um clear of the channels and edge strips, until fewer than 20 are left. The band's
        groups reach the port buffers below the lanes and the foot of each channel and strip.
        They hold no flop, whose clocks would cross the lanes' Metal5 to reach them.
-     - ``make spares`` (cells over 500 um from the nearest group).
+     - ``make spares`` (cells over 500 um from the nearest group): 2,285 of the top's cells on
+       Release 1.3's layout, 534 in the release run of commit f90e830 (runs record "Release
+       1.4").
    * - S6
      - Weak spares on long added wires: a ``nor4_1`` into 400 um of wire switches in 2.09 ns
        with a 2.55 ns edge, over the kit's limit.
@@ -373,7 +375,9 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
        so that it is a sink of that tree. A used spare flop takes the level's synchronized reset
        of its own clock on ``RESET_B``, never logic.
      - The placement stage's log (each flop's clock net), ``make check-floorplan`` (scan
-       coverage) and sign-off's ``clocks``, ``crossings`` and ``slack`` checks.
+       coverage) and sign-off's ``clocks``, ``crossings`` and ``slack`` checks, all passing in
+       the release run of commit f90e830 with 23 ``rx_clk`` spare flops in each lane and 24 in
+       the top (runs record "Release 1.4").
    * - S9
      - The lane's reserve is 2.1% of its cells, above the aim of 1 to 2%, and is paid in each
        of the four lanes.
@@ -383,7 +387,8 @@ Liberty tables with wire at 1.2 times the half-perimeter, without routing a patc
        the ``and2``, ``or2``, second ``nand2`` and ``nor2`` and the ``o21ai`` are left out,
        which the inverters and the remaining gates replace, and one tie less is needed. The
        cells of the metal-only procedure stay, and the second flop comes in.
-     - ``make spares``.
+     - ``make spares`` in the release run of commit f90e830: 414 spares, 1.94% of the lane's
+       21,382 placed cells, and 496 in the top, 1.55% of 32,014 (runs record "Release 1.4").
    * - S10
      - About 240 um of wire on one spare input can break the antenna rule, and the router's
        own repair adds diode cells, which a metal-only change may not.
@@ -492,7 +497,8 @@ since the trial route of the top left 2,107 router violations. The runs are in
        a core reset of 8 cycles, presents a register read and a table packet in the first
        cycle after the release, and then runs a whole session, which passes; a March result
        that loses its core reset fails it (test case
-       ``bench_bist_reset_result_held``).
+       ``bench_bist_reset_result_held``). It passed in the top's sign-off of the release run
+       of commit f90e830 (runs record "Release 1.4").
    * - P5
      - The first cycle after each reset holds, but the specification states two things that
        the RTL does not do. Every gate with a synchronous-reset group (``u_drive.g_din``,
@@ -527,7 +533,9 @@ since the trial route of the top left 2,107 router violations. The runs are in
        also from random register values and in four states, and it fails on a status gate
        without its event term. A wrapper that ties the enable high is no ungated reference,
        because holding one gate open changes the ports in 21 of the 47 gate groups, whose
-       load condition is in the gate alone, and ``make gate-open`` fails every run. Runs record "Gated RTL against ungated RTL, and other FIFO depths".
+       load condition is in the gate alone, and ``make gate-open`` fails every run (runs
+       record "Gated RTL against ungated RTL, and other FIFO depths"). ``make gate-compare``
+       passed again in the release run of commit f90e830 (runs record "Release 1.4").
    * - P7
      - Holds. The group select and the entry gate decode the same write pointer flops, with
        2.57 ns of setup into the entries and 2.95 ns at the gates on ``rx_clk`` at the slow
@@ -544,6 +552,7 @@ since the trial route of the top left 2,107 router violations. The runs are in
        ``+test=workload`` and ``+test=latency`` at ``FIFO_DEPTH`` 14, 16, 18 and 20 and fails
        them at 6, where the fill limits leave no allowed fill (runs record "Gated RTL against
        ungated RTL, and other FIFO depths").
+       CI runs ``make fifo-depths-range``, which passes on the release commit of 1.4.
    * - P8
      - Unproven. The worst spots of Release 1.1 (runs record "Static drop on the power
        virus") are the lane's south edge with its port buffers and ``rx_clk`` leaves, and the
@@ -561,3 +570,8 @@ since the trial route of the top left 2,107 router violations. The runs are in
        at the west edge and at the lane's south edge, the lane's drop rose from 0.064% to
        0.075% and the top's VSS drop from 0.538% to 0.551%, within the limits, and the top's
        VDD drop fell from 0.549% to 0.494%. The rise on VSS was not traced to its cause.
+       The hot spots were then traced (runs record "Static drop hot spots after Release
+       1.3"): the rise on VSS lay in the channel spot, not at the north taps. Second straps,
+       the spread west pins and the lane's south-edge padding of Release 1.4 took the spots
+       over 0.06% of the supply from 16 to 8, all in the top, in the release run of commit
+       f90e830 (runs record "Release 1.4"), where the top's worst VSS drop stands at 0.555%.
