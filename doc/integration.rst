@@ -6,10 +6,34 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``tb/pending``.
 
-The figures in these notes come from the release run of Release 1.3 (commit 03208da), in
+The figures in these notes come from the release run of Release 1.4 (commit f90e830), in
 which both levels were laid out from an empty build and signed off by one ``make signoff
 SIGNOFF_FLAGS=--record``. Both sign-off runs passed (29 checks for the lane and 30 for the top),
 and flat timing through the hierarchy passed every mode and corner.
+
+Changes in Release 1.4
+----------------------
+
+Release 1.4 keeps the RTL, the die of 3977.76 x 1598.94 um, the lanes' outline and the power
+taps of Release 1.3. The layout is new in every layer:
+
+- The top's power grid adds a 2.6 um TopMetal1 strap, with its neighbour's via stacks copied
+  along, wherever a rail's rows beside a lane lay over 12.5 um from their stack: ``VSS`` in the
+  west strip (x = 9.19 um), ``VSS`` in the channel between lanes 0 and 1 (829.20 um), ``VSS`` at
+  the column's west edge (1649.22 um) and ``VDD`` in the channel between lanes 2 and 3
+  (3148.47 um), each over the vector pins' band (194 to 794 um). The supply pins and taps are
+  unchanged.
+- The 98 west pins of ``vec_in`` and ``vec_credit`` keep their order and edge but are spread
+  evenly over their band, 3.06 um apart. Every other pin of the top, and every pin of the lane,
+  stands where it stood in Release 1.3, and the lane's abstract keeps its size and pins; its
+  obstructions follow the new routing.
+- The spare reserve holds a second flop in each grid group, on ``rx_clk``, and groups of 18
+  cells: 23 groups (414 cells) in each lane, 24 groups and 4 groups without flops on the port
+  band (496 cells) in the top (``runs/spares_tch_lane.tsv``, ``runs/spares_tch_top.tsv``).
+- Each Gray write-pointer bit of a lane passes a ``sg13g2_dlygate4sd1_1`` ahead of its
+  synchronizer, for hold in ``shift``.
+- The timing models, netlists and parasitics of both levels are new. The block draws
+  275.2 mW on the power virus, against 274.3 mW in Release 1.3.
 
 Changes in Release 1.3
 ----------------------
@@ -185,7 +209,7 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 274.3 mW at 1.20 V, the four lanes included at the 51.69 mW of the lane's own
+The block drew 275.2 mW at 1.20 V, the four lanes included at the 52.06 mW of the lane's own
 run, which is 229 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
@@ -198,16 +222,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 5.92 mV (0.494%)
-     - 0.900 mV (0.075%)
+     - 5.64 mV (0.470%)
+     - 0.762 mV (0.064%)
      - 1.6%
    * - ``VSS``
-     - 6.61 mV (0.551%)
-     - 0.896 mV (0.075%)
+     - 6.66 mV (0.555%)
+     - 0.744 mV (0.062%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.412%, against 1.2%.
+``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.415%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -226,10 +250,11 @@ carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
 
 The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
 not move them. In the release run the core mux stands at the north edge beside the ``clk_core``
-and ``scan_clk`` pins, and the rx mux about 794 um above the south edge and 12 um west of the
-``rx_clk`` pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
+and ``scan_clk`` pins, and the rx mux about 60 um above the south edge, near the ``rx_clk``
+pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
 clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
-release run's flat timing the scan clock's slew at the muxes' scan inputs was as follows.
+release run the scan clock's slew at the muxes' scan inputs, timed on the top's layout with
+sign-off's parasitics, was as follows.
 
 .. list-table::
    :header-rows: 1
@@ -238,11 +263,11 @@ release run's flat timing the scan clock's slew at the muxes' scan inputs was as
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.0297
-     - 0.0124
+     - 0.0335
+     - 0.0126
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.0316
-     - 0.0140
+     - 0.0320
+     - 0.0146
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -261,18 +286,18 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 3.072 / 1.913 / 1.258
-     - 1.690 / 1.042 / 0.676
+     - 3.089 / 1.925 / 1.265
+     - 1.718 / 1.059 / 0.686
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.725 / 1.704 / 1.128
-     - 1.403 / 0.866 / 0.565
+     - 2.418 / 1.507 / 0.985
+     - 1.418 / 0.883 / 0.582
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.257 / 2.024 / 1.341
-     - 1.552 / 0.957 / 0.622
+     - 3.436 / 2.173 / 1.458
+     - 1.573 / 0.974 / 0.636
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
@@ -280,15 +305,18 @@ launched on ``rx_clk``, would reach the core-side flops early. After the trees a
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
 lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
 to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.221 ns
-ahead of the ``clk_core`` pins before balancing, and four buffers ahead of the ``rx_clk`` mux
-set them 0.179 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.047 ns
+behind the ``clk_core`` pins before balancing, and one buffer ahead of the ``rx_clk`` mux set
+them 0.150 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
 
-   scan balance: rx_clk pins -0.221 ns after clk_core pins
-   scan balance: 4 buffers, rx_clk pins +0.179 ns after clk_core pins
+   scan balance: rx_clk pins +0.047 ns after clk_core pins
+   scan balance: 1 buffers, rx_clk pins +0.150 ns after clk_core pins
+
+Inside each lane, every Gray write-pointer bit also passes a delay cell ahead of its
+synchronizer, since the lane's own sign-off times both trees from its pins at once.
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 276,910 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 274,867 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -300,25 +328,26 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.062
-     - 0.268
+     - 0.188
+     - 0.165
    * - ``func``, ``mbist``
      - fast
-     - 2.376
-     - 0.084
+     - 2.488
+     - 0.053
    * - ``shift``
      - slow
-     - 17.572
-     - 0.139
+     - 17.055
+     - 0.165
    * - ``shift``
      - fast
-     - 18.911
-     - 0.073
+     - 18.631
+     - 0.053
 
-No path missed in any mode or corner. The worst setup path runs from the vector pipeline's
-last stage to ``vec_out[188]``, and the worst hold path at the fast corner in ``func`` runs from
-the register port to an address map, and in ``shift`` from a lane's Gray write pointer to its
-synchronizer. The command group's pins (``pe_cmd_data`` and
+No path missed in any mode or corner. The worst setup path runs from the command FIFO's read
+index in ``u_fifo_master`` to the sample flops of ``u_cmd_capture``, and no ``vec_out`` endpoint
+is among the ten worst ``clk_core`` endpoints (each above +0.32 ns). The worst hold path at the
+fast corner, in every mode, runs from a lane's March engine to the BIST enable of its drive bank
+(``A_BIST_MEN``). The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
@@ -338,32 +367,32 @@ at each corner.
      - Fast, earliest to latest (ns)
    * - ``tch_top``
      - 2,566
-     - 3.104 to 3.325 (0.221)
-     - 1.271 to 1.364 (0.093)
+     - 3.132 to 3.522 (0.390)
+     - 1.285 to 1.465 (0.180)
    * - ``u_lane0``
      - 2,642
-     - 2.967 to 3.197 (0.229)
-     - 1.211 to 1.301 (0.091)
+     - 3.022 to 3.301 (0.280)
+     - 1.240 to 1.358 (0.118)
    * - ``u_lane1``
      - 2,642
-     - 2.936 to 3.166 (0.229)
-     - 1.183 to 1.274 (0.091)
+     - 2.995 to 3.275 (0.280)
+     - 1.217 to 1.335 (0.118)
    * - ``u_lane2``
      - 2,642
-     - 2.938 to 3.168 (0.230)
-     - 1.185 to 1.276 (0.091)
+     - 2.996 to 3.275 (0.280)
+     - 1.217 to 1.335 (0.118)
    * - ``u_lane3``
      - 2,642
-     - 2.970 to 3.199 (0.229)
-     - 1.213 to 1.304 (0.091)
+     - 3.022 to 3.302 (0.280)
+     - 1.240 to 1.359 (0.118)
    * - SRAMs, of the above
      - 15
-     - 2.990 to 3.283 (0.293)
-     - 1.197 to 1.339 (0.142)
+     - 3.073 to 3.341 (0.268)
+     - 1.240 to 1.351 (0.111)
    * - All
      - 13,134
-     - 2.936 to 3.325 (0.388)
-     - 1.183 to 1.364 (0.181)
+     - 2.995 to 3.522 (0.527)
+     - 1.217 to 1.465 (0.248)
 
 Test modes
 ----------
@@ -431,8 +460,8 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``tools/``) takes the kit's cell and SRAM models as libraries, ``build/tch_lane/tch_lane.v``,
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
-1.1's final netlists in 12 s; it was not run this way on Release 1.2's or 1.3's. Sign-off's
-gate-level runs of the bench passed on Release 1.3's netlists.
+1.1's final netlists in 12 s; it was not run this way on later releases. Sign-off's
+gate-level runs of the bench passed on Release 1.4's netlists.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
@@ -442,6 +471,7 @@ extracted parasitics, and the IR check takes the resulting power. A chip team ge
 file with ``signoff run signoff/tch_top.toml --only power,ir --out DIR``, under
 ``DIR/activity/``. On Release 1.1's layout, with ``-j 2``, that took 3.4 minutes and wrote an
 activity file identical to that sign-off run's, with the same 342.8 mW and the same drops; this
-was not repeated on Release 1.3. On
+was not repeated on later releases. On Release 1.3's lane the same run wrote voltage files
+identical to those of the whole run. On
 the layout of Release 1.0 a dump of all nets of the netlists came to 4.2 GB for the first 22 us
 of the run, and a waveform for the chip's power tools is best taken over a window.
