@@ -635,3 +635,31 @@ cycle over the run, ``vec_in`` and ``vec_out`` 0.887, lane FIFO words 0.028, com
 netlists of both levels (``make synth`` of the same RTL), run in the simulator from an unknown
 start with the kit's cell and SRAM models. Sign-off's gate-level check, with its random starts
 and the final netlists, was not run for this change.
+
+Release run of 1.4
+~~~~~~~~~~~~~~~~~~
+
+The whole run of commit f90e830 (runs record "Release 1.4") adds the lane's BIST bench with a
+faulty word (``tch_fault_tb``, runs record "Memory BIST with a faulty SRAM word") to the draws
+above. Its model of the 512x64 SRAM is the kit's core model with a stuck bit under a plusarg,
+and it catches lane survivor 32 and covers line 163, the March's fail branch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Lane
+   * - General draw
+     - 30 of 30 (1 equivalent, 3 set aside)
+     - 30 of 30 (2 equivalent, 1 set aside)
+   * - Control draw
+     - 16 of 20 (1 equivalent; survivors 90, 100, 101, 107)
+     - 18 of 20 (1 equivalent; survivors 95, 109)
+   * - Lines, branches
+     - 99.37% (1253 of 1261), 98.43% (502 of 510)
+     - 98.89% (713 of 721), 99.62% (261 of 262)
+
+Sign-off notes that at a release (``--release``) only the design's own bench counts. The lane's
+general draw is then 93.3% (28 of 30, survivors 24 and 32) and its coverage 98.6% and 98.1%;
+the top's figures are the same either way. The survivors are answered in the table above.
