@@ -478,6 +478,42 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 605,924
+   * - ``tch_lane``
+     - sign-off, commit 3f70acc, whole run (lane at 63.1% utilization)
+     - sign-off
+     - +0.348
+     - 0
+     - +0.086
+     - -
+     - 0 (DRC deck)
+     - 492,347
+   * - ``tch_top``
+     - sign-off, commit 3f70acc, whole run
+     - sign-off
+     - +0.360
+     - 0
+     - +0.103
+     - -
+     - 0 (DRC deck)
+     - 621,470
+   * - ``tch_lane``
+     - sign-off, commit f90e830, whole run (Release 1.4)
+     - sign-off
+     - +0.354
+     - 0
+     - +0.066
+     - -
+     - 0 (DRC deck)
+     - 487,185
+   * - ``tch_top``
+     - sign-off, commit f90e830, whole run (Release 1.4)
+     - sign-off
+     - +0.311
+     - 0
+     - +0.101
+     - -
+     - 0 (DRC deck)
+     - 607,145
 
 Records
 -------
@@ -520,6 +556,17 @@ Records
      - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
        lane edges, the spread west pins and the lane's south-edge padding, the spots before and
        after, the timing of the same layouts, and the spots that stay open
+   * - ``release_1_4.rst``
+     - Release 1.4: the tests added with their failing cases, the drop hot spots before and after,
+       the spares' reach, the margins of the vector outputs and the Gray pointer with their
+       causes, the power table against Release 1.3, the worst slack of each mode, and the
+       release run with the utilization miss of the run before it
+   * - ``bist_faults.rst``
+     - memory BIST with a stuck bit in one SRAM of each type on the RTL and the netlists, the
+       sign-off bench with a faulty word, and the check for unknown read data in a March compare
+   * - ``gate_compare.rst``
+     - the gated RTL against Release 1.2's ungated RTL at every port and clock edge, why a gate
+       held open is no reference, and the bench at the other FIFO depths
    * - ``release_1_3.rst``
      - Release 1.3: power by class and unit against Release 1.2, what each change gained, the
        activity held equal, size, timing with the worst paths of each mode, the drop maps and

@@ -640,7 +640,7 @@ Release run of 1.4
 ~~~~~~~~~~~~~~~~~~
 
 The whole run of commit f90e830 (runs record "Release 1.4") adds the lane's BIST bench with a
-faulty word (``tch_fault_tb``, runs record "Memory BIST with a faulty SRAM word") to the draws
+faulty word (``tch_fault_tb``, runs record "Memory BIST with stuck bits and unknown read data") to the draws
 above. Its model of the 512x64 SRAM is the kit's core model with a stuck bit under a plusarg,
 and it catches lane survivor 32 and covers line 163, the March's fail branch.
 
