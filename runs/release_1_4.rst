@@ -379,6 +379,10 @@ The die, lanes, channels and pins keep their place: 3977.76 x 1598.94 um, lanes 
 (496 spares), 117,542 in all and 115,390 without spares, against the estimate of about 124,000.
 Synthesis gives 15,220 and 18,449 cells as in Release 1.3.
 
+A local ``.ci/run`` on a clean clone of commit e54dd7a (the release commit with its records so
+far), with an empty ``HOME``, passed 13 of 13 steps in 16 minutes (08:29 to 08:45 UTC), the
+faulted RTL copies of ``make bench-cases`` and ``make fifo-depths-range`` among them.
+
 What was not run or not met
 ---------------------------
 
