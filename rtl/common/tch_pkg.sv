@@ -1,7 +1,7 @@
 package tch_pkg;
 
   // alignment FIFO depth, even, 14 to 20 (fill limits below)
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 18;
 
   // pointers count 0 .. 2*FIFO_DEPTH-1 and cross clocks in a 6-bit Gray code
   localparam int PTR_W = 6;
