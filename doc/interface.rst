@@ -203,7 +203,7 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
   and the core processes no entry in that cycle.
 * The first two steps of a start are normal, and a skip or a hold is followed by at least two
   normal steps.
-* Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FILL_MAX`` (``FIFO_DEPTH-6``, 10)
+* Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FILL_MAX`` (``FIFO_DEPTH-6``, 12)
   while the write side runs, the core counts a FIFO error, sets the sticky flags, writes a
   marker entry in every fail log, masks every compare and restarts at the fill target.
 
@@ -220,8 +220,8 @@ cycles) to 8.081 ns (33 entries in 34 cycles) and includes the timing period of 
 DUT 3% fast (``rx_clk`` at 7.615 ns) needs one idle entry in 31. With fewer idle entries the
 fill can leave its range, which is a FIFO error.
 
-The fill target is 6 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 8 at
-``FIFO_DEPTH`` = 16), and writes outside the range take its nearer end. Each entry of fill
+The fill target is 6 after reset. It ranges from 3 to ``FIFO_DEPTH-8`` (3 to 10 at
+``FIFO_DEPTH`` = 18), and writes outside the range take its nearer end. Each entry of fill
 target above the minimum adds one cycle to the read latency. The synchronized write pointer
 trails the true one by up to three entries, so a target of 2 underflows on synchronizer
 timing alone. With a fast DUT the fill reaches the target plus two before the first decision
@@ -236,7 +236,7 @@ leaves at most one value (two at target 5 with zero offsets). A synchronizer tha
 an ``rx_clk`` edge, as it does for long stretches when the two clocks are close, can keep
 every idle entry out of a single value, and a slow DUT then underflows.
 
-.. list-table:: Fill targets at ``FIFO_DEPTH`` = 16
+.. list-table:: Fill targets at ``FIFO_DEPTH`` = 18
    :header-rows: 1
 
    * - ``FILL_TARGET``
@@ -254,28 +254,60 @@ every idle entry out of a single value, and a slow DUT then underflows.
      - no slower than ``clk_core``, or 2.9% slow with the deskew offsets of both op pins and
        of the command clock at 0
      - Idle skips. Holds as at target 4, or as at target 6 with zero offsets.
-   * - 6 to 8
+   * - 6 to 10
      - 2.9% fast to 2.9% slow
      - Idle skips and holds.
 
 Target 3 serves latency measurement. Ordinary operation with a DUT clock that can be slower
 than ``clk_core`` uses a target of 6 or more.
 
-At targets 6 to 8 the rate correction keeps the fill within two entries of the target, down
+At targets 6 to 10 the rate correction keeps the fill within two entries of the target, down
 to the target minus two with a slow DUT and up to the target plus two with a fast one
 (Protocol models, Runs). The rest of the range from ``FILL_MIN`` to ``FILL_MAX`` absorbs
 wander, a drift of the DUT clock phase that the idle entries have not yet corrected. At
 target ``T`` the FIFOs absorb a DUT clock ``FIFO_DEPTH-8-T`` cycles ahead of its corrected
 phase or ``T-4`` cycles behind it, so the depth sets ``FIFO_DEPTH-12`` cycles of wander in
-all. At ``FIFO_DEPTH`` = 16 that is 4 DUT cycles, about 30.5 ns at the ``rx_clk`` timing
-period of 7.633 ns. Target 6, the reset value, splits it evenly, 2 cycles either way. Target 8
-takes all 4 cycles behind and none ahead, at two cycles more read latency, and target 7 takes
-1 ahead and 3 behind.
+all. At ``FIFO_DEPTH`` = 18 that is 6 DUT cycles, about 45.8 ns at the ``rx_clk`` timing
+period of 7.633 ns.
+
+.. list-table:: Wander absorbed at ``FIFO_DEPTH`` = 18, in DUT cycles
+   :header-rows: 1
+
+   * - ``FILL_TARGET``
+     - Ahead
+     - Behind
+     - Read latency over target 3
+   * - 6 (reset)
+     - 4
+     - 2
+     - 3
+   * - 7
+     - 3
+     - 3
+     - 4
+   * - 8
+     - 2
+     - 4
+     - 5
+   * - 9
+     - 1
+     - 5
+     - 6
+   * - 10
+     - 0
+     - 6
+     - 7
+
+Target 7 splits the wander evenly. The reset value stays 6, the value of every earlier
+release, so that software written for them and the comparison of the gated RTL with the
+ungated RTL of Release 1.2 start from the same state. Software that expects the DUT clock to
+drift behind as far as ahead sets target 7. Targets 3 to 5 serve no DUT slower than
+``clk_core`` (table above) and absorb ``FIFO_DEPTH-8-T`` cycles ahead only.
 
 The lanes read two cycles after the command group and trail it by one to three entries.
 Each lane checks its fill on every read that processes an entry, not on the repeated read of
 a hold, and flags its own underflow below ``FILL_MIN`` and overflow above ``FIFO_DEPTH-3``
-(13) while its write side runs.
+(15) while its write side runs.
 
 No entry is written while ``rx_rst_n`` is asserted or on the first ``rx_clk`` edge after its
 release, so the core side, which reads on until the reset state has crossed into

@@ -52,13 +52,16 @@ Lane partition
    * - ``lane_bist``
      - March C- on the BIST ports of the three lane SRAMs.
 
-``FIFO_DEPTH`` is 16. The design is sized by its cell count, and the depth is the parameter
+``FIFO_DEPTH`` is 18. The design is sized by its cell count, and the depth is the parameter
 that sets it: ``FIFO_DEPTH`` is the even value within the range that the fill limits allow (14
-to 20) whose placed cell count of the whole design, four lanes and the top's own cells after
-the clock trees and repair, comes nearest the requirements' estimate of 124,000. The counts
-measured at 14 and 16 are given with the floorplan results. The depth sets the DUT clock
-wander that the FIFOs absorb, 4 DUT cycles at 16, which the interface document derives
-(Cloudy-TCH interface, Alignment FIFOs).
+to 20) whose placed cell count of the whole design, four lanes and the top's own cells in the
+finished layouts, spares included, comes nearest the requirements' estimate of 124,000. The
+counts measured at 14, 16, 18 and 20 are given with the floorplan results. The fill limits
+take 8 entries for the synchronizer lag, the lanes' trail and the read window, so depths 6
+to 12 of the plan's range leave no fill target that works, and elaboration stops with a
+message at a depth below 14 or an odd one. The depth sets the DUT clock wander that the FIFOs
+absorb, 6 DUT cycles at 18, which the interface document derives (Cloudy-TCH interface,
+Alignment FIFOs).
 
 Top
 ~~~
@@ -196,7 +199,7 @@ so the first fill is the target minus one to the target plus one, and no decisio
 the first two cycles. A fast DUT can add one more entry in that time, so the fill reaches the
 target plus two, which is ``FIFO_DEPTH-6`` at the highest target. A start at the synchronized
 pointer minus the target would reach the target plus three and overflow at the highest target,
-8 at ``FIFO_DEPTH`` = 16.
+10 at ``FIFO_DEPTH`` = 18.
 
 Rate correction
 ~~~~~~~~~~~~~~~
@@ -421,43 +424,66 @@ short). Turned banks routed with 35 tracks of overflow and no edge short.
 
    * - Level
      - Cells planned (requirements)
-     - Synthesized at ``FIFO_DEPTH`` 16
+     - Synthesized at ``FIFO_DEPTH`` 18
    * - ``tch_lane``, each of four
      - 24,000
-     - 15,499
+     - 16,475
    * - ``tch_top``, own cells
      - 28,000
-     - 19,488
+     - 20,260
 
 The requirements estimate about 124,000 cells as placed. A placed count is every standard cell
-of a level's layout but fill and decap, so it includes the clock trees, repair buffers, ties
-and antenna diodes that synthesis does not insert. Both depths that lie nearest the estimate
-were laid out through the finished layout (runs record "Release 1.1"). The measurement runs
-used the outlines of the earlier growth factors (lane 1.18, top 1.27), and the release layout
-those above.
+of a level's finished layout but fill and decap, so it includes the clock trees, repair
+buffers, ties and antenna diodes that synthesis does not insert, and the spare cells. Each
+depth that the fill limits allow was laid out through the finished layout with the flow of
+Release 1.4, its outline sized by the growth factors above (runs record "FIFO depth
+layouts"). Depth 16 is Release 1.4's own release layout.
 
 .. list-table::
    :header-rows: 1
 
-   * - Layout
-     - Lane, after the tree / finished
-     - Top's own, after the tree / finished
-     - Whole design, after the tree / finished
-   * - ``FIFO_DEPTH`` 14, measurement run
-     - 20,822 / 21,552
-     - 28,383 / 31,289
-     - 111,671 / 117,497
-   * - ``FIFO_DEPTH`` 16, measurement run
-     - 21,964 / 23,106
-     - 30,307 / 32,792
-     - 118,163 / 125,216
-   * - ``FIFO_DEPTH`` 16, release layout
-     - 22,039 / 22,996
-     - 29,985 / 32,889
-     - 118,141 / 124,873
+   * - ``FIFO_DEPTH``
+     - Lane, finished (spares)
+     - Top's own, finished (spares)
+     - Whole design, finished
+     - Without spares
+     - After the tree
+     - Die, mm2
+   * - 14
+     - 20,349 (414)
+     - 30,793 (512)
+     - 112,189
+     - 110,021
+     - 108,834
+     - 6.149
+   * - 16
+     - 21,382 (414)
+     - 32,014 (496)
+     - 117,542
+     - 115,390
+     - 113,478
+     - 6.360
+   * - 18
+     - 22,682 (450)
+     - 35,616 (514)
+     - 126,344
+     - 124,030
+     - 122,978
+     - 6.623
+   * - 20
+     - 23,447 (450)
+     - 36,369 (514)
+     - 130,157
+     - 127,843
+     - 126,261
+     - 6.859
 
-Depth 16 is nearer 124,000 than 14 at either stage, and the depths above it only add cells,
-so ``FIFO_DEPTH`` is 16.
+Depth 18 comes nearest 124,000, 2,344 cells or 1.9% above it, against 6,458 below at 16, so
+``FIFO_DEPTH`` is 18. Every depth keeps the die under 7.0 mm2. Release 1.1 chose 16, when
+16 placed 124,873 cells; the clock gates and write-data groups of Release 1.3 and the lower
+hold margin of Release 1.4 have since taken about 7,000 cells out. The top's own count steps
+by 3,602 cells from 16 to 18, of which 1,642 are buffers, against 753 from 18 to 20. The
+cause of that step was not traced.
 
 Power grid
 ----------
@@ -648,13 +674,14 @@ the gates work as in function, and the March gates open from a start to the last
 Alignment FIFO write data
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The write data reaches the FIFO entries in groups of four. Each group's copy of the sample is
-ANDed with a select that is high while the write pointer is in that group, so that a group's
-data pins are held low in the twelve cycles of sixteen in which another group is written. An
-entry is clocked only while its group's select is high, so it stores exactly what it stored
-before. This costs one ``and2`` per group and bit: at ``FIFO_DEPTH`` 16, 576 in each lane and 640 in
-the top's command FIFOs. One select per entry would hold the pins still in fifteen cycles of sixteen for four
-times the gates, and a registered copy per group would add flops whose clock power outweighs
+The write data reaches the FIFO entries in groups of four, and at ``FIFO_DEPTH`` 18 the last
+group holds two. Each group's copy of the sample is ANDed with a select that is high while the
+write pointer is in that group, so that a group of four holds its data pins low in the
+fourteen cycles of eighteen in which another group is written. An entry is clocked only while
+its group's select is high, so it stores exactly what it stored before. This costs one ``and2``
+per group and bit: at ``FIFO_DEPTH`` 18, 720 in each lane and 800 in the top's command FIFOs.
+One select per entry would hold the pins still in seventeen cycles of eighteen for four times
+the gates, and a registered copy per group would add flops whose clock power outweighs
 the saving.
 
 Clock trees
