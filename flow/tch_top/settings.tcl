@@ -78,6 +78,10 @@ set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # left some of their clock pins over the sign-off slew limit
 set cts_cluster_diameter 30
 set scan_clock_buffer sg13g2_buf_8
+# clock wires across the SRAMs (trees): a load moves to a buffer within
+# reach whose arrival lies within the window of its driver's
+set sram_crossing_window 0.05
+set sram_crossing_reach 150.0
 
 # ECO
 # sign-off's extraction read a map read-back path 0.27 ns short of setup

@@ -1,3 +1,164 @@
+# clock wires across the SRAMs
+# The tree builder times a clock wire as the straight run between its pins,
+# but the column's SRAMs span nearly its whole width, so a wire from one side
+# of an SRAM to the other is routed round its end. In Release 1.4 one
+# clk_core net fed the request log's clock gates south of its SRAM and a
+# repeater north of it; it was routed to 1,478 um, sign-off read 0.24 pF on
+# it against 0.15 pF in the estimate, and the registers behind it took the
+# clock up to 0.16 ns after the rest of the top. A load beyond an SRAM from
+# its driver therefore moves to a buffer of the same branch on its own side
+# that the clock reaches within sram_crossing_window of the driver, and a
+# lone repeater beyond an SRAM is bypassed in the same way and removed.
+# Only buffers lie between the old and the new driver, so the logic is
+# unchanged.
+source $flow_dir/procs.tcl
+
+proc tree_buffer {inst} {
+  return [string match clkbuf_* [$inst getName]]
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc across_sram {boxes from to} {
+  lassign $from x1 y1
+  lassign $to x2 y2
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    set within_x [expr {$x1 > $lx && $x1 < $ux && $x2 > $lx && $x2 < $ux}]
+    set within_y [expr {$y1 > $ly && $y1 < $uy && $y2 > $ly && $y2 < $uy}]
+    if {$within_x && (($y1 < $ly && $y2 > $uy) || ($y2 < $ly && $y1 > $uy))} {
+      return 1
+    }
+    if {$within_y && (($x1 < $lx && $x2 > $ux) || ($x2 < $lx && $x1 > $ux))} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# the first cell above a tree buffer that is not one: a clock gate, a mux
+# or a port buffer, which names its branch
+proc branch_root {inst} {
+  global branch_roots
+  set name [$inst getName]
+  if {[info exists branch_roots($name)]} {
+    return $branch_roots($name)
+  }
+  set root ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set driver [driver_of [$iterm getNet]]
+      if {$driver ne "" && [tree_buffer [$driver getInst]]} {
+        set root [branch_root [$driver getInst]]
+      } elseif {$driver ne ""} {
+        set root [[$driver getInst] getName]
+      }
+    }
+  }
+  set branch_roots($name) $root
+  return $root
+}
+
+set block [ord::get_db_block]
+set boxes [lmap inst [sram_instances] {macro_box $inst}]
+estimate_parasitics -placement
+set buffers {}
+foreach inst [$block getInsts] {
+  if {![tree_buffer $inst]} {
+    continue
+  }
+  set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  if {[$output getNet] eq "NULL"} {
+    continue
+  }
+  dict set buffers [$inst getName] [dict create inst $inst net [$output getNet] root [branch_root $inst] \
+    place [centre $inst] arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise] \
+    loads [expr {[llength [[$output getNet] getITerms]] - 1}]]
+}
+
+# the nearest buffer of a branch that the clock reaches within the window
+# of an arrival, within reach of a place and on its side of every SRAM
+proc same_side_buffer {buffers boxes root arrival place skip} {
+  global sram_crossing_window sram_crossing_reach cts_cluster_size
+  lassign $place px py
+  set best ""
+  set best_distance 0
+  dict for {name candidate} $buffers {
+    lassign [dict get $candidate place] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$name in $skip || [dict get $candidate root] ne $root || [dict get $candidate loads] >= $cts_cluster_size
+        || $distance > $sram_crossing_reach
+        || abs([dict get $candidate arrival] - $arrival) > $sram_crossing_window
+        || [across_sram $boxes [dict get $candidate place] $place]} {
+      continue
+    }
+    if {$best eq "" || $distance < $best_distance} {
+      set best $name
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc move_load {buffers iterm to} {
+  upvar $buffers table
+  $iterm disconnect
+  $iterm connect [dict get $table $to net]
+  dict set table $to loads [expr {[dict get $table $to loads] + 1}]
+  puts "sram crossing: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moves to $to"
+}
+
+# loads across an SRAM
+set moved 0
+set removed {}
+foreach name [dict keys $buffers] {
+  set buffer [dict get $buffers $name]
+  foreach iterm [[dict get $buffer net] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || ![across_sram $boxes [dict get $buffer place] [centre $load]]} {
+      continue
+    }
+    set root [dict get $buffer root]
+    set to [same_side_buffer $buffers $boxes $root [dict get $buffer arrival] [centre $load] [concat $name [$load getName] $removed]]
+    if {$to ne ""} {
+      move_load buffers $iterm $to
+      incr moved
+      continue
+    }
+    set repeater [$load getName]
+    if {[dict exists $buffers $repeater] && [dict get $buffers $repeater loads] == 1} {
+      set next [lindex [lmap other [[dict get $buffers $repeater net] getITerms] {
+        expr {[$other isInputSignal] ? $other : [continue]}}] 0]
+      set to [same_side_buffer $buffers $boxes $root [dict get $buffers $repeater arrival] [centre [$next getInst]] \
+        [concat $name $repeater [[$next getInst] getName] $removed]]
+      if {$to ne ""} {
+        move_load buffers $next $to
+        lappend removed $repeater
+        incr moved
+        continue
+      }
+    }
+    puts "sram crossing: [$load getName]/[[$iterm getMTerm] getName] stays on $name"
+  }
+}
+foreach name $removed {
+  set inst [dict get $buffers $name inst]
+  set net [dict get $buffers $name net]
+  foreach iterm [$inst getITerms] {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  dict unset buffers $name
+  puts "sram crossing: $name removed"
+}
+puts "sram crossing: $moved clock pins moved to a buffer on their own side"
+
 # scan clock balance
 # In shift both trees carry scan_clk, and inside each lane the core tree is
 # the deeper one, so the write side's Gray pointer and FIFO words reach
