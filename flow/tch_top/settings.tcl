@@ -82,6 +82,8 @@ set scan_clock_buffer sg13g2_buf_8
 # reach whose arrival lies within the window of its driver's
 set sram_crossing_window 0.05
 set sram_crossing_reach 150.0
+# lane clock delay (trees)
+set lane_clock_delay_cell sg13g2_buf_8
 
 # ECO
 # sign-off's extraction read a map read-back path 0.27 ns short of setup

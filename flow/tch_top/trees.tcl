@@ -159,6 +159,67 @@ foreach name $removed {
 }
 puts "sram crossing: $moved clock pins moved to a buffer on their own side"
 
+# clock wires into the lanes
+# The nets from the lanes' clock buffers to their clock pins are kept from
+# the tree builder, which routed them without the tree's spacing rule. On
+# the same 825 um of wire sign-off read 0.094 pF of coupling on the west
+# clk_core net in one run and none in Release 1.4, which took lane 0's clock
+# 0.05 ns after lane 1's. Each takes the rule of the tree net that feeds it.
+foreach lane [$block getInsts] {
+  if {![[$lane getMaster] isBlock] || ![string match u_lane* [$lane getName]]} {
+    continue
+  }
+  foreach pin {clk_core rx_clk} {
+    set net [[$lane findITerm $pin] getNet]
+    set buffer [[driver_of $net] getInst]
+    set feed [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? [$iterm getNet] : [continue]}}] 0]
+    set rule [$feed getNonDefaultRule]
+    if {$rule ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      puts "lane clocks: [$net getName] takes [$rule getName]"
+    }
+  }
+}
+
+# lane clock delay
+# The tree builder takes the lane view's maximum clock tree path as the
+# insertion delay of a lane's clock pin, so it brings the top's registers
+# level with the lanes' latest, and the lanes' own spread of 0.28 ns lies
+# below the top's registers. With the lane clock nets on the tree's spacing
+# rule the top took the clock at 3.15 to 3.39 ns and the lanes at 2.96 to
+# 3.27 ns. Each lane clock buffer of clk_core therefore takes a
+# lane_clock_delay_cell ahead of it, about 0.1 ns at the slow corner, which
+# sets the lanes within the top's range. The lane clock buffers are kept
+# from repair and are freed for the insertion alone. The scan clock balance
+# below sees the later clk_core pins and takes them into its lead.
+set lane_clock_buffers {}
+foreach lane [$block getInsts] {
+  if {[[$lane getMaster] isBlock] && [string match u_lane* [$lane getName]]} {
+    set buffer [[driver_of [[$lane findITerm clk_core] getNet]] getInst]
+    if {$buffer ni $lane_clock_buffers} {
+      lappend lane_clock_buffers $buffer
+    }
+  }
+}
+set index 0
+foreach buffer $lane_clock_buffers {
+  set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+  set rule [[$input getNet] getNonDefaultRule]
+  set box [$buffer getBBox]
+  unset_dont_touch [get_cells [$buffer getName]]
+  set delay [insert_buffer -buffer_cell $lane_clock_delay_cell \
+    -load_pins [get_pins [$buffer getName]/[[$input getMTerm] getName]] \
+    -location [list [microns [$box xMin]] [microns [$box yMax]]] \
+    -buffer_name lane_clock_delay_$index -net_name lane_clock_delay_$index]
+  set_dont_touch $delay
+  set_dont_touch [get_cells [$buffer getName]]
+  if {$rule ne "NULL"} {
+    [$input getNet] setNonDefaultRule $rule
+  }
+  puts "lane clocks: [get_full_name $delay] ahead of [$buffer getName]"
+  incr index
+}
+
 # scan clock balance
 # In shift both trees carry scan_clk, and inside each lane the core tree is
 # the deeper one, so the write side's Gray pointer and FIFO words reach
