@@ -583,3 +583,7 @@ Records
      - Release 1.0: the scan clock's balance across the trees, the muxes kept in place, vias
        extracted as sign-off does, the ECO's limits at the slow corner, the bench's input
        drive for the activity count, and the whole sign-off run of the release
+   * - Clock spread of ``clk_core``
+     - the rise of the ``clk_core`` spread in Release 1.4 traced to a top clock net routed round
+       the request log's SRAM, the move of clock loads to their own side of an SRAM, the spacing
+       rule on the lane clock nets, and the top runs that tested them

@@ -105,8 +105,13 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   repeaters draw through one via stack; the top's worst VSS drop rose from 0.551% to 0.555%
   there. Full-height straps in the channel left Metal5 shorts over lane 1 and padding its cells
   cost 0.68 ns of setup (`runs/ir_hot_spots.rst`).
-- The `clk_core` spread over all clock pins rose from 0.388 to 0.527 ns at slow, within the
-  0.7 ns limit, with the top's registers later than the lanes'; the cause was not traced.
+- The `clk_core` spread over all clock pins rose from 0.388 to 0.527 ns at slow in Release 1.4,
+  within the 0.7 ns limit. The rise came from a top clock net routed round the request log's
+  SRAM, whose registers took the clock 0.16 ns after the rest of the top. The top's tree step
+  now moves such loads to their own side, gives the lane clock nets the tree's spacing rule and
+  sets the lanes' clock a buffer later; a top run on Release 1.4's lane gave 0.310 ns at slow
+  and 0.154 ns at fast (run record "Clock spread of clk_core"). The lane's own spread of
+  0.280 ns stays until the lane is laid out again.
 - The lane's repair on extracted wires keeps 0.05 ns of hold, not the flow's 0.1 ns, since the
   scan data inputs of the FIFO entries took about 700 buffers otherwise; the lane's worst hold is
   +0.066 ns at the drive banks' BIST and write enables (+0.053 ns in flat timing).
