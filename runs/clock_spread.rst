@@ -259,13 +259,21 @@ report reads +0.013 ns of hold on ``u_vec_pipe.stage1[33]``, which the ECO's las
 without margin, left there. Flat timing, which leaves the flow's margins out, reads no hold under
 +0.053 ns in ``func`` and ``mbist``.
 
+``signoff run signoff/tch_top.toml --only slack,electrical`` on the repeat of run 3 passed 72 of
+72 slack items and 28 of 28 electrical items, with the lane by its views. Its worst setup is
++0.261 ns and its worst hold +0.024 ns, in ``shift`` at the fast corner on ``pe_rx2_data[83]``
+into lane 2, the same path as in flat timing. The sign-off figures of Release 1.4 are +0.311 and
++0.101 ns, and every other hold item of this run is +0.100 ns or more.
+
 What was not checked
 --------------------
 
 - The lane was not laid out again, so its own spread of 0.280 ns stays, and the fail log's March
   branch across its SRAM was not mended.
-- No whole sign-off run was made. The top's timing is that of flat timing and of the flow's own
-  reports, and sign-off's own slack, clock and port checks were not run on these layouts.
+- No whole sign-off run was made. Sign-off's slack and electrical checks ran on the last layout
+  alone, and its clock, port and layout checks were not run.
+- The extra ``rx_clk`` buffers of the scan clock balance leave ``shift`` hold at the fast corner
+  at +0.024 ns. The balance's step or target was not retuned.
 - The lane clock delay is one fixed cell. It was sized on these arrivals, and another lane or
   outline needs the spread measured again.
 - The SRAM rule relies on the tree builder's buffer names (``clkbuf_*``) and on SRAMs that span
