@@ -9,6 +9,14 @@ module tch_fifo_wptr (
 
   import tch_pkg::*;
 
+  // Depths below 14 leave no room for the fill limits, whose 8 entries of
+  // synchronizer lag, lane trail and read window come on top of the reset
+  // fill target of 6. The Gray code of the pointers needs an even depth.
+  if (FIFO_DEPTH < 14 || FIFO_DEPTH % 2 != 0) begin : g_depth_refused
+    $fatal(1, "tch_pkg::FIFO_DEPTH = %0d is refused: the alignment FIFOs need an even depth of 14 or more",
+           FIFO_DEPTH);
+  end
+
   logic [PTR_W-1:0] wptr;
   logic [PTR_W-1:0] wptr_next;
   logic [4:0]       write_index;
