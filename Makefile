@@ -149,17 +149,21 @@ bench: | build/.folder
 
 test: lint bench
 
-# Each bench case puts a fault into a copy of the RTL, and the run named in its
-# patch must fail there with the text on its "Fails with:" line. The same runs
-# pass on the RTL as it is.
+# Each bench case puts a fault into a copy of the RTL, and the run named on the
+# "Run:" line of its patch must fail there with the text on its "Fails with:"
+# line. The same runs pass on the RTL as it is. drive_slot is a run of the
+# lane's bench, and wander takes the fill probe.
 BENCH_CASES := build/bench_cases
 BENCH_CASE_NAMES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+bench_case_run = $(shell sed -n 's/^Run:.*+test=\([a-z_]*\).*/\1/p' tests/cases/$(1).patch)
+BENCH_CASE_RUNS := $(sort $(foreach case,$(BENCH_CASE_NAMES),$(call bench_case_run,$(case))))
 LANE_BENCH := tb/tch_lane_tb.sv
+FILL_PROBE := tb/tch_fill_probe.sv
 
-bench_case_files = $(KIT_MODELS:%=-v %) $(addprefix $(1)/,$(if $(findstring drive_slot,$(2)),$(RTL_tch_lane),$(RTL_tch_top)))
-bench_case_sim = $(if $(findstring drive_slot,$(2)),\
+bench_case_files = $(KIT_MODELS:%=-v %) $(addprefix $(1)/,$(if $(filter drive_slot,$(2)),$(RTL_tch_lane),$(RTL_tch_top)))
+bench_case_sim = $(if $(filter drive_slot,$(2)),\
   $(call simulate,tch_lane_tb,$(call bench_case_files,$(1),$(2)) $(LANE_BENCH),+test=drive_slot,$(3)),\
-  $(call simulate,tch_tb,$(call bench_case_files,$(1),$(2)) $(BENCH),+test=bist_reset,$(3)))
+  $(call simulate,tch_tb,$(call bench_case_files,$(1),$(2)) $(BENCH) $(if $(filter wander,$(2)),$(FILL_PROBE)),+test=$(2),$(3)))
 
 bench-case-clean-%: | build/.folder
 	@mkdir -p $(BENCH_CASES)
@@ -170,14 +174,27 @@ bench-case-%: | build/.folder
 	@rm -rf $(BENCH_CASES)/$* && mkdir -p $(BENCH_CASES)/$*
 	@cp -r rtl $(BENCH_CASES)/$*/
 	patch -s -d $(BENCH_CASES)/$* -p1 < tests/cases/$*.patch
-	@! ( $(call bench_case_sim,$(BENCH_CASES)/$*,$*,$(BENCH_CASES)/$*.log) ) > /dev/null
+	@test -n "$(call bench_case_run,$*)" || { echo "FAIL $*: no run on the patch's Run: line"; exit 1; }
+	@! ( $(call bench_case_sim,$(BENCH_CASES)/$*,$(call bench_case_run,$*),$(BENCH_CASES)/$*.log) ) > /dev/null
 	@grep -q -F -- "$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)" $(BENCH_CASES)/$*.log \
 	  || { echo "FAIL $*: the run failed, but not with the expected text"; tail -n 20 $(BENCH_CASES)/$*.log; exit 1; }
 	@echo "PASS $*: the run fails with '$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)'"
 
-bench-cases: bench-case-clean-drive_slot bench-case-clean-bist_reset $(BENCH_CASE_NAMES:%=bench-case-%)
+bench-cases: $(BENCH_CASE_RUNS:%=bench-case-clean-%) $(BENCH_CASE_NAMES:%=bench-case-%)
 
-.PHONY: bench-cases
+.PHONY: bench-cases wander
+
+# DUT clock wander at the package's depth, with the fill probe bound into fifo_master
+WANDER := build/wander
+$(WANDER)/program/Vtch_tb: $(RTL_tch_top) $(BENCH) $(FILL_PROBE) | build/.folder
+	@mkdir -p $(@D)
+	$(call bench_program,$(@D),$(KIT_MODELS:%=-v %) $(RTL_tch_top) $(BENCH) $(FILL_PROBE))
+
+wander: $(WANDER)/program/Vtch_tb
+	$< +test=wander > $(WANDER)/wander.log 2>&1 || true
+	@grep -E '^(NOTE  wander|FIGURE wander|ERROR)' $(WANDER)/wander.log || true
+	@grep -q '^BENCH PASS' $(WANDER)/wander.log || { tail -n 5 $(WANDER)/wander.log; echo "FAIL wander"; exit 1; }
+	@echo "PASS wander"
 
 # protocol models, outside CI
 model: | build/.folder
