@@ -618,9 +618,12 @@ check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case
 
 # Bench runs on copies of the RTL, each built once as a program and run once a
 # run. gate-compare takes the gated RTL against the ungated RTL of Release 1.2
-# (no RTL change lies between that release and the first clock gate) and
-# compares every output port of tch_top on every rising edge of each clock.
-# The bench must pass in both builds.
+# (no RTL change lies between that release and the first clock gate), at the
+# package's FIFO depth, and compares every output port of tch_top on every
+# rising edge of each clock. The bench must pass in both builds.
+PACKAGE_DEPTH := $(shell sed -n -E 's/^ *localparam int FIFO_DEPTH = ([0-9]+);.*/\1/p' rtl/common/tch_pkg.sv)
+set_depth = sed -i -E 's/localparam int FIFO_DEPTH = [0-9]+;/localparam int FIFO_DEPTH = $(2);/' $(1) \
+  && grep -q 'localparam int FIFO_DEPTH = $(2);' $(1)
 .PHONY: gate-compare gate-compare-case gate-open gate-open-each fifo-depths fifo-depths-range
 GATE_COMPARE := build/gate_compare
 UNGATED_RELEASE := dc44e08
@@ -632,9 +635,10 @@ $(GATE_COMPARE)/gated/program/Vtch_tb: $(RTL_tch_top) $(TRACE_BENCH) | build/.fo
 	@mkdir -p $(@D)
 	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(RTL_tch_top)))
 
-$(GATE_COMPARE)/ungated/rtl.done: | build/.folder
+$(GATE_COMPARE)/ungated/rtl.done: rtl/common/tch_pkg.sv | build/.folder
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(UNGATED_RELEASE) rtl | tar -x -C $(@D)
+	$(call set_depth,$(@D)/rtl/common/tch_pkg.sv,$(PACKAGE_DEPTH))
 	@touch $@
 
 $(GATE_COMPARE)/ungated/program/Vtch_tb: $(GATE_COMPARE)/ungated/rtl.done $(TRACE_BENCH)
@@ -730,27 +734,32 @@ gate-open-each: $(GATE_COMPARE)/open/program/Vtch_tb $(GATE_EACH_RUNS:%=$(GATE_C
 	python3 scripts/gate_open_each.py $< $(GATE_COMPARE)/gated $(GATE_COMPARE)/open_each --runs $(GATE_EACH_RUNS) \
 	  | tee $(GATE_COMPARE)/open_each.txt
 
-# Resets, workload and latency runs of the bench at other FIFO depths, each
-# from a copy of the package with FIFO_DEPTH changed; 16 is the shipped depth.
-# fifo-depths-range keeps to the depths that the fill limits allow.
+# Resets, workload, latency and wander runs of the bench at other FIFO depths,
+# each from a copy of the package with FIFO_DEPTH changed. fifo-depths-range
+# keeps to the depths that the fill limits allow; the RTL refuses the others
+# at elaboration, and a program that can't be built leaves its build log as
+# each run's log.
 FIFO_SWEEP := build/fifo_depths
 FIFO_DEPTHS ?= 6 14 16 18 20
 FIFO_RANGE_DEPTHS := 14 16 18 20
-FIFO_RUNS := resets workload latency
+FIFO_RUNS := resets workload latency wander
 
 define fifo_depth_rules
 $(FIFO_SWEEP)/$(1)/rtl.done: $(RTL_tch_top) | build/.folder
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp -r rtl $$(@D)/
-	sed -i 's/localparam int FIFO_DEPTH = 16;/localparam int FIFO_DEPTH = $(1);/' $$(@D)/rtl/common/tch_pkg.sv
-	grep -q 'localparam int FIFO_DEPTH = $(1);' $$(@D)/rtl/common/tch_pkg.sv
+	$$(call set_depth,$$(@D)/rtl/common/tch_pkg.sv,$(1))
 	@touch $$@
 
-$(FIFO_SWEEP)/$(1)/program/Vtch_tb: $(FIFO_SWEEP)/$(1)/rtl.done $(BENCH)
-	$$(call bench_program,$$(@D),$(KIT_MODELS:%=-v %) $(RTL_tch_top:%=$(FIFO_SWEEP)/$(1)/%) $(BENCH))
+$(FIFO_SWEEP)/$(1)/program.done: $(FIFO_SWEEP)/$(1)/rtl.done $(BENCH) $(FILL_PROBE)
+	rm -rf $$(@D)/program && mkdir -p $$(@D)/program
+	( $$(call bench_program,$$(@D)/program,$(KIT_MODELS:%=-v %) $(RTL_tch_top:%=$(FIFO_SWEEP)/$(1)/%) $(BENCH) $(FILL_PROBE)) ) \
+	  > /dev/null || echo "FIFO_DEPTH $(1): no bench program, see $$(@D)/program.log"
+	@touch $$@
 
-$(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program/Vtch_tb
-	$$< +test=$$* > $$@.part 2>&1 || true
+$(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program.done
+	if [ -x $$(@D)/program/Vtch_tb ]; then $$(@D)/program/Vtch_tb +test=$$* > $$@.part 2>&1 || true; \
+	  else cp $$(@D)/program.log $$@.part; fi
 	mv $$@.part $$@
 endef
 $(foreach depth,$(sort $(FIFO_DEPTHS) $(FIFO_RANGE_DEPTHS)),$(eval $(call fifo_depth_rules,$(depth))))

@@ -11,6 +11,8 @@ FIGURE = re.compile(r"^FIGURE (\S+) (\S+)")
 TARGET_LATENCY = re.compile(r"^NOTE  mean read latency (\S+) cycles at FILL_TARGET (\d+)")
 MINIMUM_LATENCY = re.compile(r"^NOTE  mean read latency (\S+) cycles at minimum fill")
 RESTART_LATENCY = re.compile(r"^NOTE  read latency over the restarts (\d+) \.\. (\d+) cycles, (\d+) idle skips")
+# the RTL's own message when it refuses a depth; the run's log is then the build log
+REFUSED = re.compile(r"FIFO_DEPTH = \d+ is refused: .*")
 
 
 def read_log(path):
@@ -21,6 +23,9 @@ def read_log(path):
     for line in path.read_text(errors="replace").splitlines():
         if line.startswith("BENCH "):
             result["verdict"] = line
+        elif (match := REFUSED.search(line)) and result["verdict"] == "no verdict":
+            result["verdict"] = "refused"
+            result["first_error"] = match.group(0)
         elif line.startswith("ERROR") and result["first_error"] is None:
             result["first_error"] = line
         elif match := CYCLES.match(line):
@@ -39,6 +44,12 @@ def read_log(path):
     return result
 
 
+def verdict_word(verdict):
+    if verdict.startswith("BENCH"):
+        return verdict.split()[1]
+    return "refused" if verdict == "refused" else "none"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sweep")
@@ -47,12 +58,12 @@ def main():
     args = parser.parse_args()
 
     failed = 0
+    refused = set()
     for run in args.runs:
         logs = {depth: read_log(pathlib.Path(args.sweep, str(depth), f"{run}.log")) for depth in args.depths}
         print(f"run {run}")
         print("  " + "FIFO_DEPTH".ljust(28) + "".join(str(depth).rjust(12) for depth in args.depths))
-        print("  " + "verdict".ljust(28) + "".join(logs[depth]["verdict"].split()[1].rjust(12)
-                                                   if logs[depth]["verdict"].startswith("BENCH") else "none".rjust(12)
+        print("  " + "verdict".ljust(28) + "".join(verdict_word(logs[depth]["verdict"]).rjust(12)
                                                    for depth in args.depths))
         names = sorted({name for log in logs.values() for name in log["figures"]})
         for name in names:
@@ -62,12 +73,20 @@ def main():
                 continue
             print("  " + name.ljust(28) + "".join(value.rjust(12) for value in values))
         for depth in args.depths:
-            if logs[depth]["verdict"] != "BENCH PASS":
+            if logs[depth]["verdict"] == "refused":
+                failed += 1
+                refused.add(depth)
+                print(f"FAIL fifo_depths: FIFO_DEPTH {depth}, run {run}: refused at elaboration: "
+                      f"{logs[depth]['first_error']}")
+            elif logs[depth]["verdict"] != "BENCH PASS":
                 failed += 1
                 print(f"FAIL fifo_depths: FIFO_DEPTH {depth}, run {run}: {logs[depth]['verdict']}; "
                       f"first error: {logs[depth]['first_error']}")
     total = len(args.depths) * len(args.runs)
-    print(f"fifo_depths: {total - failed} of {total} runs end in BENCH PASS")
+    summary = f"fifo_depths: {total - failed} of {total} runs end in BENCH PASS"
+    if refused:
+        summary += "; refused at elaboration: FIFO_DEPTH " + ", ".join(str(depth) for depth in sorted(refused))
+    print(summary)
     return 1 if failed else 0
 
 
