@@ -567,6 +567,10 @@ Records
    * - ``gate_compare.rst``
      - the gated RTL against Release 1.2's ungated RTL at every port and clock edge, why a gate
        held open is no reference, and the bench at the other FIFO depths
+   * - ``wander.rst``
+     - the wander run at ``FIFO_DEPTH`` 14 to 20: the fill at the start, the drifts that pass and
+       fail either way, its failing cases and those of the workload's counts, and the refusal of
+       depth 6
    * - ``release_1_3.rst``
      - Release 1.3: power by class and unit against Release 1.2, what each change gained, the
        activity held equal, size, timing with the worst paths of each mode, the drop maps and
