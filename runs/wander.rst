@@ -114,6 +114,10 @@ workload runs passed on the RTL as it is.
      - the hold counter's gate held open
      - ``workload: FIFO_COUNT gives 535 idle skips and 19403 holds against ...``
 
+The same ``make bench-cases`` ran whole at commit 9df5306, 16 of 16 in 69 s on one core (the
+four runs on the RTL as it is and the twelve cases), and again on a copy of that commit with
+the package at 18, with the same result, where ``make wander`` also passed.
+
 The workload now checks that skips less holds lie within ``FILL_MAX-FILL_MIN+2`` of the entries
 written less the core cycles between its two reads of ``FIFO_COUNT``, and that skips and holds
 together stay within the idle entries plus 2. On the RTL it counts 535 skips and 0 holds
@@ -144,6 +148,21 @@ also stopped on the odd depth 15. ``make fifo-depths`` now ends with
 
 and stays a listed miss.
 
+Gate comparison at another depth
+--------------------------------
+
+``make gate-compare`` now puts the package's depth into its copy of Release 1.2's RTL. It
+passed at commit 9a9b01c with the package as committed (16), and on a copy of commit 0103c88
+with the package at 18, each in about 5 minutes on one shared core. In both, every one of the
+21 comparisons was equal at every port and the gate case differed as it must:
+
+.. code-block:: text
+
+   port_compare: run workload: every port equal on 54033 edges (clk_core 24300, rx_clk 24968, scan_clk 4765)
+   FAIL port_compare: run fast_overflow: clk_core edge at 2773.500 ns: reg_rdata 00000000 against 00000f00 (case against ungated)
+
+The copy at 18 held ``localparam int FIFO_DEPTH = 18;`` in the Release 1.2 package.
+
 Not checked
 -----------
 
@@ -151,4 +170,5 @@ The run holds one phase, so the fill at the start was 6 at every depth and the a
 one entry either way for the synchronizer was never used. Only the reset fill target was
 run, with the DUT at the core's rate; targets 3 to 5, 7 and above and a DUT that is also fast
 or slow were not. The workload bound is 10 counts wide at depth 16, so a counter that loses a
-few events passes it.
+few events passes it. Release 1.2's RTL at 16 against the gated RTL at 18, which the old rule
+would have compared, was not run.
