@@ -115,8 +115,9 @@ workload runs passed on the RTL as it is.
      - ``workload: FIFO_COUNT gives 535 idle skips and 19403 holds against ...``
 
 The same ``make bench-cases`` ran whole at commit 9df5306, 16 of 16 in 69 s on one core (the
-four runs on the RTL as it is and the twelve cases), and again on a copy of that commit with
-the package at 18, with the same result, where ``make wander`` also passed.
+four runs on the RTL as it is and the twelve cases), and again on the copy of commit 0103c88
+with the package at 18 (the bench differs from 9df5306 in two comments), with the same result,
+where ``make wander`` also passed.
 
 The workload now checks that skips less holds lie within ``FILL_MAX-FILL_MIN+2`` of the entries
 written less the core cycles between its two reads of ``FIFO_COUNT``, and that skips and holds
