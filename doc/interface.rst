@@ -183,8 +183,8 @@ Pointers count from 0 to ``2*FIFO_DEPTH-1``. They cross into ``clk_core`` as the
 ``FIFO_DEPTH`` is even and at least 14. Above the fill target the FIFOs need 8 entries for the
 lag of the synchronized write pointer, the lanes' trail behind the command group and the
 two-entry read window, so the highest fill target is ``FIFO_DEPTH-8``, and the reset target of 6
-needs a depth of 14. The RTL refuses an odd depth or one below 14 at elaboration, with a
-message that names the depth, so that neither synthesis nor a simulation builds such a design.
+needs a depth of 14. The RTL refuses an odd depth or one below 14 at elaboration with a
+message that names the depth.
 
 The core side reads every group with one read pointer ``r`` that ``fifo_master`` sets for all
 46 FIFOs in the same cycle. The fill is the command group's synchronized write pointer minus
