@@ -13,7 +13,8 @@ more for the error. After the drift ahead the idle entries take the fill back to
 behind, where holds can't act below a fill of 4, a drift back restores it.
 
 Each drift within the limits must reach exactly ``FILL_MAX`` or ``FILL_MIN`` with no flag and
-no count. Each drift one cycle further must set the ``STATUS`` flag, add exactly one to the
+no count, and ``FIFO_COUNT``, read at the same phase before the drift and after the restore,
+must account exactly for the change of fill less the net drift. Each drift one cycle further must set the ``STATUS`` flag, add exactly one to the
 top's ``ERR_COUNT`` and to every lane's, and leave exactly one marker among the fail-log
 entries written since the drift began. Traffic is checked in full, with an audit after every
 step.
@@ -84,8 +85,9 @@ Failing cases
 -------------
 
 Each case faults a copy of the RTL, and ``make bench-cases`` requires its run to fail with the
-text given. All six failed as required with the bench of commit 65057c3, and the wander and
-workload runs passed on the RTL as it is.
+text given. The first six failed as required with the bench of commit 65057c3, and the wander
+and workload runs passed on the RTL as it is. The seventh, ``bench_wander_skip_gate_open``, came with the exact count of the
+wander run and failed as required with its bench.
 
 .. list-table::
    :header-rows: 1
@@ -106,6 +108,10 @@ workload runs passed on the RTL as it is.
    * - ``bench_wander_marker_dropped``
      - a FIFO error writes no fail-log entry
      - ``lane 0 logged 0 entries with 0 markers, expected one marker``
+   * - ``bench_wander_skip_gate_open``
+     - the idle-skip counter's gate held open
+     - ``wander ahead to FILL_MAX: FIFO_COUNT gives 415 idle skips and 0 holds, but the fill went
+       from 6 to 6``
    * - ``bench_workload_skip_gate_open``
      - the idle-skip counter's gate held open
      - ``workload: FIFO_COUNT gives 19403 idle skips and 0 holds against 534 entries more than
@@ -114,10 +120,11 @@ workload runs passed on the RTL as it is.
      - the hold counter's gate held open
      - ``workload: FIFO_COUNT gives 535 idle skips and 19403 holds against ...``
 
-The same ``make bench-cases`` ran whole at commit 9df5306, 16 of 16 in 69 s on one core (the
-four runs on the RTL as it is and the twelve cases), and again on the copy of commit 0103c88
-with the package at 18 (the bench differs from 9df5306 in two comments), with the same result,
-where ``make wander`` also passed.
+``make bench-cases`` ran whole at commit 391b412, 17 of 17 in 39 s on one core (the four runs
+on the RTL as it is and the thirteen cases), and on a copy of the same commit with the package
+at 18, 17 of 17, where ``make wander`` passed too.
+``make fifo-depths-range`` at commit 391b412 passed all 16 runs at 14 to 20, with the figures
+above.
 
 The workload now checks that skips less holds lie within ``FILL_MAX-FILL_MIN+2`` of the entries
 written less the core cycles between its two reads of ``FIFO_COUNT``, and that skips and holds
@@ -171,5 +178,6 @@ The run holds one phase, so the fill at the start was 6 at every depth and the a
 one entry either way for the synchronizer was never used. Only the reset fill target was
 run, with the DUT at the core's rate; targets 3 to 5, 7 and above and a DUT that is also fast
 or slow were not. The workload bound is 10 counts wide at depth 16, so a counter that loses a
-few events passes it. Release 1.2's RTL at 16 against the gated RTL at 18, which the old rule
+few events passes it, and the wander run checks only the 2 to 8 skips after its drift ahead
+and no hold. Release 1.2's RTL at 16 against the gated RTL at 18, which the old rule
 would have compared, was not run.

@@ -129,7 +129,8 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   `FILL_MAX-FILL_MIN+2` of the entries less the cycles (535 and 0 against 534 at depth 16), and
   skips and holds together within the idle entries plus 2 (682). Either counter's gate held open
   fails the run (19,403 counts), but the bound is 10 counts wide at depth 16, so a counter that
-  loses a few events still passes.
+  loses a few events still passes `workload`. The wander run checks the skips exactly, but only
+  over the 2 to 8 skips that follow its drift ahead, and no hold at all.
 - The memory BIST's March compare counts a mismatch only when it is a definite 1, so read data
   that is unknown in simulation does not fail it in the RTL; `make bist-xcheck` asserts on the
   RTL that no compare reads an unknown bit, and `make bist-netlist` counts unknown read data at
