@@ -12,12 +12,12 @@ start: ``FILL_MAX`` less that fill ahead, that fill less ``FILL_MIN`` behind, an
 more for the error. After the drift ahead the idle entries take the fill back to the target;
 behind, where holds can't act below a fill of 4, a drift back restores it.
 
-Each drift within the limits must reach exactly ``FILL_MAX`` or ``FILL_MIN`` with no flag and
-no count, and ``FIFO_COUNT``, read at the same phase before the drift and after the restore,
-must account exactly for the change of fill less the net drift. Each drift one cycle further must set the ``STATUS`` flag, add exactly one to the
-top's ``ERR_COUNT`` and to every lane's, and leave exactly one marker among the fail-log
-entries written since the drift began. Traffic is checked in full, with an audit after every
-step.
+Each drift within the limits must reach exactly ``FILL_MAX`` or ``FILL_MIN`` with no flag and no
+count, and ``FIFO_COUNT``, read at the same phase before the drift and after the restore, must
+account exactly for the change of fill less the net drift. Each drift one cycle further must set
+the ``STATUS`` flag, add exactly one to the top's ``ERR_COUNT`` and to every lane's, and leave
+exactly one marker among the fail-log entries written since the drift began. Traffic is checked
+in full, with an audit after every step.
 
 Runs
 ----
@@ -86,8 +86,8 @@ Failing cases
 
 Each case faults a copy of the RTL, and ``make bench-cases`` requires its run to fail with the
 text given. The first six failed as required with the bench of commit 65057c3, and the wander
-and workload runs passed on the RTL as it is. The seventh, ``bench_wander_skip_gate_open``, came with the exact count of the
-wander run and failed as required with its bench.
+and workload runs passed on the RTL as it is. The seventh, ``bench_wander_skip_gate_open``, came
+with the exact count of the wander run and failed as required with its bench.
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,11 @@ At ``FIFO_DEPTH`` 6 the RTL now stops at elaboration. Verilator prints
 
 and exits with 1. With ``-Wall -Wno-fatal``, as ``make lint`` runs it, Verilator prints the same
 warning and exits with 0, and the lint rule fails on the warning. The bench's program build in
-the simulator stops with the message as an error although it passes ``-Wno-fatal``. Yosys's ``read_slang`` ends in ``$fatal encountered`` with the
-same message, and the simulator's event-driven run and synthesis stop with an error that
-quotes it. On the write-pointer module alone, depth 12 stopped in the same way, and Verilator
-also stopped on the odd depth 15. ``make fifo-depths`` now ends with
+the simulator stops with the message as an error although it passes ``-Wno-fatal``. Yosys's
+``read_slang`` ends in ``$fatal encountered`` with the same message, and the simulator's
+event-driven run and synthesis stop with an error that quotes it. On the write-pointer module
+alone, depth 12 stopped in the same way, and Verilator also stopped on the odd depth 15.
+``make fifo-depths`` now ends with
 
 .. code-block:: text
 
