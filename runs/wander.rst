@@ -172,6 +172,36 @@ with the package at 18, each in about 5 minutes on one shared core. In both, eve
 
 The copy at 18 held ``localparam int FIFO_DEPTH = 18;`` in the Release 1.2 package.
 
+Coverage and mutants
+--------------------
+
+``signoff run signoff/tch_lane.toml --only lock,design,bench,coverage,mutants`` and the same for
+``tch_top``, each with its own ``--out``, ran at commit 391b412 with the package at 16, pinned to
+two cores. Both passed, with the figures of Release 1.4 and the same survivors (lane 95 and
+109, top 90, 100, 101 and 107).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+     - Release 1.4
+   * - ``tch_lane``
+     - 98.89%
+     - 99.62%
+     - 30 of 30
+     - 18 of 20
+     - 98.89%, 99.62%, 30 of 30, 18 of 20
+   * - ``tch_top``
+     - 99.37%
+     - 98.43%
+     - 30 of 30
+     - 16 of 20
+     - 99.37%, 98.43%, 30 of 30, 16 of 20
+
 Not checked
 -----------
 
