@@ -149,17 +149,21 @@ bench: | build/.folder
 
 test: lint bench
 
-# Each bench case puts a fault into a copy of the RTL, and the run named in its
-# patch must fail there with the text on its "Fails with:" line. The same runs
-# pass on the RTL as it is.
+# Each bench case puts a fault into a copy of the RTL, and the run named on the
+# "Run:" line of its patch must fail there with the text on its "Fails with:"
+# line. The same runs pass on the RTL as it is. drive_slot is a run of the
+# lane's bench, and wander takes the fill probe.
 BENCH_CASES := build/bench_cases
 BENCH_CASE_NAMES := $(basename $(notdir $(wildcard tests/cases/bench_*.patch)))
+bench_case_run = $(shell sed -n 's/^Run:.*+test=\([a-z_]*\).*/\1/p' tests/cases/$(1).patch)
+BENCH_CASE_RUNS := $(sort $(foreach case,$(BENCH_CASE_NAMES),$(call bench_case_run,$(case))))
 LANE_BENCH := tb/tch_lane_tb.sv
+FILL_PROBE := tb/tch_fill_probe.sv
 
-bench_case_files = $(KIT_MODELS:%=-v %) $(addprefix $(1)/,$(if $(findstring drive_slot,$(2)),$(RTL_tch_lane),$(RTL_tch_top)))
-bench_case_sim = $(if $(findstring drive_slot,$(2)),\
+bench_case_files = $(KIT_MODELS:%=-v %) $(addprefix $(1)/,$(if $(filter drive_slot,$(2)),$(RTL_tch_lane),$(RTL_tch_top)))
+bench_case_sim = $(if $(filter drive_slot,$(2)),\
   $(call simulate,tch_lane_tb,$(call bench_case_files,$(1),$(2)) $(LANE_BENCH),+test=drive_slot,$(3)),\
-  $(call simulate,tch_tb,$(call bench_case_files,$(1),$(2)) $(BENCH),+test=bist_reset,$(3)))
+  $(call simulate,tch_tb,$(call bench_case_files,$(1),$(2)) $(BENCH) $(if $(filter wander,$(2)),$(FILL_PROBE)),+test=$(2),$(3)))
 
 bench-case-clean-%: | build/.folder
 	@mkdir -p $(BENCH_CASES)
@@ -170,14 +174,27 @@ bench-case-%: | build/.folder
 	@rm -rf $(BENCH_CASES)/$* && mkdir -p $(BENCH_CASES)/$*
 	@cp -r rtl $(BENCH_CASES)/$*/
 	patch -s -d $(BENCH_CASES)/$* -p1 < tests/cases/$*.patch
-	@! ( $(call bench_case_sim,$(BENCH_CASES)/$*,$*,$(BENCH_CASES)/$*.log) ) > /dev/null
+	@test -n "$(call bench_case_run,$*)" || { echo "FAIL $*: no run on the patch's Run: line"; exit 1; }
+	@! ( $(call bench_case_sim,$(BENCH_CASES)/$*,$(call bench_case_run,$*),$(BENCH_CASES)/$*.log) ) > /dev/null
 	@grep -q -F -- "$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)" $(BENCH_CASES)/$*.log \
 	  || { echo "FAIL $*: the run failed, but not with the expected text"; tail -n 20 $(BENCH_CASES)/$*.log; exit 1; }
 	@echo "PASS $*: the run fails with '$$(sed -n 's/^Fails with: //p' tests/cases/$*.patch)'"
 
-bench-cases: bench-case-clean-drive_slot bench-case-clean-bist_reset $(BENCH_CASE_NAMES:%=bench-case-%)
+bench-cases: $(BENCH_CASE_RUNS:%=bench-case-clean-%) $(BENCH_CASE_NAMES:%=bench-case-%)
 
-.PHONY: bench-cases
+.PHONY: bench-cases wander
+
+# DUT clock wander at the package's depth, with the fill probe bound into fifo_master
+WANDER := build/wander
+$(WANDER)/program/Vtch_tb: $(RTL_tch_top) $(BENCH) $(FILL_PROBE) | build/.folder
+	@mkdir -p $(@D)
+	$(call bench_program,$(@D),$(KIT_MODELS:%=-v %) $(RTL_tch_top) $(BENCH) $(FILL_PROBE))
+
+wander: $(WANDER)/program/Vtch_tb
+	$< +test=wander > $(WANDER)/wander.log 2>&1 || true
+	@grep -E '^(NOTE  wander|FIGURE wander|ERROR)' $(WANDER)/wander.log || true
+	@grep -q '^BENCH PASS' $(WANDER)/wander.log || { tail -n 5 $(WANDER)/wander.log; echo "FAIL wander"; exit 1; }
+	@echo "PASS wander"
 
 # protocol models, outside CI
 model: | build/.folder
@@ -601,9 +618,12 @@ check-floorplan: $(LEVELS:%=check-floorplan-%) check-floorplan-case
 
 # Bench runs on copies of the RTL, each built once as a program and run once a
 # run. gate-compare takes the gated RTL against the ungated RTL of Release 1.2
-# (no RTL change lies between that release and the first clock gate) and
-# compares every output port of tch_top on every rising edge of each clock.
-# The bench must pass in both builds.
+# (no RTL change lies between that release and the first clock gate), at the
+# package's FIFO depth, and compares every output port of tch_top on every
+# rising edge of each clock. The bench must pass in both builds.
+PACKAGE_DEPTH := $(shell sed -n -E 's/^ *localparam int FIFO_DEPTH = ([0-9]+);.*/\1/p' rtl/common/tch_pkg.sv)
+set_depth = sed -i -E 's/localparam int FIFO_DEPTH = [0-9]+;/localparam int FIFO_DEPTH = $(2);/' $(1) \
+  && grep -q 'localparam int FIFO_DEPTH = $(2);' $(1)
 .PHONY: gate-compare gate-compare-case gate-open gate-open-each fifo-depths fifo-depths-range
 GATE_COMPARE := build/gate_compare
 UNGATED_RELEASE := dc44e08
@@ -615,9 +635,10 @@ $(GATE_COMPARE)/gated/program/Vtch_tb: $(RTL_tch_top) $(TRACE_BENCH) | build/.fo
 	@mkdir -p $(@D)
 	$(call bench_program,$(@D),$(call PROGRAM_FILES,$(RTL_tch_top)))
 
-$(GATE_COMPARE)/ungated/rtl.done: | build/.folder
+$(GATE_COMPARE)/ungated/rtl.done: rtl/common/tch_pkg.sv | build/.folder
 	rm -rf $(@D) && mkdir -p $(@D)
 	git archive $(UNGATED_RELEASE) rtl | tar -x -C $(@D)
+	$(call set_depth,$(@D)/rtl/common/tch_pkg.sv,$(PACKAGE_DEPTH))
 	@touch $@
 
 $(GATE_COMPARE)/ungated/program/Vtch_tb: $(GATE_COMPARE)/ungated/rtl.done $(TRACE_BENCH)
@@ -713,27 +734,32 @@ gate-open-each: $(GATE_COMPARE)/open/program/Vtch_tb $(GATE_EACH_RUNS:%=$(GATE_C
 	python3 scripts/gate_open_each.py $< $(GATE_COMPARE)/gated $(GATE_COMPARE)/open_each --runs $(GATE_EACH_RUNS) \
 	  | tee $(GATE_COMPARE)/open_each.txt
 
-# Resets, workload and latency runs of the bench at other FIFO depths, each
-# from a copy of the package with FIFO_DEPTH changed; 16 is the shipped depth.
-# fifo-depths-range keeps to the depths that the fill limits allow.
+# Resets, workload, latency and wander runs of the bench at other FIFO depths,
+# each from a copy of the package with FIFO_DEPTH changed. fifo-depths-range
+# keeps to the depths that the fill limits allow; the RTL refuses the others
+# at elaboration, and a program that can't be built leaves its build log as
+# each run's log.
 FIFO_SWEEP := build/fifo_depths
 FIFO_DEPTHS ?= 6 14 16 18 20
 FIFO_RANGE_DEPTHS := 14 16 18 20
-FIFO_RUNS := resets workload latency
+FIFO_RUNS := resets workload latency wander
 
 define fifo_depth_rules
 $(FIFO_SWEEP)/$(1)/rtl.done: $(RTL_tch_top) | build/.folder
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp -r rtl $$(@D)/
-	sed -i 's/localparam int FIFO_DEPTH = 16;/localparam int FIFO_DEPTH = $(1);/' $$(@D)/rtl/common/tch_pkg.sv
-	grep -q 'localparam int FIFO_DEPTH = $(1);' $$(@D)/rtl/common/tch_pkg.sv
+	$$(call set_depth,$$(@D)/rtl/common/tch_pkg.sv,$(1))
 	@touch $$@
 
-$(FIFO_SWEEP)/$(1)/program/Vtch_tb: $(FIFO_SWEEP)/$(1)/rtl.done $(BENCH)
-	$$(call bench_program,$$(@D),$(KIT_MODELS:%=-v %) $(RTL_tch_top:%=$(FIFO_SWEEP)/$(1)/%) $(BENCH))
+$(FIFO_SWEEP)/$(1)/program.done: $(FIFO_SWEEP)/$(1)/rtl.done $(BENCH) $(FILL_PROBE)
+	rm -rf $$(@D)/program && mkdir -p $$(@D)/program
+	( $$(call bench_program,$$(@D)/program,$(KIT_MODELS:%=-v %) $(RTL_tch_top:%=$(FIFO_SWEEP)/$(1)/%) $(BENCH) $(FILL_PROBE)) ) \
+	  > /dev/null || echo "FIFO_DEPTH $(1): no bench program, see $$(@D)/program.log"
+	@touch $$@
 
-$(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program/Vtch_tb
-	$$< +test=$$* > $$@.part 2>&1 || true
+$(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program.done
+	if [ -x $$(@D)/program/Vtch_tb ]; then $$(@D)/program/Vtch_tb +test=$$* > $$@.part 2>&1 || true; \
+	  else cp $$(@D)/program.log $$@.part; fi
 	mv $$@.part $$@
 endef
 $(foreach depth,$(sort $(FIFO_DEPTHS) $(FIFO_RANGE_DEPTHS)),$(eval $(call fifo_depth_rules,$(depth))))
