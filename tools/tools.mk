@@ -35,3 +35,7 @@ include tools/check.mk
 # hand-off constraints of one mode, from a finished level: $(call handoff_sdc,LEVEL,MODE,SDC)
 handoff_sdc = LEVEL=$(1) MODE=$(2) OUT=$(3) laypnr -exit -no_splash -log build/$(1)/handoff_$(2).log flow/handoff.tcl > /dev/null \
   || { tail -n 30 build/$(1)/handoff_$(2).log; exit 1; }
+
+# route guides of a placed level: $(call route_guides,LEVEL,ODB,GUIDES)
+route_guides = FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) ODB=$(2) GUIDES=$(3) laypnr -exit -no_splash -log $(3).log scripts/channel_guides.tcl > /dev/null \
+  || { tail -n 30 $(3).log; exit 1; }
