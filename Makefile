@@ -445,7 +445,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
   bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels ir-sram lane-edge-area ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -521,6 +521,18 @@ power-table:
 
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
+
+# track use in the lane channels and edge strips: of the routed wires, and of
+# the guides of a global route on the database before routing
+channel-tracks: build/tch_top/route.def build/tch_lane/tch_lane.lef
+	python3 scripts/channel_tracks.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef \
+	  --congestion build/tch_top/route_congestion.rpt
+
+channel-guides: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
+	@mkdir -p build/channels
+	$(call route_guides,tch_top,$<,build/channels/tch_top.guide)
+	python3 scripts/channel_tracks.py build/tch_top/recover.def --guides build/channels/tch_top.guide \
+	  --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --congestion build/channels/tch_top_congestion.rpt
 
 # minimum metal area along the lanes' edges in the top's full GDS, which
 # stands in where the sign-off DRC reads the lanes' edges without their vias
