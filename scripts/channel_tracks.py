@@ -236,7 +236,7 @@ def main():
                 if found and excess is not None:
                     x1, y1, x2, y2 = (float(value) for value in found.groups())
                     for name, lx, ux, low, high in spans:
-                        if x2 > lx and x1 < ux and y2 > low and y1 < high:
+                        if excess > 0 and x2 > lx and x1 < ux and y2 > low and y1 < high:
                             over[name][0] += 1
                             over[name][1] += excess
                     excess = None
