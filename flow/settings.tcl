@@ -69,12 +69,17 @@ set scan_twin {
 # die aspect; the lanes and the port band make its height. The column's
 # area is the top's rows at the target utilization, its SRAMs and their
 # keep-outs, which the top's floorplan derives; the lanes' plan takes this
-# estimate of it (the column at 62% times the lane height, FIFO_DEPTH 16).
+# estimate of it (the column at 62% times the lane height, FIFO_DEPTH 18).
+# A channel or strip holds four TopMetal1 straps with five-cut stacks, two
+# of each net, and the upright tracks of the buses beside them. At 28.80 um
+# it has 60 tracks, of which the stacks' pads touch 24, and the 36 left
+# are more than the 28 to 31 free tracks of the 20.16 um channels of
+# Release 1.4, which its buses filled above the vector band.
 set die_aspect 2.5
 set die_area_max 7.0e6
-set column_area 1.11e6
-set lane_channel 20.16
-set edge_strip 23.04
+set column_area 1.115e6
+set lane_channel 28.80
+set edge_strip 28.80
 set south_band 15.12
 set top_margin_x [expr {8 * $site_width}]
 set top_margin_y $row_height

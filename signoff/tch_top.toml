@@ -94,13 +94,13 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
 # the outermost full-width strap of its rail. The figures are those that the
 # floorplan writes to build/tch_top/power_taps.toml for the die of
-# 3977.76 x 1598.94 um, and make check-taps compares the two.
+# 4067.04 x 1629.18 um, and make check-taps compares the two.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 662.96, 1569.78], ["TopMetal2", 1988.88, 1569.78], ["TopMetal2", 3314.80, 1569.78],
-               ["TopMetal2", 994.44, 69.78], ["TopMetal2", 2983.32, 69.78]]
-sources.VSS = [["TopMetal2", 662.96, 1539.78], ["TopMetal2", 1988.88, 1539.78], ["TopMetal2", 3314.80, 1539.78],
-               ["TopMetal2", 994.44, 39.78], ["TopMetal2", 2983.32, 39.78]]
+sources.VDD = [["TopMetal2", 677.84, 1569.78], ["TopMetal2", 2033.52, 1569.78], ["TopMetal2", 3389.20, 1569.78],
+               ["TopMetal2", 1016.76, 69.78], ["TopMetal2", 3050.28, 69.78]]
+sources.VSS = [["TopMetal2", 677.84, 1599.78], ["TopMetal2", 2033.52, 1599.78], ["TopMetal2", 3389.20, 1599.78],
+               ["TopMetal2", 1016.76, 39.78], ["TopMetal2", 3050.28, 39.78]]
 
 # runs beside the twelve of the main bench, on the same bench
 [[extra_bench]]

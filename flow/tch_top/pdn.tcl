@@ -125,19 +125,207 @@ if {$vdd_reach <= 20.0} {
     $strap_x $strap_y1 $strap_y2 $copied $last_vdd]
 }
 
-# second straps at the lane edges
+# channel and strip straps
 # a row in a lane channel or an edge strip is shorter than two strap
-# pitches, so each rail reaches it through one via stack, through which the
-# repair buffers of the buses down the channels and the vec_in port buffers
-# in the west strip all draw. In the run of Release 1.3 they stood up to
-# 0.17% above their surroundings. Where a net's rows within two strap
-# pitches of a lane edge reach farther than strap_reach from its nearest
-# stack, the net gets one more strap there, at the place that brings the
-# farthest point of a row closest to a stack of its net, with the stacks of
-# its strap in that span copied along. The straps run over the band of the
-# vector pins, where the buses' cells stand. Run over the lanes' height in
-# the channels, they closed so many vertical tracks that the router left 33
-# shorts on Metal5 over lane 1.
+# pitches of the grid, which left it one via stack of each net. The
+# repeaters of the buses down the channels and the port buffers in the
+# strips all drew through it, up to 0.17% above their surroundings in the
+# run of Release 1.3. The grid's straps there are replaced by four of the
+# span's own, two of each net and alternating, at an eighth, three eighths,
+# five eighths and seven eighths of its rows, so that no point of a row lies
+# further than three eighths of the row from a stack of either net. They run
+# the whole height of the core. Their via stacks take five cuts, the width
+# of the lanes' own stacks, to leave the upright tracks beside them open for
+# the buses down the channels.
+set strap_cuts 5
+set core_ly $margin_y
+
+# the five-cut twin of a stack via
+proc narrow_via {via cuts} {
+  if {[$via getBottomLayer] eq "NULL" || ![$via hasParams]} {
+    return $via
+  }
+  set params [$via getViaParams]
+  if {[$params getNumCutCols] <= $cuts || [[$via getTopLayer] getName] in {TopMetal1 TopMetal2}} {
+    return $via
+  }
+  set name [regsub {_1_\d+_} [$via getName] "_1_${cuts}_"]
+  set block [ord::get_db_block]
+  set twin [$block findVia $name]
+  if {$twin eq "NULL"} {
+    set twin [odb::dbVia_create $block $name]
+    $twin setViaGenerateRule [$via getViaGenerateRule]
+    $params setNumCutCols $cuts
+    $twin setViaParams $params
+  }
+  return $twin
+}
+
+# templates: the grid's strap of each net in the west strip
+set lane_boxes [lsort -real -index 0 [lmap inst [$block getInsts] \
+  {expr {[[$inst getMaster] getName] eq "tch_lane" ? [macro_box $inst] : [continue]}}]]
+set spans [list [list $core_lx [lindex $lane_boxes 0 0]] \
+  [list [lindex $lane_boxes 0 2] [lindex $lane_boxes 1 0]] \
+  [list [lindex $lane_boxes 2 2] [lindex $lane_boxes 3 0]] \
+  [list [lindex $lane_boxes 3 2] $core_ux]]
+set templates {}
+foreach net_name {VDD VSS} {
+  set best ""
+  set longest 0
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1"} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$x < [lindex $spans 0 1] && [$box dy] > $longest} {
+        set best $x
+        set longest [$box dy]
+      }
+    }
+  }
+  if {$best eq "" || [microns $longest] < 0.99 * ($core_uy - $core_ly)} {
+    error "no TopMetal1 strap of $net_name over the core's height in the west strip"
+  }
+  set vias {}
+  set fills {}
+  set strap_ly ""
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {abs($x - $best) > $strap_width_tm1 / 2} {
+        continue
+      }
+      if {![$box isVia]} {
+        switch [[$box getTechLayer] getName] {
+          TopMetal1 {
+            set strap_ly [$box yMin]
+            set strap_uy [$box yMax]
+          }
+          Metal5 {
+            lappend fills [list [$box yMin] [$box yMax]]
+          }
+        }
+        continue
+      }
+      set via [$box getTechVia]
+      if {$via eq "NULL"} {
+        set via [narrow_via [$box getBlockVia] $strap_cuts]
+      }
+      lappend vias [list $via [expr {[lindex [$box getViaXY] 0] - round($best * $dbu)}] [lindex [$box getViaXY] 1]]
+    }
+  }
+  dict set templates $net_name [list $vias $strap_ly $strap_uy $fills]
+}
+
+# the grid's straps and stacks in the spans go
+set removed 0
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] ni {TopMetal1 Metal5}} {
+        continue
+      }
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      foreach span $spans {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} {
+          odb::dbSBox_destroy $box
+          incr removed
+          break
+        }
+      }
+    }
+  }
+}
+
+# the TopMetal2 straps of each net, which a copied via must land on
+set top_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2"} {
+        dict lappend top_straps $net_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+}
+proc on_strap {via x y boxes} {
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] eq "NULL" || [[$shape getTechLayer] getName] ne "TopMetal2"} {
+      continue
+    }
+    set x1 [expr {$x + [$shape xMin]}]
+    set y1 [expr {$y + [$shape yMin]}]
+    set x2 [expr {$x + [$shape xMax]}]
+    set y2 [expr {$y + [$shape yMax]}]
+    foreach box $boxes {
+      if {$x1 >= [lindex $box 0] && $y1 >= [lindex $box 1] && $x2 <= [lindex $box 2] && $y2 <= [lindex $box 3]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  return 1
+}
+
+# four straps a span
+# The template's stacks are copied with five cuts, its vias up to TopMetal2
+# only where a strap of the net lies under them (the port band's pieces of
+# TopMetal2 differ along the die), and its Metal5 fill between the stacked
+# pads at the width of the five-cut pad.
+set fill_width 0
+foreach item [lindex [dict get $templates VDD] 0] {
+  set via [lindex $item 0]
+  if {[[$via getBottomLayer] getName] ne "Metal4"} {
+    continue
+  }
+  foreach shape [$via getBoxes] {
+    if {[$shape getTechLayer] ne "NULL" && [[$shape getTechLayer] getName] eq "Metal5"} {
+      set fill_width [expr {[$shape xMax] - [$shape xMin]}]
+    }
+  }
+}
+foreach span $spans {
+  lassign $span span_lx span_ux
+  set row_lx [expr {$span_lx == $core_lx ? $core_lx : $span_lx + $lane_gap}]
+  set row_ux [expr {$span_ux == $core_ux ? $core_ux : $span_ux - $lane_gap}]
+  set step [expr {($row_ux - $row_lx) / 8}]
+  set placed {}
+  foreach index {1 3 5 7} net_name {VDD VSS VDD VSS} {
+    set x [snap [expr {$row_lx + $index * $step}] 0.01]
+    lassign [dict get $templates $net_name] vias strap_ly strap_uy fills
+    set net [$block findNet $net_name]
+    set swire [lindex [$net getSWires] 0]
+    set origin [expr {round($x * $dbu)}]
+    foreach item $vias {
+      lassign $item via offset y
+      if {[on_strap $via [expr {$origin + $offset}] $y [dict get $top_straps $net_name]]} {
+        odb::dbSBox_create $swire $via [expr {$origin + $offset}] $y STRIPE
+      }
+    }
+    foreach fill $fills {
+      odb::dbSBox_create $swire [[ord::get_db_tech] findLayer Metal5] [expr {$origin - $fill_width / 2}] [lindex $fill 0] \
+        [expr {$origin + $fill_width / 2}] [lindex $fill 1] DRCFILL
+    }
+    odb::dbSBox_create $swire [[ord::get_db_tech] findLayer TopMetal1] \
+      [expr {$origin - round($strap_width_tm1 / 2 * $dbu)}] $strap_ly \
+      [expr {$origin + round($strap_width_tm1 / 2 * $dbu)}] $strap_uy STRIPE
+    lappend placed [format "%s %.2f" $net_name $x]
+  }
+  puts [format "pdn: straps in %.2f to %.2f um (rows %.2f um, reach %.2f um): %s" \
+    $span_lx $span_ux [expr {$row_ux - $row_lx}] [expr {3 * $step}] [join $placed ", "]]
+}
+puts "pdn: $removed grid shapes replaced in the channels and strips"
+
+# second straps at the column's edges
+# the lane keep-outs cut the column's rows short of the grid's straps, which
+# left them up to 20 um from a stack of one net against 10 um inside the
+# column. Where a net's rows within two strap pitches of a lane edge reach
+# farther than strap_reach from its nearest stack, the net gets one more
+# strap there, at the place that brings the farthest point of a row closest
+# to a stack of its net, with the stacks of its strap copied along. The
+# straps run over the band of the vector pins, where the pipeline's first
+# and last stages stand.
 
 # farthest and mean distance from a point of the rows to a stack
 proc stack_reach {stacks lx ux} {
@@ -154,13 +342,7 @@ proc stack_reach {stacks lx ux} {
 }
 
 set strap_space 2.0
-set bounds [list $core_lx]
-foreach inst [lsort -real -index 1 [lmap inst [$block getInsts] \
-  {expr {[[$inst getMaster] getName] eq "tch_lane" ? [list $inst [lindex [macro_box $inst] 0]] : [continue]}}]] {
-  lassign [macro_box [lindex $inst 0]] lx - ux -
-  lappend bounds [expr {$lx - $lane_gap}] [expr {$ux + $lane_gap}]
-}
-lappend bounds $core_ux
+set bounds [list [expr {$column_lx + $lane_gap}] [expr {$column_ux - $lane_gap}]]
 foreach {span_lx span_ux} $bounds {
   # straps, rail stacks and the room they leave
   set straps [dict create VDD {} VSS {}]

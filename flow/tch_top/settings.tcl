@@ -23,8 +23,10 @@ set vec_middle_width 200.0
 # the column is filled to the target utilization, and a placement density
 # below it spread the command FIFO entries up beside the SRAM stack, where
 # their read wires crowded round the request log (5,870 tracks of overflow
-# at 0.70, 596 at 0.80)
-set place_density 0.80
+# at 0.70, 596 at 0.80). With 28.80 um channels and strips the column is
+# 693.60 um wide at FIFO_DEPTH 18, and 0.80 left 2,324 tracks of overflow
+# at placement, most of them beside the request log, against 175 at 0.85.
+set place_density 0.85
 set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set lane_metal5_adjustment 0.5
 
@@ -108,15 +110,12 @@ set scan_balance_buffer sg13g2_buf_2
 # their limit of 300 fF, so the top's repairs start at sg13g2_buf_2.
 lappend dont_use sg13g2_buf_1
 
-# second straps at the lane edges
-# a span between two lanes or between a lane and the core edge that is
-# narrower than two TopMetal1 strap pitches of the top's grid has one via
-# stack of each net in a row, and the grid's own straps leave rows there up
-# to 20 um from a stack of one net, against 10 um inside the column. A
-# second strap goes in where that reach is over 12.5 um, which in this
-# outline takes the VSS of the west strip, of the channel between lanes 0
-# and 1 and of the column's west edge, and the VDD of the channel between
-# lanes 2 and 3. A second strap of each net in every span, with the
-# channels' cells spread one to a row, left the router 7,839 violations.
+# second straps at the column's edges
+# a net whose rows within narrow_span of a lane edge of the column lie
+# further than strap_reach from its nearest stack gets one more strap
+# there. The channels and strips have a fixed pattern of their own
+# (power grid). A second strap of each net in every span of the outline of
+# Release 1.4, with the channels' cells spread one to a row, left the
+# router 7,839 violations in its 20.16 um channels.
 set narrow_span 40.0
 set strap_reach 12.5
