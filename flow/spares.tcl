@@ -7,8 +7,8 @@
 # number, so that no edge strip is much wider than half a pitch; a fence region
 # (the top's vector stages) that no point reaches gets one group at its
 # centre, and the groups inside a fence join its group. Where placed cells
-# lie beyond spare_reach of every group (the top's port band, lane channels
-# and edge strips, which the grid cannot reach), groups without flops go on
+# lie beyond spare_reach of every group, groups without flops go up the
+# top's lane channels and edge strips, which the grid cannot reach, and on
 # the port band's rows, each where it reaches most of them. The cells of a
 # group are set at its point, and detailed placement spreads them over the
 # free sites nearby.
@@ -250,6 +250,49 @@ proc spare_reach_points {points reach} {
   return $added
 }
 
+# groups in the lane channels and edge strips, which the grid cannot reach
+# and which stand up to 1.6 mm from the column: each span gets as many
+# groups, evenly up its height, as leave no point of it further than 0.9
+# of spare_reach from one. They hold no flop, like the port band's.
+proc spare_channel_points {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lanes [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "tch_lane" ? [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] \
+      [[$inst getBBox] xMax] [[$inst getBBox] yMax]] : [continue]}}]]
+  if {[llength $lanes] == 0} {
+    return {}
+  }
+  set core [$block getCoreArea]
+  set spans [list [list [$core xMin] [lindex $lanes 0 0]]]
+  foreach left [lrange $lanes 0 end-1] right [lrange $lanes 1 end] {
+    lappend spans [list [lindex $left 2] [lindex $right 0]]
+  }
+  lappend spans [list [lindex $lanes end 2] [$core xMax]]
+  set ly [lindex $lanes 0 1]
+  set uy [lindex $lanes 0 3]
+  set count [expr {int(ceil(($uy - $ly) / (1.8 * $reach * $dbu)))}]
+  set rows [spare_rows]
+  set points {}
+  foreach span $spans {
+    lassign $span lx ux
+    # the command column has its own grid
+    if {$ux - $lx > 100.0 * $dbu} {
+      continue
+    }
+    set channel_rows [lmap row $rows {expr {[lindex $row 0] >= $lx && [lindex $row 2] <= $ux ? $row : [continue]}}]
+    if {[llength $channel_rows] == 0} {
+      continue
+    }
+    for {set k 0} {$k < $count} {incr k} {
+      set y [expr {$ly + ($k + 0.5) * ($uy - $ly) / $count}]
+      lappend points [spare_on_row $channel_rows [expr {($lx + $ux) / 2}] $y [expr {round(20.0 * $dbu)}]]
+    }
+  }
+  puts "spares: [llength $points] groups in the lane channels and edge strips"
+  return $points
+}
+
 proc place_spares {} {
   global spare_group spare_tie spare_tie_fanout spare_pitch spare_reach spare_clock_registers
   set block [ord::get_db_block]
@@ -280,6 +323,7 @@ proc place_spares {} {
   # buffers into the channel and strip feet for the band's flops, and their
   # wires over the lanes' Metal5 left the router short there.
   set gridded [llength $points]
+  lappend points {*}[spare_channel_points $spare_reach]
   lappend points {*}[spare_reach_points $points $spare_reach]
 
   # clock nets of the flops, in the group's order: each at the clock pin of
