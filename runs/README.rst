@@ -561,6 +561,13 @@ Records
        the spares' reach, the margins of the vector outputs and the Gray pointer with their
        causes, the power table against Release 1.3, the worst slack of each mode, and the
        release run with the utilization miss of the run before it
+   * - ``outline_plan.rst``
+     - the outline for ``FIFO_DEPTH`` 18: lane and die sizes, the 28.80 um channels and strips from
+       the track use of Release 1.4's routed channels, the four straps of each span and the
+       global-route tries
+   * - ``outline_1_5.rst``
+     - the layouts on that outline: the drop hot spots against Release 1.4, the padded drivers of
+       the ``vec_lane`` pins, spare reach, utilization and timing, and what stays unchecked
    * - ``bist_faults.rst``
      - memory BIST with a stuck bit in one SRAM of each type on the RTL and the netlists, the
        sign-off bench with a faulty word, and the check for unknown read data in a March compare
