@@ -3,8 +3,8 @@ Outline at FIFO_DEPTH 18: channels, straps and drop hot spots
 
 The lane and the top were laid out on the new outline at ``FIFO_DEPTH`` 18, with the 28.80 um
 channels and edge strips and their four straps of the run record "Outline for FIFO_DEPTH 18".
-Both levels were built in this branch at four threads, the lane once (its settings as at commit
-d2e8953) and the top through the tries below, the last at commit f787e00. The static drop was
+Both levels were built in this branch at four threads, the lane once and the top through the
+tries below, the last at commit f787e00. The static drop was
 measured with ``signoff run ... --only power,ir`` on each finished level and mapped with
 ``scripts/ir_map.py --spots 60``. A hot spot is a connected group of 10 um bins above the level's
 99th percentile, and its excess is its worst drop less the median of a 40 um ring around it, in
@@ -41,8 +41,9 @@ rail. A global route of the placed top (``make channel-guides``) put at most 14 
 level line of channel 0/1 and 16 of channel 2/3 (the plan's try 3), of 36 free upright tracks, against 17 of 28 and
 16 of 21 in Release 1.4. Its congestion report still has 540 tracks over capacity in channel
 2/3 between 200 and 500 um. There the ``vec_out`` nets that also feed lane 3's ``vec_lane``
-pins climb from the lane's pins to the ports. The port band keeps its overflow of Release
-1.4, about 1,070 tracks.
+pins climb from the lane's pins to the ports. On the committed flow ``make channel-guides``
+counts 14, 153, 545 and 1 tracks over capacity in the west strip, the two channels and the east
+strip. The port band keeps its overflow of Release 1.4, about 1,070 tracks.
 
 Drop hot spots
 --------------
@@ -183,7 +184,8 @@ What failed or was not checked
 - The lane's spots under the fail log (0.0549% on VSS) and the top's channel spots (0.0475%)
   leave little margin under 0.06%.
 - No whole sign-off was run, so DRC, LVS, antennas, equivalence and flat timing are unchecked
-  on these layouts. Both levels passed sign-off's ``slack`` and ``electrical`` checks. The
-  stages were run one by one on the committed scripts, not through ``make flow`` from an empty
-  build.
+  on these layouts. Both levels passed sign-off's ``slack`` and ``electrical`` checks, and
+  ``make check-floorplan`` and ``make check-taps`` passed. The tries ran the stages one by one.
+  ``make flow`` at commit f787e00 then rebuilt both levels from the floorplan, and both
+  finished DEFs came out byte for byte as measured here.
 - The specification's Floorplan section and its figures still give the outline of Release 1.4.
