@@ -250,10 +250,11 @@ proc spare_reach_points {points reach} {
   return $added
 }
 
-# groups in the lane channels and edge strips, which the grid cannot reach
-# and which stand up to 1.6 mm from the column: each span gets as many
-# groups, evenly up its height, as leave no point of it further than 0.9
-# of spare_reach from one. They hold no flop, like the port band's.
+# groups in the lane channels and edge strips
+# the grid cannot reach them, and they stand up to 1.6 mm from the column.
+# Each span gets as many groups, evenly up its height, as leave no point of
+# it further than 0.9 of spare_reach from one. They hold no flop, like the
+# port band's.
 proc spare_channel_points {reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -1,5 +1,5 @@
 # route guides of a placed level, for scripts/channel_tracks.py (make
-# channel-guides); LEVEL, ODB and GUIDES come from the environment
+# channel-guides), with LEVEL, ODB and GUIDES from the environment
 set stage guides
 source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db $::env(ODB)
