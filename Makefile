@@ -743,6 +743,7 @@ FIFO_SWEEP := build/fifo_depths
 FIFO_DEPTHS ?= 6 14 16 18 20
 FIFO_RANGE_DEPTHS := 14 16 18 20
 FIFO_RUNS := resets workload latency wander
+FIFO_ODD_DEPTH ?= 17
 
 define fifo_depth_rules
 $(FIFO_SWEEP)/$(1)/rtl.done: $(RTL_tch_top) | build/.folder
@@ -762,10 +763,19 @@ $(FIFO_SWEEP)/$(1)/%.log: $(FIFO_SWEEP)/$(1)/program.done
 	  else cp $$(@D)/program.log $$@.part; fi
 	mv $$@.part $$@
 endef
-$(foreach depth,$(sort $(FIFO_DEPTHS) $(FIFO_RANGE_DEPTHS)),$(eval $(call fifo_depth_rules,$(depth))))
+$(foreach depth,$(sort $(FIFO_DEPTHS) $(FIFO_RANGE_DEPTHS) $(FIFO_ODD_DEPTH)),$(eval $(call fifo_depth_rules,$(depth))))
 
 fifo-depths: $(foreach depth,$(FIFO_DEPTHS),$(FIFO_RUNS:%=$(FIFO_SWEEP)/$(depth)/%.log))
 	python3 scripts/fifo_depths.py $(FIFO_SWEEP) --depths $(FIFO_DEPTHS) --runs $(FIFO_RUNS) | tee $(FIFO_SWEEP)/summary.txt
 
-fifo-depths-range: $(foreach depth,$(FIFO_RANGE_DEPTHS),$(FIFO_RUNS:%=$(FIFO_SWEEP)/$(depth)/%.log))
+fifo-depths-range: $(foreach depth,$(FIFO_RANGE_DEPTHS),$(FIFO_RUNS:%=$(FIFO_SWEEP)/$(depth)/%.log)) fifo-depth-odd
 	python3 scripts/fifo_depths.py $(FIFO_SWEEP) --depths $(FIFO_RANGE_DEPTHS) --runs $(FIFO_RUNS)
+
+# an odd depth within the range must stop at elaboration with the RTL's message
+.PHONY: fifo-depth-odd
+fifo-depth-odd: $(FIFO_SWEEP)/$(FIFO_ODD_DEPTH)/program.done
+	@test ! -x $(FIFO_SWEEP)/$(FIFO_ODD_DEPTH)/program/Vtch_tb \
+	  || { echo "FAIL fifo-depth-odd: FIFO_DEPTH $(FIFO_ODD_DEPTH) was built"; exit 1; }
+	@grep -q -F 'FIFO_DEPTH = $(FIFO_ODD_DEPTH) is refused' $(FIFO_SWEEP)/$(FIFO_ODD_DEPTH)/program.log \
+	  || { echo "FAIL fifo-depth-odd: FIFO_DEPTH $(FIFO_ODD_DEPTH) failed without the refusal"; exit 1; }
+	@echo "PASS fifo-depth-odd: $$(grep -o -m1 'FIFO_DEPTH = $(FIFO_ODD_DEPTH) is refused.*' $(FIFO_SWEEP)/$(FIFO_ODD_DEPTH)/program.log)"
