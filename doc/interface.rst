@@ -211,6 +211,11 @@ from both. Per cycle the read pointer either advances by one entry (normal), by 
 * Error. If the fill leaves the range ``FILL_MIN`` (2) to ``FILL_MAX`` (``FIFO_DEPTH-6``, 12)
   while the write side runs, the core counts a FIFO error, sets the sticky flags, writes a
   marker entry in every fail log, masks every compare and restarts at the fill target.
+  An underflow leaves the fill at 1, and the restart takes the synchronized pointer one cycle
+  later, so it processes again at most ``FILL_TARGET-2`` entries that were processed before
+  the error (``FILL_TARGET-3`` when the pointer moves on by one in that cycle). Each command
+  among them is counted again in ``CMD_COUNT`` and written again to the request log. An
+  overflow restarts beyond the last processed entry and repeats none.
 
 An entry is idle when its command is a no-operation (see `Commands`_) and it lies outside
 every write window of the current start (see `Write commands`_). The window entries of writes

@@ -129,13 +129,16 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
 - `make fifo-depths` fails every run at `FIFO_DEPTH` 6 and stays as a miss: the fill limits allow
   14 to 20, below the plan's range of 6 to 20. The RTL now refuses an odd depth or one below 14
   at elaboration, and the sweep lists depth 6 as refused (runs record "DUT clock wander").
+  `make fifo-depth-odd`, which `fifo-depths-range` runs in CI, requires the odd depth 17 to be
+  refused in the same way.
 - `workload` checks the hold and idle-skip counts against the bench's own count of written
   entries, core cycles and idle entries: skips less holds must lie within
   `FILL_MAX-FILL_MIN+2` of the entries less the cycles (535 and 0 against 534 at depth 16), and
   skips and holds together within the idle entries plus 2 (682). Either counter's gate held open
   fails the run (19,403 counts), but the bound is 10 counts wide at depth 16, so a counter that
-  loses a few events still passes `workload`. The wander run checks the skips exactly, but only
-  over the 2 to 8 skips that follow its drift ahead, and no hold at all.
+  loses a few events still passes `workload`. The wander run counts both exactly at every fill
+  target: `FILL_MAX-FILL_TARGET` skips after its drift ahead and `FILL_TARGET-3` holds after its
+  drift behind.
 - The memory BIST's March compare counts a mismatch only when it is a definite 1, so read data
   that is unknown in simulation does not fail it in the RTL; `make bist-xcheck` asserts on the
   RTL that no compare reads an unknown bit, and `make bist-netlist` counts unknown read data at
@@ -146,10 +149,15 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   smallest size, and the entry clocks' leaves hold about three flops each.
 - `fast_dut` simulates 217,463 core cycles; under load the twelve runs took about 31 s of the
   40 s that sign-off allows.
-- At `FIFO_DEPTH` 16 the FIFOs absorb 4 DUT cycles of clock wander (about 30.5 ns), 2 either
-  way at the reset fill target, against 8 cycles at 20. The wander run (`make wander`) starts
-  at the fill target, not at the edge of the correction band that those figures assume, so it
-  shows 2 cycles more either way: from a fill of 6, 4 cycles ahead and 4 behind pass and 5 fail.
+- The wander run (`make wander`) covers every fill target at two `rx_clk` phases, with the fill
+  at the start of each drift at the target and one entry below it. It starts at that fill, not
+  at the edge of the correction band that the interface document's wander figures assume, so
+  at depth 18 and target 6 it shows 6 cycles ahead and 4 behind passing from a fill of 6. It
+  moves only the DUT's phase at the core's rate, never a fast or slow DUT, and never starts a
+  drift one entry above the target. At target 3 the drift behind from the second phase's fill
+  of 2 passes at 0 cycles. An underflow restart processed `FILL_TARGET-3` entries again in
+  every run, so the rule's upper case of `FILL_TARGET-2` was not seen, and a restart one entry
+  further back passes the run (runs record "DUT clock wander").
 - The layout is repaired in the functional modes only. Shift is closed through margins that
   the layout's own timing asks for, the delay cells on the lanes' Gray pointers and the balance
   of the scan clock across the two trees; sign-off and flat timing judge shift without them.
@@ -198,7 +206,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make scan-shift`, `make reset-x` | scan shift through all 20 chains and the four-state reset check, on the netlists |
 | `make bist-netlist` | memory BIST of all 15 SRAMs on the final netlists, with the BIST port's writes and reads counted at each SRAM, and the cases of `make bist-fault` and `make bist-xcheck` |
 | `make bench-cases` | each fault of `tests/cases/bench_*.patch` in a copy of the RTL, where the run on the patch's `Run:` line must fail with its text; CI runs it |
-| `make wander` | the wander run at the package's `FIFO_DEPTH`: `rx_clk` drifts ahead and behind to exactly `FILL_MAX` and `FILL_MIN` with no FIFO error, and one entry further for an error that must be flagged, counted and marked, with the fill read through a probe bound into `fifo_master` (in CI, under a minute) |
+| `make wander` | the wander run at the package's `FIFO_DEPTH`, at every fill target and two `rx_clk` phases: `rx_clk` drifts ahead and behind from the fill seen at the start to exactly `FILL_MAX` and `FILL_MIN` with no FIFO error and exact skip and hold counts, and one entry further for an error that must be flagged, counted and marked, with the fill and the processed reads taken through a probe bound into `fifo_master` (in CI, about 25 s at depth 18) |
 | `make bist-fault`, `make bist-xcheck` | BIST with a stuck bit in one SRAM of each type, on the RTL and the netlists, which must name that SRAM alone; the March read check on the RTL's BIST runs and its case (both run in `make bist-netlist`) |
 | `make physchk` | flat timing across the hierarchy, clock skew, utilization, channels, drop at the SRAM pins, metal area at the lanes' edges |
 | `make ir-map` | drop maps of both levels and rails from sign-off's IR runs, with the worst drop per region |
@@ -207,12 +215,12 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make views` | hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order |
 | `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL at the package's `FIFO_DEPTH`, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in `make signoff`, since it needs Release 1.2's commit in the clone; about 3 minutes) |
 | `make gate-open`, `make gate-open-each` | the bench with every gate held open, or one gate of each group at a time, against the gated RTL; `gate-open` fails (outside CI) |
-| `make fifo-depths`, `make fifo-depths-range` | the resets, workload, latency and wander runs at `FIFO_DEPTH` 6, 14, 16, 18 and 20, each from a copy of the package with its depth replaced, with a table of figures; `fifo-depths` fails at 6, which the RTL refuses (outside CI), `fifo-depths-range` keeps to 14 to 20 (in CI, about 1 minute) |
+| `make fifo-depths`, `make fifo-depths-range` | the resets, workload, latency and wander runs at `FIFO_DEPTH` 6, 14, 16, 18 and 20, each from a copy of the package with its depth replaced, with a table of figures; `fifo-depths` fails at 6, which the RTL refuses (outside CI), `fifo-depths-range` keeps to 14 to 20 and requires the odd depth 17 to be refused (`make fifo-depth-odd`) (in CI, about 3 minutes) |
 
 `build/` holds every result and is never committed. `.ci/run` is the CI entry; it runs the test
 command, the faulted RTL copies of `make bench-cases`, the wander run, both levels from synthesis through the
 ECO stage, and the checks above on them, equivalence of the routed netlists with the RTL among
-them, then `make fifo-depths-range`, in about 17 minutes on this machine, and leaves the sign-off
+them, then `make fifo-depths-range`, in about 17 minutes on this machine before the wander run took every fill target, which added about 3 minutes of runs on one core, and leaves the sign-off
 runs and `make gate-compare`, which take about 45 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `tb/pending` with a
