@@ -142,9 +142,10 @@ sample is steady and the deskew offsets are 0, which sets the lookahead flag fro
 So the run shows holds at targets 4 and 5 that a slow DUT can't rely on, and the table's
 limits stand.
 
-``make fifo-depths-range`` at commit 7336461 (the same run without the count of entries
-processed again) passed all 16 runs, and the wander run at each depth gave the same pattern,
-with ``FIFO_DEPTH-6`` as ``FILL_MAX``:
+``make fifo-depths-range`` at commit f79f1ea passed all 16 runs in 4 min 37 s on one core
+shared with another simulation, and the wander run at each depth gave the same pattern, with
+``FIFO_DEPTH-6`` as ``FILL_MAX`` and ``FILL_TARGET-3`` entries processed again after every
+underflow:
 
 .. list-table::
    :header-rows: 1
