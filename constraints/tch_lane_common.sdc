@@ -104,6 +104,10 @@ if {$mode eq "shift"} {
   }
   set_output_delay {*}$core -max 3.5 $north_out
   set_output_delay {*}$core -min 0.0 $north_out
+  # the scan outputs run on from the lane's east edge to the die's north
+  # edge, about 1.3 ns of wire and port buffer at the slow corner, inside
+  # the same 3.5 ns budget at the top, so the lane keeps 1.5 ns more for them
+  set_output_delay {*}$core -max 5.0 [get_ports scan_out*]
 
   # clock crossings, rx_clk to clk_core
   # Gray write pointer into the first stage of its synchronizer

@@ -102,9 +102,12 @@ set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
 
 # scan clock balance
 # the lanes' write side needs the lead at the fast corner, where 0.15 ns
-# closed their hold in flat timing and 0.26 ns broke output hold; 0.2 ns at
-# the slow corner gives about 0.12 ns there
-set scan_balance_lead 0.2
+# closed their hold in flat timing in Release 1.2 and 0.26 ns broke output
+# hold. At FIFO_DEPTH 18 on the wider channels lane 0 took clk_core 0.16 ns
+# after lane 1 while the balance aims at the mean over the lanes, and a lead
+# of 0.2 ns left its FIFO words 0.014 ns short of hold into deskew in flat
+# timing, with 0.40 ns of output hold left in shift at sign-off.
+set scan_balance_lead 0.3
 set scan_balance_step 0.1
 set scan_balance_max 12
 set scan_balance_buffer sg13g2_buf_2

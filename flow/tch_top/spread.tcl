@@ -9,6 +9,14 @@
 # the shared buses' buffers among them, left the router over 400 shorts on
 # Metal5 over lane 2 after ten rounds, and padding the first stage's flops
 # as well took the top to 63.1% utilization through a larger clock tree.
+#
+# The padding is left out at the route stage. After that stage's repair the
+# column had no free site left beside lane 2's drivers, and legalizing them
+# with their padding moved a read-queue flop 1,160 um into the channel
+# between lanes 2 and 3, where its clock pin broke the slew limit.
+if {$stage eq "route"} {
+  return
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site [expr {round($site_width * $dbu)}]
