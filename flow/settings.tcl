@@ -89,6 +89,9 @@ set lane_margin_y $row_height
 # each level at FIFO_DEPTH 16 with the clock gates of Release 1.3 (lane 62.0%
 # of its free rows at 1.14, top 61.6% at 1.35). The top's figure also covers
 # the rows that its floorplan's estimate of the SRAM keep-outs leaves out.
+# At FIFO_DEPTH 18 on the 28.80 um channels the top finished at 62.5% and
+# 63.2% of its free rows at 1.34 in two runs, its route-stage hold repair
+# adding 268 and 606 buffers, so the top takes 1.36.
 switch $level {
   tch_lane {
     set area_growth 1.14
@@ -105,7 +108,7 @@ switch $level {
     set spare_clock_registers {{u_regs.fifo_errors\[0\]*} {sample\[0\]*}}
   }
   tch_top {
-    set area_growth 1.34
+    set area_growth 1.36
     set row_gap 2.0
     set sram_gap 20.16
     set north_pin_gap 20.0

@@ -51,8 +51,10 @@ set design_repair_margins {-cap_margin 25 -slew_margin 10}
 set shift_hold_margin 0.25
 # a margin of 0.25 ns on the south buses as well put a hold buffer on most
 # of their pins, which crowded the port band and left 110 router shorts on
-# Metal5 above it; they missed by 4 ps at most
-set south_hold_margin 0.03
+# Metal5 above it; they missed by 4 ps at most at 0.03 ns. With the scan
+# clock lead at 0.3 ns two pe_rx bits into lanes 1 and 2 missed by 9 ps in
+# flat timing at 0.03 ns.
+set south_hold_margin 0.06
 # the command group's sample flops take the scan clock behind the rx_clk
 # tree's lead (scan clock balance below), and flat timing read
 # pe_cmd_ck[14] 0.018 ns short of hold in shift at the fast corner, 0.173 ns
