@@ -68,7 +68,7 @@ puts -nonewline $file $text
 close $file
 read_spef -corner slow $build_dir/eco_routed_slow.spef
 read_spef -corner fast $spef
-repair_design -cap_margin $slow_cap_margin
+repair_design -cap_margin $slow_cap_margin -slew_margin $slow_slew_margin
 
 # setup at sign-off's slow corner
 # the repair on extracted wires reads the nominal capacitance, and on the

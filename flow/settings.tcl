@@ -188,6 +188,7 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set slow_cap_scale 1.12
 set scaled_setup_margin 0.1
 set slow_cap_margin 5
+set slow_slew_margin 0
 
 # a level's own settings, read last
 if {[file exists $flow_dir/$level/settings.tcl]} {

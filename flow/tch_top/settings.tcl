@@ -101,6 +101,14 @@ set eco_cap_margin 40
 # sign-off takes 12% more capacitance at the slow corner than the flow's
 # nominal extraction, and read two repair buffers 1% over their limits
 set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
+# At FIFO_DEPTH 18 sign-off read the register port's read data 0.052 ns
+# short of setup and one of its flop inputs at 2.52 ns of slew against
+# 2.507 ns, where the last repair on the scaled wires had left +0.100 ns:
+# its last gate, a nand3_1, drives 133 fF at 1.8 ns of slew, and small
+# differences in the wire's load move it far. The top's last repair keeps
+# more in hand there.
+set scaled_setup_margin 0.25
+set slow_slew_margin 10
 
 # scan clock balance
 # the lanes' write side needs the lead at the fast corner, where 0.15 ns
