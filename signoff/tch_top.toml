@@ -97,10 +97,10 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # 4067.04 x 1629.18 um, and make check-taps compares the two.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 677.84, 1569.78], ["TopMetal2", 2033.52, 1569.78], ["TopMetal2", 3389.20, 1569.78],
-               ["TopMetal2", 1016.76, 69.78], ["TopMetal2", 3050.28, 69.78]]
-sources.VSS = [["TopMetal2", 677.84, 1599.78], ["TopMetal2", 2033.52, 1599.78], ["TopMetal2", 3389.20, 1599.78],
-               ["TopMetal2", 1016.76, 39.78], ["TopMetal2", 3050.28, 39.78]]
+sources.VDD = [["TopMetal2", 679.52, 1569.78], ["TopMetal2", 2038.56, 1569.78], ["TopMetal2", 3397.60, 1569.78],
+               ["TopMetal2", 1019.28, 69.78], ["TopMetal2", 3057.84, 69.78]]
+sources.VSS = [["TopMetal2", 679.52, 1599.78], ["TopMetal2", 2038.56, 1599.78], ["TopMetal2", 3397.60, 1599.78],
+               ["TopMetal2", 1019.28, 39.78], ["TopMetal2", 3057.84, 39.78]]
 
 # runs beside the twelve of the main bench, on the same bench
 [[extra_bench]]
