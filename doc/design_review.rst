@@ -575,3 +575,186 @@ since the trial route of the top left 2,107 router violations. The runs are in
        the spread west pins and the lane's south-edge padding of Release 1.4 took the spots
        over 0.06% of the supply from 16 to 8, all in the top, in the release run of commit
        f90e830 (runs record "Release 1.4"), where the top's worst VSS drop stands at 0.555%.
+
+Release 1.5 review
+------------------
+
+Release 1.5 moves ``FIFO_DEPTH`` to 18 and lays the design out on a new outline, with 28.80 um
+channels and edge strips that carry two TopMetal1 straps of each rail, and with the top's clock
+tree mended where one net ran round an SRAM. The plan of the change (runs record "Plan of
+Release 1.5") was reviewed before the release layout by one reviewer who had only the
+requirements and that plan. Rows D1 to D5 were raised against the plan before it was written;
+rows C1 to C18 are the reviewer's findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - At depth 18 the reset fill target of 6 takes 4 DUT cycles of wander ahead and 2 behind,
+       and target 7 would split the 6 evenly. A reset value of 7 would change every run from
+       reset, and ``make gate-compare`` would then differ from Release 1.2's RTL at the ports
+       in every run.
+     - low
+     - The reset target stays 6. The interface document gives the wander at every target and
+       names target 7 as the even split (Cloudy-TCH interface, Alignment FIFOs).
+     - ``make gate-compare`` at the package's depth of 18 in the release run: every port equal
+       on every edge. ``make wander`` runs every target from 3 to 10.
+   * - D2
+     - The count that picks the depth depends on the stage: at 18 the whole design places
+       122,978 cells after the tree and 126,344 finished, and the specification had counted
+       after the tree while its table gave both.
+     - medium
+     - The count is the finished layout's standard cells but fill and decap, spares included,
+       with the count without spares beside it (specification, Floorplan results).
+     - Runs record "FIFO depth layouts": 18 comes nearest 124,000 at either stage.
+   * - D3
+     - A wander run that drifts from the target rather than from the fill it finds, or that
+       does not look past the limits, proves neither the pass point nor the fail point.
+     - medium
+     - The run states the fill at the start, at two clock phases (the synchronizer's one
+       entry), drifts to exactly ``FILL_MAX`` and ``FILL_MIN`` with no error and one entry
+       further with the flag, an ``ERR_COUNT`` step and the fail-log marker.
+     - ``make wander`` (in CI) and its faulted copies in ``make bench-cases`` (runs record
+       "DUT clock wander").
+   * - D4
+     - The requirements accept depths of 6 to 20, but below 14 the fill limits leave no
+       target at or above the reset value of 6.
+     - medium
+     - Listed miss of requirements item 2. Elaboration refuses an odd depth or one below 14
+       with a message.
+     - ``make fifo-depths`` reports depth 6 as refused and fails (outside CI);
+       ``make fifo-depth-odd`` sees depth 17 refused (in CI).
+   * - D5
+     - A wider channel helps only if its stacks leave the tracks that the buses use: 1.4's
+       busiest line used 34 upright wires.
+     - medium
+     - Five-cut stacks, whose pads touch 24 of the 60 tracks of a 28.80 um span.
+     - ``make channel-tracks`` and ``make channel-guides`` (runs record "Outline for
+       FIFO_DEPTH 18"); the release layout routed with no violation.
+   * - C1
+     - The plan gave ``FILL_MAX`` 12 beside 4 cycles ahead at target 6, which reads as a
+       window of 4 to 10, and did not say where the wander is counted from.
+     - high (clarity)
+     - The interface document counts the wander from the edges of the correction band, the
+       target plus and minus two, which the rate correction holds (Protocol models, Runs):
+       ahead ``FIFO_DEPTH-8-T``, behind ``T-4``, with ``FILL_MIN`` 2 and ``FILL_MAX`` 12. A
+       drift from the target itself reaches ``FILL_MAX`` after ``FILL_MAX-T`` cycles.
+     - ``make wander``: at target 6, fill 6 at the start, 6 cycles ahead pass and 7 fail, 4
+       behind pass and 5 fail; the model runs at depth 18 hold at target 10 and leave the
+       range at 11 (``model/runs_depth18.txt``).
+   * - C2
+     - The requirements accept depths of 6 to 20, and the design refuses 6 to 12.
+     - medium
+     - As D4: a listed miss of requirements item 2.
+     - As D4.
+   * - C3
+     - The depth follows the cell count, while the requirements say that it sets the wander.
+     - medium
+     - The specification's rule stands. Depth 18 absorbs 6 DUT cycles (about 45.8 ns), 2 more
+       than 16, within the accepted range.
+     - ``make wander`` at 18.
+   * - C4
+     - Depth 16 came from a release layout and 14, 18 and 20 from measurement runs, and the
+       step from 16 to 18 is larger than the others.
+     - low
+     - The measurement runs used the flow of 16's release commit, f90e830, unchanged but for a
+       reporting script. Synthesis places the step in the top's command capture, which grows
+       by 2,025 cells from 16 to 18 and 779 from 18 to 20; at 16 its entry index is a plain
+       bit select.
+     - Runs record "FIFO depth layouts"; the cell tables of the synthesis of each run.
+   * - C5
+     - The lane draws more at depth 18, and the plan gave no power or drop figure for it.
+     - medium
+     - Measured in the release run against the unchanged goals.
+     - Sign-off ``power`` and ``ir`` of the release run (runs record "Release 1.5").
+   * - C6
+     - The hot-spot target is not the requirements' drop limit of 2% at 1.25 times the power,
+       with 1.5% at every SRAM pin.
+     - medium
+     - The requirements' limits are sign-off's and stay; the hot-spot target comes on top.
+     - Sign-off ``ir`` and ``make ir-sram`` of the release run.
+   * - C7
+     - The free tracks of a 28.80 um span were counted on one basis and the busiest line of
+       Release 1.4 on another, and the stacks also close Metal3 and Metal5 tracks where the
+       vector bus crosses.
+     - medium
+     - The track use of the routed channels is measured on the release layout.
+     - ``make channel-tracks`` on the release layout; the router's violation count, which is 0.
+   * - C8
+     - The plan's 10.44 um farthest distance to a stack could not be reproduced from the strap
+       positions.
+     - low
+     - The distance runs from the row's end to the centre of the nearest stack of each rail,
+       on the snapped positions (runs record "Outline for FIFO_DEPTH 18").
+     - None beyond the record.
+   * - C9
+     - Channel 2/3 keeps about 540 tracks over capacity at global route, where the
+       ``vec_out`` and ``vec_lane`` nets climb to the vector band.
+     - medium
+     - Left as it stands: detailed routing clears it.
+     - The release layout's router violations (0) and the ``vec_out`` setup in flat timing.
+   * - C10
+     - The narrower column holds more of the top's cells than before, so the column is denser
+       than the level's 62%.
+     - medium
+     - Measured. The column stood at 72.5% of its free rows in Release 1.4 and at 76.4% in
+       the first layout of the new outline, where the route stage's legalization moved one
+       flop 1,160 um. The route stage keeps no padding, and the top's growth factor became
+       1.36.
+     - The release layout's clock slew check and ``make utilization``.
+   * - C11
+     - Sound: the outline is 6.626 mm2 at 2.50:1, with channels within 30 um.
+     - none
+     - None.
+     - ``make check-floorplan``.
+   * - C12
+     - The trial reached 0.407 ns against an aim of 0.40 ns, and the lane's own spread at
+       depth 18 was not known.
+     - low
+     - Measured on the release layout.
+     - ``make skew`` in the release run.
+   * - C13
+     - Moving clock loads and bypassing repeaters can cost hold between moved loads and their
+       neighbours, and changes the SRAMs' clocks in the reply loop.
+     - high
+     - Judged by sign-off in every mode and corner and by flat timing.
+     - Sign-off ``slack`` and ``clocks`` and ``make flat-timing`` in the release run.
+   * - C14
+     - The cause was an extracted clock load far above the tree builder's estimate, and the
+       fix covers only nets across a column SRAM.
+     - low
+     - Not generalized. The runs record "Clock spread of clk_core" lists the nets whose
+       sign-off load exceeds the estimate most.
+     - None beyond the record.
+   * - C15
+     - The reply latency at depth 18 was not shown.
+     - medium
+     - The latency run reads the reply at minimum fill at every depth.
+     - ``+test=latency`` in sign-off's bench at 18 (15 cycles) and in ``make fifo-depths-range``
+       at 14 to 20.
+   * - C16
+     - Untested: wander at every target, the lanes' overflow level, the odd-depth refusal and
+       the reset lengths at the new depth.
+     - medium
+     - The wander run covers targets 3 to 10 at two phases, ``make fifo-depth-odd`` refuses
+       17, and the reset runs pass at 18. The lanes' overflow level (15) lies above every fill
+       that the core lets stand and is not reached by a run.
+     - ``make wander``, ``make fifo-depth-odd``, ``+test=resets``; the model run
+       ``fifo_lane_threshold`` shows a level one lower flagging falsely.
+   * - C17
+     - Release 1.2's RTL at depth 18 was not shown to elaborate with the same limits.
+     - low
+     - ``make gate-compare`` substitutes the package's depth into Release 1.2's package.
+     - ``make gate-compare`` in the release run.
+   * - C18
+     - Sound: the lane grid, the column's strap pitch, the error checks one entry past each
+       limit and the release from one commit.
+     - none
+     - None.
+     - None.

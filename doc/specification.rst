@@ -346,9 +346,9 @@ Floorplan
 ---------
 
 The die is a rectangle of about 2.5:1 and at most 7.0 mm2. The lanes sit in a row along the
-south edge above a port band of 15.12 um, with channels of 20.16 um between lanes 0 and 1 and
+south edge above a port band of 15.12 um, with channels of 28.80 um between lanes 0 and 1 and
 between lanes 2 and 3. The top's own area is the command column between lanes 1 and 2, the port
-band, the channels and an edge strip of 23.04 um at the west and east edges; there is no
+band, the channels and an edge strip of 28.80 um at the west and east edges; there is no
 corridor above the lanes. Each lane has every port to the top on its east edge, so lanes 0 and
 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis (``MY``), and every
 lane's pin edge faces the column. Lanes 1 and 2 abut the column. The top's nets to lanes 0 and
@@ -380,9 +380,16 @@ in each level. The lane's core holds its cells at the target beside its SRAMs an
 their keep-outs take, and its width solves the die plan: four lanes, their channels, the edge
 strips and the column side by side at the die aspect. The top's floorplan then sizes the column
 so that the top's cells take 62% of its free rows. The growth from the scan netlist's cell
-area to the finished one was measured on each level at ``FIFO_DEPTH`` 16: 1.20 in the lane,
-and in the top 1.32, taken as 1.35 because the column's free rows come out below the
-floorplan's estimate of them.
+area to the finished one is 1.14 in the lane and 1.36 in the top, whose figure also covers the
+rows that the floorplan's estimate of the SRAM keep-outs leaves out. Both were measured at
+``FIFO_DEPTH`` 18 on this outline: at 1.34 the top finished at 62.5% and 63.2% in two runs whose
+route-stage hold repair added 268 and 606 buffers.
+
+The channels and edge strips are 28.80 um wide, so that each holds two TopMetal1 straps of each
+rail over the lanes' height (Power grid). In the routed channels of Release 1.4, 20.16 um wide,
+the busiest level line above the vector band carried 34 upright wires against 21 to 28 free
+tracks, and a second strap of each rail did not fit. Four five-cut via stacks touch 24 of the
+60 tracks of a 28.80 um span and leave 36 (runs record "Outline for FIFO_DEPTH 18").
 
 Floorplan results
 ~~~~~~~~~~~~~~~~~
@@ -503,6 +510,16 @@ the column's last VSS strap and lane 2, over the 600 um band of the vector pins 
 stack.
 It feeds the rows of the vector pipeline's last stage, the ``vec_out`` drivers and the lane bus
 buffers from both sides.
+
+Each channel and edge strip carries four TopMetal1 straps of 2.6 um in place of the grid's own,
+VDD, VSS, VDD and VSS from the west, at one, three, five and seven eighths of its rows and over
+the core's height, each with a five-cut via stack at every rail of its net. No point of a row
+there lies more than 10.44 um from the centre of a stack of either rail, against up to 20 um
+from a stack of one rail in Release 1.4, where the repeaters of the lanes' buses and the port
+buffers of the vector bus drew through a single stack. The column keeps second VSS straps at
+its edges beside lanes 1 and 2 over the vector band. The buffers in the column that drive the
+lanes' ``vec_lane`` pins are padded by half their width on each side in placement, since they
+stood side by side in one row at the column's west edge.
 
 The requirements' limits are 2% per rail and 1.5% at every SRAM supply pin at 1.25 times the
 workload power. Static drop scales with current, so at the workload power the limits are
@@ -813,12 +830,13 @@ Where at least 20 placed cells lie more than 500 um from every group after globa
 a further group goes on the port band's rows at the place that reaches most of them, until
 fewer than 20 are left. Such a group joins the band's region, since legalization keeps other
 cells out of it, and stands at least 80 um clear of the channels and strips, whose few tracks
-carry the lanes' buses down to their pins. The band's groups reach the channels and strips
-from their feet. The cells of a group are set at its point after global placement and spread
+carry the lanes' buses down to their pins. The lane channels and edge strips, which stand up to
+1.6 mm from the column, get groups of their own, evenly up the lanes' height, as many as leave no
+point of a span further than 0.9 of the 500 um reach from one: two in each span. The cells of a group are set at its point after global placement and spread
 by legalization over about 26 um in the lane and 38 um in the top.
 
-The band's groups hold no flop, so they have 16 cells. Their flops drew both clock trees out of
-the column: the tree builder put four leaf buffers into the feet of the east channel and strip,
+The band's groups and those of the channels and strips hold no flop, so they have 16 cells.
+Their flops drew both clock trees out of the column: the tree builder put four leaf buffers into the feet of the east channel and strip,
 and the branches to them crossed lane 2 on Metal5, where the top's buses to lanes 2 and 3
 already run. Two trial layouts with them ended routing with 18 and 620 violations, most of
 them Metal5 shorts over lane 2, and without them the top routes clean. A fix at the ports
@@ -869,9 +887,8 @@ from the centre of every group.
      - 384 of 32,292
 
 In the top the reach count was 2,285 of 31,497 cells in Release 1.3, whose 24 groups all lay
-in the column. The cells still beyond reach lie in the channels and strips 400 to 800 um above
-the band. Most are the routing stage's antenna diodes at the lanes' pins and repair buffers of
-the lanes' buses, which did not exist when the groups were placed.
+in the column, and 534 in Release 1.4, all in the channels and strips 400 to 800 um above the
+band. With the groups in the channels and strips no cell of the top lies beyond reach.
 
 The utilization of both levels counts the reserve and stays within 61.0% to 63.0%.
 
