@@ -527,7 +527,7 @@ spare-map: build/tch_lane/finish.def build/tch_top/finish.def build/tch_lane/tch
 # power on the power virus by class of cell and by unit, from sign-off's
 # per-instance tables; POWER_BEFORE=<another build folder> sets a run beside it
 POWER_BEFORE ?=
-POWER_LABELS ?= 1.3 1.4
+POWER_LABELS ?= 1.4 1.5
 power-table:
 	@mkdir -p build/power
 	$(foreach level,$(LEVELS),python3 scripts/power_table.py $(level) build/signoff/$(level)/power/instances.tsv \
