@@ -19,75 +19,75 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 | 1.2 base | 2956090 | 2956090 | 16 | as 1.1 | SIGNOFF PASS at both levels |
 | 1.2 | dc44e08 | 96239c0 | 16 | as 1.1 | SIGNOFF PASS at both levels |
 | 1.3 | a6e830c | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
-| 1.4 | the commit of this README | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
+| 1.4 | 6d4191e | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
+| 1.5 | the commit of this README | 46fe956 (layout), e75300f (sign-off) | 18 | 4077.12 x 1629.18 um, 6.642 mm2 | SIGNOFF PASS at both levels |
 
-Release 1.4 is signed off. It closes what Release 1.3 left open, on the same RTL function and
-the same power virus, and holds every target of Release 1.3:
+Release 1.5 is signed off. It is Release 1.4 at `FIFO_DEPTH` 18, on a new outline, and holds
+every target of Release 1.4:
 
-- the testbench takes new runs: a core reset in the middle of a March session (`bist_reset`),
-  a longer `fast_covered`, a lane bench that fills the drive slot (`drive_slot`, which the top
-  never fills; specification, Drive slot) and a BIST bench with a stuck SRAM bit, each seen to
-  fail on its fault (`make bench-cases`); memory BIST with a stuck bit in one SRAM of each type
-  on the RTL and the netlists (`make bist-fault`); an assertion that no March compare reads an
-  unknown bit (`make bist-xcheck`); the gated RTL against Release 1.2's ungated RTL at every
-  output port on every clock edge (`make gate-compare`); and the other FIFO depths of the range
-  (`make fifo-depths-range`);
-- the top's power grid takes a second TopMetal1 strap where a channel's or strip's rows lay
-  over 12.5 um from their via stack, the west pins are spread evenly over their band, and the
-  lane's south-edge rows are padded, which took the drop hot spots over 0.06% of the supply
-  from 16 to 8, all in the top;
-- each spare group holds a second flop, on `rx_clk`, the group is 18 cells, the lane's reserve
-  is 1.94% of its cells, and the top's port band has groups of its own, so that 534 of the top's
-  cells lie over 500 um from a group, against 2,285 in Release 1.3;
-- the vector outputs keep over +0.32 ns in flat timing (+0.062 ns in 1.3), through a setup
-  margin of the layout's own and a last setup repair on the wires as sign-off reads them, and
-  each Gray pointer bit of the lane passes a delay cell ahead of its synchronizer for hold in
-  shift.
+- `FIFO_DEPTH` is 18, the even depth whose finished layout comes nearest the requirements'
+  124,000 placed cells: 126,344 at 18 against 117,542 at 16 and 130,157 at 20 on the flow of
+  Release 1.4 (`runs/fifo_depth_layouts.rst`), and 126,260 in the release layout. The FIFOs
+  absorb 6 DUT cycles of wander, 4 ahead and 2 behind at the reset fill target of 6, which
+  stays; target 7 splits them evenly. Elaboration refuses an odd depth or one below 14;
+- the channels and edge strips are 28.80 um wide and carry two TopMetal1 straps of each rail on
+  five-cut stacks over the lanes' height, so that every row there lies within 10.44 um of a
+  stack of each rail; the top's worst drop fell from 0.470% to 0.412% on `VDD` and from 0.555%
+  to 0.466% on `VSS`, and the spots over 0.06% from 8 to 4;
+- the `clk_core` spread is 0.302 ns at slow (0.527 ns in 1.4): a clock net routed round the
+  request log's SRAM was split, clock loads beyond a column SRAM move to their own side, and
+  the lane clock nets take the tree's spacing rule (`runs/clock_spread.rst`);
+- the testbench drifts the DUT clock at every fill target to exactly `FILL_MAX` and `FILL_MIN`
+  and one entry past each (`make wander`), and counts holds and idle skips exactly there;
+- spare groups stand in the channels and strips, and no cell of either level lies over 500 um
+  from a group (534 in the top in 1.4).
 
-The RTL is Release 1.3's; only the package's comment on the depth's range changed, and both
-levels' netlists are equivalent to it. The die, the lanes' outline and every pin keep their
-place. Release 1.3 stays buildable from its own commit.
+The RTL is Release 1.4's with the package's depth at 18 and the elaboration check. The plan of
+the change and its review are in `runs/plan_1_5.rst` and `doc/design_review.rst` (Release 1.5
+review). Release 1.4 stays buildable from its own commit.
 
-The whole `make signoff SIGNOFF_FLAGS=--record` run of commit f90e830 on an empty `build/`
-ended in SIGNOFF PASS for the lane (29 checks) and the top (30 checks), sign-off's power goals
-included, and every project check passed; `make equiv-final` and `make views` passed on the
-same build. The commits after it change records, documents and the drop map's listing option.
-The figures below come from that run (`runs/signoff.csv`, `runs/release_1_4.rst`).
+The release run was `make signoff SIGNOFF_FLAGS=--record` of commit 46fe956 on an empty
+`build/`, which laid out both levels; its sign-off was stopped and run again by the same command
+at commit e75300f on the same build, whose only change sets the top's supply sources in
+`signoff/tch_top.toml` at the new die's taps, which no layout stage reads. SIGNOFF PASS for the
+lane (29 checks) and the top (30 checks), sign-off's power goals included, and every project
+check passed; `make equiv-final` and `make views` passed on the same build. The figures below
+come from that run (`runs/signoff.csv`, `runs/release_1_5.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 52.06 mW (51.69 in 1.3) | 275.2 mW, the four lanes included (274.3 in 1.3); 66.95 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.354 ns (shift +17.50) | +0.311 ns (shift +17.37) | sign-off `slack` |
-| Hold, 50 ps, all modes and corners | >= 0 ns | +0.066 ns | +0.101 ns | sign-off `slack` |
-| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.188 ns, hold +0.053 ns, no failing endpoint | `make flat-timing` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.527 ns at slow, 0.248 ns at fast | `make skew` |
+| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 53.40 mW (52.06 in 1.4) | 281.8 mW, the four lanes included (275.2 in 1.4); 68.18 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.337 ns (shift +17.88) | +0.405 ns (shift +17.60) | sign-off `slack` |
+| Hold, 50 ps, all modes and corners | >= 0 ns | +0.089 ns | +0.100 ns | sign-off `slack` |
+| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.319 ns, hold +0.073 ns (shift +0.002 ns), no failing endpoint | `make flat-timing` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.302 ns at slow, 0.150 ns at fast | `make skew` |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
 | One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 62.5% | 62.0% | `make utilization` |
-| Channels between partitions | <= 30 um | - | 20.16 um | `make channels` |
-| Outline | <= 7.0 mm2, about 2.5:1 | 797.76 x 1576.26 um | 3977.76 x 1598.94 um, 6.360 mm2, 2.49:1 | sign-off `size` |
-| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.064%, VSS 0.062% (0.079% and 0.078% at 1.25 x) | VDD 0.470%, VSS 0.555% alone; with the lane 0.667% and 0.772% at 1.25 x | sign-off `ir`, five taps a rail |
-| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.415% worst (0.519% at 1.25 x) | `make ir-sram` |
+| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 61.9% | 61.3% | `make utilization` |
+| Channels between partitions | <= 30 um | - | 28.80 um | `make channels` |
+| Outline | <= 7.0 mm2, about 2.5:1 | 812.64 x 1606.50 um | 4077.12 x 1629.18 um, 6.642 mm2, 2.50:1 | sign-off `size` |
+| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.084%, VSS 0.082% (0.106% and 0.102% at 1.25 x) | VDD 0.412%, VSS 0.466% alone; with the lane 0.620% and 0.684% at 1.25 x | sign-off `ir`, five taps a rail |
+| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.422% worst (0.527% at 1.25 x) | `make ir-sram` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.9% lines, 99.6% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.4% branches; 30 of 30 (control 16 of 20) | sign-off `coverage`, `mutants`, extra benches included |
-| Cells | about 24,000 / 28,000 (124,000 placed) | 15,220 synthesized, 21,382 placed (414 spare) | 18,449 synthesized, 32,014 placed (496 spare); 117,542 placed in all, 115,390 without spares | sign-off `size`, `placement` |
-| Alignment FIFO depth | 6 to 20, planned 16 | 16, the depth nearest 124,000 placed cells in Release 1.1; the fill limits allow 14 to 20 | | specification |
+| Cells | about 24,000 / 28,000 (124,000 placed) | 16,472 synthesized, 22,722 placed (450 spare) | 20,253 synthesized, 35,372 placed (642 spare); 126,260 placed in all, 123,818 without spares | sign-off `size`, `placement` |
+| Alignment FIFO depth | 6 to 20, planned 16 | 18, the depth nearest 124,000 placed cells; the fill limits allow 14 to 20 | | specification |
 
 Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
 with the levels added, 1.5% at every SRAM supply pin):
 
 | Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
 |---|---|---|---|---|
-| Lane `tch_lane` alone | 0.064% | 0.079% | 0.062% | 0.078% |
-| Top `tch_top` alone | 0.470% | 0.588% | 0.555% | 0.694% |
-| Top and lane added | 0.534% | 0.667% | 0.617% | 0.772% |
-| Worst SRAM supply pin, levels added | 0.415% | 0.519% | 0.410% | 0.512% |
+| Lane `tch_lane` alone | 0.084% | 0.106% | 0.082% | 0.102% |
+| Top `tch_top` alone | 0.412% | 0.515% | 0.466% | 0.582% |
+| Top and lane added | 0.496% | 0.620% | 0.548% | 0.684% |
+| Worst SRAM supply pin, levels added | - | - | 0.422% | 0.527% |
 
-The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots before and
-after are in `runs/release_1_4.rst`; their causes are in `runs/ir_hot_spots.rst`. The hand-off
-views are written by `make views` (see `doc/integration.rst`, which lists the changes of 1.4).
+The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots are in
+`runs/release_1_5.rst`. The hand-off views are written by `make views` (see
+`doc/integration.rst`, which lists the changes of 1.5: new outline, pins and abstract).
 
 ## Open items and weaknesses
 
@@ -96,25 +96,28 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
 
 - The top's DRC checks each lane as a black box: the GDS that it checks holds no shape of the
   lane, so the top's wires and the lanes' shapes along the lanes' edges are checked in neither
-  level's run. The release run of 1.4 tried the row again: sign-off 1.6d still leaves the lane
+  level's run. The release run of 1.5 tried the row again: sign-off 1.6d still leaves the lane
   out and notes that nothing fails under the row, which stays because its fault is not mended.
   `make lane-edge-area` stands in: it holds every metal polygon within 5 um of the lanes' edges
   in the full GDS to the kit's minimum area, and finds none under it.
-- Eight drop hot spots of the top stay over 0.06% of the supply above their surroundings, the
-  worst 0.159% in the channel between lanes 0 and 1 above the vector band, where the `vec_in`
-  repeaters draw through one via stack; the top's worst VSS drop rose from 0.551% to 0.555%
-  there. Full-height straps in the channel left Metal5 shorts over lane 1 and padding its cells
-  cost 0.68 ns of setup (`runs/ir_hot_spots.rst`).
-- The `clk_core` spread over all clock pins rose from 0.388 to 0.527 ns at slow in Release 1.4,
-  within the 0.7 ns limit. The rise came from a top clock net routed round the request log's
-  SRAM, whose registers took the clock 0.16 ns after the rest of the top. The top's tree step
-  now moves such loads to their own side, gives the lane clock nets the tree's spacing rule and
-  sets the lanes' clock a buffer later; a top run on Release 1.4's lane gave 0.310 ns at slow
-  and 0.154 ns at fast (run record "Clock spread of clk_core"). The lane's own spread of
-  0.280 ns stays until the lane is laid out again.
+- Four drop hot spots stay over 0.06% of the supply above their surroundings, against the
+  target of none. Two lie in the top's channel between lanes 0 and 1 above the vector band,
+  0.096% on `VDD` and 0.071% on `VSS`, around repair buffers on the `vec_in` paths; the layouts
+  of the same outline had every top spot at 0.048% or less, and nothing in the flow keeps such
+  buffers apart in the channels. Two lie in the lane below the fail log, 0.065% and 0.063%,
+  where one row under its keep-out is full; padding that band left placement 2,938 sites
+  short. One attempt was made on the lane's spot and none on the top's (`runs/release_1_5.rst`).
+- The `clk_core` spread is 0.302 ns at slow. Lanes 0 and 3, at the far ends of the shared lane
+  clock nets, take the clock about 0.08 ns after lanes 1 and 2, and the west net reads 0.140 pF
+  and 1,305 ohm against 0.070 pF and 504 ohm on the east; the cause of that difference was not
+  traced. The scan clock balance aims at the mean over the lanes, so its lead rose to 0.3 ns,
+  and flat hold in shift at `pe_rx1_data[1]` and `pe_rx2_data[1]` is +0.002 ns and +0.003 ns.
+- The release run's sign-off ran at commit e75300f on the layout that commit 46fe956 made from
+  an empty build, since the top's supply sources still stood at the earlier outline's taps; no
+  whole run started from an empty build at e75300f.
 - The lane's repair on extracted wires keeps 0.05 ns of hold, not the flow's 0.1 ns, since the
   scan data inputs of the FIFO entries took about 700 buffers otherwise; the lane's worst hold is
-  +0.066 ns at the drive banks' BIST and write enables (+0.053 ns in flat timing).
+  +0.089 ns (+0.073 ns in flat timing, from a lane's BIST into its fail log).
 - The top never fills a lane's drive slot (specification, Drive slot), so the top's control
   survivors 90, 100 and 101 can't be caught at the top's ports; the lane's own bench fills the
   slot. Lane survivor 32 falls to the extra bench with a faulty SRAM word through the lane's own
@@ -143,12 +146,13 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   that is unknown in simulation does not fail it in the RTL; `make bist-xcheck` asserts on the
   RTL that no compare reads an unknown bit, and `make bist-netlist` counts unknown read data at
   each SRAM.
-- The band's spare groups hold no flop, and 534 of the top's cells, in the channels and strips
-  400 to 800 um above the band, stay over 500 um from a group.
+- The spare groups of the port band, the channels and the strips hold no flop, so a fix there
+  that needs a register takes a flop of the column's nearest group.
 - The power-recovery stage gains little, since nearly every cell with slack is already of the
   smallest size, and the entry clocks' leaves hold about three flops each.
-- `fast_dut` simulates 217,463 core cycles; under load the twelve runs took about 31 s of the
-  40 s that sign-off allows.
+- `fast_dut` simulates 217,463 core cycles; in the release run of 1.5 the bench's runs took
+  30.9 s at the lane and 28.9 s at the top (sign-off's `rtl_simulation_s`) of the 40 s that
+  sign-off allows.
 - The wander run (`make wander`) covers every fill target at two `rx_clk` phases, with the fill
   at the start of each drift at the target and one entry below it. It starts at that fill, not
   at the edge of the correction band that the interface document's wander figures assume, so
@@ -165,10 +169,10 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   power is left out, and on the SRAMs' Liberty power.
 - The hand-off SPEF of each corner is sign-off's extraction, so `make views` runs after
   `make signoff`. `make power-table` with `POWER_BEFORE` needs another release's build.
-- The RTL changed after its freeze at eeabce1 in four ways: the depth parameter (14, then 20,
-  now 16), the FIFO write pointer, which wrote entry 0 while `rx_rst_n` was asserted, the
-  saturating `ERR_COUNT` fields of Release 1.2, and the clock gates and FIFO write-data groups
-  of Release 1.3.
+- The RTL changed after its freeze at eeabce1 in five ways: the depth parameter (14, then 20,
+  16, now 18), the FIFO write pointer, which wrote entry 0 while `rx_rst_n` was asserted, the
+  saturating `ERR_COUNT` fields of Release 1.2, the clock gates and FIFO write-data groups of
+  Release 1.3, and the elaboration check on the depth of Release 1.5.
 
 ## Documents
 
