@@ -6,10 +6,35 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``tb/pending``.
 
-The figures in these notes come from the release run of Release 1.4 (commit f90e830), in
-which both levels were laid out from an empty build and signed off by one ``make signoff
-SIGNOFF_FLAGS=--record``. Both sign-off runs passed (29 checks for the lane and 30 for the top),
-and flat timing through the hierarchy passed every mode and corner.
+The figures in these notes come from the release run of Release 1.5, in which both levels
+were laid out from an empty build by ``make signoff SIGNOFF_FLAGS=--record`` of commit 46fe956
+and signed off by the same command at commit e75300f, which changes only sign-off's supply
+sources. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat timing
+through the hierarchy passed every mode and corner. The scan clock's slew at the clock muxes
+was measured in Release 1.4 and not again.
+
+Changes in Release 1.5
+----------------------
+
+Release 1.5 sets ``FIFO_DEPTH`` to 18 and is laid out on a new outline, so chip integration
+takes new views of every kind:
+
+- The die is 4077.12 x 1629.18 um (6.642 mm2), against 3977.76 x 1598.94 um. The lanes are
+  812.64 x 1606.50 um, the channels between lanes 0 and 1 and between lanes 2 and 3 and the
+  edge strips are 28.80 um wide, and the command column is 703.68 um.
+- Every pin keeps its edge and order, but the pins move with the outline: the lane's south pins
+  keep their 4.32 um pitch, its east pins are spread at 2.94 um from 795.1 um down, and the
+  top's pins follow the lanes' and the die's new places. Compare the pin order files.
+- The supply taps move with the die's width (Power), and sign-off's IR sources stand on them.
+- Each channel and edge strip carries four TopMetal1 straps, two of each rail, over the lanes'
+  height.
+- The lane's abstract has the new size and pin places. Its scan outputs take a 5.0 ns output
+  budget in the lane, so that the top keeps 1.5 ns for its wires to the north edge.
+- The timing models, netlists and parasitics of both levels are new. The block draws 281.8 mW
+  on the power virus, against 275.2 mW in Release 1.4, the four lanes at 53.40 mW each.
+- The spare reserve has 25 groups (450 cells) in each lane and 37 groups (642 cells) in the top,
+  of which 8 stand in the channels and strips (``runs/spares_tch_lane.tsv``,
+  ``runs/spares_tch_top.tsv``).
 
 Changes in Release 1.4
 ----------------------
@@ -122,10 +147,10 @@ The corners are those of the kit's libraries.
 Outline and pins
 ----------------
 
-The die is 3977.76 x 1598.94 um (6.360 mm2, 2.49:1), as the top's finished DEF of the release
+The die is 4077.12 x 1629.18 um (6.642 mm2, 2.50:1), as the top's finished DEF of the release
 run gives it. The four lanes stand in a row along the south edge, each
-797.76 x 1576.26 um, with 20.16 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the 692.64 um command column between lanes 1 and 2, which holds the three top SRAMs at its
+812.64 x 1606.50 um, with 28.80 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 703.68 um command column between lanes 1 and 2, which holds the three top SRAMs at its
 north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
 so the bit order of ``pe_rx{k}_*`` and ``pe_tx{k}_*`` along the south edge runs east to west
 under lanes 2 and 3.
@@ -197,11 +222,11 @@ rail at the north or south edge. The power-grid script writes the coordinates to
      - ``VDD`` strap, y (um)
      - ``VSS`` strap, y (um)
    * - North
-     - 662.96, 1988.88, 3314.80 (1/6, 1/2, 5/6 of the width)
+     - 679.52, 2038.56, 3397.60 (1/6, 1/2, 5/6 of the width)
      - 1569.78
-     - 1539.78
+     - 1599.78
    * - South
-     - 994.44, 2983.32 (1/4, 3/4 of the width)
+     - 1019.28, 3057.84 (1/4, 3/4 of the width)
      - 69.78
      - 39.78
 
@@ -209,8 +234,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 275.2 mW at 1.20 V, the four lanes included at the 52.06 mW of the lane's own
-run, which is 229 mA through the five taps of each rail. The run reports the current of each
+The block drew 281.8 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
+run, which is 235 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -222,16 +247,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 5.64 mV (0.470%)
-     - 0.762 mV (0.064%)
+     - 4.94 mV (0.412%)
+     - 1.013 mV (0.084%)
      - 1.6%
    * - ``VSS``
-     - 6.66 mV (0.555%)
-     - 0.744 mV (0.062%)
+     - 5.59 mV (0.466%)
+     - 0.981 mV (0.082%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VDD!`` of the fail log's SRAM in ``u_lane0`` at 0.415%, against 1.2%.
+``VSS!`` of the fail log's SRAM in ``u_lane3`` at 0.422%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -286,37 +311,38 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 3.089 / 1.925 / 1.265
-     - 1.718 / 1.059 / 0.686
+     - 3.236 / 2.010 / 1.309
+     - 1.623 / 1.002 / 0.653
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 2.418 / 1.507 / 0.985
-     - 1.418 / 0.883 / 0.582
+     - 3.027 / 1.914 / 1.281
+     - 1.646 / 1.017 / 0.665
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.436 / 2.173 / 1.458
-     - 1.573 / 0.974 / 0.636
+     - 3.745 / 2.352 / 1.577
+     - 1.635 / 1.010 / 0.659
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
 launched on ``rx_clk``, would reach the core-side flops early. After the trees are built,
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
-lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.2 ns at the slow corner,
+lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.3 ns at the slow corner,
 to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. In the release run the ``rx_clk`` pins came 0.047 ns
-behind the ``clk_core`` pins before balancing, and one buffer ahead of the ``rx_clk`` mux set
-them 0.150 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+against the mean arrival over both trees. The top's tree step also sets the lanes' ``clk_core``
+one ``sg13g2_buf_8`` later in every mode. In the release run the ``rx_clk`` pins came 0.428 ns
+ahead of the ``clk_core`` pins before balancing, and seven buffers ahead of the ``rx_clk`` mux
+set them 0.271 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
 
-   scan balance: rx_clk pins +0.047 ns after clk_core pins
-   scan balance: 1 buffers, rx_clk pins +0.150 ns after clk_core pins
+   scan balance: rx_clk pins -0.428 ns after clk_core pins
+   scan balance: 7 buffers, rx_clk pins +0.271 ns after clk_core pins
 
 Inside each lane, every Gray write-pointer bit also passes a delay cell ahead of its
 synchronizer, since the lane's own sign-off times both trees from its pins at once.
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 274,867 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 295,575 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -328,32 +354,31 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.188
-     - 0.165
+     - 0.319
+     - 0.254
    * - ``func``, ``mbist``
      - fast
-     - 2.488
-     - 0.053
+     - 2.441
+     - 0.073
    * - ``shift``
      - slow
-     - 17.055
-     - 0.165
+     - 17.374
+     - 0.169
    * - ``shift``
      - fast
-     - 18.631
-     - 0.053
+     - 18.749
+     - 0.002
 
-No path missed in any mode or corner. The worst setup path runs from the command FIFO's read
-index in ``u_fifo_master`` to the sample flops of ``u_cmd_capture``, and no ``vec_out`` endpoint
-is among the ten worst ``clk_core`` endpoints (each above +0.32 ns). The worst hold path at the
-fast corner, in every mode, runs from a lane's March engine to the BIST enable of its drive bank
-(``A_BIST_MEN``). The command group's pins (``pe_cmd_data`` and
+No path missed in any mode or corner. The worst setup path lies inside each lane's drive unit.
+The worst hold path at the fast corner in ``func`` runs from a lane's BIST to its fail log, and
+in ``shift`` from ``pe_rx1_data[1]`` to lane 1's sample flop, at +0.002 ns: the scan clock's
+lead sets the lanes' ``rx_clk`` later against the south ports. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
-hold margin of 0.15 ns, against 0.03 ns on the other south buses. Flat timing leaves this margin
+hold margin of 0.15 ns, against 0.06 ns on the other south buses. Flat timing leaves this margin
 out, as it does the flow's other hold margins.
 
-The late ``clk_core`` arrival at the 13,134 clock pins of the top and the four lanes (the
+The late ``clk_core`` arrival at the 13,148 clock pins of the top and the four lanes (the
 registers, the spare flops among them, the clock gates and the 15 SRAMs) spreads as below in
 ``func``, and ``mbist`` gives the same. ``make skew`` holds the spread over all of them to 0.7 ns
 at each corner.
@@ -366,33 +391,33 @@ at each corner.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``tch_top``
-     - 2,566
-     - 3.132 to 3.522 (0.390)
-     - 1.285 to 1.465 (0.180)
+     - 2,572
+     - 3.262 to 3.544 (0.282)
+     - 1.328 to 1.426 (0.098)
    * - ``u_lane0``
-     - 2,642
-     - 3.022 to 3.301 (0.280)
-     - 1.240 to 1.358 (0.118)
+     - 2,644
+     - 3.352 to 3.564 (0.212)
+     - 1.385 to 1.463 (0.078)
    * - ``u_lane1``
-     - 2,642
-     - 2.995 to 3.275 (0.280)
-     - 1.217 to 1.335 (0.118)
+     - 2,644
+     - 3.273 to 3.485 (0.212)
+     - 1.316 to 1.393 (0.078)
    * - ``u_lane2``
-     - 2,642
-     - 2.996 to 3.275 (0.280)
-     - 1.217 to 1.335 (0.118)
+     - 2,644
+     - 3.269 to 3.481 (0.212)
+     - 1.313 to 1.390 (0.078)
    * - ``u_lane3``
-     - 2,642
-     - 3.022 to 3.302 (0.280)
-     - 1.240 to 1.359 (0.118)
+     - 2,644
+     - 3.349 to 3.560 (0.212)
+     - 1.384 to 1.462 (0.078)
    * - SRAMs, of the above
      - 15
-     - 3.073 to 3.341 (0.268)
-     - 1.240 to 1.351 (0.111)
+     - 3.273 to 3.457 (0.183)
+     - 1.313 to 1.414 (0.101)
    * - All
-     - 13,134
-     - 2.995 to 3.522 (0.527)
-     - 1.217 to 1.465 (0.248)
+     - 13,148
+     - 3.262 to 3.564 (0.302)
+     - 1.313 to 1.463 (0.150)
 
 Test modes
 ----------
@@ -461,7 +486,7 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
 1.1's final netlists in 12 s; it was not run this way on later releases. Sign-off's
-gate-level runs of the bench passed on Release 1.4's netlists.
+gate-level runs of the bench passed on Release 1.5's netlists.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate
