@@ -407,17 +407,17 @@ scripts, the floorplan check and the utilization check use this one measure.
    * - Item
      - Figure
    * - Lane core, die
-     - 812.16 x 1591.38 um, 816.00 x 1598.94 um
+     - 808.80 x 1598.94 um, 812.64 x 1606.50 um
    * - Lane utilization (finished layout)
-     - 61.7% (509,877 um2 of standard cells in 826,739 um2 of free rows)
+     - 61.9% (512,006 um2 of standard cells in 827,507 um2 of free rows)
    * - Die
-     - 4053.12 x 1621.62 um, 6.573 mm2, 2.50:1
+     - 4077.12 x 1629.18 um, 6.642 mm2, 2.50:1
    * - Command column, lane channels, edge strips, port band
-     - 695.04 um, 20.16 um, 23.04 um, 15.12 um
+     - 703.68 um, 28.80 um, 28.80 um, 15.12 um
    * - Top utilization (finished layout)
-     - 62.3% (623,477 um2 of standard cells in 1,001,501 um2 of free rows)
+     - 61.3% (654,374 um2 of standard cells in 1,067,953 um2 of free rows)
    * - Worst track cut (floorplan check)
-     - 36.2% over a lane, 45.6% across the die (limit 70%)
+     - 36.0% over a lane, 45.4% across the die (limit 70%)
 
 Three floorplans were tried before this one (runs record "Column floorplan"). With the banks
 stacked as before in a lane 806 um wide, the read data of the upper bank had 11 um beside the
@@ -486,7 +486,9 @@ layouts"). Depth 16 is Release 1.4's own release layout.
      - 6.859
 
 Depth 18 comes nearest 124,000, 2,344 cells or 1.9% above it, against 6,458 below at 16, so
-``FIFO_DEPTH`` is 18. Every depth keeps the die under 7.0 mm2. Release 1.1 chose 16, when
+``FIFO_DEPTH`` is 18. The release layout at 18, on the outline above, places 126,260 cells
+(123,818 without spares): 22,722 in each lane and 35,372 in the top (runs record "Release
+1.5"). Every depth keeps the die under 7.0 mm2. Release 1.1 chose 16, when
 16 placed 124,873 cells; the clock gates and write-data groups of Release 1.3 and the lower
 hold margin of Release 1.4 have since taken about 7,000 cells out. The top's own count steps
 by 3,602 cells from 16 to 18, of which 1,642 are buffers, against 753 from 18 to 20. The
@@ -862,7 +864,7 @@ register. Sign-off sees the reserve as unloaded gates on constant inputs and reg
 constant data, and lists nothing for it. The generated lists ``runs/spares_tch_lane.tsv`` and
 ``runs/spares_tch_top.tsv`` give each spare's group, name, cell and place (``make
 spare-list``). ``make spares`` also counts a level's cells whose centre lies more than 500 um
-from the centre of every group.
+from the centre of every group. The table gives the reserve of the release run of Release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -874,17 +876,17 @@ from the centre of every group.
      - Share of placed cells
      - Cells over 500 um from a group
    * - ``tch_lane``
-     - 23
-     - 414
-     - 5,550 um2
-     - 1.95%
-     - 0 of 20,785
+     - 25
+     - 450
+     - 6,033 um2
+     - 1.98%
+     - 0 of 22,272
    * - ``tch_top``
-     - 28 (4 in the port band)
-     - 496
-     - 6,365 um2
-     - 1.51%
-     - 384 of 32,292
+     - 37 (4 in the port band, 8 in the channels and strips)
+     - 642
+     - 7,753 um2
+     - 1.81%
+     - 0 of 34,730
 
 In the top the reach count was 2,285 of 31,497 cells in Release 1.3, whose 24 groups all lay
 in the column, and 534 in Release 1.4, all in the channels and strips 400 to 800 um above the
