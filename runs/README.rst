@@ -514,6 +514,60 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 607,145
+   * - ``tch_lane``
+     - sign-off, commit 9c6e8b8, whole run (candidate of 1.5)
+     - sign-off
+     - +0.411
+     - 0
+     - +0.044
+     - -
+     - 0 (DRC deck)
+     - 511,880
+   * - ``tch_top``
+     - sign-off, commit 9c6e8b8, whole run (candidate of 1.5)
+     - sign-off
+     - +0.025
+     - 0
+     - +0.051
+     - -
+     - 0 (DRC deck)
+     - 657,540
+   * - ``tch_lane``
+     - sign-off, commit 4b70176, whole run (candidate of 1.5)
+     - sign-off
+     - +0.337
+     - 0
+     - +0.089
+     - -
+     - 0 (DRC deck)
+     - 512,006
+   * - ``tch_top``
+     - sign-off, commit 4b70176, whole run (candidate of 1.5)
+     - sign-off
+     - +0.292
+     - 0
+     - +0.017
+     - -
+     - 0 (DRC deck)
+     - 664,310
+   * - ``tch_lane``
+     - sign-off, layout of 46fe956, sign-off of e75300f (Release 1.5)
+     - sign-off
+     - +0.337
+     - 0
+     - +0.089
+     - -
+     - 0 (DRC deck)
+     - 512,006
+   * - ``tch_top``
+     - sign-off, layout of 46fe956, sign-off of e75300f (Release 1.5)
+     - sign-off
+     - +0.405
+     - 0
+     - +0.100
+     - -
+     - 0 (DRC deck)
+     - 654,374
 
 Records
 -------
@@ -556,6 +610,16 @@ Records
      - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
        lane edges, the spread west pins and the lane's south-edge padding, the spots before and
        after, the timing of the same layouts, and the spots that stay open
+   * - ``release_1_5.rst``
+     - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
+       candidate runs and their causes, the track use of the routed channels, the drop hot spots
+       against Release 1.4 and the four that stay, the clock spread and arrivals, the worst slack
+       of each mode, the power table against Release 1.4 and the spares' reach
+   * - ``plan_1_5.rst``
+     - the plan of Release 1.5 as it was reviewed: depth, outline, straps, clock balance, tests
+   * - ``fifo_depth_layouts.rst``
+     - the finished layouts at ``FIFO_DEPTH`` 14, 18 and 20 beside 16's, their placed counts,
+       outlines and flow timing, and the choice of 18
    * - ``release_1_4.rst``
      - Release 1.4: the tests added with their failing cases, the drop hot spots before and after,
        the spares' reach, the margins of the vector outputs and the Gray pointer with their
