@@ -663,3 +663,31 @@ and it catches lane survivor 32 and covers line 163, the March's fail branch.
 Sign-off notes that at a release (``--release``) only the design's own bench counts. The lane's
 general draw is then 93.3% (28 of 30, survivors 24 and 32) and its coverage 98.6% and 98.1%;
 the top's figures are the same either way. The survivors are answered in the table above.
+
+Release run of 1.5
+------------------
+
+The release run of Release 1.5 (runs record "Release 1.5") draws at ``FIFO_DEPTH`` 18 with the
+bench of that release, whose workload now bounds the hold and idle-skip counts and whose model
+matches a burst driven again after an underflow restart. The wander run is a make target of its
+own and not part of sign-off's bench, so it takes no part in the draws.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top
+     - Lane
+   * - General draw
+     - 30 of 30 (2 equivalent, 2 set aside)
+     - 30 of 30 (2 equivalent, 1 set aside)
+   * - Control draw
+     - 16 of 20 (1 equivalent; survivors 90, 100, 101, 107)
+     - 18 of 20 (1 equivalent; survivors 95, 109)
+   * - Lines, branches
+     - 99.37% (1253 of 1261), 98.43% (502 of 510)
+     - 98.89% (713 of 721), 99.62% (261 of 262)
+
+The survivors are those of Release 1.4, with the same mutations, and the answers above stand
+for them: 90, 100, 101 and 107 lie in the lane's drive slot, which the top never fills, and 95
+and 109 were worked in the lane's own draw. No new test was written for them in this release.
