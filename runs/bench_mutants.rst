@@ -689,5 +689,5 @@ own and not part of sign-off's bench, so it takes no part in the draws.
      - 98.89% (713 of 721), 99.62% (261 of 262)
 
 The survivors are those of Release 1.4, with the same mutations, and the answers above stand
-for them: 90, 100, 101 and 107 lie in the lane's drive slot, which the top never fills, and 95
-and 109 were worked in the lane's own draw. No new test was written for them in this release.
+for them: 90, 100 and 101 lie in the lane's drive slot, which the top never fills, and 107, 95
+and 109 are answered in the sections above. No new test was written for them in this release.
