@@ -45,6 +45,11 @@ gated RTL with the ungated RTL of Release 1.2 at depth 18. Both routed netlists 
 to the RTL. The top's ``drc`` row was tried again and stays: sign-off 1.6d still checks
 ``tch_lane`` as a black box in the top's GDS.
 
+A local ``.ci/run`` on a clean clone of commit e75300f, with an empty ``HOME`` and four cores,
+passed 14 of 14 steps in 28 minutes (14:32 to 15:01 UTC), the wander run, the faulted RTL
+copies of ``make bench-cases`` and ``make fifo-depths-range`` with the odd-depth check among
+them.
+
 Candidate runs
 --------------
 
