@@ -43,12 +43,15 @@ congestion report and this table:
 
 The router starts at 11,029 tracks of overflow and, after 23 rounds, gives up the spacing
 rule of 516 of the 1,027 nets that carry it (all four lane clock nets among them), which
-brings the overflow to about 2,550 tracks. The rule sits on every level of the top's trees
+brings the overflow to about 2,550 tracks. The report's 1,590 congested edges, the table's total
+of 3,060 and the overflow in tracks are three measures of the same route. The record judges each
+step by the count of congested edges in the report and gives the per-layer table of the same run,
+both at 8 threads. The rule sits on every level of the top's trees
 because the tree builder rules all levels, and the nets into blocks, where blocks with
 clock tree paths in their timing models cover over a quarter of the core. The lane routes
 with 425 congested edges (Metal2 236, Metal3 43, Metal4 265), almost all of them upright,
 between the fail log's east end and the two banks (x 400 to 600 um, y 600 to 800 um), and
-drops no rule.
+drops no rule. Its per-layer total is 544.
 
 The port band under the lanes holds 724 port buffers and 60 spare cells, with 161 more port
 buffers and 18 hold buffers where the band meets the channels. The 1,779 antenna diodes that
@@ -61,19 +64,26 @@ Each region is taken at its cause, in this order, judged at global route before 
 route:
 
 1. Antenna diodes only where the antenna check needs them. The lane's abstract gets the gate
-   and diffusion areas of each pin from the lane's own netlist, so that the top's antenna
-   repair and check see the lanes' gates, and the blind diodes go.
+   and diffusion areas of each pin from the lane's own netlist, and the areas of its own wire
+   from the pin where the router reads them, so that the top's antenna repair and check see
+   the lanes' gates, and the blind diodes go. Sign-off's antenna check on the top is compared
+   with the top's own.
 2. Hold cells out of the port band and its corners, and the band's own cells counted by
    class before and after.
 3. The spacing rule on the levels of the top's trees where long wires make it count, with
    the lane clock nets ruled explicitly, if the rule on every level still leaves the column
-   congested once 1 and 2 are in. Each net's rule stays after global route: the route stage
-   lists every net whose rule was dropped and stops if one is a lane clock net.
+   (x 1,687 to 2,390 um) congested once 1 and 2 are in. Each net's rule stays after global
+   route: the route stage lists every net whose rule was dropped, with its length, and stops
+   if one is a lane clock net or a clock net longer than a set length.
 4. Channel 2/3, where the ``vec_out`` port nets climb past lane 3, and the column, from the
-   congestion report's cells and nets in the region.
+   congestion report's cells and nets in the region. The channel's upright tracks (Metal2 and
+   Metal4 less the stacks' pads) are counted against the nets that cross it before any fix,
+   and where demand exceeds them the fix moves the nets, not the settings.
 5. In the lane, the upright tracks east of the fail log, from the nets that cross there.
 
-Any added height goes in as a routing band without rows, so that utilization (62% +-1 at each
+The lane's clock change, the drop fixes and the shift repair all add or move cells, so
+congestion is judged again after each of them and once more on the release layout. Any added
+height goes in as a routing band without rows, which adds horizontal tracks only, so that utilization (62% +-1 at each
 level) and the column do not move. Channels stay at most 30 um, the die at most 7.0 mm2 near
 2.5:1, with the lanes in a row on the south edge and the command group between lanes 1 and 2.
 A region that three founded attempts leave congested stays listed with its count and cause.
@@ -86,10 +96,18 @@ two nets do the same for lanes 2 and 3. Lanes 0 and 3 stand about 825 um further
 ``clk_core`` about 0.08 ns after lanes 1 and 2, so the scan clock balance, which aims at the
 mean over the lanes, needed a lead of 0.3 ns instead of 0.2 ns. The fix matches delay, not
 length: each lane gets its own clock driver at its pin, fed by a branch that the tree builder
-balances on the lane view's insertion delay, and the near lanes' nets stay short. The lane
+balances on the lane view's insertion delay, and the near lanes' nets stay short. The far lanes
+are brought earlier rather than the near lanes later, since the thin shift hold endpoints
+(``pe_rx1_data[1]``, ``pe_rx2_data[1]``) capture in lanes 1 and 2 and lose what those lanes'
+clocks gain in lateness. Hold on every ``pe_rx1_*`` and ``pe_rx2_*`` port is read in flat timing
+at both corners right after the change. The lane
 clock delay cell is set again on the new arrivals. The target is each lane's mean
 ``clk_core`` arrival, and its mean ``rx_clk`` arrival, within 0.03 ns of every other lane's at
-the slow corner in flat timing, with skew through the hierarchy at most 0.40 ns at slow. The
+the slow corner in flat timing, with skew through the hierarchy at most 0.40 ns at slow. The fast corner's arrivals are given
+beside them, since cell and wire delays scale differently between corners. A lateness of
+0.08 ns in two of four lanes moves the mean by 0.04 ns, less than the lead's rise of 0.1 ns, so
+the lead is first broken down into the scan tree's depth and the lanes' arrivals at both
+corners. The
 record gives each lane's arrivals, each lane clock net's length, R and C from sign-off's
 extraction, the insertion delays and the shift lead. The README's RC figures, which came from
 a candidate run, are replaced by the release's.
@@ -102,15 +120,17 @@ and on functional margins: flat shift hold is +0.002 ns at ``pe_rx1_data[1]`` an
 ``pe_rx2_data[1]``. Once the lanes are balanced, the lead is set from the trees' depth and flat
 timing is read in every mode and corner. Only the endpoints that still fail are repaired, in
 the shift mode with its own floors and no functional margin stacked on them, as the ECO's last
-timing step, with the cells kept out of the port band or counted there, and with congestion
-judged after it. The target is flat hold of at least +0.03 ns in every mode at both corners
+timing step, and with congestion judged after it. A port-to-lane path runs only through the
+port band and its corners at the channels, so its hold cells stand there and are counted by
+region. The target is flat hold of at least +0.03 ns in every mode at both corners
 and sign-off hold met in every mode. The record gives flat timing by mode and corner before
 and after, with the worst paths.
 
 Drop hot spots
 --------------
 
-Four spots of 1.5 lie more than 0.06% of the supply above their ring:
+Four spots of 1.5 lie more than 0.06% of the supply above their ring, one on each rail at two
+places:
 
 .. list-table::
    :header-rows: 1
@@ -129,13 +149,15 @@ Four spots of 1.5 lie more than 0.06% of the supply above their ring:
      - one full row under the fail log's keep-out
 
 The top's spot is taken with a limit on repair and port buffers per area in the channels,
-which the flow applies after each repair, and the lane's with room in the row under the fail
+given as a number that leaves room for the port-path hold cells and applied after each repair, and the lane's with room in the row under the fail
 log or a local strap, whichever the drop map shows to be the cause. Each spot gets up to three
 recorded attempts, and the rule that keeps the cause away is shown to hold on the release
 layout and on one other finished layout of the outline. Drop is judged against the
 requirements and the specification's shares (the top at most 0.9% to any cell at 1x, the
-levels added at most 1.6%, SRAM pins at most 1.2%), with 1.5's figures beside: top 0.412% VDD
-and 0.466% VSS, lane 0.084% and 0.082%, SRAM pin 0.422%.
+levels added at most 1.6%, SRAM pins at most 1.2%), each at the power virus's own power, and
+the requirements' 2% per rail at 1.25 times that power and 1.5% at the SRAM pins, with 1.5's
+figures beside: at 1x the top 0.412% VDD and 0.466% VSS, the lane 0.084% and 0.082%, the SRAM
+pin 0.422%, and at 1.25x the levels added 0.620% and 0.684% and the SRAM pin 0.527%.
 
 Release
 -------
@@ -145,3 +167,14 @@ commit, and ``make check-taps`` and CI pass on that commit before the release ru
 is one ``make signoff`` of one commit from an empty build, followed by ``make equiv-final``,
 ``make views``, the drop maps and ``make power-table`` against 1.5. The record states that
 ``git diff`` of rtl/, tb/ and tests/ against 1.5's release commit is empty.
+
+Review
+------
+
+The reviewer's findings and their fixes are kept in the design review document (Release 1.6
+review). This plan carries the fixes: far lanes made earlier rather than near lanes later, arrivals
+at both corners, the lead broken down before it is set, port-path hold cells placed and counted in
+the band, the dropped-rule check by length as well as by lane net, antenna areas of the lane's own
+wire, channel capacity counted against its nets, one congestion measure, congestion judged again
+after each step that adds cells, and drop shares stated at both loads. The requirements constrain
+``rx_clk`` at 131 MHz, which the limits keep.
