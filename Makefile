@@ -255,11 +255,13 @@ ci:
 
 # whole sign-off runs from the finished layouts, the lane first
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv
+# renews runs/signoff.csv. The supply sources are checked against the top's
+# floorplan before its layout starts, since a stale tap list otherwise stops
+# the run only after both levels are laid out.
 SIGNOFF_FLAGS ?=
 SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
   gate-compare
-signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
+signoff: check-taps build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
 	signoff run signoff/tch_lane.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tch_top.toml $(SIGNOFF_FLAGS) || status=1; \
