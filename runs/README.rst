@@ -610,6 +610,10 @@ Records
      - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
        lane edges, the spread west pins and the lane's south-edge padding, the spots before and
        after, the timing of the same layouts, and the spots that stay open
+   * - ``lane_1_6.rst``
+     - the lane's congestion east of the fail log and its hot spot below it, traced to the fail
+       log lying across the lane, three layouts with the fail log turned that clear both, and the
+       top's congestion on their views, for which none was taken into Release 1.6
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots
