@@ -39,3 +39,8 @@ handoff_sdc = LEVEL=$(1) MODE=$(2) OUT=$(3) laypnr -exit -no_splash -log build/$
 # route guides of a placed level: $(call route_guides,LEVEL,ODB,GUIDES)
 route_guides = FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) ODB=$(2) GUIDES=$(3) laypnr -exit -no_splash -log $(3).log scripts/channel_guides.tcl > /dev/null \
   || { tail -n 30 $(3).log; exit 1; }
+
+# the route stage's first global route again, verbose, on the recovered
+# database: $(call route_verbose,LEVEL,REPORT)
+route_verbose = LEVEL=$(1) REPORT=$(2) laypnr -exit -no_splash -log $(2).log scripts/route_verbose.tcl > /dev/null \
+  || { tail -n 30 $(2).log; exit 1; }
