@@ -61,8 +61,10 @@ source $flow_dir/tracks.tcl
 # the banks stand upright side by side at the north, turned so that their
 # pins face each other across a shared column that holds both data flop
 # bands and the drive logic. That column opens onto the logic below, so the
-# read data never pass beside a bank. The fail log sits at the west end of
-# the logic, pins down.
+# read data never pass beside a bank. The fail log stands turned against the
+# west edge below bank 0, pins east. Lying across the west end of the logic
+# it closed 430 um of the way between the logic and the column, and the
+# nets between them crowded the 170 um left beside its east end.
 set core_lx $margin_x
 set core_ux [expr {$margin_x + $core_width}]
 set core_uy [expr {$margin_y + $core_height}]
@@ -89,10 +91,10 @@ foreach inst $banks orient {R90 R270} side {west east} {
 }
 set bank_bottom [tcl::mathfunc::min {*}[lmap inst $banks {lindex [macro_box $inst] 1}]]
 foreach inst $fail_logs {
-  set height [microns [[$inst getMaster] getHeight]]
+  set height [microns [[$inst getMaster] getWidth]]
   set x [snap [expr {$core_lx + $macro_gap}] $site_width]
   set y [expr {floor(($bank_bottom - $macro_gap - $bank_channel - $height) / $row_height) * $row_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R90 -exact
   $inst setPlacementStatus FIRM
 }
 foreach inst [sram_instances] {
