@@ -257,7 +257,7 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
+SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area sram-rows check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
   gate-compare
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
@@ -463,6 +463,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
 
 # the project's own physical checks on the finished levels
 .PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
+  sram-rows sram-rows-case \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -556,6 +557,19 @@ channel-guides: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
 lane-edge-area: build/tch_top/final.gds
 	python3 scripts/lane_edge_area.py --gds $<
 
+# the rows along the north and south edges of each SRAM's keep-out and flop
+# band in the lane, at most 85% full over any 100 um
+SRAM_ROWS_DEF ?= build/tch_lane/finish.def
+sram-rows: $(SRAM_ROWS_DEF)
+	python3 scripts/sram_rows.py $< --lef $(LEF_KIT)
+
+# the case fills the five rows under a band
+sram-rows-case: | build/.folder
+	@mkdir -p $(PHYSCHK)
+	! python3 scripts/sram_rows.py tests/cases/check_sram_rows_full.def --lef $(LEF_KIT) > $(PHYSCHK)/sram_rows_case.log
+	@cat $(PHYSCHK)/sram_rows_case.log
+	grep -q '^FAIL sram_rows: u_fail_log.u_sram.u_macro south: worst 100.0%' $(PHYSCHK)/sram_rows_case.log
+
 # drop at the SRAM supply pins, from the whole sign-off runs of both levels
 ir-sram:
 	python3 scripts/ir_sram.py --lane-ir build/signoff/tch_lane/ir --top-ir build/signoff/tch_top/ir
@@ -580,7 +594,7 @@ ir-map-case:
 	cat $(IR_MAP)/case.log; \
 	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
 
-physchk: flat-timing skew utilization channels ir-sram lane-edge-area
+physchk: flat-timing skew utilization channels ir-sram lane-edge-area sram-rows
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in tb/pending

@@ -504,7 +504,10 @@ pair, which are also their supply pins. The straps carry the current from the di
 the height of the lane, while the via stacks down to the rails keep five cuts across, the width
 of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open. The SRAMs
 all stand turned, so their Metal4 supply pins run along the rows, and the TopMetal1 straps
-cross them and reach down to them directly. The top
+cross them and reach down to them directly. The rows that run along the north and south edges
+of an SRAM's keep-out and flop band, up to 20 um away, may be at most 85% full over any 100 um
+(``make sram-rows``). Their cells are padded by one site on either side. Under the fail log of
+Release 1.5 such rows were 99% full over 340 um and stood 0.065% above their surroundings. The top
 has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal TopMetal2 straps
 20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at
 five TopMetal2 taps: on the north edge at one sixth, one half and five sixths of the width,

@@ -46,6 +46,10 @@ expect_fail utilization_band "FAIL utilization: 63.8%" \
   python3 scripts/utilization.py $cases/check_utilization_edge.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
+expect_fail sram_rows "FAIL sram_rows: u_fail_log.u_sram.u_macro south: worst 100.0%" \
+  python3 scripts/sram_rows.py $cases/check_sram_rows_full.def \
+  --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
 expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
   python3 scripts/channels.py $cases/check_channels_wide.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef

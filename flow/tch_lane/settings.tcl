@@ -30,3 +30,6 @@ set routed_hold_margin 0.05
 # south edge
 # the rows along the south pins that hold the receive sample flops
 set south_band_height 30.0
+
+# rows along the north and south edges of each SRAM's keep-out and band
+set band_edge_depth 20.0

@@ -22,3 +22,51 @@ foreach inst [$block getInsts] {
   incr spread
 }
 puts "spread: $spread cells along the south edge"
+
+# rows along the SRAM bands
+# A row that runs along the north or south edge of an SRAM's keep-out and
+# band feeds the band's drivers and loads from one rail. Under the fail log
+# of Release 1.5 such rows were 99% full over 340 um and stood 0.065% above
+# their surroundings. Cells there are padded by one site on either side.
+# A partial placement blockage was tried for this, and placement left the
+# rows empty.
+set core_ly [[$block getCoreArea] yMin]
+set core_uy [[$block getCoreArea] yMax]
+set depth [expr {round($band_edge_depth * $dbu)}]
+set strips {}
+foreach region [$block getRegions] {
+  if {![string match band_* [$region getName]]} {
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set closed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  foreach blockage [$block getBlockages] {
+    set other [$blockage getBBox]
+    lassign $closed lx ly ux uy
+    if {[$other xMin] <= $ux && $lx <= [$other xMax] && [$other yMin] <= $uy && $ly <= [$other yMax]} {
+      set closed [list [expr {min($lx, [$other xMin])}] [expr {min($ly, [$other yMin])}] \
+        [expr {max($ux, [$other xMax])}] [expr {max($uy, [$other yMax])}]]
+    }
+  }
+  lassign $closed lx ly ux uy
+  lappend strips [list $lx [expr {max($core_ly, $ly - $depth)}] $ux $ly]
+  lappend strips [list $lx $uy $ux [expr {min($core_uy, $uy + $depth)}]]
+}
+set padded 0
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach strip $strips {
+    lassign $strip x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
+      incr padded
+      break
+    }
+  }
+}
+puts "spread: $padded cells along the SRAM bands"
