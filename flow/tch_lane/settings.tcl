@@ -23,9 +23,11 @@ set routed_setup_margin 0.15
 # On extracted wires the scan data inputs of the FIFO entries and compare
 # slots, whose gated clocks arrive apart, read 0.06 to 0.1 ns of hold, and a
 # repair to the flow's 0.1 ns put a buf_1 on about 700 of them, which took
-# the lane to 63.1% utilization. Sign-off's hold check already holds 0.05 ns
-# of uncertainty, so the routed repair keeps 0.05 ns in hand.
-set routed_hold_margin 0.05
+# the lane to 63.1% utilization. With the fail log turned, 0.05 ns in hand
+# left sign-off +0.039 ns of hold into the fail log's data pins at the fast
+# corner. At 0.08 ns the repair adds 704 buffers, the lane stays at 62.3%
+# and sign-off reads +0.089 ns in the functional modes.
+set routed_hold_margin 0.08
 
 # south edge
 # the rows along the south pins that hold the receive sample flops
