@@ -610,6 +610,10 @@ Records
      - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
        lane edges, the spread west pins and the lane's south-edge padding, the spots before and
        after, the timing of the same layouts, and the spots that stay open
+   * - ``lane_1_6.rst``
+     - the lane's congestion east of the fail log and its hot spot below it, traced to the fail
+       log lying across the lane, the fail log turned, the rows along the SRAM bands padded and
+       checked, the routed hold margin, and the congestion, drop and timing of each attempt
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots
