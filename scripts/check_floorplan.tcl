@@ -195,7 +195,8 @@ result utilization [expr {abs($utilization - $utilization_target) <= $utilizatio
 # macro orientation and pin edges
 # the lanes west of the command column are placed as drawn and those east of
 # it mirrored, so that their pin edges face the column. In a lane the banks
-# stand turned with their pins facing each other, and the fail log as drawn.
+# stand turned with their pins facing each other, and the fail log turned
+# against the west edge with its pins east.
 proc sram_pin_side {inst} {
   switch [$inst getOrient] {
     R0 - MY { return south }
@@ -210,6 +211,8 @@ foreach inst $srams {
   lassign [box $inst] x1 y1 x2 y2
   if {$level eq "tch_lane" && [[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     set expected [expr {($x1 + $x2) / 2 < $core_mid ? "R90" : "R270"}]
+  } elseif {$level eq "tch_lane"} {
+    set expected R90
   } else {
     set expected R0
   }
