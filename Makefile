@@ -559,15 +559,18 @@ lane-edge-area: build/tch_top/final.gds
 
 # the route stage's global route of a level again, on four threads, with
 # its table by layer and the congested edges by region; the report is not
-# written when no edge is congested
+# written when no edge is congested. With CONGESTION_FROM=eco nothing is
+# routed again, since every net has its wires, and the report holds the
+# markers that the ECO's reroute left in its database.
 CONGESTION := build/congestion
-congestion-%: build/%/recover.odb | build/.folder
+CONGESTION_FROM ?= recover
+congestion-%: build/%/$(CONGESTION_FROM).odb | build/.folder
 	@mkdir -p $(CONGESTION)
-	rm -f $(CONGESTION)/$*_recover.rpt
-	FLOW_THREADS=4 $(call route_verbose,$*,$(CONGESTION)/$*_recover.rpt)
-	@touch $(CONGESTION)/$*_recover.rpt
-	@sed -n '/Final congestion report/,/GRT-9011/p' $(CONGESTION)/$*_recover.rpt.log
-	python3 scripts/congestion_regions.py $(CONGESTION)/$*_recover.rpt
+	rm -f $(CONGESTION)/$*_$(CONGESTION_FROM).rpt
+	ROUTE_FROM=$(CONGESTION_FROM) FLOW_THREADS=4 $(call route_verbose,$*,$(CONGESTION)/$*_$(CONGESTION_FROM).rpt)
+	@touch $(CONGESTION)/$*_$(CONGESTION_FROM).rpt
+	@sed -n '/Final congestion report/,/GRT-9011/p' $(CONGESTION)/$*_$(CONGESTION_FROM).rpt.log
+	python3 scripts/congestion_regions.py $(CONGESTION)/$*_$(CONGESTION_FROM).rpt
 	python3 scripts/congestion_regions.py build/$*/route_congestion.rpt
 
 # the rows along the north and south edges of each SRAM's keep-out and flop

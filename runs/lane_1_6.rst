@@ -236,8 +236,10 @@ Open items
 - The route stage's report keeps one horizontal edge one track over, at x 662.4 to 669.6 um,
   y 547.2 to 554.4 um, among the FIFO entries and the east port buffers, which the incremental
   route after repair leaves. The stage's first global route has none.
-- The ECO's reroute prints no congestion report. Neither its log here nor that of Release 1.5
-  has a congestion warning, which is all that was read of it.
+- The ECO's reroute prints no congestion report. Its database holds one horizontal marker, one
+  track over, at x 604.8 to 612.0 um, y 784.8 to 792.0 um, by the south-west corner of bank 1's
+  keep-out, on port nets into the column (``make congestion-tch_lane CONGESTION_FROM=eco``).
+  The ECO database of Release 1.5 holds the route stage's 425 markers.
 - The lane's abstract changes with the fail log's place and the loss of its Metal5 straps. The
   top was not laid out again on the new lane views, and the lane's views were not rebuilt here.
 - Only the ``ir``, ``slack``, ``electrical``, ``placement``, ``macros``, ``grid``, ``routing`` and

@@ -1,5 +1,8 @@
 set stage route
 set previous recover
+if {[info exists ::env(ROUTE_FROM)]} {
+  set previous $::env(ROUTE_FROM)
+}
 source [file join [file dirname [info script]] .. flow settings.tcl]
 source $flow_dir/load.tcl
 
