@@ -374,8 +374,9 @@ holds both data flop bands and the drive logic. That column opens onto the logic
 wire has to pass beside a bank. The fail log stands turned (``R90``) against the west edge
 below bank 0, pins facing east, with its flop band beside it. Laid flat across the west end of
 the logic, as up to Release 1.5, it left the nets between the logic and the column 170 um beside
-its east end, where the global route ended with 425 gcell edges over capacity. The lane's ports to the top are spread over the east edge from just below the banks down
-to the south edge, the drive and table-load ports nearest the banks.
+its east end, where the global route ended with 425 gcell edges over capacity. The lane's ports
+to the top are spread over the east edge from just below the banks down to the south edge, the
+drive and table-load ports nearest the banks.
 
 The outlines follow from the placed area after the clock tree and repair, at 62% utilization
 in each level. The lane's core holds its cells at the target beside its SRAMs and the rows that
@@ -502,12 +503,13 @@ Power grid
 Lanes have Metal1 rails and vertical TopMetal1 straps, 6 um wide on a 40 um pitch for each
 pair, which are also their supply pins. The straps carry the current from the die's taps down
 the height of the lane, while the via stacks down to the rails keep five cuts across, the width
-of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open. The SRAMs
-all stand turned, so their Metal4 supply pins run along the rows, and the TopMetal1 straps
-cross them and reach down to them directly. The rows that run along the north and south edges
-of an SRAM's keep-out and flop band, up to 20 um away, may be at most 85% full over any 100 um
-(``make sram-rows``). Their cells are padded by one site on either side. Under the fail log of
-Release 1.5 such rows were 99% full over 340 um and stood 0.065% above their surroundings. The top
+of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open. The lane's
+SRAMs all stand turned, so their Metal4 supply pins run along the rows, and the TopMetal1
+straps cross them and reach down to them directly. In the lane, the rows that run along the
+north and south edges of an SRAM's keep-out and flop band, up to 20 um away, may be at most 85%
+full over any 100 um (``make sram-rows``), and their cells are padded by one site on either
+side. Under the fail log of Release 1.5 such rows were 98.7% full and stood 0.065% above their
+surroundings. The top
 has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal TopMetal2 straps
 20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at
 five TopMetal2 taps: on the north edge at one sixth, one half and five sixths of the width,

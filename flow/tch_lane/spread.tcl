@@ -26,10 +26,9 @@ puts "spread: $spread cells along the south edge"
 # rows along the SRAM bands
 # A row that runs along the north or south edge of an SRAM's keep-out and
 # band feeds the band's drivers and loads from one rail. Under the fail log
-# of Release 1.5 such rows were 99% full over 340 um and stood 0.065% above
-# their surroundings. Cells there are padded by one site on either side.
-# A partial placement blockage was tried for this, and placement left the
-# rows empty.
+# of Release 1.5 such rows were 99% full and stood 0.065% above their
+# surroundings. Cells there are padded by one site on either side. A partial
+# placement blockage was tried for this, and placement left the rows empty.
 set core_ly [[$block getCoreArea] yMin]
 set core_uy [[$block getCoreArea] yMax]
 set depth [expr {round($band_edge_depth * $dbu)}]
