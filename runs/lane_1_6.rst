@@ -240,7 +240,18 @@ Open items
   track over, at x 604.8 to 612.0 um, y 784.8 to 792.0 um, by the south-west corner of bank 1's
   keep-out, on port nets into the column (``make congestion-tch_lane CONGESTION_FROM=eco``).
   The ECO database of Release 1.5 holds the route stage's 425 markers.
-- The lane's abstract changes with the fail log's place and the loss of its Metal5 straps. The
-  top was not laid out again on the new lane views, and the lane's views were not rebuilt here.
+- The lane's abstract changes with the fail log. Its Metal4 supply pins now run along the rows
+  and reach the TopMetal1 straps through via stacks, whose Metal5 pads close horizontal Metal5
+  tracks over the fail log. Between 300 and 700 um up, the heights where the lane's abstract has
+  some Metal5 obstruction rose from about 42% to 69% to 80%, and the abstract has 7,485 Metal5
+  obstruction shapes against 7,241. A top laid out through the ECO on the new lane views (eight
+  threads, the top's flow of Release 1.5) ended its route stage with 2,673 congested edges
+  (5,153 tracks over) against 1,590 (3,382) in Release 1.5. Horizontal edges rose from 0 to 112
+  at 800-1200 x 400-800 um and from 1 to 47 at 2800-3200 x 400-800 um, over the fail logs of
+  lanes 1 and 2, and upright edges in the command column (x 1600-2400 um) from 545 to 1,485.
+  Its ECO routed with no violation at +0.234 ns setup and +0.085 ns hold in the flow, against
+  +0.250 and +0.094 ns. The share of this that the Metal5 pads cause was not separated from the
+  change of the lane's timing views. The top's owners must judge the new abstract before it is
+  taken, and fewer or narrower stacks on the fail log's pins were not tried.
 - Only the ``ir``, ``slack``, ``electrical``, ``placement``, ``macros``, ``grid``, ``routing`` and
   ``antenna`` checks of sign-off were run on the new lane; DRC, LVS and the rest were not.
