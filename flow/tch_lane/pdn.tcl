@@ -51,3 +51,40 @@ if {[llength $turned]} {
 }
 
 pdngen
+
+# stacks on the fail log
+# The turned fail log's supply pins run along the rows, and a stack from each
+# of them to TopMetal1 put Metal5 pads over half of its height, which is where
+# the top's vector bus crosses the lanes on Metal5. Only every third pin of
+# each net keeps its stack. The SRAM joins its own pins inside.
+set block [ord::get_db_block]
+foreach inst [sram_instances] {
+  if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x32_c2_bm_bist" || [$inst getOrient] ni {R90 R270}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach name {VDD VSS} {
+    set stacks [dict create]
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+        set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {[$sbox isVia] && $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend stacks $y $sbox
+        }
+      }
+    }
+    set index 0
+    set removed 0
+    foreach y [lsort -integer [dict keys $stacks]] {
+      if {$index % $fail_log_stack_step != 0} {
+        foreach sbox [dict get $stacks $y] {
+          odb::dbSBox_destroy $sbox
+          incr removed
+        }
+      }
+      incr index
+    }
+    puts "fail log $name: stacks kept on [expr {($index + $fail_log_stack_step - 1) / $fail_log_stack_step}] of $index pins, $removed vias removed"
+  }
+}

@@ -10,6 +10,7 @@ set side_pin_gap 10.0
 # against 0.9%, at FIFO_DEPTH 14
 set lane_strap_width 6.0
 set lane_strap_cuts 5
+set fail_log_stack_step 3
 
 # repair
 # at FIFO_DEPTH 20 sign-off read two deskew nets 0.15 ns over the slew
