@@ -505,7 +505,8 @@ pair, which are also their supply pins. The straps carry the current from the di
 the height of the lane, while the via stacks down to the rails keep five cuts across, the width
 of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open. The lane's
 SRAMs all stand turned, so their Metal4 supply pins run along the rows, and the TopMetal1
-straps cross them and reach down to them directly. In the lane, the rows that run along the
+straps cross them and reach down to them directly. On the fail log only every third pin of each
+net has a stack, which keeps Metal5 heights open for the top's vector bus. In the lane, the rows that run along the
 north and south edges of an SRAM's keep-out and flop band, up to 20 um away, may be at most 85%
 full over any 100 um (``make sram-rows``), and their cells are padded by one site on either
 side. Under the fail log of Release 1.5 such rows were 98.7% full and stood 0.065% above their

@@ -26,8 +26,8 @@ set routed_setup_margin 0.15
 # repair to the flow's 0.1 ns put a buf_1 on about 700 of them, which took
 # the lane to 63.1% utilization. With the fail log turned, 0.05 ns in hand
 # left sign-off +0.039 ns of hold into the fail log's data pins at the fast
-# corner. At 0.08 ns the repair adds 704 buffers, the lane stays at 62.3%
-# and sign-off reads +0.089 ns in the functional modes.
+# corner. At 0.08 ns the lane stays at 62.3% and sign-off reads about
+# +0.09 ns in the functional modes.
 set routed_hold_margin 0.08
 
 # south edge
