@@ -758,3 +758,183 @@ rows C1 to C18 are the reviewer's findings.
      - none
      - None.
      - None.
+
+Release 1.6 review
+------------------
+
+Release 1.6 is a layout derivative of Release 1.5 at the same RTL, testbench, tests and limits.
+A whole run of Release 1.5 from an empty build raised rows F1 to F5 from its route logs and
+records. The plan of the change (runs record "Plan of Release 1.6") was then read for faults
+twice: rows E1 to E5 were raised against it before layout, and rows C1 to C13 are the findings
+of one reviewer who had only the requirements and the plan. The runs records "Top routing
+congestion, Release 1.6", "Lane clocks, Release 1.6", "Drop hot spots, Release 1.6", "Lane
+routing congestion and the drop hot spot under the fail log" and "Release 1.6" hold the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - The top's global route ended with congestion at the route stage and at the ECO's reroute
+       (1,590 congested edges, 707 in the port band), and the router gave up the spacing rule of
+       516 of the 1,027 ruled clock nets, the four lane clock nets among them.
+     - high
+     - The blind antenna diodes at every lane pin are gone, since the lane's abstract carries
+       its antenna areas. The trees take the rule on their roots, every lane clock net is ruled
+       explicitly, and Metal2 outside the column and the port rows takes the adjustment of the
+       other layers. The route and ECO stages list every net whose rule was given up and stop on
+       a lane clock net or a clock net over 250 um.
+     - The route stage's congestion report by region in the release run, and the dropped-rule
+       check after both stages with its case in ``make physchk-cases``.
+   * - F2
+     - One net drove ``clk_core`` of two lanes, and the far lanes took it about 0.08 ns after
+       the near ones. The README's RC figures came from a candidate run.
+     - high
+     - Each far lane's ``clk_core`` pin has a driver of its own beside the lane clock buffer,
+       fed one tree level higher. ``rx_clk`` stays on the shared net. The README gives the
+       release's extracted R and C.
+     - ``make lane-arrivals`` (fails above 0.03 ns) and ``scripts/lane_clock_nets.py`` on the
+       release's sign-off extraction.
+   * - F3
+     - The layout repaired hold in the functional modes only, and flat shift hold was +0.002 ns
+       at ``pe_rx1_data[1]``.
+     - high
+     - The ECO's last timing step repairs hold on the shift constraints alone, and counts its
+       cells by region.
+     - ``make flat-timing`` in every mode and corner, and the ECO's count of shift hold cells.
+   * - F4
+     - Four drop hot spots of more than 0.06% over their ring stayed, two in the top's channel
+       0/1 and two under the lane's fail log.
+     - medium
+     - The top's channels and strips hold at most 45 um2 of buffer and delay cells in any three
+       rows, which the flow spreads after each repair. The lane's spots were cleared by turning
+       the fail log, which was not taken (C14 below).
+     - ``make channel-buffers`` with its case, and the drop maps of the release run.
+   * - F5
+     - The release run laid out one commit and signed off the next, because the supply sources
+       were typed in by hand for the old outline.
+     - medium
+     - ``make signoff`` checks the supply sources against the top's floorplan before the top's
+       layout, and the outline did not change.
+     - ``make check-taps`` in CI and first in the release run.
+   * - E1
+     - A shift hold repair at the present floors would put a delay cell on nearly every south
+       pin in the port band.
+     - high
+     - The repair runs on the shift constraints without the functional margins, with a floor of
+       its own on the south inputs into the lanes for the gap between the lane view and flat
+       timing, and its cells are counted by region.
+     - The ECO's count of shift hold cells by region and the port band census.
+   * - E2
+     - The port band's load is the cells that the flow puts there, so moving pins cannot clear it.
+     - high
+     - The lane antenna diodes left the band's rows, and no row band was added.
+     - The port band census before and after (``make port-band``).
+   * - E3
+     - Matching the lane clock wires in length delays the near lanes and adds wire where the
+       column is congested.
+     - high
+     - Delay is matched with a far-lane driver fed higher in the tree; the near lanes' nets are
+       short.
+     - ``make lane-arrivals`` and the lane clock table of the release.
+   * - E4
+     - Caps at Release 1.5's exact figures measure run-to-run noise.
+     - medium
+     - Drop and skew are judged against the requirements' limits and the specification's shares,
+       with 1.5's figures beside.
+     - Sign-off ``ir``, ``make ir-sram``, ``make skew`` in the release run.
+   * - E5
+     - The supply sources were checked only after both sign-off runs.
+     - medium
+     - As F5.
+     - ``make check-taps`` before the release run.
+   * - C1
+     - Delaying the near lanes to match the far ones moves their capture clocks later, and the
+       thin shift hold ends capture in lanes 1 and 2.
+     - high
+     - The far lanes are made earlier; the near lanes' clocks do not move.
+     - Flat hold on every ``pe_rx`` port in every mode and corner (``scripts/south_hold.py``).
+   * - C2
+     - Hold cells for the port paths have no legal place if the band and the channels are both
+       closed to them.
+     - high
+     - They may stand in the band's corners and the channels, and the channel limit leaves room
+       for seven delay cells in each window.
+     - The ECO's count by region and ``make channel-buffers``.
+   * - C3
+     - A 0.08 ns lateness of two lanes moves the mean by 0.04 ns, less than the lead's rise of
+       0.1 ns.
+     - medium
+     - The lead is taken from the lane view's tree depths (0.222 ns at slow), and the balance
+       steps by one buffer.
+     - The scan balance lines of the clock tree stage's log.
+   * - C4
+     - Balance at the slow corner alone can differ at the fast one.
+     - medium
+     - The fast corner's lane means are reported beside the slow ones.
+     - ``make lane-arrivals``.
+   * - C5
+     - With drivers at the far lanes the long wires are tree nets, which a check by lane net name
+       would not guard.
+     - medium
+     - The check fails on a lane clock net traced through buffers from the lane pins, and on any
+       clock net over 250 um.
+     - ``scripts/dropped_rules.py`` with its case.
+   * - C6
+     - Gate areas alone leave the lane's own wire out of the top's antenna check.
+     - medium
+     - The lane's abstract already carries partial metal and cut areas for each pin, with gate
+       and diffusion areas. Five inputs without them reach no cell inside the lane.
+     - Sign-off ``antenna`` on the top in the release run.
+   * - C7
+     - Channel 2/3 may not carry the ``vec_out`` nets that climb in it.
+     - high
+     - Measured: about 54 tracks against 58 wires at the busiest height, with port buffers up to
+       250 um from their pins. Metal2 outside the column takes the other layers' adjustment.
+       Spreading the east pins cleared more but broke setup and was not kept.
+     - The congestion table by region.
+   * - C8
+     - The congestion baselines did not reconcile.
+     - medium
+     - The records judge each step by the congested edges of one report and give the router's
+       table by layer of the same run, at a fixed thread count.
+     - ``make route-trial`` and ``make congestion-tch_lane``.
+   * - C9
+     - The plan named four spots and tabled two places.
+     - medium
+     - The hot-spot tables list all four with coordinates and both rails.
+     - The drop maps of the release run.
+   * - C10
+     - The drop shares had no common load.
+     - low
+     - Shares are stated at the workload power and the limits at 1.25 times it (specification,
+       Power grid).
+     - Sign-off ``ir`` and ``make ir-sram``.
+   * - C11
+     - Congestion verdicts go stale when later steps add cells.
+     - medium
+     - Congestion is read on the integrated layout of the release, after every step.
+     - The release run's route and ECO logs.
+   * - C12
+     - A band without rows adds horizontal tracks only.
+     - low
+     - No band was added; the die is 6.642 mm2, 0.358 mm2 under the limit.
+     - ``make check-floorplan``.
+   * - C13
+     - ``rx_clk`` at 131 MHz is 19 ps looser than 1.03 times 127.5 MHz.
+     - low
+     - The requirements set 131 MHz. Every ``rx_clk`` path in the release has far more than
+       19 ps of setup slack.
+     - Sign-off ``slack``.
+   * - C14
+     - Turning the lane's fail log cleared the lane's congestion and its hot spot, but its supply
+       stacks closed Metal5 heights over the lanes and the top's congestion rose to about 1.7
+       times that of Release 1.5.
+     - high
+     - Not taken. The lane keeps its floorplan, and its congestion and hot spot stay open.
+     - Runs record "Lane routing congestion and the drop hot spot under the fail log".
