@@ -356,6 +356,15 @@ lane's pin edge faces the column. Lanes 1 and 2 abut the column. The top's nets 
 vias, and come down onto the pins in the channels. A bus that reaches several lanes gets one
 ``sg13g2_buf_8`` at each side of the column, which drives the lanes on that side.
 
+The port band under the lanes holds the south ports' buffers, one per pin under the lane pin
+that it feeds, and the spare groups on its rows. The hold cells of the port paths stand at the
+band's corners by the channels and strips, and the layout counts them there. No antenna diode
+goes into the band by rule: the lane's abstract carries the antenna areas of its pins
+(Cloudy-TCH integration notes, Antenna areas), so the top's antenna repair places a diode only
+where its own check on the routed wires asks for one. Up to Release 1.5 a diode stood beside
+every lane input and every gate that a lane output drives, and 640 of them filled the channels
+and the column below 60 um.
+
 The column holds the three top SRAMs stacked at its north end against lane 1, pins facing
 south: the two address maps and then the request log, each with its keep-out and its band of
 data flops below it. The command group's capture FIFOs sit at the column's south end, next to
@@ -723,6 +732,25 @@ at most 8 clock pins, the kit's fanout limit, and are ``sg13g2_buf_2``, which dr
 cluster with under 0.2 ns of slew. The upper levels of the trees take ``sg13g2_buf_4`` or
 ``sg13g2_buf_8`` by load.
 
+The top drives each lane's ``clk_core`` and ``rx_clk`` pins from the lane clock buffers at the
+column's edges, one for each clock and side. A lane's clock pins are timed through the lane
+view's own clock tree path, which the tree builder takes as the pins' insertion delay. The near
+lanes (1 and 2) abut the column and their nets are a few microns long. The far lanes (0 and 3)
+lie about 825 um further out. Their ``clk_core`` pin has an ``sg13g2_buf_16`` of its own beside
+the lane clock buffer, fed one tree level higher, so that the level it skips makes up for the
+wire; lane 0 takes one ``sg13g2_buf_8`` more on the new arrivals. The far lanes' ``rx_clk`` stays
+on the shared net, since fed one level higher it came 0.13 ns early and any later driver put
+hold buffers on most of that lane's south inputs in shift. Each lane clock buffer of
+``clk_core`` takes an ``sg13g2_buf_2`` ahead of it, which sets the lanes within the top's range
+of arrivals. The scan clock lead between the trees is taken from the lane view, as the depth of
+its ``clk_core`` tree less that of its ``rx_clk`` tree at the slow corner.
+
+Clock nets keep a double-spacing rule. The top's trees take it on their roots only, since on
+every level (1,027 nets) the router gave up half of the rules to relieve congestion, and every
+lane clock net, with each net that feeds it through buffers, takes it explicitly. Ruled nets
+route first on Metal3 to Metal5, and the route and ECO stages stop if the router gives up the
+rule of a lane clock net or of any clock net over 250 um.
+
 Buffers and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -741,6 +769,16 @@ last stage, and the die is timed against the mean clock arrival over every regis
 lanes' included. Under ``sg13g2_buf_2`` leaves the top's own registers take the clock about
 0.2 ns after that mean, so the layout's own timing asks ``vec_out`` for 0.25 ns more setup than
 its budget. The margin stays out of the hand-off constraints.
+
+Hold is repaired by mode. The stages repair it in the functional modes, with the margins of the
+layout's settings. The shift mode is repaired last, in the ECO, on the shift constraints alone
+and without the functional margins, at the ends that still miss: the south inputs into the
+lanes take a floor of 0.2 ns there, which covers the gap between the lane view and flat timing
+at those pins, and every other end is repaired to 0 ns. Its cells stand in the port band's
+corners, the channels and the column, and the ECO counts them by region. After this step the ECO
+reads the functional constraints again for its reports. In the ECO's repairs the top's data
+nets are also held to 1.5 ns of slew, because a small gate driving a long wire at more than that
+moved by tenths of a nanosecond between the layout's timing and sign-off.
 
 The expected gains in each lane are about 6 mW from the FIFO write data, 5 mW from the gated
 register groups and the March gates, and 2 to 3 mW from the clock trees, for about 52 mW. The
