@@ -257,7 +257,7 @@ ci:
 # every step runs, and the target fails if any did; SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
+SIGNOFF_CHECKS := flat-timing skew utilization spares channels channel-buffers ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
   gate-compare
 signoff: build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
@@ -462,7 +462,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
   bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-buffers channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -539,6 +539,12 @@ power-table:
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
 
+# buffer and delay cell area in every three rows of the lane channels and
+# edge strips; CHANNEL_DEF names another finished layout of the outline
+CHANNEL_DEF ?= build/tch_top/finish.def
+channel-buffers: $(CHANNEL_DEF) build/tch_lane/tch_lane.lef
+	python3 scripts/channel_buffers.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
+
 # track use in the lane channels and edge strips: of the routed wires, and of
 # the guides of a global route on the database before routing
 channel-tracks: build/tch_top/route.def build/tch_lane/tch_lane.lef
@@ -580,7 +586,7 @@ ir-map-case:
 	cat $(IR_MAP)/case.log; \
 	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
 
-physchk: flat-timing skew utilization channels ir-sram lane-edge-area
+physchk: flat-timing skew utilization channels channel-buffers ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in tb/pending

@@ -50,6 +50,10 @@ expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
   python3 scripts/channels.py $cases/check_channels_wide.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef
 
+expect_fail channel_buffers "FAIL channel 0/1 at y 60.48 to 79.38 um: 63.5 um2 in 3 rows" \
+  python3 scripts/channel_buffers.py $cases/check_channel_buffers_cluster.def \
+  --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef
+
 expect_fail ir_sram "u_lane3/u_drive.g_bank\\[1\\].u_sram.u_macro/VDD! .* 1.333 .*FAIL" \
   python3 scripts/ir_sram.py --lane-ir $cases/check_ir_sram/lane --top-ir $cases/check_ir_sram/top
 
