@@ -523,6 +523,28 @@ its edges beside lanes 1 and 2 over the vector band. The buffers in the column t
 lanes' ``vec_lane`` pins are padded by half their width on each side in placement, since they
 stood side by side in one row at the column's west edge.
 
+Buffer and delay cells in the channels and edge strips are limited to 45 um2 in any three rows
+across a span (28.80 x 11.34 um, 13.8% of the window), over the lanes' height, with delay cells
+counted at 0.4 of their area. Clock tree cells and spare cells are not counted, and the port
+band is no part of a window. Three rows are about the reach of a row point to its nearest stack
+of either rail. On the power virus the buffers of channel 0/1 draw 2.15 uW per um2 on average
+(3.23 at the 90th percentile) and its delay cells 0.86 uW per um2 (1.27), hence the weight. In
+Release 1.5 seven buf_2 repeaters of the ``vec_in`` nets stood in three rows of channel 0/1,
+63.5 um2 drawing 187 uW where the rows around drew about 90 uW in three rows, and they stood
+0.096% above their ring on VDD, about 0.001% for each uW over the ring. The target of 0.06%
+with a quarter kept in hand (0.045%) allows about 45 uW over the ring, 135 uW in three rows,
+which the repeaters draw from 45 um2 at 3 uW per um2. The flow spreads the cells to 40 um2
+after each repair that can add them, so that legalization and the ECO's own cells stay under
+the limit.
+
+The limit leaves room for the hold cells of the port paths, which can stand only in the port
+band, its corners at the channels and strips, and the channels and strips. A window takes
+seven ``dlygate4sd1_1`` cells (5.8 um2 each as counted). Release 1.5 has 177 hold cells in the
+band's corners, the channels and the column below 60 um, 18 of them in the corners, which are
+not limited. The other 159 fit in the lowest 80 um (21 rows) of the four spans, 49 to a span,
+beside the 9 counted
+cells that stood there in Release 1.5.
+
 The requirements' limits are 2% per rail and 1.5% at every SRAM supply pin at 1.25 times the
 workload power. Static drop scales with current, so at the workload power the limits are
 1.6% and 1.2%. The levels share them. The top drops at most 0.9% to any of its cells, SRAM pins

@@ -3,7 +3,8 @@
 
 A window is the width of a channel or strip by WINDOW_ROWS placement rows,
 taken at every row over the lanes' height. The port band below the lanes is
-not judged. Clock tree cells and spare cells are not counted.
+not judged. Clock tree cells and spare cells are not counted, and delay
+cells count at DELAY_WEIGHT of their area.
 """
 
 import argparse
@@ -14,6 +15,7 @@ from lefdef import ReadError, placed_box, read_def, read_lef
 
 AREA_MAX_UM2 = 45.0
 WINDOW_ROWS = 3
+DELAY_WEIGHT = 0.4
 CHANNEL_MAX_UM = 100.0
 COUNTED = re.compile(r"^sg13g2_(buf|dlygate)")
 CLOCK_OUTPUTS = {"X", "Y", "GCLK"}
@@ -63,6 +65,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and lane LEFs")
     parser.add_argument("--max", type=float, default=AREA_MAX_UM2, help="cell area allowed in a window, um2")
     parser.add_argument("--rows", type=int, default=WINDOW_ROWS, help="rows in a window")
+    parser.add_argument("--delay-weight", type=float, default=DELAY_WEIGHT, help="share of a delay cell's area counted")
     args = parser.parse_args()
     try:
         macros, _ = read_lef(args.lef)
@@ -91,7 +94,8 @@ def main():
             print(f"FAIL channel_buffers: no LEF for {master}")
             return 1
         box = placed_box(component, macros)
-        cells.append((component["name"], (box[0] + box[2]) / 2, box[1], (box[2] - box[0]) * (box[3] - box[1])))
+        weight = args.delay_weight if "dlygate" in master else 1.0
+        cells.append((component["name"], (box[0] + box[2]) / 2, box[1], weight * (box[2] - box[0]) * (box[3] - box[1])))
 
     failures = 0
     for name, x1, x2, y1, y2 in regions:

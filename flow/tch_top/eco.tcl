@@ -23,3 +23,12 @@ estimate_parasitics -global_routing
 repair_design -cap_margin $eco_cap_margin
 detailed_placement
 global_route -end_incremental
+
+# buffers in the channels and strips
+# the repairs on extracted wires run after this file, and they move port
+# buffers back towards their pins, so the channels' spreading runs ahead
+# of each of the stage's legalizations. A routed cell that it moves loses
+# its wires, which the stage's detailed route lays again.
+trace add execution detailed_placement enter [list apply {args {
+  uplevel #0 [list source $::flow_dir/$::level/spread.tcl]
+}}]

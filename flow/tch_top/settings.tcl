@@ -129,6 +129,14 @@ set scan_balance_buffer sg13g2_buf_2
 # their limit of 300 fF, so the top's repairs start at sg13g2_buf_2.
 lappend dont_use sg13g2_buf_1
 
+# buffers in the channels and strips
+# the check allows 45 um2 of buffer and delay cells in any three rows across
+# a channel or strip, delay cells at 0.4 of their area; the flow spreads them
+# to 40 um2, which leaves room for a cell that legalization shifts by a row
+set channel_buffer_rows 3
+set channel_buffer_target 40.0
+set channel_delay_weight 0.4
+
 # second straps at the column's edges
 # a net whose rows within narrow_span of a lane edge of the column lie
 # further than strap_reach from its nearest stack gets one more strap
