@@ -632,6 +632,11 @@ Records
    * - ``outline_1_5.rst``
      - the layouts on that outline: the drop hot spots against Release 1.4, the padded drivers of
        the ``vec_lane`` pins, spare reach, utilization and timing, and what stays unchecked
+   * - ``hot_spots_1_6.rst``
+     - the top's channel 0/1 drop hot spots of Release 1.5 traced to the ``vec_in`` repeaters of the
+       place stage's repair, the buffer limit of the channels and strips with its check and case,
+       three attempts, the spots and the rule on both layouts, and the timing, utilization and
+       congestion that moved
    * - ``bist_faults.rst``
      - memory BIST with a stuck bit in one SRAM of each type on the RTL and the netlists, the
        sign-off bench with a faulty word, and the check for unknown read data in a March compare
