@@ -14,10 +14,14 @@ if {[file exists $flow_dir/$level/cts.tcl]} {
 # larger. The skew bound keeps the tree builder from spending skew on
 # timing, which the port budgets at the lane's edge would not allow.
 estimate_parasitics -placement
+set tree_options {}
+if {[info exists cts_apply_ndr]} {
+  lappend tree_options -apply_ndr $cts_apply_ndr
+}
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_buffer $cts_leaf_buffer \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -max_skew $cts_max_skew
+  -max_skew $cts_max_skew {*}$tree_options
 set ::clock_tree_built 1
 read_sdc $sdc_file
 

@@ -1,46 +1,11 @@
-# the lane's abstract carries no antenna values, so a net into or out of a
-# lane can break the rule in the layout while the router sees none. An
-# antenna diode goes beside each lane input and beside each gate that a lane
-# output drives.
+source $flow_dir/$level/rules.tcl
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "tch_lane"} {
-    continue
-  }
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set places [list [$iterm getBBox]]
-    } else {
-      set places {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $lane} {
-          lappend places [[$load getInst] getBBox]
-        }
-      }
-    }
-    # the scan enable tree is kept from repair, so it is opened for the
-    # diode alone
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach place $places {
-      set diode [odb::dbInst_create $block $diode_master "lane_antenna_$diodes"]
-      [$diode findITerm A] connect $net
-      $diode setLocation [$place xMin] [$place yMax]
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-    $net setDoNotTouch $kept
-  }
-}
-global_connect
-detailed_placement
-puts "route: $diodes antenna diodes at the lanes"
+
+# lane clocks
+# the lane clock nets keep the trees' spacing rule on every level, since
+# the rule may sit on fewer levels of the trees than the lane feeds span
+rule_lane_clocks
+write_ruled_nets $build_dir/${stage}_rules.tsv
 
 # Metal5 over the lanes
 # the lanes' via stacks leave pads on Metal5 at every rail under each of

@@ -81,6 +81,15 @@ set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the command FIFO entries sit densely in the column, and leaves of 50 um
 # left some of their clock pins over the sign-off slew limit
 set cts_cluster_diameter 30
+# spacing rule on the roots of the trees
+# the tree builder rules every level here, since the lanes' views carry
+# clock tree paths and cover most of the core. That put 1,027 nets on the
+# rule, and once the blind antenna diodes had left the port band the
+# column's upright tracks could not take them (3,347 congested edges). On
+# the upper half the ECO's reroute still gave up the rule of 14 nets, lane
+# clock feeds among them. The roots keep it, and the route stage rules the
+# lane clock nets.
+set cts_apply_ndr root_only
 set scan_clock_buffer sg13g2_buf_8
 # clock wires across the SRAMs (trees): a load moves to a buffer within
 # reach whose arrival lies within the window of its driver's
