@@ -74,6 +74,10 @@ PREVIOUS_finish := eco
 stage_input = $(if $(PREVIOUS_$(2)),build/$(1)/$(PREVIOUS_$(2)).odb,build/$(1)/synth/$(1).v)
 stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE_ABSTRACT))
 
+# the top's global routes must keep the spacing rule of every lane clock net
+# and of every long clock net; the route stage lists the ruled nets
+RULE_CHECK_STAGES_tch_top := route eco
+
 define stage_rules
 build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2))
 	@scripts/stamp $$@ $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2)) flow/$(2).tcl \
@@ -82,6 +86,7 @@ build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(2) of $(1)"
 	$$(call run_stage,$(1),$(2))
+	$(if $(filter $(2),$(RULE_CHECK_STAGES_$(1))),python3 scripts/dropped_rules.py build/$(1)/$(2).log build/$(1)/route_rules.tsv)
 
 $(1)-$(2): build/$(1)/$(2).odb
 endef

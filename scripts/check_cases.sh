@@ -65,5 +65,15 @@ expect_fail ci_gate_stale "FAIL tch_lane.route.unrouted is pending, but nothing 
 expect_fail ci_gate_drc "FAIL tch_lane.route.drc 2 router violations" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending /dev/null
 
+expect_fail dropped_rules "FAIL lane clock          lane_bus_west_0_net" \
+  python3 scripts/dropped_rules.py $cases/dropped_rules_lane_clock.log $cases/dropped_rules_nets.tsv
+
+expect_fail dropped_rules_long_clock "FAIL clock over 250 um   clknet_4_0_0__00266_" \
+  python3 scripts/dropped_rules.py $cases/dropped_rules_lane_clock.log $cases/dropped_rules_nets.tsv
+
+expect_fail congestion_table "congestion_unparsed.rpt:5: line not understood" \
+  python3 scripts/congestion_table.py $cases/congestion_unparsed.rpt \
+  --def $cases/check_channels_wide.def --lef $cases/check_channels_lane.lef
+
 echo "check_cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
