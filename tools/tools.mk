@@ -39,3 +39,13 @@ handoff_sdc = LEVEL=$(1) MODE=$(2) OUT=$(3) laypnr -exit -no_splash -log build/$
 # route guides of a placed level: $(call route_guides,LEVEL,ODB,GUIDES)
 route_guides = FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) ODB=$(2) GUIDES=$(3) laypnr -exit -no_splash -log $(3).log scripts/channel_guides.tcl > /dev/null \
   || { tail -n 30 $(3).log; exit 1; }
+
+# the route stage's first global route alone, with the router's per-layer
+# table in its log: $(call global_route_trial,LEVEL,OUT_DIR,THREADS)
+global_route_trial = mkdir -p $(2) && FLOW_THREADS=$(3) FLOW_HOOKS=tools/layout_hooks.tcl LEVEL=$(1) OUT=$(2) \
+  laypnr -exit -no_splash -log $(2)/global_route.log scripts/global_route_trial.tcl > /dev/null \
+  || { tail -n 30 $(2)/global_route.log; exit 1; }
+
+# cells of the top's port band by class and place: $(call port_band_cells,ODB,LOG)
+port_band_cells = ODB=$(1) laypnr -exit -no_splash -log $(2) scripts/port_band_cells.tcl > /dev/null \
+  || { tail -n 30 $(2); exit 1; }
