@@ -556,6 +556,25 @@ channel-guides: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
 	python3 scripts/channel_tracks.py build/tch_top/recover.def --guides build/channels/tch_top.guide \
 	  --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --congestion build/channels/tch_top_congestion.rpt
 
+# the top's first global route of the route stage, alone and at a fixed
+# thread count: congested edges by region from its report, and the router's
+# table by layer from its log
+ROUTE_TRIAL := build/tch_top/trial
+route-trial: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
+	$(call global_route_trial,tch_top,$(ROUTE_TRIAL),4)
+	python3 scripts/congestion_table.py $(ROUTE_TRIAL)/congestion.rpt --def build/tch_top/recover.def \
+	  --lef build/tch_lane/tch_lane.lef --log $(ROUTE_TRIAL)/global_route.log | tee $(ROUTE_TRIAL)/table.txt
+	QT_QPA_PLATFORM=offscreen DEF=build/tch_top/recover.def REPORT=$(ROUTE_TRIAL)/congestion.rpt \
+	  IMAGE=$(ROUTE_TRIAL)/congestion.png IMAGE_WIDTH=1600 openroad -exit -no_splash scripts/congestion_image.tcl \
+	  > $(ROUTE_TRIAL)/image.log 2>&1 || { tail -n 20 $(ROUTE_TRIAL)/image.log; exit 1; }
+
+# cells below 60 um of the finished top, by class and place
+port-band: build/tch_top/finish.odb
+	$(call port_band_cells,$<,build/tch_top/port_band.log)
+	@grep '^census:' build/tch_top/port_band.log
+
+.PHONY: route-trial port-band
+
 # minimum metal area along the lanes' edges in the top's full GDS, which
 # stands in where the sign-off DRC reads the lanes' edges without their vias
 lane-edge-area: build/tch_top/final.gds
