@@ -144,6 +144,38 @@ The corners are those of the kit's libraries.
      - 1.32 V
      - -40 C (SRAMs -55 C)
 
+Antenna areas
+-------------
+
+Each level's abstract carries the antenna areas of its signal pins, as the layout flow writes
+them from the finished database. An input pin gives the gate area of the cells that it reaches
+inside the level (``ANTENNAGATEAREA``), an output pin the diffusion area of its driver
+(``ANTENNADIFFAREA``), and both give the metal, side and cut areas of the wire between the pin
+and those cells, layer by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALMETALSIDEAREA``,
+``ANTENNAPARTIALCUTAREA``), with the largest ratio that the level allows at the pin
+(``ANTENNAMAXAREACAR``, ``ANTENNAMAXSIDEAREACAR``, ``ANTENNAMAXCUTCAR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Inputs with a gate area
+     - Outputs with a diffusion area
+   * - ``tch_lane.lef``
+     - 362 of 367
+     - 79 of 79
+   * - ``tch_top.lef`` (Release 1.5)
+     - 1,073 of 1,073
+     - 400 of 400
+
+The lane's five inputs without a gate area (``scan_mode`` and ``vec_lane[47:44]``) reach no
+cell and carry no wire inside the lane, so a wire of the top that ends on them charges no gate.
+The top's antenna repair and check read these areas, so the top places antenna diodes only
+where its own check on the routed wires asks for them. Up to Release 1.5 the top also put a
+diode beside every lane input and every gate that a lane output drives (1,779 in all), which
+legalization moved into the channels and the column. From Release 1.6 these are gone. The
+chip must read the top's abstract with its antenna areas in the same way.
+
 Outline and pins
 ----------------
 

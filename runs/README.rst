@@ -610,6 +610,10 @@ Records
      - the static drop hot spots of Release 1.3 traced to their causes, the second straps at the
        lane edges, the spread west pins and the lane's south-edge padding, the spots before and
        after, the timing of the same layouts, and the spots that stay open
+   * - ``routing_1_6.rst``
+     - the top's congestion at global route by region and layer before and after the blind lane
+       antenna diodes went and the spacing rule moved to the trees' roots, the check on given-up
+       rules, the port band's cells, timing, and the column and channel 2/3 that stay congested
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots
