@@ -185,6 +185,43 @@ closes them. The route stage's antenna check on the detailed wires finds 90 nets
 ECO's repair mends with 107 diodes and 245 jumpers, and the finished top has none. The
 finished top holds 147 antenna diodes in all, spares included, against 1,821 in 1.5.
 
+Tries not kept
+--------------
+
+Two more tries went at channel 2/3, whose ``vec_out`` nets climb past lane 3 (see Open), on
+the flow of commit 0526fea. They were judged by the same metric and not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Try
+     - Column
+     - Channel 2/3
+     - Over the lanes
+     - Total
+     - Result
+   * - East pins spread evenly over the vector band, as the west pins are
+     - 5 / 256
+     - 0 / 140
+     - 40 / 0
+     - 441
+     - no rule given up, no router or antenna violation at finish, but sign-off setup
+       -0.144 ns at the slow corner in the func and mbist modes
+   * - The same, with the ``vec_out`` port buffers fenced into the east strip
+     - 29 / 690
+     - 0 / 106
+     - 319 / 0
+     - 1,144
+     - worse everywhere, not routed further
+
+The pin placer packs the ``vec_out`` pins into 225 to 573 um of the 224 to 824 um band, and 26
+of their port buffers stood in channel 2/3, up to 250 um above or below their pins. Spread
+pins take most of the column's and lanes' edges away, but move channel 2/3's demand up the
+channel, and the layout's placement changes enough that sign-off read 8 endpoints short of
+setup, from ``u_fifo_master.read_index[16]`` to ``u_cmd_capture.ahead3_sample[44]``, where
+the flow's own timing had left -0.013 ns at finish. That path has no part in the vector bus
+and would need its own repair.
+
 Port band census
 ----------------
 
@@ -251,14 +288,16 @@ Open
 - The column keeps 572 vertical and 6 horizontal congested edges, most of them one track over
   the adjusted capacity, at its edges beside the SRAM stack and the lanes' pins (y 300 to
   500 um and 700 to 900 um). Of the 3,198 nets on them, 2,580 are the column's own logic, 400
-  are clock tree nets and 205 reach a lane pin. The three tries above (no diodes, half the
-  trees ruled, the roots ruled) left it congested. The cause is the column's cell density and
-  its trees, and vertical tracks come only from pin or bus moves or a wider column.
-- Channel 2/3 keeps 15 vertical edges at y 360 to 396 um. At 28.80 um it has 60 tracks on each
-  of Metal2 and Metal4, of which the straps' stacks leave 36, and the router's adjustments (30%
-  and 15%) leave about 56 tracks across the channel. The report gives 54 (15, 15, 15 and 9 in
-  its four gcells) against a use of 58 at y 374 um, on 74 nets, 11 of them ``vec_out`` port
-  nets and 3 lane buses. The fix lies in where these nets run, and was not tried.
+  are clock tree nets and 205 reach a lane pin. The rule on fewer levels of the trees took it
+  from 3,347 to 572 vertical edges, and the spread east pins to 256 at the cost of setup. The
+  rest comes from the column's cell density and its trees, and vertical tracks come only from
+  pin or bus moves or a wider column.
+- Channel 2/3 keeps 15 vertical edges at y 360 to 396 um. At 28.80 um it has 60 tracks on
+  each of Metal2 and Metal4, of which the straps' stacks leave 36, and the router's adjustments
+  (30% and 15%) leave about 56 tracks across the channel. The report gives 54 (15, 15, 15 and 9
+  in its four gcells) against a use of 58 at y 374 um, on 74 nets, 11 of them ``vec_out`` port
+  nets and 3 lane buses, so demand exceeds supply and the fix lies in where these nets run.
+  The two tries on the pins and port buffers were not kept.
 - Lanes 1 and 2 keep 65 horizontal edges each on Metal5 near the column and channel 2/3, and
   lane 3 five, which give the route stage's 52 Metal5 shorts.
 - The hold buffers of the band were not moved.
