@@ -573,7 +573,13 @@ port-band: build/tch_top/finish.odb
 	$(call port_band_cells,$<,build/tch_top/port_band.log)
 	@grep '^census:' build/tch_top/port_band.log
 
-.PHONY: route-trial port-band
+# Metal5 tracks over the lanes that a straight wire can use against the
+# fewest free in one gcell, and cell pins per gcell by region
+route-capacity: build/tch_top/recover.def build/tch_lane/tch_lane.lef
+	python3 scripts/lane_metal5_tracks.py --lef build/tch_lane/tch_lane.lef --def $< --lanes u_lane0,u_lane1,u_lane2,u_lane3
+	python3 scripts/region_pins.py $< --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: route-trial port-band route-capacity
 
 # minimum metal area along the lanes' edges in the top's full GDS, which
 # stands in where the sign-off DRC reads the lanes' edges without their vias

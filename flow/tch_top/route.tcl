@@ -21,3 +21,19 @@ foreach lane [$block getInsts] {
   set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment $lane_metal5_adjustment
 }
+
+# Metal2 outside the column
+# the 30% on Metal2 stands for the access to cell pins, which the column
+# and the port rows under the lanes are dense with. The channels and strips
+# hold about one cell pin per gcell against nine in the column, so their
+# Metal2 takes the 15% of the other layers.
+set lanes [lsort -real -index 0 [lmap lane [$block getInsts] {
+  expr {[[$lane getMaster] getName] eq "tch_lane" ? [list [[$lane getBBox] xMin] [[$lane getBBox] xMax] [[$lane getBBox] yMin]] : [continue]}}]]
+set die [$block getDieArea]
+set column_lx [lindex $lanes 1 1]
+set column_ux [lindex $lanes 2 0]
+set lane_ly [lindex $lanes 0 2]
+set_global_routing_layer_adjustment Metal2 $channel_metal2_adjustment
+foreach box [list [list $column_lx [$die yMin] $column_ux [$die yMax]] [list [$die xMin] [$die yMin] [$die xMax] $lane_ly]] {
+  set_global_routing_region_adjustment [lmap value $box {expr {$value / double($dbu)}}] -layer Metal2 -adjustment $dense_metal2_adjustment
+}

@@ -29,6 +29,11 @@ set vec_middle_width 200.0
 set place_density 0.85
 set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set lane_metal5_adjustment 0.5
+set channel_metal2_adjustment 0.15
+# the router applies a region's adjustment to the whole tracks that the
+# layer's own has left and rounds down, and 12% on top of 15% leaves the
+# same tracks as 30% did on every edge of 5 to 15 Metal2 tracks
+set dense_metal2_adjustment 0.12
 
 # lane buses
 # a bus that reaches several lanes gets one strong buffer at each side of
