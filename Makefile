@@ -74,6 +74,10 @@ PREVIOUS_finish := eco
 stage_input = $(if $(PREVIOUS_$(2)),build/$(1)/$(PREVIOUS_$(2)).odb,build/$(1)/synth/$(1).v)
 stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE_ABSTRACT))
 
+# the top's global routes must keep the spacing rule of every lane clock net
+# and of every long clock net; the route stage lists the ruled nets
+RULE_CHECK_STAGES_tch_top := route eco
+
 define stage_rules
 build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2))
 	@scripts/stamp $$@ $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2)) flow/$(2).tcl \
@@ -82,6 +86,7 @@ build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(2) of $(1)"
 	$$(call run_stage,$(1),$(2))
+	$(if $(filter $(2),$(RULE_CHECK_STAGES_$(1))),python3 scripts/dropped_rules.py build/$(1)/$(2).log build/$(1)/route_rules.tsv)
 
 $(1)-$(2): build/$(1)/$(2).odb
 endef
@@ -558,6 +563,31 @@ channel-guides: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
 	$(call route_guides,tch_top,$<,build/channels/tch_top.guide)
 	python3 scripts/channel_tracks.py build/tch_top/recover.def --guides build/channels/tch_top.guide \
 	  --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --congestion build/channels/tch_top_congestion.rpt
+
+# the top's first global route of the route stage, alone and at a fixed
+# thread count: congested edges by region from its report, and the router's
+# table by layer from its log
+ROUTE_TRIAL := build/tch_top/trial
+route-trial: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
+	$(call global_route_trial,tch_top,$(ROUTE_TRIAL),4)
+	python3 scripts/congestion_table.py $(ROUTE_TRIAL)/congestion.rpt --def build/tch_top/recover.def \
+	  --lef build/tch_lane/tch_lane.lef --log $(ROUTE_TRIAL)/global_route.log | tee $(ROUTE_TRIAL)/table.txt
+	QT_QPA_PLATFORM=offscreen DEF=build/tch_top/recover.def REPORT=$(ROUTE_TRIAL)/congestion.rpt \
+	  IMAGE=$(ROUTE_TRIAL)/congestion.png IMAGE_WIDTH=1600 openroad -exit -no_splash scripts/congestion_image.tcl \
+	  > $(ROUTE_TRIAL)/image.log 2>&1 || { tail -n 20 $(ROUTE_TRIAL)/image.log; exit 1; }
+
+# cells below 60 um of the finished top, by class and place
+port-band: build/tch_top/finish.odb
+	$(call port_band_cells,$<,build/tch_top/port_band.log)
+	@grep '^census:' build/tch_top/port_band.log
+
+# Metal5 tracks over the lanes that a straight wire can use against the
+# fewest free in one gcell, and cell pins per gcell by region
+route-capacity: build/tch_top/recover.def build/tch_lane/tch_lane.lef
+	python3 scripts/lane_metal5_tracks.py --lef build/tch_lane/tch_lane.lef --def $< --lanes u_lane0,u_lane1,u_lane2,u_lane3
+	python3 scripts/region_pins.py $< --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: route-trial port-band route-capacity
 
 # minimum metal area along the lanes' edges in the top's full GDS, which
 # stands in where the sign-off DRC reads the lanes' edges without their vias

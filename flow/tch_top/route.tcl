@@ -1,46 +1,11 @@
-# the lane's abstract carries no antenna values, so a net into or out of a
-# lane can break the rule in the layout while the router sees none. An
-# antenna diode goes beside each lane input and beside each gate that a lane
-# output drives.
+source $flow_dir/$level/rules.tcl
 set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diodes 0
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne "tch_lane"} {
-    continue
-  }
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set places [list [$iterm getBBox]]
-    } else {
-      set places {}
-      foreach load [$net getITerms] {
-        if {[$load isInputSignal] && [$load getInst] ne $lane} {
-          lappend places [[$load getInst] getBBox]
-        }
-      }
-    }
-    # the scan enable tree is kept from repair, so it is opened for the
-    # diode alone
-    set kept [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach place $places {
-      set diode [odb::dbInst_create $block $diode_master "lane_antenna_$diodes"]
-      [$diode findITerm A] connect $net
-      $diode setLocation [$place xMin] [$place yMax]
-      $diode setPlacementStatus PLACED
-      incr diodes
-    }
-    $net setDoNotTouch $kept
-  }
-}
-global_connect
-detailed_placement
-puts "route: $diodes antenna diodes at the lanes"
+
+# lane clocks
+# the lane clock nets keep the trees' spacing rule on every level, since
+# the rule may sit on fewer levels of the trees than the lane feeds span
+rule_lane_clocks
+write_ruled_nets $build_dir/${stage}_rules.tsv
 
 # Metal5 over the lanes
 # the lanes' via stacks leave pads on Metal5 at every rail under each of
@@ -55,4 +20,20 @@ foreach lane [$block getInsts] {
   set dbu [$block getDbUnitsPerMicron]
   set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
   set_global_routing_region_adjustment $region -layer Metal5 -adjustment $lane_metal5_adjustment
+}
+
+# Metal2 outside the column
+# the 30% on Metal2 stands for the access to cell pins, which the column
+# and the port rows under the lanes are dense with. The channels and strips
+# hold about one cell pin per gcell against nine in the column, so their
+# Metal2 takes the 15% of the other layers.
+set lanes [lsort -real -index 0 [lmap lane [$block getInsts] {
+  expr {[[$lane getMaster] getName] eq "tch_lane" ? [list [[$lane getBBox] xMin] [[$lane getBBox] xMax] [[$lane getBBox] yMin]] : [continue]}}]]
+set die [$block getDieArea]
+set column_lx [lindex $lanes 1 1]
+set column_ux [lindex $lanes 2 0]
+set lane_ly [lindex $lanes 0 2]
+set_global_routing_layer_adjustment Metal2 $channel_metal2_adjustment
+foreach box [list [list $column_lx [$die yMin] $column_ux [$die yMax]] [list [$die xMin] [$die yMin] [$die xMax] $lane_ly]] {
+  set_global_routing_region_adjustment [lmap value $box {expr {$value / double($dbu)}}] -layer Metal2 -adjustment $dense_metal2_adjustment
 }

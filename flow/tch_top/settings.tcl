@@ -29,6 +29,11 @@ set vec_middle_width 200.0
 set place_density 0.85
 set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set lane_metal5_adjustment 0.5
+set channel_metal2_adjustment 0.15
+# the router applies a region's adjustment to the whole tracks that the
+# layer's own has left and rounds down, and 12% on top of 15% leaves the
+# same tracks as 30% did on every edge of 5 to 15 Metal2 tracks
+set dense_metal2_adjustment 0.12
 
 # lane buses
 # a bus that reaches several lanes gets one strong buffer at each side of
@@ -81,6 +86,15 @@ set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the command FIFO entries sit densely in the column, and leaves of 50 um
 # left some of their clock pins over the sign-off slew limit
 set cts_cluster_diameter 30
+# spacing rule on the roots of the trees
+# the tree builder rules every level here, since the lanes' views carry
+# clock tree paths and cover most of the core. That put 1,027 nets on the
+# rule, and once the blind antenna diodes had left the port band the
+# column's upright tracks could not take them (3,347 congested edges). On
+# the upper half the ECO's reroute still gave up the rule of 14 nets, lane
+# clock feeds among them. The roots keep it, and the route stage rules the
+# lane clock nets.
+set cts_apply_ndr root_only
 set scan_clock_buffer sg13g2_buf_8
 # clock wires across the SRAMs (trees): a load moves to a buffer within
 # reach whose arrival lies within the window of its driver's
