@@ -462,7 +462,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
   bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew lane-arrivals utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -488,6 +488,12 @@ flat-timing: flat-sessions
 
 skew: flat-sessions
 	python3 scripts/skew.py $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).arrivals.tsv))
+
+# each lane's mean clock arrival against the others', judged at the slow
+# corner and shown at the fast one
+lane-arrivals: flat-sessions
+	python3 scripts/lane_arrivals.py $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_slow.$(file).tsv) \
+	  --show $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_fast.$(file).tsv)
 
 # the flat session must fail on a lane SPEF that annotates one net
 flat-timing-case: build/tch_top/finish.odb build/tch_lane/finish.odb | build/.folder
@@ -580,7 +586,7 @@ ir-map-case:
 	cat $(IR_MAP)/case.log; \
 	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
 
-physchk: flat-timing skew utilization channels ir-sram lane-edge-area
+physchk: flat-timing skew lane-arrivals utilization channels ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in tb/pending

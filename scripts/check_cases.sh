@@ -38,6 +38,9 @@ expect_fail check_taps "FAIL VDD: source \['TopMetal2', 1978.88, 1569.78\]" \
 expect_fail skew "FAIL skew $cases/check_skew_spread.tsv: 0.850 ns" \
   python3 scripts/skew.py $cases/check_skew_spread.tsv
 
+expect_fail lane_arrivals "FAIL lane arrivals $cases/check_lane_arrivals_far.tsv: 0.080 ns" \
+  python3 scripts/lane_arrivals.py $cases/check_lane_arrivals_far.tsv
+
 expect_fail utilization "FAIL utilization: 91.2%" \
   python3 scripts/utilization.py $cases/check_utilization_crowded.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -1,7 +1,7 @@
 # MODE=func CORNER=slow OUT=build/physchk/flat, run as tools/check.mk says
 # writes OUT/MODE_CORNER.txt with the figures, OUT/MODE_CORNER.paths.txt and,
-# where clk_core is defined, OUT/MODE_CORNER.arrivals.tsv. Anything that cannot
-# be read or linked ends the session with exit status 1.
+# where clk_core is defined, OUT/MODE_CORNER.arrivals.tsv and .rx_arrivals.tsv.
+# Anything that cannot be read or linked ends the session with exit status 1.
 
 proc fail {text} {
   puts "flat_timing: $text"
@@ -47,7 +47,7 @@ set lane_spef [input LANE_SPEF $build_root/tch_lane/tch_lane.spef]
 set sdc [input SDC $root/constraints/tch_top_$mode.sdc]
 file mkdir $out_dir
 set stem $out_dir/${mode}_$corner
-file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv $stem.worst.txt
+file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv $stem.rx_arrivals.tsv $stem.worst.txt
 set started [clock milliseconds]
 
 # libraries, one corner; the lane's own timing views are not read, so the
@@ -202,28 +202,32 @@ if {$mode eq "shift"} {
 }
 close $worst
 
-# clock arrival at every clk_core register and SRAM clock pin; clock gates
-# and lockup latches are left out
+# clock arrival at every register and SRAM clock pin of clk_core, and of
+# rx_clk in a file of its own; clock gates and lockup latches are left out
 set arrivals 0
 if {$mode ne "shift"} {
-  set table [open $stem.arrivals.tsv w]
-  puts $table "pin\tlevel\tkind\tlate_ns\tearly_ns"
-  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-    set cell [get_property $pin instance]
-    if {[get_property $cell is_clock_gate]} {
-      continue
+  foreach {clock file} [list clk_core $stem.arrivals.tsv rx_clk $stem.rx_arrivals.tsv] {
+    set table [open $file w]
+    puts $table "pin\tlevel\tkind\tlate_ns\tearly_ns"
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+      set cell [get_property $pin instance]
+      if {[get_property $cell is_clock_gate]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set level top
+      if {[regexp {^(u_lane\d)/} $name -> lane]} {
+        set level $lane
+      }
+      set kind [expr {[get_name [get_property $cell liberty_cell]] in $sram_masters ? "sram" : "register"}]
+      puts $table [format "%s\t%s\t%s\t%.4f\t%.4f" $name $level $kind \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+      if {$clock eq "clk_core"} {
+        incr arrivals
+      }
     }
-    set name [get_full_name $pin]
-    set level top
-    if {[regexp {^(u_lane\d)/} $name -> lane]} {
-      set level $lane
-    }
-    set kind [expr {[get_name [get_property $cell liberty_cell]] in $sram_masters ? "sram" : "register"}]
-    puts $table [format "%s\t%s\t%s\t%.4f\t%.4f" $name $level $kind \
-      [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    incr arrivals
+    close $table
   }
-  close $table
 }
 
 set results [open $stem.txt w]
