@@ -1,6 +1,7 @@
 # MODE=func CORNER=slow OUT=build/physchk/flat, run as tools/check.mk says
 # writes OUT/MODE_CORNER.txt with the figures, OUT/MODE_CORNER.paths.txt and,
-# where clk_core is defined, OUT/MODE_CORNER.arrivals.tsv and .rx_arrivals.tsv.
+# where clk_core is defined, OUT/MODE_CORNER.arrivals.tsv and .rx_arrivals.tsv,
+# and the south inputs' hold slack in OUT/MODE_CORNER.south_hold.tsv.
 # Anything that cannot be read or linked ends the session with exit status 1.
 
 proc fail {text} {
@@ -47,7 +48,8 @@ set lane_spef [input LANE_SPEF $build_root/tch_lane/tch_lane.spef]
 set sdc [input SDC $root/constraints/tch_top_$mode.sdc]
 file mkdir $out_dir
 set stem $out_dir/${mode}_$corner
-file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv $stem.rx_arrivals.tsv $stem.worst.txt
+file delete -force $stem.txt $stem.paths.txt $stem.arrivals.tsv $stem.rx_arrivals.tsv \
+  $stem.south_hold.tsv $stem.worst.txt
 set started [clock milliseconds]
 
 # libraries, one corner; the lane's own timing views are not read, so the
@@ -229,6 +231,14 @@ if {$mode ne "shift"} {
     close $table
   }
 }
+
+# hold slack of every south input port into the lanes
+set ports [open $stem.south_hold.tsv w]
+puts $ports "port\thold_ns"
+foreach port [get_ports {pe_rx*_data* pe_rx*_strb*}] {
+  puts $ports [format "%s\t%.4f" [get_full_name $port] [get_property $port slack_min]]
+}
+close $ports
 
 set results [open $stem.txt w]
 puts $results "mode $mode"
