@@ -86,8 +86,16 @@ set scan_clock_buffer sg13g2_buf_8
 # reach whose arrival lies within the window of its driver's
 set sram_crossing_window 0.05
 set sram_crossing_reach 150.0
-# lane clock delay (trees)
-set lane_clock_delay_cell sg13g2_buf_8
+# lane clocks (trees): a lane pin further than the reach from its driver
+# gets a driver of its own, fed from lane_clock_levels higher in the tree
+set lane_clock_reach 100.0
+set lane_clock_levels 1
+set lane_clock_buffer sg13g2_buf_16
+set lane_clock_delay_cell sg13g2_buf_2
+# lane 0's rx_clk is left early: trimmed 0.13 ns later, its south inputs
+# needed 475 hold buffers in shift, and the router was left with over
+# 13,000 violations
+set lane_clock_trims {u_lane0 {clk_core sg13g2_buf_8}}
 
 # ECO
 # sign-off's extraction read a map read-back path 0.27 ns short of setup
@@ -96,6 +104,14 @@ set lane_clock_delay_cell sg13g2_buf_8
 # command FIFO read-index paths 0.15 ns short, 0.27 ns below the flow's own
 # extraction.
 set routed_setup_margin 0.45
+# shift hold, the ECO's last timing step: the south inputs' floor is the
+# target of +0.03 ns in flat timing and the gap between the lane view and
+# flat timing at those pins, up to 0.175 ns at u_lane2/pe_rx_data[5] once
+# the near lanes' clock nets were short (0.088 ns in Release 1.5). The other
+# ends keep no margin: at 0.03 ns the repair put 84 buffers on the command
+# capture's scan hops, which flat timing had met.
+set shift_repair_hold_margin 0.0
+set shift_south_floor 0.2
 set scan_mode_buffer sg13g2_buf_8
 set eco_cap_margin 40
 # sign-off takes 12% more capacitance at the slow corner than the flow's
@@ -111,13 +127,8 @@ set scaled_setup_margin 0.25
 set slow_slew_margin 10
 
 # scan clock balance
-# the lanes' write side needs the lead at the fast corner, where 0.15 ns
-# closed their hold in flat timing in Release 1.2 and 0.26 ns broke output
-# hold. At FIFO_DEPTH 18 on the wider channels lane 0 took clk_core 0.16 ns
-# after lane 1 while the balance aims at the mean over the lanes, and a lead
-# of 0.2 ns left its FIFO words 0.014 ns short of hold into deskew in flat
-# timing, with 0.40 ns of output hold left in shift at sign-off.
-set scan_balance_lead 0.3
+# the lead is taken from the lane view (trees). In Release 1.5 it was set
+# to 0.3 ns while lane 0 and 3 took clk_core 0.08 ns after lanes 1 and 2.
 set scan_balance_step 0.1
 set scan_balance_max 12
 set scan_balance_buffer sg13g2_buf_2
