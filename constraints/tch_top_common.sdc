@@ -86,6 +86,13 @@ if {$mode eq "shift"} {
   set scan [at_mean_arrival scan_clk]
   set_input_delay {*}$scan -max 10.0 $inputs
   set_input_delay {*}$scan -min $hold_floor $inputs
+  # the layout's last hold repair in shift asks the south inputs into the
+  # lanes for more (shift_south_hold_margin, set by the flow; sign-off reads
+  # none)
+  if {[info exists ::shift_south_hold_margin]} {
+    set_input_delay {*}$scan -min [expr {$hold_floor - $::shift_south_hold_margin}] \
+      [get_ports {pe_rx*_data* pe_rx*_strb*}]
+  }
   set_output_delay {*}$scan -max 10.0 $outputs
   set_output_delay {*}$scan -min $hold_floor $outputs
 } else {

@@ -82,6 +82,11 @@ repair_timing -setup -setup_margin $scaled_setup_margin
 # 0.016 ns), so the ends that they leave short of hold are repaired again.
 # Without a margin: with the flow's 0.1 ns the lane took 685 hold buffers here.
 repair_timing -hold -hold_margin 0.0
+
+# a level's own last timing step, which may load other constraints
+if {[info procs last_timing_step] ne ""} {
+  last_timing_step $before
+}
 detailed_placement
 
 # antennas

@@ -23,3 +23,93 @@ estimate_parasitics -global_routing
 repair_design -cap_margin $eco_cap_margin
 detailed_placement
 global_route -end_incremental
+
+# shift hold
+# The layout repairs hold in the functional modes, and shift rested on the
+# scan clock lead and on functional margins. Here the shift constraints are
+# read without the flow's functional margins and hold alone is repaired on
+# them. The functional constraints stay loaded under them, so this must be
+# the ECO's last timing step. The lane view reads the south inputs into the
+# lanes easier than flat timing does (u_lane1/pe_rx_data[1] at +0.09 ns
+# against +0.002 ns in Release 1.5), so those ports take a floor of their
+# own (shift_south_floor).
+proc region_of {block x y} {
+  global lane_boxes
+  lassign [lindex $lane_boxes 0] lx0 ly
+  lassign [lindex $lane_boxes end] - - ux3
+  set under_lane 0
+  foreach box $lane_boxes {
+    lassign $box lx - ux
+    if {$x >= $lx && $x < $ux} {
+      set under_lane 1
+    }
+  }
+  if {$y < $ly} {
+    return [expr {$under_lane ? "band" : "band corner"}]
+  }
+  if {$x < $lx0 || $x >= $ux3} {
+    return "edge strip"
+  }
+  lassign [lindex $lane_boxes 1] - - column_lx
+  lassign [lindex $lane_boxes 2] column_ux
+  if {$x >= $column_lx && $x < $column_ux} {
+    return column
+  }
+  return channel
+}
+
+proc last_timing_step {before} {
+  global root build_dir fill_cells shift_south_floor shift_repair_hold_margin lane_boxes
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tch_lane"} {
+      set box [$inst getBBox]
+      lappend lane_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+    }
+  }
+  set lane_boxes [lsort -real -index 0 $lane_boxes]
+
+  set margins {}
+  foreach name {shift_hold_margin south_hold_margin command_hold_margin} {
+    lappend margins $name [set ::$name]
+    unset ::$name
+  }
+  set ::shift_south_hold_margin $shift_south_floor
+  read_sdc $root/constraints/tch_top_shift.sdc
+  tee -file $build_dir/eco_shift.rpt -quiet {report_worst_slack -min -digits 3}
+  set start [placed_cells $block $fill_cells]
+
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $shift_repair_hold_margin
+  detailed_placement
+  tee -file $build_dir/eco_shift.rpt -append -quiet {global_route -end_incremental -verbose}
+  tee -file $build_dir/eco_shift.rpt -append -quiet {report_worst_slack -min -digits 3}
+
+  # the functional constraints again, read over the shift ones, so that the
+  # ECO's own reports time the functional mode: read alone, the shift ones
+  # left setup at -11.8 ns there
+  unset ::shift_south_hold_margin
+  foreach {name value} $margins {
+    set ::$name $value
+  }
+  read_sdc $::sdc_file
+
+  set counts [dict create band 0 "band corner" 0 channel 0 column 0 "edge strip" 0]
+  dict for {name cell} [placed_cells $block $fill_cells] {
+    if {[dict exists $start $name]} {
+      continue
+    }
+    lassign $cell master x y
+    set region [region_of $block [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    dict incr counts $region
+    puts [format "shift hold: %s %s at %.2f %.2f in the %s" $name $master \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $region]
+  }
+  set summary [join [lmap {region count} $counts {expr {"$count in the $region"}}] ", "]
+  puts "shift hold: $summary"
+  set file [open $build_dir/eco_shift.rpt a]
+  puts $file "shift hold cells: $summary"
+  close $file
+}
