@@ -86,6 +86,13 @@ repair_timing -hold -hold_margin 0.0
 # a level's own last timing step, which may load other constraints
 if {[info procs last_timing_step] ne ""} {
   last_timing_step $before
+
+  # the nets that the last step touched are routed again, and after the
+  # top's shift step sign-off read a nand4_1 of the register port's read
+  # data at 2.66 ns of slew against 2.507 ns and its path 0.44 ns short of
+  # setup, so the limits are repaired once more on the global routes
+  estimate_parasitics -global_routing
+  repair_design -cap_margin $slow_cap_margin -slew_margin $slow_slew_margin
 }
 detailed_placement
 
