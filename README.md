@@ -108,10 +108,12 @@ fault of the sign-off command, and the items below are weaknesses and listed mis
   where one row under its keep-out is full; padding that band left placement 2,938 sites
   short. One attempt was made on the lane's spot and none on the top's (`runs/release_1_5.rst`).
 - The `clk_core` spread is 0.302 ns at slow. Lanes 0 and 3, at the far ends of the shared lane
-  clock nets, take the clock about 0.08 ns after lanes 1 and 2, and the west net reads 0.140 pF
-  and 1,305 ohm against 0.070 pF and 504 ohm on the east; the cause of that difference was not
-  traced. The scan clock balance aims at the mean over the lanes, so its lead rose to 0.3 ns,
-  and flat hold in shift at `pe_rx1_data[1]` and `pe_rx2_data[1]` is +0.002 ns and +0.003 ns.
+  clock nets, take the clock about 0.08 ns after lanes 1 and 2. In the release run's sign-off
+  extraction the west `clk_core` net reads 0.131 pF and 1,000 ohm and the east one 0.128 pF and
+  874 ohm, over about 1,000 um of routed wire each. The scan clock balance aims at the mean over
+  the lanes, so its lead rose to 0.3 ns, and flat hold in shift at `pe_rx1_data[1]` and
+  `pe_rx2_data[1]` is +0.002 ns and +0.003 ns. The changes for Release 1.6 and their figures are
+  in the runs record "Lane clocks and shift hold".
 - The release run's sign-off ran at commit e75300f on the layout that commit 46fe956 made from
   an empty build, since the top's supply sources still stood at the earlier outline's taps; no
   whole run started from an empty build at e75300f.
