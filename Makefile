@@ -264,7 +264,7 @@ ci:
 # floorplan before its layout starts, since a stale tap list otherwise stops
 # the run only after both levels are laid out.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization spares channels channel-buffers ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
+SIGNOFF_CHECKS := flat-timing skew lane-arrivals utilization spares channels channel-buffers ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
   gate-compare
 signoff: check-taps build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
@@ -469,7 +469,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
   bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-buffers channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew lane-arrivals utilization channels channel-buffers channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -495,6 +495,12 @@ flat-timing: flat-sessions
 
 skew: flat-sessions
 	python3 scripts/skew.py $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).arrivals.tsv))
+
+# each lane's mean clock arrival against the others', judged at the slow
+# corner and shown at the fast one
+lane-arrivals: flat-sessions
+	python3 scripts/lane_arrivals.py $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_slow.$(file).tsv) \
+	  --show $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_fast.$(file).tsv)
 
 # the flat session must fail on a lane SPEF that annotates one net
 flat-timing-case: build/tch_top/finish.odb build/tch_lane/finish.odb | build/.folder
@@ -618,7 +624,7 @@ ir-map-case:
 	cat $(IR_MAP)/case.log; \
 	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
 
-physchk: flat-timing skew utilization channels channel-buffers ir-sram lane-edge-area
+physchk: flat-timing skew lane-arrivals utilization channels channel-buffers ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in tb/pending
