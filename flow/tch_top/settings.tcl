@@ -103,6 +103,10 @@ set sram_crossing_reach 150.0
 # lane clocks (trees): a lane pin further than the reach from its driver
 # gets a driver of its own, fed from lane_clock_levels higher in the tree
 set lane_clock_reach 100.0
+# rx_clk stays on the shared net: a far lane's rx_clk fed one level up came
+# 0.13 ns early, and taken later its south inputs needed 507 hold buffers in
+# shift
+set lane_clock_split_pins {clk_core}
 set lane_clock_levels 1
 set lane_clock_buffer sg13g2_buf_16
 set lane_clock_delay_cell sg13g2_buf_2

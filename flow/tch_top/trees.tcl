@@ -203,7 +203,7 @@ foreach lane [$block getInsts] {
     continue
   }
   set index [string range [$lane getName] end end]
-  foreach pin {clk_core rx_clk} {
+  foreach pin $lane_clock_split_pins {
     set iterm [$lane findITerm $pin]
     set net [$iterm getNet]
     set shared [[driver_of $net] getInst]
