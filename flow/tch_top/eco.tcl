@@ -24,6 +24,15 @@ repair_design -cap_margin $eco_cap_margin
 detailed_placement
 global_route -end_incremental
 
+# slew of long data nets
+# a small gate at the end of a long path that drives a long wire at over
+# 1.5 ns of slew moves by tenths of a nanosecond with small changes of its
+# load: sign-off read a nand4_1 into lane 0's drq_row[5] at 1.81 ns of
+# slew 0.3 ns below the flow's own timing, and a nand3_1 of the register
+# port's read data alike. The ECO's repairs hold data slew to 1.0 ns, so
+# such a gate is sized up or buffered.
+set_max_transition 1.0 [current_design]
+
 # buffers in the channels and strips
 # the repairs on extracted wires run after this file, and they move port
 # buffers back towards their pins, so the channels' spreading runs ahead

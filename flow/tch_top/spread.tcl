@@ -149,8 +149,13 @@ foreach span $spans {
         }
       }
     }
+    # a cell with nowhere to go stays, and the check on the finished layout
+    # judges its window
     if {$to < 0} {
-      error "spread: no room for [$inst getName] in span $number"
+      lset rows $from [expr {[lindex $rows $from] + $size}]
+      puts "spread: no room for [$inst getName] in span $number"
+      lappend stuck $crowded
+      continue
     }
     lset rows $to [expr {[lindex $rows $to] + $size}]
     dict incr used "$number $to" [[$inst getMaster] getWidth]
