@@ -29,9 +29,10 @@ global_route -end_incremental
 # 1.5 ns of slew moves by tenths of a nanosecond with small changes of its
 # load: sign-off read a nand4_1 into lane 0's drq_row[5] at 1.81 ns of
 # slew 0.3 ns below the flow's own timing, and a nand3_1 of the register
-# port's read data alike. The ECO's repairs hold data slew to 1.0 ns, so
-# such a gate is sized up or buffered.
-set_max_transition 1.0 [current_design]
+# port's read data alike. The ECO's repairs hold data slew to 1.5 ns, so
+# such a gate is sized up or buffered. At 1.0 ns they added about 400
+# buffers, and the reroute gave up the rule of two lane clock nets.
+set_max_transition 1.5 [current_design]
 
 # buffers in the channels and strips
 # the repairs on extracted wires run after this file, and they move port
