@@ -49,3 +49,7 @@ global_route_trial = mkdir -p $(2) && FLOW_THREADS=$(3) FLOW_HOOKS=tools/layout_
 # cells of the top's port band by class and place: $(call port_band_cells,ODB,LOG)
 port_band_cells = ODB=$(1) laypnr -exit -no_splash -log $(2) scripts/port_band_cells.tcl > /dev/null \
   || { tail -n 30 $(2); exit 1; }
+# the route stage's first global route again, verbose, on the recovered
+# database: $(call route_verbose,LEVEL,REPORT)
+route_verbose = LEVEL=$(1) REPORT=$(2) laypnr -exit -no_splash -log $(2).log scripts/route_verbose.tcl > /dev/null \
+  || { tail -n 30 $(2).log; exit 1; }
