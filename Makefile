@@ -600,6 +600,19 @@ route-capacity: build/tch_top/recover.def build/tch_lane/tch_lane.lef
 lane-edge-area: build/tch_top/final.gds
 	python3 scripts/lane_edge_area.py --gds $<
 
+# the route stage's global route of a level again, on four threads, with
+# its table by layer and the congested edges by region; the report is not
+# written when no edge is congested
+CONGESTION := build/congestion
+congestion-%: build/%/recover.odb | build/.folder
+	@mkdir -p $(CONGESTION)
+	rm -f $(CONGESTION)/$*_recover.rpt
+	FLOW_THREADS=4 $(call route_verbose,$*,$(CONGESTION)/$*_recover.rpt)
+	@touch $(CONGESTION)/$*_recover.rpt
+	@sed -n '/Final congestion report/,/GRT-9011/p' $(CONGESTION)/$*_recover.rpt.log
+	python3 scripts/congestion_regions.py $(CONGESTION)/$*_recover.rpt
+	python3 scripts/congestion_regions.py build/$*/route_congestion.rpt
+
 # drop at the SRAM supply pins, from the whole sign-off runs of both levels
 ir-sram:
 	python3 scripts/ir_sram.py --lane-ir build/signoff/tch_lane/ir --top-ir build/signoff/tch_top/ir
