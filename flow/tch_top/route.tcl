@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 # the rule may sit on fewer levels of the trees than the lane feeds span
 rule_lane_clocks
 write_ruled_nets $build_dir/${stage}_rules.tsv
+route_ruled_first
 
 # Metal5 over the lanes
 # the lanes' via stacks leave pads on Metal5 at every rail under each of

@@ -97,3 +97,22 @@ proc write_ruled_nets {path} {
   close $file
   puts "rules: $count ruled nets in $path"
 }
+
+# ruled nets first
+# the router gives up a net's rule to relieve congestion, and at the ECO's
+# reroute it gave up the rule of four lane clock feeds at up to 1,100 um
+# while 2,300 tracks of overflow stood elsewhere. A ruled net is given a
+# length bound of twice its span, which routes it first and makes it give
+# way last.
+proc route_ruled_first {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set_net_routing -max_length [expr {max(100.0, 2.0 * [net_span $net])}] [get_nets [$net getName]]
+    incr count
+  }
+  puts "rules: $count ruled nets routed first"
+}
