@@ -1,12 +1,12 @@
+# ruled nets first at the reroutes too
+source $flow_dir/$level/rules.tcl
+route_ruled_first
+
 # scan mode
 # scan_mode is held by case analysis in the functional modes, so the port
 # gets no buffer and its net no repair, and sign-off read 2.65 ns of slew
 # at the two lane bus buffers that it drives across the column. It gets a
 # strong buffer at its pin.
-# ruled nets first at the reroutes too
-source $flow_dir/$level/rules.tcl
-route_ruled_first
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 global_route -start_incremental
