@@ -1,6 +1,7 @@
 # ruled nets first at the reroutes too
 source $flow_dir/$level/rules.tcl
 route_ruled_first
+keep_ruled_nets
 
 # scan mode
 # scan_mode is held by case analysis in the functional modes, so the port

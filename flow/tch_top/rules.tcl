@@ -116,3 +116,19 @@ proc route_ruled_first {} {
   }
   puts "rules: $count ruled nets routed first"
 }
+
+# ruled nets kept
+# in the ECO the repairs reroute the nets around congestion and gave up
+# the rule of the same four clock feeds with the bound above, so their
+# routed wires are kept from the repairs there
+proc keep_ruled_nets {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && ![$net isDoNotTouch]} {
+      set_dont_touch [get_nets [$net getName]]
+      incr count
+    }
+  }
+  puts "rules: $count more ruled nets kept from the repairs"
+}
