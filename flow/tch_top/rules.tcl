@@ -103,7 +103,7 @@ proc write_ruled_nets {path} {
 # reroute it gave up the rule of four lane clock feeds at up to 1,100 um
 # while 2,300 tracks of overflow stood elsewhere. A ruled net is given a
 # length bound of twice its span, which routes it first and makes it give
-# way last.
+# way last, and keeps off Metal2, which the cells' pin access crowds.
 proc route_ruled_first {} {
   set block [ord::get_db_block]
   set count 0
@@ -111,7 +111,7 @@ proc route_ruled_first {} {
     if {[$net getNonDefaultRule] eq "NULL"} {
       continue
     }
-    set_net_routing -max_length [expr {max(100.0, 2.0 * [net_span $net])}] [get_nets [$net getName]]
+    set_net_routing -layers Metal3-Metal5 -max_length [expr {max(100.0, 2.0 * [net_span $net])}] [get_nets [$net getName]]
     incr count
   }
   puts "rules: $count ruled nets routed first"
