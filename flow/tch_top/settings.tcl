@@ -110,10 +110,9 @@ set lane_clock_split_pins {clk_core}
 set lane_clock_levels 1
 set lane_clock_buffer sg13g2_buf_16
 set lane_clock_delay_cell sg13g2_buf_2
-# lane 0's rx_clk is left early: trimmed 0.13 ns later, its south inputs
-# needed 475 hold buffers in shift, and the router was left with over
-# 13,000 violations
-set lane_clock_trims {u_lane0 {clk_core sg13g2_buf_8}}
+# trims on the arrivals of flat timing: with lane 0 trimmed, lane 3 took
+# clk_core 0.094 ns before lanes 1 and 2, about one sg13g2_buf_8
+set lane_clock_trims {u_lane0 {clk_core sg13g2_buf_8} u_lane3 {clk_core sg13g2_buf_8}}
 
 # ECO
 # sign-off's extraction read a map read-back path 0.27 ns short of setup
