@@ -1,7 +1,9 @@
-# ruled nets first at the reroutes too
-source $flow_dir/$level/rules.tcl
-route_ruled_first
-keep_ruled_nets
+# the reroutes of the ECO's repairs see the route stage's capacities, and
+# ruled nets go first there too
+foreach {layer adjustment} $routing_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $flow_dir/$level/route.tcl
 
 # scan mode
 # scan_mode is held by case analysis in the functional modes, so the port
