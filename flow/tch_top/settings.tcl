@@ -139,10 +139,11 @@ set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
 # 2.507 ns, where the last repair on the scaled wires had left +0.100 ns:
 # its last gate, a nand3_1, drives 133 fF at 1.8 ns of slew, and small
 # differences in the wire's load move it far. The top's last repair keeps
-# more in hand there. With the far lanes' own clock drivers, flat timing read
-# the same read data 0.155 ns below sign-off's +0.150 ns, at -0.005 ns, so
-# the last repair keeps 0.40 ns.
-set scaled_setup_margin 0.40
+# more in hand there. Flat timing once read the same read data at -0.005 ns
+# against sign-off's +0.150 ns, on a layout whose ECO rerouted on other
+# capacities than the route stage's; with the same capacities it read
+# +0.17 ns at this margin.
+set scaled_setup_margin 0.25
 set slow_slew_margin 10
 
 # scan clock balance
