@@ -74,6 +74,10 @@ PREVIOUS_finish := eco
 stage_input = $(if $(PREVIOUS_$(2)),build/$(1)/$(PREVIOUS_$(2)).odb,build/$(1)/synth/$(1).v)
 stage_views = $(if $(and $(filter tch_top,$(1)),$(filter floorplan,$(2))),$(LANE_ABSTRACT))
 
+# the top's global routes must keep the spacing rule of every lane clock net
+# and of every long clock net; the route stage lists the ruled nets
+RULE_CHECK_STAGES_tch_top := route eco
+
 define stage_rules
 build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2))
 	@scripts/stamp $$@ $(call stage_input,$(1),$(2)) $(call stage_views,$(1),$(2)) flow/$(2).tcl \
@@ -82,6 +86,7 @@ build/$(1)/$(2).sha256: FORCE | $(call stage_input,$(1),$(2)) $(call stage_views
 build/$(1)/$(2).odb: build/$(1)/$(2).sha256
 	@echo "$(2) of $(1)"
 	$$(call run_stage,$(1),$(2))
+	$(if $(filter $(2),$(RULE_CHECK_STAGES_$(1))),python3 scripts/dropped_rules.py build/$(1)/$(2).log build/$(1)/route_rules.tsv)
 
 $(1)-$(2): build/$(1)/$(2).odb
 endef
@@ -259,7 +264,7 @@ ci:
 # floorplan before its layout starts, since a stale tap list otherwise stops
 # the run only after both levels are laid out.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := flat-timing skew utilization spares channels ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
+SIGNOFF_CHECKS := flat-timing skew lane-arrivals utilization spares channels channel-buffers ir-sram lane-edge-area check-floorplan check-taps scan-shift reset-x bist-netlist physchk-cases \
   gate-compare
 signoff: check-taps build/tch_lane/finish.def build/tch_lane/final.gds build/tch_top/finish.def build/tch_top/final.gds $(LANE_VIEWS) synth
 	status=0; \
@@ -464,7 +469,7 @@ bist-netlist: $(LEVELS:%=bist-netlist-%) bist-netlist-case bist-fault bist-xchec
   bist-xcheck-case-netlist
 
 # the project's own physical checks on the finished levels
-.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew utilization channels channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
+.PHONY: physchk physchk-cases flat-sessions flat-timing flat-timing-case skew lane-arrivals utilization channels channel-buffers channel-tracks channel-guides ir-sram lane-edge-area ci-gate \
   $(LEVELS:%=utilization-%) $(LEVELS:%=%-gate)
 
 PHYSCHK := build/physchk
@@ -490,6 +495,12 @@ flat-timing: flat-sessions
 
 skew: flat-sessions
 	python3 scripts/skew.py $(foreach mode,func mbist,$(foreach corner,$(FLAT_CORNERS),$(PHYSCHK)/flat/$(mode)_$(corner).arrivals.tsv))
+
+# each lane's mean clock arrival against the others', judged at the slow
+# corner and shown at the fast one
+lane-arrivals: flat-sessions
+	python3 scripts/lane_arrivals.py $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_slow.$(file).tsv) \
+	  --show $(foreach file,arrivals rx_arrivals,$(PHYSCHK)/flat/func_fast.$(file).tsv)
 
 # the flat session must fail on a lane SPEF that annotates one net
 flat-timing-case: build/tch_top/finish.odb build/tch_lane/finish.odb | build/.folder
@@ -541,6 +552,12 @@ power-table:
 channels: build/tch_top/finish.def build/tch_lane/tch_lane.lef
 	python3 scripts/channels.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
 
+# buffer and delay cell area in every three rows of the lane channels and
+# edge strips; CHANNEL_DEF names another finished layout of the outline
+CHANNEL_DEF ?= build/tch_top/finish.def
+channel-buffers: $(CHANNEL_DEF) build/tch_lane/tch_lane.lef
+	python3 scripts/channel_buffers.py $< --lef $(LEF_KIT) build/tch_lane/tch_lane.lef
+
 # track use in the lane channels and edge strips: of the routed wires, and of
 # the guides of a global route on the database before routing
 channel-tracks: build/tch_top/route.def build/tch_lane/tch_lane.lef
@@ -553,10 +570,48 @@ channel-guides: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
 	python3 scripts/channel_tracks.py build/tch_top/recover.def --guides build/channels/tch_top.guide \
 	  --lef $(LEF_KIT) build/tch_lane/tch_lane.lef --congestion build/channels/tch_top_congestion.rpt
 
+# the top's first global route of the route stage, alone and at a fixed
+# thread count: congested edges by region from its report, and the router's
+# table by layer from its log
+ROUTE_TRIAL := build/tch_top/trial
+route-trial: build/tch_top/recover.odb build/tch_lane/tch_lane.lef
+	$(call global_route_trial,tch_top,$(ROUTE_TRIAL),4)
+	python3 scripts/congestion_table.py $(ROUTE_TRIAL)/congestion.rpt --def build/tch_top/recover.def \
+	  --lef build/tch_lane/tch_lane.lef --log $(ROUTE_TRIAL)/global_route.log | tee $(ROUTE_TRIAL)/table.txt
+	QT_QPA_PLATFORM=offscreen DEF=build/tch_top/recover.def REPORT=$(ROUTE_TRIAL)/congestion.rpt \
+	  IMAGE=$(ROUTE_TRIAL)/congestion.png IMAGE_WIDTH=1600 openroad -exit -no_splash scripts/congestion_image.tcl \
+	  > $(ROUTE_TRIAL)/image.log 2>&1 || { tail -n 20 $(ROUTE_TRIAL)/image.log; exit 1; }
+
+# cells below 60 um of the finished top, by class and place
+port-band: build/tch_top/finish.odb
+	$(call port_band_cells,$<,build/tch_top/port_band.log)
+	@grep '^census:' build/tch_top/port_band.log
+
+# Metal5 tracks over the lanes that a straight wire can use against the
+# fewest free in one gcell, and cell pins per gcell by region
+route-capacity: build/tch_top/recover.def build/tch_lane/tch_lane.lef
+	python3 scripts/lane_metal5_tracks.py --lef build/tch_lane/tch_lane.lef --def $< --lanes u_lane0,u_lane1,u_lane2,u_lane3
+	python3 scripts/region_pins.py $< --cell-lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+.PHONY: route-trial port-band route-capacity
+
 # minimum metal area along the lanes' edges in the top's full GDS, which
 # stands in where the sign-off DRC reads the lanes' edges without their vias
 lane-edge-area: build/tch_top/final.gds
 	python3 scripts/lane_edge_area.py --gds $<
+
+# the route stage's global route of a level again, on four threads, with
+# its table by layer and the congested edges by region; the report is not
+# written when no edge is congested
+CONGESTION := build/congestion
+congestion-%: build/%/recover.odb | build/.folder
+	@mkdir -p $(CONGESTION)
+	rm -f $(CONGESTION)/$*_recover.rpt
+	FLOW_THREADS=4 $(call route_verbose,$*,$(CONGESTION)/$*_recover.rpt)
+	@touch $(CONGESTION)/$*_recover.rpt
+	@sed -n '/Final congestion report/,/GRT-9011/p' $(CONGESTION)/$*_recover.rpt.log
+	python3 scripts/congestion_regions.py $(CONGESTION)/$*_recover.rpt
+	python3 scripts/congestion_regions.py build/$*/route_congestion.rpt
 
 # drop at the SRAM supply pins, from the whole sign-off runs of both levels
 ir-sram:
@@ -582,7 +637,7 @@ ir-map-case:
 	cat $(IR_MAP)/case.log; \
 	test $$status -eq 1 && grep -q 'FAIL ir_map: tests/cases/ir_map_cut_row.csv:5: not understood' $(IR_MAP)/case.log
 
-physchk: flat-timing skew utilization channels ir-sram lane-edge-area
+physchk: flat-timing skew lane-arrivals utilization channels channel-buffers ir-sram lane-edge-area
 
 # router violations, slack, unrouted nets and supply connections of each
 # routed level, against the open items in tb/pending

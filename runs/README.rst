@@ -614,6 +614,10 @@ Records
      - the lane's congestion east of the fail log and its hot spot below it, traced to the fail
        log lying across the lane, three layouts with the fail log turned that clear both, and the
        top's congestion on their views, for which none was taken into Release 1.6
+   * - ``routing_1_6.rst``
+     - the top's congestion at global route by region and layer before and after the blind lane
+       antenna diodes went and the spacing rule moved to the trees' roots, the check on given-up
+       rules, the port band's cells, timing, and the column and channel 2/3 that stay congested
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots
@@ -636,6 +640,11 @@ Records
    * - ``outline_1_5.rst``
      - the layouts on that outline: the drop hot spots against Release 1.4, the padded drivers of
        the ``vec_lane`` pins, spare reach, utilization and timing, and what stays unchecked
+   * - ``hot_spots_1_6.rst``
+     - the top's channel 0/1 drop hot spots of Release 1.5 traced to the ``vec_in`` repeaters of the
+       place stage's repair, the buffer limit of the channels and strips with its check and case,
+       three attempts, the spots and the rule on both layouts, and the timing, utilization and
+       congestion that moved
    * - ``bist_faults.rst``
      - memory BIST with a stuck bit in one SRAM of each type on the RTL and the netlists, the
        sign-off bench with a faulty word, and the check for unknown read data in a March compare

@@ -38,6 +38,9 @@ expect_fail check_taps "FAIL VDD: source \['TopMetal2', 1978.88, 1569.78\]" \
 expect_fail skew "FAIL skew $cases/check_skew_spread.tsv: 0.850 ns" \
   python3 scripts/skew.py $cases/check_skew_spread.tsv
 
+expect_fail lane_arrivals "FAIL lane arrivals $cases/check_lane_arrivals_far.tsv: 0.080 ns" \
+  python3 scripts/lane_arrivals.py $cases/check_lane_arrivals_far.tsv
+
 expect_fail utilization "FAIL utilization: 91.2%" \
   python3 scripts/utilization.py $cases/check_utilization_crowded.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -48,6 +51,10 @@ expect_fail utilization_band "FAIL utilization: 63.8%" \
 
 expect_fail channels "FAIL channel u_lane2 to u_lane3: 40.00 um" \
   python3 scripts/channels.py $cases/check_channels_wide.def \
+  --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef
+
+expect_fail channel_buffers "FAIL channel 0/1 at y 60.48 to 79.38 um: 63.5 um2 in 3 rows" \
+  python3 scripts/channel_buffers.py $cases/check_channel_buffers_cluster.def \
   --lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef $cases/check_channels_lane.lef
 
 expect_fail ir_sram "u_lane3/u_drive.g_bank\\[1\\].u_sram.u_macro/VDD! .* 1.333 .*FAIL" \
@@ -64,6 +71,16 @@ expect_fail ci_gate_stale "FAIL tch_lane.route.unrouted is pending, but nothing 
 
 expect_fail ci_gate_drc "FAIL tch_lane.route.drc 2 router violations" \
   python3 scripts/ci_gate.py tch_lane --build $cases/check_ci_gate_route --connect $cases/check_ci_gate_route/route_connect.txt --pending /dev/null
+
+expect_fail dropped_rules "FAIL lane clock          lane_bus_west_0_net" \
+  python3 scripts/dropped_rules.py $cases/dropped_rules_lane_clock.log $cases/dropped_rules_nets.tsv
+
+expect_fail dropped_rules_long_clock "FAIL clock over 250 um   clknet_4_0_0__00266_" \
+  python3 scripts/dropped_rules.py $cases/dropped_rules_lane_clock.log $cases/dropped_rules_nets.tsv
+
+expect_fail congestion_table "congestion_unparsed.rpt:5: line not understood" \
+  python3 scripts/congestion_table.py $cases/congestion_unparsed.rpt \
+  --def $cases/check_channels_wide.def --lef $cases/check_channels_lane.lef
 
 echo "check_cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -29,6 +29,11 @@ set vec_middle_width 200.0
 set place_density 0.85
 set routing_adjustment {Metal2 0.3 Metal3 0.15 Metal4 0.15 Metal5 0.15}
 set lane_metal5_adjustment 0.5
+set channel_metal2_adjustment 0.15
+# the router applies a region's adjustment to the whole tracks that the
+# layer's own has left and rounds down, and 12% on top of 15% leaves the
+# same tracks as 30% did on every edge of 5 to 15 Metal2 tracks
+set dense_metal2_adjustment 0.12
 
 # lane buses
 # a bus that reaches several lanes gets one strong buffer at each side of
@@ -81,13 +86,33 @@ set scan_enable_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # the command FIFO entries sit densely in the column, and leaves of 50 um
 # left some of their clock pins over the sign-off slew limit
 set cts_cluster_diameter 30
+# spacing rule on the roots of the trees
+# the tree builder rules every level here, since the lanes' views carry
+# clock tree paths and cover most of the core. That put 1,027 nets on the
+# rule, and once the blind antenna diodes had left the port band the
+# column's upright tracks could not take them (3,347 congested edges). On
+# the upper half the ECO's reroute still gave up the rule of 14 nets, lane
+# clock feeds among them. The roots keep it, and the route stage rules the
+# lane clock nets.
+set cts_apply_ndr root_only
 set scan_clock_buffer sg13g2_buf_8
 # clock wires across the SRAMs (trees): a load moves to a buffer within
 # reach whose arrival lies within the window of its driver's
 set sram_crossing_window 0.05
 set sram_crossing_reach 150.0
-# lane clock delay (trees)
-set lane_clock_delay_cell sg13g2_buf_8
+# lane clocks (trees): a lane pin further than the reach from its driver
+# gets a driver of its own, fed from lane_clock_levels higher in the tree
+set lane_clock_reach 100.0
+# rx_clk stays on the shared net: a far lane's rx_clk fed one level up came
+# 0.13 ns early, and taken later its south inputs needed 507 hold buffers in
+# shift
+set lane_clock_split_pins {clk_core}
+set lane_clock_levels 1
+set lane_clock_buffer sg13g2_buf_16
+set lane_clock_delay_cell sg13g2_buf_2
+# trims on the arrivals of flat timing: with lane 0 trimmed, lane 3 took
+# clk_core 0.094 ns before lanes 1 and 2, about one sg13g2_buf_8
+set lane_clock_trims {u_lane0 {clk_core sg13g2_buf_8} u_lane3 {clk_core sg13g2_buf_8}}
 
 # ECO
 # sign-off's extraction read a map read-back path 0.27 ns short of setup
@@ -96,6 +121,14 @@ set lane_clock_delay_cell sg13g2_buf_8
 # command FIFO read-index paths 0.15 ns short, 0.27 ns below the flow's own
 # extraction.
 set routed_setup_margin 0.45
+# shift hold, the ECO's last timing step: the south inputs' floor is the
+# target of +0.03 ns in flat timing and the gap between the lane view and
+# flat timing at those pins, up to 0.175 ns at u_lane2/pe_rx_data[5] once
+# the near lanes' clock nets were short (0.088 ns in Release 1.5). The other
+# ends keep no margin: at 0.03 ns the repair put 84 buffers on the command
+# capture's scan hops, which flat timing had met.
+set shift_repair_hold_margin 0.0
+set shift_south_floor 0.2
 set scan_mode_buffer sg13g2_buf_8
 set eco_cap_margin 40
 # sign-off takes 12% more capacitance at the slow corner than the flow's
@@ -106,18 +139,16 @@ set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
 # 2.507 ns, where the last repair on the scaled wires had left +0.100 ns:
 # its last gate, a nand3_1, drives 133 fF at 1.8 ns of slew, and small
 # differences in the wire's load move it far. The top's last repair keeps
-# more in hand there.
+# more in hand there. Flat timing once read the same read data at -0.005 ns
+# against sign-off's +0.150 ns, on a layout whose ECO rerouted on other
+# capacities than the route stage's; with the same capacities it read
+# +0.17 ns at this margin.
 set scaled_setup_margin 0.25
 set slow_slew_margin 10
 
 # scan clock balance
-# the lanes' write side needs the lead at the fast corner, where 0.15 ns
-# closed their hold in flat timing in Release 1.2 and 0.26 ns broke output
-# hold. At FIFO_DEPTH 18 on the wider channels lane 0 took clk_core 0.16 ns
-# after lane 1 while the balance aims at the mean over the lanes, and a lead
-# of 0.2 ns left its FIFO words 0.014 ns short of hold into deskew in flat
-# timing, with 0.40 ns of output hold left in shift at sign-off.
-set scan_balance_lead 0.3
+# the lead is taken from the lane view (trees). In Release 1.5 it was set
+# to 0.3 ns while lane 0 and 3 took clk_core 0.08 ns after lanes 1 and 2.
 set scan_balance_step 0.1
 set scan_balance_max 12
 set scan_balance_buffer sg13g2_buf_2
@@ -128,6 +159,14 @@ set scan_balance_buffer sg13g2_buf_2
 # sign-off read two sg13g2_buf_1 left by repair at 305 and 314 fF against
 # their limit of 300 fF, so the top's repairs start at sg13g2_buf_2.
 lappend dont_use sg13g2_buf_1
+
+# buffers in the channels and strips
+# the check allows 45 um2 of buffer and delay cells in any three rows across
+# a channel or strip, delay cells at 0.4 of their area; the flow spreads them
+# to 40 um2, which leaves room for a cell that legalization shifts by a row
+set channel_buffer_rows 3
+set channel_buffer_target 40.0
+set channel_delay_weight 0.4
 
 # second straps at the column's edges
 # a net whose rows within narrow_span of a lane edge of the column lie
