@@ -141,8 +141,8 @@ set routed_design_margins [list -cap_margin $eco_cap_margin -slew_margin 10]
 # differences in the wire's load move it far. The top's last repair keeps
 # more in hand there. Flat timing once read the same read data at -0.005 ns
 # against sign-off's +0.150 ns, on a layout whose ECO rerouted on other
-# capacities than the route stage's; with the same capacities it read
-# +0.17 ns at this margin.
+# capacities than the route stage's; with the same capacities flat timing
+# left every path at +0.21 ns or more at this margin.
 set scaled_setup_margin 0.25
 set slow_slew_margin 10
 
