@@ -21,6 +21,13 @@ signoff/tch_top.toml --only slack,electrical``. Run 8 is the layout of commit c0
 change earlier, and is given where it differs. Arrivals are late arrivals in ``func`` from flat
 timing, and the lane means come from ``make lane-arrivals``.
 
+The release keeps part of this. After the other layout changes of Release 1.6 were put
+together on one build (runs record "Release 1.6"), the far lanes' ``rx_clk`` went back to the
+shared net, which left lanes 0 and 3 within 0.041 ns of the near lanes instead of 0.13 ns early;
+lane 3 took the same ``buf_8`` trim as lane 0 on ``clk_core``; and the ECO's repairs were made to
+reroute on the route stage's capacities, which ended the register port's setup miss below. The
+figures of this record are those of its own runs.
+
 Lane clocks
 -----------
 
