@@ -26,8 +26,7 @@ together on one build (runs record "Release 1.6"), the far lanes' ``rx_clk`` wen
 shared net, which left lanes 0 and 3 within 0.041 ns of the near lanes instead of 0.13 ns early;
 lane 3 took the same ``buf_8`` trim as lane 0 on ``clk_core``; and the ECO's repairs were made to
 reroute on the route stage's capacities. The register port's setup miss below did not recur on
-the integrated layout. The
-figures of this record are those of its own runs.
+the integrated layout. The figures of this record are those of its own runs.
 
 Lane clocks
 -----------
