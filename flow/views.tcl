@@ -59,6 +59,13 @@ proc rewrite_obstructions {path closed open} {
           set part obs
         } elseif {[regexp {^\s*SYMMETRY\s} $line]} {
           continue
+        } elseif {[regexp {^(\s*ANTENNAGATEAREA\s+\S+)\s+LAYER\s+\S+\s*;} $line -> gate]} {
+          # A pin's gate area is given for every layer. Tied to the layer on
+          # which the level's own wire reaches the gate, the layout's check
+          # left a top wire on a lower layer unjudged, and sign-off's
+          # antenna check, which counts the gate on every layer, read
+          # u_lane1/fifo_ptr[2] at 270 on Metal3 against 200.
+          lappend head "$gate ;"
         } else {
           lappend head $line
           if {[regexp {^\s*SIZE\s} $line]} {

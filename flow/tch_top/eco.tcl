@@ -137,4 +137,13 @@ proc last_timing_step {before} {
   set file [open $build_dir/eco_shift.rpt a]
   puts $file "shift hold cells: $summary"
   close $file
+
+  # functional hold again
+  # after the shift repair the layout's own timing read vec_credit[2] 0.05 ns
+  # short of hold in the functional mode. A hold repair only adds delay, so
+  # it leaves the shift repair's ends as they are.
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.0
+  detailed_placement
+  global_route -end_incremental
 }
