@@ -54,20 +54,24 @@ routed_repair $routed_setup_margin $routed_hold_margin $platform_dir/rcx_pattern
 # 1.12 times the nominal capacitance that the flow extracts, and found
 # drivers left by the repairs up to 5% over their limits. The last repair
 # reads the routed wires so scaled at the slow corner.
-set spef $build_dir/eco_routed.spef
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-set file [open $spef]
-set text [read $file]
-close $file
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $slow_cap_scale PF" text]} {
-  error "eco: no capacitance unit of 1 PF in $spef"
+proc read_routed_parasitics {name} {
+  global build_dir platform_dir slow_cap_scale
+  set spef $build_dir/$name.spef
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $slow_cap_scale PF" text]} {
+    error "eco: no capacitance unit of 1 PF in $spef"
+  }
+  set file [open $build_dir/${name}_slow.spef w]
+  puts -nonewline $file $text
+  close $file
+  read_spef -corner slow $build_dir/${name}_slow.spef
+  read_spef -corner fast $spef
 }
-set file [open $build_dir/eco_routed_slow.spef w]
-puts -nonewline $file $text
-close $file
-read_spef -corner slow $build_dir/eco_routed_slow.spef
-read_spef -corner fast $spef
+read_routed_parasitics eco_routed
 repair_design -cap_margin $slow_cap_margin -slew_margin $slow_slew_margin
 
 # setup at sign-off's slow corner
@@ -108,6 +112,27 @@ set highest [lindex [split $signal_layers -] 1]
 detailed_route -output_drc $build_dir/eco_drc.rpt \
   -bottom_routing_layer $lowest -top_routing_layer $highest
 
+# hold on the routed wires
+# the repairs above read the global routes' estimate on the nets that they
+# touched. On the extracted wires the top's own timing then read
+# vec_credit[2] 0.049 ns short of the flow's hold margin at the fast corner,
+# where its port buffer drives the wire to the east edge. Ends that miss
+# hold on the extracted wires are repaired once more, and the nets that the
+# repair touches are routed again.
+read_routed_parasitics eco_final
+if {[sta::worst_slack -min] < 0.0} {
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -hold -hold_margin 0.0
+  detailed_placement
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  detailed_route -output_drc $build_dir/eco_drc.rpt \
+    -bottom_routing_layer $lowest -top_routing_layer $highest
+  read_routed_parasitics eco_final
+}
+
 # change list
 set after [placed_cells $block $fill_cells]
 set changes $build_dir/eco_changes.txt
@@ -145,7 +170,10 @@ set file [open $changes r]
 puts -nonewline [read $file]
 close $file
 
-# reports
+write_db $build_dir/eco.odb
+write_def $build_dir/eco.def
+
+# reports, on the extracted wires
 set report $build_dir/eco.rpt
 check_antennas
 tee -file $report -quiet {report_design_area}
@@ -153,7 +181,5 @@ tee -file $report -append -quiet {report_wire_length -detailed_route -summary}
 tee -file $report -append -quiet {report_worst_slack -max -digits 3}
 tee -file $report -append -quiet {report_tns -digits 3}
 tee -file $report -append -quiet {report_worst_slack -min -digits 3}
-
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
+tee -file $report -append -quiet {report_checks -path_delay min -format end -digits 3 -group_path_count 5}
 puts "eco: [expr {[clock seconds] - $started}] s"
