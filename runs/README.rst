@@ -568,6 +568,24 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 654,374
+   * - ``tch_lane``
+     - sign-off, commit 07a6cf3, whole run (Release 1.6)
+     - sign-off
+     - +0.337
+     - 0
+     - +0.089
+     - -
+     - 0 (DRC deck)
+     - 512,006
+   * - ``tch_top``
+     - sign-off, commit 07a6cf3, whole run (Release 1.6)
+     - sign-off
+     - +0.240
+     - 0
+     - +0.101
+     - -
+     - 0 (DRC deck)
+     - 647,008
 
 Records
 -------
@@ -618,6 +636,18 @@ Records
      - the top's congestion at global route by region and layer before and after the blind lane
        antenna diodes went and the spacing rule moved to the trees' roots, the check on given-up
        rules, the port band's cells, timing, and the column and channel 2/3 that stay congested
+   * - ``plan_1_6.rst``
+     - the plan of Release 1.6 as it was reviewed: routing, lane clocks, shift hold, hot spots and
+       the release run
+   * - ``lane_clocks_1_6.rst``
+     - the far lanes' own ``clk_core`` drivers, the lane clock delay and trims, the scan clock
+       lead taken from the lane view, the shift hold repair as the ECO's last timing step, and the
+       layouts tried on the way
+   * - ``release_1_6.rst``
+     - Release 1.6: the layout derivative of Release 1.5, its release run and the runs before it,
+       congestion and given-up rules by region against 1.5, the narrower via stacks and columns
+       that were tried, the lane clock table, hold by mode and corner, the drop hot spots, the
+       power table against 1.5, and what was not met
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots
