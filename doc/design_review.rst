@@ -762,12 +762,13 @@ rows C1 to C18 are the reviewer's findings.
 Release 1.6 review
 ------------------
 
-Release 1.6 is a layout derivative of Release 1.5 at the same RTL, testbench, tests and limits.
+Release 1.6 is a layout derivative of Release 1.5 at the same RTL, testbench and limits; the
+tests gain the failing cases of the new checks.
 A whole run of Release 1.5 from an empty build raised rows F1 to F5 from its route logs and
 records. The plan of the change (runs record "Plan of Release 1.6") was then read for faults
 twice: rows E1 to E5 were raised against it before layout, and rows C1 to C13 are the findings
 of one reviewer who had only the requirements and the plan. The runs records "Top routing
-congestion, Release 1.6", "Lane clocks, Release 1.6", "Drop hot spots, Release 1.6", "Lane
+congestion, Release 1.6", "Lane clocks and shift hold", "Drop hot spots of the top's channels", "Lane
 routing congestion and the drop hot spot under the fail log" and "Release 1.6" hold the figures.
 
 .. list-table::
@@ -790,7 +791,9 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        other layers. The route and ECO stages list every net whose rule was given up and stop on
        a lane clock net or a clock net over 250 um.
      - The route stage's congestion report by region in the release run, and the dropped-rule
-       check after both stages with its case in ``make physchk-cases``.
+       check after both stages with its case in ``make physchk-cases``. Release run: 600
+       congested edges (1,590), none in the port band, 555 upright in the column; no rule given
+       up at either stage. The target of none is missed (runs record "Release 1.6").
    * - F2
      - One net drove ``clk_core`` of two lanes, and the far lanes took it about 0.08 ns after
        the near ones. The README's RC figures came from a candidate run.
@@ -799,7 +802,8 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        fed one tree level higher. ``rx_clk`` stays on the shared net. The README gives the
        release's extracted R and C.
      - ``make lane-arrivals`` (fails above 0.03 ns) and ``scripts/lane_clock_nets.py`` on the
-       release's sign-off extraction.
+       release's sign-off extraction. Release run: ``clk_core`` 0.022 ns between the lane means,
+       ``rx_clk`` 0.041 ns, which fails; skew 0.419 ns at slow against the aim of 0.40 ns.
    * - F3
      - The layout repaired hold in the functional modes only, and flat shift hold was +0.002 ns
        at ``pe_rx1_data[1]``.
@@ -807,6 +811,9 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
      - The ECO's last timing step repairs hold on the shift constraints alone, and counts its
        cells by region.
      - ``make flat-timing`` in every mode and corner, and the ECO's count of shift hold cells.
+       Release run: flat hold at least +0.073 ns in every mode and corner, +0.074 ns in
+       ``shift`` at fast, and the south inputs at least +0.145 ns there; 19 shift hold cells,
+       all in the port band's corners.
    * - F4
      - Four drop hot spots of more than 0.06% over their ring stayed, two in the top's channel
        0/1 and two under the lane's fail log.
@@ -814,14 +821,18 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
      - The top's channels and strips hold at most 45 um2 of buffer and delay cells in any three
        rows, which the flow spreads after each repair. The lane's spots were cleared by turning
        the fail log, which was not taken (C14 below).
-     - ``make channel-buffers`` with its case, and the drop maps of the release run.
+     - ``make channel-buffers`` with its case, and the drop maps of the release run. Release
+       run: the top's worst spot 0.030% (``VDD``) and 0.029% (``VSS``); the lane's two stay at
+       0.065% and 0.063%.
    * - F5
      - The release run laid out one commit and signed off the next, because the supply sources
        were typed in by hand for the old outline.
      - medium
      - ``make signoff`` checks the supply sources against the top's floorplan before the top's
        layout, and the outline did not change.
-     - ``make check-taps`` in CI and first in the release run.
+     - ``make check-taps`` in CI and first in the release run. Release run: one commit from an
+       empty build, SIGNOFF PASS at both levels; ``make lane-arrivals`` and ``make
+       utilization`` (the top at 60.6%) failed.
    * - E1
      - A shift hold repair at the present floors would put a delay cell on nearly every south
        pin in the port band.
@@ -889,7 +900,11 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
      - Gate areas alone leave the lane's own wire out of the top's antenna check.
      - medium
      - The lane's abstract already carries partial metal and cut areas for each pin, with gate
-       and diffusion areas. Five inputs without them reach no cell inside the lane.
+       and diffusion areas. Five inputs without them reach no cell inside the lane. The first
+       whole run of the plan failed sign-off ``antenna`` at ``u_lane1/fifo_ptr[2]`` (270 against
+       200 on a top Metal3 wire), since the abstract gave each gate area on the layer of the
+       lane's own wire alone and the layout's check judged the pin on that layer; the abstract
+       now gives it for every layer.
      - Sign-off ``antenna`` on the top in the release run.
    * - C7
      - Channel 2/3 may not carry the ``vec_out`` nets that climb in it.

@@ -6,12 +6,34 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``tb/pending``.
 
-The figures in these notes come from the release run of Release 1.5, in which both levels
-were laid out from an empty build by ``make signoff SIGNOFF_FLAGS=--record`` of commit 46fe956
-and signed off by the same command at commit e75300f, which changes only sign-off's supply
-sources. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat timing
-through the hierarchy passed every mode and corner. The scan clock's slew at the clock muxes
-was measured in Release 1.4 and not again.
+The figures in these notes come from the release run of Release 1.6, in which both levels
+were laid out from an empty build and signed off by ``make signoff SIGNOFF_FLAGS=--record`` of
+commit 07a6cf3. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
+timing through the hierarchy passed every mode and corner.
+
+Changes in Release 1.6
+----------------------
+
+Release 1.6 keeps the RTL, the die of 4077.12 x 1629.18 um, the outline, every pin, the power
+taps and the lane's layout of Release 1.5, and lays out the top again. Chip integration takes
+new views of the top and a new abstract of the lane:
+
+- The lane's abstract gives each input's gate area (``ANTENNAGATEAREA``) without a layer, so that
+  it counts on every layer; Release 1.5 tied it to the layer of the lane's own wire to the gate,
+  and a tool that reads it so judges a wire on another layer into that pin without a gate. The
+  top's abstract is written the same way. Nothing else in either abstract changed: size, pins,
+  obstructions and the other antenna areas are Release 1.5's, and the lane's Liberty views, GDS
+  and netlist are byte for byte the same (Antenna areas).
+- The top's netlist, GDS, timing models, parasitics and constraints are new. Its abstract's
+  antenna areas are those of the new layout.
+- The top no longer puts an antenna diode beside every lane pin, and its own check places the
+  few that its routed wires need (Antenna areas).
+- Each far lane's ``clk_core`` pin has a driver of its own, and the near lanes' clock nets are a
+  few microns long (Clocks). The top's clock insertion delays moved (``clk_core`` 3.064 ns at
+  slow against 3.236 ns), and its timing models carry them.
+- The block draws 278.0 mW on the power virus, against 281.8 mW in Release 1.5, the four lanes
+  at 53.40 mW each, as before.
+- The top keeps 37 spare groups of 642 cells in new places (``runs/spares_tch_top.tsv``).
 
 Changes in Release 1.5
 ----------------------
@@ -164,17 +186,25 @@ and those cells, layer by layer (``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALME
    * - ``tch_lane.lef``
      - 362 of 367
      - 79 of 79
-   * - ``tch_top.lef`` (Release 1.5)
+   * - ``tch_top.lef``
      - 1,073 of 1,073
      - 400 of 400
+
+The gate area is given without a layer (``ANTENNAGATEAREA 0.213200 ;``), so it counts for a
+wire on any layer that reaches the pin. Up to Release 1.5 it was tied to the layer of the
+level's own wire to the gate (``ANTENNAGATEAREA 0.213200 LAYER Metal4 ;``), and the top's
+antenna check and repair then judged a top wire on Metal3 into ``u_lane1/fifo_ptr[2]`` without a
+gate; sign-off, which counts the gate on every layer, read it at a ratio of 270 against 200.
 
 The lane's five inputs without a gate area (``scan_mode`` and ``vec_lane[47:44]``) reach no
 cell and carry no wire inside the lane, so a wire of the top that ends on them charges no gate.
 The top's antenna repair and check read these areas, so the top places antenna diodes only
 where its own check on the routed wires asks for them. Up to Release 1.5 the top also put a
 diode beside every lane input and every gate that a lane output drives (1,779 in all), which
-legalization moved into the channels and the column. From Release 1.6 these are gone. The
-chip must read the top's abstract with its antenna areas in the same way.
+legalization moved into the channels and the column. From Release 1.6 these are gone, and
+the finished top holds 119 antenna diodes that its repair placed and 37 spare ones (1,821 in
+all in Release 1.5). The chip must read the top's
+abstract with its antenna areas in the same way.
 
 Outline and pins
 ----------------
@@ -266,8 +296,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 281.8 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
-run, which is 235 mA through the five taps of each rail. The run reports the current of each
+The block drew 278.0 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
+run, which is 232 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -279,16 +309,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 4.94 mV (0.412%)
+     - 4.48 mV (0.373%)
      - 1.013 mV (0.084%)
      - 1.6%
    * - ``VSS``
-     - 5.59 mV (0.466%)
+     - 5.07 mV (0.422%)
      - 0.981 mV (0.082%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VSS!`` of the fail log's SRAM in ``u_lane3`` at 0.422%, against 1.2%.
+``VSS!`` of the fail log's SRAM in ``u_lane3`` at 0.418%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -306,11 +336,12 @@ delivers ``clk_core`` to the pin with the latency given in the top's timing mode
 carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
 
 The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
-not move them. In the release run the core mux stands at the north edge beside the ``clk_core``
-and ``scan_clk`` pins, and the rx mux about 60 um above the south edge, near the ``rx_clk``
-pin. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
+not move them. In the release run the core mux stands at (2359.2, 1383.5) um, 246 um below the
+``clk_core`` and ``scan_clk`` pins on the north edge (x 2360.2 and 2362.6 um), and the rx mux at
+(2361.1, 642.6) um, 642 um above the ``rx_clk`` pin on the south edge (x 2382.2 um); both stand
+in the column over their pins. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
 clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
-release run the scan clock's slew at the muxes' scan inputs, timed on the top's layout with
+release run the scan clock's slew at the muxes' scan inputs, from flat timing in ``shift`` with
 sign-off's parasitics, was as follows.
 
 .. list-table::
@@ -320,11 +351,11 @@ sign-off's parasitics, was as follows.
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.0335
-     - 0.0126
+     - 0.032
+     - 0.014
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.0320
-     - 0.0146
+     - 0.035
+     - 0.015
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -343,38 +374,76 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 3.236 / 2.010 / 1.309
+     - 3.064 / 1.904 / 1.244
      - 1.623 / 1.002 / 0.653
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 3.027 / 1.914 / 1.281
+     - 3.062 / 1.896 / 1.235
      - 1.646 / 1.017 / 0.665
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.745 / 2.352 / 1.577
+     - 3.544 / 2.204 / 1.455
      - 1.635 / 1.010 / 0.659
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
 launched on ``rx_clk``, would reach the core-side flops early. After the trees are built,
 ``sg13g2_buf_2`` buffers are added ahead of the scan input of the earlier tree's mux until the
-lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a set lead of 0.3 ns at the slow corner,
-to within 0.05 ns. Output hold in ``shift`` bounds the lead from above, since the ports are timed
-against the mean arrival over both trees. The top's tree step also sets the lanes' ``clk_core``
-one ``sg13g2_buf_8`` later in every mode. In the release run the ``rx_clk`` pins came 0.428 ns
-ahead of the ``clk_core`` pins before balancing, and seven buffers ahead of the ``rx_clk`` mux
-set them 0.271 ns behind, as the top's tree log (``build/tch_top/cts.log``) records::
+lanes' ``rx_clk`` pins trail their ``clk_core`` pins by a lead taken from the lane's timing
+view, the depth of its ``clk_core`` tree less that of its ``rx_clk`` tree at the slow corner, to
+within one buffer's step. Output hold in ``shift`` bounds the lead from above, since the ports are
+timed against the mean arrival over both trees. The top's tree step also sets the lanes'
+``clk_core`` one ``sg13g2_buf_2`` later in every mode, and lanes 0 and 3 one ``sg13g2_buf_8``
+more (Lane clock distribution below). In the release run the lead was 0.222 ns, the ``rx_clk``
+pins came 0.256 ns ahead of the ``clk_core`` pins before balancing, and five buffers ahead of the
+``rx_clk`` mux set them 0.243 ns behind, as the top's tree log (``build/tch_top/cts.log``)
+records::
 
-   scan balance: rx_clk pins -0.428 ns after clk_core pins
-   scan balance: 7 buffers, rx_clk pins +0.271 ns after clk_core pins
+   scan balance: lead 0.222 ns, lane clk_core tree up to 1.642 ns, rx_clk tree from 1.421 ns
+   scan balance: rx_clk pins -0.256 ns after clk_core pins
+   scan balance: 5 buffers, rx_clk pins +0.243 ns after clk_core pins
+
+Lane clock distribution. The top drives each lane's ``clk_core`` and ``rx_clk`` pins from lane
+clock buffers at the command column's edges. The near lanes (1 and 2) abut the column and their
+``clk_core`` nets are a few microns long; each far lane's ``clk_core`` pin has an
+``sg13g2_buf_16`` of its own, fed one tree level higher. ``rx_clk`` reaches both lanes of a side
+on one net. Every lane clock net carries the trees' double-spacing rule. At the slow corner, in
+sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Lanes
+     - Length (um)
+     - R (ohm)
+     - C (pF)
+   * - ``clk_core``, far lane's own
+     - 0 / 3
+     - 852.7 / 855.4
+     - 495.8 / 497.0
+     - 0.0733 / 0.0864
+   * - ``clk_core``, near lane's
+     - 1 / 2
+     - 2.5 / 11.5
+     - 41.4 / 85.5
+     - 0.0003 / 0.0013
+   * - ``rx_clk``, shared
+     - 0 and 1 / 2 and 3
+     - 852.1 / 848.7
+     - 515.8 / 514.3
+     - 0.0733 / 0.0857
+
+In flat timing the lanes' mean ``clk_core`` arrivals lie within 0.022 ns of each other at slow
+and their mean ``rx_clk`` arrivals within 0.041 ns, the far lanes later.
 
 Inside each lane, every Gray write-pointer bit also passes a delay cell ahead of its
 synchronizer, since the lane's own sign-off times both trees from its pins at once.
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 295,575 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 294,008 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -386,25 +455,26 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.319
-     - 0.254
+     - 0.213
+     - 0.256
    * - ``func``, ``mbist``
      - fast
-     - 2.441
+     - 2.514
      - 0.073
    * - ``shift``
      - slow
-     - 17.374
-     - 0.169
+     - 17.417
+     - 0.256
    * - ``shift``
      - fast
-     - 18.749
-     - 0.002
+     - 18.830
+     - 0.074
 
-No path missed in any mode or corner. The worst setup path lies inside each lane's drive unit.
-The worst hold path at the fast corner in ``func`` runs from a lane's BIST to its fail log, and
-in ``shift`` from ``pe_rx1_data[1]`` to lane 1's sample flop, at +0.002 ns: the scan clock's
-lead sets the lanes' ``rx_clk`` later against the south ports. The command group's pins (``pe_cmd_data`` and
+No path missed in any mode or corner. The worst setup path is the top's map read-back, from the
+second map SRAM's read data into ``u_addr_map.map_data``. The worst hold path at the fast corner
+runs from a lane's BIST to its fail log in every mode. The south inputs into the lanes keep at
+least +0.145 ns of hold in ``shift`` at fast, since the layout repairs hold in that mode last,
+with a floor of 0.2 ns on those pins in its own timing. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.06 ns on the other south buses. Flat timing leaves this margin
@@ -424,32 +494,32 @@ at each corner.
      - Fast, earliest to latest (ns)
    * - ``tch_top``
      - 2,572
-     - 3.262 to 3.544 (0.282)
-     - 1.328 to 1.426 (0.098)
+     - 3.134 to 3.411 (0.277)
+     - 1.273 to 1.407 (0.135)
    * - ``u_lane0``
      - 2,644
-     - 3.352 to 3.564 (0.212)
-     - 1.385 to 1.463 (0.078)
+     - 2.998 to 3.210 (0.212)
+     - 1.246 to 1.324 (0.078)
    * - ``u_lane1``
      - 2,644
-     - 3.273 to 3.485 (0.212)
-     - 1.316 to 1.393 (0.078)
+     - 3.014 to 3.226 (0.212)
+     - 1.235 to 1.312 (0.078)
    * - ``u_lane2``
      - 2,644
-     - 3.269 to 3.481 (0.212)
-     - 1.313 to 1.390 (0.078)
+     - 3.014 to 3.226 (0.212)
+     - 1.235 to 1.313 (0.078)
    * - ``u_lane3``
      - 2,644
-     - 3.349 to 3.560 (0.212)
-     - 1.384 to 1.462 (0.078)
+     - 2.992 to 3.204 (0.212)
+     - 1.238 to 1.315 (0.078)
    * - SRAMs, of the above
      - 15
-     - 3.273 to 3.457 (0.183)
-     - 1.313 to 1.414 (0.101)
+     - 2.997 to 3.366 (0.369)
+     - 1.235 to 1.395 (0.160)
    * - All
      - 13,148
-     - 3.262 to 3.564 (0.302)
-     - 1.313 to 1.463 (0.150)
+     - 2.992 to 3.411 (0.419)
+     - 1.235 to 1.407 (0.173)
 
 Test modes
 ----------
@@ -518,7 +588,7 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
 1.1's final netlists in 12 s; it was not run this way on later releases. Sign-off's
-gate-level runs of the bench passed on Release 1.5's netlists.
+gate-level runs of the bench passed on Release 1.6's netlists.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate

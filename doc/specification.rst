@@ -760,7 +760,7 @@ view's own clock tree path, which the tree builder takes as the pins' insertion 
 lanes (1 and 2) abut the column and their nets are a few microns long. The far lanes (0 and 3)
 lie about 825 um further out. Their ``clk_core`` pin has an ``sg13g2_buf_16`` of its own beside
 the lane clock buffer, fed one tree level higher, so that the level it skips makes up for the
-wire; lane 0 takes one ``sg13g2_buf_8`` more on the new arrivals. The far lanes' ``rx_clk`` stays
+wire; lanes 0 and 3 each take one ``sg13g2_buf_8`` more on the new arrivals. The far lanes' ``rx_clk`` stays
 on the shared net, since fed one level higher it came 0.13 ns early and any later driver put
 hold buffers on most of that lane's south inputs in shift. Each lane clock buffer of
 ``clk_core`` takes an ``sg13g2_buf_2`` ahead of it, which sets the lanes within the top's range
@@ -798,7 +798,9 @@ and without the functional margins, at the ends that still miss: the south input
 lanes take a floor of 0.2 ns there, which covers the gap between the lane view and flat timing
 at those pins, and every other end is repaired to 0 ns. Its cells stand in the port band's
 corners, the channels and the column, and the ECO counts them by region. After this step the ECO
-reads the functional constraints again for its reports. In the ECO's repairs the top's data
+reads the functional constraints again and repairs functional hold once more. After its
+detailed route it extracts the wires, repairs hold at any end that misses on them, and routes
+the nets that this touches again; its reports read the extracted wires. In the ECO's repairs the top's data
 nets are also held to 1.5 ns of slew, because a small gate driving a long wire at more than that
 moved by tenths of a nanosecond between the layout's timing and sign-off.
 
