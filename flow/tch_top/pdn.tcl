@@ -20,7 +20,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.6 -spacing 7.4 -pitch 20.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch 60.0 -offset 6.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The via stacks from the rails up to TopMetal1 keep three cuts across, not
+# the six that the strap's width holds: at six their 2.6 um pads closed six
+# of the 15 Metal2 and Metal4 tracks of every gcell with a strap, in the
+# command column every second gcell, and the column's upright edges were the
+# top's congested ones. A stack feeds about 150 um2 of rows, some 7 uA.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $top_strap_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # lanes
