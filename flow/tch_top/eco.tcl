@@ -20,6 +20,57 @@ set buffer [insert_buffer -buffer_cell $scan_mode_buffer -net [get_nets [[$bterm
   -location $location -buffer_name port_buffer_scan_mode -net_name port_net_scan_mode]
 set_dont_touch $buffer
 
+# stranded buffers
+# legalization leaves some repair buffers far from every pin that they
+# join: the route stage left a buffer of the core reset's fanout 200 um
+# below its driver and its eight loads, and the ECO's repairs then strung
+# repeaters along both of its long wires, back and forth over 600 um of the
+# column. Each buffer or inverter over stranded_reach from the box of the
+# pins on its nets goes back to the box's centre, and the next legalization
+# places it at the nearest free site.
+set stranded 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]] || [$inst isFixed]
+      || [$inst getPlacementStatus] eq "LOCKED" || [$inst isDoNotTouch]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] ne $inst} {
+        lassign [[$other getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+  }
+  if {[llength $xs] < 2} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set lx [tcl::mathfunc::min {*}$xs]
+  set ux [tcl::mathfunc::max {*}$xs]
+  set ly [tcl::mathfunc::min {*}$ys]
+  set uy [tcl::mathfunc::max {*}$ys]
+  set away [expr {(max($lx - $x, 0, $x - $ux) + max($ly - $y, 0, $y - $uy)) / double($dbu)}]
+  if {$away > $stranded_reach} {
+    $inst setLocation [expr {($lx + $ux) / 2}] [expr {($ly + $uy) / 2}]
+    $inst setPlacementStatus PLACED
+    incr stranded
+  }
+}
+puts "stranded buffers: $stranded moved back to their pins"
+
 # capacitance
 # extraction in sign-off found nets heavier than the flow's estimate, and
 # one repair buffer drove 308.2 fF against its limit of 300 fF at a margin

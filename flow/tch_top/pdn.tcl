@@ -20,7 +20,14 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.6 -spacing 7.4 -pitch 20.0 -offset 10.0
 add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 10.0 -pitch 60.0 -offset 6.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The via stacks from the rails up to TopMetal1 keep three cuts across, not
+# the six that the strap's width holds: at six their 2.6 um pads closed six
+# of the 15 Metal2 and Metal4 tracks of every gcell with a strap, in the
+# command column every second gcell, and the column's upright edges were the
+# top's congested ones (555 of the route stage's 600 congested edges, 37 of
+# 75 at three cuts). At two cuts the Metal3 pads, 0.70 x 0.20 um, broke the
+# minimum area of 0.144 um2. A stack feeds about 150 um2 of rows, some 7 uA.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $top_strap_cuts
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # lanes
@@ -134,13 +141,13 @@ if {$vdd_reach <= 20.0} {
 # span's own, two of each net and alternating, at an eighth, three eighths,
 # five eighths and seven eighths of its rows, so that no point of a row lies
 # further than three eighths of the row from a stack of either net. They run
-# the whole height of the core. Their via stacks take five cuts, the width
-# of the lanes' own stacks, to leave the upright tracks beside them open for
-# the buses down the channels.
+# the whole height of the core. Their via stacks take the grid's, three cuts
+# across (at most strap_cuts, the width of the lanes' own stacks), to leave
+# the upright tracks beside them open for the buses down the channels.
 set strap_cuts 5
 set core_ly $margin_y
 
-# the five-cut twin of a stack via
+# the twin of a stack via with at most strap_cuts cuts
 proc narrow_via {via cuts} {
   if {[$via getBottomLayer] eq "NULL" || ![$via hasParams]} {
     return $via
@@ -269,10 +276,10 @@ proc on_strap {via x y boxes} {
 }
 
 # four straps a span
-# The template's stacks are copied with five cuts, its vias up to TopMetal2
+# The template's stacks are copied with at most five cuts, its vias up to TopMetal2
 # only where a strap of the net lies under them (the port band's pieces of
 # TopMetal2 differ along the die), and its Metal5 fill between the stacked
-# pads at the width of the five-cut pad.
+# pads at the width of the copied pad.
 set fill_width 0
 foreach item [lindex [dict get $templates VDD] 0] {
   set via [lindex $item 0]

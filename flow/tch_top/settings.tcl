@@ -177,3 +177,7 @@ set channel_delay_weight 0.4
 # router 7,839 violations in its 20.16 um channels.
 set narrow_span 40.0
 set strap_reach 12.5
+# a buffer further than this from the box of its pins is moved back (eco.tcl), um
+set stranded_reach 50.0
+# cuts across each via stack from the rails to the TopMetal1 straps (pdn.tcl)
+set top_strap_cuts 3
