@@ -569,7 +569,7 @@ the table give the paths, causes and fixes.
      - 0 (DRC deck)
      - 654,374
    * - ``tch_lane``
-     - sign-off, commit 07a6cf3, whole run (Release 1.6)
+     - sign-off, commit 07a6cf3, whole run (candidate of 1.6)
      - sign-off
      - +0.337
      - 0
@@ -578,7 +578,7 @@ the table give the paths, causes and fixes.
      - 0 (DRC deck)
      - 512,006
    * - ``tch_top``
-     - sign-off, commit 07a6cf3, whole run (Release 1.6)
+     - sign-off, commit 07a6cf3, whole run (candidate of 1.6)
      - sign-off
      - +0.240
      - 0
@@ -586,6 +586,24 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 647,008
+   * - ``tch_lane``
+     - sign-off, commit dcf9071, whole run (Release 1.6)
+     - sign-off
+     - +0.337
+     - 0
+     - +0.089
+     - -
+     - 0 (DRC deck)
+     - 512,006
+   * - ``tch_top``
+     - sign-off, commit dcf9071, whole run (Release 1.6)
+     - sign-off
+     - +0.264
+     - 0
+     - +0.102
+     - -
+     - 0 (DRC deck)
+     - 667,717
 
 Records
 -------
@@ -644,10 +662,11 @@ Records
        lead taken from the lane view, the shift hold repair as the ECO's last timing step, and the
        layouts tried on the way
    * - ``release_1_6.rst``
-     - Release 1.6: the layout derivative of Release 1.5, its release run and the runs before it,
-       congestion and given-up rules by region against 1.5, the narrower via stacks and columns
-       that were tried, the lane clock table, hold by mode and corner, the drop hot spots, the
-       power table against 1.5, and what was not met
+     - Release 1.6: the layout derivative of Release 1.5, its release run and the two runs before
+       it, the grid's via stacks at three cuts and the stranded buffers that the ECO moves back,
+       congestion and given-up rules by region against 1.5, the narrower columns that were tried,
+       the lane clock table, hold by mode and corner, the drop hot spots, the power table against
+       1.5, and what was not met
    * - ``release_1_5.rst``
      - Release 1.5: ``FIFO_DEPTH`` 18 on the outline with 28.80 um channels and strips, the three
        candidate runs and their causes, the track use of the routed channels, the drop hot spots

@@ -64,16 +64,16 @@ tch_top,bench_duty_request_log,0.957
 tch_top,bench_holds,0
 tch_top,bench_idle_skips,535
 tch_top,bench_read_latency_cycles,15
-tch_top,cell_area_um2,647008
+tch_top,cell_area_um2,667717
 tch_top,core_area_um2,6.59909e+06
 tch_top,die_area_um2,6.64236e+06
 tch_top,excepted_endpoints,1118
 tch_top,exceptions,18
-tch_top,hold_slack_ns,0.10121
+tch_top,hold_slack_ns,0.101753
 tch_top,max_delays_ns,7.6
 tch_top,period_ns,7.843
-tch_top,power_mw,278.017
-tch_top,setup_slack_ns,0.23993
+tch_top,power_mw,278.31
+tch_top,setup_slack_ns,0.263769
 tch_top,synth_cells,20253
 tch_top,timed_endpoints,47738
-tch_top,wire_length_um,3.85761e+06
+tch_top,wire_length_um,3.86035e+06
