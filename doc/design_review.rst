@@ -791,9 +791,12 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        other layers. The route and ECO stages list every net whose rule was given up and stop on
        a lane clock net or a clock net over 250 um.
      - The route stage's congestion report by region in the release run, and the dropped-rule
-       check after both stages with its case in ``make physchk-cases``. Release run: 600
-       congested edges (1,590), none in the port band, 555 upright in the column; no rule given
-       up at either stage. The target of none is missed (runs record "Release 1.6").
+       check after both stages with its case in ``make physchk-cases``. Release run: 75
+       congested edges (1,590), none in the port band, the channels or the strips, 37 upright in
+       the column and 38 on Metal5 over the lanes; no rule given up at either stage. The target of
+       none is missed (runs record "Release 1.6"). The column's edges fell from 555 when the top's
+       grid took three cuts across its via stacks, and the ECO then needed its stranded buffers
+       moved back to their pins.
    * - F2
      - One net drove ``clk_core`` of two lanes, and the far lanes took it about 0.08 ns after
        the near ones. The README's RC figures came from a candidate run.
@@ -802,8 +805,8 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        fed one tree level higher. ``rx_clk`` stays on the shared net. The README gives the
        release's extracted R and C.
      - ``make lane-arrivals`` (fails above 0.03 ns) and ``scripts/lane_clock_nets.py`` on the
-       release's sign-off extraction. Release run: ``clk_core`` 0.022 ns between the lane means,
-       ``rx_clk`` 0.041 ns, which fails; skew 0.419 ns at slow against the aim of 0.40 ns.
+       release's sign-off extraction. Release run: ``clk_core`` 0.015 ns between the lane means,
+       ``rx_clk`` 0.03006 ns, which fails; skew 0.458 ns at slow against the aim of 0.40 ns.
    * - F3
      - The layout repaired hold in the functional modes only, and flat shift hold was +0.002 ns
        at ``pe_rx1_data[1]``.
@@ -812,7 +815,7 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        cells by region.
      - ``make flat-timing`` in every mode and corner, and the ECO's count of shift hold cells.
        Release run: flat hold at least +0.073 ns in every mode and corner, +0.074 ns in
-       ``shift`` at fast, and the south inputs at least +0.145 ns there; 19 shift hold cells,
+       ``shift`` at fast, and the south inputs at least +0.184 ns there; 28 shift hold cells,
        all in the port band's corners.
    * - F4
      - Four drop hot spots of more than 0.06% over their ring stayed, two in the top's channel
@@ -822,8 +825,8 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
        rows, which the flow spreads after each repair. The lane's spots were cleared by turning
        the fail log, which was not taken (C14 below).
      - ``make channel-buffers`` with its case, and the drop maps of the release run. Release
-       run: the top's worst spot 0.030% (``VDD``) and 0.029% (``VSS``); the lane's two stay at
-       0.065% and 0.063%.
+       run: the top's channel 0/1 spots are gone, but a new one at the column's east edge stands
+       at 0.0603% on ``VSS``; the lane's two stay at 0.065% and 0.063%.
    * - F5
      - The release run laid out one commit and signed off the next, because the supply sources
        were typed in by hand for the old outline.
@@ -831,8 +834,7 @@ routing congestion and the drop hot spot under the fail log" and "Release 1.6" h
      - ``make signoff`` checks the supply sources against the top's floorplan before the top's
        layout, and the outline did not change.
      - ``make check-taps`` in CI and first in the release run. Release run: one commit from an
-       empty build, SIGNOFF PASS at both levels; ``make lane-arrivals`` and ``make
-       utilization`` (the top at 60.6%) failed.
+       empty build, SIGNOFF PASS at both levels; ``make lane-arrivals`` failed.
    * - E1
      - A shift hold repair at the present floors would put a delay cell on nearly every south
        pin in the port band.

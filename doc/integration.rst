@@ -8,7 +8,7 @@ are listed in the README and in ``tb/pending``.
 
 The figures in these notes come from the release run of Release 1.6, in which both levels
 were laid out from an empty build and signed off by ``make signoff SIGNOFF_FLAGS=--record`` of
-commit 07a6cf3. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
+commit dcf9071. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
 timing through the hierarchy passed every mode and corner.
 
 Changes in Release 1.6
@@ -29,9 +29,12 @@ new views of the top and a new abstract of the lane:
 - The top no longer puts an antenna diode beside every lane pin, and its own check places the
   few that its routed wires need (Antenna areas).
 - Each far lane's ``clk_core`` pin has a driver of its own, and the near lanes' clock nets are a
-  few microns long (Clocks). The top's clock insertion delays moved (``clk_core`` 3.064 ns at
+  few microns long (Clocks). The top's clock insertion delays moved (``clk_core`` 3.122 ns at
   slow against 3.236 ns), and its timing models carry them.
-- The block draws 278.0 mW on the power virus, against 281.8 mW in Release 1.5, the four lanes
+- The via stacks from the top's rails to its TopMetal1 straps, in the column, the channels and
+  the strips, take three cuts across, not six or five. The straps, their places and the taps
+  are unchanged (Power).
+- The block draws 278.3 mW on the power virus, against 281.8 mW in Release 1.5, the four lanes
   at 53.40 mW each, as before.
 - The top keeps 37 spare groups of 642 cells in new places (``runs/spares_tch_top.tsv``).
 
@@ -202,7 +205,7 @@ The top's antenna repair and check read these areas, so the top places antenna d
 where its own check on the routed wires asks for them. Up to Release 1.5 the top also put a
 diode beside every lane input and every gate that a lane output drives (1,779 in all), which
 legalization moved into the channels and the column. From Release 1.6 these are gone, and
-the finished top holds 119 antenna diodes that its repair placed and 37 spare ones (1,821 in
+the finished top holds 123 antenna diodes that its repair placed and 37 spare ones (1,821 in
 all in Release 1.5). The chip must read the top's
 abstract with its antenna areas in the same way.
 
@@ -296,7 +299,7 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 278.0 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
+The block drew 278.3 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
 run, which is 232 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
@@ -309,11 +312,11 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 4.48 mV (0.373%)
+     - 4.83 mV (0.403%)
      - 1.013 mV (0.084%)
      - 1.6%
    * - ``VSS``
-     - 5.07 mV (0.422%)
+     - 5.48 mV (0.457%)
      - 0.981 mV (0.082%)
      - 1.6%
 
@@ -336,9 +339,9 @@ delivers ``clk_core`` to the pin with the latency given in the top's timing mode
 carries the clock tree delay of ``clk_core`` and ``rx_clk`` at each corner.
 
 The two muxes stay where placement puts them, beside their clock ports, and the tree builder may
-not move them. In the release run the core mux stands at (2359.2, 1383.5) um, 246 um below the
+not move them. In the release run the core mux stands at (2357.8, 1394.8) um, 234 um below the
 ``clk_core`` and ``scan_clk`` pins on the north edge (x 2360.2 and 2362.6 um), and the rx mux at
-(2361.1, 642.6) um, 642 um above the ``rx_clk`` pin on the south edge (x 2382.2 um); both stand
+(2366.4, 691.7) um, 691 um above the ``rx_clk`` pin on the south edge (x 2382.2 um); both stand
 in the column over their pins. The scan clock's port buffer is an ``sg13g2_buf_8``, and each mux takes the scan
 clock from a buffer of the same size placed beside it, which timing repair leaves alone. In the
 release run the scan clock's slew at the muxes' scan inputs, from flat timing in ``shift`` with
@@ -351,11 +354,11 @@ sign-off's parasitics, was as follows.
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.032
-     - 0.014
+     - 0.030
+     - 0.013
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.035
-     - 0.015
+     - 0.033
+     - 0.014
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -374,17 +377,17 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 3.064 / 1.904 / 1.244
+     - 3.122 / 1.962 / 1.304
      - 1.623 / 1.002 / 0.653
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 3.062 / 1.896 / 1.235
+     - 3.055 / 1.910 / 1.272
      - 1.646 / 1.017 / 0.665
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.544 / 2.204 / 1.455
+     - 3.568 / 2.230 / 1.492
      - 1.635 / 1.010 / 0.659
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
@@ -397,13 +400,13 @@ within one buffer's step. Output hold in ``shift`` bounds the lead from above, s
 timed against the mean arrival over both trees. The top's tree step also sets the lanes'
 ``clk_core`` one ``sg13g2_buf_2`` later in every mode, and lanes 0 and 3 one ``sg13g2_buf_8``
 more (Lane clock distribution below). In the release run the lead was 0.222 ns, the ``rx_clk``
-pins came 0.256 ns ahead of the ``clk_core`` pins before balancing, and five buffers ahead of the
-``rx_clk`` mux set them 0.243 ns behind, as the top's tree log (``build/tch_top/cts.log``)
+pins came 0.276 ns ahead of the ``clk_core`` pins before balancing, and five buffers ahead of the
+``rx_clk`` mux set them 0.222 ns behind, as the top's tree log (``build/tch_top/cts.log``)
 records::
 
    scan balance: lead 0.222 ns, lane clk_core tree up to 1.642 ns, rx_clk tree from 1.421 ns
-   scan balance: rx_clk pins -0.256 ns after clk_core pins
-   scan balance: 5 buffers, rx_clk pins +0.243 ns after clk_core pins
+   scan balance: rx_clk pins -0.276 ns after clk_core pins
+   scan balance: 5 buffers, rx_clk pins +0.222 ns after clk_core pins
 
 Lane clock distribution. The top drives each lane's ``clk_core`` and ``rx_clk`` pins from lane
 clock buffers at the command column's edges. The near lanes (1 and 2) abut the column and their
@@ -422,28 +425,28 @@ sign-off's extraction:
      - C (pF)
    * - ``clk_core``, far lane's own
      - 0 / 3
-     - 852.7 / 855.4
-     - 495.8 / 497.0
-     - 0.0733 / 0.0864
+     - 859.6 / 863.0
+     - 498.6 / 500.2
+     - 0.0739 / 0.1002
    * - ``clk_core``, near lane's
      - 1 / 2
-     - 2.5 / 11.5
-     - 41.4 / 85.5
-     - 0.0003 / 0.0013
+     - 2.5 / 2.5
+     - 41.4 / 41.4
+     - 0.0003 / 0.0003
    * - ``rx_clk``, shared
      - 0 and 1 / 2 and 3
-     - 852.1 / 848.7
-     - 515.8 / 514.3
-     - 0.0733 / 0.0857
+     - 848.7 / 848.2
+     - 514.3 / 514.1
+     - 0.0729 / 0.0728
 
-In flat timing the lanes' mean ``clk_core`` arrivals lie within 0.022 ns of each other at slow
-and their mean ``rx_clk`` arrivals within 0.041 ns, the far lanes later.
+In flat timing the lanes' mean ``clk_core`` arrivals lie within 0.015 ns of each other at slow
+and their mean ``rx_clk`` arrivals within 0.030 ns, the far lanes later.
 
 Inside each lane, every Gray write-pointer bit also passes a delay cell ahead of its
 synchronizer, since the lane's own sign-off times both trees from its pins at once.
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 294,008 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 293,071 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -455,25 +458,24 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.213
+     - 0.164
      - 0.256
    * - ``func``, ``mbist``
      - fast
-     - 2.514
+     - 2.486
      - 0.073
    * - ``shift``
      - slow
-     - 17.417
+     - 17.371
      - 0.256
    * - ``shift``
      - fast
-     - 18.830
+     - 18.812
      - 0.074
 
-No path missed in any mode or corner. The worst setup path is the top's map read-back, from the
-second map SRAM's read data into ``u_addr_map.map_data``. The worst hold path at the fast corner
-runs from a lane's BIST to its fail log in every mode. The south inputs into the lanes keep at
-least +0.145 ns of hold in ``shift`` at fast, since the layout repairs hold in that mode last,
+No path missed in any mode or corner. The worst setup path runs from the top's FIFO master into
+its command capture. The worst hold path at the fast corner runs from a lane's BIST to its fail
+log in every mode. The south inputs into the lanes keep at least +0.184 ns of hold in ``shift`` at fast, since the layout repairs hold in that mode last,
 with a floor of 0.2 ns on those pins in its own timing. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
@@ -494,32 +496,32 @@ at each corner.
      - Fast, earliest to latest (ns)
    * - ``tch_top``
      - 2,572
-     - 3.134 to 3.411 (0.277)
-     - 1.273 to 1.407 (0.135)
+     - 3.192 to 3.524 (0.332)
+     - 1.336 to 1.482 (0.147)
    * - ``u_lane0``
      - 2,644
-     - 2.998 to 3.210 (0.212)
-     - 1.246 to 1.324 (0.078)
+     - 3.066 to 3.278 (0.212)
+     - 1.281 to 1.359 (0.078)
    * - ``u_lane1``
      - 2,644
-     - 3.014 to 3.226 (0.212)
-     - 1.235 to 1.312 (0.078)
+     - 3.071 to 3.283 (0.212)
+     - 1.268 to 1.345 (0.078)
    * - ``u_lane2``
      - 2,644
-     - 3.014 to 3.226 (0.212)
-     - 1.235 to 1.313 (0.078)
+     - 3.073 to 3.285 (0.212)
+     - 1.270 to 1.347 (0.077)
    * - ``u_lane3``
      - 2,644
-     - 2.992 to 3.204 (0.212)
-     - 1.238 to 1.315 (0.078)
+     - 3.082 to 3.293 (0.212)
+     - 1.287 to 1.365 (0.078)
    * - SRAMs, of the above
      - 15
-     - 2.997 to 3.366 (0.369)
-     - 1.235 to 1.395 (0.160)
+     - 3.071 to 3.482 (0.411)
+     - 1.268 to 1.468 (0.200)
    * - All
      - 13,148
-     - 2.992 to 3.411 (0.419)
-     - 1.235 to 1.407 (0.173)
+     - 3.066 to 3.524 (0.458)
+     - 1.268 to 1.482 (0.215)
 
 Test modes
 ----------

@@ -397,8 +397,9 @@ route-stage hold repair added 268 and 606 buffers.
 The channels and edge strips are 28.80 um wide, so that each holds two TopMetal1 straps of each
 rail over the lanes' height (Power grid). In the routed channels of Release 1.4, 20.16 um wide,
 the busiest level line above the vector band carried 34 upright wires against 21 to 28 free
-tracks, and a second strap of each rail did not fit. Four five-cut via stacks touch 24 of the
-60 tracks of a 28.80 um span and leave 36 (runs record "Outline for FIFO_DEPTH 18").
+tracks, and a second strap of each rail did not fit. In Release 1.5 four five-cut via stacks
+touched 24 of the 60 tracks of a 28.80 um span and left 36 (runs record "Outline for FIFO_DEPTH
+18"); from Release 1.6 the stacks are three cuts across (Power grid).
 
 Floorplan results
 ~~~~~~~~~~~~~~~~~
@@ -513,7 +514,11 @@ of a 2.2 um strap, and leave the lane's Metal2 to Metal4 tracks beside them open
 log's Metal4 supply pins are crossed by Metal5 straps. The turned banks' Metal4 supply pins run
 along the rows, so the TopMetal1 straps cross them and reach down to them directly. The top
 has its own TopMetal1 straps, 2.6 um wide on a 20 um pitch, and horizontal TopMetal2 straps
-20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. Each rail is fed at
+20 um wide on a 60 um pitch over the whole die, which join the lanes' pins. The top's via stacks
+from the rails to its TopMetal1 straps take three cuts across, not the six that the strap's width
+holds: at six their pads closed six of the 15 Metal2 and Metal4 tracks of every gcell with a
+strap, and the command column's upright gcell edges were the top's congested ones. A stack
+feeds about 150 um2 of rows. Two cuts leave Metal3 pads under the minimum area. Each rail is fed at
 five TopMetal2 taps: on the north edge at one sixth, one half and five sixths of the width,
 and on the south edge at one quarter and three quarters. The lane's keep-out cuts the column's
 last TopMetal1 VDD strap before lane 2, so one more VDD strap of the same width stands between
@@ -524,7 +529,7 @@ buffers from both sides.
 
 Each channel and edge strip carries four TopMetal1 straps of 2.6 um in place of the grid's own,
 VDD, VSS, VDD and VSS from the west, at one, three, five and seven eighths of its rows and over
-the core's height, each with a five-cut via stack at every rail of its net. No point of a row
+the core's height, each with a three-cut via stack at every rail of its net. No point of a row
 there lies more than 10.44 um from the centre of a stack of either rail, against up to 20 um
 from a stack of one rail in Release 1.4, where the repeaters of the lanes' buses and the port
 buffers of the vector bus drew through a single stack. The column keeps second VSS straps at
@@ -798,7 +803,10 @@ and without the functional margins, at the ends that still miss: the south input
 lanes take a floor of 0.2 ns there, which covers the gap between the lane view and flat timing
 at those pins, and every other end is repaired to 0 ns. Its cells stand in the port band's
 corners, the channels and the column, and the ECO counts them by region. After this step the ECO
-reads the functional constraints again and repairs functional hold once more. After its
+reads the functional constraints again and repairs functional hold once more. Before its first
+repair the ECO moves each buffer, inverter or delay cell that legalization left over 50 um outside
+the box of the pins on its nets back to that box, since the repairs otherwise string repeaters
+along both of its long wires. After its
 detailed route it extracts the wires, repairs hold at any end that misses on them, and routes
 the nets that this touches again; its reports read the extracted wires. In the ECO's repairs the top's data
 nets are also held to 1.5 ns of slew, because a small gate driving a long wire at more than that

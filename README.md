@@ -21,58 +21,60 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 | 1.3 | a6e830c | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
 | 1.4 | 6d4191e | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
 | 1.5 | 1c741ba | 46fe956 (layout), e75300f (sign-off) | 18 | 4077.12 x 1629.18 um, 6.642 mm2 | SIGNOFF PASS at both levels |
-| 1.6 | the commit of this README | 07a6cf3 | 18 | as 1.5 | SIGNOFF PASS at both levels; two project checks fail (below) |
+| 1.6 | the commit of this README | dcf9071 | 18 | as 1.5 | SIGNOFF PASS at both levels; one project check fails (below) |
 
 Release 1.6 is signed off at both levels. It is a layout derivative of Release 1.5: the RTL,
 the bench, the limits, the die, the outline, every pin, the power taps and the lane's layout
 are those of 1.5, and the top is laid out again (`runs/release_1_6.rst`):
 
 - the top no longer puts an antenna diode beside each of the 1,779 lane pins, since the lane's
-  abstract carries its antenna areas, now given for every layer; the port band keeps no
-  congested edge, and the top's route-stage report lists 600 congested gcell edges against
-  1,590 in 1.5;
+  abstract carries its antenna areas, now given for every layer, and the via stacks of its grid
+  take three cuts across, not six, which opens about three Metal2 and Metal4 tracks at each: the
+  top's route-stage report lists 75 congested gcell edges against 1,590 in 1.5, none in the port
+  band, the channels or the strips;
 - the spacing rule of the clock trees is kept on their roots and on every lane clock net, and
-  the router gives up none of the 24 rules at the route stage or the ECO (516 of 1,027 in 1.5);
+  the router gives up none of the 28 rules at the route stage or the ECO (516 of 1,027 in 1.5);
 - each far lane's `clk_core` pin has a driver of its own, and the near lanes' clock nets are a
-  few microns long: the lanes' mean `clk_core` arrivals lie within 0.022 ns of each other (about
+  few microns long: the lanes' mean `clk_core` arrivals lie within 0.015 ns of each other (about
   0.08 ns in 1.5);
 - hold is repaired in `shift` as the ECO's last timing step, on the shift constraints alone; flat
-  hold in `shift` is +0.074 ns (+0.002 ns in 1.5), and the south inputs keep at least +0.145 ns;
+  hold in `shift` is +0.074 ns (+0.002 ns in 1.5), and the south inputs keep at least +0.184 ns;
 - the channels and strips hold at most 45 um2 of buffers in any three rows, and the top's two drop
-  hot spots in channel 0/1 are gone (0.030% at worst, against 0.096%);
-- the ECO repairs hold once more on its extracted wires and reports on them.
+  hot spots in channel 0/1 are gone (0.096% and 0.071% in 1.5);
+- the ECO moves buffers that legalization left far from their pins back to them before its
+  repairs, and repairs hold once more on its extracted wires and reports on them.
 
 The plan of the change and its review are in `runs/plan_1_6.rst` and `doc/design_review.rst`
-(Release 1.6 review). `git diff` of `rtl/` and of the bench in `tb/` against Release 1.5's
-release commit e75300f is empty; `tb/pending` gains one row and `tests/cases/` five failing cases
-of the new checks. Release 1.5 stays buildable from its own commit.
+(Release 1.6 review). `git diff` of `rtl/`, `tb/` and `signoff/` against Release 1.5's release
+commit e75300f is empty; `tests/cases/` gains five failing cases of the new checks. Release 1.5
+stays buildable from its own commit.
 
-The release run was `make signoff SIGNOFF_FLAGS=--record` of commit 07a6cf3 on an empty `build/`
-(52 minutes). SIGNOFF PASS for the lane (29 checks) and the top (30 checks), sign-off's power
-goals included. Of the project checks, `make lane-arrivals` (`rx_clk`) and `make utilization`
-(the top) fail, so the command ended with an error; every other check passed with its failing
-case. `make equiv-final` and `make views` passed on the same build. The figures below come from
-that run (`runs/signoff.csv`, `runs/release_1_6.rst`).
+The release run was `make signoff SIGNOFF_FLAGS=--record` of commit dcf9071 on an empty `build/`
+(52 minutes). SIGNOFF PASS for the lane (29 checks) and the top (30 checks), sign-off's
+power goals included. Of the project checks, `make lane-arrivals` fails, by less than a
+picosecond on `rx_clk`, so the command ended with an error; every other check passed with its
+failing case. `make equiv-final` and `make views` passed on the same build. The figures below
+come from that run (`runs/signoff.csv`, `runs/release_1_6.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 53.40 mW (as 1.5) | 278.0 mW, the four lanes included (281.8 in 1.5); 64.40 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.337 ns (shift +17.88) | +0.240 ns (shift +17.90) | sign-off `slack` |
-| Hold, 50 ps, all modes and corners | >= 0 ns | +0.089 ns | +0.101 ns | sign-off `slack` |
-| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.213 ns, hold +0.073 ns (shift +0.074 ns), no failing endpoint | `make flat-timing` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.419 ns at slow, 0.173 ns at fast | `make skew` |
+| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 53.40 mW (as 1.5) | 278.3 mW, the four lanes included (281.8 in 1.5); 64.69 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.337 ns (shift +17.88) | +0.264 ns (shift +17.81) | sign-off `slack` |
+| Hold, 50 ps, all modes and corners | >= 0 ns | +0.089 ns | +0.102 ns | sign-off `slack` |
+| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.164 ns, hold +0.073 ns (shift +0.074 ns), no failing endpoint | `make flat-timing` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.458 ns at slow, 0.215 ns at fast | `make skew` |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
 | One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 61.9% | 60.6%, missed | `make utilization` |
+| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 61.9% | 62.5% | `make utilization` |
 | Channels between partitions | <= 30 um | - | 28.80 um | `make channels` |
 | Outline | <= 7.0 mm2, about 2.5:1 | 812.64 x 1606.50 um | 4077.12 x 1629.18 um, 6.642 mm2, 2.50:1 | sign-off `size` |
-| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.084%, VSS 0.082% (0.106% and 0.102% at 1.25 x) | VDD 0.373%, VSS 0.422% alone; with the lane 0.572% and 0.630% at 1.25 x | sign-off `ir`, five taps a rail |
+| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.084%, VSS 0.082% (0.106% and 0.102% at 1.25 x) | VDD 0.403%, VSS 0.457% alone; with the lane 0.609% and 0.673% at 1.25 x | sign-off `ir`, five taps a rail |
 | Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.418% worst (0.523% at 1.25 x) | `make ir-sram` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
 | Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.9% lines, 99.6% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.4% branches; 30 of 30 (control 16 of 20) | sign-off `coverage`, `mutants`, extra benches included |
-| Cells | about 24,000 / 28,000 (124,000 placed) | 16,472 synthesized, 22,722 placed (450 spare) | 20,253 synthesized, 33,397 placed (642 spare); 124,285 placed in all, 121,843 without spares | sign-off `size`, `placement` |
+| Cells | about 24,000 / 28,000 (124,000 placed) | 16,472 synthesized, 22,722 placed (450 spare) | 20,253 synthesized, 34,680 placed (642 spare); 125,568 placed in all, 123,126 without spares | sign-off `size`, `placement` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 18, the depth nearest 124,000 placed cells; the fill limits allow 14 to 20 | | specification |
 
 Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
@@ -81,15 +83,15 @@ with the levels added, 1.5% at every SRAM supply pin):
 | Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
 |---|---|---|---|---|
 | Lane `tch_lane` alone | 0.084% | 0.106% | 0.082% | 0.102% |
-| Top `tch_top` alone | 0.373% | 0.467% | 0.422% | 0.528% |
-| Top and lane added | 0.458% | 0.572% | 0.504% | 0.630% |
+| Top `tch_top` alone | 0.403% | 0.503% | 0.457% | 0.571% |
+| Top and lane added | 0.487% | 0.609% | 0.539% | 0.673% |
 | Worst SRAM supply pin, levels added | - | - | 0.418% | 0.523% |
 
 The lane clock nets, from the release run's sign-off extraction at the slow corner (C at that
-corner's 1.12 scale): each far lane's own `clk_core` net is 853 um at 496 ohm and 0.073 pF
-(lane 0) and 855 um at 497 ohm and 0.086 pF (lane 3); the near lanes' are 2.5 and 11.5 um; the
-shared `rx_clk` nets are 852 um at 516 ohm and 0.073 pF (west) and 849 um at 514 ohm and
-0.086 pF (east). In Release 1.5 the shared `clk_core` nets read 0.131 pF and 1,000 ohm (west)
+corner's 1.12 scale): each far lane's own `clk_core` net is 860 um at 499 ohm and 0.074 pF
+(lane 0) and 863 um at 500 ohm and 0.100 pF (lane 3); the near lanes' are 2.5 um each; the
+shared `rx_clk` nets are 849 um at 514 ohm and 0.073 pF (west) and 848 um at 514 ohm and
+0.073 pF (east). In Release 1.5 the shared `clk_core` nets read 0.131 pF and 1,000 ohm (west)
 and 0.128 pF and 874 ohm (east) in the same extraction.
 
 The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots are in
@@ -99,46 +101,45 @@ every layer).
 
 ## Open items and weaknesses
 
-Two project checks fail in the release run, `make lane-arrivals` and `make utilization`, and
-both are listed misses below. The list of open items, `tb/pending`, holds the row of a fault of
-the sign-off command and the row of the top's utilization, and the items below are weaknesses
-and listed misses:
+One project check fails in the release run, `make lane-arrivals`, and it is a listed miss below.
+The list of open items, `tb/pending`, holds the one row of a fault of the sign-off command, and
+the items below are weaknesses and listed misses:
 
-- The top's route-stage report lists 600 congested gcell edges against the target of none: 555
-  upright in the command column, where each TopMetal1 strap's via stacks close six of the 15
-  Metal2 and Metal4 tracks of a gcell, 30 level ones on Metal5 over lane 2, 8 in channel 2/3 and
-  2 in the east strip. Its detailed route leaves Metal5 shorts over the lanes, which the ECO
-  closes, and the ECO's reroute ends once with the router's congestion warning. Via stacks three
-  cuts across took the report to 75 edges in one trial, but the ECO then strung about 60 buffers
-  on the core reset's fanout and read -4.23 ns of recovery slack, and that trial was not taken.
-  The lane's route-stage report keeps 425 edges, as in Release 1.5.
-- The top's cells fill 60.6% of its free rows, against 61% to 63% (`make utilization` fails;
-  `tb/pending` lists the floorplan check's item). Without the 1,779 lane pin diodes the top places
-  1,975 fewer cells than in Release 1.5. Narrower columns, at the growth factors 1.35 and 1.33,
-  left the route stage with 811 and 3,466 congested edges and shorts that the ECO did not close,
-  so the outline stays (`runs/release_1_6.rst`).
-- The lanes' mean `rx_clk` arrivals spread 0.041 ns at slow, against 0.03 ns, the far lanes later
-  on their shared nets, so `make lane-arrivals` fails; `clk_core` spreads 0.022 ns. A far lane's
-  `rx_clk` fed one tree level higher came 0.13 ns early, and any later driver put hold buffers on
-  most of its south inputs in shift (runs record "Lane clocks and shift hold").
-- The `clk_core` skew through the hierarchy is 0.419 ns at slow, against the aim of 0.40 ns
-  (limit 0.7 ns): with the near lanes' nets short, the lanes lie 0.1 ns earlier against the top's
-  latest registers behind the request log's March state gate. A longer lane clock delay would
-  move them into the top's range but take the same delay from the south inputs' hold in shift;
-  it was not tried.
+- The top's route-stage report lists 75 congested gcell edges against the target of none: 37
+  upright in the command column, 36 level ones on Metal5 over lane 2, where the lane's abstract
+  closes half of the tracks, and 2 over lane 3. Its detailed route leaves Metal5 shorts over the
+  lanes, which the ECO closes, and the ECO's reroute ends once with the router's congestion
+  warning. The lane's route-stage report keeps 425 edges, as in Release 1.5.
+- The lanes' mean `rx_clk` arrivals spread 0.03006 ns at slow, against 0.03 ns, the far lanes
+  later on their shared nets, so `make lane-arrivals` fails; `clk_core` spreads 0.015 ns. A far
+  lane's `rx_clk` fed one tree level higher came 0.13 ns early, and any later driver put hold
+  buffers on most of its south inputs in shift (runs record "Lane clocks and shift hold").
+- The `clk_core` skew through the hierarchy is 0.458 ns at slow, against the aim of 0.40 ns
+  (limit 0.7 ns): with the near lanes' nets short, the lanes lie earlier against the top's latest
+  registers behind the request log's March state gate. A longer lane clock delay would move them
+  into the top's range but take the same delay from the south inputs' hold in shift; it was not
+  tried.
+- With the grid's narrower via stacks the placement and the clock tree changed, and the top's hold
+  buffers rose from 1,857 in the layout of commit 07a6cf3, which was signed off before the release
+  with six-cut stacks, to 3,145; the paths that take them were not traced. That layout filled
+  60.6% of the top's free rows and kept 600 congested edges; the release fills 62.5%
+  (`runs/release_1_6.rst`).
 - The top's DRC checks each lane as a black box: the GDS that it checks holds no shape of the
   lane, so the top's wires and the lanes' shapes along the lanes' edges are checked in neither
   level's run. The release run of 1.6 tried the row again: sign-off 1.6d still leaves the lane
   out and notes that nothing fails under the row, which stays because its fault is not mended.
   `make lane-edge-area` stands in: it holds every metal polygon within 5 um of the lanes' edges
   in the full GDS to the kit's minimum area, and finds none under it.
-- Two drop hot spots stay over 0.06% of the supply above their surroundings, in the lane below the
+- Three drop hot spots stay over 0.06% of the supply above their surroundings. One is new in the
+  top, 0.0603% on `VSS` in the vector pipeline's last stage at the command column's east edge,
+  where the grid's narrower stacks raised the top's worst drop by 0.03 points; no attempt was made
+  on it. Two lie in the lane below the
   fail log, 0.065% on `VDD` and 0.063% on `VSS`, where one row under its keep-out is full. Four
   attempts were made and none was taken: padding that band left placement 2,938 sites short, and
   three layouts with the fail log turned took the lane's spots to 0.047% at most, but their supply
   stacks raised the top's congestion to about 1.7 times that of Release 1.5 (runs record "Lane
-  routing congestion and the drop hot spot under the fail log"). The top's spots are at 0.030% at
-  most.
+  routing congestion and the drop hot spot under the fail log"). The top's two spots of Release
+  1.5 in channel 0/1 are gone.
 - The lane's repair on extracted wires keeps 0.05 ns of hold, not the flow's 0.1 ns, since the
   scan data inputs of the FIFO entries took about 700 buffers otherwise; the lane's worst hold is
   +0.089 ns (+0.073 ns in flat timing, from a lane's BIST into its fail log).
@@ -175,7 +176,7 @@ and listed misses:
 - The power-recovery stage gains little, since nearly every cell with slack is already of the
   smallest size, and the entry clocks' leaves hold about three flops each.
 - `fast_dut` simulates 217,463 core cycles; in the release run of 1.6 the bench's runs took
-  30.0 s at the lane and 28.4 s at the top (sign-off's `rtl_simulation_s`) of the 40 s that
+  29.7 s at the lane and 28.5 s at the top (sign-off's `rtl_simulation_s`) of the 40 s that
   sign-off allows.
 - The wander run (`make wander`) covers every fill target at two `rx_clk` phases, with the fill
   at the start of each drift at the target and one entry below it. It starts at that fill, not
@@ -189,7 +190,7 @@ and listed misses:
 - The layout repairs hold in the functional modes through its stages, with margins that its own
   timing asks for, and in `shift` only as the ECO's last timing step, on the shift constraints
   alone with a floor of 0.2 ns on the south inputs into the lanes. Sign-off and flat timing judge
-  every mode without those margins. The shift step put its 19 cells in the port band's corners.
+  every mode without those margins. The shift step put its 28 cells in the port band's corners.
 - The power and drop figures rest on activity from a simulation without cell delays, so glitch
   power is left out, and on the SRAMs' Liberty power.
 - The hand-off SPEF of each corner is sign-off's extraction, so `make views` runs after
@@ -250,7 +251,8 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 command, the faulted RTL copies of `make bench-cases`, the wander run, both levels from synthesis
 through the ECO stage, and the checks above on them, equivalence of the routed netlists with the
 RTL among them, then `make fifo-depths-range`. A local run on a clean clone of the release commit
-07a6cf3, with an empty `HOME` and eight cores, passed its 14 steps in 20 minutes. It leaves the
+dcf9071, with an empty `HOME` and seven cores beside another run, passed its 14 steps in 21
+minutes. It leaves the
 sign-off runs and `make gate-compare`, which take about 45 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `tb/pending` with a
