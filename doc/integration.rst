@@ -21,11 +21,11 @@ new views of the top and a new abstract of the lane:
 - The lane's abstract gives each input's gate area (``ANTENNAGATEAREA``) without a layer, so that
   it counts on every layer; Release 1.5 tied it to the layer of the lane's own wire to the gate,
   and a tool that reads it so judges a wire on another layer into that pin without a gate. The
-  top's abstract is written the same way. Nothing else in either abstract changed: size, pins,
-  obstructions and the other antenna areas are Release 1.5's, and the lane's Liberty views, GDS
-  and netlist are byte for byte the same (Antenna areas).
-- The top's netlist, GDS, timing models, parasitics and constraints are new. Its abstract's
-  antenna areas are those of the new layout.
+  top's abstract is written the same way. Nothing else in the lane's abstract changed, and its
+  Liberty views, GDS and netlist are byte for byte Release 1.5's (Antenna areas).
+- The top's netlist, GDS, timing models, parasitics and constraints are new. Its abstract keeps
+  Release 1.5's size, pins and obstructions line for line, and its antenna areas are those of the
+  new layout.
 - The top no longer puts an antenna diode beside every lane pin, and its own check places the
   few that its routed wires need (Antenna areas).
 - Each far lane's ``clk_core`` pin has a driver of its own, and the near lanes' clock nets are a
