@@ -23,16 +23,15 @@ set_timing_derate -late -net_delay 1.05
 # test modes
 switch $mode {
   func {
-    # scan and memory BIST are off in functional operation
+    # scan is off. bist_mode comes from a flop of the top's BIST control,
+    # which switches it at clk_core speed, so it is timed as a data input
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 0 [get_ports bist_mode]
   }
   mbist {
     # the SRAMs run on their BIST ports and scan is off
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
-    set_case_analysis 1 [get_ports bist_mode]
   }
   shift {
     # scan shift holds the scan enable and the scan mode high
@@ -55,12 +54,9 @@ set_max_transition 0.4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set inputs {}
 foreach port [all_inputs] {
-  if {![regexp {^(clk_core|rx_clk|scan_mode|scan_en|bist_mode)$} [get_name $port]]} {
+  if {![regexp {^(clk_core|rx_clk|scan_mode|scan_en)$} [get_name $port]]} {
     lappend inputs $port
   }
-}
-if {$mode eq "shift"} {
-  lappend inputs [get_ports bist_mode]
 }
 set outputs [all_outputs]
 

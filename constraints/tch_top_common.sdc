@@ -19,22 +19,19 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# test modes
-set mbist_request [get_pins u_bist_ctrl.u_mbist_sync.sync_stage2*/Q]
+# test modes. func and mbist differ only in the level of mbist_en, which
+# enters through its synchronizer: the BIST control switches between them at
+# clk_core speed, so both time its paths, and no constant is set on it.
 switch $mode {
   func {
     # scan is off and the clock muxes pass the functional clocks
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
-    # the synchronized BIST request stays low in functional operation
-    set_case_analysis 0 $mbist_request
   }
   mbist {
     # scan is off and the clock muxes pass the functional clocks
     set_case_analysis 0 [get_ports scan_mode]
     set_case_analysis 0 [get_ports scan_en]
-    # the synchronized BIST request stays high while BIST runs
-    set_case_analysis 1 $mbist_request
   }
   shift {
     # scan shift: both clock trees carry scan_clk and the reset synchronizers are bypassed

@@ -6,6 +6,7 @@ module tch_march #(
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              start,
+  input  logic              stop,
   output logic              bist_men,
   output logic              bist_wen,
   output logic              bist_ren,
@@ -59,6 +60,8 @@ module tch_march #(
       element_next = 3'd0;
       write_phase_next = 1'b1;
       addr_next = '0;
+    end else if (stop) begin
+      running_next = 1'b0;
     end else if (bist_men) begin
       if (two_ops && !write_phase) begin
         write_phase_next = 1'b1;
@@ -149,7 +152,7 @@ module tch_march #(
 
   assign mismatch = expect_2 ? !(&captured) : (|captured);
 
-  // result, held until the next start
+  // result, held until the next start; a stop leaves the run not done
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -159,6 +162,9 @@ module tch_march #(
       busy <= 1'b1;
       done <= 1'b0;
       fail <= 1'b0;
+    end else if (stop) begin
+      busy <= 1'b0;
+      done <= 1'b0;
     end else begin
       if (check_2 && mismatch) begin
         fail <= 1'b1;

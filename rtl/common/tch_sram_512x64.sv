@@ -1,6 +1,5 @@
 module tch_sram_512x64 (
   input  logic         clk,
-  input  logic         rst_n,
 
   // functional port
   input  logic         men,
@@ -39,13 +38,14 @@ module tch_sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // no access in the cycle before or after A_BIST_EN changes (macro datasheet)
+  // no access in the cycle before or after A_BIST_EN changes (macro datasheet),
+  // checked through a core reset too
   property quiet_around_bist_switch;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk)
       $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
   property quiet_after_bist_switch;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk)
       $past($changed(bist_en)) |-> !(men || bist_men);
   endproperty
 

@@ -6,6 +6,7 @@ module lane_bist (
   input  logic             bist_hold,
   input  logic             bist_mode,
   input  logic             bist_start,
+  input  logic             bist_stop,
   output logic             bist_done,
   output logic             bist_fail,
 
@@ -29,6 +30,8 @@ module lane_bist (
 );
 
   logic       start;
+  logic       stop;
+  logic       mode_rst_n;
   logic [2:0] done;
   logic [2:0] fail;
 
@@ -37,17 +40,26 @@ module lane_bist (
     if (!core_rst_n) begin
       hold <= 1'b0;
       start <= 1'b0;
+      stop <= 1'b0;
     end else begin
       hold <= bist_hold;
       start <= bist_start;
+      stop <= bist_stop;
     end
   end
 
-  // the mode flop drives A_BIST_EN, so it resets synchronously
+  // The mode flop drives A_BIST_EN, so it resets synchronously. The engines'
+  // enables clear at the first edge of a core reset, and the macros take a
+  // last access there, so A_BIST_EN clears one edge later, from the reset
+  // delayed by one flop.
   always_ff @(posedge clk_core) begin
-    if (!core_rst_n) begin
+    mode_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!mode_rst_n) begin
       sram_bist_en <= 1'b0;
-    end else begin
+    end else if (core_rst_n) begin
       sram_bist_en <= bist_mode;
     end
   end
@@ -61,6 +73,7 @@ module lane_bist (
       .rst_n     (core_rst_n),
       .scan_en   (scan_en),
       .start     (start),
+      .stop      (stop),
       .bist_men  (bank_men[b]),
       .bist_wen  (bank_wen[b]),
       .bist_ren  (bank_ren[b]),
@@ -80,6 +93,7 @@ module lane_bist (
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .start     (start),
+    .stop      (stop),
     .bist_men  (log_men),
     .bist_wen  (log_wen),
     .bist_ren  (log_ren),

@@ -58,6 +58,7 @@ module tch_lane (
   input  logic         bist_hold,
   input  logic         bist_mode,
   input  logic         bist_start,
+  input  logic         bist_stop,
   output logic         bist_done,
   output logic         bist_fail,
 
@@ -430,6 +431,7 @@ module tch_lane (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (bist_done),
     .bist_fail    (bist_fail),
     .hold         (hold),

@@ -23,6 +23,7 @@ module addr_map (
   // memory BIST
   input  logic            bist_mode,
   input  logic            bist_start,
+  input  logic            bist_stop,
   output logic [1:0]      bist_done,
   output logic [1:0]      bist_fail
 );
@@ -51,7 +52,6 @@ module addr_map (
 
     tch_sram_512x32 u_sram (
       .clk       (clk_core),
-      .rst_n     (core_rst_n),
       .men       (men),
       .wen       (wen),
       .ren       (ren),
@@ -74,6 +74,7 @@ module addr_map (
       .rst_n     (core_rst_n),
       .scan_en   (scan_en),
       .start     (bist_start),
+      .stop      (bist_stop),
       .bist_men  (march_men),
       .bist_wen  (march_wen),
       .bist_ren  (march_ren),

@@ -10,6 +10,7 @@ module bist_ctrl #(
   output logic        bist_hold,
   output logic        bist_mode,
   output logic        bist_start,
+  output logic        bist_stop,
 
   // map 0, map 1 and request log, then the lanes
   input  logic [2:0]  top_done,
@@ -61,15 +62,19 @@ module bist_ctrl #(
   assign result_set = (state == RUNNING) && wait_over && all_done && mbist_request;
   assign result_clear = (state == RESULT) && !mbist_request;
 
-  // every phase lasts QUIET_CYCLES, so the SRAMs are idle around each
-  // change of A_BIST_EN and old done flags have cleared before they are read
+  // Every phase lasts QUIET_CYCLES, so the SRAMs are idle around each
+  // change of A_BIST_EN and old done flags have cleared before they are read.
+  // A request that falls ends the phase that is under way and leaves by the
+  // same phases; a fall in RUNNING stops every engine at once.
   always_ff @(posedge clk_core or negedge core_rst_n) begin
     if (!core_rst_n) begin
       state <= IDLE;
       wait_count <= '0;
       bist_start <= 1'b0;
+      bist_stop <= 1'b0;
     end else begin
       bist_start <= 1'b0;
+      bist_stop <= 1'b0;
       wait_count <= wait_over ? wait_count : wait_count + 4'd1;
       case (state)
         IDLE: begin
@@ -80,25 +85,29 @@ module bist_ctrl #(
         end
         ENTER_HOLD: begin
           if (wait_over) begin
-            state <= ENTER_MODE;
+            state <= mbist_request ? ENTER_MODE : LEAVE_HOLD;
             wait_count <= '0;
           end
         end
         ENTER_MODE: begin
           if (wait_over) begin
-            state <= RUNNING;
-            wait_count <= '0;
-            bist_start <= 1'b1;
-          end
-        end
-        RUNNING: begin
-          if (wait_over && all_done) begin
             wait_count <= '0;
             if (mbist_request) begin
-              state <= RESULT;
+              state <= RUNNING;
+              bist_start <= 1'b1;
             end else begin
               state <= LEAVE_MODE;
             end
+          end
+        end
+        RUNNING: begin
+          if (!mbist_request) begin
+            state <= LEAVE_MODE;
+            wait_count <= '0;
+            bist_stop <= 1'b1;
+          end else if (wait_over && all_done) begin
+            state <= RESULT;
+            wait_count <= '0;
           end
         end
         RESULT: begin
@@ -145,15 +154,30 @@ module bist_ctrl #(
     end
   end
 
-  // A_BIST_EN and the hold reach the macros, so they reset synchronously
+  // The hold and A_BIST_EN reach the macros, so they reset synchronously.
+  // The engines' enables clear at the first edge of a core reset, and the
+  // macros take a last access there, so A_BIST_EN clears one edge later,
+  // from the reset delayed by one flop.
+  logic mode_rst_n;
+
+  always_ff @(posedge clk_core) begin
+    mode_rst_n <= core_rst_n;
+  end
+
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       bist_hold <= 1'b0;
-      bist_mode <= 1'b0;
     end else begin
       bist_hold <= (state != IDLE) || mbist_request;
-      bist_mode <= (state == ENTER_HOLD && wait_over) || (state == ENTER_MODE) || (state == RUNNING)
-                   || (state == RESULT) || (state == LEAVE_MODE && !wait_over);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!mode_rst_n) begin
+      bist_mode <= 1'b0;
+    end else if (core_rst_n) begin
+      bist_mode <= (state == ENTER_HOLD && wait_over && mbist_request) || (state == ENTER_MODE)
+                   || (state == RUNNING) || (state == RESULT) || (state == LEAVE_MODE && !wait_over);
     end
   end
 

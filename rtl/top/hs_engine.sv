@@ -101,10 +101,81 @@ module hs_engine (
     end
   end
 
-  // Windows reach the lanes WINDOW_DELAY cycles after the map data, so that
-  // a lane's queue of four covers writes two entries apart at the minimum
-  // write latency. Windows of writes read before a FIFO restart are dropped.
-  localparam int WINDOW_DELAY = 3;
+  // Windows wait here until the command stage is WINDOW_LEAD entries or
+  // fewer before their first entry, then pass two stages to the lanes. They
+  // so reach the lanes as at the minimum write latency, where a lane's queue
+  // of four covers writes two entries apart, whatever the write latency. A
+  // window waits at most WL_MAX-WINDOW_LEAD-2 entries here, so writes two
+  // entries apart fill at most 13 places; a full queue sends its oldest
+  // window on at once. Windows of writes read before a FIFO restart are
+  // dropped.
+  localparam int WINDOW_SLOTS = 16;
+  localparam int WINDOW_LEAD = 5;
+  localparam int WINDOW_W = 4 + ENTRY_W + 5;
+
+  logic [WINDOW_SLOTS-1:0][WINDOW_W-1:0] wait_word;
+  logic [3:0]                            wait_head;
+  logic [3:0]                            wait_tail;
+  logic [4:0]                            wait_count;
+  logic                                  wait_push;
+  logic                                  wait_pop;
+  logic                                  wait_full;
+  logic [WINDOW_W-1:0]                   head_word;
+  logic [ENTRY_W-1:0]                    head_lead;
+  logic [WINDOW_SLOTS-1:0]               wait_clk;
+
+  assign wait_push = write_data && fifo_run && (|map_enable);
+  assign wait_full = (wait_count == 5'(WINDOW_SLOTS));
+  assign head_word = wait_word[wait_head];
+
+  // entries from the command stage to the window's first entry, signed
+  assign head_lead = head_word[ENTRY_W+4:5] - cmd_entry;
+  assign wait_pop = (wait_count != 5'd0) && fifo_run
+                    && (($signed(head_lead) <= $signed(ENTRY_W'(WINDOW_LEAD))) || (wait_full && wait_push));
+
+  for (genvar w = 0; w < WINDOW_SLOTS; w++) begin : g_wait
+    tch_clock_gate u_gate (
+      .clk         (clk_core),
+      .enable      (!core_rst_n || (wait_push && (wait_tail == 4'(w)))),
+      .test_enable (scan_en),
+      .gclk        (wait_clk[w])
+    );
+
+    // each place is a register of its own block, since a cycle-based
+    // simulator writes a shared array back whole from every clock's process
+    logic [WINDOW_W-1:0] word;
+
+    always_ff @(posedge wait_clk[w] or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= {map_enable, window_data, tag_data};
+      end
+    end
+
+    assign wait_word[w] = word;
+  end
+
+  always_ff @(posedge clk_core or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      wait_head <= '0;
+      wait_tail <= '0;
+      wait_count <= '0;
+    end else if (!fifo_run) begin
+      wait_head <= wait_tail;
+      wait_count <= '0;
+    end else begin
+      if (wait_push) begin
+        wait_tail <= wait_tail + 4'd1;
+      end
+      if (wait_pop) begin
+        wait_head <= wait_head + 4'd1;
+      end
+      wait_count <= wait_count + 5'(wait_push) - 5'(wait_pop);
+    end
+  end
+
+  localparam int WINDOW_DELAY = 2;
 
   logic [WINDOW_DELAY-1:0][3:0]         delay_valid;
   logic [WINDOW_DELAY-1:0][ENTRY_W-1:0] delay_entry;
@@ -116,9 +187,9 @@ module hs_engine (
       delay_entry <= '0;
       delay_tag <= '0;
     end else begin
-      delay_valid[0] <= {4{write_data && fifo_run}} & map_enable;
-      delay_entry[0] <= window_data;
-      delay_tag[0] <= tag_data;
+      delay_valid[0] <= wait_pop ? head_word[WINDOW_W-1 -: 4] : 4'b0;
+      delay_entry[0] <= head_word[ENTRY_W+4:5];
+      delay_tag[0] <= head_word[4:0];
       for (int i = 1; i < WINDOW_DELAY; i++) begin
         delay_valid[i] <= fifo_run ? delay_valid[i-1] : 4'b0;
         delay_entry[i] <= delay_entry[i-1];

@@ -19,6 +19,7 @@ module req_log (
   // memory BIST
   input  logic        bist_mode,
   input  logic        bist_start,
+  input  logic        bist_stop,
   output logic        bist_done,
   output logic        bist_fail
 );
@@ -70,7 +71,6 @@ module req_log (
 
   tch_sram_256x32 u_sram (
     .clk       (clk_core),
-    .rst_n     (core_rst_n),
     .men       (men),
     .wen       (write_valid),
     .ren       (ren),
@@ -93,6 +93,7 @@ module req_log (
     .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .start     (bist_start),
+    .stop      (bist_stop),
     .bist_men  (march_men),
     .bist_wen  (march_wen),
     .bist_ren  (march_ren),

@@ -215,6 +215,7 @@ module tch_top (
   logic        bist_hold;
   logic        bist_mode;
   logic        bist_start;
+  logic        bist_stop;
   logic [1:0]  map_bist_done;
   logic [1:0]  map_bist_fail;
   logic        log_bist_done;
@@ -234,6 +235,7 @@ module tch_top (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .top_done     ({log_bist_done, map_bist_done}),
     .top_fail     ({log_bist_fail, map_bist_fail}),
     .lane_done    (lane_bist_done),
@@ -359,6 +361,7 @@ module tch_top (
     .map_data     (map_data),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (map_bist_done),
     .bist_fail    (map_bist_fail)
   );
@@ -377,6 +380,7 @@ module tch_top (
     .log_pointer  (log_pointer),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (log_bist_done),
     .bist_fail    (log_bist_fail)
   );
@@ -436,8 +440,7 @@ module tch_top (
   );
 
   // vector pipeline
-  logic [95:0] vec_near;
-  logic [95:0] vec_far;
+  logic [191:0] vec_lanes;
   logic [3:0]  lane_credit;
 
   vec_pipe u_vec_pipe (
@@ -445,8 +448,7 @@ module tch_top (
     .core_rst_n  (core_reset_n),
     .vec_in      (vec_in),
     .vec_out     (vec_out),
-    .vec_near    (vec_near),
-    .vec_far     (vec_far),
+    .vec_lanes   (vec_lanes),
     .lane_credit (lane_credit),
     .vec_credit  (vec_credit)
   );
@@ -496,7 +498,7 @@ module tch_top (
     .cmp_valid    (cmp_valid[0]),
     .cmp_entry    (cmp_entry),
     .cmp_tag      (cmp_tag),
-    .vec_lane     (vec_near[47:0]),
+    .vec_lane     (vec_lanes[47:0]),
     .vec_credit   (lane_credit[0]),
     .tbl_wr_valid (tbl_wr_valid[0]),
     .tbl_wr_bank  (tbl_wr_bank),
@@ -512,6 +514,7 @@ module tch_top (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (lane_bist_done[0]),
     .bist_fail    (lane_bist_fail[0]),
     .lane_irq     (lane_irq[0])
@@ -541,7 +544,7 @@ module tch_top (
     .cmp_valid    (cmp_valid[1]),
     .cmp_entry    (cmp_entry),
     .cmp_tag      (cmp_tag),
-    .vec_lane     (vec_near[95:48]),
+    .vec_lane     (vec_lanes[95:48]),
     .vec_credit   (lane_credit[1]),
     .tbl_wr_valid (tbl_wr_valid[1]),
     .tbl_wr_bank  (tbl_wr_bank),
@@ -557,6 +560,7 @@ module tch_top (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (lane_bist_done[1]),
     .bist_fail    (lane_bist_fail[1]),
     .lane_irq     (lane_irq[1])
@@ -586,7 +590,7 @@ module tch_top (
     .cmp_valid    (cmp_valid[2]),
     .cmp_entry    (cmp_entry),
     .cmp_tag      (cmp_tag),
-    .vec_lane     (vec_far[47:0]),
+    .vec_lane     (vec_lanes[143:96]),
     .vec_credit   (lane_credit[2]),
     .tbl_wr_valid (tbl_wr_valid[2]),
     .tbl_wr_bank  (tbl_wr_bank),
@@ -602,6 +606,7 @@ module tch_top (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (lane_bist_done[2]),
     .bist_fail    (lane_bist_fail[2]),
     .lane_irq     (lane_irq[2])
@@ -631,7 +636,7 @@ module tch_top (
     .cmp_valid    (cmp_valid[3]),
     .cmp_entry    (cmp_entry),
     .cmp_tag      (cmp_tag),
-    .vec_lane     (vec_far[95:48]),
+    .vec_lane     (vec_lanes[191:144]),
     .vec_credit   (lane_credit[3]),
     .tbl_wr_valid (tbl_wr_valid[3]),
     .tbl_wr_bank  (tbl_wr_bank),
@@ -647,6 +652,7 @@ module tch_top (
     .bist_hold    (bist_hold),
     .bist_mode    (bist_mode),
     .bist_start   (bist_start),
+    .bist_stop    (bist_stop),
     .bist_done    (lane_bist_done[3]),
     .bist_fail    (lane_bist_fail[3]),
     .lane_irq     (lane_irq[3])

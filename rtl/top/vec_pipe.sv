@@ -4,9 +4,9 @@ module vec_pipe (
   input  logic [191:0] vec_in,
   output logic [191:0] vec_out,
 
-  // lanes 0 and 1 after stage 1, lanes 2 and 3 after stage 3
-  output logic [95:0]  vec_near,
-  output logic [95:0]  vec_far,
+  // every lane takes its field after stage 1, so that the loop from a
+  // credit to the refilled half is equally short in all four
+  output logic [191:0] vec_lanes,
 
   input  logic [3:0]   lane_credit,
   output logic [3:0]   vec_credit
@@ -31,7 +31,6 @@ module vec_pipe (
   end
 
   assign vec_out = stage3;
-  assign vec_near = stage1[95:0];
-  assign vec_far = stage3[191:96];
+  assign vec_lanes = stage1;
 
 endmodule
