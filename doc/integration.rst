@@ -536,13 +536,11 @@ Each mode has a constraints file, and sign-off times each mode at each corner.
      - Clocks
      - Port budgets
    * - ``func``
-     - ``scan_mode`` 0, ``scan_en`` 0, the synchronized ``mbist_en`` 0 (``bist_mode`` 0 at
-       the lane)
+     - ``scan_mode`` 0, ``scan_en`` 0
      - ``clk_core``, ``rx_clk``
      - Pin electronics 3.1 ns, north ports 3.5 ns, vector bus 3.9 ns
    * - ``mbist``
-     - ``scan_mode`` 0, ``scan_en`` 0, the synchronized ``mbist_en`` 1 (``bist_mode`` 1 at
-       the lane)
+     - ``scan_mode`` 0, ``scan_en`` 0
      - ``clk_core``, ``rx_clk``
      - As in ``func``
    * - ``shift``
@@ -550,9 +548,11 @@ Each mode has a constraints file, and sign-off times each mode at each corner.
      - ``scan_clk`` on both trees
      - Every port 10 ns of the period
 
-In ``mbist`` the BIST engines drive the macros' own BIST ports at ``clk_core`` speed. Memory
-BIST for all 15 SRAMs is started by ``mbist_en`` and reports on ``mbist_done`` and
-``mbist_fail``. In ``shift`` the reset synchronizers are bypassed.
+``func`` and ``mbist`` differ only in the level of ``mbist_en``, which the BIST control
+follows at ``clk_core`` speed, so both modes time the paths from its synchronizer and from the
+lane's ``bist_mode`` pin. In ``mbist`` the BIST engines drive the macros' own BIST ports at
+``clk_core`` speed. Memory BIST for all 15 SRAMs is started by ``mbist_en`` and reports on
+``mbist_done`` and ``mbist_fail``, and a fall of ``mbist_en`` stops it. In ``shift`` the reset synchronizers are bypassed.
 
 Scan has 20 chains, ``scan_in[i]`` to ``scan_out[i]``: chains 4k to 4k+3 in lane k and chains
 16 to 19 in the top. ``make scan-shift`` flushes every chain on the final netlists.

@@ -33,8 +33,8 @@ Clocks and resets
      - Active-low reset of the ``rx_clk`` domain. Asserted asynchronously, released through
        a two-stage synchronizer.
 
-The minimum assertion length of each reset is 8 cycles of its own clock while that clock
-runs. This covers the synchronizer, the registers that drive the SRAMs (which take their
+A reset ends when its pin rises. The minimum assertion length of each reset is 8 cycles of
+its own clock while that clock runs. This covers the synchronizer, the registers that drive the SRAMs (which take their
 reset synchronously, so that a reset never changes an SRAM input inside a clock cycle) and the
 FIFO control pipeline.
 
@@ -48,7 +48,8 @@ A reset of one domain alone:
   ``pe_tx*_oe`` and ``mbist_done`` are low, and every port that starts a transfer is held off.
   All core state, counters and status return to their reset values. After the release the
   FIFOs restart at the fill target, and the table-load port discards beats until the next
-  beat with ``tbl_first`` high.
+  beat with ``tbl_first`` high. Commands that the DUT sends in the last cycles of the reset
+  are processed after the release.
 
 SRAM contents survive both resets. A port accepts a transfer in the first cycle after a
 reset ends if it is otherwise ready: the register port answers a request presented in that
@@ -323,7 +324,8 @@ No entry is written while ``rx_rst_n`` is asserted or on the first ``rx_clk`` ed
 release, so the core side, which reads on until the reset state has crossed into
 ``clk_core``, reads only entries written before the reset. The first entry written after
 ``rx_rst_n`` is released holds the first DUT cycle sampled at the port, so a start on a clean
-stream counts no command clock error.
+stream counts no command clock error. Entry 0 holds the DUT cycle sampled at the third
+``rx_clk`` edge after ``rx_rst_n`` rises.
 
 FIFO command port
 ~~~~~~~~~~~~~~~~~
@@ -416,7 +418,8 @@ field holds:
    * - ``[8:0]``
      - row
 
-Each accepted read or write command is counted (``CMD_COUNT``) and written to the request log.
+Every read or write command decoded outside BIST is counted (``CMD_COUNT``) and written to the
+request log, a read that the full queue drops included.
 
 Read commands
 ~~~~~~~~~~~~~
@@ -426,15 +429,16 @@ source if the lane's ``PRBS`` bit is set. A burst is two consecutive cycles with
 ``pe_tx*_oe`` high. The first carries beats 0 to 3 of the row (row bits ``8*b + p``, beat
 ``b``, pin ``p``), the second beats 4 to 7.
 
-Reads enter a request queue of 8 entries, which is bypassed when empty. Bursts leave in
-command order, one every two cycles at most. The read latency is the number of ``clk_core``
+Reads enter a request queue of 8 entries, which is bypassed when empty. A read holds an
+entry of the queue from its address-map read until its burst is issued. Bursts leave in
+command order, one every two cycles at most on a lane. The read latency is the number of ``clk_core``
 cycles from the ``rx_clk`` edge that samples the command's last sample at the port to the
-first ``clk_core`` edge at which ``pe_tx*_oe`` is high. At the minimum ``FILL_TARGET`` of 3 and
+first ``clk_core`` edge that samples ``pe_tx*_oe`` high. At the minimum ``FILL_TARGET`` of 3 and
 ``RL_EXTRA`` = 0, with an empty queue, it is at most 15 cycles. ``RL_EXTRA`` adds whole cycles.
 A read that can't be driven at its time, because the previous burst still holds the lane, is
 driven as soon as the lane is free and sets ``STATUS.drive_late``. A read that finds the
 queue full is dropped and sets ``STATUS.queue_overflow``. A read with no lane enabled still
-takes its turn in the queue.
+takes its turn in the queue and delays no other read.
 
 Write commands
 ~~~~~~~~~~~~~~
@@ -442,18 +446,20 @@ Write commands
 A write at entry ``e`` opens a write window on every enabled lane at entries ``e + WL`` and
 ``e + WL + 1`` (``WL`` from register ``LATENCY``, 8 to 31, default 8, writes below 8 give 8).
 Entries are counted in DUT cycles, so skipped entries count. The first window entry carries beats 0 to 3 of the burst
-(half 0) and the second beats 4 to 7 (half 1). Each lane queues four windows. A window
-that finds the queue full is dropped and sets the lane's ``window_overflow`` flag. A window
-whose entries have already passed is dropped, and every start drops the windows queued
-before it. Writes must be at least two
+(half 0) and the second beats 4 to 7 (half 1). The top holds up to 16 windows and sends
+each to its lanes when the command stage is at most five entries before the window's first
+entry, as it does at once for a write at ``WL`` 8. Each lane queues four windows. With writes
+at least two entries apart no window is dropped at any ``WL``. A window that finds a lane's
+queue full is dropped and sets that lane's ``window_overflow`` flag, and when 16 windows wait
+in the top, the top sends its oldest at once. A window whose entries have already passed is
+dropped, and every start drops the windows queued before it. Writes must be at least two
 entries apart, because a burst takes two entries. If they are not, the later window's half 0
 is not compared.
 
 Expected data and compare
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Lane ``k`` takes its 48-bit field of the vector bus, after the first pipeline stage for lanes 0
-and 1 and after the third for lanes 2 and 3.
+Every lane takes its 48-bit field of the vector bus after the first pipeline stage.
 
 .. list-table::
    :header-rows: 1
@@ -475,8 +481,8 @@ and 1 and after the third for lanes 2 and 3.
 
 Each lane holds four slots of two halves. A valid field writes its half of its slot. If that
 half is already full, it is overwritten and ``expected_overrun`` is set. A field that arrives in
-the cycle in which a compare empties the same half is kept, so the half stays full with the
-new data.
+the cycle in which a compare empties the same half is kept and sets no flag, so the half stays
+full with the new data.
 
 In each window entry, with compare enabled (``CTRL.compare``) and no FIFO error since the last
 start, the lane:
@@ -493,10 +499,24 @@ In every window entry, compared or not (compare disabled, FIFO error, half missi
 empties the window's half if it is full and pulses ``vec_credit`` once. Sequencer and DUT run
 on different clocks, so the sequencer sends expected data ahead and paces itself by the
 credits. Each lane starts with eight credits, one per half. The sequencer sends the half for a
-slot only after the credit of the last window that used that slot and half. Two writes that
-are outstanding at once must name different slots. A half that arrives in the cycle of its
-window, or later, is late: it is stored, and the next write on that slot and half finds it
-already full and sets ``expected_overrun``. A window dropped because its entries have passed
+slot only after the credit of the last window that used that slot and half.
+
+A write is outstanding from six entries before its first window entry to its second window
+entry. Two writes that are outstanding at once must name different slots, so two writes that
+name one slot are at least 8 entries apart, and four slots carry one write per two entries.
+
+A window entry that a lane processes in cycle ``C`` pulses its ``vec_credit`` bit in cycle
+``C+2``. A field driven on ``vec_in`` from the ``clk_core`` edge that first samples that
+credit high, or ``n`` edges later, is held by the lane from ``n+3`` cycles after that edge,
+and every window processed from then on compares it. Eight entries take at least six cycles,
+because the rate correction skips at most one entry in any three cycles. A sequencer that
+drives each field from the edge that samples its credit therefore meets the next window on
+that half whenever the two writes are 8 or more entries apart. One that answers an edge
+later meets it when at most one of those entries is skipped, as with a DUT at the timing
+period and one idle entry in 32.
+
+A half that arrives in the cycle of its window, or later, is late: it is stored, and the next
+write on that slot and half finds it already full and sets ``expected_overrun``. A window dropped because its entries have passed
 returns no credit. After a FIFO error the sequencer counts its credits again from ``STATUS``.
 
 .. list-table:: Fail-log entry
@@ -528,8 +548,8 @@ unchanged. The sticky ``STATUS`` bit is set by every read that finds the fill ou
 Drive
 -----
 
-The PRBS source is a 32-bit Galois register with the same feedback. It gives the drive word
-of each driven cycle and steps once after it. Writing ``PRBS`` loads it, and a written 0 loads
+The PRBS source is a 32-bit Galois register with the same feedback. It gives the word of each
+cycle driven from it and steps once after that cycle. Writing ``PRBS`` loads it, and a written 0 loads
 1. Its reset value is 1.
 
 With ``CTRL.scrub`` set, every cycle in which a bank is not used by a drive read, a table write
@@ -577,11 +597,12 @@ a cycle in which ``reg_ack`` is high, and the next one can start in the followin
 requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` until ``reg_ack``, and drops
 ``reg_req`` in the cycle after ``reg_ack`` unless it starts another transfer. ``reg_rdata`` is
 valid with ``reg_ack`` for a read, and 0 for a write. An address that is not listed reads 0 and
-ignores writes.
+ignores writes. Bits that the tables do not list read 0, and so do the clear bits [6:4] of lane
+``CTRL``.
 
 A read of an SRAM window waits for a cycle in which no functional access uses that SRAM. Under
-continuous traffic it can wait indefinitely. Freeze the request log, or clear ``CTRL.compare``
-and ``CTRL.scrub``, before reading a window.
+continuous traffic it can wait indefinitely. Freeze the request log, or clear ``CTRL.compare``,
+before reading a window. Scrub never delays a window read.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -610,7 +631,9 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
      - ``FILL_TARGET``
      - RW
      - 6
-     - [4:0] fill target, 3 to ``FIFO_DEPTH-8``; a write restarts the FIFOs
+     - [4:0] fill target, 3 to ``FIFO_DEPTH-8``. A write restarts the FIFOs. Write it while
+       the DUT sends only no-operations. Commands around the restart can be lost or processed
+       twice.
    * - ``0x0003``
      - ``LATENCY``
      - RW
@@ -636,7 +659,7 @@ Addresses are word addresses. RW1C bits are cleared by writing 1.
      - ``CMD_COUNT``
      - RO
      - 0
-     - accepted read and write commands
+     - read and write commands decoded outside BIST
    * - ``0x0008``
      - ``REQLOG_PTR``
      - RO
@@ -748,7 +771,7 @@ Lane registers
      - ``FAIL_PTR``
      - RO
      - 0
-     - [7:0] next entry, [8] wrapped or full, [31:16] lost entries
+     - [7:0] next entry, [8] wrapped or full, [31:16] lost entries, wrapping
    * - ``0x008``
      - ``ERR_COUNT``
      - RO
@@ -809,11 +832,24 @@ Memory BIST
 While ``mbist_en`` is high the design is in ``mbist`` mode. After ``mbist_en`` rises, every SRAM
 is idle and the table-load port and the drives are off for at least two cycles, then the
 SRAMs switch to their BIST ports, then all 15 run March C- at once (up w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; up r0; with all-zero and all-one words). ``mbist_done`` rises when all
-have finished, with ``mbist_fail`` high if any read differed. The result stays until
-``mbist_en`` falls. After it falls, the SRAMs stay idle for at least two cycles on each side of
-the switch back to their functional ports. BIST takes about 5,200 cycles. No access reaches
-an SRAM in the cycle before or after its ``A_BIST_EN`` changes.
+down r0 w1; down r1 w0; up r0; with all-zero and all-one words). Commands decoded in
+``mbist`` are ignored: they are not counted, logged or driven, and reads still in the queue
+are dropped. ``pe_tx*_oe`` and ``tbl_ready`` are low from 10 cycles after ``mbist_en`` rises.
+``mbist_done`` rises when all have finished, about 5,200 cycles after the rise, with
+``mbist_fail`` high if any read differed. The result stays until ``mbist_en`` falls. ``MBIST``
+reads 0 once ``mbist_en`` has fallen, and a lane's ``BIST`` register keeps its result until
+the next BIST or core reset.
+
+``mbist_en`` may fall at any time, and a fall before ``mbist_done`` stops every March. A
+stopped run leaves the done bits of the ``BIST`` registers clear. After a fall the SRAMs stay
+idle for at least two cycles on each side of the switch back to their functional ports, and
+the design is in ``func`` at most 24 cycles after the fall, with ``tbl_ready`` high and
+commands processed. Every rise starts a March of its own, so ``mbist_done`` comes no earlier
+than a whole March after the rise. A low pulse of ``mbist_en`` shorter than two cycles can go
+unseen.
+
+No access reaches an SRAM in the cycle before or after its ``A_BIST_EN`` changes, also when a
+core reset cuts a March.
 
 Requests that meet
 ------------------
@@ -826,13 +862,15 @@ Requests that meet
    * - Drive read and table write on one bank in one cycle
      - The drive read goes first, the write waits in the lane's buffer. Old or new row for a
        read of the row being written: order free.
+   * - Command read and table write of one map row
+     - Old or new word, order free.
    * - Register read of an SRAM against traffic
      - Functional accesses first. The read waits for a free cycle.
-   * - Two reads closer than two cycles
+   * - Two reads closer than two cycles on a common lane
      - Bursts in command order, the later one late, ``drive_late`` set.
    * - Request queue full
      - The read is dropped, ``queue_overflow`` set.
-   * - Window queue full
+   * - Lane window queue full (writes closer than two entries)
      - The window is dropped, ``window_overflow`` set.
    * - Expected half missing at its window
      - No compare, ``expected_missing`` set, signature still updated.

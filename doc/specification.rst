@@ -81,8 +81,9 @@ Top
        synchronized write pointer. Sends the read pointer and entry index to the lanes.
    * - ``hs_engine``
      - Command decode, address-map reads, request queue of eight reads, read-latency timing,
-       write windows, drive requests. Windows leave three cycles after the map data, so that
-       the lanes' queues of four hold writes two entries apart at the minimum write latency.
+       write windows, drive requests. Windows wait in a queue of 16 until the command stage is
+       five entries before their first entry, then pass two stages to the lanes, so that a
+       lane's queue of four holds writes two entries apart at every write latency.
    * - ``addr_map``
      - Two 512x32 address maps, both read by every command.
    * - ``req_log``
@@ -92,9 +93,11 @@ Top
    * - ``tbl_load``
      - 64-bit table-load stream into the response banks and the address maps.
    * - ``vec_pipe``
-     - Three 192-bit ``clk_core`` stages across the die.
+     - Three 192-bit ``clk_core`` stages across the die. Every lane takes its field after the
+       first, so the loop from a credit to the refilled half is six cycles in each.
    * - ``bist_ctrl``
-     - BIST sequencing of all 15 SRAMs, three engines of its own.
+     - BIST sequencing of all 15 SRAMs, three engines of its own. A fall of ``mbist_en`` stops
+       every engine and leaves through the same quiet phases.
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the wrappers
 ``tch_sram_*``, ``tch_clock_gate``, ``tch_clock_mux``, ``tch_sync`` and ``tch_reset_sync``.
@@ -131,7 +134,11 @@ with the 5% derate), and the 256-word macro 5.2 ns. Read data are therefore capt
 with no logic before them, placed close to the macro pins. ``A_DLY`` is tied high. The
 registers that drive a macro's enables, address and data take a synchronous reset, so that a
 reset never changes an SRAM input inside a clock cycle. ``A_BIST_EN`` comes from a flop, and
-no access reaches a macro in the cycle before or after it changes.
+no access reaches a macro in the cycle before or after it changes. The engines' enables clear
+at the first edge of a core reset, at which a macro can still take an access, so the
+``A_BIST_EN`` flops clear one edge later, from the core reset delayed by one flop. A fall of
+``mbist_en`` stops the engines through a registered stop, and ``A_BIST_EN`` falls a whole
+phase of ``bist_ctrl`` later.
 
 Clocks and resets
 -----------------
@@ -333,14 +340,19 @@ Modes
      - Case analysis
      - Clocks
    * - ``func``
-     - ``scan_mode`` 0, ``scan_en`` 0, synchronized ``mbist_en`` 0
+     - ``scan_mode`` 0, ``scan_en`` 0
      - ``clk_core``, ``rx_clk``
    * - ``mbist``
-     - ``scan_mode`` 0, ``scan_en`` 0, synchronized ``mbist_en`` 1
+     - ``scan_mode`` 0, ``scan_en`` 0
      - ``clk_core``, ``rx_clk``
    * - ``shift``
      - ``scan_mode`` 1, ``scan_en`` 1
      - ``scan_clk`` on both trees
+
+``func`` and ``mbist`` differ only in the level of ``mbist_en``. Its synchronized request and
+``bist_mode`` switch at ``clk_core`` speed whenever ``mbist_en`` changes, so neither is held
+constant, and both modes time the paths from them, at the top and at the lane's ``bist_mode``
+port.
 
 Floorplan
 ---------
