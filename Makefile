@@ -36,7 +36,7 @@ CI_STAGE_tch_top ?= $(CI_STAGE)
 # a finished stage and feed none
 FLOW_COMMON := $(filter-out $(STAGES:%=flow/%.tcl) flow/views.tcl flow/handoff.tcl,$(sort $(wildcard flow/*.tcl)))
 
-.PHONY: all synth flow test lint bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list power-table \
+.PHONY: all synth flow test lint sdc-constants bench model ci ci-flow early signoff views sim equiv equiv-final clean FORCE spares spare-list power-table \
   spare-map \
   $(LEVELS) $(foreach level,$(LEVELS),$(STAGES:%=$(level)-%) $(level)-equiv $(level)-equiv-final $(level)-early)
 
@@ -152,7 +152,15 @@ bench: | build/.folder
 	signoff run signoff/tch_top.toml --only $(BENCH_CHECKS) --out build/signoff_test/tch_top
 	signoff run signoff/tch_lane.toml --only lock,design --out build/signoff_test/tch_lane
 
-test: lint bench
+# every constant in the modes' constraints is on ports; the case holds one on a
+# register output and must fail
+sdc-constants:
+	python3 scripts/sdc_constants.py constraints/*.sdc
+	@! python3 scripts/sdc_constants.py tests/cases/sdc_constant_on_register.sdc > /dev/null \
+	  || { echo "FAIL sdc-constants: the case with a constant on a register passed"; exit 1; }
+	@echo "PASS sdc-constants: the case with a constant on a register fails"
+
+test: lint sdc-constants bench
 
 # Each bench case puts a fault into a copy of the RTL, and the run named on the
 # "Run:" line of its patch must fail there with the text on its "Fails with:"
