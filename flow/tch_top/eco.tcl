@@ -71,6 +71,36 @@ foreach inst [$block getInsts] {
 }
 puts "stranded buffers: $stranded moved back to their pins"
 
+# unchanged cells stay
+# a legalization on the routed layout shoved cells of full rows up to
+# 695 um away (DPL-9537), and the handshake engine's command counter, spread
+# so, missed setup by 2 ns. While the ECO legalizes, cells that keep their
+# master and place since the route stage are locked, so that only new,
+# resized and moved cells take free sites.
+proc lock_unchanged {} {
+  global before
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} {
+      continue
+    }
+    lassign [dict get $before $name] master x y
+    lassign [$inst getLocation] now_x now_y
+    if {[[$inst getMaster] getName] eq $master && $now_x == $x && $now_y == $y} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {locked} {
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # capacitance
 # extraction in sign-off found nets heavier than the flow's estimate, and
 # one repair buffer drove 308.2 fF against its limit of 300 fF at a margin
@@ -79,7 +109,9 @@ puts "stranded buffers: $stranded moved back to their pins"
 # 305 fF.
 estimate_parasitics -global_routing
 repair_design -cap_margin $eco_cap_margin
+set locked [lock_unchanged]
 detailed_placement
+unlock $locked
 global_route -end_incremental
 
 # slew of long data nets
@@ -99,6 +131,10 @@ set_max_transition 1.5 [current_design]
 # its wires, which the stage's detailed route lays again.
 trace add execution detailed_placement enter [list apply {args {
   uplevel #0 [list source $::flow_dir/$::level/spread.tcl]
+  set ::eco_locked [lock_unchanged]
+}}]
+trace add execution detailed_placement leave [list apply {args {
+  unlock $::eco_locked
 }}]
 # shift hold
 # The layout repairs hold in the functional modes, and shift rested on the
