@@ -107,3 +107,13 @@ sources.VSS = [["TopMetal2", 679.52, 1599.78], ["TopMetal2", 2038.56, 1599.78], 
 top = "tch_tb"
 files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
 plusargs = ["+test=bist_reset"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=vec_loop"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=write_latency"]
