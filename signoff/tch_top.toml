@@ -117,3 +117,8 @@ plusargs = ["+test=vec_loop"]
 top = "tch_tb"
 files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
 plusargs = ["+test=write_latency"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=bist_abort"]
