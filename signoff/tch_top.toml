@@ -122,3 +122,8 @@ plusargs = ["+test=write_latency"]
 top = "tch_tb"
 files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
 plusargs = ["+test=bist_abort"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=bist_cuts"]
