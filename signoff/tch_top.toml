@@ -107,3 +107,23 @@ sources.VSS = [["TopMetal2", 684.96, 1599.78], ["TopMetal2", 2054.88, 1599.78], 
 top = "tch_tb"
 files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
 plusargs = ["+test=bist_reset"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=vec_loop"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=write_latency"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=bist_abort"]
+
+[[extra_bench]]
+top = "tch_tb"
+files = ["tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=bist_cuts"]
