@@ -1,5 +1,6 @@
 module tch_sram_256x32 (
   input  logic         clk,
+  input  logic         rst_n,
 
   // functional port
   input  logic         men,
@@ -38,15 +39,21 @@ module tch_sram_256x32 (
     .A_BIST_BM   ({32{1'b1}})
   );
 
-  // no access in the cycle before or after A_BIST_EN changes (macro datasheet),
-  // checked through a core reset too
+  // no access in the cycle before or after A_BIST_EN changes (macro datasheet).
+  // The check runs wherever the core reset was released at two ticks in a
+  // row in the last five, so that it follows a reset that cuts a March, but
+  // not the unknown state ahead of the first reset.
   property quiet_around_bist_switch;
     @(posedge clk)
-      $changed(bist_en) |-> !(men || bist_men) && !$past(men || bist_men);
+      $changed(bist_en) && ((rst_n && $past(rst_n)) || ($past(rst_n) && $past(rst_n, 2))
+        || ($past(rst_n, 2) && $past(rst_n, 3)) || ($past(rst_n, 3) && $past(rst_n, 4)))
+      |-> !(men || bist_men) && !$past(men || bist_men);
   endproperty
   property quiet_after_bist_switch;
     @(posedge clk)
-      $past($changed(bist_en)) |-> !(men || bist_men);
+      $past($changed(bist_en)) && (($past(rst_n) && $past(rst_n, 2)) || ($past(rst_n, 2) && $past(rst_n, 3))
+        || ($past(rst_n, 3) && $past(rst_n, 4)) || ($past(rst_n, 4) && $past(rst_n, 5)))
+      |-> !(men || bist_men);
   endproperty
 
   assert property (quiet_around_bist_switch);

@@ -237,6 +237,7 @@ module lane_drive (
   for (genvar b = 0; b < 2; b++) begin : g_bank
     tch_sram_512x64 u_sram (
       .clk       (clk_core),
+      .rst_n     (core_rst_n),
       .men       (sram_men[b]),
       .wen       (sram_wen[b]),
       .ren       (sram_ren[b]),

@@ -146,6 +146,7 @@ module lane_fail_log (
 
   tch_sram_256x32 u_sram (
     .clk       (clk_core),
+    .rst_n     (core_rst_n),
     .men       (sram_men),
     .wen       (sram_wen),
     .ren       (sram_ren),

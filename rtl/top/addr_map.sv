@@ -52,6 +52,7 @@ module addr_map (
 
     tch_sram_512x32 u_sram (
       .clk       (clk_core),
+      .rst_n     (core_rst_n),
       .men       (men),
       .wen       (wen),
       .ren       (ren),

@@ -71,6 +71,7 @@ module req_log (
 
   tch_sram_256x32 u_sram (
     .clk       (clk_core),
+    .rst_n     (core_rst_n),
     .men       (men),
     .wen       (write_valid),
     .ren       (ren),
