@@ -57,31 +57,9 @@ foreach inst $stage_three {
 }
 
 # the stages stand in the command column below the SRAM stack, level with
-# the vector pins: stage 1 at the column's west edge, stage 3 at its east
-# edge and stage 2 between them, so that the bus crosses the lanes on Metal5
-# without a stop. Lanes 2 and 3 take their fields after stage 1, so the far
-# half of stages 1 and 2 (bits 96 to 191) stands with stage 3 beside them:
-# at the west edge their fields crossed the column a second time, and the
-# route stage found 232 upright edges congested in channel 2/3, where the
-# lane buses to lane 3 turned aside.
-proc far_half {flops} {
-  set near {}
-  set far {}
-  foreach inst $flops {
-    if {![regexp {stage\d\\?\[(\d+)\\?\]} [$inst getName] -> bit]} {
-      error "vector stage flop [$inst getName] has no bit index"
-    }
-    if {$bit >= 96} {
-      lappend far $inst
-    } else {
-      lappend near $inst
-    }
-  }
-  return [list $near $far]
-}
-lassign [far_half $stage_one] stage_one_near stage_one_far
-lassign [far_half $stage_two] stage_two_near stage_two_far
-
+# the vector pins: the first at the column's west edge, the last at its east
+# edge and the middle one between them, so that the bus crosses the lanes on
+# Metal5 without a stop
 set lanes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "tch_lane"} {
@@ -95,7 +73,7 @@ set srams [lmap inst [sram_instances] {macro_box $inst}]
 set stack_ly [expr {[tcl::mathfunc::min {*}[lmap box $srams {lindex $box 1}]] - $macro_halo - $macro_band}]
 set middle_y [expr {$stack_ly - $row_height - $vec_pin_span / 2}]
 
-foreach name {one two three} flops [list $stage_one_near $stage_two_near [concat $stage_three $stage_one_far $stage_two_far]] {
+foreach name {one two three} flops [list $stage_one $stage_two $stage_three] {
   set area 0.0
   foreach inst $flops {
     set master [$inst getMaster]
@@ -108,7 +86,7 @@ foreach name {one two three} flops [list $stage_one_near $stage_two_near [concat
       set x2 [expr {$column_lx + $vec_side_width}]
     }
     three {
-      set x1 [expr {$column_ux - 2 * $vec_side_width}]
+      set x1 [expr {$column_ux - $vec_side_width}]
       set x2 $column_ux
     }
     two {
