@@ -91,7 +91,8 @@ set lane_margin_y $row_height
 # the rows that its floorplan's estimate of the SRAM keep-outs leaves out.
 # At FIFO_DEPTH 18 on the 28.80 um channels the top finished at 62.5% and
 # 63.2% of its free rows at 1.34 in two runs, its route-stage hold repair
-# adding 268 and 606 buffers, so the top takes 1.36.
+# adding 268 and 606 buffers. With the handshake engine's window queue it
+# finished at 59.9% at 1.36, 63.8% at 1.30 and 61.8% at 1.33, which it takes.
 switch $level {
   tch_lane {
     set area_growth 1.14
@@ -108,7 +109,7 @@ switch $level {
     set spare_clock_registers {{u_regs.fifo_errors\[0\]*} {sample\[0\]*}}
   }
   tch_top {
-    set area_growth 1.36
+    set area_growth 1.33
     set row_gap 2.0
     set sram_gap 20.16
     set north_pin_gap 20.0
