@@ -94,13 +94,13 @@ reason = "scan flops and chains are inserted after synthesis by the layout flow"
 # and 5/6 of the die width and two on the south edge at 1/4 and 3/4, each on
 # the outermost full-width strap of its rail. The figures are those that the
 # floorplan writes to build/tch_top/power_taps.toml for the die of
-# 4109.76 x 1629.18 um, and make check-taps compares the two.
+# 4094.40 x 1629.18 um, and make check-taps compares the two.
 [power]
 workload = "test=workload"
-sources.VDD = [["TopMetal2", 684.96, 1569.78], ["TopMetal2", 2054.88, 1569.78], ["TopMetal2", 3424.80, 1569.78],
-               ["TopMetal2", 1027.44, 69.78], ["TopMetal2", 3082.32, 69.78]]
-sources.VSS = [["TopMetal2", 684.96, 1599.78], ["TopMetal2", 2054.88, 1599.78], ["TopMetal2", 3424.80, 1599.78],
-               ["TopMetal2", 1027.44, 39.78], ["TopMetal2", 3082.32, 39.78]]
+sources.VDD = [["TopMetal2", 682.40, 1569.78], ["TopMetal2", 2047.20, 1569.78], ["TopMetal2", 3412.00, 1569.78],
+               ["TopMetal2", 1023.60, 69.78], ["TopMetal2", 3070.80, 69.78]]
+sources.VSS = [["TopMetal2", 682.40, 1599.78], ["TopMetal2", 2047.20, 1599.78], ["TopMetal2", 3412.00, 1599.78],
+               ["TopMetal2", 1023.60, 39.78], ["TopMetal2", 3070.80, 39.78]]
 
 # runs beside the twelve of the main bench, on the same bench
 [[extra_bench]]
