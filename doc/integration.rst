@@ -6,10 +6,32 @@ hardened lane ``tch_lane``. The chip places ``tch_top`` unrotated, feeds its sup
 taps below and drives its ports within the budgets of the specification. The open items
 are listed in the README and in ``tb/pending``.
 
-The figures in these notes come from the release run of Release 1.6, in which both levels
+The figures in these notes come from the release run of Release 1.7, in which both levels
 were laid out from an empty build and signed off by ``make signoff SIGNOFF_FLAGS=--record`` of
-commit dcf9071. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
+commit b111fdb. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
 timing through the hierarchy passed every mode and corner.
+
+Changes in Release 1.7
+----------------------
+
+Release 1.7 mends five faults at the ports and in the constraints (README, Releases) and lays out
+both levels again. Chip integration takes new views of every kind:
+
+- The lane has a new input, ``bist_stop``, among its BIST ports on the east edge, and is
+  813.12 x 1606.50 um, one site wider. Its other pins keep their edge, order and pitch, and
+  those after ``bist_stop`` in the port order stand one pitch (2.94 um) lower.
+- The die is 4094.40 x 1629.18 um (6.671 mm2), against 4077.12 x 1629.18 um, since the command
+  column holds the handshake engine's window queue and is 719.04 um wide. Every pin of the top
+  keeps its edge and order, and the pins and taps east of lane 1 move with the column.
+- The power taps move with the die's width (Power).
+- ``func`` and ``mbist`` hold no BIST signal constant. The lane's ``bist_mode`` pin has a
+  budget and timing arcs in its views, and the top's constraints time the BIST request's
+  synchronizer at ``clk_core`` in both modes (Test modes).
+- The block draws 281.6 mW on the power virus, against 278.3 mW in Release 1.6, the four lanes
+  at 53.40 mW each, as before.
+- The top holds 133 antenna diodes that its repair placed and 37 spare groups of 642 cells in new
+  places (``runs/spares_tch_top.tsv``); the lane's 25 groups are placed anew
+  (``runs/spares_tch_lane.tsv``).
 
 Changes in Release 1.6
 ----------------------
@@ -205,17 +227,17 @@ The top's antenna repair and check read these areas, so the top places antenna d
 where its own check on the routed wires asks for them. Up to Release 1.5 the top also put a
 diode beside every lane input and every gate that a lane output drives (1,779 in all), which
 legalization moved into the channels and the column. From Release 1.6 these are gone, and
-the finished top holds 123 antenna diodes that its repair placed and 37 spare ones (1,821 in
+the finished top holds 133 antenna diodes that its repair placed and 37 spare ones (1,821 in
 all in Release 1.5). The chip must read the top's
 abstract with its antenna areas in the same way.
 
 Outline and pins
 ----------------
 
-The die is 4077.12 x 1629.18 um (6.642 mm2, 2.50:1), as the top's finished DEF of the release
+The die is 4094.40 x 1629.18 um (6.671 mm2, 2.51:1), as the top's finished DEF of the release
 run gives it. The four lanes stand in a row along the south edge, each
-812.64 x 1606.50 um, with 28.80 um channels between lanes 0 and 1 and between lanes 2 and 3
-and the 703.68 um command column between lanes 1 and 2, which holds the three top SRAMs at its
+813.12 x 1606.50 um, with 28.80 um channels between lanes 0 and 1 and between lanes 2 and 3
+and the 719.04 um command column between lanes 1 and 2, which holds the three top SRAMs at its
 north end. Lanes 0 and 1 are placed as drawn and lanes 2 and 3 mirrored about the vertical axis,
 so the bit order of ``pe_rx{k}_*`` and ``pe_tx{k}_*`` along the south edge runs east to west
 under lanes 2 and 3.
@@ -243,8 +265,8 @@ under lanes 2 and 3.
      - 192
 
 Signal pins are on Metal2 (north and south) and Metal5 (west and east), where the vector bus
-crosses the lanes. The lane has all 446 of its signal pins on two edges: its ports to the top
-on the east edge (265) and the pin-electronics ports on the south edge (181).
+crosses the lanes. The lane has all 447 of its signal pins on two edges: its ports to the top
+on the east edge (266) and the pin-electronics ports on the south edge (181).
 
 The pin order file of each level is written from its finished DEF by ``scripts/pin_order.py``,
 which fails on any signal pin that does not touch exactly one edge of the die. Its first lines
@@ -287,11 +309,11 @@ rail at the north or south edge. The power-grid script writes the coordinates to
      - ``VDD`` strap, y (um)
      - ``VSS`` strap, y (um)
    * - North
-     - 679.52, 2038.56, 3397.60 (1/6, 1/2, 5/6 of the width)
+     - 682.40, 2047.20, 3412.00 (1/6, 1/2, 5/6 of the width)
      - 1569.78
      - 1599.78
    * - South
-     - 1019.28, 3057.84 (1/4, 3/4 of the width)
+     - 1023.60, 3070.80 (1/4, 3/4 of the width)
      - 69.78
      - 39.78
 
@@ -299,8 +321,8 @@ In the release run sign-off's IR sources stood at exactly these points, and ``ma
 compared the two.
 
 The figures below come from the top's sign-off in the release run, on the power-virus activity.
-The block drew 278.3 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
-run, which is 232 mA through the five taps of each rail. The run reports the current of each
+The block drew 281.6 mW at 1.20 V, the four lanes included at the 53.40 mW of the lane's own
+run, which is 235 mA through the five taps of each rail. The run reports the current of each
 grid segment (``build/signoff/tch_top/ir/VDD.current.csv`` and ``VSS.current.csv``) but not of
 each tap, and the split of that current between the taps is not given here.
 
@@ -312,16 +334,16 @@ each tap, and the split of that current between the taps is not given here.
      - ``tch_lane``, worst static drop
      - Limit at the workload power
    * - ``VDD``
-     - 4.83 mV (0.403%)
-     - 1.013 mV (0.084%)
+     - 5.51 mV (0.459%)
+     - 0.851 mV (0.071%)
      - 1.6%
    * - ``VSS``
-     - 5.48 mV (0.457%)
-     - 0.981 mV (0.082%)
+     - 5.95 mV (0.496%)
+     - 0.962 mV (0.080%)
      - 1.6%
 
 The worst SRAM supply pin, with the top's drop and the lane's own added (``make ir-sram``), is
-``VSS!`` of the fail log's SRAM in ``u_lane3`` at 0.418%, against 1.2%.
+``VSS!`` of the fail log's SRAM in ``u_lane3`` at 0.424%, against 1.2%.
 
 The static drop limits at 1.25 times the workload power are 2% per rail and 1.5% at every
 SRAM supply pin. At the workload power the block is held to 1.6% and 1.2%, shared between the
@@ -354,11 +376,11 @@ sign-off's parasitics, was as follows.
      - Slow (ns)
      - Fast (ns)
    * - ``u_core_clock_mux.u_mux/A1``
-     - 0.030
-     - 0.013
+     - 0.029
+     - 0.012
    * - ``u_rx_clock_mux.u_mux/A1``
-     - 0.033
-     - 0.014
+     - 0.034
+     - 0.015
 
 The insertion delays below are the mean clock arrivals at a level's registers, from its clock
 port, as each level's sign-off in the release run reports them (the figures
@@ -377,18 +399,18 @@ the same figures.
    * - ``clk_core``
      - 7.843 ns
      - ``func``, ``mbist``
-     - 3.122 / 1.962 / 1.304
-     - 1.623 / 1.002 / 0.653
+     - 3.141 / 1.961 / 1.285
+     - 1.681 / 1.042 / 0.677
    * - ``rx_clk``
      - 7.633 ns
      - ``func``, ``mbist``
-     - 3.055 / 1.910 / 1.272
-     - 1.646 / 1.017 / 0.665
+     - 2.925 / 1.812 / 1.175
+     - 1.376 / 0.853 / 0.556
    * - ``scan_clk``
      - 40 ns
      - ``shift``
-     - 3.568 / 2.230 / 1.492
-     - 1.635 / 1.010 / 0.659
+     - 3.595 / 2.233 / 1.468
+     - 1.525 / 0.945 / 0.615
 
 In ``shift`` the scan clock is balanced across the two trees by the top's tree hook. Inside a
 lane the ``clk_core`` tree is the deeper one, so the lanes' Gray pointers and FIFO words,
@@ -399,14 +421,14 @@ view, the depth of its ``clk_core`` tree less that of its ``rx_clk`` tree at the
 within one buffer's step. Output hold in ``shift`` bounds the lead from above, since the ports are
 timed against the mean arrival over both trees. The top's tree step also sets the lanes'
 ``clk_core`` one ``sg13g2_buf_2`` later in every mode, and lanes 0 and 3 one ``sg13g2_buf_8``
-more (Lane clock distribution below). In the release run the lead was 0.222 ns, the ``rx_clk``
-pins came 0.276 ns ahead of the ``clk_core`` pins before balancing, and five buffers ahead of the
-``rx_clk`` mux set them 0.222 ns behind, as the top's tree log (``build/tch_top/cts.log``)
+more (Lane clock distribution below). In the release run the lead was 0.492 ns, the ``rx_clk``
+pins came 0.375 ns ahead of the ``clk_core`` pins before balancing, and nine buffers ahead of the
+``rx_clk`` mux set them 0.520 ns behind, as the top's tree log (``build/tch_top/cts.log``)
 records::
 
-   scan balance: lead 0.222 ns, lane clk_core tree up to 1.642 ns, rx_clk tree from 1.421 ns
-   scan balance: rx_clk pins -0.276 ns after clk_core pins
-   scan balance: 5 buffers, rx_clk pins +0.222 ns after clk_core pins
+   scan balance: lead 0.492 ns, lane clk_core tree up to 1.685 ns, rx_clk tree from 1.192 ns
+   scan balance: rx_clk pins -0.375 ns after clk_core pins
+   scan balance: 9 buffers, rx_clk pins +0.520 ns after clk_core pins
 
 Lane clock distribution. The top drives each lane's ``clk_core`` and ``rx_clk`` pins from lane
 clock buffers at the command column's edges. The near lanes (1 and 2) abut the column and their
@@ -425,28 +447,29 @@ sign-off's extraction:
      - C (pF)
    * - ``clk_core``, far lane's own
      - 0 / 3
-     - 859.6 / 863.0
-     - 498.6 / 500.2
-     - 0.0739 / 0.1002
+     - 854.0 / 854.6
+     - 536.4 / 496.6
+     - 0.0862 / 0.0863
    * - ``clk_core``, near lane's
      - 1 / 2
-     - 2.5 / 2.5
-     - 41.4 / 41.4
-     - 0.0003 / 0.0003
+     - 4.0 / 4.0
+     - 82.2 / 82.2
+     - 0.0005 / 0.0005
    * - ``rx_clk``, shared
      - 0 and 1 / 2 and 3
-     - 848.7 / 848.2
-     - 514.3 / 514.1
-     - 0.0729 / 0.0728
+     - 847.5 / 849.2
+     - 493.8 / 514.5
+     - 0.0727 / 0.0857
 
-In flat timing the lanes' mean ``clk_core`` arrivals lie within 0.015 ns of each other at slow
-and their mean ``rx_clk`` arrivals within 0.030 ns, the far lanes later.
+In flat timing the lanes' mean ``clk_core`` arrivals lie within 0.056 ns of each other at slow,
+the near lanes later, and their mean ``rx_clk`` arrivals within 0.044 ns, the far lanes later.
+Both exceed the 0.03 ns that ``make lane-arrivals`` allows (README, open items).
 
 Inside each lane, every Gray write-pointer bit also passes a delay cell ahead of its
 synchronizer, since the lane's own sign-off times both trees from its pins at once.
 
 Through the hierarchy, flat timing on the same layouts (``make flat-sessions``, with sign-off's
-parasitics, reports in ``build/physchk/flat/``) times the 293,071 cells of the top and the four
+parasitics, reports in ``build/physchk/flat/``) times the 292,661 cells of the top and the four
 lanes at once. It gave the following worst slacks.
 
 .. list-table::
@@ -458,31 +481,31 @@ lanes at once. It gave the following worst slacks.
      - Hold WNS (ns)
    * - ``func``, ``mbist``
      - slow
-     - 0.164
-     - 0.256
+     - 0.314
+     - 0.217
    * - ``func``, ``mbist``
      - fast
-     - 2.486
-     - 0.073
+     - 2.506
+     - 0.061
    * - ``shift``
      - slow
-     - 17.371
-     - 0.256
+     - 17.292
+     - 0.217
    * - ``shift``
      - fast
-     - 18.812
-     - 0.074
+     - 18.800
+     - 0.061
 
-No path missed in any mode or corner. The worst setup path runs from the top's FIFO master into
-its command capture. The worst hold path at the fast corner runs from a lane's BIST to its fail
-log in every mode. The south inputs into the lanes keep at least +0.184 ns of hold in ``shift`` at fast, since the layout repairs hold in that mode last,
+No path missed in any mode or corner. The worst setup and hold paths lie inside the lanes'
+drive units, from a bank's read data to its data flops. The south inputs into the lanes keep at
+least +0.181 ns of hold in ``shift`` at fast, since the layout repairs hold in that mode last,
 with a floor of 0.2 ns on those pins in its own timing. The command group's pins (``pe_cmd_data`` and
 ``pe_cmd_ck``) feed the top's sample flops in ``u_cmd_capture``, which in ``shift`` take the
 scan clock behind the ``rx_clk`` tree's lead. The layout's own timing therefore gives these pins a
 hold margin of 0.15 ns, against 0.06 ns on the other south buses. Flat timing leaves this margin
 out, as it does the flow's other hold margins.
 
-The late ``clk_core`` arrival at the 13,148 clock pins of the top and the four lanes (the
+The late ``clk_core`` arrival at the 13,426 clock pins of the top and the four lanes (the
 registers, the spare flops among them, the clock gates and the 15 SRAMs) spreads as below in
 ``func``, and ``mbist`` gives the same. ``make skew`` holds the spread over all of them to 0.7 ns
 at each corner.
@@ -495,33 +518,33 @@ at each corner.
      - Slow, earliest to latest (ns)
      - Fast, earliest to latest (ns)
    * - ``tch_top``
-     - 2,572
-     - 3.192 to 3.524 (0.332)
-     - 1.336 to 1.482 (0.147)
+     - 2,842
+     - 3.183 to 3.553 (0.370)
+     - 1.302 to 1.441 (0.139)
    * - ``u_lane0``
-     - 2,644
-     - 3.066 to 3.278 (0.212)
-     - 1.281 to 1.359 (0.078)
+     - 2,646
+     - 3.035 to 3.251 (0.216)
+     - 1.266 to 1.371 (0.105)
    * - ``u_lane1``
-     - 2,644
-     - 3.071 to 3.283 (0.212)
-     - 1.268 to 1.345 (0.078)
+     - 2,646
+     - 3.085 to 3.300 (0.216)
+     - 1.266 to 1.371 (0.105)
    * - ``u_lane2``
-     - 2,644
-     - 3.073 to 3.285 (0.212)
-     - 1.270 to 1.347 (0.077)
+     - 2,646
+     - 3.085 to 3.300 (0.216)
+     - 1.266 to 1.371 (0.105)
    * - ``u_lane3``
-     - 2,644
-     - 3.082 to 3.293 (0.212)
-     - 1.287 to 1.365 (0.078)
+     - 2,646
+     - 3.029 to 3.244 (0.216)
+     - 1.260 to 1.366 (0.105)
    * - SRAMs, of the above
      - 15
-     - 3.071 to 3.482 (0.411)
-     - 1.268 to 1.468 (0.200)
+     - 3.110 to 3.453 (0.343)
+     - 1.284 to 1.407 (0.123)
    * - All
-     - 13,148
-     - 3.066 to 3.524 (0.458)
-     - 1.268 to 1.482 (0.215)
+     - 13,426
+     - 3.029 to 3.553 (0.524)
+     - 1.260 to 1.441 (0.181)
 
 Test modes
 ----------
@@ -590,7 +613,7 @@ both levels. The simulator's command line of ``make sim`` (the ``simulate`` macr
 ``build/tch_top/tch_top.v``, the package ``rtl/common/tch_pkg.sv`` and the bench files, with
 the top ``tch_tb``. Run this way with two simulator threads, the workload passed on Release
 1.1's final netlists in 12 s; it was not run this way on later releases. Sign-off's
-gate-level runs of the bench passed on Release 1.6's netlists.
+gate-level runs of the bench passed on Release 1.7's netlists.
 
 The power and IR figures come from sign-off's run of the workload on the final netlist. Its
 power check simulates the test at the signed-off ``clk_core`` period and writes the toggle rate

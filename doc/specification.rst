@@ -401,10 +401,10 @@ in each level. The lane's core holds its cells at the target beside its SRAMs an
 their keep-outs take, and its width solves the die plan: four lanes, their channels, the edge
 strips and the column side by side at the die aspect. The top's floorplan then sizes the column
 so that the top's cells take 62% of its free rows. The growth from the scan netlist's cell
-area to the finished one is 1.14 in the lane and 1.36 in the top, whose figure also covers the
-rows that the floorplan's estimate of the SRAM keep-outs leaves out. Both were measured at
-``FIFO_DEPTH`` 18 on this outline: at 1.34 the top finished at 62.5% and 63.2% in two runs whose
-route-stage hold repair added 268 and 606 buffers.
+area to the finished one is 1.14 in the lane and 1.33 in the top, whose figure also covers the
+rows that the floorplan's estimate of the SRAM keep-outs leaves out. The top's was measured with
+the handshake engine's window queue: it finished at 59.9% of its free rows at 1.36, 63.8% at
+1.30 and 61.8% at 1.33.
 
 The channels and edge strips are 28.80 um wide, so that each holds two TopMetal1 straps of each
 rail over the lanes' height (Power grid). In the routed channels of Release 1.4, 20.16 um wide,
@@ -429,17 +429,17 @@ scripts, the floorplan check and the utilization check use this one measure.
    * - Item
      - Figure
    * - Lane core, die
-     - 808.80 x 1598.94 um, 812.64 x 1606.50 um
+     - 809.28 x 1598.94 um, 813.12 x 1606.50 um
    * - Lane utilization (finished layout)
-     - 61.9% (512,006 um2 of standard cells in 827,507 um2 of free rows)
+     - 62.1% (514,548 um2 of standard cells in 828,274 um2 of free rows)
    * - Die
-     - 4077.12 x 1629.18 um, 6.642 mm2, 2.50:1
+     - 4094.40 x 1629.18 um, 6.671 mm2, 2.51:1
    * - Command column, lane channels, edge strips, port band
-     - 703.68 um, 28.80 um, 28.80 um, 15.12 um
+     - 719.04 um, 28.80 um, 28.80 um, 15.12 um
    * - Top utilization (finished layout)
-     - 61.3% (654,374 um2 of standard cells in 1,067,953 um2 of free rows)
+     - 61.8% (675,840 um2 of standard cells in 1,092,842 um2 of free rows)
    * - Worst track cut (floorplan check)
-     - 36.0% over a lane, 45.4% across the die (limit 70%)
+     - 30.6% over a lane, 44.1% across the die (limit 70%)
 
 Three floorplans were tried before this one (runs record "Column floorplan"). With the banks
 stacked as before in a lane 806 um wide, the read data of the upper bank had 11 um beside the

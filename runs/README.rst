@@ -604,6 +604,42 @@ the table give the paths, causes and fixes.
      - -
      - 0 (DRC deck)
      - 667,717
+   * - ``tch_top``
+     - flow, commit 6b453b6, whole run
+     - finish
+     - -2.052
+     - -23.304
+     - +0.003
+     - -
+     - 0
+     - -
+   * - ``tch_top``
+     - flow, commit 1e0aff4 (ECO locks unchanged cells)
+     - finish
+     - +0.394
+     - 0
+     - +0.012
+     - -
+     - 0
+     - -
+   * - ``tch_lane``
+     - sign-off, commit b111fdb, whole run (Release 1.7)
+     - sign-off
+     - +0.335
+     - 0
+     - +0.061
+     - -
+     - 0 (DRC deck)
+     - 514,548
+   * - ``tch_top``
+     - sign-off, commit b111fdb, whole run (Release 1.7)
+     - sign-off
+     - +0.340
+     - 0
+     - +0.091
+     - -
+     - 0 (DRC deck)
+     - 675,840
 
 Records
 -------
@@ -661,6 +697,10 @@ Records
      - the far lanes' own ``clk_core`` drivers, the lane clock delay and trims, the scan clock
        lead taken from the lane view, the shift hold repair as the ECO's last timing step, and the
        layouts tried on the way
+   * - ``release_1_7.rst``
+     - Release 1.7: the five faults of Release 1.6 with their causes, fixes and failing bench
+       cases, the ECO's locked legalization, the layouts tried for congestion and utilization,
+       the release run against Release 1.6's figures, the drop hot spots, and what was not met
    * - ``release_1_6.rst``
      - Release 1.6: the layout derivative of Release 1.5, its release run and the two runs before
        it, the grid's via stacks at three cuts and the stranded buffers that the ECO moves back,

@@ -21,60 +21,59 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 | 1.3 | a6e830c | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
 | 1.4 | 6d4191e | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
 | 1.5 | 1c741ba | 46fe956 (layout), e75300f (sign-off) | 18 | 4077.12 x 1629.18 um, 6.642 mm2 | SIGNOFF PASS at both levels |
-| 1.6 | the commit of this README | dcf9071 | 18 | as 1.5 | SIGNOFF PASS at both levels; one project check fails (below) |
+| 1.6 | 3b0552a | dcf9071 | 18 | as 1.5 | SIGNOFF PASS at both levels; one project check failed |
+| 1.7 | the commit of this README | b111fdb | 18 | 4094.40 x 1629.18 um, 6.671 mm2 | SIGNOFF PASS at both levels; two project checks fail (below) |
 
-Release 1.6 is signed off at both levels. It is a layout derivative of Release 1.5: the RTL,
-the bench, the limits, the die, the outline, every pin, the power taps and the lane's layout
-are those of 1.5, and the top is laid out again (`runs/release_1_6.rst`):
+Release 1.7 mends five faults of Release 1.6 at the ports and in the constraints, and lays out
+both levels again (`runs/release_1_7.rst`):
 
-- the top no longer puts an antenna diode beside each of the 1,779 lane pins, since the lane's
-  abstract carries its antenna areas, now given for every layer, and the via stacks of its grid
-  take three cuts across, not six, which opens about three Metal2 and Metal4 tracks at each: the
-  top's route-stage report lists 75 congested gcell edges against 1,590 in 1.5, none in the port
-  band, the channels or the strips;
-- the spacing rule of the clock trees is kept on their roots and on every lane clock net, and
-  the router gives up none of the 28 rules at the route stage or the ECO (516 of 1,027 in 1.5);
-- each far lane's `clk_core` pin has a driver of its own, and the near lanes' clock nets are a
-  few microns long: the lanes' mean `clk_core` arrivals lie within 0.015 ns of each other (about
-  0.08 ns in 1.5);
-- hold is repaired in `shift` as the ECO's last timing step, on the shift constraints alone; flat
-  hold in `shift` is +0.074 ns (+0.002 ns in 1.5), and the south inputs keep at least +0.184 ns;
-- the channels and strips hold at most 45 um2 of buffers in any three rows, and the top's two drop
-  hot spots in channel 0/1 are gone (0.096% and 0.071% in 1.5);
-- the ECO moves buffers that legalization left far from their pins back to them before its
-  repairs, and repairs hold once more on its extracted wires and reports on them.
+- every lane takes its expected data after the vector pipeline's first stage, so the loop from a
+  credit to the refilled half is six cycles in each, and the interface states the sequencer's
+  answer time, the spacing of writes on one slot and what "outstanding" means;
+- the handshake engine holds up to 16 write windows and sends each to its lanes five entries
+  before its first entry, so a lane's queue of four keeps every window at one write per two
+  entries at any `WL` from 8 to 31;
+- a fall of `mbist_en` before `mbist_done` stops the March on all 15 SRAMs through a new lane
+  port, `bist_stop`, and the design is back in `func` 23 cycles after the fall;
+- `A_BIST_EN` clears one edge after the BIST engines' enables in a core reset, and the SRAM
+  wrappers' properties check through a core reset;
+- `func` and `mbist` hold no BIST signal constant, so the paths from the BIST request's
+  synchronizer and the lane's `bist_mode` pin are timed at `clk_core` (`make sdc-constants`).
 
-The plan of the change and its review are in `runs/plan_1_6.rst` and `doc/design_review.rst`
-(Release 1.6 review). `git diff` of `rtl/`, `tb/` and `signoff/` against Release 1.5's release
-commit e75300f is empty; `tests/cases/` gains five failing cases of the new checks. Release 1.5
-stays buildable from its own commit.
+Each fault has a bench run that fails on Release 1.6 and passes now (`vec_loop`,
+`write_latency`, `bist_abort`, `bist_cuts` and `bist_reset`) and a bench case that puts the old
+behaviour back, and the constraints have their check. The top's cells grow by 22,840 um2, mostly
+the window queue, so its column widens to 719.04 um and the die to 4094.40 x 1629.18 um. This
+release is a new layout of both levels from synthesis: no script or patch of an earlier ECO or
+metal change stands outside the flow, whose own ECO stage runs in every layout.
 
-The release run was `make signoff SIGNOFF_FLAGS=--record` of commit dcf9071 on an empty `build/`
-(52 minutes). SIGNOFF PASS for the lane (29 checks) and the top (30 checks), sign-off's
-power goals included. Of the project checks, `make lane-arrivals` fails, by less than a
-picosecond on `rx_clk`, so the command ended with an error; every other check passed with its
-failing case. `make equiv-final` and `make views` passed on the same build. The figures below
-come from that run (`runs/signoff.csv`, `runs/release_1_6.rst`).
+The release run was `make signoff SIGNOFF_FLAGS=--record` of commit b111fdb on an empty `build/`
+at eight layout threads (08:25 to 09:37 UTC, 72 minutes beside a local CI run). SIGNOFF PASS for
+the lane (29 checks) and the top (30 checks), sign-off's power goals included. Of the project
+checks, `make lane-arrivals` and `make gate-compare` fail, so the command ended with an error;
+both are listed misses below, and every other check passed with its failing case. `make
+equiv-final` and `make views` passed on the same build. The figures below come from that run
+(`runs/signoff.csv`, `runs/release_1_7.rst`).
 
 | Target (requirements) | Limit | Lane `tch_lane` | Top `tch_top` | Run |
 |---|---|---|---|---|
-| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 53.40 mW (as 1.5) | 278.3 mW, the four lanes included (281.8 in 1.5); 64.69 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
-| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.337 ns (shift +17.88) | +0.264 ns (shift +17.81) | sign-off `slack` |
-| Hold, 50 ps, all modes and corners | >= 0 ns | +0.089 ns | +0.102 ns | sign-off `slack` |
-| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.164 ns, hold +0.073 ns (shift +0.074 ns), no failing endpoint | `make flat-timing` |
-| clk_core skew through the hierarchy | 0.7 ns | - | 0.458 ns at slow, 0.215 ns at fast | `make skew` |
+| Power on the power virus | lane <= 60.0 mW, die <= 318.0 mW | 53.40 mW | 281.6 mW, the four lanes included (278.3 in 1.6); 68.0 mW of its own cells | sign-off `power` and `goals`, `+test=workload` |
+| Setup at the slow corner, 5% OCV, 235 ps uncertainty, all modes | >= 0 ns | +0.335 ns (shift +17.42) | +0.340 ns (shift +17.91) | sign-off `slack` |
+| Hold, 50 ps, all modes and corners | >= 0 ns | +0.061 ns | +0.091 ns | sign-off `slack` |
+| Flat timing through the lanes, every mode at slow and fast | >= 0 ns | - | setup +0.314 ns, hold +0.061 ns (shift +0.061 ns), no failing endpoint | `make flat-timing` |
+| clk_core skew through the hierarchy | 0.7 ns | - | 0.524 ns at slow, 0.181 ns at fast | `make skew` |
 | Read latency at minimum fill | <= 15 cycles | 15 | 15 | `+test=latency` |
-| One burst per two cycles each way | 2 cycles | drive 2, capture 2 | - | `+test=workload` |
-| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 61.9% | 62.5% | `make utilization` |
+| One burst per two cycles each way | 2 cycles | drive 2, capture 2 (2.00 at `WL` 8 and 31 at one write per two entries) | - | `+test=workload`, `+test=write_latency` |
+| Utilization (standard cells over free rows), spares included | 62% (61% to 63%) | 62.1% | 61.8% | `make utilization` |
 | Channels between partitions | <= 30 um | - | 28.80 um | `make channels` |
-| Outline | <= 7.0 mm2, about 2.5:1 | 812.64 x 1606.50 um | 4077.12 x 1629.18 um, 6.642 mm2, 2.50:1 | sign-off `size` |
-| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.084%, VSS 0.082% (0.106% and 0.102% at 1.25 x) | VDD 0.403%, VSS 0.457% alone; with the lane 0.609% and 0.673% at 1.25 x | sign-off `ir`, five taps a rail |
-| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.418% worst (0.523% at 1.25 x) | `make ir-sram` |
+| Outline | <= 7.0 mm2, about 2.5:1 | 813.12 x 1606.50 um | 4094.40 x 1629.18 um, 6.671 mm2, 2.51:1 | sign-off `size` |
+| Static IR per rail at 1.25 x the power-virus power, levels added | 2% | VDD 0.071%, VSS 0.080% (0.089% and 0.100% at 1.25 x) | VDD 0.459%, VSS 0.496% alone; with the lane 0.662% and 0.720% at 1.25 x | sign-off `ir`, five taps a rail |
+| Static IR at every SRAM supply pin at 1.25 x, levels added | 1.5% | - | 0.424% worst (0.530% at 1.25 x) | `make ir-sram` |
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.9% lines, 99.6% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.4% branches; 30 of 30 (control 16 of 20) | sign-off `coverage`, `mutants`, extra benches included |
-| Cells | about 24,000 / 28,000 (124,000 placed) | 16,472 synthesized, 22,722 placed (450 spare) | 20,253 synthesized, 34,680 placed (642 spare); 125,568 placed in all, 123,126 without spares | sign-off `size`, `placement` |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.0% lines, 98.9% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.3% branches; 30 of 30 (control 17 of 20) | sign-off `coverage`, `mutants`, extra benches included |
+| Cells | about 24,000 / 28,000 (124,000 placed) | 16,501 synthesized, 22,653 placed (450 spare) | 20,999 synthesized, 34,661 placed (642 spare); 125,273 placed in all, 122,831 without spares | sign-off `size`, `placement` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 18, the depth nearest 124,000 placed cells; the fill limits allow 14 to 20 | | specification |
 
 Static drop on the power virus, from the same run (limits at 1.25 times the power: 2% per rail
@@ -82,74 +81,79 @@ with the levels added, 1.5% at every SRAM supply pin):
 
 | Drop | VDD, 1 x | VDD, 1.25 x | VSS, 1 x | VSS, 1.25 x |
 |---|---|---|---|---|
-| Lane `tch_lane` alone | 0.084% | 0.106% | 0.082% | 0.102% |
-| Top `tch_top` alone | 0.403% | 0.503% | 0.457% | 0.571% |
-| Top and lane added | 0.487% | 0.609% | 0.539% | 0.673% |
-| Worst SRAM supply pin, levels added | - | - | 0.418% | 0.523% |
+| Lane `tch_lane` alone | 0.071% | 0.089% | 0.080% | 0.100% |
+| Top `tch_top` alone | 0.459% | 0.574% | 0.496% | 0.620% |
+| Top and lane added | 0.530% | 0.662% | 0.576% | 0.720% |
+| Worst SRAM supply pin, levels added | - | - | 0.424% | 0.530% |
 
 The lane clock nets, from the release run's sign-off extraction at the slow corner (C at that
-corner's 1.12 scale): each far lane's own `clk_core` net is 860 um at 499 ohm and 0.074 pF
-(lane 0) and 863 um at 500 ohm and 0.100 pF (lane 3); the near lanes' are 2.5 um each; the
-shared `rx_clk` nets are 849 um at 514 ohm and 0.073 pF (west) and 848 um at 514 ohm and
-0.073 pF (east). In Release 1.5 the shared `clk_core` nets read 0.131 pF and 1,000 ohm (west)
-and 0.128 pF and 874 ohm (east) in the same extraction.
+corner's 1.12 scale): each far lane's own `clk_core` net is 854 um at 536 ohm and 0.086 pF
+(lane 0) and 855 um at 497 ohm and 0.086 pF (lane 3); the near lanes' are 4 um each; the
+shared `rx_clk` nets are 848 um at 494 ohm and 0.073 pF (west) and 849 um at 515 ohm and
+0.086 pF (east).
 
 The drop maps of this run (`runs/ir_tch_*_V*.png`, `make ir-map`) and its hot spots are in
-`runs/release_1_6.rst`. The hand-off views are written by `make views` (see
-`doc/integration.rst`, which lists the changes of 1.6: a new top, the abstracts' gate areas for
-every layer).
+`runs/release_1_7.rst`. The hand-off views are written by `make views` (see
+`doc/integration.rst`, which lists the changes of 1.7: the lane's `bist_stop` pin, the wider
+die, the moved taps and pins, and new views of both levels).
 
 ## Open items and weaknesses
 
-One project check fails in the release run, `make lane-arrivals`, and it is a listed miss below.
-The list of open items, `tb/pending`, holds the one row of a fault of the sign-off command, and
-the items below are weaknesses and listed misses:
+Two project checks fail in the release run, `make lane-arrivals` and `make gate-compare`, and
+both are listed misses below. The list of open items, `tb/pending`, holds the one row of a fault
+of the sign-off command, and the items below are weaknesses and listed misses:
 
-- The top's route-stage report lists 75 congested gcell edges against the target of none: 37
-  upright in the command column, 36 level ones on Metal5 over lane 2, where the lane's abstract
-  closes half of the tracks, and 2 over lane 3. Its detailed route leaves Metal5 shorts over the
-  lanes, which the ECO closes, and the ECO's reroute ends once with the router's congestion
-  warning. The lane's route-stage report keeps 425 edges, as in Release 1.5.
-- The lanes' mean `rx_clk` arrivals spread 0.03006 ns at slow, against 0.03 ns, the far lanes
-  later on their shared nets, so `make lane-arrivals` fails; `clk_core` spreads 0.015 ns. A far
-  lane's `rx_clk` fed one tree level higher came 0.13 ns early, and any later driver put hold
-  buffers on most of its south inputs in shift (runs record "Lane clocks and shift hold").
-- The `clk_core` skew through the hierarchy is 0.458 ns at slow, against the aim of 0.40 ns
-  (limit 0.7 ns): with the near lanes' nets short, the lanes lie earlier against the top's latest
-  registers behind the request log's March state gate. A longer lane clock delay would move them
-  into the top's range but take the same delay from the south inputs' hold in shift; it was not
-  tried.
-- With the grid's narrower via stacks the placement and the clock tree changed, and the top's hold
-  buffers rose from 1,857 in the layout of commit 07a6cf3, which was signed off before the release
-  with six-cut stacks, to 3,145; the paths that take them were not traced. That layout filled
-  60.6% of the top's free rows and kept 600 congested edges; the release fills 62.5%
-  (`runs/release_1_6.rst`).
+- The lanes' mean `clk_core` arrivals spread 0.056 ns at slow and their `rx_clk` arrivals
+  0.044 ns, against 0.03 ns, so `make lane-arrivals` fails (0.015 ns and 0.030 ns in Release
+  1.6). The near lanes come later on `clk_core` than the far ones with drivers of their own. The
+  lane clock drivers were not tuned for this layout.
+- `make gate-compare` compares the gated RTL with Release 1.2's ungated RTL port by port, and
+  Release 1.2 follows the old window rules: the `expected` run's window-queue subtest, which
+  fills the top's queue at `WL` 31, does not pass there, and `vec_credit` differs from that
+  subtest on. The other runs compare equal. The check has no ungated reference of the new
+  rules.
+- The top's route-stage report lists 128 congested gcell edges against the target of none (75
+  in Release 1.6): 72 upright in the east strip, 24 in channel 2/3 and 32 in the column. The
+  lane buses to lane 3 cross lane 2 on Metal5 at other heights than their pins and turn in
+  channel 2/3; the cause was not found (`runs/release_1_7.rst`). The detailed route and the ECO
+  end without a violation. The lane's route-stage report keeps its edges as in Release 1.6.
+- The `clk_core` skew through the hierarchy is 0.524 ns at slow, against the aim of 0.40 ns
+  (limit 0.7 ns), between the lanes' earliest registers and the top's BIST address registers
+  of map 0.
+- Four drop hot spots of the top stand over 0.06% of the supply above their surroundings: in
+  channel 2/3 beside the lane buses' buffers, 0.0905% on `VDD` and 0.0891% and 0.0601% on
+  `VSS`, and at the command column's east edge by vector stage three, 0.0878% on `VDD`. The lane
+  keeps one, 0.0644% on `VSS` below the fail log. No attempt was made on them in this release.
 - The top's DRC checks each lane as a black box: the GDS that it checks holds no shape of the
   lane, so the top's wires and the lanes' shapes along the lanes' edges are checked in neither
-  level's run. The release run of 1.6 tried the row again: sign-off 1.6d still leaves the lane
-  out and notes that nothing fails under the row, which stays because its fault is not mended.
-  `make lane-edge-area` stands in: it holds every metal polygon within 5 um of the lanes' edges
-  in the full GDS to the kit's minimum area, and finds none under it.
-- Three drop hot spots stay over 0.06% of the supply above their surroundings. One is new in the
-  top, 0.0603% on `VSS` in the vector pipeline's last stage at the command column's east edge,
-  where the grid's narrower stacks raised the top's worst drop by 0.03 points; no attempt was made
-  on it. Two lie in the lane below the
-  fail log, 0.065% on `VDD` and 0.063% on `VSS`, where one row under its keep-out is full. Four
-  attempts were made and none was taken: padding that band left placement 2,938 sites short, and
-  three layouts with the fail log turned took the lane's spots to 0.047% at most, but their supply
-  stacks raised the top's congestion to about 1.7 times that of Release 1.5 (runs record "Lane
-  routing congestion and the drop hot spot under the fail log"). The top's two spots of Release
-  1.5 in channel 0/1 are gone.
+  level's run. Sign-off 1.6d still leaves the lane out and notes that nothing fails under the
+  row, which stays because its fault is not mended. `make lane-edge-area` stands in: it holds
+  every metal polygon within 5 um of the lanes' edges in the full GDS to the kit's minimum area,
+  and finds none under it.
+- Moving `bist_stop` to the end of the lane's port order, so that every other lane pin kept its
+  place of Release 1.6, gave the top a `clk_core` tree 10 to 27 levels deep whose scan clock
+  balance ran out of buffers; the pin stays among the BIST ports. The scan clock balance stops
+  at 12 buffers, and other layouts of this release also reached that limit.
+- Mutants that survive and were not killed by a new test, each judged equivalent by reading the
+  RTL, not by a proof: in the lane, 95 (`lane_compare`'s FIFO-error mask inverted against the
+  restart: no window entry is processed between a FIFO error and its restart, and a start
+  drops every window) and 109 (`port_restart` never reset: its input is held low through any
+  reset of 8 cycles); in the top, 107 (`request_bank` of lane 2 never reset, likewise).
+- The March engines' stop is reached only by the extra runs `bist_abort` and `bist_cuts`, so the
+  lane's coverage of the main bench leaves its lines in `tch_march` uncovered (97.95% of lines
+  in the lane, of 90%). `bist_abort` checks the bursts after a fall only against the map rows
+  that BIST left, and after the fall at 4,800 cycles those rows enabled no lane, so only
+  `CMD_COUNT` and the request-log pointer show that the reads were decoded there. The bench
+  does not check the idle cycles around `A_BIST_EN` on a fall of `mbist_en`; a probe outside
+  the repository measured at least 8 before and 9 after the switch.
 - The lane's repair on extracted wires keeps 0.05 ns of hold, not the flow's 0.1 ns, since the
   scan data inputs of the FIFO entries took about 700 buffers otherwise; the lane's worst hold is
-  +0.089 ns (+0.073 ns in flat timing, from a lane's BIST into its fail log).
+  +0.061 ns, and the same in flat timing.
 - The top never fills a lane's drive slot (specification, Drive slot), so the top's control
-  survivors 90, 100 and 101 can't be caught at the top's ports; the lane's own bench fills the
-  slot. Lane survivor 32 falls to the extra bench with a faulty SRAM word through the lane's own
-  model of the 512x64 SRAM. Sign-off counts extra benches only outside `--release`, where the
-  lane's general draw would be 28 of 30 and its coverage 98.6% and 98.1%. Sign-off runs neither
-  extra bench on the netlists. The other survivors are unobservable at the ports or equivalent
-  (`runs/bench_mutants.rst`).
+  survivors 90 and 101 (the slot's bank) can't be caught at the top's ports; the lane's own
+  bench fills the slot. Sign-off counts extra benches only outside `--release`: by the design's
+  own bench alone the lane's general draw is 28 of 30 and the top's 30 of 30. Sign-off runs no
+  extra bench on the netlists. The survivors of earlier draws are in `runs/bench_mutants.rst`.
 - `make gate-open`, which holds every gate open, fails every run and stays as a miss: the enable
   of 21 of the 47 gate groups holds the group's load condition, so such a build is no ungated
   reference. `make gate-compare` compares with Release 1.2's RTL instead, which the clone must
@@ -175,9 +179,9 @@ the items below are weaknesses and listed misses:
   that needs a register takes a flop of the column's nearest group.
 - The power-recovery stage gains little, since nearly every cell with slack is already of the
   smallest size, and the entry clocks' leaves hold about three flops each.
-- `fast_dut` simulates 217,463 core cycles; in the release run of 1.6 the bench's runs took
-  29.7 s at the lane and 28.5 s at the top (sign-off's `rtl_simulation_s`) of the 40 s that
-  sign-off allows.
+- `fast_dut` simulates 217,463 core cycles. In the release run of 1.7 the bench's runs took 63 s
+  at the lane and 49 s at the top, over the 40 s past which sign-off notes that gatesim and
+  mutants slow down; `bist_abort` and `bist_cuts` add the most, mostly waiting on the March.
 - The wander run (`make wander`) covers every fill target at two `rx_clk` phases, with the fill
   at the start of each drift at the target and one entry below it. It starts at that fill, not
   at the edge of the correction band that the interface document's wander figures assume, so
@@ -190,15 +194,16 @@ the items below are weaknesses and listed misses:
 - The layout repairs hold in the functional modes through its stages, with margins that its own
   timing asks for, and in `shift` only as the ECO's last timing step, on the shift constraints
   alone with a floor of 0.2 ns on the south inputs into the lanes. Sign-off and flat timing judge
-  every mode without those margins. The shift step put its 28 cells in the port band's corners.
+  every mode without those margins. The shift step put its cells in the port band's corners.
 - The power and drop figures rest on activity from a simulation without cell delays, so glitch
   power is left out, and on the SRAMs' Liberty power.
 - The hand-off SPEF of each corner is sign-off's extraction, so `make views` runs after
   `make signoff`. `make power-table` with `POWER_BEFORE` needs another release's build.
-- The RTL changed after its freeze at eeabce1 in five ways: the depth parameter (14, then 20,
+- The RTL changed after its freeze at eeabce1 in six ways: the depth parameter (14, then 20,
   16, now 18), the FIFO write pointer, which wrote entry 0 while `rx_rst_n` was asserted, the
   saturating `ERR_COUNT` fields of Release 1.2, the clock gates and FIFO write-data groups of
-  Release 1.3, and the elaboration check on the depth of Release 1.5.
+  Release 1.3, the elaboration check on the depth of Release 1.5, and the five repairs of
+  Release 1.7.
 
 ## Documents
 
