@@ -100,8 +100,9 @@ die, the moved taps and pins, and new views of both levels).
 ## Open items and weaknesses
 
 Two project checks fail in the release run, `make lane-arrivals` and `make gate-compare`, and
-both are listed misses below. The list of open items, `tb/pending`, holds the one row of a fault
-of the sign-off command, and the items below are weaknesses and listed misses:
+both are listed misses below. The list of open items, `tb/pending`, holds one row for each of
+them and the row of a fault of the sign-off command, and the items below are weaknesses and
+listed misses:
 
 - The lanes' mean `clk_core` arrivals spread 0.056 ns at slow and their `rx_clk` arrivals
   0.044 ns, against 0.03 ns, so `make lane-arrivals` fails (0.015 ns and 0.030 ns in Release
