@@ -508,8 +508,10 @@ name one slot are at least 8 entries apart, and four slots carry one write per t
 A window entry that a lane processes in cycle ``C`` pulses its ``vec_credit`` bit in cycle
 ``C+2``. A field driven on ``vec_in`` from the ``clk_core`` edge that first samples that
 credit high, or ``n`` edges later, is held by the lane from ``n+3`` cycles after that edge,
-and every window processed from then on compares it. Eight entries take at least six cycles,
-because the rate correction skips at most one entry in any three cycles. A sequencer that
+and every window processed from then on compares it. The rate correction skips at most one
+entry in any three cycles, so the lanes pass at most ``k + ceil(k/3)`` entries in ``k``
+cycles, and such a field meets every window at least ``(n+6) + ceil((n+6)/3)`` entries after
+the credited one. Eight entries take at least six cycles. A sequencer that
 drives each field from the edge that samples its credit therefore meets the next window on
 that half whenever the two writes are 8 or more entries apart. One that answers an edge
 later meets it when at most one of those entries is skipped, as with a DUT at the timing
