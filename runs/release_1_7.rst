@@ -60,7 +60,7 @@ Faults and fixes
 
 The bench case of each fault puts Release 1.6's behaviour back into a copy of the RTL, and the
 named run must fail there. The window-queue subtest of ``+test=expected`` expected
-``window_overflow`` from eight writes two entries apart at ``WL`` 24, which the new rules allow;
+``window_overflow`` from eight writes two entries apart at ``WL`` 24, which the new rules keep;
 it now fills the top's queue at ``WL`` 31 with 26 writes one entry apart, and the model's
 dropped windows and flags hold exactly. The bench's figures, from the bench-case runs on the RTL:
 
@@ -98,7 +98,7 @@ cells take free sites (commit 1e0aff4). The same run then finished at +0.394 ns 
 gcell edges at the route stage, 232 of them upright in channel 2/3, where the lane buses to lane
 3 turned aside.
 
-Five layouts were tried for the congestion and the utilization. Runs at other thread counts
+Six layouts were tried for the congestion and the utilization. Runs at other thread counts
 than eight do not repeat at eight, so their figures stand for their own layouts only:
 
 .. list-table::
@@ -134,7 +134,7 @@ than eight do not repeat at eight, so their figures stand for their own layouts 
      - the scan clock balance stopped at its limit of 12 buffers (+0.435 ns against +0.492 ns)
    * - Growth factor 1.33
      - 8
-     - 128 (column 29 upright, channel 2/3 24, east strip 72)
+     - 128 (column 32, channel 2/3 24, east strip 72)
      - taken (commit 17a182f): the top at 61.8%, the lane at 62.1%
 
 The cause of the congestion in channel 2/3 was not found. The lane buses there cross lane 2 on
