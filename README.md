@@ -140,9 +140,9 @@ listed misses:
   restart: no window entry is processed between a FIFO error and its restart, and a start
   drops every window) and 109 (`port_restart` never reset: its input is held low through any
   reset of 8 cycles); in the top, 107 (`request_bank` of lane 2 never reset, likewise).
-- The March engines' stop is reached only by the extra runs `bist_abort` and `bist_cuts`, so the
-  lane's coverage of the main bench leaves its lines in `tch_march` uncovered (97.95% of lines
-  in the lane, of 90%). `bist_abort` checks the bursts after a fall only against the map rows
+- The March engines' stop is reached only by the runs `bist_abort` and `bist_cuts`, which
+  sign-off runs as extra benches of the top alone, so the lane's coverage leaves the stop's
+  lines in `tch_march` uncovered (97.95% of the lane's lines, against at least 90%). `bist_abort` checks the bursts after a fall only against the map rows
   that BIST left, and after the fall at 4,800 cycles those rows enabled no lane, so only
   `CMD_COUNT` and the request-log pointer show that the reads were decoded there. The bench
   does not check the idle cycles around `A_BIST_EN` on a fall of `mbist_en`; a probe outside
