@@ -137,3 +137,11 @@ workload = "test=workload"
 top = "tch_lane_tb"
 files = ["tb/tch_lane_tb.sv"]
 plusargs = ["+test=drive_slot"]
+
+# the top's runs of the expected-data loop, the windows at every write latency
+# and the March cut by mbist_en or a core reset, which reach the lane's
+# compare, credits and March stop
+[[extra_bench]]
+top = "tch_tb"
+files = ["rtl/top/*.sv", "tb/tch_bench_if.sv", "tb/tch_model_pkg.sv", "tb/tch_bench_pkg.sv", "tb/tch_tb.sv"]
+plusargs = ["+test=vec_loop", "+test=write_latency", "+test=bist_abort", "+test=bist_cuts", "+test=bist_reset"]
