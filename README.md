@@ -72,7 +72,7 @@ equiv-final` and `make views` passed on the same build. The figures below come f
 | DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs`; `make lane-edge-area` |
 | Memory BIST of all 15 SRAMs on the final netlists | passes | passes | passes | sign-off `gatesim`; `make bist-netlist` |
 | Scan shift through all 20 chains, four-state reset | passes | 4 chains | 20 chains | `make scan-shift`, `make reset-x` |
-| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.0% lines, 98.9% branches; 30 of 30 (control 18 of 20) | 99.4% lines, 98.3% branches; 30 of 30 (control 17 of 20) | sign-off `coverage`, `mutants`, extra benches included |
+| Coverage, mutants | 90%, 26 of 30, 14 of 20 | 98.6% lines, 99.6% branches; 30 of 30 (control 18 of 20), from the lane's coverage run of 8238042 (open items) | 99.4% lines, 98.3% branches; 30 of 30 (control 17 of 20) | sign-off `coverage`, `mutants`, extra benches included |
 | Cells | about 24,000 / 28,000 (124,000 placed) | 16,501 synthesized, 22,653 placed (450 spare) | 20,999 synthesized, 34,661 placed (642 spare); 125,273 placed in all, 122,831 without spares | sign-off `size`, `placement` |
 | Alignment FIFO depth | 6 to 20, planned 16 | 18, the depth nearest 124,000 placed cells; the fill limits allow 14 to 20 | | specification |
 
@@ -140,9 +140,12 @@ listed misses:
   restart: no window entry is processed between a FIFO error and its restart, and a start
   drops every window) and 109 (`port_restart` never reset: its input is held low through any
   reset of 8 cycles); in the top, 107 (`request_bank` of lane 2 never reset, likewise).
-- The March engines' stop is reached only by the runs `bist_abort` and `bist_cuts`, which
-  sign-off runs as extra benches of the top alone, so the lane's coverage leaves the stop's
-  lines in `tch_march` uncovered (97.95% of the lane's lines, against at least 90%). `bist_abort` checks the bursts after a fall only against the map rows
+- In the release run the runs that reach the March engines' stop were extra benches of the top
+  alone, and the lane's coverage left the stop's lines in `tch_march` uncovered (97.95% of its
+  lines, 98.9% of its branches). The lane's sign-off now runs `vec_loop`, `write_latency`,
+  `bist_abort`, `bist_cuts` and `bist_reset` as extra benches too, and `signoff run
+  signoff/tch_lane.toml --only lock,design,bench,coverage,mutants` of commit 8238042 gave 98.6%
+  and 99.6%, with the same mutants caught; the rest of the lane's sign-off was not run again. `bist_abort` checks the bursts after a fall only against the map rows
   that BIST left, and after the fall at 4,800 cycles those rows enabled no lane, so only
   `CMD_COUNT` and the request-log pointer show that the reads were decoded there. The bench
   does not check the idle cycles around `A_BIST_EN` on a fall of `mbist_en`; a probe outside
