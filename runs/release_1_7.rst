@@ -283,6 +283,17 @@ The top's spots in channel 2/3 lie among the repair buffers of the lane buses th
 (Layout above). The lane's ``VDD`` spot below the fail log fell to 0.0549%. No attempt was made
 on the spots in this release.
 
+After the release run
+---------------------
+
+The release run's lane coverage left the March stop's lines uncovered (97.95% of lines, 98.9% of
+branches), since the runs that reach the stop were extra benches of the top alone. Commit
+8238042 adds ``vec_loop``, ``write_latency``, ``bist_abort``, ``bist_cuts`` and ``bist_reset`` to the
+lane's extra benches, and ``signoff run signoff/tch_lane.toml --only
+lock,design,bench,coverage,mutants`` of that commit gave 98.6% of lines and 99.6% of branches,
+30 of 30 mutants and 18 of 20 control mutants, the survivors 95 and 109 as before. The rest of
+the lane's sign-off and the top's were not run again; the layout and the RTL did not change.
+
 What was not run or not met
 ---------------------------
 
