@@ -229,7 +229,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: RTL lint, then `signoff run --only lock,design,bench,coverage,mutants` |
+| `make test` | the test command: RTL lint, `make sdc-constants` (every constant of the modes' constraints on ports, with its failing case), then `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth` | synthesis of both levels, with a cell table per unit |
 | `make flow` | both levels from synthesis to the finished layout, lane first: floorplan, placement, clock tree, power recovery, routing, ECO and finish |
 | `make tch_lane-recover`, `make tch_top-recover` | the power-recovery stage on a level's clock-tree database, with the cells that it resized, removed and added in `build/<level>/recover.rpt` |
@@ -252,7 +252,7 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 | `make model` | the Murphi models of the protocol rules (outside CI) |
 | `make signoff` | every level from a clean checkout to GDS, the sign-off command on each, then the project's own checks (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make views` | hand-off views of both levels under `build/views/`: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, pin order |
-| `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL at the package's `FIFO_DEPTH`, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in `make signoff`, since it needs Release 1.2's commit in the clone; about 3 minutes) |
+| `make gate-compare` | the twelve bench runs on the gated RTL and on Release 1.2's ungated RTL, which follows the window rules before Release 1.7 (it fails, see open items), at the package's `FIFO_DEPTH`, every output port of the top compared on every clock edge, also from random register values and in four states, and the case of a gate without its event term, which must differ (in `make signoff`, since it needs Release 1.2's commit in the clone; about 3 minutes) |
 | `make gate-open`, `make gate-open-each` | the bench with every gate held open, or one gate of each group at a time, against the gated RTL; `gate-open` fails (outside CI) |
 | `make fifo-depths`, `make fifo-depths-range` | the resets, workload, latency and wander runs at `FIFO_DEPTH` 6, 14, 16, 18 and 20, each from a copy of the package with its depth replaced, with a table of figures; `fifo-depths` fails at 6, which the RTL refuses (outside CI), `fifo-depths-range` keeps to 14 to 20 and requires the odd depth 17 to be refused (`make fifo-depth-odd`) (in CI, about 3 minutes) |
 
@@ -260,8 +260,8 @@ named in `tools/README.rst`, Verilator, KLayout, OpenROAD and the IHP SG13G2 kit
 command, the faulted RTL copies of `make bench-cases`, the wander run, both levels from synthesis
 through the ECO stage, and the checks above on them, equivalence of the routed netlists with the
 RTL among them, then `make fifo-depths-range`. A local run on a clean clone of the release commit
-dcf9071, with an empty `HOME` and seven cores beside another run, passed its 14 steps in 21
-minutes. It leaves the
+b111fdb, with an empty `HOME` and a lower priority beside the release run, passed its 14 steps in
+40 minutes, and one of commit a6f24fc alone in 29 minutes. It leaves the
 sign-off runs and `make gate-compare`, which take about 45 minutes, to `make signoff`.
 
 Where the sign-off command cannot serve the design, the item stays in `tb/pending` with a
