@@ -7,9 +7,10 @@ taps below and drives its ports within the budgets of the specification. The ope
 are listed in the README and in ``tb/pending``.
 
 The figures in these notes come from the release run of Release 1.7, in which both levels
-were laid out from an empty build and signed off by ``make signoff SIGNOFF_FLAGS=--record`` of
+were laid out from an empty build and checked by ``make signoff SIGNOFF_FLAGS=--record`` of
 commit b111fdb. Both sign-off runs passed (29 checks for the lane and 30 for the top), and flat
-timing through the hierarchy passed every mode and corner.
+timing through the hierarchy passed every mode and corner. Release 1.7 is not signed off:
+``make lane-arrivals`` and ``make gate-compare`` fail (README, open items).
 
 Changes in Release 1.7
 ----------------------

@@ -845,7 +845,7 @@ the next BIST or core reset.
 ``mbist_en`` may fall at any time, and a fall before ``mbist_done`` stops every March. A
 stopped run leaves the done bits of the ``BIST`` registers clear. After a fall the SRAMs stay
 idle for at least two cycles on each side of the switch back to their functional ports, and
-the design is in ``func`` at most 24 cycles after the fall, with ``tbl_ready`` high and
+the design is in ``func`` at most 31 cycles after the fall, with ``tbl_ready`` high and
 commands processed. Every rise starts a March of its own, so ``mbist_done`` comes no earlier
 than a whole March after the rise. A low pulse of ``mbist_en`` shorter than two cycles can go
 unseen.

@@ -80,6 +80,12 @@ dropped windows and flags hold exactly. The bench's figures, from the bench-case
    * - Window halves in ``vec_loop``, answered at the credit's edge and one edge later
      - 1,120 of 1,120 in every lane and phase
 
+Falls earlier than 200 cycles after the rise were not tried in these runs. A fall while
+``bist_ctrl`` is still in the phase after the switch to the BIST ports (``ENTER_MODE``) waits
+for that phase's quiet cycles before it leaves, up to 8 cycles more than a fall in the March, so
+the interface bounds the exit at 31 cycles. That bound comes from reading ``bist_ctrl``, not
+from a bench run.
+
 Layout
 ------
 

@@ -21,8 +21,8 @@ and placed four times in the top `tch_top`, with 15 SRAMs in all.
 | 1.3 | a6e830c | 03208da | 16 | 3977.76 x 1598.94 um, 6.360 mm2 | SIGNOFF PASS at both levels |
 | 1.4 | 6d4191e | f90e830 | 16 | as 1.3 | SIGNOFF PASS at both levels |
 | 1.5 | 1c741ba | 46fe956 (layout), e75300f (sign-off) | 18 | 4077.12 x 1629.18 um, 6.642 mm2 | SIGNOFF PASS at both levels |
-| 1.6 | 3b0552a | dcf9071 | 18 | as 1.5 | SIGNOFF PASS at both levels; one project check failed |
-| 1.7 | the commit of this README | b111fdb | 18 | 4094.40 x 1629.18 um, 6.671 mm2 | SIGNOFF PASS at both levels; two project checks fail (below) |
+| 1.6 | 3b0552a | dcf9071 | 18 | as 1.5 | not signed off: SIGNOFF PASS at both levels, `make lane-arrivals` failed |
+| 1.7 | the commit of this README | b111fdb | 18 | 4094.40 x 1629.18 um, 6.671 mm2 | not signed off: SIGNOFF PASS at both levels, `make lane-arrivals` and `make gate-compare` fail |
 
 Release 1.7 mends five faults of Release 1.6 at the ports and in the constraints, and lays out
 both levels again (`runs/release_1_7.rst`):
@@ -34,7 +34,7 @@ both levels again (`runs/release_1_7.rst`):
   before its first entry, so a lane's queue of four keeps every window at one write per two
   entries at any `WL` from 8 to 31;
 - a fall of `mbist_en` before `mbist_done` stops the March on all 15 SRAMs through a new lane
-  port, `bist_stop`, and the design is back in `func` 23 cycles after the fall;
+  port, `bist_stop`, and the design is back in `func` at most 31 cycles after the fall;
 - `A_BIST_EN` clears one edge after the BIST engines' enables in a core reset, and the SRAM
   wrappers' properties check through a core reset;
 - `func` and `mbist` hold no BIST signal constant, so the paths from the BIST request's
@@ -50,8 +50,9 @@ metal change stands outside the flow, whose own ECO stage runs in every layout.
 The release run was `make signoff SIGNOFF_FLAGS=--record` of commit b111fdb on an empty `build/`
 at eight layout threads (08:25 to 09:37 UTC, 72 minutes beside a local CI run). SIGNOFF PASS for
 the lane (29 checks) and the top (30 checks), sign-off's power goals included. Of the project
-checks, `make lane-arrivals` and `make gate-compare` fail, so the command ended with an error;
-both are listed misses below, and every other check passed with its failing case. `make
+checks, `make lane-arrivals` and `make gate-compare` fail, so the command ended with an error
+and Release 1.7 is not signed off; both are listed misses below, and every other check passed
+with its failing case. `make
 equiv-final` and `make views` passed on the same build. The figures below come from that run
 (`runs/signoff.csv`, `runs/release_1_7.rst`).
 
